@@ -1,0 +1,474 @@
+Tonga-EPC interface
+===================
+
+Tonga-EPC takes tester cycles from the sequencer on its south edge and
+drives the vernier delay lines of four pins on its north edge. Every
+request is one 168-bit word. An edge request carries up to two edges for
+each pin, and the block hands each edge to the pin's vernier port after a
+fixed latency plus the whole periods that its corrected time carries. A
+configuration packet uses the same request slot to write or read the
+block's tables and registers, and reads return on a valid/ready response
+stream in request order. Time-measurement results arrive on their own
+clock at the east edge and are read back through the response stream.
+
+This document gives what you see at the ports and in the registers, with
+the cycle in which each effect appears. Cycle numbers count core_clk
+cycles. A request that is on ``req_`` in cycle r is sampled at the rising
+edge that ends cycle r.
+
+Ports
+-----
+
+.. list-table:: epc_top ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - core_clk
+     - in
+     - 1
+     -
+     - Core clock, 137.5 MHz
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - req_valid
+     - in
+     - 1
+     - core_clk
+     - A request is on ``req_`` in this cycle
+   * - req_cfg
+     - in
+     - 1
+     - core_clk
+     - 1 for a configuration packet, 0 for an edge request
+   * - req_data
+     - in
+     - 166
+     - core_clk
+     - Request word, see below
+   * - rsp_valid
+     - out
+     - 1
+     - core_clk
+     - A read response is on ``rsp_data``
+   * - rsp_ready
+     - in
+     - 1
+     - core_clk
+     - The sequencer takes the response in this cycle
+   * - rsp_data
+     - out
+     - 32
+     - core_clk
+     - Read data
+   * - vernP_valid
+     - out
+     - 2
+     - core_clk
+     - Pin P (0 to 3), bit s: an edge leaves on slot s
+   * - vernP_type
+     - out
+     - 6
+     - core_clk
+     - Pin P, bits 3s+2 to 3s: the edge type of slot s
+   * - vernP_fine
+     - out
+     - 20
+     - core_clk
+     - Pin P, bits 10s+9 to 10s: the fine code of slot s
+   * - tmu_clk
+     - in
+     - 1
+     -
+     - Measurement clock, 50 MHz, asynchronous to core_clk
+   * - tmu_rst_n
+     - in
+     - 1
+     - async
+     - Measurement reset, active low
+   * - meas_valid
+     - in
+     - 1
+     - tmu_clk
+     - A result is on ``meas_result``
+   * - meas_result
+     - in
+     - 32
+     - tmu_clk
+     - Measurement result
+   * - scan_clk
+     - in
+     - 1
+     -
+     - Scan clock, 25 MHz, used when test_mode is 1
+   * - test_mode
+     - in
+     - 1
+     - static
+     - 1 selects scan_clk on every clock root and bypasses the reset synchronisers
+   * - scan_en
+     - in
+     - 1
+     - scan_clk
+     - Scan shift enable, also the test enable of every clock gate
+   * - scan_in
+     - in
+     - 22
+     - scan_clk
+     - Scan chain inputs
+   * - scan_out
+     - out
+     - 22
+     - scan_clk
+     - Scan chain outputs
+
+Scan chains 0 to 5 run through the top's own registers. Chain 6 + 4p + c
+is chain c of pin partition p. Hold test_mode and scan_en at 0 in
+functional operation.
+
+Request word
+------------
+
+In an edge request (``req_cfg`` = 0) the fields are as follows. Pin p
+(0 to 3) and slot s (0 or 1) own bits 40p + 20s + 19 down to 40p + 20s.
+
+.. list-table:: Edge request
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 40p + 20s + 19
+     - Edge valid
+   * - 40p + 20s + 18 to 40p + 20s + 16
+     - Edge type
+   * - 40p + 20s + 15 to 40p + 20s
+     - Delay code
+   * - 164 to 160
+     - Time set (0 to 31)
+   * - 165
+     - Pattern start
+
+An edge request is a tester cycle even when none of its edge valid bits
+is set.
+
+In a configuration packet (``req_cfg`` = 1) only bits 49 to 0 are read.
+
+.. list-table:: Configuration packet
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31 to 0
+     - Write data
+   * - 47 to 32
+     - Address
+   * - 49 to 48
+     - Operation: 1 writes, 2 reads, 0 and 3 do nothing
+
+A packet with operation 0 or 3 takes its request slot and has no other
+effect. Configuration packets are not tester cycles. They do not advance
+the period accumulator, but the cycles that they occupy count in the
+spacing between edge requests.
+
+Edge processing
+---------------
+
+Each edge request takes the current phase of the period accumulator as
+its cycle start. The phase is a 16-bit fraction of a core cycle. The
+request's time-set entry gives a rate class (2 bits), whole cycles
+(8 bits) and a fraction (16 bits, in 65536ths of a cycle). After the
+request the phase advances by the fraction modulo 65536, and the carry
+out of that addition plus the whole cycles is the spacing in core cycles
+that the next edge request must keep. A request with the pattern-start
+bit set takes cycle start 0, is not checked, and the phase then becomes
+its fraction. The first edge request after a core reset is not checked
+either, and the phase starts at 0.
+
+An edge request that arrives at another spacing is processed as if it
+were on time and sets the sticky ``spacing_error`` bit. The spacing counts
+every core cycle from one edge request to the next, including cycles that
+are idle or hold configuration packets.
+
+For each valid edge of an enabled pin the segment address is
+{type, rate class, code[15:13]}. The segment entry holds offset[17:0] in
+fine units (1/1024 of a core cycle) and slope[13:0], unsigned with 13
+fraction bits. With the pin's deskew d (14 bits, fine units) and the
+phase c, the corrected time in 1/64 fine units is
+
+``T = 64 * offset + 64 * d + c + floor(slope * code[12:0] / 128)``
+
+and the rounded time in fine units is ``F = floor((T + 32) / 64)``. The
+fine code is F[9:0] and the whole periods carried are W = F[18:10], at
+most 288.
+
+The edge leaves the pin's vernier port in cycle r + 11 + W. In each cycle
+a pin issues at most two edges. Slot 0 carries the edge with the smaller
+fine code. For equal codes the edge of the older request goes in slot 0,
+and between the two edges of one request the one from slot 0 of the
+request. A slot with ``vernP_valid`` low carries type 0 and fine code 0.
+
+Reorder window
+~~~~~~~~~~~~~~
+
+Each pin holds its corrected edges in a reorder window of
+EPC_WINDOW_DEPTH entries until they are due. An edge enters the window at
+the end of cycle r + 8 and holds its entry for W + 1 cycles, up to and
+including the cycle in which it is selected for issue. An entry that is
+freed at the end of a cycle can take a new edge at the end of that same
+cycle.
+
+When more than two edges of a pin are due in one cycle, the two oldest
+leave: the edges of the oldest request first, and of one request slot 0
+before slot 1. These two are then put in fine-code order. Every other due
+edge is dropped and counted as a collision of that pin.
+
+When an edge finds no free entry, it is dropped and counted as an
+overflow of that pin. Of the two edges of one request, slot 0 takes a
+free entry first.
+
+At two edges in every cycle and a common W the window holds 2(W + 1)
+edges, so the pin runs at full rate only while 2(W + 1) is at most
+EPC_WINDOW_DEPTH. At the depth of this design (16) that is W up to 7. A
+larger W, or a burst of larger W, overflows the window.
+
+Configuration
+-------------
+
+Configuration packets are processed in program order with the edge
+requests. A write takes effect for every request after it and for none
+before it. A read returns the value as written by every request before
+it.
+
+Registers
+~~~~~~~~~
+
+.. list-table:: Top registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+   * - 0x0000
+     - CONTROL
+     - read, write
+     - [3:0] pin enable, [4] capture enable
+   * - 0x0001
+     - STATUS
+     - read, write 1 to clear
+     - [0] spacing_error, [1] response_overflow, [2] capture_underflow, [3] capture_overflow (read only)
+   * - 0x0002
+     - CAPTURE_COUNT
+     - read
+     - [8:0] results held, 0 to 256
+   * - 0x0003
+     - CAPTURE_POP
+     - read
+     - [31:0] the oldest result, which is removed
+   * - 0x0010 + 4p
+     - COLLISIONS p
+     - read, write clears
+     - [15:0] collisions of pin p
+   * - 0x0011 + 4p
+     - OVERFLOWS p
+     - read, write clears
+     - [15:0] window overflows of pin p
+   * - 0x0012 + 4p
+     - DISABLED_DROPS p
+     - read, write clears
+     - [15:0] edges dropped because pin p was disabled
+   * - 0x0020 + i
+     - TIMESET i (0 to 31)
+     - read, write
+     - [25:24] rate class, [23:16] whole cycles, [15:0] fraction
+
+.. list-table:: Pin registers, pin p at base 0x1000 * (p + 1)
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Bits
+   * - 0x000 + a
+     - SEGMENT a (0 to 255)
+     - read, write
+     - [31:14] offset, [13:0] slope
+   * - 0x100 + a
+     - SEGMENT_COPY a
+     - read, write
+     - The same entry, read from the slot 1 copy
+   * - 0x200
+     - DESKEW
+     - read, write
+     - [13:0] deskew in fine units
+
+A write to SEGMENT or SEGMENT_COPY writes both copies of the entry in the
+same cycle. A read of SEGMENT returns the copy used by slot 0 and a read
+of SEGMENT_COPY the copy used by slot 1. The segment tables are not reset
+and hold unknown values after power-up. Writes to other addresses are
+ignored and reads of them return 0, as do bits not listed above.
+
+The counters saturate at 0xFFFF. A collision or overflow is counted
+within four cycles of the cycle in which the pin dropped the edge, and
+the order between such a count and a read of the counter in those cycles
+is free. An edge dropped
+by a disabled pin is counted at the end of cycle r + 2 of its request.
+When a write clears a counter in the same cycle as a count, the clear
+wins. A STATUS bit that is set and written with 1 in the same cycle stays
+set.
+
+Timing of accesses
+~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Where each access acts (request on req_ in cycle r)
+   :header-rows: 1
+
+   * - Access
+     - Acts at the end of cycle
+   * - Top register read and write, TIMESET write
+     - r + 1
+   * - SEGMENT write and read
+     - r + 4
+   * - DESKEW write and read
+     - r + 7
+   * - spacing_error set by an edge request
+     - r + 2
+
+A read of STATUS in cycle r' therefore sees a spacing error of an edge
+request in cycle r exactly when r' is at least r + 2.
+
+Read responses
+~~~~~~~~~~~~~~
+
+Every read that is accepted returns exactly one response, in request
+order. With ``rsp_ready`` high and no older response waiting, the
+response of a read in cycle r is on ``rsp_`` in cycle r + 10. A response
+is taken in a cycle in which ``rsp_valid`` and ``rsp_ready`` are both high.
+``rsp_data`` holds its value while ``rsp_valid`` is high and ``rsp_ready``
+is low.
+
+The response queue holds 16 responses. A read is outstanding from its
+request until its response is taken. A read that arrives while 16 reads
+are outstanding is dropped, returns no response and sets the sticky
+``response_overflow`` bit. A read taken in cycle t frees its place for a
+read on ``req_`` in cycle t or later.
+
+A read of a disabled pin's registers returns 0, and a write to them is
+dropped.
+
+Capture buffer
+--------------
+
+The capture buffer holds up to 256 measurement results in a two-port
+SRAM. While capture is enabled, each rising edge of tmu_clk with
+``meas_valid`` high takes ``meas_result`` into the buffer. A result that
+arrives while the buffer is full is dropped, the stored results are kept,
+and the sticky ``capture_overflow`` bit is set. The buffer counts as full
+on the write side when it holds 256 results by the read pointer as last
+synchronised into tmu_clk, so a pop frees its place for writes two to
+three tmu_clk cycles later. ``capture_overflow`` is set through a
+synchroniser, so a STATUS read sees it two to three core cycles after the
+drop. It is cleared only by a reset.
+
+A read of CAPTURE_POP returns the oldest result and removes it. A pop of
+an empty buffer returns 0 and sets the sticky ``capture_underflow`` bit. A
+result is held by CAPTURE_COUNT and can be popped no later than two
+tmu_clk cycles plus three core cycles after the edge that took it.
+
+Enabling capture takes effect on the tmu_clk side two to three tmu_clk
+cycles after the write, and ``meas_valid`` is taken from then on.
+Disabling capture stops new results only after the same delay. Results
+already stored stay in the buffer and can be counted and popped while
+capture is disabled. A result taken before the disable has reached the
+tmu_clk side is written to the buffer.
+
+Pin enable and disable
+----------------------
+
+Every pin comes out of reset disabled. A write of CONTROL in cycle r
+enables a pin for every edge request from cycle r + 1 on. The pin's
+regional clock gate passes its first edge at the end of cycle r + 2, two
+edges before the next request reaches the pin, so an access in the very
+next request slot is processed.
+
+A write that disables a pin drops the pin's edges of every later request
+at once and counts them in DISABLED_DROPS. Configuration packets for the
+pin are dropped from then on too. Edges and reads sent to the pin before
+the disable are completed: the pin's gate stays open until the pin
+reports idle (no request in its pipeline, an empty reorder window, no
+pending read and no edge on its vernier port) and no request sent before
+the disable is still on its way to the pin. A pin whose gate is closed
+holds ``vernP_valid`` at 0.
+
+Enabling a pin again while its gate is still open from a disable is
+allowed and takes effect as above.
+
+Resets
+------
+
+core_rst_n and tmu_rst_n are asserted asynchronously and released
+through two-flop synchronisers in their own domains. core_clk must run
+for at least four cycles while core_rst_n is low, and tmu_clk likewise
+for tmu_rst_n.
+
+A core reset alone clears the time-set table, the pin enables and
+capture enable, the deskews, the counters and STATUS, empties the
+response queue and drops every request in flight. The capture buffer is
+emptied from both sides. The segment tables keep their contents: the
+registers that drive the SRAM inputs and the clock-gate enables are
+cleared at a core_clk edge, never by an asynchronous clear, so a reset
+cannot change an SRAM input between clock edges. A segment write that
+was accepted before the reset is written completely or not at all. While
+the core reset lasts, ``req_`` is ignored and ``rsp_valid`` is 0. Edge
+processing of the tmu_clk side is not affected.
+
+A tmu reset alone clears the write side of the capture buffer and
+empties it from both sides. ``meas_valid`` is ignored while it lasts.
+Edge processing and the responses are not affected. A pop of the now
+empty buffer returns 0.
+
+First accepted cycle
+~~~~~~~~~~~~~~~~~~~~
+
+Number the rising edges of core_clk from the first one at which
+core_rst_n is sampled high, as e0, e1, e2 and so on. A request sampled
+at e1 or earlier is ignored. The first request that is accepted is the
+one sampled at e2, that is, on ``req_`` in the cycle that ends at e2.
+
+For tmu_rst_n, with the tmu_clk edges numbered in the same way, the
+first result taken is the one sampled at e2, provided that capture is
+enabled.
+
+Test mode
+---------
+
+With test_mode at 1, every clock root takes scan_clk and both reset
+synchronisers pass their reset port straight through. With scan_en at 1
+every scan chain shifts by one bit on each rising edge of scan_clk, and
+every clock gate is open. The tester holds core_rst_n and tmu_rst_n
+high during shift.
+
+Latency summary
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From request in cycle r
+     - Result
+   * - Edge with W whole periods
+     - On the vernier port in cycle r + 11 + W
+   * - Read with rsp_ready high
+     - On rsp_ in cycle r + 10
+   * - Write
+     - Seen by the next request
+
+The fixed latency of 11 cycles holds for every edge. Two stages are held
+in reserve in the plan for repeater registers. Any change of it is a
+change of this specification.
