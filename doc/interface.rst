@@ -211,7 +211,8 @@ The edge leaves the pin's vernier port in cycle r + 11 + W. In each cycle
 a pin issues at most two edges. Slot 0 carries the edge with the smaller
 fine code. For equal codes the edge of the older request goes in slot 0,
 and between the two edges of one request the one from slot 0 of the
-request. A slot with ``vernP_valid`` low carries type 0 and fine code 0.
+request. When a pin issues a single edge in a cycle, it leaves on slot 0.
+A slot with ``vernP_valid`` low carries type 0 and fine code 0.
 
 Reorder window
 ~~~~~~~~~~~~~~
@@ -234,7 +235,7 @@ free entry first.
 
 At two edges in every cycle and a common W the window holds 2(W + 1)
 edges, so the pin runs at full rate only while 2(W + 1) is at most
-EPC_WINDOW_DEPTH. At the depth of this design (16) that is W up to 7. A
+EPC_WINDOW_DEPTH. At the depth of this design (24) that is W up to 11. A
 larger W, or a burst of larger W, overflows the window.
 
 Configuration
@@ -341,7 +342,10 @@ Timing of accesses
      - r + 2
 
 A read of STATUS in cycle r' therefore sees a spacing error of an edge
-request in cycle r exactly when r' is at least r + 2.
+request in cycle r exactly when r' is at least r + 2. The same holds for
+a read of DISABLED_DROPS and an edge request that the count includes.
+The response_overflow and capture_underflow bits are set at the end of
+cycle r + 1 of the read that causes them.
 
 Read responses
 ~~~~~~~~~~~~~~
@@ -351,7 +355,8 @@ order. With ``rsp_ready`` high and no older response waiting, the
 response of a read in cycle r is on ``rsp_`` in cycle r + 10. A response
 is taken in a cycle in which ``rsp_valid`` and ``rsp_ready`` are both high.
 ``rsp_data`` holds its value while ``rsp_valid`` is high and ``rsp_ready``
-is low.
+is low. Waiting responses leave back to back, one in each cycle in which
+``rsp_ready`` is high.
 
 The response queue holds 16 responses. A read is outstanding from its
 request until its response is taken. A read that arrives while 16 reads

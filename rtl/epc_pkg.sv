@@ -2,7 +2,7 @@
 package epc_pkg;
 
   // reorder window entries per pin
-  localparam int EPC_WINDOW_DEPTH = 16;
+  localparam int EPC_WINDOW_DEPTH = 24;
 
   localparam int PIN_COUNT = 4;
   localparam int SLOT_COUNT = 2;

@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later from a reading of both. Each
+row gives a case that broke the plan as first written, how serious it
+was, the fix now in the specification, and the test or run that covers
+it. Runs named here are testbench runs (``+test=NAME``) unless stated
+otherwise.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A packet enables pin 2 and an edge request follows in the next
+       slot. With the enable written at the forwarding stage and one more
+       flop ahead of the latch-based gate, the gate's first edge comes one
+       cycle after the request should enter the pin, and the edge is
+       lost uncounted. Moved one stage earlier, a disable right after an
+       edge stops the clock while the edge is still in flight.
+     - high
+     - The enable is decoded at T2 and written into the register beside
+       the gate, the forwarding mask acts at T3, and the gate closes only
+       once the pin reports idle and a hold-off in the top has covered
+       requests between T3 and T4.
+     - enable (access in the slot after an enable, disable right after
+       an edge and after a segment read, both orders)
+   * - R2
+     - Gate-enable flops on the ungated tap see the clock at about
+       2.1 ns while all other flops see it at about 3.4 ns, a block-wide
+       skew of 1.3 ns against the 0.8 ns limit.
+     - high
+     - No flop on an ungated tap. Each enable register sits beside its
+       gate on a leaf of the top's balanced tree, and the gating check
+       keeps about 5 ns of slack after the 1.3 ns below the gate.
+     - Flat timing, skew per region at both corners; gating slack in the
+       sign-off timing check, func mode
+   * - R3
+     - The tmu_clk gate's enable came from a core register through a
+       single tmu flop. A write at the wrong phase can leave it
+       metastable and cut a pulse to the write pointer and SRAM port A.
+     - high
+     - A two-flop synchroniser on ungated tmu_clk drives the gate enable.
+       Capture enable and disable act two to three tmu cycles after the
+       write.
+     - Sign-off crossings check; capture (enable and disable while
+       results arrive)
+   * - R4
+     - A deskew of 8192 fine units gives every edge W = 8. At two edges
+       per cycle the window then needs 18 entries against 16, delivers
+       1.78 edges per cycle and drops one edge in nine.
+     - medium
+     - The specification states 2(W + 1) <= EPC_WINDOW_DEPTH as the
+       full-rate limit. The workload runs at the largest W that the depth
+       sustains.
+     - workload (FIGURE edges_per_pin_cycle); window (overflow beyond the
+       limit)
+   * - R5
+     - The core reset port is sampled high at edge k and the synchroniser
+       releases after edge k + 1, so a request at k or k + 1 is lost. A
+       lost read shifts every later response onto the wrong read. The tmu
+       reset drops measurements the same way.
+     - medium
+     - The interface document gives the first accepted edge, e2, for
+       ``req_`` and for ``meas_``.
+     - core_reset and tmu_reset (access at e1 ignored, at e2 accepted)
+   * - R6
+     - The plan registered every pin input at the partition's south edge
+       and also placed the address registers in the band between the
+       stacked SRAMs, at least 119 um further north. Both cannot hold
+       without a stage that would make L = 12.
+     - medium
+     - The address-forming inputs are registered in the SRAM register
+       band, and the partition's input budget covers the route.
+     - Placed timing of epc_pin; the bench's latency assertion (L = 11)
+   * - R7
+     - The capture SRAM's port A and port B pins interleave along the
+       whole 702.8 um pin edge, so separate register areas for the two
+       ports cannot be built, and pin 3's request ports had only about
+       47 um of south edge beside the SRAM.
+     - medium
+     - One register band along the SRAM pin edge for both ports, both
+       local trees rooted at its middle, and pin 3's request ports west
+       of the SRAM.
+     - Floorplan check script in CI; placed timing of the capture path
+   * - R8
+     - The partitions hold only about two thirds of the flops. With T1 to
+       T3 and the response queue ungated, about 82% of core_clk flops are
+       gated against the 90% target, and the ungated flops take 8 to 10
+       points of the 15% idle budget.
+     - medium
+     - T1 to T3 are gated on req_valid and the stage valids, and the
+       response queue words on their write enables.
+     - Gated-share script on each netlist; idle ratio script
+   * - R9
+     - At the top each partition is a macro whose clk pin is about 1.0 ns
+       earlier than its registers. The vern ports are timed from that pin,
+       so the port registers would appear 1.0 ns from the mean against
+       the 0.5 ns that the clocks check allows with macros.
+     - medium
+     - The top lists the four partition clk pins as timing offsets with
+       that reason, and flat timing gives the true arrival at the vernier
+       registers.
+     - First full sign-off run of epc_top; flat timing of the vernier
+       registers at both corners
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A core reset that falls just before a clock edge clears the
+       registers that drive the segment SRAMs' address and controls
+       between edges, and can catch a regional gate's latch closing, so
+       a stored segment entry can be overwritten. The user then enables
+       the pin again without reloading the table and the edges of that
+       segment are misplaced. Simulation of the RTL does not show it.
+     - high
+     - Registers that drive an SRAM input or a clock-gate enable, and the
+       registers that feed them, have no asynchronous clear. They are
+       cleared at a clock edge, so a reset never changes an SRAM pin or a
+       gate enable between edges. In shift mode the segment SRAMs are
+       deselected.
+     - core_reset (tables read back after a reset in mid-traffic); a
+       netlist check that no SRAM input or gate enable is reached from a
+       flop with an asynchronous clear
+   * - S2
+     - The user disables capture with 40 results stored and then pops
+       them. The capture path's core_clk gate has closed, so the pops
+       cannot move the read pointer. A pop just before the disable loses
+       its clock mid-read, and a result taken on the last tmu edge gets no
+       edge for its SRAM write.
+     - high
+     - A disable stops only new results. The tmu_clk gate stays open
+       until the last write, and the core_clk gate until the buffer is
+       empty and no write or pointer crossing is pending. Reads while the
+       gate is closed are answered from ungated logic.
+     - capture (pops after a disable return the stored results)
+   * - S3
+     - A result that arrives at a full capture buffer was not defined.
+       Dropping it and overwriting the oldest give different pops, and no
+       status bit tells software that a result is missing.
+     - medium
+     - The result is dropped, stored results are kept, and a sticky
+       capture_overflow bit, readable on core_clk, is set. Full is decided
+       on the write side from the synchronised read pointer.
+     - capture (fill to 256, one more, first pop returns result 1)
+   * - S4
+     - Three edges of one pin fall due in one cycle, with fine codes 900,
+       100 and 500 from the oldest to the newest request. "A third due
+       edge is dropped" can drop the largest code or the newest edge, and
+       the collision count is 1 either way.
+     - medium
+     - The two oldest due edges survive, the older request first and then
+       the lower slot, and are then sorted by fine code. Every other due
+       edge is dropped and counted.
+     - window (three and more edges due in one cycle, replayed from the
+       model)

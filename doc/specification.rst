@@ -1,0 +1,368 @@
+Tonga-EPC specification
+=======================
+
+Tonga-EPC is the edge-placement calibration block of the tester timing
+ASIC. It serves four tester pins. In every core cycle it takes up to two
+programmed edges per pin, corrects each delay code through a calibrated
+segment table, adds the pin's deskew and the tester cycle's start, and
+hands each pin's vernier delay line up to two 10-bit fine codes per cycle
+in time order. The chip carries two such blocks for eight channels. The
+block is built in IHP SG13G2 and runs at 137.5 MHz (7.27 ns).
+
+The ports, registers and cycle timing that you see from outside are in
+the interface document (Tonga-EPC interface). This document describes how
+the block is built: its levels, pipeline, clocks, floorplan, power grid
+and test structures, with the budgets behind them.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Contents
+     - Cells (estimate)
+     - SRAMs
+   * - epc_pin
+     - One pin: segment lookup, interpolation, deskew, reorder window,
+       vernier registers
+     - 15,000
+     - 2 x RM_IHPSG13_1P_256x32_c2_bm_bist
+   * - epc_top
+     - Request registers, time-set table, period accumulator,
+       configuration decoder, response queue, capture buffer, clock
+       trunk, and four epc_pin instances u_pin0 to u_pin3 (west to east)
+     - 11,000 of its own
+     - 1 x RM_IHPSG13_2P_256x32_c2_bm_bist
+
+epc_pin is hardened once and placed four times, unrotated. It has no
+parameter override, so the four copies are identical, and everything
+that differs between pins reaches a pin through its ports or through
+configuration. The reorder window depth EPC_WINDOW_DEPTH is set in the
+package epc_pkg.
+
+Data path
+---------
+
+A request enters on the south edge and passes three stages in the top
+before the pin's own pipeline. The table gives each stage's work and the
+cycle at whose end its registers load, for a request on ``req_`` in cycle
+r.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Level
+     - Loads at end of
+     - Work
+   * - T1
+     - top
+     - r
+     - Request registers at the south edge, pin p's fields under partition p
+   * - T2
+     - top
+     - r + 1
+     - Time-set read (32 to 1), configuration decode, top register access
+   * - T3
+     - top
+     - r + 2
+     - Phase update and spacing check, pin forwarding mask, registers that drive the pins
+   * - T4
+     - pin
+     - r + 3
+     - Input registers, the address-forming bits in the SRAM register band
+   * - T5
+     - pin
+     - r + 4
+     - Both SRAMs read, addressed straight from T4's registers
+   * - T6
+     - pin
+     - r + 5
+     - Read data registered at the SRAM pins
+   * - T7
+     - pin
+     - r + 6
+     - Slope times residual code, reduced to carry-save form
+   * - T8
+     - pin
+     - r + 7
+     - Offset, deskew and cycle start added, carry-propagate add, rounding, W and fine code
+   * - T9
+     - pin
+     - r + 8
+     - Window insert
+   * - T10
+     - pin
+     - r + 9 + W
+     - Window issue, slot order by fine code
+   * - T11
+     - pin
+     - r + 10 + W
+     - Vernier registers at the north edge
+
+The fixed latency L is 11. The plan keeps two further stages in reserve
+for repeater registers, so that L never exceeds 13, the figure that the
+sequencer schedules its compare strobes against.
+
+Arithmetic
+~~~~~~~~~~
+
+The fine unit is 1/1024 of the core period (7.10 ps). A segment entry
+holds an 18-bit offset in fine units and a 14-bit slope with 13 fraction
+bits, so a slope of 8192 is one fine unit per code step. The segment
+covers the 8192 codes that share code[15:13]. The corrected time is held
+in 1/64 fine units, the resolution of the 16-bit phase:
+
+``T = 64 * offset + 64 * deskew + phase + floor(slope * code[12:0] / 128)``
+
+The product is cut to six fraction bits before the sum, and the sum is
+rounded once, half up, to ``F = floor((T + 32) / 64)``. The largest F is
+262,143 + 16,382 + 16,383 + 1,023 = 295,931, so W = F[18:10] is at most
+288 and fits nine bits. T fits 25 bits.
+
+The multiplier is 14 by 13 bits. T7 reduces its partial products,
+together with the offset, the phase and the rounding constant, to two
+vectors. T8 adds the deskew, which must be read at T8 to keep the order
+of deskew writes, and resolves the sum in one carry-propagate adder, so
+neither stage holds more than one long carry chain.
+
+Reorder window
+~~~~~~~~~~~~~~
+
+The window holds EPC_WINDOW_DEPTH corrected edges per pin. Each entry
+keeps the fine code, the type, the cycle in which the edge falls due
+(nine bits of a cycle count shared by the window) and its age relative
+to the other entries. Entries are allocated from a free list, so any free
+entry can take a new edge, and an age matrix decides which edges survive
+when more than two fall due together. The due flags for the next cycle
+are computed by comparing the stored due cycles with the shared count and
+are registered, so issue selection starts from registers. Because an
+entry's contents never change while it waits, each entry sits behind its
+own clock gate, which opens only when the entry is written.
+
+An edge holds its entry for W + 1 cycles, and a pin receives at most two
+edges per cycle, so the window sustains full rate only while
+
+``2 (W + 1) <= EPC_WINDOW_DEPTH``
+
+The plan set the depth at 16, which gives W up to 7. After the first
+synthesis the depth was raised to 24, the top of the allowed range 8 to
+24, because the partition came out far below its estimate of 15,000
+cells (see the sizing section). At depth 24 the limit is W = 11, which
+covers an offset, deskew and cycle start that add up to about eleven
+periods. The interface document gives
+the drop rules for the two ways of exceeding it.
+
+Period accumulator
+~~~~~~~~~~~~~~~~~~
+
+The time-set table has 32 entries of rate class (2 bits), whole cycles
+(8 bits) and fraction (16 bits). T2 reads the entry that the request
+names. T3 takes the phase as the request's cycle start, adds the
+fraction modulo 65536, and compares the cycles since the last edge
+request against the whole cycles plus the carry of the previous request.
+The phase register, its adder and the pattern-start clear form one of
+the three loops that bind the clock. The cycle start is registered in T3
+and broadcast to all four pins, which take it into their T4 registers.
+
+Configuration path
+~~~~~~~~~~~~~~~~~~
+
+Configuration packets travel in their own request slot. Each register is
+written at the stage where requests read it, so a write acts on every
+later request and on no earlier one: the time-set table and top
+registers at T2, pin enables at the forwarding mask, segment SRAMs at T5
+and deskews at T8. A segment access uses both SRAMs of the pin in a
+cycle that carries no edge, so it can never collide with an edge lookup.
+Every read returns at the same stage, so responses leave in request
+order through a 16-word queue, and a read beyond 16 outstanding is
+dropped.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source and entry
+     - Drives
+   * - core_clk
+     - 7.27 ns
+     - Chip clock pad, southwest corner
+     - Everything but the capture write side
+   * - tmu_clk
+     - 20 ns
+     - Time-measurement unit, east edge, asynchronous
+     - Capture input registers, write pointer, SRAM port A
+   * - scan_clk
+     - 40 ns
+     - Test pad, southwest corner
+     - Every scan flop, in shift mode only
+
+Setup uncertainty is 0.22 ns on core_clk and scan_clk and 0.6 ns on
+tmu_clk. Hold uncertainty is 0.05 ns on all three. The modes are func
+(test_mode = 0, scan_en = 0) and shift (test_mode = 1, scan_en = 1). A
+clock multiplexer at each root selects scan_clk when test_mode is 1, and
+the tmu root then takes the core trunk's capture tap, so one scan clock
+reaches every flop. core_clk and tmu_clk are never timed against each
+other. Every crossing is a two-flop synchroniser or a Gray-coded pointer,
+bounded by a maximum delay of one destination period.
+
+Both resets are asserted asynchronously and released through a two-flop
+synchroniser in their own domain. Registers that drive an SRAM input or
+a clock-gate enable are the exception: they have no asynchronous clear
+and are cleared at a clock edge, so that a reset never changes an SRAM
+pin or opens a gate between edges. Each reset also reaches the other
+domain's capture pointers through a synchroniser, so either reset
+empties the capture buffer.
+
+SRAM read budget
+~~~~~~~~~~~~~~~~
+
+The single-port SRAM's clock-to-output is 5.13 to 5.43 ns at the slow
+corner, about 5.70 ns with the 5% late derate. Less 0.22 ns of
+uncertainty and the capture flop's setup, about 1.1 ns remains for the
+wire from the SRAM pins to the T6 registers, so they sit in the register
+band at the pins and take the data with no logic between. The address
+side has over 3 ns of slack, so an SRAM's clock may lead its T6 registers
+by up to 0.3 ns. The two-port capture SRAM leaves about 0.9 ns on the
+same terms.
+
+Clock structure
+---------------
+
+The core root sits at the southwest corner: the core_clk port, the test
+multiplexer, then the trunk. The trunk runs east along the south strip
+to the block's centre and branches there as a balanced H: from the
+centre to x = W/4 and x = 3W/4, then to the four partition taps at the
+middle of each partition's south edge. All four branches have the same
+buffers and wire lengths, so pin 0, nearest the pad, gets no shortcut
+and the four taps track each other at every corner. The trunk is routed
+on Metal4 and Metal5 at double width and spacing.
+
+Each partition has a regional gate (sg13g2_slgcp_1) at its tap, just
+south of its clk pin. The capture path has one gate on core_clk at its
+tap and one on tmu_clk after the tmu root. The enable register of each
+core_clk gate sits beside the gate on a leaf of the top's balanced tree,
+not on the ungated tap, so no flop runs 1.3 ns ahead of the others. The
+tmu_clk gate's enable is a two-flop synchroniser on ungated tmu_clk.
+Every gate's test enable is scan_en.
+
+The top's own registers hang on local trees from the same taps and are
+built to the partitions' latency (tap, gate and partition tree) within
+0.2 ns. Registers with a common enable sit behind clock-gate wrappers in
+the RTL: window entries, time-set rows, configuration and status
+registers, capture registers, the request registers T1 to T3 and the
+response queue words.
+
+.. list-table:: Insertion budget at the slow corner
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - Limit
+   * - Root and test multiplexer
+     - 0.3 ns
+     -
+   * - Trunk to centre
+     - 1.0 ns
+     -
+   * - H branches
+     - 0.8 ns
+     -
+   * - Regional gate
+     - 0.3 ns
+     -
+   * - Partition tree
+     - 1.0 ns
+     -
+   * - Insertion, port to any flop or SRAM
+     - 3.4 ns
+     - 4.6 ns
+   * - Skew block-wide
+     - 0.6 ns
+     - 0.8 ns
+   * - Skew across the vernier registers of all pins
+     - 0.2 ns
+     - 0.5 ns
+
+Each pin's vernier registers sit on one leaf group of an identical
+partition layout, so their spread across pins comes from the taps alone.
+Paths between regions whose clocks part at the centre lose about 0.25 ns
+to the 5% derates on the trunk, so such paths (cycle start to the pins,
+pin status to the top) are registered at both ends and kept within 60%
+of the period. At the top each partition is a macro whose clk pin is
+about 1.0 ns earlier than its registers, so the top lists the four clk
+pins as timing offsets with that reason, and flat timing across the
+levels gives the true arrival at the vernier registers.
+
+Floorplan
+---------
+
+The outline is a 2.5:1 rectangle. The four partitions sit in a row on
+the north edge, 20 um apart, with their vern_ pins on the block's north
+edge. The south strip below them holds the top logic and the capture
+SRAM. The top routes nothing over a partition, and signals use Metal1 to
+Metal5 only.
+
+A partition is sized for 52% utilization (cells and macros over its
+core). Its aspect is chosen so that the south strip is just tall enough
+for the top. Inside it, the two SRAMs stay unrotated because their
+supply pins run upright on Metal4 and need Metal5 straps across them. A
+partition is too narrow for the pair side by side (2 x 416.6 um), so they
+are stacked with facing pins and a shared register band in the southern
+half, which holds both slots' address and read-data registers. The slot
+datapaths lie north of the pair, and the window and vernier registers
+fill the northern half.
+
+In the south strip, from west to east, lie the clock root, the reset
+synchronisers and the scan ports; under each partition its request
+registers, delay stages, regional gate and tap; at the centre the
+time-set table, accumulator, configuration decoder and response queue;
+and at the east end the capture SRAM (702.8 x 137.0 um) on the south
+edge with its pins facing north. Its two ports' pins interleave along the
+whole pin edge, so one register band along that edge holds both ports'
+registers, and the tmu_clk and core_clk local trees are rooted at the
+middle of the band, where both clock pins are. Pin 3's request ports and
+registers take the south edge west of the SRAM.
+
+Power grid
+----------
+
+epc_pin builds its grid on Metal5 (horizontal, also across the SRAMs)
+and TopMetal1 (vertical, its supply pins). epc_top uses TopMetal1 in the
+strip and channels and TopMetal2 across the whole block, where its
+supply pins are, and TopMetal2 joins the partitions' TopMetal1 pins. The
+drops of the two levels add, so the 3% static IR-drop limit is shared as
+1.5% per level.
+
+Test
+----
+
+Flops are mux-D scan flops (sg13g2_sdfrbpq_1), swapped in after the
+floorplan and stitched by location after a first global placement.
+Chains hold at most 600 flops. Each partition has four chains and its
+own chain ports, and the top has six. A chain that passes between clock
+trees carries a lockup latch (sg13g2_dllrq_1), and no chain ends on a
+synchroniser's first stage. The SRAMs' BIST inputs are tied inactive,
+A_DLY and B_DLY are tied to 1 and the bit masks to all ones. In shift
+mode the segment SRAMs are deselected.
+
+Verification
+------------
+
+A Python model of the whole block at its ports is the reference for
+this specification. The self-checking SystemVerilog testbench sits at
+epc_top and is written from the specification. It replays cases that
+the model generates and adds directed runs for resets, enables, the
+capture buffer and the response stream. epc_pin is tested where it
+stands, through the instance u_pin0, and all four copies are checked.
+The run named workload sends a request every cycle with two edges for
+every pin and prints ``FIGURE edges_per_pin_cycle``, the vernier edges
+over its sustained window divided by four times the window's cycles. The
+run named idle stops patterns and disables every pin, and gives the
+activity for the idle power figure.

@@ -1,0 +1,244 @@
+// Pin reorder window
+module epc_pin_window
+  import epc_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic [1:0]             insert_valid,
+  input  logic [TYPE_WIDTH-1:0]  insert_type [2],
+  input  logic [FINE_WIDTH-1:0]  insert_fine [2],
+  input  logic [WHOLE_WIDTH-1:0] insert_whole [2],
+  output logic [1:0]             issue_valid,
+  output logic [TYPE_WIDTH-1:0]  issue_type [2],
+  output logic [FINE_WIDTH-1:0]  issue_fine [2],
+  output logic [4:0]             collisions,
+  output logic [1:0]             overflows,
+  output logic                   busy
+);
+
+  localparam int DEPTH = EPC_WINDOW_DEPTH;
+  localparam int PAIR_COUNT = DEPTH * (DEPTH - 1) / 2;
+
+  // position of the age bit of entries low < high
+  function automatic int pair_index(input int low, input int high);
+    return low * DEPTH - low * (low + 1) / 2 + high - low - 1;
+  endfunction
+
+  logic [WHOLE_WIDTH-1:0] time_next;
+  logic [DEPTH-1:0]       occupied;
+  logic [DEPTH-1:0]       due;
+  logic [TYPE_WIDTH-1:0]  entry_type [DEPTH];
+  logic [FINE_WIDTH-1:0]  entry_fine [DEPTH];
+  logic [WHOLE_WIDTH-1:0] entry_target [DEPTH];
+  logic [PAIR_COUNT-1:0]  low_is_older;
+  logic [DEPTH-1:0]       older_than [DEPTH];
+
+  logic [DEPTH-1:0]       free;
+  logic [DEPTH-1:0]       first_free;
+  logic [DEPTH-1:0]       other_free;
+  logic [DEPTH-1:0]       second_free;
+  logic [DEPTH-1:0]       insert_slot0;
+  logic [DEPTH-1:0]       insert_slot1;
+  logic [DEPTH-1:0]       inserted;
+  logic [1:0]             dropped;
+  logic [WHOLE_WIDTH-1:0] insert_target [2];
+  logic [1:0]             due_next_cycle;
+  logic [DEPTH-1:0]       entry_clk;
+  logic                   age_clk;
+
+  logic [DEPTH-1:0]       first;
+  logic [DEPTH-1:0]       remaining;
+  logic [DEPTH-1:0]       second;
+  logic [TYPE_WIDTH-1:0]  first_type;
+  logic [FINE_WIDTH-1:0]  first_fine;
+  logic [TYPE_WIDTH-1:0]  second_type;
+  logic [FINE_WIDTH-1:0]  second_fine;
+  logic [4:0]             due_count;
+
+  // The time base holds the number of the next cycle. Each entry keeps the number of the
+  // cycle in which it falls due, and the compare loads its due flag a cycle ahead, so
+  // issue selection starts from registers. The 9-bit count wraps after 512 cycles, which
+  // is more than the longest hold of 289.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      time_next <= '0;
+    end else begin
+      time_next <= time_next + 1'b1;
+    end
+  end
+
+  // Take the two lowest free entries, slot 0 first
+  assign free = ~occupied | due;
+  assign first_free = free & (~free + 1'b1);
+  assign other_free = free & ~first_free;
+  assign second_free = other_free & (~other_free + 1'b1);
+  assign insert_slot0 = insert_valid[0] ? first_free : '0;
+  assign insert_slot1 = insert_valid[1] ? (insert_valid[0] ? second_free : first_free) : '0;
+  assign inserted = insert_slot0 | insert_slot1;
+  assign dropped[0] = insert_valid[0] & ~|free;
+  assign dropped[1] = insert_valid[1] & (insert_valid[0] ? ~|other_free : ~|free);
+
+  // Compute due times
+  for (genvar slot = 0; slot < 2; slot++) begin : g_insert
+    assign insert_target[slot] = time_next + insert_whole[slot];
+    assign due_next_cycle[slot] = insert_whole[slot] == '0;
+  end
+
+  // Occupancy and due flags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      occupied <= '0;
+      due <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        occupied[i] <= inserted[i] | (occupied[i] & ~due[i]);
+        if (insert_slot0[i]) begin
+          due[i] <= due_next_cycle[0];
+        end else if (insert_slot1[i]) begin
+          due[i] <= due_next_cycle[1];
+        end else begin
+          due[i] <= occupied[i] & ~due[i] & (entry_target[i] == time_next);
+        end
+      end
+    end
+  end
+
+  // Window entries, clocked only on insert
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic [TYPE_WIDTH-1:0]  stored_type;
+    logic [FINE_WIDTH-1:0]  stored_fine;
+    logic [WHOLE_WIDTH-1:0] stored_target;
+
+    epc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (inserted[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        stored_type <= '0;
+        stored_fine <= '0;
+        stored_target <= '0;
+      end else if (insert_slot1[i]) begin
+        stored_type <= insert_type[1];
+        stored_fine <= insert_fine[1];
+        stored_target <= insert_target[1];
+      end else begin
+        stored_type <= insert_type[0];
+        stored_fine <= insert_fine[0];
+        stored_target <= insert_target[0];
+      end
+    end
+
+    assign entry_type[i] = stored_type;
+    assign entry_fine[i] = stored_fine;
+    assign entry_target[i] = stored_target;
+  end
+
+  // Age matrix, clocked only on insert
+  epc_clock_gate u_age_gate (
+    .clk         (clk),
+    .enable      (|inserted),
+    .test_enable (scan_en),
+    .gated_clk   (age_clk)
+  );
+
+  // A new edge is younger than every held edge, and slot 0 of a request is older
+  // than slot 1. Bits of free entries are rewritten when the entry is taken again.
+  always_ff @(posedge age_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_is_older <= '0;
+    end else begin
+      for (int low = 0; low < DEPTH - 1; low++) begin
+        for (int high = low + 1; high < DEPTH; high++) begin
+          if (inserted[low] && inserted[high]) begin
+            low_is_older[pair_index(low, high)] <= insert_slot0[low];
+          end else if (inserted[high]) begin
+            low_is_older[pair_index(low, high)] <= 1'b1;
+          end else if (inserted[low]) begin
+            low_is_older[pair_index(low, high)] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Expand the age bits to one row of older entries each
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      for (int j = 0; j < DEPTH; j++) begin
+        if (j < i) begin
+          older_than[i][j] = low_is_older[pair_index(j, i)];
+        end else if (j > i) begin
+          older_than[i][j] = ~low_is_older[pair_index(i, j)];
+        end else begin
+          older_than[i][j] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Pick the oldest due edge, then the oldest of the rest
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      first[i] = due[i] & ~|(due & older_than[i]);
+    end
+    remaining = due & ~first;
+    for (int i = 0; i < DEPTH; i++) begin
+      second[i] = remaining[i] & ~|(remaining & older_than[i]);
+    end
+  end
+
+  // Read the chosen entries
+  always_comb begin
+    first_type = '0;
+    first_fine = '0;
+    second_type = '0;
+    second_fine = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      first_type = first_type | (entry_type[i] & {TYPE_WIDTH{first[i]}});
+      first_fine = first_fine | (entry_fine[i] & {FINE_WIDTH{first[i]}});
+      second_type = second_type | (entry_type[i] & {TYPE_WIDTH{second[i]}});
+      second_fine = second_fine | (entry_fine[i] & {FINE_WIDTH{second[i]}});
+    end
+  end
+
+  // Count the due edges
+  always_comb begin
+    due_count = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      due_count = due_count + 5'(due[i]);
+    end
+  end
+
+  // T10 issue registers in age order, and drop counts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_valid <= '0;
+      issue_type[0] <= '0;
+      issue_type[1] <= '0;
+      issue_fine[0] <= '0;
+      issue_fine[1] <= '0;
+      collisions <= '0;
+      overflows <= '0;
+    end else begin
+      issue_valid <= {|remaining, |due};
+      issue_type[0] <= first_type;
+      issue_type[1] <= second_type;
+      issue_fine[0] <= first_fine;
+      issue_fine[1] <= second_fine;
+      collisions <= (due_count > 5'd2) ? due_count - 5'd2 : 5'd0;
+      overflows <= {1'b0, dropped[0]} + {1'b0, dropped[1]};
+    end
+  end
+
+  assign busy = |occupied | |issue_valid;
+
+  // Check that at most one entry is chosen for each issue slot
+  first_one_hot: assert property (@(posedge clk) disable iff (!rst_n) (first & (first - 1'b1)) == '0);
+  second_one_hot: assert property (@(posedge clk) disable iff (!rst_n) (second & (second - 1'b1)) == '0);
+
+endmodule
