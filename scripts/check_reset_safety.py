@@ -3,8 +3,9 @@
 """Checks a gate-level netlist for registers with an asynchronous clear on
 the paths into SRAM inputs and clock-gate enables.
 
-A register whose output reaches an SRAM input, a clock-gate enable or a
-listed partition input through logic is a first-level register. A register
+A register whose output reaches an SRAM input, the enable of a clock gate
+that clocks an SRAM, or a listed partition input through logic is a
+first-level register. A register
 that reaches the data input of a first-level register is a second-level
 register. Neither may have an asynchronous clear that is driven by
 anything but a constant, because a reset would then change an SRAM pin or
@@ -149,6 +150,8 @@ def main():
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--macro-input", action="append", default=[],
                         help="CELL/PIN_PREFIX of a hardened block input that feeds its SRAMs")
+    parser.add_argument("--macro-clock", action="append", default=[],
+                        help="CELL/PIN of a hardened block clock that reaches its SRAMs")
     arguments = parser.parse_args()
 
     print(f"reading Liberty: {len(arguments.lib)} files")
@@ -163,6 +166,7 @@ def main():
 
     # index drivers and loads by net bit
     driver = {}
+    loads = defaultdict(list)
     inputs_of = {}
     cell_of = {}
     for cell, name, connections in instances:
@@ -186,6 +190,8 @@ def main():
                     driver[bit] = (name, pin)
             else:
                 inputs_of[name][pin] = bits
+                for bit in bits:
+                    loads[bit].append((name, pin))
     alias = {}
     for left, right in assigns:
         for target, source in zip(net_bits(left, widths), net_bits(right, widths)):
@@ -224,6 +230,30 @@ def main():
                 stack.extend(source_of(bit) for bit in pin_bits)
         return found
 
+    macro_clocks = {tuple(rule.split("/", 1)) for rule in arguments.macro_clock}
+
+    def clocks_sram(gate):
+        """Whether a gate's output reaches an SRAM clock through buffers or gates."""
+        stack = list(inputs_of_output(gate))
+        visited = set()
+        while stack:
+            bit = stack.pop()
+            if bit in visited:
+                continue
+            visited.add(bit)
+            for name, pin in loads[bit] + [load for target, source in alias.items() if source == bit for load in loads[target]]:
+                cell = cell_of[name]
+                if cell.startswith(SRAM_PREFIX) and pin in CLOCK_PINS:
+                    return True
+                if (cell, pin) in macro_clocks:
+                    return True
+                if cell in GATE_CELLS and pin == "CLK" or re.match(r"sg13g2_(buf|inv|clkbuf|clkinv|mux2)", cell):
+                    stack.extend(inputs_of_output(name))
+        return False
+
+    def inputs_of_output(name):
+        return [bit for bit, (driving, _) in driver.items() if driving == name]
+
     def data_bits(name):
         bits = []
         for pin, pin_bits in inputs_of[name].items():
@@ -240,7 +270,7 @@ def main():
                 if pin in CLOCK_PINS:
                     continue
                 sinks.append((f"{name}/{pin}", bits))
-        elif cell in GATE_CELLS:
+        elif cell in GATE_CELLS and clocks_sram(name):
             sinks.append((f"{name}/GATE", inputs_of[name].get("GATE", [])))
         for rule in arguments.macro_input:
             macro, prefix = rule.split("/", 1)
