@@ -1,0 +1,25 @@
+# Tool commands
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# Name each tool once
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= /usr/local/bin/laypnr
+SIM_EXE ?= poppy
+EQ_EXE ?= eqcheck
+
+# Synthesize level $(1) into folder $(2), timing epc_pin by view $(3) where given
+synth_command = $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl $(1) $(2) $(3)
+
+# Write the equivalence job of level $(1) for netlist $(2) into folder $(4)
+# $(3) is the folder of synthesis stages, $(5) further words such as --scan.
+eq_job_command = python3 $(TOOLS_DIR)/eq_job.py --level $(1) --netlist $(2) \
+	$(if $(3),--stages $(3)) --work $(4) $(5)
+
+# Run the job of folder $(1), which passes only with exit status 0
+eq_command = cd $(1) && $(EQ_EXE) --config job.yaml
+
+# Cells without function in a placed netlist
+EQ_PHYSICAL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 \
+	sg13g2_decap_4 sg13g2_decap_8 sg13g2_antennanp
+eq_placed_words = --scan $(foreach cell,$(EQ_PHYSICAL_CELLS),--ignore $(cell))
