@@ -79,6 +79,7 @@ module epc_pin
   logic                    window_busy;
   logic                    swap;
   logic                    busy;
+  logic                    busy_q;
   logic                    scan_in_unused;
 
   // Chains are stitched after synthesis
@@ -291,13 +292,17 @@ module epc_pin
               | t7_read_segment | t7_read_deskew | t7_write_deskew
               | t8_read_valid | |datapath_busy | window_busy;
 
+  // Keep the register cleared by reset and invert at the port, since the
+  // library has no flop that sets on reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_idle <= 1'b1;
+      busy_q <= 1'b0;
     end else begin
-      out_idle <= ~busy;
+      busy_q <= busy;
     end
   end
+
+  assign out_idle = ~busy_q;
 
   // Check that a request is either an edge request or a configuration packet
   single_request: assert property (@(posedge clk) disable iff (!rst_n) !(in_cfg_valid && |in_edge_valid));

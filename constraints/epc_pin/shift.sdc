@@ -1,0 +1,43 @@
+# Pin partition, scan shift mode
+
+# Define the clock
+# The top's root multiplexers put scan_clk on clk in test mode.
+create_clock -name scan_clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.22 [get_clocks scan_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
+
+# Hold the test controls
+# Shift: test_mode and scan_en stay high, which opens every clock gate.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Apply the derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Set drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.010 [get_ports vern_*]
+set_load 0.020 [get_ports {out_* scan_out*}]
+
+# Count budgets from the mean arrival
+source /opt/signoff/sdc.tcl
+set scan [at_mean_arrival scan_clk]
+
+# Budget the scan ports
+set_input_delay {*}$scan -max 10.0 [get_ports scan_in*]
+set_input_delay {*}$scan -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$scan -max 10.0 [get_ports scan_out*]
+set_output_delay {*}$scan -min 0.0 [get_ports scan_out*]
+
+# Budget the other ports
+# The tester holds them still during shift. They take the scan ports' budget so that
+# every path of the mode stays timed.
+set other_inputs [get_ports {rst_n in_*}]
+set other_outputs [get_ports {out_* vern_*}]
+set_input_delay {*}$scan -max 10.0 $other_inputs
+set_input_delay {*}$scan -min 0.0 $other_inputs
+set_output_delay {*}$scan -max 10.0 $other_outputs
+set_output_delay {*}$scan -min 0.0 $other_outputs
