@@ -1,0 +1,133 @@
+# Pin partition targets
+
+PIN_BUILD = $(abspath build/pin)
+PIN_RESULTS = $(PIN_BUILD)/results/ihp-sg13g2/epc_pin/base
+PIN_REPORTS = $(PIN_BUILD)/reports/ihp-sg13g2/epc_pin/base
+PIN_FLOORPLAN = $(PIN_BUILD)/floorplan/epc_pin.mk
+PIN_FLOW_SDC = $(PIN_BUILD)/flow/epc_pin.sdc
+EPC_PIN_NETLIST ?= build/synth/epc_pin/epc_pin.v
+EPC_PIN_SDC ?= constraints/epc_pin/func.sdc
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_LEF_DIR = $(SRAM_DIR)/lef
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+PLATFORM_LEF_DIR = $(PLATFORM_DIR)/lef
+PIN_LEFS = $(PLATFORM_LEF_DIR)/sg13g2_tech.lef $(PLATFORM_LEF_DIR)/sg13g2_stdcell.lef \
+	$(SRAM_LEF_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+pin_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$(2).lib
+PIN_TIMING = $(PIN_BUILD)/timing/place
+PIN_VIEW_DIR = $(PIN_BUILD)/views
+PIN_PICTURE = $(PIN_BUILD)/epc_pin_placed.png
+PIN_CONFIG = flow/epc_pin/config.mk
+
+PNR_TIMING_BREAKDOWN ?= $(wildcard tools/pnr_failing_paths.tcl)
+
+PIN_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
+	OPENROAD_EXE=$(PNR_EXE) \
+	DESIGN_CONFIG=$(abspath $(PIN_CONFIG)) \
+	WORK_HOME=$(PIN_BUILD) \
+	EPC_PIN_NETLIST=$(abspath $(EPC_PIN_NETLIST)) \
+	EPC_PIN_SDC=$(PIN_FLOW_SDC) \
+	EPC_PIN_FLOORPLAN=$(PIN_FLOORPLAN) \
+	NUM_CORES=4
+
+.PHONY: pin-tools pin-outline pin-synth pin-floorplan pin-place pin-timing pin-def pin-picture pin-check pin-views pin-clean
+
+# Stop early without the place-and-route program, which the tools make include names
+pin-tools:
+	@test -n "$(PNR_EXE)" || (echo "PNR_EXE is not set"; false)
+
+# Compute the outline from the netlist
+# The top's own area is the plan's estimate here, not its netlist: the top is
+# synthesized against this partition's views, so it comes later in a clean build.
+$(PIN_FLOORPLAN): $(EPC_PIN_NETLIST) floorplan/epc_pin_floorplan.py
+	python3 floorplan/epc_pin_floorplan.py --netlist $(EPC_PIN_NETLIST) \
+	  --cell-lef $(PLATFORM_LEF_DIR)/sg13g2_stdcell.lef \
+	  --sram-lef $(SRAM_LEF_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(SRAM_LEF_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+	  --output $@
+
+pin-outline: $(PIN_FLOORPLAN)
+
+# Leave scan_en and test_mode free in the flow
+# Held at 0, they let the repairs move scan inputs onto any net, which breaks
+# the chains. The sign-off modes hold them by case analysis.
+$(PIN_FLOW_SDC): $(EPC_PIN_SDC)
+	mkdir -p $(dir $@)
+	grep -v -E "set_case_analysis .*(scan_en|test_mode)" $< > $@
+
+# Take the netlist and constraints in as the flow's synthesis results
+# The flow settings read the outline at every stage, so it comes first.
+$(PIN_RESULTS)/1_synth.odb: $(EPC_PIN_NETLIST) $(PIN_FLOW_SDC) | pin-tools $(PIN_FLOORPLAN)
+	mkdir -p $(PIN_RESULTS)
+	cp $(EPC_PIN_NETLIST) $(PIN_RESULTS)/1_2_yosys.v
+	cp $(PIN_FLOW_SDC) $(PIN_RESULTS)/1_2_yosys.sdc
+	$(PIN_FLOW) do-1_synth
+
+pin-synth: $(PIN_RESULTS)/1_synth.odb
+
+# Each stage restarts from the one before it
+$(PIN_RESULTS)/2_floorplan.odb: $(PIN_RESULTS)/1_synth.odb $(PIN_FLOORPLAN) $(PIN_CONFIG) \
+    flow/epc_pin/floorplan.tcl flow/epc_pin/macros.tcl flow/epc_pin/rows.tcl flow/epc_pin/pdn.tcl \
+    flow/scripts/scan_swap.tcl flow/scripts/tracks.tcl
+	$(PIN_FLOW) do-floorplan
+
+pin-floorplan: $(PIN_RESULTS)/2_floorplan.odb
+
+$(PIN_RESULTS)/3_place.odb: $(PIN_RESULTS)/2_floorplan.odb flow/epc_pin/pins.tcl \
+    flow/scripts/pins.tcl flow/scripts/scan_stitch.tcl
+	$(PIN_FLOW) do-place
+
+pin-place: $(PIN_RESULTS)/3_place.odb $(PIN_RESULTS)/3_place.def $(PIN_TIMING)/summary.txt
+
+# Write the placed layout as DEF
+$(PIN_RESULTS)/3_place.def: $(PIN_RESULTS)/3_place.odb
+	ODB_FILE=$< DEF_FILE=$@ $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+pin-def: $(PIN_RESULTS)/3_place.def
+
+# Time the placed partition at the slow corner, and fail on a constraint that matches nothing
+$(PIN_TIMING)/summary.txt: $(PIN_RESULTS)/3_place.odb $(EPC_PIN_SDC) flow/scripts/placed_timing.tcl
+	mkdir -p $(PIN_TIMING)
+	TIMING_LEFS="$(PIN_LEFS)" TIMING_LIBS="$(call pin_libs,slow_1p08V_125C,slow_1p08V_125C)" \
+	  TIMING_ODB=$< TIMING_SDC=$(abspath $(EPC_PIN_SDC)) TIMING_REPORTS=$(PIN_TIMING) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  TIMING_MARGIN=1.5 TIMING_BREAKDOWN=$(PNR_TIMING_BREAKDOWN) NUM_CORES=4 \
+	  $(PNR_EXE) -exit flow/scripts/placed_timing.tcl > $(PIN_TIMING)/timing.log 2>&1 \
+	  || (tail -20 $(PIN_TIMING)/timing.log; false)
+	grep -E "^Timing:" $(PIN_TIMING)/timing.log
+	! grep -E "STA-[0-9]+.*(not found|does nothing)" $(PIN_TIMING)/timing.log
+	python3 flow/scripts/timing_triage.py $(PIN_TIMING) | tee $(PIN_TIMING)/triage.txt
+
+pin-timing: $(PIN_TIMING)/summary.txt
+
+# Draw the placed partition
+$(PIN_PICTURE): $(PIN_RESULTS)/3_place.def flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PIN_LEFS)" PICTURE_DEF=$< PICTURE_WIDTH=1000 PICTURE_PNG=$@ \
+	  openroad -exit flow/scripts/picture.tcl
+
+pin-picture: $(PIN_PICTURE)
+
+# Hold the placed partition to its floorplan and scan targets
+pin-check: $(PIN_RESULTS)/3_place.def
+	python3 scripts/check_floorplan.py --def $< --settings $(PIN_FLOORPLAN) --config $(PIN_CONFIG) \
+	  --stage place --lef $(PIN_LEFS)
+
+# Write the views for the top, one corner a session, slow first
+$(PIN_VIEW_DIR)/epc_pin.sdc: $(EPC_PIN_SDC)
+	mkdir -p $(PIN_VIEW_DIR)
+	grep -v set_driving_cell $< > $@
+
+pin_view = VIEW_LEFS="$(PIN_LEFS)" VIEW_LIBS="$(call pin_libs,$(2),$(3))" VIEW_ODB=$(PIN_RESULTS)/3_place.odb \
+	VIEW_SDC=$(PIN_VIEW_DIR)/epc_pin.sdc VIEW_CORNER=$(1) VIEW_DIR=$(PIN_VIEW_DIR) VIEW_ABSTRACT=$(4) \
+	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=4 $(PNR_EXE) -exit flow/scripts/write_views.tcl
+
+PIN_VIEW_FILES = $(addprefix $(PIN_VIEW_DIR)/,epc_pin_slow.lib epc_pin_fast.lib epc_pin_typ.lib epc_pin.lef)
+
+$(PIN_VIEW_FILES) &: $(PIN_RESULTS)/3_place.odb $(PIN_VIEW_DIR)/epc_pin.sdc flow/scripts/write_views.tcl
+	$(call pin_view,slow,slow_1p08V_125C,slow_1p08V_125C,1)
+	$(call pin_view,fast,fast_1p32V_m40C,fast_1p32V_m55C,0)
+	$(call pin_view,typ,typ_1p20V_25C,typ_1p20V_25C,0)
+
+pin-views: $(PIN_VIEW_FILES)
+
+# Remove every stage of the partition
+pin-clean:
+	rm -rf $(addprefix $(PIN_BUILD)/,results logs objects reports floorplan flow timing views) $(PIN_PICTURE)

@@ -1,0 +1,54 @@
+# Pin partition flow settings
+
+EPC_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export EPC_SCRIPTS = $(EPC_ROOT)/flow/scripts
+export EPC_PIN_FLOW = $(EPC_ROOT)/flow/epc_pin
+
+export DESIGN_NAME = epc_pin
+export DESIGN_NICKNAME = epc_pin
+export PLATFORM = ihp-sg13g2
+export NUM_CORES ?= 4
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(EPC_PIN_NETLIST)
+export SDC_FILE = $(EPC_PIN_SDC)
+
+# SRAM views at each corner
+SRAM_NAME = RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+
+# Floorplan
+include $(EPC_PIN_FLOORPLAN)
+export MAKE_TRACKS = $(EPC_SCRIPTS)/tracks.tcl
+export POST_FLOORPLAN_TCL = $(EPC_PIN_FLOW)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(EPC_PIN_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = $(EPC_SRAM_HALO)
+export TAPCELL_TCL = $(EPC_PIN_FLOW)/rows.tcl
+export PDN_TCL = $(EPC_PIN_FLOW)/pdn.tcl
+
+# Scan chains, stitched after the first global placement
+export SCAN_CHAINS = 4
+export SCAN_CHAIN_LIMIT = 600
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(EPC_SCRIPTS)/scan_stitch.tcl
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(EPC_PIN_FLOW)/pins.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree and repair
+# Pad hold by 0.1 ns, which the SRAM inputs need at the fast corner.
+export HOLD_SLACK_MARGIN = 0.1
