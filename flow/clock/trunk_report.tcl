@@ -1,0 +1,176 @@
+# Clock trunk plan report
+
+source $::env(EPC_CLOCK)/clock_query.tcl
+
+# Returns the latest and earliest rising arrival at a pin in ns, or dashes where the clock does not reach.
+proc clock_arrival {pin} {
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {$late eq "" || $early eq "" || abs($late) > 1e6} {
+    return {- -}
+  }
+  list [format %.3f $late] [format %.3f $early]
+}
+
+# Returns the clock arrival at a gate's output: its clock input's arrival and the gate's own delay.
+proc gate_arrival {gate_name} {
+  lassign [clock_arrival [get_pins $gate_name/CLK]] late early
+  if {$late eq "-"} {
+    return {- -}
+  }
+  set edge [get_timing_edges -from [get_pins $gate_name/CLK] -to [get_pins $gate_name/GCLK]]
+  list [format %.3f [expr {$late + [get_property $edge delay_max_rise]}]] \
+    [format %.3f [expr {$early + [get_property $edge delay_min_rise]}]]
+}
+
+# Returns the planned latency of a partition's registers, from its gate.
+# A partition view without its tree loads the gate with every register, so the
+# Planned gate delay then stands in for the gate's own.
+proc partition_latency {gate} {
+  set gate_name [get_full_name [get_cells [$gate getName]]]
+  set pin [lindex [get_lib_pins */$::floorplan(partition_master)/clk] 0]
+  if {[get_property $pin capacitance] > 0.1} {
+    set tap [lindex [clock_arrival [get_pins $gate_name/CLK]] 0]
+    return [expr {$tap + $::env(PLANNED_GATE_DELAY) + $::env(PARTITION_CLOCK_TREE)}]
+  }
+  expr {[lindex [gate_arrival $gate_name] 0] + $::env(PARTITION_CLOCK_TREE)}
+}
+
+# Returns the number of buffers and roots between a net and the core_clk port.
+proc stages_to_root {net} {
+  set count 0
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [net_driver $net]
+    if {![llength $driver]} {
+      return $count
+    }
+    lassign $driver cell pin
+    incr count
+    set master [[$cell getMaster] getName]
+    if {[string match *mux2* $master]} {
+      return $count
+    }
+    set net [pin_net $cell [expr {[string match *slgcp* $master] ? "CLK" : "A"}]]
+  }
+  return $count
+}
+
+# Returns the mean, least and greatest late arrival over the register clock pins behind nets, and their count.
+# Clock gates and buffers are followed, and lockup latches and macros are left out.
+proc register_spread {nets} {
+  set arrivals {}
+  set pending $nets
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set name [$master getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match *slgcp* $name]} {
+        lappend pending [pin_net $inst GCLK]
+      } elseif {[regexp {_(buf|inv)_} $name]} {
+        lappend pending [pin_net $inst [expr {[string match *inv* $name] ? "Y" : "X"}]]
+      } elseif {[$master isSequential] && $pin eq "CLK"} {
+        set late [lindex [clock_arrival [get_pins [get_full_name [get_cells [$inst getName]]]/CLK]] 0]
+        if {$late ne "-"} {
+          lappend arrivals $late
+        }
+      }
+    }
+  }
+  if {![llength $arrivals]} {
+    return {- - - 0}
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  list [format %.3f $mean] [format %.3f [tcl::mathfunc::min {*}$arrivals]] \
+    [format %.3f [tcl::mathfunc::max {*}$arrivals]] [llength $arrivals]
+}
+
+# Returns the nets of a tap's own roots.
+proc tap_roots {index} {
+  set nets {}
+  foreach kind {local direct} {
+    set net [[ord::get_db_block] findNet clock_${kind}_${index}_clk]
+    if {$net ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Writes the plan: taps, gates, enable registers and latency per region.
+proc write_trunk_plan {file stage partition_tree} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set out [open $file w]
+  puts $out "epc_top clock trunk plan, $stage"
+  puts $out "Latencies in ns from the core_clk port, slow corner late and fast corner early, wires as estimated at this stage."
+  puts $out "The partition's own tree is taken as $partition_tree ns at the slow corner."
+  set pin [lindex [get_lib_pins */$::floorplan(partition_master)/clk] 0]
+  set load [get_property $pin capacitance]
+  if {$load > 0.1} {
+    puts $out "The partition view has no clock tree yet (clk pin $load pF), so its registers are taken at"
+    puts $out "the tap plus the planned gate delay of $::env(PLANNED_GATE_DELAY) ns, not at the gate output shown."
+  }
+  puts $out ""
+  puts $out [format "%-8s %-18s %-50s %-18s %-18s %6s %15s %15s %8s" region tap gate "gate at" "enable at" \
+    stages "tap late/early" "gate late/early" "regs"]
+  set regions {}
+  foreach partition [instances_of $::floorplan(partition_master)] index {0 1 2 3} {
+    lappend regions [list "pin $index" [gate_of $partition clk] clock_tap_$index]
+  }
+  set sram [lindex [instances_of $::floorplan(sram_master)] 0]
+  lappend regions [list capture [gate_of $sram B_CLK] clock_tap_capture]
+  foreach region $regions {
+    lassign $region name gate tap_name
+    set tap [$block findInst $tap_name]
+    lassign [$tap getLocation] tap_x tap_y
+    lassign [$gate getLocation] gate_x gate_y
+    set register [enable_register $gate]
+    if {$register eq ""} {
+      set enable_at "not a register"
+    } else {
+      lassign [$register getLocation] x y
+      set enable_at [format "%.1f %.1f" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    set gate_name [get_full_name [get_cells [$gate getName]]]
+    set at_tap [clock_arrival [get_pins $gate_name/CLK]]
+    set at_gate [gate_arrival $gate_name]
+    set stages [stages_to_root [pin_net $gate CLK]]
+    set spread [register_spread [pin_net $gate GCLK]]
+    puts $out [format "%-8s %-18s %-50s %-18s %-18s %6d %15s %15s %8s" $name \
+      [format "%.1f %.1f" [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]] $gate_name \
+      [format "%.1f %.1f" [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]] $enable_at \
+      $stages [join $at_tap /] [join $at_gate /] [lindex $spread 3]]
+  }
+  puts $out ""
+
+  # Compare each region's own registers with its partition
+  puts $out [format "%-8s %10s %10s %26s %10s" region partition "top mean" "top least/greatest (count)" difference]
+  set capture [lindex $regions 4]
+  foreach region [lrange $regions 0 3] index {0 1 2 3} {
+    lassign $region name gate
+    set gate_name [get_full_name [get_cells [$gate getName]]]
+    set partition_late [format %.3f [partition_latency $gate]]
+    set roots [tap_roots $index]
+    if {![llength $roots]} {
+      puts $out [format "%-8s %10s %10s %26s %10s" $name $partition_late - "no own registers" -]
+      continue
+    }
+    lassign [register_spread $roots] mean least greatest count
+    set difference [expr {$mean eq "-" || $partition_late eq "-" ? "-" : [format %+.3f [expr {$mean - $partition_late}]]}]
+    puts $out [format "%-8s %10s %10s %26s %10s" $name $partition_late $mean "$least/$greatest ($count)" $difference]
+  }
+  lassign $capture name gate
+  set partition_late [format %.3f [partition_latency [gate_of [lindex [instances_of $::floorplan(partition_master)] 3] clk]]]
+  lassign [register_spread [list [pin_net $gate GCLK]]] mean least greatest count
+  set difference [expr {$mean eq "-" ? "-" : [format %+.3f [expr {$mean - $partition_late}]]}]
+  puts $out [format "%-8s %10s %10s %26s %10s" $name $partition_late $mean "$least/$greatest ($count)" $difference]
+  close $out
+  puts "Trunk plan: wrote $file"
+}

@@ -1,0 +1,62 @@
+# Top level flow settings
+
+EPC_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export EPC_SCRIPTS = $(EPC_ROOT)/flow/scripts
+export EPC_CLOCK = $(EPC_ROOT)/flow/clock
+export EPC_TOP_FLOW = $(EPC_ROOT)/flow/epc_top
+
+export DESIGN_NAME = epc_top
+export DESIGN_NICKNAME = epc_top
+export PLATFORM = ihp-sg13g2
+export NUM_CORES ?= 3
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES = $(EPC_TOP_NETLIST)
+export SDC_FILE = $(EPC_TOP_SDC)
+export EPC_TOP_SDC
+
+# Capture SRAM and partition views at each corner
+SRAM_NAME = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef $(EPC_TOP_VIEWS)/epc_pin.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib $(EPC_TOP_VIEWS)/epc_pin_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib $(EPC_TOP_VIEWS)/epc_pin_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib $(EPC_TOP_VIEWS)/epc_pin_typ.lib
+export CORNERS = slow fast
+
+# Floorplan
+include $(EPC_TOP_FLOORPLAN)
+export EPC_TOP_NUMBERS
+export MAKE_TRACKS = $(EPC_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL = $(EPC_TOP_FLOW)/route_layers.tcl
+export POST_FLOORPLAN_TCL = $(EPC_TOP_FLOW)/floorplan.tcl
+export IO_CONSTRAINTS = $(EPC_TOP_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(EPC_TOP_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = $(EPC_SRAM_HALO)
+export TAPCELL_TCL = $(EPC_TOP_FLOW)/rows.tcl
+export PDN_TCL = $(EPC_TOP_FLOW)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Placement, with the clock cells fixed before and the trunk built after
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(EPC_CLOCK)/epc_top_clock_cells.tcl
+export POST_GLOBAL_PLACE_TCL = $(EPC_TOP_FLOW)/global_place_post.tcl
+
+# Scan chains of the top's own flops, stitched after the trunk
+export SCAN_CHAINS = 6
+export SCAN_CHAIN_LIMIT = 600
+
+# Clock tree
+# The partitions' own tree is taken as 1.0 ns until their views carry it.
+export PARTITION_CLOCK_TREE ?= 1.0
+export PLANNED_GATE_DELAY
+export PRE_CTS_TCL = $(EPC_CLOCK)/epc_top_local_trees.tcl
+export POST_CTS_TCL = $(EPC_CLOCK)/epc_top_latency.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.1
