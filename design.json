@@ -83,7 +83,8 @@
   "model": "model/epc_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "epc_pin"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -212,11 +212,18 @@ reaches every flop. core_clk and tmu_clk are never timed against each
 other. Every crossing is a two-flop synchroniser or a Gray-coded pointer,
 bounded by a maximum delay of one destination period.
 
-Both resets are asserted asynchronously and released through a two-flop
-synchroniser in their own domain. Registers that drive an SRAM input or
-a clock-gate enable are the exception: they have no asynchronous clear
-and are cleared at a clock edge, so that a reset never changes an SRAM
-pin or opens a gate between edges. Each reset also reaches the other
+Both resets enter through a two-flop synchroniser in their own domain,
+which asserts at once and releases after two edges. No register that
+drives an SRAM input or a clock-gate enable, and none that feeds such a
+register, has an asynchronous clear, so a reset never changes an SRAM
+pin or a gate enable between clock edges. In the top this holds for
+every register: all of them clear at a clock edge from the synchroniser
+output or a registered copy of it, and ``rsp_valid`` is masked by the
+reset port so that it falls at once. In a partition, only the registers
+on the SRAM paths clear at an edge, and the rest clear asynchronously.
+While the core reset lasts, the regional gates are held open, so that
+the partitions' synchronous registers see edges, and they close once the
+pins report idle after the release. Each reset also reaches the other
 domain's capture pointers through a synchroniser, so either reset
 empties the capture buffer.
 

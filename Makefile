@@ -1,0 +1,63 @@
+# Tonga-EPC build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include flow/synth.mk
+include flow/epc_pin.mk
+include flow/epc_top.mk
+
+SIGNOFF_OUT := build/signoff
+
+.PHONY: help test model-test cases bench bench-pin mutants early early-pin early-top ci
+
+help:
+	@echo "make ci          the checks that CI runs"
+	@echo "make test        model and script tests"
+	@echo "make bench       testbench on the RTL through the sign-off command"
+	@echo "make synth       synthesis of both levels"
+	@echo "make pin-place   epc_pin through global placement"
+	@echo "make top-place   epc_top through global placement"
+
+# Regenerate the replay cases from the reference model
+cases:
+	python3 model/make_cases.py
+
+# Run the model and script tests
+test:
+	python3 -m pytest -q tests
+
+# Run the testbench through the sign-off command
+bench:
+	signoff run signoff/epc_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/epc_top.bench
+
+bench-pin:
+	signoff run signoff/epc_pin.toml --only lock,design,bench --out $(SIGNOFF_OUT)/epc_pin.bench
+
+mutants:
+	signoff run signoff/epc_top.toml --only mutants --out $(SIGNOFF_OUT)/epc_top.mutants
+
+# Hold each level's constraints to its limits before routing
+early: early-pin early-top
+
+early-pin: pin-place
+	signoff run signoff/epc_pin.toml --early $(PIN_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/epc_pin.early
+
+early-top: synth-top
+	signoff run signoff/epc_top.toml --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/epc_top.early
+
+ci:
+	bash scripts/ci.sh
+
+# Check that no asynchronous clear reaches an SRAM input or an SRAM clock gate
+SRAM_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+.PHONY: reset-safety-pin reset-safety-top
+
+reset-safety-pin: $(PIN_NETLIST)
+	python3 scripts/check_reset_safety.py $(PIN_NETLIST) --top epc_pin \
+	  --lib $(CELL_LIBERTY) --lib $(SRAM_LIBERTY)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+reset-safety-top: $(TOP_NETLIST)
+	python3 scripts/check_reset_safety.py $(TOP_NETLIST) --top epc_top \
+	  --lib $(CELL_LIBERTY) --lib $(SRAM_LIBERTY)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+	  --lib $(PIN_VIEW) --macro-input epc_pin/in_ --macro-clock epc_pin/clk

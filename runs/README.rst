@@ -1,0 +1,62 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack figures are
+at the slow corner (1.08 V, 125 C) with the 5% derates and the clock
+uncertainties in, from the flow's own timing at the stage reached, not
+from the sign-off command unless the row says so. Area is standard-cell
+area without the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-1
+     - epc_pin
+     - synthesis, depth 8, 16, 24
+     - +0.45, +0.26, +0.19
+     - 0
+     - not run
+     - not run
+     - not run
+     - 80,434 / 108,059 / 142,297
+     - window_depth.rst
+   * - synth-2
+     - epc_pin, epc_top
+     - synthesis
+     - +0.287, -0.556
+     - 0, -45.8
+     - not run
+     - not run
+     - not run
+     - 144,473 / 168,969
+     - window_depth.rst
+   * - place-pin-1
+     - epc_pin
+     - global placement
+     - 0 (worst +0.990)
+     - 0
+     - -0.419 (ideal clock)
+     - not run
+     - not run
+     - see record
+     - pin_place_1.rst
+   * - place-top-1
+     - epc_top
+     - global placement
+     - -5.645 (func paths +0.214)
+     - -7.957
+     - -0.501 (ideal clock)
+     - not run
+     - not run
+     - 168,969 at synthesis
+     - top_place_1.rst
