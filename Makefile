@@ -50,6 +50,8 @@ ci:
 	bash scripts/ci.sh
 
 # Check that no asynchronous clear reaches an SRAM input or an SRAM clock gate
+# Either reset empties the capture buffer, so only the segment SRAMs, which
+# keep their tables through a reset, are protected.
 SRAM_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 .PHONY: reset-safety-pin reset-safety-top
 
@@ -57,7 +59,16 @@ reset-safety-pin: $(PIN_NETLIST)
 	python3 scripts/check_reset_safety.py $(PIN_NETLIST) --top epc_pin \
 	  --lib $(CELL_LIBERTY) --lib $(SRAM_LIBERTY)/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-reset-safety-top: $(TOP_NETLIST)
+reset-safety-top: $(TOP_NETLIST) $(PIN_NETLIST)
 	python3 scripts/check_reset_safety.py $(TOP_NETLIST) --top epc_top \
 	  --lib $(CELL_LIBERTY) --lib $(SRAM_LIBERTY)/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-	  --lib $(PIN_VIEW) --macro-input epc_pin/in_ --macro-clock epc_pin/clk
+	  --ports-from $(PIN_NETLIST) --macro-input epc_pin/in_ --macro-clock epc_pin/clk \
+	  --cleared-macro RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# Write the placed partition's netlist for the equivalence check
+PIN_PLACED_NETLIST ?= $(PIN_RESULTS)/3_place.v
+
+$(PIN_RESULTS)/3_place.v: $(PIN_RESULTS)/3_place.odb flow/scripts/write_netlist.tcl
+	ODB_FILE=$< VERILOG_FILE=$@ $(PNR_EXE) -exit flow/scripts/write_netlist.tcl
+
+eq-pin-placed: $(PIN_PLACED_NETLIST)

@@ -150,12 +150,22 @@ def main():
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--macro-input", action="append", default=[],
                         help="CELL/PIN_PREFIX of a hardened block input that feeds its SRAMs")
+    parser.add_argument("--cleared-macro", action="append", default=[],
+                        help="SRAM cell whose contents every reset clears, so its pins need no protection")
+    parser.add_argument("--ports-from", action="append", default=[],
+                        help="Verilog file whose modules give the pin directions of hardened blocks")
     parser.add_argument("--macro-clock", action="append", default=[],
                         help="CELL/PIN of a hardened block clock that reaches its SRAMs")
     arguments = parser.parse_args()
 
     print(f"reading Liberty: {len(arguments.lib)} files")
     directions, sequential = read_liberty_directions(arguments.lib)
+    for path in arguments.ports_from:
+        blocks = Netlist(path)
+        for module in blocks.modules:
+            widths, ports, _, _ = blocks.parse(module)
+            directions[module] = {re.sub(r"\[.*", "", name): direction for name, direction in ports.items()}
+            print(f"pin directions of {module} from {path}: {len(ports)} ports")
     print(f"reading netlist {arguments.netlist}, top {arguments.top}")
     netlist = Netlist(arguments.netlist)
     if arguments.top not in netlist.modules:
@@ -243,7 +253,7 @@ def main():
             visited.add(bit)
             for name, pin in loads[bit] + [load for target, source in alias.items() if source == bit for load in loads[target]]:
                 cell = cell_of[name]
-                if cell.startswith(SRAM_PREFIX) and pin in CLOCK_PINS:
+                if cell.startswith(SRAM_PREFIX) and pin in CLOCK_PINS and cell not in arguments.cleared_macro:
                     return True
                 if (cell, pin) in macro_clocks:
                     return True
@@ -265,7 +275,7 @@ def main():
     # collect the protected sinks
     sinks = []
     for cell, name, _ in instances:
-        if cell.startswith(SRAM_PREFIX):
+        if cell.startswith(SRAM_PREFIX) and cell not in arguments.cleared_macro:
             for pin, bits in inputs_of[name].items():
                 if pin in CLOCK_PINS:
                     continue
@@ -287,8 +297,11 @@ def main():
     for _, bits in sinks:
         first_level |= registers_reaching(bits)
     second_level = set()
+    feeds = defaultdict(set)
     for name in first_level:
-        second_level |= registers_reaching(data_bits(name))
+        for source in registers_reaching(data_bits(name)):
+            second_level.add(source)
+            feeds[source].add(name)
     print(f"{len(first_level)} first-level and {len(second_level - first_level)} second-level registers")
 
     failures = 0
@@ -299,6 +312,8 @@ def main():
             if live:
                 level = "first" if name in first_level else "second"
                 print(f"  asynchronous clear on {level}-level register {name} ({cell_of[name]}) pin {pin} <- {live[0]}")
+                for target in sorted(feeds.get(name, ()))[:3]:
+                    print(f"    which feeds {target}")
                 failures += 1
     if failures:
         print(f"FAIL: {failures} registers with an asynchronous clear")
