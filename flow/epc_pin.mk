@@ -17,7 +17,9 @@ pin_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(SRAM_DIR)/lib/RM_IHPSG1
 PIN_TIMING = $(PIN_BUILD)/timing/place
 PIN_VIEW_DIR = $(PIN_BUILD)/views
 PIN_PICTURE = $(PIN_BUILD)/epc_pin_placed.png
+PIN_ROUTED_PICTURE = $(PIN_BUILD)/epc_pin_routed.png
 PIN_CONFIG = flow/epc_pin/config.mk
+PIN_CORES ?= 6
 
 PNR_TIMING_BREAKDOWN ?= $(wildcard tools/pnr_failing_paths.tcl)
 
@@ -28,9 +30,10 @@ PIN_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	EPC_PIN_NETLIST=$(abspath $(EPC_PIN_NETLIST)) \
 	EPC_PIN_SDC=$(PIN_FLOW_SDC) \
 	EPC_PIN_FLOORPLAN=$(PIN_FLOORPLAN) \
-	NUM_CORES=4
+	NUM_CORES=$(PIN_CORES)
 
-.PHONY: pin-tools pin-outline pin-synth pin-floorplan pin-place pin-timing pin-def pin-picture pin-check pin-views pin-clean
+.PHONY: pin-tools pin-outline pin-synth pin-floorplan pin-place pin-timing pin-def pin-picture pin-check \
+	pin-cts pin-grt pin-route pin-final pin-routed-picture pin-check-final pin-views pin-slack pin-signoff pin-clean
 
 # Stop early without the place-and-route program, which the tools make include names
 pin-tools:
@@ -78,6 +81,32 @@ $(PIN_RESULTS)/3_place.odb: $(PIN_RESULTS)/2_floorplan.odb flow/epc_pin/pins.tcl
 
 pin-place: $(PIN_RESULTS)/3_place.odb $(PIN_RESULTS)/3_place.def $(PIN_TIMING)/summary.txt
 
+# Build the clock tree, then route globally and in detail
+$(PIN_RESULTS)/4_cts.odb: $(PIN_RESULTS)/3_place.odb flow/epc_pin/cts_post.tcl flow/scripts/clock_trace.tcl \
+    flow/scripts/vernier_clock.tcl flow/scripts/sram_clock.tcl flow/scripts/clock_report.tcl
+	$(PIN_FLOW) do-cts
+
+pin-cts: $(PIN_RESULTS)/4_cts.odb
+
+$(PIN_RESULTS)/5_1_grt.odb: $(PIN_RESULTS)/4_cts.odb flow/epc_pin/route_layers.tcl
+	$(PIN_FLOW) do-grt
+
+pin-grt: $(PIN_RESULTS)/5_1_grt.odb
+
+$(PIN_RESULTS)/5_route.odb: $(PIN_RESULTS)/5_1_grt.odb
+	$(PIN_FLOW) do-route
+
+pin-route: $(PIN_RESULTS)/5_route.odb
+
+# Write the final database, DEF, netlist and parasitics, then merge the GDS
+$(PIN_RESULTS)/6_final.odb $(PIN_RESULTS)/6_final.def &: $(PIN_RESULTS)/5_route.odb
+	$(PIN_FLOW) do-finish
+
+$(PIN_RESULTS)/6_final.gds: $(PIN_RESULTS)/6_final.def
+	$(PIN_FLOW) do-gds
+
+pin-final: $(PIN_RESULTS)/6_final.odb $(PIN_RESULTS)/6_final.def $(PIN_RESULTS)/6_final.gds $(PIN_ROUTED_PICTURE)
+
 # Write the placed layout as DEF
 $(PIN_RESULTS)/3_place.def: $(PIN_RESULTS)/3_place.odb
 	ODB_FILE=$< DEF_FILE=$@ $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl
@@ -105,29 +134,54 @@ $(PIN_PICTURE): $(PIN_RESULTS)/3_place.def flow/scripts/picture.tcl
 
 pin-picture: $(PIN_PICTURE)
 
+# Draw the routed partition with its wires
+$(PIN_ROUTED_PICTURE): $(PIN_RESULTS)/6_final.def flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PIN_LEFS)" PICTURE_DEF=$< PICTURE_WIDTH=1000 PICTURE_WIRES=1 \
+	  PICTURE_PNG=$@ openroad -exit flow/scripts/picture.tcl
+
+pin-routed-picture: $(PIN_ROUTED_PICTURE)
+
 # Hold the placed partition to its floorplan and scan targets
 pin-check: $(PIN_RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --def $< --settings $(PIN_FLOORPLAN) --config $(PIN_CONFIG) \
 	  --stage place --lef $(PIN_LEFS)
 
-# Write the views for the top, one corner a session, slow first
+# Hold the routed partition to the same targets, with the final utilization
+pin-check-final: $(PIN_RESULTS)/6_final.def
+	python3 scripts/check_floorplan.py --def $< --settings $(PIN_FLOORPLAN) --config $(PIN_CONFIG) \
+	  --stage final --lef $(PIN_LEFS)
+
+# Write the views for the top from the routed partition, one corner a session, slow first
 $(PIN_VIEW_DIR)/epc_pin.sdc: $(EPC_PIN_SDC)
 	mkdir -p $(PIN_VIEW_DIR)
 	grep -v set_driving_cell $< > $@
 
-pin_view = VIEW_LEFS="$(PIN_LEFS)" VIEW_LIBS="$(call pin_libs,$(2),$(3))" VIEW_ODB=$(PIN_RESULTS)/3_place.odb \
+pin_view = VIEW_LEFS="$(PIN_LEFS)" VIEW_LIBS="$(call pin_libs,$(2),$(3))" VIEW_ODB=$(PIN_RESULTS)/6_final.odb \
 	VIEW_SDC=$(PIN_VIEW_DIR)/epc_pin.sdc VIEW_CORNER=$(1) VIEW_DIR=$(PIN_VIEW_DIR) VIEW_ABSTRACT=$(4) \
-	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=4 $(PNR_EXE) -exit flow/scripts/write_views.tcl
+	VIEW_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEW_CAPACITANCE_SCALE=$(5) \
+	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(PIN_CORES) $(PNR_EXE) -exit flow/scripts/write_views.tcl \
+	> $(PIN_VIEW_DIR)/epc_pin_$(1).log 2>&1 || (tail -20 $(PIN_VIEW_DIR)/epc_pin_$(1).log; false)
 
 PIN_VIEW_FILES = $(addprefix $(PIN_VIEW_DIR)/,epc_pin_slow.lib epc_pin_fast.lib epc_pin_typ.lib epc_pin.lef)
 
-$(PIN_VIEW_FILES) &: $(PIN_RESULTS)/3_place.odb $(PIN_VIEW_DIR)/epc_pin.sdc flow/scripts/write_views.tcl
-	$(call pin_view,slow,slow_1p08V_125C,slow_1p08V_125C,1)
-	$(call pin_view,fast,fast_1p32V_m40C,fast_1p32V_m55C,0)
-	$(call pin_view,typ,typ_1p20V_25C,typ_1p20V_25C,0)
+$(PIN_VIEW_FILES) &: $(PIN_RESULTS)/6_final.odb $(PIN_VIEW_DIR)/epc_pin.sdc flow/scripts/write_views.tcl
+	$(call pin_view,slow,slow_1p08V_125C,slow_1p08V_125C,1,1.12)
+	$(call pin_view,fast,fast_1p32V_m40C,fast_1p32V_m55C,0,0.88)
+	$(call pin_view,typ,typ_1p20V_25C,typ_1p20V_25C,0,1.0)
+	grep -h "^Views:" $(PIN_VIEW_DIR)/epc_pin_slow.log $(PIN_VIEW_DIR)/epc_pin_fast.log $(PIN_VIEW_DIR)/epc_pin_typ.log
 
 pin-views: $(PIN_VIEW_FILES)
 
+# Judge the routed partition, timing alone between layouts and then every check
+PIN_SIGNOFF_FILES = $(PIN_RESULTS)/6_final.def $(PIN_RESULTS)/6_final.gds
+
+pin-slack: $(PIN_SIGNOFF_FILES)
+	signoff run signoff/epc_pin.toml --only slack,electrical --out build/signoff/epc_pin.slack -j $(PIN_CORES)
+
+pin-signoff: $(PIN_SIGNOFF_FILES)
+	signoff run signoff/epc_pin.toml --out build/signoff/epc_pin.full -j $(PIN_CORES)
+
 # Remove every stage of the partition
 pin-clean:
-	rm -rf $(addprefix $(PIN_BUILD)/,results logs objects reports floorplan flow timing views) $(PIN_PICTURE)
+	rm -rf $(addprefix $(PIN_BUILD)/,results logs objects reports floorplan flow timing views) $(PIN_PICTURE) \
+	  $(PIN_ROUTED_PICTURE)

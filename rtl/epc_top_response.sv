@@ -211,9 +211,10 @@ module epc_top_response (
   assign rsp_valid = queue_valid & rst_n;
   assign rsp_data = {32{queue_valid}} & words[read_pointer];
 
-  // check that a pin answers every read sent to it
+  // Check that a pin answers every read sent to it, once reset has acted.
+  // The reset port term keeps the check quiet from a random power-up state.
   always_ff @(posedge clk) begin
-    if (!clear) begin
+    if (rst_n && !clear) begin
       for (int p = 0; p < 4; p++) begin
         assert (!(stage_valid[STAGES] & stage_pin[STAGES][p]) || pin_rdata_valid[p]);
       end

@@ -54,20 +54,16 @@ load_ff = 20
 against = "mean"
 
 [[timing.port]]
-name = "scan_in*"                  # chain heads keep the in_ budget outside shift
+name = "scan_out*"
 modes = ["func"]
-input_ns = [0.0, 2.0]
-against = "mean"
-
-[[timing.port]]
-name = "scan_out*"                 # chain tails keep the out_ budget outside shift
-modes = ["func"]
-output_ns = [0.0, 3.0]
-load_ff = 20
-against = "mean"
+load_ff = 20                       # chain tails carry no budget outside shift, only the top's load
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are swapped in after the floorplan and stitched after the first global placement"
+
+# The testbench instantiates the whole block, whose capture SRAM sits outside this level
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -46,10 +46,12 @@ set_output_delay {*}$core -min 0.0 [get_ports out_*]
 set_output_delay {*}$core -max 2.6 [get_ports vern_*]
 set_output_delay {*}$core -min 0.0 [get_ports vern_*]
 
-# Budget the scan ports
-# The first and last flop of each chain would leave untimed endpoints in this mode,
-# so scan_in and scan_out take the in_ and out_ budgets.
-set_input_delay {*}$core -max 2.0 [get_ports scan_in*]
-set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core -max 3.0 [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+# Bound the scan ports
+# With scan_en low, scan_in reaches only scan data inputs that this mode never
+# selects, and scan_out only the chain tails. Neither carries functional data, so
+# each is bounded by one scan_clk period instead of a core_clk budget, and hold is
+# not checked.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay 40.0 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]

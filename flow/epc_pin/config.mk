@@ -49,6 +49,23 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Clock tree and repair
-# Pad hold by 0.1 ns, which the SRAM inputs need at the fast corner.
-export HOLD_SLACK_MARGIN = 0.1
+# Clock tree
+# The fanout limit of 8 binds the tree too, so leaves take 8 sinks at most.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 160
+
+# Timing repair behind the tree
+# The stock repair runs before the port budgets follow the tree, so the hook
+# reads the constraints again and repairs after that.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(EPC_PIN_FLOW)/cts_post.tcl
+# Pad hold by 0.15 ns for the SRAM inputs at the fast corner. With 0.1 ns the
+# extracted routes left them only 0.01 ns.
+export HOLD_SLACK_MARGIN = 0.15
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(EPC_PIN_FLOW)/route_layers.tcl
+
+# Fill
+# Plain fill cells only, because the decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -7,10 +7,11 @@ foreach lef $::env(PICTURE_LEFS) {
 read_def $::env(PICTURE_DEF)
 puts "Picture: [file tail $::env(PICTURE_DEF)]"
 
-# Draw cells, macros, pins and the grid without the signal wires
+# Draw cells, macros, pins and the grid, with the signal wires where asked
+set wires [expr {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)}]
 save_image -width $::env(PICTURE_WIDTH) \
-  -display_option {Nets/Signal false} \
-  -display_option {Nets/Clock false} \
+  -display_option [list Nets/Signal $wires] \
+  -display_option [list Nets/Clock $wires] \
   -display_option {Tracks/Pref false} \
   -display_option {Tracks/Non\ Pref false} \
   $::env(PICTURE_PNG)

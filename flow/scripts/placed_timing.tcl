@@ -52,15 +52,35 @@ foreach {master count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
 close $count_file
 
 # Fail on an unconstrained endpoint, an illegal placement or a loose supply
+# The timer also lists an endpoint that only a port without input delay reaches,
+# even where a set_max_delay bounds it (scan_in in functional mode). Such an
+# endpoint has a timed path and counts as constrained, as at sign-off.
 check_setup -verbose -unconstrained_endpoints > $report_dir/check_setup.rpt
 set unconstrained 0
+set bounded 0
+set listing 0
 set check_file [open $report_dir/check_setup.rpt]
 foreach line [split [read $check_file] \n] {
-  if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $line -> found]} {
-    set unconstrained $found
+  if {[regexp {There (?:are|is) \d+ unconstrained endpoint} $line]} {
+    set listing 1
+    continue
+  }
+  if {!$listing || ![regexp {^\s+(\S+)$} $line -> name]} {
+    set listing 0
+    continue
+  }
+  set endpoint [get_pins -quiet $name]
+  if {![llength $endpoint]} {
+    set endpoint [get_ports -quiet $name]
+  }
+  if {[llength $endpoint] && [llength [find_timing_paths -to $endpoint -path_delay max]]} {
+    incr bounded
+  } else {
+    incr unconstrained
   }
 }
 close $check_file
+puts "Timing: $unconstrained unconstrained endpoints, $bounded more bounded by a path delay alone"
 set illegal [check_placement -verbose]
 set failures {}
 if {$unconstrained > 0} {
