@@ -60,3 +60,13 @@ area without the SRAMs.
      - not run
      - 168,969 at synthesis
      - top_place_1.rst
+   * - pin-signoff-1
+     - epc_pin
+     - GDS, whole sign-off run
+     - +0.843
+     - 0
+     - +0.028 (shift, fast)
+     - 0
+     - 0
+     - 187,418
+     - pin_signoff_1.rst
