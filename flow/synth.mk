@@ -1,6 +1,7 @@
 # Synthesis and equivalence targets
 
 include tools/tools.mk
+include flow/content.mk
 
 SYNTH_DIR := build/synth
 EQ_DIR = $(realpath build)/eq
@@ -18,11 +19,14 @@ synth: synth-pin synth-top
 synth-pin: $(PIN_NETLIST)
 synth-top: $(TOP_NETLIST)
 
-# Synthesize each level
-$(PIN_NETLIST): $(RTL_FILES) constraints/epc_pin/func.sdc $(TOOLS_DIR)/synth.tcl
+# Synthesize each level when the content of its inputs changes
+$(eval $(call content_stamp,$(SYNTH_DIR)/epc_pin.inputs,$(RTL_FILES) constraints/epc_pin/func.sdc $(TOOLS_DIR)/synth.tcl))
+$(eval $(call content_stamp,$(SYNTH_DIR)/epc_top.inputs,$(RTL_FILES) constraints/epc_top/func.sdc $(TOOLS_DIR)/synth.tcl $(PIN_VIEW)))
+
+$(PIN_NETLIST): $(SYNTH_DIR)/epc_pin.inputs
 	$(call synth_command,epc_pin,$(SYNTH_DIR)/epc_pin)
 
-$(TOP_NETLIST): $(RTL_FILES) constraints/epc_top/func.sdc $(TOOLS_DIR)/synth.tcl $(PIN_VIEW)
+$(TOP_NETLIST): $(SYNTH_DIR)/epc_top.inputs
 	$(call synth_command,epc_top,$(SYNTH_DIR)/epc_top,$(PIN_VIEW))
 
 # Prove the synthesized netlists against the RTL
