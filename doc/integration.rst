@@ -83,9 +83,7 @@ tied off.
 Views
 -----
 
-``make`` builds the views that the chip needs from a clean checkout: the
-GDS, the LEF abstract, Liberty timing views at the slow, typical and fast
-corners (each written in a session of its own), the gate-level netlist,
-the parasitics in SPEF and the constraints by mode. Figures that rest on
-the SRAMs' own Liberty models are estimates of the kit's memories, which
-come with typical, slow and fast views.
+The partition's views (LEF abstract and Liberty at the slow, typical and
+fast corners, each written in a session of its own) are built by
+``make pin-final pin-views``. Figures that rest on the SRAMs' own Liberty
+models are estimates of the kit's memories.
