@@ -376,8 +376,9 @@ SRAM. While capture is enabled, each rising edge of tmu_clk with
 arrives while the buffer is full is dropped, the stored results are kept,
 and the sticky ``capture_overflow`` bit is set. The buffer counts as full
 on the write side when it holds 256 results by the read pointer as last
-synchronised into tmu_clk, so a pop frees its place for writes two to
-three tmu_clk cycles later. ``capture_overflow`` is set through a
+synchronised into tmu_clk. The read pointer passes a two-flop
+synchroniser, so a pop frees its place for a result sampled one to two
+tmu_clk cycles after the pop acts, and not before. ``capture_overflow`` is set through a
 synchroniser, so a STATUS read sees it two to three core cycles after the
 drop. It is cleared only by a reset.
 
