@@ -19,7 +19,16 @@ eq_job_command = python3 $(TOOLS_DIR)/eq_job.py --level $(1) --netlist $(2) \
 # Run the job of folder $(1), which passes only with exit status 0
 eq_command = cd $(1) && $(EQ_EXE) --config job.yaml
 
+# Bound the skew of laypnr's tree builder at the top
+# Unbounded, clock_tree_synthesis spends skew on data paths: it spread the
+# registers behind the capture write gate over 0.8 ns, which the latency match
+# after the trees does not see. -max_skew is laypnr's own option.
+PNR_TREE_ARGS ?= -max_skew 0.1
+
 # Cells without function in a placed netlist
 EQ_PHYSICAL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 \
 	sg13g2_decap_4 sg13g2_decap_8 sg13g2_antennanp
 eq_placed_words = --scan $(foreach cell,$(EQ_PHYSICAL_CELLS),--ignore $(cell))
+
+# Simulate top $(2) of file list $(1) in four states from an unknown start, untimed, on $(3) threads
+sim_command = $(SIM_EXE) sim -f $(1) --top $(2) -nospecify --threads $(3) --build-threads $(3)
