@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include flow/synth.mk
 include flow/epc_pin.mk
 include flow/epc_top.mk
+include flow/verify.mk
 
 SIGNOFF_OUT := build/signoff
 

@@ -47,10 +47,11 @@ module epc_top_capture_write (
   );
 
   // Keep the gate open while a result waits, so that a result taken just
-  // before a disable still gets its write edge.
+  // before a disable still gets its write edge, and through reset, so that
+  // pending is cleared at an edge whatever state it powered up in.
   epc_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (enable_sync | pending),
+    .enable      (enable_sync | pending | ~tmu_rst_n),
     .test_enable (scan_en),
     .gated_clk   (sram_clk)
   );

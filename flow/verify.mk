@@ -1,0 +1,52 @@
+# Scan shift and reset simulation targets
+
+VERIFY_DIR = build/verify
+VERIFY_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+VERIFY_THREADS ?= 2
+VERIFY_PIN_RESULTS ?= $(abspath build/pin/results/ihp-sg13g2/epc_pin/base)
+VERIFY_TOP_RESULTS ?= $(abspath build/top/results/ihp-sg13g2/epc_top/base)
+
+# Routed netlists by default
+SCAN_PIN_NETLIST ?= $(VERIFY_PIN_RESULTS)/6_final.v
+SCAN_TOP_NETLIST ?= $(VERIFY_TOP_RESULTS)/6_final.v
+XPROP_RTL ?= rtl
+XPROP_TOP_NETLIST ?= build/synth/epc_top/epc_top.v
+XPROP_PIN_NETLIST ?= build/synth/epc_pin/epc_pin.v
+
+# The tool include gives sim_command(FILE_LIST, TOP, THREADS), and the scripts fill in the first two
+verify_simulator = $(call sim_command,{files},{top},$(VERIFY_THREADS))
+verify_check_simulator = $(if $(sim_command),,$(error The tool include defines no sim_command))
+
+.PHONY: scan-shift scan-shift-stage xprop
+
+# Write the netlist of stage database $(1) into $(2)
+write_stage_netlist = ODB_FILE=$(1) VERILOG_FILE=$(2) $(PNR_EXE) -exit flow/scripts/write_netlist.tcl \
+	> $(2).log 2>&1 || (cat $(2).log; false)
+
+# Shift a pattern through every chain of epc_pin alone and of epc_top with its partitions
+# Netlists and databases are read as they stand and are never prerequisites, so
+# that a check cannot start synthesis or a layout stage.
+scan_shift = python3 scripts/scan_shift.py --pin $(1) --top $(2) --liberty $(VERIFY_LIBERTY) \
+	--simulator '$(verify_simulator)' --work $(VERIFY_DIR)/$(3)
+
+scan-shift:
+	$(verify_check_simulator)
+	$(call scan_shift,$(SCAN_PIN_NETLIST),$(SCAN_TOP_NETLIST),scan)
+
+# Check the chains of another stage of both levels, the placed one by default
+SCAN_STAGE ?= 3_place
+SCAN_STAGE_DIR = $(VERIFY_DIR)/netlists/$(SCAN_STAGE)
+
+scan-shift-stage:
+	$(verify_check_simulator)
+	ls $(VERIFY_PIN_RESULTS)/$(SCAN_STAGE).odb $(VERIFY_TOP_RESULTS)/$(SCAN_STAGE).odb
+	mkdir -p $(SCAN_STAGE_DIR)
+	$(call write_stage_netlist,$(VERIFY_PIN_RESULTS)/$(SCAN_STAGE).odb,$(SCAN_STAGE_DIR)/epc_pin.v)
+	$(call write_stage_netlist,$(VERIFY_TOP_RESULTS)/$(SCAN_STAGE).odb,$(SCAN_STAGE_DIR)/epc_top.v)
+	$(call scan_shift,$(SCAN_STAGE_DIR)/epc_pin.v,$(SCAN_STAGE_DIR)/epc_top.v,scan_$(SCAN_STAGE))
+
+# Leave reset from an unknown state in the RTL and the synthesized netlists
+xprop:
+	$(verify_check_simulator)
+	python3 scripts/xprop.py --rtl $(XPROP_RTL) --netlist $(XPROP_TOP_NETLIST) --netlist $(XPROP_PIN_NETLIST) \
+	  --liberty $(VERIFY_LIBERTY) --simulator '$(verify_simulator)' --work $(VERIFY_DIR)/xprop
