@@ -32,3 +32,6 @@ eq_placed_words = --scan $(foreach cell,$(EQ_PHYSICAL_CELLS),--ignore $(cell))
 
 # Simulate top $(2) of file list $(1) in four states from an unknown start, untimed, on $(3) threads
 sim_command = $(SIM_EXE) sim -f $(1) --top $(2) -nospecify --threads $(3) --build-threads $(3)
+
+# Simulate file list $(1) with top $(2) from seeded random register states, dumping every net to VCD $(3)
+sim_dump_command = $(SIM_EXE) sim -f $(1) --top $(2) --threads 4 -nospecify -initreg random:1 -vcd $(3)
