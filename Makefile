@@ -7,6 +7,7 @@ include flow/synth.mk
 include flow/epc_pin.mk
 include flow/epc_top.mk
 include flow/verify.mk
+include flow/measure.mk
 
 SIGNOFF_OUT := build/signoff
 

@@ -1,0 +1,71 @@
+# Measurements on the final layouts
+
+MEASURE_DIR = build/measure
+MEASURE_THREADS ?= 4
+MEASURE_TIMER ?= $(PNR_EXE)
+MEASURE_CELL_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+MEASURE_SRAM_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+MEASURE_SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+MEASURE_PARTITIONS = u_pin0 u_pin1 u_pin2 u_pin3
+
+# Take each level's netlist and parasitics from its whole sign-off run
+TOP_SIGNOFF_RUN ?= build/signoff/epc_top.full
+PIN_SIGNOFF_RUN ?= build/signoff/epc_pin.full
+MEASURE_TOP_NETLIST ?= $(TOP_SIGNOFF_RUN)/layout/final.v
+MEASURE_PIN_NETLIST ?= $(PIN_SIGNOFF_RUN)/layout/final.v
+MEASURE_TOP_PARASITICS ?= $(TOP_SIGNOFF_RUN)/parasitics
+MEASURE_PIN_PARASITICS ?= $(PIN_SIGNOFF_RUN)/parasitics
+
+.PHONY: flat-timing idle-ratio utilization
+
+# Time the block flat in both modes at the slow and fast corner
+FLAT_SDC_FUNC ?= constraints/epc_top/func.sdc
+FLAT_SDC_SHIFT ?= constraints/epc_top/shift.sdc
+FLAT_CORNERS ?= slow fast
+
+flat-timing:
+	python3 scripts/flat_timing.py --timer "$(MEASURE_TIMER)" --threads $(MEASURE_THREADS) \
+	  --top-netlist $(MEASURE_TOP_NETLIST) --pin-netlist $(MEASURE_PIN_NETLIST) \
+	  --top-parasitics $(MEASURE_TOP_PARASITICS) --pin-parasitics $(MEASURE_PIN_PARASITICS) \
+	  $(addprefix --partition ,$(MEASURE_PARTITIONS)) \
+	  --cell-lib-dir $(MEASURE_CELL_LIB_DIR) --sram-lib-dir $(MEASURE_SRAM_LIB_DIR) $(addprefix --sram ,$(MEASURE_SRAMS)) \
+	  --sdc func=$(FLAT_SDC_FUNC) --sdc shift=$(FLAT_SDC_SHIFT) $(addprefix --corner ,$(FLAT_CORNERS)) \
+	  --period core_clk=7.27 --period tmu_clk=20 --period scan_clk=40 \
+	  --insertion-limit 4.6 --skew-limit 0.8 --vernier-limit 0.5 \
+	  --out $(MEASURE_DIR)/flat_timing --table $(MEASURE_DIR)/flat_timing.tsv
+
+# Compare the standard-cell power of the idle run with the workload run
+# The simulator command comes from the tool folder's make include, as
+# sim_dump_command(FILE_LIST,TOP,VCD), and dumps every net of the run.
+IDLE_SDC ?= constraints/epc_top/func.sdc
+IDLE_MODEL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+IDLE_SOURCES = rtl/epc_pkg.sv tb/epc_tb_pkg.sv tb/epc_tb.sv $(MEASURE_PIN_NETLIST) $(MEASURE_TOP_NETLIST) \
+	$(IDLE_MODEL_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v $(IDLE_MODEL_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(foreach sram,$(MEASURE_SRAMS),$(IDLE_MODEL_DIR)/sg13g2_sram/verilog/$(sram).v) \
+	$(IDLE_MODEL_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(IDLE_MODEL_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+IDLE_ARGS ?=
+
+idle-ratio:
+	python3 scripts/idle_ratio.py --timer "$(MEASURE_TIMER)" --threads $(MEASURE_THREADS) \
+	  --simulate "$(call sim_dump_command,{files},epc_tb,{vcd})" $(addprefix --source ,$(IDLE_SOURCES)) \
+	  --plusarg +period_ns=7.27 --scope epc_tb/dut \
+	  --top-netlist $(MEASURE_TOP_NETLIST) --pin-netlist $(MEASURE_PIN_NETLIST) \
+	  --top-parasitics $(MEASURE_TOP_PARASITICS) --pin-parasitics $(MEASURE_PIN_PARASITICS) \
+	  $(addprefix --partition ,$(MEASURE_PARTITIONS)) \
+	  --cell-lib-dir $(MEASURE_CELL_LIB_DIR) --sram-lib-dir $(MEASURE_SRAM_LIB_DIR) $(addprefix --sram ,$(MEASURE_SRAMS)) \
+	  --corner typ_1p20V_25C --sdc $(IDLE_SDC) --limit 15 \
+	  --out $(MEASURE_DIR)/idle_ratio --table $(MEASURE_DIR)/idle_ratio.tsv $(IDLE_ARGS)
+
+# Measure the partition's utilization and the block's gated share
+UTILIZATION_DEF ?= build/pin/results/ihp-sg13g2/epc_pin/base/6_final.def
+UTILIZATION_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+
+utilization:
+	python3 scripts/utilization.py --def $(UTILIZATION_DEF) --lef $(UTILIZATION_LEFS) \
+	  --utilization-target 52 --utilization-tolerance 3 \
+	  --liberty $(MEASURE_CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+	  --netlist $(MEASURE_TOP_NETLIST) --netlist $(MEASURE_PIN_NETLIST) \
+	  --top epc_top --clock core_clk --hold test_mode=0 --hold scan_en=0 --gated-min 90 \
+	  --table $(MEASURE_DIR)/utilization.tsv
