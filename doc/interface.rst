@@ -378,9 +378,13 @@ and the sticky ``capture_overflow`` bit is set. The buffer counts as full
 on the write side when it holds 256 results by the read pointer as last
 synchronised into tmu_clk. The read pointer passes a two-flop
 synchroniser, so a pop frees its place for a result sampled one to two
-tmu_clk cycles after the pop acts, and not before. ``capture_overflow`` is set through a
-synchroniser, so a STATUS read sees it two to three core cycles after the
-drop. It is cleared only by a reset.
+tmu_clk cycles after the pop acts, and not before. The write side judges each result at
+the tmu_clk edge after the one that sampled it. There it writes the
+result or drops it and sets its own overflow flag, which reaches STATUS
+through a two-flop synchroniser. A STATUS read that acts three or more
+core cycles after that judging edge therefore sees ``capture_overflow``,
+and one that acts less than two core cycles after it does not.
+``capture_overflow`` is cleared only by a reset.
 
 A read of CAPTURE_POP returns the oldest result and removes it. A pop of
 an empty buffer returns 0 and sets the sticky ``capture_underflow`` bit. A
