@@ -8,6 +8,7 @@ include flow/epc_pin.mk
 include flow/epc_top.mk
 include flow/verify.mk
 include flow/measure.mk
+include flow/handoff.mk
 
 SIGNOFF_OUT := build/signoff
 
@@ -20,6 +21,8 @@ help:
 	@echo "make synth       synthesis of both levels"
 	@echo "make pin-place   epc_pin through global placement"
 	@echo "make top-place   epc_top through global placement"
+	@echo "make signoff     every level to GDS, the sign-off command and the own checks"
+	@echo "make handoff     the block's GDS, LEF, Liberty, netlist, SPEF and SDC"
 
 # Regenerate the replay cases from the reference model
 cases:
@@ -74,3 +77,13 @@ $(PIN_RESULTS)/3_place.v: $(PIN_RESULTS)/3_place.odb flow/scripts/write_netlist.
 	ODB_FILE=$< VERILOG_FILE=$@ $(PNR_EXE) -exit flow/scripts/write_netlist.tcl
 
 eq-pin-placed: $(PIN_PLACED_NETLIST)
+
+# Rebuild every level to GDS, run the sign-off command on each, then the project's own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) pin-final pin-views
+	$(MAKE) pin-signoff
+	$(MAKE) top-gds
+	$(MAKE) top-signoff
+	$(MAKE) scan-shift xprop flat-timing idle-ratio utilization
+	$(MAKE) handoff
