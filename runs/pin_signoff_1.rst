@@ -42,7 +42,7 @@ rails, the straps had stopped the grid generator (PDN-0179).
    * - Router and DRC violations
      - 0 and 0
 
-Lines from the report (runs/excerpts_epc_pin_full_1.txt has all)::
+Lines from the report (runs/excerpts/epc_pin_full_1.txt has all)::
 
    pass   slack        42/42
    pass   drc          3/3
