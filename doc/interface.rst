@@ -440,8 +440,12 @@ processing of the tmu_clk side is not affected.
 
 A tmu reset alone clears the write side of the capture buffer and
 empties it from both sides. ``meas_valid`` is ignored while it lasts.
-Edge processing and the responses are not affected. A pop of the now
-empty buffer returns 0.
+Edge processing and the responses are not affected. The write pointer
+jumps to 0 at once, which is not a one-step change of its Gray code, so a
+read of CAPTURE_COUNT or CAPTURE_POP that acts within three core cycles
+after tmu_rst_n falls can return any value. From the fourth core cycle
+on, the buffer reads empty until new results arrive, and a pop returns 0.
+A core reset empties the buffer in the same way from the core side.
 
 First accepted cycle
 ~~~~~~~~~~~~~~~~~~~~
@@ -459,7 +463,9 @@ Test mode
 ---------
 
 With test_mode at 1, every clock root takes scan_clk and both reset
-synchronisers pass their reset port straight through. With scan_en at 1
+synchronisers pass their reset port straight through. Every SRAM is
+deselected, so the capture buffer takes no result and CAPTURE_POP
+returns whatever its read register last held. With scan_en at 1
 every scan chain shifts by one bit on each rising edge of scan_clk, and
 every clock gate is open. The tester holds core_rst_n and tmu_rst_n
 high during shift.

@@ -7,6 +7,7 @@ module epc_tb;
 
   localparam int VECTOR_DEPTH = 8192;
   localparam real EPSILON_NS = 0.05;
+  localparam real SCAN_PERIOD_NS = 40.0;
 
   typedef enum int {
     STEP_PLAIN,
@@ -124,6 +125,17 @@ module epc_tb;
       tmu_clk = ~tmu_clk;
     end
   end
+
+  // scan clock, started by the test-mode check
+  bit scan_running = 1'b0;
+
+  initial begin : scan_clock
+    wait (scan_running);
+    forever begin
+      #(SCAN_PERIOD_NS / 2.0);
+      scan_clk = ~scan_clk;
+    end
+  end
   /* verilator lint_on ZERODLY */
 
   // run state
@@ -229,21 +241,23 @@ module epc_tb;
     end
   end
 
-  // measurement driver
+  // measurement driver, idle while the test-mode check drives the port itself
   always @(negedge tmu_clk) begin
     bit send;
     bit [31:0] draw;
-    draw = meas_random.next();
-    send = (meas_mode == 1) || (meas_mode == 2 && draw[7]);
-    if (meas_budget == 0) send = 1'b0;
-    if (send) begin
-      meas_valid = 1'b1;
-      meas_result = meas_value;
-      meas_value = meas_value + 1;
-      if (meas_budget > 0) meas_budget = meas_budget - 1;
-    end else begin
-      meas_valid = 1'b0;
-      meas_result = junk_enabled ? draw : 32'd0;
+    if (!scan_running) begin
+      draw = meas_random.next();
+      send = (meas_mode == 1) || (meas_mode == 2 && draw[7]);
+      if (meas_budget == 0) send = 1'b0;
+      if (send) begin
+        meas_valid = 1'b1;
+        meas_result = meas_value;
+        meas_value = meas_value + 1;
+        if (meas_budget > 0) meas_budget = meas_budget - 1;
+      end else begin
+        meas_valid = 1'b0;
+        meas_result = junk_enabled ? draw : 32'd0;
+      end
     end
   end
 
@@ -263,7 +277,21 @@ module epc_tb;
     int count;
     model_word = model.vernier(k);
     seen = vernier_bus;
-    if (k <= vernier_grace_until) return;
+
+    // Edges in flight at a core reset may or may not leave, but an empty slot
+    // still carries type 0 and fine code 0.
+    if (k <= vernier_grace_until) begin
+      for (int p = 0; p < PINS; p++) begin
+        for (int s = 0; s < 2; s++) begin
+          if (seen[28 * p + 26 + s] !== 1'b1) begin
+            check(seen[28 * p + 26 + s] === 1'b0 && seen[28 * p + 20 + 3 * s +: 3] === 3'd0 && seen[28 * p + 10 * s +: 10] === 10'd0,
+                  $sformatf("cycle %0d pin %0d slot %0d during a core reset: valid %b type %0h fine %03h, expected an empty slot",
+                            k, p, s, seen[28 * p + 26 + s], seen[28 * p + 20 + 3 * s +: 3], seen[28 * p + 10 * s +: 10]));
+          end
+        end
+      end
+      return;
+    end
     from_vectors = expected_active && k >= expected_from && k < expected_from + expected_count;
     want = from_vectors ? vector_expected[k - expected_from] : model_word;
     if (from_vectors && model_word != want) begin
@@ -1241,6 +1269,30 @@ module epc_tb;
     send(fixed_edges(8, 8));
     idle(16);
 
+    // Free a place after 22 edges are held and refill it, so that the younger
+    // of two due edges sits in a lower place than the older one.
+    say("two edges due together after a place is refilled");
+    program_fixed_entries('{12, 9, 15, 14, 12, 12, 12, 12});
+    send(fixed_edges(0, 0));
+    send(fixed_edges(1, 0));
+    repeat (8) send(fixed_edges(0, 0));
+    send(fixed_edges(0, 2));
+    send(fixed_edges(3, 8));
+    idle(40);
+
+    // Free a place after 16 edges are held and refill it, so that of three due
+    // edges the youngest sits below the second oldest.
+    say("three edges due together after a place is refilled");
+    program_fixed_entries('{20, 4, 10, 9, 17, 20, 20, 20});
+    send(fixed_edges(4, 0));
+    send(fixed_edges(0, 0));
+    send(fixed_edges(0, 0));
+    send(fixed_edges(0, 1));
+    repeat (3) send(fixed_edges(0, 0));
+    send(fixed_edges(2, 0));
+    send(fixed_edges(3, 8));
+    idle(50);
+
     say($sformatf("burst at W = %0d overflows a window of %0d", big, window_depth));
     program_fixed_entries('{big, big, big, big, big, big, big, big});
     for (int i = 0; i < window_depth + 4; i++) begin
@@ -1345,6 +1397,38 @@ module epc_tb;
     send(edge_header(3, 1'b1));
     read(STATUS);
     read(STATUS);
+
+    say("spacings of 200 to 256 cycles");
+    write(timeset_address(6), {6'd0, 2'd1, 8'd200, 16'd0});
+    write(timeset_address(7), {6'd0, 2'd0, 8'd255, 16'h8000});
+    send(edge_header(6, 1'b1));
+    repeat (3) begin
+      while (last_step_cycle + 2 < model.next_edge_cycle()) idle(1);
+      read(STATUS);
+      send(edge_header(7, 1'b0));
+    end
+    read(STATUS);
+    read(STATUS);
+
+    // send one cycle early, then one cycle late
+    while (last_step_cycle + 2 < model.next_edge_cycle()) idle(1);
+    send(edge_header(7, 1'b0));
+    read(STATUS);
+    read(STATUS);
+    write(STATUS, 32'h1);
+    while (last_step_cycle + 1 <= model.next_edge_cycle()) idle(1);
+    send(edge_header(7, 1'b0));
+    read(STATUS);
+    read(STATUS);
+    write(STATUS, 32'h1);
+
+    say("a request 600 cycles after one that set a spacing of 3");
+    send(edge_header(1, 1'b1));
+    idle(599);
+    send(edge_header(1, 1'b0));
+    read(STATUS);
+    read(STATUS);
+    write(STATUS, 32'h1);
 
     say("an error set in the cycle of its clear stays set");
     send(edge_header(1, 1'b1));
@@ -1452,6 +1536,28 @@ module epc_tb;
     send(random_edges(0, 1'b1, 100));
     read(segment_address(2, entry));
     idle(16);
+
+    say("each pin disabled right after an edge, a read or a write sent to it");
+    for (int p = 0; p < PINS; p++) begin
+      write(CONTROL, 32'hF);
+      idle(2);
+      send(add_edge(add_edge(edge_header(0, 1'b1), p, 0, 2, random_code()), p, 1, 5, random_code()));
+      write(CONTROL, 32'hF & ~(1 << p));
+      idle(16);
+      write(CONTROL, 32'hF);
+      idle(2);
+      read(segment_copy_address(p, entry));
+      write(CONTROL, 32'hF & ~(1 << p));
+      idle(16);
+      write(CONTROL, 32'hF);
+      idle(2);
+      write(deskew_address(p), 32'd1 + random_below(1000));
+      write(CONTROL, 32'hF & ~(1 << p));
+      idle(16);
+    end
+    write(CONTROL, 32'hF);
+    for (int p = 0; p < PINS; p++) read(deskew_address(p));
+    idle(12);
 
     say("writes to a disabled pin are dropped");
     write(CONTROL, 32'hA);
@@ -1598,6 +1704,19 @@ module epc_tb;
     idle(20);
     read_counters();
 
+    say("core reset while every vernier slot carries an edge");
+    for (int i = 0; i < 16; i++) begin
+      logic [165:0] word;
+      word = edge_header(0, i == 0);
+      for (int p = 0; p < PINS; p++) begin
+        for (int s = 0; s < 2; s++) word = add_edge(word, p, s, 1 + random_below(7), random_code());
+      end
+      send(word);
+    end
+    idle(3);
+    core_reset_pulse(5);
+    idle(2);
+
     say("capture after the reset");
     model.capture_active = 1'b1;
     write(CONTROL, 32'h1F);
@@ -1711,13 +1830,6 @@ module epc_tb;
     return -1.0;
   endfunction
 
-  function automatic int first_measurement_after(real limit);
-    foreach (measurements[i]) begin
-      if (measurements[i].time_ns > limit) return i;
-    end
-    return measurements.size();
-  endfunction
-
   // Enable and disable capture while a result arrives in every tmu cycle.
   task automatic capture_enable_window(real period);
     int mark;
@@ -1793,10 +1905,9 @@ module epc_tb;
   task automatic capture_fill(real period);
     int mark;
     int polls;
-    int late_first;
-    int late_last;
     real pop_time;
-    real drop_time;
+    real judge_time;
+    real late_time;
     bit [31:0] value;
     say($sformatf("capture fill and overflow at a tmu period of %0.1f ns", period));
     tmu_period = period;
@@ -1837,15 +1948,15 @@ module epc_tb;
     end
     check(records[mark - polls].data[3] == 1'b0, "capture: capture_overflow set before the buffer was full");
 
-    // capture_overflow reaches STATUS two to three core cycles after the first drop
-    drop_time = measurements[256].time_ns;
+    // judge the first drop one tmu edge after its sampling edge
+    judge_time = measurements[256].time_ns + period;
     for (int i = mark - polls + 1; i <= mark; i++) begin
-      if (records[i].act_time < drop_time + 2 * core_period - EPSILON_NS)
-        check(records[i].data[3] == 1'b0, $sformatf("capture: STATUS read in cycle %0d shows capture_overflow %0.2f core cycles after the first drop",
-                                                    records[i].cycle, (records[i].act_time - drop_time) / core_period));
-      if (records[i].act_time > drop_time + 3 * core_period + EPSILON_NS)
-        check(records[i].data[3] == 1'b1, $sformatf("capture: STATUS read in cycle %0d misses capture_overflow %0.2f core cycles after the first drop",
-                                                    records[i].cycle, (records[i].act_time - drop_time) / core_period));
+      if (records[i].act_time < judge_time + 2 * core_period - EPSILON_NS)
+        check(records[i].data[3] == 1'b0, $sformatf("capture: STATUS read in cycle %0d shows capture_overflow %0.2f core cycles after the judging edge, expected 0 below 2",
+                                                    records[i].cycle, (records[i].act_time - judge_time) / core_period));
+      if (records[i].act_time > judge_time + 3 * core_period - EPSILON_NS)
+        check(records[i].data[3] == 1'b1, $sformatf("capture: STATUS read in cycle %0d misses capture_overflow %0.2f core cycles after the judging edge, expected 1 from 3 on",
+                                                    records[i].cycle, (records[i].act_time - judge_time) / core_period));
     end
     check(records[mark + 1].data[3] == 1'b1, "capture: capture_overflow not set after results were dropped");
     check(records[mark + 2].data == measurements[0].value,
@@ -1857,14 +1968,12 @@ module epc_tb;
             $sformatf("capture: pop %0d returned %08h, expected %08h", i, records[mark + 4 + i].data, measurements[i].value));
     end
 
-    // the place freed by the pop takes one result two to three tmu cycles later
-    late_first = first_measurement_after(pop_time + 2 * period - EPSILON_NS);
-    late_last = first_measurement_after(pop_time + 3 * period + EPSILON_NS);
+    // check that the freed place took a result sampled one to two tmu cycles after the pop
     value = records[mark + 260].data;
-    check((late_first < measurements.size() && value == measurements[late_first].value) ||
-          (late_last < measurements.size() && value == measurements[late_last].value),
-          $sformatf("capture: pop in cycle %0d freed a place for the result sampled %0.2f tmu cycles after it acted, expected two to three",
-                    records[mark + 2].cycle, (measurement_time(value) - pop_time) / period));
+    late_time = measurement_time(value);
+    check(late_time > pop_time + period - EPSILON_NS && late_time < pop_time + 2 * period + EPSILON_NS,
+          $sformatf("capture: pop in cycle %0d freed a place for the result sampled %0.2f tmu cycles after it acted, expected one to two",
+                    records[mark + 2].cycle, (late_time - pop_time) / period));
     check(records[mark + 261].data == 0, $sformatf("capture: pop of the empty buffer returned %08h", records[mark + 261].data));
     check(records[mark + 262].data[3:2] == 2'b11, $sformatf("capture: STATUS %08h after the pop of the empty buffer", records[mark + 262].data));
     check(records[mark + 263].data[3:2] == 2'b10, $sformatf("capture: STATUS %08h after clearing capture_underflow", records[mark + 263].data));
@@ -1936,6 +2045,69 @@ module epc_tb;
     check(next == measurements.size(), $sformatf("capture: %0d of %0d results popped", next, measurements.size()));
   endtask
 
+  // Drive one request for one scan_clk cycle, from a falling edge to the next.
+  task automatic scan_request(logic [165:0] word);
+    req_valid = 1'b1;
+    req_cfg = 1'b1;
+    req_data = word;
+    @(negedge scan_clk);
+    req_valid = 1'b0;
+    req_data = '0;
+  endtask
+
+  // In test mode both domains run on scan_clk. Three results are each held
+  // across one rising edge, and one decoy before them across a falling edge
+  // alone. Only CAPTURE_COUNT is read, since the buffer's SRAM has no defined
+  // behaviour in test mode.
+  task automatic capture_test_mode();
+    bit [31:0] responses [$];
+    say("capture in test mode on scan_clk");
+    drain();
+    core_rst_n = 1'b0;
+    tmu_rst_n = 1'b0;
+    test_mode = 1'b1;
+    scan_running = 1'b1;
+    meas_valid = 1'b0;
+    meas_result = '0;
+    rsp_ready = 1'b1;
+    req_valid = 1'b0;
+    repeat (6) @(negedge scan_clk);
+    core_rst_n = 1'b1;
+    tmu_rst_n = 1'b1;
+    repeat (4) @(negedge scan_clk);
+    scan_request(config_word(1, CONTROL, 32'h10));
+    repeat (6) @(negedge scan_clk);
+
+    // send the decoy, then the three results
+    @(posedge scan_clk);
+    #(0.25 * SCAN_PERIOD_NS);
+    meas_valid = 1'b1;
+    meas_result = 32'hDEC0_0001;
+    #(0.5 * SCAN_PERIOD_NS);
+    for (int i = 0; i < 3; i++) begin
+      meas_result = 32'hC0DE_0001 + i;
+      #(0.5 * SCAN_PERIOD_NS);
+      meas_valid = 1'b0;
+      meas_result = '0;
+      #(0.5 * SCAN_PERIOD_NS);
+      meas_valid = 1'b1;
+    end
+    meas_valid = 1'b0;
+
+    // read the count twice
+    repeat (8) @(negedge scan_clk);
+    scan_request(config_word(2, CAPTURE_COUNT, 32'd0));
+    scan_request(config_word(2, CAPTURE_COUNT, 32'd0));
+    repeat (16) begin
+      @(negedge scan_clk);
+      if (rsp_valid === 1'b1) responses.push_back(rsp_data);
+    end
+    check(responses.size() == 2, $sformatf("capture: %0d responses in test mode, expected 2", responses.size()));
+    foreach (responses[i]) begin
+      check(responses[i] == 3, $sformatf("capture: CAPTURE_COUNT %0d in test mode after three results and a decoy, expected 3", responses[i]));
+    end
+  endtask
+
   task automatic run_capture();
     watchdog_ns = 150000.0;
     start_run();
@@ -1949,6 +2121,7 @@ module epc_tb;
     capture_enable_window(31.7);
     capture_stream(31.7, 48);
     tmu_period = 20.0;
+    capture_test_mode();
   endtask
 
   // response run
