@@ -442,9 +442,10 @@ A tmu reset alone clears the write side of the capture buffer and
 empties it from both sides. ``meas_valid`` is ignored while it lasts.
 Edge processing and the responses are not affected. The write pointer
 jumps to 0 at once, which is not a one-step change of its Gray code, so a
-read of CAPTURE_COUNT or CAPTURE_POP that acts within three core cycles
-after tmu_rst_n falls can return any value. From the fourth core cycle
-on, the buffer reads empty until new results arrive, and a pop returns 0.
+read of CAPTURE_COUNT or CAPTURE_POP that acts within one tmu_clk cycle
+plus three core cycles after tmu_rst_n falls can return any value. From
+then on the buffer reads empty until new results arrive, and a pop
+returns 0.
 A core reset empties the buffer in the same way from the core side.
 
 First accepted cycle
