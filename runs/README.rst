@@ -70,3 +70,23 @@ area without the SRAMs.
      - 0
      - 187,418
      - pin_signoff_1.rst
+   * - bench-1
+     - epc_top RTL
+     - bench, coverage, mutants
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - none
+     - bench_1.rst
+   * - measure-1
+     - both, routed
+     - flat timing, idle power
+     - +0.842 (flat)
+     - 0
+     - +0.071 (fast)
+     - not run
+     - not run
+     - none
+     - measure_1.rst
