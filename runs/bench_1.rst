@@ -26,7 +26,7 @@ brought the build to 16 MB and under a minute.
 The first mutant draw caught 23 of 30 against the bar of 26. New directed
 sections (spacings of 200 to 256 cycles, a reset while every vernier
 slot is busy, refilled window places, disables right after each kind of
-access, and a short test-mode section on scan_clk) raised it to 27 of 30
+access, and a short test-mode section on scan_clk) raised it to 28 of 30
 and 17 of 20 in control logic. These survivors remain, and no port can
 show them:
 
