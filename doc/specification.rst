@@ -373,3 +373,11 @@ every pin and prints ``FIGURE edges_per_pin_cycle``, the vernier edges
 over its sustained window divided by four times the window's cycles. The
 run named idle stops patterns and disables every pin, and gives the
 activity for the idle power figure.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9647be7, the last change of rtl/. From then
+on an RTL change needs a reason from a report, a review finding or a
+failing test, and names it in its commit. Coverage of lines and branches
+runs in CI from this point.
