@@ -1,0 +1,19 @@
+name,figure,value
+epc_pin,bench_edges_per_pin_cycle,2
+epc_pin,bench_idle_end_ns,27415.2
+epc_pin,bench_idle_start_ns,1185.01
+epc_pin,bench_workload_end_ns,11752
+epc_pin,bench_workload_start_ns,8029.72
+epc_pin,cell_area_um2,187418
+epc_pin,core_area_um2,560573
+epc_pin,die_area_um2,583783
+epc_pin,excepted_endpoints,16
+epc_pin,exceptions,8
+epc_pin,hold_slack_ns,0.028036
+epc_pin,max_delays_ns,40
+epc_pin,period_ns,7.27
+epc_pin,power_mw,13.0262
+epc_pin,setup_slack_ns,0.842697
+epc_pin,synth_cells,8837
+epc_pin,timed_endpoints,9346
+epc_pin,wire_length_um,566428
