@@ -90,3 +90,13 @@ area without the SRAMs.
      - not run
      - none
      - measure_1.rst
+   * - pin-signoff-2
+     - epc_pin
+     - GDS, whole sign-off run
+     - +0.843
+     - 0
+     - +0.028 (shift, fast)
+     - 0
+     - 0
+     - 187,418
+     - pin_signoff_2.rst
