@@ -13,6 +13,8 @@ CHANNEL = 20.0
 SIDE_MARGIN = 10.08
 SOUTH_MARGIN = 7.56
 NORTH_GAP = 3.78
+# Rows above the partitions hold the vernier port buffers, next to their pins.
+NORTH_ROWS = 2
 PARTITION_HALO = 2.0
 SRAM_HALO = 5.0
 SRAM_BAND = 30.0
@@ -112,7 +114,8 @@ def main():
     core_bottom = SOUTH_MARGIN
     core_right = die_width - SIDE_MARGIN
     core_top = down(die_height - NORTH_GAP, ROW_HEIGHT)
-    partition_y = down(core_top - partition_height, ROW_HEIGHT)
+    partition_y = down(core_top - NORTH_ROWS * ROW_HEIGHT - PARTITION_HALO - partition_height, ROW_HEIGHT)
+    partition_top = partition_y + partition_height
     partition_x = [up(core_left + index * (partition_width + channel), SITE_WIDTH) for index in range(4)]
     strip_height = partition_y - PARTITION_HALO - core_bottom
     if strip_height < sram_height + SRAM_HALO + SRAM_BAND:
@@ -186,6 +189,7 @@ def main():
         "partition_y": f"{partition_y:.2f}",
         "partition_size": f"{partition_width:.2f} {partition_height:.2f}",
         "partition_halo": f"{PARTITION_HALO:.2f}",
+        "partition_top": f"{partition_top:.2f}",
         "sram_master": sram,
         "sram_origin": f"{sram_x:.2f} {sram_y:.2f}",
         "sram_orient": "MX",
@@ -220,7 +224,8 @@ def main():
         f"channel          {channel:.2f} um",
         f"die              {die_width:.2f} x {die_height:.2f} um, aspect {die_width / die_height:.3f}",
         f"core             {core_left:.2f} {core_bottom:.2f} {core_right:.2f} {core_top:.2f}",
-        f"partition x      {' '.join(f'{x:.2f}' for x in partition_x)} at y {partition_y:.2f}",
+        f"partition x      {' '.join(f'{x:.2f}' for x in partition_x)} at y {partition_y:.2f} to {partition_top:.2f}",
+        f"north rows       {NORTH_ROWS} rows from y {partition_top + PARTITION_HALO:.2f} to {core_top:.2f} for the vernier port buffers",
         f"south strip      {strip_height:.2f} um ({needed_strip:.1f} um needed at {STRIP_UTILIZATION:.0%})",
         f"capture SRAM     {sram} at {sram_x:.2f} {sram_y:.2f} MX, band middle x {band_middle:.2f}",
         f"top cells        {cell_count} cells, {flop_count} flops, {cell_area:.0f} um2 synthesized",

@@ -14,6 +14,8 @@ TOP_VIEWS = $(TOP_BUILD)/views
 EPC_TOP_NETLIST ?= build/synth/epc_top/epc_top.v
 EPC_TOP_SDC ?= constraints/epc_top/func.sdc
 PARTITION_VIEWS ?= $(abspath build/pin/views)
+PARTITION_RESULTS ?= $(abspath build/pin/results/ihp-sg13g2/epc_pin/base)
+TOP_CORES ?= 5
 TOP_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_LEFS = $(TOP_PLATFORM_DIR)/lef/sg13g2_tech.lef $(TOP_PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -27,7 +29,12 @@ TOP_PICTURE = $(TOP_BUILD)/epc_top_placed.png
 TOP_CONFIG = flow/epc_top/config.mk
 TOP_GATE_DELAY = 0.3
 TOP_TRUNK_SCRIPTS = $(addprefix flow/clock/,clock_query.tcl epc_top_clock_cells.tcl epc_top_trunk.tcl trunk_report.tcl)
-TOP_TREE_SCRIPTS = $(addprefix flow/clock/,clock_query.tcl epc_top_local_trees.tcl epc_top_latency.tcl trunk_report.tcl)
+TOP_TREE_SCRIPTS = $(addprefix flow/clock/,clock_query.tcl epc_top_local_trees.tcl epc_top_latency.tcl trunk_report.tcl \
+	epc_top_sram_clock.tcl) flow/epc_top/cts_post.tcl
+TOP_FAST_LIBS = $(TOP_PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(TOP_SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib $(TOP_VIEWS)/epc_pin_fast.lib
+TOP_GRT_TIMING = $(TOP_BUILD)/timing/grt
+TOP_ROUTED_PICTURE = $(TOP_BUILD)/epc_top_routed.png
 PNR_TIMING_BREAKDOWN ?= $(wildcard tools/pnr_failing_paths.tcl)
 
 TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
@@ -40,10 +47,11 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	EPC_TOP_NUMBERS=$(TOP_NUMBERS) \
 	EPC_TOP_VIEWS=$(TOP_VIEWS) \
 	PLANNED_GATE_DELAY=$(TOP_GATE_DELAY) \
-	NUM_CORES=3
+	CTS_EXTRA_ARGS="$(PNR_TREE_ARGS)" \
+	NUM_CORES=$(TOP_CORES)
 
 .PHONY: top-tools top-outline top-synth top-floorplan top-place top-timing top-def top-picture top-cts \
-	top-early top-clean
+	top-early top-clean top-grt top-route top-final top-gds top-routed-picture top-slack top-signoff top-trunk-plan
 
 # Stop early without the place-and-route program, which the tools make include names
 top-tools:
@@ -53,6 +61,28 @@ top-tools:
 $(TOP_VIEWS)/%: $(PARTITION_VIEWS)/%
 	mkdir -p $(TOP_VIEWS)
 	cp $< $@
+
+# Copy the partition's GDS beside its views
+$(TOP_VIEWS)/epc_pin.gds: $(PARTITION_RESULTS)/6_final.gds
+	mkdir -p $(TOP_VIEWS)
+	cp $< $@
+
+# Measure the partition's own clock tree at both corners from its routed layout
+PARTITION_LEFS = $(TOP_PLATFORM_DIR)/lef/sg13g2_tech.lef $(TOP_PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(TOP_SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+partition_tree = TREE_LEFS="$(PARTITION_LEFS)" \
+	TREE_LIBS="$(TOP_PLATFORM_DIR)/lib/sg13g2_stdcell_$(2).lib $(TOP_SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$(3).lib" \
+	TREE_ODB=$(PARTITION_RESULTS)/6_final.odb TREE_SPEF=$(PARTITION_VIEWS)/epc_pin_$(1).spef \
+	TREE_SDC=$(PARTITION_VIEWS)/epc_pin.sdc TREE_CORNER=$(1) TREE_OUT=$@.new NUM_CORES=$(TOP_CORES) \
+	$(PNR_EXE) -exit flow/clock/partition_tree.tcl > $(TOP_VIEWS)/epc_pin_tree_$(1).log 2>&1 \
+	|| (tail -20 $(TOP_VIEWS)/epc_pin_tree_$(1).log; false)
+
+$(TOP_VIEWS)/epc_pin_tree.mk: $(PARTITION_RESULTS)/6_final.odb $(TOP_VIEW_FILES) flow/clock/partition_tree.tcl
+	rm -f $@.new
+	$(call partition_tree,slow,slow_1p08V_125C,slow_1p08V_125C)
+	$(call partition_tree,fast,fast_1p32V_m40C,fast_1p32V_m55C)
+	grep -h "^Partition tree:" $(TOP_VIEWS)/epc_pin_tree_slow.log $(TOP_VIEWS)/epc_pin_tree_fast.log
+	mv $@.new $@
 
 # Compute the outline and placement numbers from the netlist and the macros' views
 $(TOP_FLOORPLAN) $(TOP_NUMBERS) &: $(EPC_TOP_NETLIST) $(TOP_VIEWS)/epc_pin.lef floorplan/epc_top_floorplan.py
@@ -66,10 +96,13 @@ top-outline: $(TOP_FLOORPLAN)
 
 # Leave scan_en and test_mode free in the flow
 # Held at 0, they let the repairs move scan inputs onto any net, which breaks
-# the chains. The sign-off modes hold them by case analysis.
-$(TOP_FLOW_SDC): $(EPC_TOP_SDC)
+# the chains. The sign-off modes hold them by case analysis. The flow's own
+# additions keep core_clk off the tmu_clk registers all the same, and time
+# scan_in for hold in place of its functional path-delay bound.
+$(TOP_FLOW_SDC): $(EPC_TOP_SDC) constraints/epc_top/flow.sdc
 	mkdir -p $(dir $@)
-	grep -v -E "set_case_analysis .*(scan_en|test_mode)" $< > $@
+	grep -v -E "set_case_analysis .*(scan_en|test_mode)|(set_max_delay|set_false_path) .*scan_in" $< > $@
+	cat constraints/epc_top/flow.sdc >> $@
 
 # Take the netlist and constraints in as the flow's synthesis results
 $(TOP_RESULTS)/1_synth.odb: $(EPC_TOP_NETLIST) $(TOP_FLOW_SDC) $(TOP_VIEW_FILES) $(TOP_FLOORPLAN) | top-tools
@@ -106,9 +139,9 @@ top_timing = mkdir -p $(2) && \
 	  TIMING_SDC=$(abspath $(EPC_TOP_SDC)) TIMING_REPORTS=$(2) PLATFORM_DIR=$(TOP_PLATFORM_DIR) \
 	  TIMING_MARGIN=1.5 TIMING_BREAKDOWN=$(PNR_TIMING_BREAKDOWN) NUM_CORES=3 \
 	  $(PNR_EXE) -exit flow/scripts/placed_timing.tcl > $(2)/timing.log 2>&1 \
-	  || (tail -20 $(2)/timing.log; false); \
-	grep -E "^Timing:" $(2)/timing.log; \
-	! grep -E "STA-[0-9]+.*(not found|does nothing)" $(2)/timing.log; \
+	  || (tail -20 $(2)/timing.log; false) && \
+	grep -E "^Timing:" $(2)/timing.log && \
+	! grep -E "STA-[0-9]+.*(not found|does nothing)" $(2)/timing.log && \
 	python3 flow/scripts/timing_triage.py $(2) | tee $(2)/triage.txt
 
 $(TOP_TIMING)/summary.txt: $(TOP_RESULTS)/3_place.odb $(EPC_TOP_SDC) flow/scripts/placed_timing.tcl
@@ -127,8 +160,8 @@ top-picture: $(TOP_PICTURE)
 top-early: $(TOP_RESULTS)/3_place.def
 	signoff run signoff/epc_top.toml --early $< --out build/signoff/epc_top.early
 
-# Build the local trees under the trunk and time the result
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_TREE_SCRIPTS)
+# Build the local trees under the trunk, match the latencies and repair
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_TREE_SCRIPTS) $(TOP_VIEWS)/epc_pin_tree.mk
 	$(TOP_FLOW) do-cts
 
 # Estimate timing with the trees, the regional gates held to their plan while the partition view has none
@@ -143,6 +176,69 @@ $(TOP_CTS_TIMING)/summary.txt: $(TOP_RESULTS)/4_cts.odb $(EPC_TOP_SDC) flow/cloc
 	python3 flow/scripts/timing_triage.py $(TOP_CTS_TIMING) | tee $(TOP_CTS_TIMING)/triage.txt
 
 top-cts: $(TOP_RESULTS)/4_cts.odb $(TOP_CTS_TIMING)/summary.txt
+
+# Route globally with diodes at the partitions' pins, and time the result
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/epc_top/global_route_pre.tcl flow/epc_top/route_layers.tcl
+	$(TOP_FLOW) do-grt
+
+stage_timing = mkdir -p $(2) && \
+	TIMING_LEFS="$(TOP_LEFS)" TIMING_LIBS="$(TOP_SLOW_LIBS)" TIMING_ODB=$(1) TIMING_PARASITICS=$(3) \
+	  TIMING_SDC=$(abspath $(EPC_TOP_SDC)) TIMING_REPORTS=$(2) PLATFORM_DIR=$(TOP_PLATFORM_DIR) NUM_CORES=$(TOP_CORES) \
+	  $(PNR_EXE) -exit flow/epc_top/stage_timing.tcl > $(2)/timing.log 2>&1 \
+	  || (tail -20 $(2)/timing.log; false) && \
+	grep -E "^Timing:" $(2)/timing.log && \
+	python3 flow/scripts/timing_triage.py $(2) | tee $(2)/triage.txt
+
+$(TOP_GRT_TIMING)/summary.txt: $(TOP_RESULTS)/5_1_grt.odb $(EPC_TOP_SDC) flow/epc_top/stage_timing.tcl
+	$(call stage_timing,$<,$(TOP_GRT_TIMING),global_routing)
+
+top-grt: $(TOP_RESULTS)/5_1_grt.odb $(TOP_GRT_TIMING)/summary.txt
+
+# Route in detail and fill, from the saved global routes
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-route: $(TOP_RESULTS)/5_route.odb
+
+# Write the final database, DEF, netlist and parasitics, then merge the GDS with the partitions'
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def &: $(TOP_RESULTS)/5_route.odb
+	$(TOP_FLOW) do-finish
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(TOP_VIEWS)/epc_pin.gds
+	$(TOP_FLOW) do-gds
+
+top-final: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def
+top-gds: $(TOP_RESULTS)/6_final.gds
+
+# Draw the routed top with its wires
+$(TOP_ROUTED_PICTURE): $(TOP_RESULTS)/6_final.def flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE_WIDTH=1500 PICTURE_WIRES=1 \
+	  PICTURE_PNG=$@ openroad -exit flow/scripts/picture.tcl
+
+top-routed-picture: $(TOP_ROUTED_PICTURE)
+
+# Judge slack and electrical limits of the routed top between layouts
+top-slack: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
+	signoff run signoff/epc_top.toml --only slack,electrical --out build/signoff/epc_top.slack
+
+# Run the whole sign-off of the top, once the partition's own run has finished
+top-signoff: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
+	signoff run signoff/epc_top.toml --out build/signoff/epc_top.full -j 5
+
+# Write the trunk plan from the routed tree at the slow and the fast corner
+TOP_SIGNOFF_PARASITICS ?= build/signoff/epc_top.slack/parasitics
+trunk_plan = TRUNK_LEFS="$(TOP_LEFS)" TRUNK_LIBS="$(2)" TRUNK_ODB=$(TOP_RESULTS)/6_final.odb \
+	TRUNK_SPEF=$(TOP_SIGNOFF_PARASITICS)/$(3).spef TRUNK_SDC=$(abspath $(EPC_TOP_SDC)) TRUNK_CORNER=$(1) \
+	TRUNK_TREES=$(TOP_VIEWS)/epc_pin_tree.mk \
+	TRUNK_REPORT=$(TOP_REPORTS)/clock_trunk_plan_routed_$(1).rpt EPC_TOP_NUMBERS=$(TOP_NUMBERS) \
+	EPC_CLOCK=$(abspath flow/clock) PLANNED_GATE_DELAY=$(TOP_GATE_DELAY) NUM_CORES=$(TOP_CORES) \
+	$(PNR_EXE) -exit flow/clock/trunk_plan_routed.tcl > $(TOP_REPORTS)/clock_trunk_plan_routed_$(1).log 2>&1 \
+	|| (tail -20 $(TOP_REPORTS)/clock_trunk_plan_routed_$(1).log; false)
+
+top-trunk-plan: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS)/epc_pin_tree.mk
+	$(call trunk_plan,slow,$(TOP_SLOW_LIBS),slow_1p08V_125C)
+	$(call trunk_plan,fast,$(TOP_FAST_LIBS),fast_1p32V_m40C)
+	cat $(TOP_REPORTS)/clock_trunk_plan_routed_slow.rpt $(TOP_REPORTS)/clock_trunk_plan_routed_fast.rpt
 
 top-clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/objects $(TOP_BUILD)/reports $(TOP_BUILD)/timing

@@ -21,11 +21,14 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The partition's LEF and Liberty as the top's layout copied them, so that a newer
+# partition run cannot change them under a sign-off run. The GDS stays the
+# partition's own, which its sign-off run judges.
 [[macro]]
 name = "epc_pin"
-lef = "build/pin/views/epc_pin.lef"
+lef = "build/top/views/epc_pin.lef"
 gds = "build/pin/results/ihp-sg13g2/epc_pin/base/6_final.gds"
-lib = { slow = "build/pin/views/epc_pin_slow.lib", typical = "build/pin/views/epc_pin_typ.lib", fast = "build/pin/views/epc_pin_fast.lib" }
+lib = { slow = "build/top/views/epc_pin_slow.lib", typical = "build/top/views/epc_pin_typ.lib", fast = "build/top/views/epc_pin_fast.lib" }
 
 # Drivers, loads and the shift mode's budgets
 [[timing.port]]
@@ -41,11 +44,9 @@ name = "rsp_*"
 load_ff = 20
 
 [[timing.port]]
-name = "scan_*"
+name = "scan_out*"
 modes = ["func"]
-input_ns = [0.0, 3.3]              # chain ends keep the request stream's budget outside shift
-output_ns = [0.0, 3.3]
-load_ff = 20
+load_ff = 20                       # chain tails carry no budget outside shift, only the tester's load
 
 [[timing.port]]
 name = "*"
@@ -53,11 +54,6 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]             # the tester holds every port to the scan ports' budget
 output_ns = [0.0, 10.0]
 load_ff = 20
-
-# Each partition's clk pin leads its registers by the partition's own tree.
-[[timing.offset]]
-name = ["u_pin0/clk", "u_pin1/clk", "u_pin2/clk", "u_pin3/clk"]
-reason = "a partition's clk pin is about 1.0 ns ahead of its registers, and the vern ports are timed from that pin; flat timing gives the registers' true arrival"
 
 # Clock-domain crossings
 [[crossing]]
@@ -71,6 +67,13 @@ scheme = "other"
 from = ["core_rst_n", "tmu_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronisers in shift, and the tester holds both resets high"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_pin*.scan_in"]
+modes = ["func"]
+reason = "scan_in reaches only the partitions' chain heads, whose scan input scan_en selects in shift mode alone, so functional mode never captures it"
 
 [[crossing]]
 scheme = "synchroniser"

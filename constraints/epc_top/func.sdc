@@ -46,13 +46,15 @@ set_output_delay {*}$core -min 0.0 [get_ports vern*]
 set_input_delay {*}$tmu -max 10.0 [get_ports meas_*]
 set_input_delay {*}$tmu -min 0.0 [get_ports meas_*]
 
-# Budget the scan ports
-# The first and last flop of each chain would leave untimed endpoints in this mode.
-# scan_in and scan_out enter beside the request stream and take its budget.
-set_input_delay {*}$core -max 3.3 [get_ports scan_in*]
-set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core -max 3.3 [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+# Bound the scan ports
+# With scan_en low, scan_in reaches only scan data inputs that this mode never
+# selects, and scan_out only the chain tails, one of which is a tmu_clk flop.
+# Neither carries functional data, so each is bounded by one scan_clk period
+# instead of a core_clk budget, and hold is not checked.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_in*]
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay 40.0 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
 
 # Bound the reset ports
 # core_rst_n and tmu_rst_n are asserted asynchronously and reach only the clears of

@@ -42,3 +42,17 @@ set_input_delay {*}$scan -max 10.0 $other_inputs
 set_input_delay {*}$scan -min 0.0 $other_inputs
 set_output_delay {*}$scan -max 10.0 $other_outputs
 set_output_delay {*}$scan -min 0.0 $other_outputs
+
+# Bound the paths into the synchronisers' first stages
+# scan_en high selects the scan input of every flop, so a first stage never
+# captures its D input in this mode. Its D paths start on the other clock tree
+# of the crossing, which scan_clk reaches through the other root with another
+# latency. They are bounded by one scan_clk period, and hold is not checked.
+set first_stage_inputs {}
+foreach register [all_registers -edge_triggered] {
+    if {[string match *first_stage* [get_full_name $register]]} {
+        lappend first_stage_inputs [get_pins -of_objects $register -filter "direction == input && name == D"]
+    }
+}
+set_max_delay 40.0 -ignore_clock_latency -to $first_stage_inputs
+set_false_path -hold -to $first_stage_inputs

@@ -59,7 +59,7 @@ proc clock_root_mux {port} {
 # Returns the clock gate that drives an instance pin, through the buffers of a tree.
 proc gate_of {inst pin} {
   set net [pin_net $inst $pin]
-  for {set depth 0} {$depth < 20} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     set driver [net_driver $net]
     if {![llength $driver]} {
       break

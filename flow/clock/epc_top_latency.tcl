@@ -188,7 +188,7 @@ for {set round 1} {$round <= 2} {incr round} {
       if {!$count} {
         continue
       }
-      set label "[string map {. _ [ _ ] _} [$inst getName]]_$round"
+      set label "[string map {\\ {} . _ [ _ ] _} [$inst getName]]_$round"
       if {[string match *slgcp* [[$inst getMaster] getName]]} {
         delay_behind $inst GCLK $label $count
       } else {
@@ -205,6 +205,20 @@ for {set round 1} {$round <= 2} {incr round} {
   }
 }
 puts "Latency: $added delay buffers in all"
+
+# Pad the tmu root's ungated registers to those behind the capture write gate
+set tmu_direct [$block findInst clock_direct_tmu]
+if {$tmu_direct ne "NULL"} {
+  set write_gate [gate_of $sram A_CLK]
+  set gated [lindex [register_spread [list [pin_net $write_gate GCLK]]] 0]
+  set direct [lindex [register_spread [list [pin_net $tmu_direct X]]] 0]
+  set count [expr {$gated eq "-" || $direct eq "-" ? 0 : [stages_for [expr {$gated - $direct}]]}]
+  puts "Latency: tmu gated registers $gated ns, ungated $direct ns, $count buffers at the ungated root"
+  if {$count} {
+    delay_ahead $tmu_direct A tmu $count
+    incr added $count
+  }
+}
 
 # Legalize the delay buffers
 detailed_placement

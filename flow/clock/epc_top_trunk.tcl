@@ -129,6 +129,28 @@ dict for {kind roots} $local_nets {
   }
 }
 
+# Give the tmu root's ungated registers a root of their own
+# The registers behind the capture write gate come later by the gate and its
+# tree. With the others on a root of their own, the latency match can pad the two
+# apart, and the meas_ budget, which counts from their mean, holds for both.
+set tmu_net [pin_net $tmu_root X]
+set direct_sinks {}
+foreach iterm [$tmu_net getITerms] {
+  if {[$iterm isInputSignal] && ![string match *slgcp* [[[$iterm getInst] getMaster] getName]]} {
+    lappend direct_sinks $iterm
+    $iterm disconnect
+  }
+}
+lassign [$tmu_root getLocation] x y
+set width [expr {[[$tmu_root getMaster] getWidth] / double($dbu)}]
+set direct_net [add_clock_buffer clock_direct_tmu $local_master [expr {$x / double($dbu) + $width + 6.0}] \
+  [expr {$y / double($dbu)}] $tmu_net]
+set ::trunk_nets [lrange $::trunk_nets 0 end-1]
+foreach iterm $direct_sinks {
+  $iterm connect $direct_net
+}
+puts "Trunk: tmu root direct root drives [llength $direct_sinks] sinks"
+
 # Route the trunk wide and spaced on Metal4 and Metal5
 create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
 foreach net $::trunk_nets {

@@ -39,7 +39,7 @@ proc partition_latency {gate} {
 # Returns the number of buffers and roots between a net and the core_clk port.
 proc stages_to_root {net} {
   set count 0
-  for {set depth 0} {$depth < 40} {incr depth} {
+  for {set depth 0} {$depth < 80} {incr depth} {
     set driver [net_driver $net]
     if {![llength $driver]} {
       return $count
@@ -103,14 +103,82 @@ proc tap_roots {index} {
   return $nets
 }
 
+# Returns the partition's measured tree for a corner suffix as a dict, empty where it was not measured.
+proc partition_tree_figures {suffix} {
+  set figures {}
+  foreach {key name} {mean "" least _LEAST greatest _GREATEST vernier_least _VERNIER_LEAST vernier_greatest _VERNIER_GREATEST} {
+    set variable PARTITION_CLOCK_TREE$suffix$name
+    if {![info exists ::env($variable)]} {
+      return {}
+    }
+    dict set figures $key $::env($variable)
+  }
+  return $figures
+}
+
+# Writes a region's row of the insertion and skew table.
+proc region_row {out name least greatest count} {
+  puts $out [format "%-16s %8s %10.3f %10.3f %10.3f" $name $count $least $greatest [expr {$greatest - $least}]]
+}
+
+# Writes the insertion and skew of each region, from the late arrival at the register clock pins.
+# A partition's registers are taken at its clk pin plus its own measured tree.
+proc write_region_skew {out tree} {
+  set block [ord::get_db_block]
+  puts $out ""
+  puts $out "Insertion and skew by region, late arrival at register clock pins, in ns"
+  puts $out [format "%-16s %8s %10s %10s %10s" region regs least greatest skew]
+  set core_least 1e9
+  set core_greatest -1e9
+  set vernier_least 1e9
+  set vernier_greatest -1e9
+  foreach partition [instances_of $::floorplan(partition_master)] index {0 1 2 3} {
+    set gate_name [get_full_name [get_cells [[gate_of $partition clk] getName]]]
+    set clk [lindex [clock_arrival [get_pins [$partition getName]/clk]] 0]
+    if {$clk eq "-"} {
+      continue
+    }
+    set least [expr {$clk + [dict get $tree least]}]
+    set greatest [expr {$clk + [dict get $tree greatest]}]
+    region_row $out "pin $index partition" $least $greatest "-"
+    set core_least [expr {min($core_least, $least)}]
+    set core_greatest [expr {max($core_greatest, $greatest)}]
+    set vernier_least [expr {min($vernier_least, $clk + [dict get $tree vernier_least])}]
+    set vernier_greatest [expr {max($vernier_greatest, $clk + [dict get $tree vernier_greatest])}]
+    set roots [tap_roots $index]
+    if {[llength $roots]} {
+      lassign [register_spread $roots] mean least greatest count
+      if {$mean ne "-"} {
+        region_row $out "pin $index top" $least $greatest $count
+        set core_least [expr {min($core_least, $least)}]
+        set core_greatest [expr {max($core_greatest, $greatest)}]
+      }
+    }
+  }
+  set sram [lindex [instances_of $::floorplan(sram_master)] 0]
+  lassign [register_spread [list [pin_net [gate_of $sram B_CLK] GCLK]]] mean least greatest count
+  if {$mean ne "-"} {
+    region_row $out "capture read" $least $greatest $count
+    set core_least [expr {min($core_least, $least)}]
+    set core_greatest [expr {max($core_greatest, $greatest)}]
+  }
+  region_row $out "core_clk block" $core_least $core_greatest "all"
+  region_row $out "vernier, 4 pins" $vernier_least $vernier_greatest "4 x 28"
+  lassign [register_spread [list [pin_net [clock_root_mux tmu_clk] X]]] mean least greatest count
+  if {$mean ne "-"} {
+    region_row $out "tmu_clk" $least $greatest $count
+  }
+}
+
 # Writes the plan: taps, gates, enable registers and latency per region.
-proc write_trunk_plan {file stage partition_tree} {
+proc write_trunk_plan {file stage partition_tree {timing "slow corner late and fast corner early, wires as estimated at this stage"} \
+  {suffix ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set out [open $file w]
   puts $out "epc_top clock trunk plan, $stage"
-  puts $out "Latencies in ns from the core_clk port, slow corner late and fast corner early, wires as estimated at this stage."
-  puts $out "The partition's own tree is taken as $partition_tree ns at the slow corner."
+  puts $out "Latencies in ns from the core_clk port, $timing."
+  puts $out "The partition's own tree is taken as its measured mean of $partition_tree ns."
   set pin [lindex [get_lib_pins */$::floorplan(partition_master)/clk] 0]
   set load [get_property $pin capacitance]
   if {$load > 0.1} {
@@ -171,6 +239,10 @@ proc write_trunk_plan {file stage partition_tree} {
   lassign [register_spread [list [pin_net $gate GCLK]]] mean least greatest count
   set difference [expr {$mean eq "-" ? "-" : [format %+.3f [expr {$mean - $partition_late}]]}]
   puts $out [format "%-8s %10s %10s %26s %10s" $name $partition_late $mean "$least/$greatest ($count)" $difference]
+  set tree [partition_tree_figures $suffix]
+  if {[dict size $tree]} {
+    write_region_skew $out $tree
+  }
   close $out
   puts "Trunk plan: wrote $file"
 }

@@ -49,14 +49,37 @@ export PRE_GLOBAL_PLACE_TCL = $(EPC_CLOCK)/epc_top_clock_cells.tcl
 export POST_GLOBAL_PLACE_TCL = $(EPC_TOP_FLOW)/global_place_post.tcl
 
 # Scan chains of the top's own flops, stitched after the trunk
+# The tmu_clk flops take the last chain alone, so that no chain passes between
+# the core_clk and tmu_clk trees and none needs a lockup latch there.
 export SCAN_CHAINS = 6
 export SCAN_CHAIN_LIMIT = 600
+export SCAN_OWN_CHAINS = tmu_clk
 
 # Clock tree
-# The partitions' own tree is taken as 1.0 ns until their views carry it.
+# PARTITION_CLOCK_TREE is the partition's own tree from its clk pin, at the slow
+# corner, which the routed partition's measure gives. 1.0 ns stands in before it.
+-include $(EPC_TOP_VIEWS)/epc_pin_tree.mk
 export PARTITION_CLOCK_TREE ?= 1.0
 export PLANNED_GATE_DELAY
+# Leaves drive 8 sinks at most, because the fanout limit of 8 binds clocks too.
+export CTS_CLUSTER_SIZE = 8
 export PRE_CTS_TCL = $(EPC_CLOCK)/epc_top_local_trees.tcl
-export POST_CTS_TCL = $(EPC_CLOCK)/epc_top_latency.tcl
+
+# Timing repair behind the tree
+# The stock repair runs before the port budgets follow the tree, so the hook
+# reads the constraints again and repairs after that.
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 0.1
+export POST_CTS_TCL = $(EPC_TOP_FLOW)/cts_post.tcl
+# Pad hold by 0.15 ns. The capture SRAM's write inputs need 0.1 ns at the fast
+# corner, and extraction after routing took another 0.07 ns from them.
+export HOLD_SLACK_MARGIN = 0.15
+
+# Global route, with diodes at the partitions' pins
+export PRE_GLOBAL_ROUTE_TCL = $(EPC_TOP_FLOW)/global_route_pre.tcl
+
+# Fill
+# Plain fill cells only, because the decap cells break rule M1.b.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Merge the partitions' layout into the GDS
+export ADDITIONAL_GDS += $(EPC_TOP_VIEWS)/epc_pin.gds

@@ -18,11 +18,11 @@ set partition_y $::floorplan(partition_y)
 set halo $::floorplan(partition_halo)
 set partition_x $::floorplan(partition_x)
 
-# Keep cells out of the channels and the gap above the partitions
+# Keep cells out of the partition row and its channels
 set top_y [expr {$partition_y + $partition_height}]
 odb::dbBlockage_create $block [microns $die_left] [microns [expr {$partition_y - $halo}]] \
-  [microns $die_right] [microns $die_top]
-puts "Floorplan: placement blockage over the partition row from y [expr {$partition_y - $halo}]"
+  [microns $die_right] [microns [expr {$top_y + $halo}]]
+puts "Floorplan: placement blockage over the partition row from y [expr {$partition_y - $halo}] to [expr {$top_y + $halo}]"
 
 # Keep the top's wiring off the partitions
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}

@@ -85,19 +85,20 @@ lappend centre {*}[ports_matching req_valid] {*}[ports_matching req_cfg] {*}[por
 spread $centre {*}$::floorplan(centre_zone) Metal2 south
 puts "Pins: [llength $centre] request and response ports at the centre of the south edge"
 
-# Put the measurement ports at the south end of the east edge
-set east [concat [ports_matching tmu_clk] [ports_matching meas_valid] [ports_matching {meas_result*}]]
+# Put the measurement clock, its reset and the measurement ports at the south end of the east edge
+set east [concat [ports_matching tmu_clk] [ports_matching tmu_rst_n] [ports_matching meas_valid] \
+  [ports_matching {meas_result*}]]
 set low $::floorplan(east_zone_bottom)
 spread $east $low [expr {$low + 2.52 * [llength $east]}] Metal3 east
-puts "Pins: [llength $east] measurement ports on the east edge from y $low"
+puts "Pins: [llength $east] measurement clock, reset and data ports on the east edge from y $low"
 
 # Put the clocks beside the core root at the southwest corner
 lassign $::floorplan(root) root_x root_y
 put_pin core_clk Metal2 $root_x $die_bottom
 put_pin scan_clk Metal2 [expr {$root_x + 9.6}] $die_bottom
 
-# Put resets, test and scan ports on the south edge beside the clocks
-set southwest [concat [ports_matching core_rst_n] [ports_matching tmu_rst_n] [ports_matching test_mode] \
+# Put the core reset, test and scan ports on the south edge beside the clocks
+set southwest [concat [ports_matching core_rst_n] [ports_matching test_mode] \
   [ports_matching scan_en] [ports_matching {scan_in*}] [ports_matching {scan_out*}]]
 spread $southwest {*}$::floorplan(southwest_zone) Metal2 south
 puts "Pins: [llength $southwest] reset, test and scan ports at the west end of the south edge"

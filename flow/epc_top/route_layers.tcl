@@ -9,3 +9,4 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+puts "Routing layers: signals on Metal2 to Metal5, the trunk on Metal4 and Metal5, adjustments 0.65, 0.5 and 0.15 from Metal2 up"

@@ -1,0 +1,14 @@
+# Block, additions for the layout flow
+
+# Stop core_clk at the tmu root's test input
+# The flow leaves test_mode free, so core_clk would also reach every tmu_clk
+# register through the tmu root, and the repairs would chase paths between the two
+# clocks that functional operation never has. Sign-off holds test_mode at 0 instead.
+set tmu_root [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports tmu_clk]] \
+  -filter "direction == input"]]
+set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] [get_pins [get_full_name $tmu_root]/A1]
+
+# Time scan_in for hold from the mean arrival
+# The functional mode bounds scan_in by a path delay alone, which leaves the chain
+# heads without hold padding, while shift holds them to a minimum delay of 0.
+set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
