@@ -110,8 +110,11 @@ First review
      - The top lists the four partition clk pins as timing offsets with
        that reason, and flat timing gives the true arrival at the vernier
        registers.
-     - First full sign-off run of epc_top; flat timing of the vernier
-       registers at both corners
+     - Whole sign-off run of epc_top (top-route-1): with the routed
+       partition's timing view the offset entry matched no register and
+       was removed, so the finding's premise did not hold for the final
+       views; flat timing (measure-1) puts the vernier registers of all
+       pins within 0.054 ns at the slow corner
 
 Second review
 -------------

@@ -100,3 +100,13 @@ area without the SRAMs.
      - 0
      - 187,418
      - pin_signoff_2.rst
+   * - top-route-1
+     - epc_top
+     - GDS, two whole sign-off runs
+     - +0.882
+     - 0
+     - +0.069
+     - 0
+     - 4,096 (inside the partitions)
+     - 260,787 at global route
+     - top_signoff_1.rst
