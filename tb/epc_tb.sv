@@ -1058,6 +1058,22 @@ module epc_tb;
       read(deskew_address(p));
     end
 
+    // A write answered as a read would show up here as a response with no
+    // read outstanding, or as a stale word in the next read's response.
+    say("writes to segments and deskews return no response");
+    for (int p = 0; p < PINS; p++) begin
+      write(deskew_address(p), random_word());
+      idle(12);
+      write(segment_address(p, 9), random_word());
+      idle(12);
+      write(segment_copy_address(p, 10), random_word());
+      idle(12);
+      read(deskew_address(p));
+      read(segment_copy_address(p, 9));
+      read(segment_address(p, 10));
+    end
+    drain();
+
     say("status, counters and capture registers at rest");
     read(STATUS);
     read_counters();
@@ -1306,6 +1322,61 @@ module epc_tb;
     idle(big + 20);
   endtask
 
+  // Program every code range of types 0 to 7 with its own fine code and a W
+  // drawn from the given range.
+  task automatic program_shuffle_entries(int low_whole, int high_whole);
+    write(CONTROL, 32'hF);
+    write(timeset_address(0), {6'd0, 2'd0, 8'd1, 16'd0});
+    for (int p = 0; p < PINS; p++) begin
+      write(deskew_address(p), 32'h0);
+      for (int t = 0; t < 8; t++) begin
+        for (int high = 0; high < 4; high++) begin
+          int whole_cycles;
+          int fine;
+          whole_cycles = low_whole + random_below(high_whole - low_whole + 1);
+          fine = 17 + 29 * (4 * t + high);
+          write(segment_address(p, segment_index(t, 0, high << 13)), segment_value(whole_cycles * 1024 + fine, 0));
+        end
+      end
+    end
+  endtask
+
+  // Keep the window full or nearly so with edges of mixed W, so that places
+  // free in scattered orders, are refilled one or two at a time and fall due
+  // three or more together. Every pin draws its own edges.
+  task automatic window_shuffle();
+    int low_whole [7];
+    int high_whole [7];
+    int percent [7];
+    low_whole = '{11, 9, 6, 2, 10, 1, 8};
+    high_whole = '{11, 11, 11, 11, 12, 6, 11};
+    percent = '{100, 95, 100, 90, 100, 100, 80};
+
+    // Fill all 24 places, refill place 0 once place 23 is taken, then refill
+    // place 23 alone while every other place is held. The refills fall due
+    // together with an older edge in place 10, which leaves with place 0.
+    say("place 23 refilled alone, due with place 0 and an older edge");
+    program_fixed_entries('{11, 1, 10, 18, 30, 30, 30, 30});
+    send(fixed_edges(0, 4));
+    repeat (4) send(fixed_edges(4, 4));
+    send(fixed_edges(3, 4));
+    repeat (5) send(fixed_edges(4, 4));
+    send(fixed_edges(4, 1));
+    send(fixed_edges(0, 8));
+    send(fixed_edges(2, 8));
+    idle(50);
+
+    programmed_types = 8;
+    for (int round = 0; round < 7; round++) begin
+      say($sformatf("window shuffle: W from %0d to %0d, %0d%% of the slots carry an edge",
+                    low_whole[round], high_whole[round], percent[round]));
+      program_shuffle_entries(low_whole[round], high_whole[round]);
+      send(random_edges(0, 1'b1, 100));
+      repeat (160) send(random_edges(0, 1'b1, percent[round]));
+      idle(20);
+    end
+  endtask
+
   task automatic run_window();
     bit loaded;
     watchdog_ns = 60000.0;
@@ -1315,6 +1386,7 @@ module epc_tb;
     idle(2);
     junk_enabled = 1'b1;
     window_patterns();
+    window_shuffle();
     idle(8);
     read_counters();
   endtask
@@ -2108,6 +2180,45 @@ module epc_tb;
     end
   endtask
 
+  // Segment writes sent in test mode must leave the tables alone, because
+  // every SRAM is deselected there. The entries are read back after a core
+  // reset in normal mode.
+  task automatic segment_test_mode_write();
+    say("segment writes in test mode leave the tables unchanged");
+    for (int p = 0; p < PINS; p++) begin
+      scan_request(config_word(1, CONTROL, 32'h1F));
+      scan_request(config_word(1, segment_address(p, 77), 32'h5A5A_0000 + p));
+      scan_request(config_word(1, segment_copy_address(p, 78), 32'hA5A5_0000 + p));
+    end
+    repeat (12) @(negedge scan_clk);
+
+    // leave test mode under reset
+    core_rst_n = 1'b0;
+    tmu_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    expect_queue.delete();
+    head_seen = 1'b0;
+    last_take = -1000;
+    repeat (2) @(negedge scan_clk);
+    test_mode = 1'b0;
+    model.core_reset(cycle);
+    vernier_grace_until = cycle + 4;
+    idle(6);
+    cycle_step(1'b0, 1'b0, '0, STEP_RELEASE);
+    tmu_rst_n = 1'b1;
+    idle(2);
+
+    // read back the entries written before test mode
+    write(CONTROL, 32'hF);
+    for (int p = 0; p < PINS; p++) begin
+      read(segment_address(p, 77));
+      read(segment_copy_address(p, 77));
+      read(segment_address(p, 78));
+      read(segment_copy_address(p, 78));
+    end
+    drain();
+  endtask
+
   task automatic run_capture();
     watchdog_ns = 150000.0;
     start_run();
@@ -2121,7 +2232,23 @@ module epc_tb;
     capture_enable_window(31.7);
     capture_stream(31.7, 48);
     tmu_period = 20.0;
+
+    // write the entries that the test-mode requests aim at
+    write(CONTROL, 32'h1F);
+    for (int p = 0; p < PINS; p++) begin
+      write(segment_address(p, 77), 32'h0123_4000 + p);
+      write(segment_address(p, 78), 32'h0456_8000 + p);
+    end
+    // Read the entries back and wait for the responses. The reset at the
+    // start of test mode would otherwise cut off writes still on their way.
+    for (int p = 0; p < PINS; p++) begin
+      read(segment_address(p, 77));
+      read(segment_copy_address(p, 78));
+    end
+    drain();
+    write(CONTROL, 32'h10);
     capture_test_mode();
+    segment_test_mode_write();
   endtask
 
   // response run
