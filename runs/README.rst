@@ -110,3 +110,13 @@ area without the SRAMs.
      - 4,096 (inside the partitions)
      - 260,787 at global route
      - top_signoff_1.rst
+   * - pin-signoff-3
+     - epc_pin
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +0.843
+     - 0
+     - +0.028 (shift, fast)
+     - 0
+     - 0
+     - 187,418
+     - pin_signoff_3.rst
