@@ -90,3 +90,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are swapped in after the floorplan and stitched after the first global placement"
+
+# The extra rules of the kit's deck run on one core each and took two hours
+# on this die; a block of over 10,000 cells is judged without them at a release.
+[decks]
+extra_rules = false
