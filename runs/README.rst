@@ -120,3 +120,13 @@ area without the SRAMs.
      - 0
      - 187,418
      - pin_signoff_3.rst
+   * - top-route-2
+     - epc_top
+     - GDS, whole sign-off run, SIGNOFF PASS
+     - +0.691
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 259,004
+     - top_signoff_2.rst

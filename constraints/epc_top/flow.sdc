@@ -12,3 +12,10 @@ set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] [get_pins 
 # The functional mode bounds scan_in by a path delay alone, which leaves the chain
 # heads without hold padding, while shift holds them to a minimum delay of 0.
 set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
+
+# Pad the measurement inputs for hold in shift mode
+# In shift mode the tmu registers take scan_clk through the core trunk and the
+# tmu root, which reaches them later than tmu_clk does, and the flow times the
+# functional clocks only. A minimum input delay 0.3 ns below the functional one
+# makes the hold repair pad meas_ for both modes; sign-off keeps 0 in each mode.
+set_input_delay {*}$tmu -min -0.3 [get_ports meas_*]
