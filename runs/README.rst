@@ -130,3 +130,13 @@ area without the SRAMs.
      - 0
      - 259,004
      - top_signoff_2.rst
+   * - measure-2
+     - both, signed off
+     - flat timing, idle power, scan, four-state
+     - +0.688 (flat)
+     - 0
+     - +0.044 (shift, fast)
+     - not run
+     - not run
+     - none
+     - measure_2.rst
