@@ -83,7 +83,14 @@ tied off.
 Views
 -----
 
-The partition's views (LEF abstract and Liberty at the slow, typical and
-fast corners, each written in a session of its own) are built by
-``make pin-final pin-views``. Figures that rest on the SRAMs' own Liberty
+``make handoff`` writes the block's views into build/handoff: the GDS,
+the LEF abstract, Liberty timing views and parasitics (SPEF) at the
+slow, typical and fast corners (each corner in a session of its own),
+the gate-level netlist and the constraints of the func and shift modes.
+The partition's own views (LEF and Liberty at each corner) are built by
+``make pin-final pin-views``. Figures that rest on the SRAMs' Liberty
 models are estimates of the kit's memories.
+
+The clock trunk plan, with tap points, gate locations and latency per
+region at both corners, and the measured insertion and skew per region
+are kept with the run records in runs/excerpts.
