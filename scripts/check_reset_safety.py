@@ -1,16 +1,5 @@
 #!/usr/bin/env python3
 # Reset safety of SRAM inputs and clock-gate enables
-"""Checks a gate-level netlist for registers with an asynchronous clear on
-the paths into SRAM inputs and clock-gate enables.
-
-A register whose output reaches an SRAM input, the enable of a clock gate
-that clocks an SRAM, or a listed partition input through logic is a
-first-level register. A register
-that reaches the data input of a first-level register is a second-level
-register. Neither may have an asynchronous clear that is driven by
-anything but a constant, because a reset would then change an SRAM pin or
-a gate enable between clock edges.
-"""
 
 import argparse
 import re
@@ -293,6 +282,9 @@ def main():
         return 1
     print(f"{len(sinks)} protected pins")
 
+    # A register that reaches a protected pin through logic is first-level, and one
+    # that reaches a first-level register's data input is second-level. Neither may
+    # have a live asynchronous clear, or a reset would move the pin between edges.
     first_level = set()
     for _, bits in sinks:
         first_level |= registers_reaching(bits)
