@@ -140,3 +140,13 @@ area without the SRAMs.
      - not run
      - none
      - measure_2.rst
+   * - signoff-clean-1
+     - both, clean checkout
+     - make signoff, SIGNOFF PASS at both levels
+     - +0.843 / +0.691
+     - 0
+     - +0.028 / +0.093
+     - 0
+     - 0
+     - as pin-signoff-3 and top-route-2
+     - signoff_clean_1.rst
