@@ -25,3 +25,7 @@ uncertainty_ns = [0.05, 0.22]      # setup as core_clk, whose trunk it shares
 [[goal]]
 figure = "bench_edges_per_pin_cycle"   # corrected edges per pin per cycle, workload run
 min = 2.0
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 686.40 x 850.50 um, for 52% utilization
+max = 583800

@@ -56,3 +56,7 @@ against = "mean"
 [[goal]]
 figure = "bench_edges_per_pin_cycle"   # corrected edges per pin per cycle, workload run
 min = 2.0
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 2826.24 x 1130.22 um, 2.5:1, partitions at 52%
+max = 3194300
