@@ -8,10 +8,18 @@ import sys
 from pathlib import Path
 
 UTILIZATION = 0.52
+# The outline was fixed at RTL freeze and is locked with the limits. The
+# derivation below now only checks that the netlist still fits in it.
+DIE_WIDTH = 686.40
+DIE_HEIGHT = 850.50
 # Clock tree and timing repair add 15 to 20% of cell area on this kit after
 # placement, so the final utilization is reached only with that growth in.
 LAYOUT_GROWTH = 0.15
 TOP_UTILIZATION = 0.52
+# The outline was fixed at RTL freeze and is locked with the limits. The
+# derivation below now only checks that the netlist still fits in it.
+DIE_WIDTH = 686.40
+DIE_HEIGHT = 850.50
 TOP_CELL_ESTIMATE = 11000
 PARTITION_COUNT = 4
 CHANNEL = 20.0
@@ -166,11 +174,19 @@ def main():
     # Outline
     margin_x = 16 * site_width
     margin_y = 2 * row_height
-    core_width = solve_core_width(core_area, margin_x, margin_y, top_area, strip_min)
-    core_width = snap(max(core_width, sram["width"] + 2 * SIDE_CHANNEL_MIN), site_width)
-    core_height = snap(core_area / core_width, row_height)
-    die_width = round(core_width + 2 * margin_x, 3)
-    die_height = round(core_height + 2 * margin_y, 3)
+    derived_width = solve_core_width(core_area, margin_x, margin_y, top_area, strip_min)
+    derived_width = snap(max(derived_width, sram["width"] + 2 * SIDE_CHANNEL_MIN), site_width)
+    derived_height = snap(core_area / derived_width, row_height)
+    log(f"derived core {derived_width:.2f} x {derived_height:.2f} um at {UTILIZATION:.0%}")
+
+    # Hold the netlist to the fixed outline
+    die_width = DIE_WIDTH
+    die_height = DIE_HEIGHT
+    core_width = round(die_width - 2 * margin_x, 3)
+    core_height = round(die_height - 2 * margin_y, 3)
+    if core_area > core_width * core_height:
+        sys.exit(f"[floorplan] error: the netlist needs a core of {core_area:.0f} um2 at {UTILIZATION:.0%}, "
+                 f"more than the fixed outline's {core_width * core_height:.0f} um2")
     block_width, strip = block_outline(core_width, core_width * core_height, margin_x, margin_y)
     log(f"die {die_width} x {die_height} um, core {core_width:.2f} x {core_height:.2f} um")
     log(f"block {block_width:.0f} x {block_width / BLOCK_ASPECT:.0f} um, south strip {strip:.0f} um "

@@ -9,6 +9,10 @@ from pathlib import Path
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 ASPECT = 2.5
+# The outline was fixed at RTL freeze and is locked with the limits. The
+# derivation below now only checks that the row of partitions still fits.
+DIE_WIDTH = 2826.24
+DIE_HEIGHT = 1130.22
 CHANNEL = 20.0
 SIDE_MARGIN = 10.08
 SOUTH_MARGIN = 7.56
@@ -108,8 +112,12 @@ def main():
 
     # Derive the outline from the row of partitions
     channel = up(CHANNEL, SITE_WIDTH)
-    die_width = up(4 * partition_width + 3 * channel + 2 * SIDE_MARGIN, SITE_WIDTH)
-    die_height = round(die_width / ASPECT / ROW_HEIGHT) * ROW_HEIGHT
+    row_width = up(4 * partition_width + 3 * channel + 2 * SIDE_MARGIN, SITE_WIDTH)
+    if row_width > DIE_WIDTH + 1e-6:
+        sys.exit(f"Floorplan: the row of partitions needs {row_width:.2f} um, wider than the fixed "
+                 f"outline's {DIE_WIDTH:.2f} um")
+    die_width = DIE_WIDTH
+    die_height = DIE_HEIGHT
     core_left = SIDE_MARGIN
     core_bottom = SOUTH_MARGIN
     core_right = die_width - SIDE_MARGIN
