@@ -440,12 +440,32 @@ processing of the tmu_clk side is not affected.
 
 A tmu reset alone clears the write side of the capture buffer and
 empties it from both sides. ``meas_valid`` is ignored while it lasts.
-Edge processing and the responses are not affected. The write pointer
-jumps to 0 at once, which is not a one-step change of its Gray code, so a
-read of CAPTURE_COUNT or CAPTURE_POP that acts within one tmu_clk cycle
-plus three core cycles after tmu_rst_n falls can return any value. From
-then on the buffer reads empty until new results arrive, and a pop
-returns 0.
+Edge processing and the responses are not affected. The read side is
+held empty from the assertion on, so that no read sees the write pointer
+while it jumps back to 0. Let k be the core_clk cycle in which tmu_rst_n
+falls:
+
+.. list-table:: Capture reads around a tmu reset
+   :header-rows: 1
+
+   * - CAPTURE_COUNT or CAPTURE_POP acts at the end of cycle
+     - Result
+   * - k or earlier
+     - The buffer as it was before the reset
+   * - k + 1
+     - Either the buffer as it was or the empty response, since the fall
+       of tmu_rst_n is asynchronous to core_clk
+   * - k + 2 up to the end of the reset
+     - The empty response
+   * - After the reset
+     - The empty response until the first result taken after the
+       reset is held, as described under Capture buffer
+
+The empty response is a count of 0, and a pop that returns 0 and sets
+``capture_underflow``. The hold ends three or four core cycles after
+tmu_rst_n rises, when the core side's copy of the reset is released. The
+write pointer has crossed to core_clk as 0 long before then, because the
+reset lasts at least four tmu_clk cycles.
 A core reset empties the buffer in the same way from the core side.
 
 First accepted cycle

@@ -267,6 +267,8 @@ class EpcModel:
         # segment tables survive a core reset and start unknown
         self.segments = [[[None] * SEGMENT_COUNT for copy in range(SLOT_COUNT)]
                          for pin in range(PIN_COUNT)]
+        self.measurement_reset_cycle = None
+        self.measurement_in_reset = False
         self.reset_core()
 
     def reset_core(self):
@@ -290,6 +292,17 @@ class EpcModel:
         self.capture = deque()
         self.capture_overflow = False
 
+    def begin_measurement_reset(self):
+        # tmu_rst_n falls in this core cycle; reads acting now still see the buffer
+        self.measurement_reset_cycle = self.cycle
+        self.measurement_in_reset = True
+
+    def end_measurement_reset(self):
+        self.measurement_in_reset = False
+
+    def _capture_unsettled(self, cycle):
+        return self.measurement_reset_cycle is not None and cycle == self.measurement_reset_cycle + 1
+
     @property
     def status(self):
         return self.status_flags | (STATUS_CAPTURE_OVERFLOW if self.capture_overflow else 0)
@@ -304,7 +317,7 @@ class EpcModel:
     # measurement side at transaction level
 
     def measure(self, result):
-        if not self.control & CAPTURE_ENABLE:
+        if self.measurement_in_reset or not self.control & CAPTURE_ENABLE:
             return
         if len(self.capture) >= CAPTURE_DEPTH:
             self.capture_overflow = True
@@ -315,6 +328,10 @@ class EpcModel:
 
     def step(self, req_valid=False, req_cfg=False, req_data=0, rsp_ready=True):
         cycle = self.cycle
+
+        # empty the buffer in the cycle after a tmu reset falls
+        if self._capture_unsettled(cycle):
+            self.reset_measurement()
         vernier = self.vernier_schedule.pop(cycle, [[] for pin in range(PIN_COUNT)])
         output = CycleOutput(cycle, vernier)
 
@@ -508,6 +525,8 @@ class EpcModel:
             if kind == "status":
                 response.certain = not any(self._is_order_free(("status", bit), cycle)
                                            for bit in (STATUS_RESPONSE_OVERFLOW, STATUS_CAPTURE_UNDERFLOW))
+            if kind in ("capture_count", "capture_pop") and self._capture_unsettled(cycle):
+                response.certain = False
 
         # keep a bit that is set and cleared together
         self.status_flags = (self.status_flags & ~update.status_clear) | update.status_set

@@ -74,9 +74,11 @@ module epc_top_capture_read (
     .gray_out (write_gray_sync)
   );
 
-  // pop at T2, reading port B at the same edge
+  // Pop at T2, reading port B at the same edge. While either reset is seen
+  // the write pointer may jump to 0 in any bit order through its
+  // synchroniser, so the buffer reads empty until the reset has passed.
   assign empty = read_gray == write_gray_sync;
-  assign pop_hit = pop & open & ~empty;
+  assign pop_hit = pop & open & ~pointer_clear & ~empty;
   assign underflow = pop & ~pop_hit;
   assign sram_read = pop_hit;
   assign sram_address = read_binary[7:0];
@@ -100,11 +102,11 @@ module epc_top_capture_read (
     pop_data <= sram_data;
   end
 
-  // count results, reading 0 while the read side is stopped
+  // count results, reading 0 while the read side is stopped or in reset
   for (genvar i = 0; i < 9; i++) begin : g_binary
     assign write_binary[i] = ^write_gray_sync[8:i];
   end
 
-  assign count = open ? write_binary - read_binary : '0;
+  assign count = (open & ~pointer_clear) ? write_binary - read_binary : '0;
 
 endmodule

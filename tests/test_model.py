@@ -65,6 +65,12 @@ class Driver:
         assert output.rsp_valid and output.response.request_cycle == request_cycle
         return output.rsp_data
 
+    def model_response(self, request_cycle):
+        self.run_to(request_cycle + 10)
+        output = self.outputs[request_cycle + 10]
+        assert output.rsp_valid and output.response.request_cycle == request_cycle
+        return output.response
+
 
 def linear_pin(driver, pin, deskew=0, whole_base=0):
     # Give rate class 0 a slope of 1.0 so that code[12:0] counts fine units.
@@ -428,6 +434,33 @@ def test_capture_buffer():
     status = driver.read(ADDRESS_STATUS)
     assert driver.response(empty) == 0
     assert driver.response(status) == STATUS_CAPTURE_OVERFLOW | STATUS_CAPTURE_UNDERFLOW
+
+
+def test_capture_reads_around_tmu_reset():
+    driver = Driver(enable=0x10)
+    for value in range(5):
+        driver.model.measure(value + 1)
+
+    # fall in the cycle in which the first read acts
+    first = driver.read(ADDRESS_CAPTURE_COUNT)
+    driver.model.begin_measurement_reset()
+    second = driver.read(ADDRESS_CAPTURE_COUNT)
+    later = [driver.read(ADDRESS_CAPTURE_POP), driver.read(ADDRESS_CAPTURE_COUNT)]
+    driver.model.measure(99)
+    driver.model.end_measurement_reset()
+    driver.idle(2)
+    status = driver.read(ADDRESS_STATUS)
+    driver.model.measure(7)
+    count = driver.read(ADDRESS_CAPTURE_COUNT)
+    pop = driver.read(ADDRESS_CAPTURE_POP)
+    driver.idle(2)
+
+    assert driver.response(first) == 5
+    assert not driver.model_response(second).certain
+    assert [driver.response(cycle) for cycle in later] == [0, 0]
+    assert driver.response(status) & STATUS_CAPTURE_UNDERFLOW
+    assert driver.response(count) == 1
+    assert driver.response(pop) == 7
 
 
 def test_core_reset_keeps_segments():
