@@ -1,6 +1,6 @@
 # Pin partition targets
 
-PIN_BUILD = $(abspath build/pin)
+PIN_BUILD ?= $(abspath build/pin)
 PIN_RESULTS = $(PIN_BUILD)/results/ihp-sg13g2/epc_pin/base
 PIN_REPORTS = $(PIN_BUILD)/reports/ihp-sg13g2/epc_pin/base
 PIN_FLOORPLAN = $(PIN_BUILD)/floorplan/epc_pin.mk

@@ -4,7 +4,7 @@ ifndef PNR_EXE
 include $(dir $(lastword $(MAKEFILE_LIST)))../tools/tools.mk
 endif
 
-TOP_BUILD = $(abspath build/top)
+TOP_BUILD ?= $(abspath build/top)
 TOP_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/epc_top/base
 TOP_REPORTS = $(TOP_BUILD)/reports/ihp-sg13g2/epc_top/base
 TOP_FLOORPLAN = $(TOP_BUILD)/floorplan/epc_top_floorplan.mk

@@ -64,7 +64,7 @@ UTILIZATION_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 
 utilization:
 	python3 scripts/utilization.py --def $(UTILIZATION_DEF) --lef $(UTILIZATION_LEFS) \
-	  --utilization-target 52 --utilization-tolerance 3 \
+	  --utilization-target 52 --utilization-tolerance 1 \
 	  --liberty $(MEASURE_CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  --netlist $(MEASURE_TOP_NETLIST) --netlist $(MEASURE_PIN_NETLIST) \
 	  --top epc_top --clock core_clk --hold test_mode=0 --hold scan_en=0 --gated-min 90 \
