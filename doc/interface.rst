@@ -416,6 +416,13 @@ pending read and no edge on its vernier port) and no request sent before
 the disable is still on its way to the pin. A pin whose gate is closed
 holds ``vernP_valid`` at 0.
 
+A disable that finds the pin already idle closes the gate at once. If
+every edge of the pin's last request has left its vernier port and no
+request reached the pin in the last 100 cycles, a write in cycle r that
+disables it lets the regional gate pass its last edge at the end of
+cycle r + 2. The partition's clk then sees no rising edge until the pin
+is enabled again.
+
 Enabling a pin again while its gate is still open from a disable is
 allowed and takes effect as above.
 
