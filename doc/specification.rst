@@ -210,7 +210,11 @@ clock multiplexer at each root selects scan_clk when test_mode is 1, and
 the tmu root then takes the core trunk's capture tap, so one scan clock
 reaches every flop. core_clk and tmu_clk are never timed against each
 other. Every crossing is a two-flop synchroniser or a Gray-coded pointer,
-bounded by a maximum delay of one destination period.
+bounded by a maximum delay of 7.27 ns in both directions. A pointer can
+change at successive edges of its launching clock, so the bound is the
+launching period for the read pointer and the shorter period for the
+write pointer and the flags, which keeps every bit of one change ahead of
+the next.
 
 Both resets enter through a two-flop synchroniser in their own domain,
 which asserts at once and releases after two edges. No register that

@@ -19,3 +19,10 @@ set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
 # functional clocks only. A minimum input delay 0.3 ns below the functional one
 # makes the hold repair pad meas_ for both modes; sign-off keeps 0 in each mode.
 set_input_delay {*}$tmu -min -0.3 [get_ports meas_*]
+
+# Pad the capture SRAM's write port for hold
+# A_CLK is a leaf of the write gate's tree, like the registers that drive the
+# port, and the port's address and data hold times reach 0.9 ns at the slow
+# corner. A hold uncertainty of 0.2 ns on the pin, 0.15 ns above the clock's,
+# makes the repair leave room for what extraction takes after routing.
+set_clock_uncertainty -hold 0.2 [get_pins -hierarchical */A_CLK]

@@ -77,10 +77,15 @@ proc first_stages {clock} {
 # Bound the capture buffer crossings
 # Gray pointer bits, the capture enable, the activity flag and the overflow flag
 # cross between core_clk and tmu_clk only into the first stage of a two-flop
-# synchroniser. One period of the capturing clock keeps the bits of a pointer within
-# one edge of each other. Hold is not checked, because the second stage settles it.
+# synchroniser. A pointer can change at successive edges of its launching clock,
+# so each bit is bounded by that clock's period: every bit of one change then
+# arrives before any bit of the next, and a sample sees the old or the new value.
+# The read pointer launches on core_clk, so the tmu_clk side gets 7.27 ns, not its
+# own 20 ns. The tmu-to-core bound uses the core period as well, the shorter of the
+# two, so the flags reach the first stage within one core cycle in both directions.
+# Hold is not checked, because the second stage settles it.
 set tmu_stages [first_stages tmu_clk]
-set_max_delay 20.0 -ignore_clock_latency -from [get_clocks core_clk] -to $tmu_stages
+set_max_delay 7.27 -ignore_clock_latency -from [get_clocks core_clk] -to $tmu_stages
 set_false_path -hold -from [get_clocks core_clk] -to $tmu_stages
 set core_stages [first_stages core_clk]
 set_max_delay 7.27 -ignore_clock_latency -from [get_clocks tmu_clk] -to $core_stages

@@ -70,8 +70,8 @@ export PRE_CTS_TCL = $(EPC_CLOCK)/epc_top_local_trees.tcl
 # reads the constraints again and repairs after that.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(EPC_TOP_FLOW)/cts_post.tcl
-# Pad hold by 0.15 ns. The capture SRAM's write inputs need 0.1 ns at the fast
-# corner, and extraction after routing took another 0.07 ns from them.
+# Pad hold by 0.15 ns, because extraction after routing took up to 0.07 ns from
+# the estimates that the repair works on.
 export HOLD_SLACK_MARGIN = 0.15
 
 # Global route, with diodes at the partitions' pins

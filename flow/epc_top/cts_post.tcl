@@ -3,7 +3,7 @@
 # Match the latency of the top's own trees to the partitions
 source $::env(EPC_CLOCK)/epc_top_latency.tcl
 
-# Clock the capture SRAM's write port ahead of its registers
+# Check the capture SRAM's write clock
 source $::env(EPC_CLOCK)/epc_top_sram_clock.tcl
 
 # Read the constraints again, so that the port budgets count from the tree's mean arrival
