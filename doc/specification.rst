@@ -261,7 +261,10 @@ tap and one on tmu_clk after the tmu root. The enable register of each
 core_clk gate sits beside the gate on a leaf of the top's balanced tree,
 not on the ungated tap, so no flop runs 1.3 ns ahead of the others. The
 tmu_clk gate's enable is a two-flop synchroniser on ungated tmu_clk.
-Every gate's test enable is scan_en.
+Every gate's test enable is scan_en. Both clock pins of the capture SRAM
+are leaves of their gates' trees, beside the registers that drive their
+ports, so the 0.8 ns skew holds on tmu_clk as on core_clk. The write
+port's hold time of up to 0.9 ns is met by hold padding on its inputs.
 
 The top's own registers hang on local trees from the same taps and are
 built to the partitions' latency (tap, gate and partition tree) within
@@ -306,10 +309,11 @@ partition layout, so their spread across pins comes from the taps alone.
 Paths between regions whose clocks part at the centre lose about 0.25 ns
 to the 5% derates on the trunk, so such paths (cycle start to the pins,
 pin status to the top) are registered at both ends and kept within 60%
-of the period. At the top each partition is a macro whose clk pin is
-about 1.0 ns earlier than its registers, so the top lists the four clk
-pins as timing offsets with that reason, and flat timing across the
-levels gives the true arrival at the vernier registers.
+of the period. At the top each partition is a macro, timed through the
+Liberty view of the routed partition, whose arcs from the clk pin carry
+the partition's own tree. The top therefore lists no timing offset for
+the clk pins, and flat timing across the levels gives the true arrival
+at every register and SRAM clock pin.
 
 Floorplan
 ---------
