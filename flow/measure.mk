@@ -19,9 +19,12 @@ MEASURE_PIN_PARASITICS ?= $(PIN_SIGNOFF_RUN)/parasitics
 .PHONY: flat-timing idle-ratio utilization
 
 # Time the block flat in both modes at the slow and fast corner
+# The skew limit binds every clock of the functional mode, core_clk and tmu_clk,
+# over all of its flop and SRAM clock pins. The vernier limit binds core_clk.
 FLAT_SDC_FUNC ?= constraints/epc_top/func.sdc
 FLAT_SDC_SHIFT ?= constraints/epc_top/shift.sdc
 FLAT_CORNERS ?= slow fast
+FLAT_REGIONS ?= $(MEASURE_DIR)/flat_timing_regions.tsv
 
 flat-timing:
 	python3 scripts/flat_timing.py --timer "$(MEASURE_TIMER)" --threads $(MEASURE_THREADS) \
@@ -31,8 +34,8 @@ flat-timing:
 	  --cell-lib-dir $(MEASURE_CELL_LIB_DIR) --sram-lib-dir $(MEASURE_SRAM_LIB_DIR) $(addprefix --sram ,$(MEASURE_SRAMS)) \
 	  --sdc func=$(FLAT_SDC_FUNC) --sdc shift=$(FLAT_SDC_SHIFT) $(addprefix --corner ,$(FLAT_CORNERS)) \
 	  --period core_clk=7.27 --period tmu_clk=20 --period scan_clk=40 \
-	  --insertion-limit 4.6 --skew-limit 0.8 --vernier-limit 0.5 \
-	  --out $(MEASURE_DIR)/flat_timing --table $(MEASURE_DIR)/flat_timing.tsv
+	  --insertion-limit 4.6 --skew-limit 0.8 --skew-mode func --vernier-limit 0.5 --vernier-clock core_clk \
+	  --out $(MEASURE_DIR)/flat_timing --table $(MEASURE_DIR)/flat_timing.tsv --regions $(FLAT_REGIONS)
 
 # Compare the standard-cell power of the idle run with the workload run
 # The simulator command comes from the tool folder's make include, as

@@ -65,110 +65,187 @@ foreach sdc $::env(FLAT_SDC) {
 set_propagated_clock [all_clocks]
 
 # Open the table of this session
+set columns {mode corner item clock pins srams least_ns greatest_ns mean_ns earliest latest note}
 set table [open $::env(FLAT_TABLE) w]
-puts $table [join {mode corner item clock pins least_ns greatest_ns} \t]
-puts $table [join [list $mode $corner annotation - $missed - -] \t]
+puts $table [join $columns \t]
+
+# Writes a row of the table, with a dash in every column not given
+proc table_row {args} {
+  set row [dict create mode $::mode corner $::corner]
+  foreach {name value} $args {
+    dict set row $name $value
+  }
+  puts $::table [join [lmap column $::columns { expr {[dict exists $row $column] ? [dict get $row $column] : "-"} }] \t]
+}
+
+table_row item annotation pins $missed
 foreach clock [all_clocks] {
-  puts $table [join [list $mode $corner period [get_name $clock] - [get_property $clock period] -] \t]
+  table_row item period clock [get_name $clock] least_ns [get_property $clock period]
 }
 
 # Report the worst setup and hold slack
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-puts $table [join [list $mode $corner setup_slack - - [format %.4f $setup] -] \t]
-puts $table [join [list $mode $corner hold_slack - - [format %.4f $hold] -] \t]
+table_row item setup_slack least_ns [format %.4f $setup]
+table_row item hold_slack least_ns [format %.4f $hold]
 puts [format "Flat: worst setup slack %.3f ns, worst hold slack %.3f ns" $setup $hold]
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 3 \
   > $::env(FLAT_REPORTS)/setup.rpt
 report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} -digits 3 \
   > $::env(FLAT_REPORTS)/hold.rpt
 
-# Returns the clock and the early and late arrival of a rising edge at a clock pin
-proc rising_arrival {pin} {
+# Returns each clock with the early and late arrival of its rising edge at a clock pin
+# A pin that only a falling clock edge reaches returns nothing, and is reported as
+# unclocked below rather than timed at the wrong edge.
+proc rising_arrivals {pin} {
   with_output_to_variable text [list report_arrival -digits 4 $pin]
-  if {[regexp {\((\S+) \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> clock early late]} {
-    return [list $clock $early $late]
+  set found {}
+  foreach {match clock early late} [regexp -all -inline {\((\S+) \^\) r\s+(-?[\d.]+):(-?[\d.]+)} $text] {
+    if {[lsearch -exact -index 0 $found $clock] < 0} {
+      lappend found [list $clock $early $late]
+    }
   }
-  return {}
+  return $found
 }
 
-# Returns the first tap or root that a clock pin of the top traces back to
-# The trace follows buffers, inverters and clock gates, and stops at a cell
-# whose name marks the clock structure (a tap of the trunk or a root multiplexer).
-proc clock_source {pin} {
+# Returns the clock structure that a net hangs from, and the clock gates on the way
+# The trace follows buffers, inverters, delay cells and clock gates back to a tap of the
+# trunk or a root multiplexer, and names whatever else stops it.
+proc clock_source {net} {
+  set path {}
+  set gates 0
+  set found ""
   for {set depth 0} {$depth < 64} {incr depth} {
-    set net [get_nets -quiet -of_objects $pin]
-    if {![llength $net]} {
-      return none
-    }
     set name [get_full_name $net]
     if {[info exists ::source_of($name)]} {
-      return $::source_of($name)
+      lassign $::source_of($name) found above
+      incr gates $above
+      break
     }
+    lappend path [list $name $gates]
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] != 1} {
-      return port
+      set found "port $name"
+      break
     }
     set cell [get_cells -of_objects $driver]
     set cell_name [get_full_name $cell]
+    set master [get_property $cell ref_name]
     if {[regexp {^clock_tap_(\w+)$} $cell_name -> tap]} {
-      set ::source_of($name) tap_$tap
-      return tap_$tap
+      set found "tap $tap"
+      break
     }
     if {[regexp {u_(core|tmu)_clock_mux} $cell_name -> root]} {
-      set ::source_of($name) root_$root
-      return root_$root
+      set found "root $root"
+      break
     }
-    set master [get_property $cell ref_name]
-    if {[string match *slgcp* $master]} {
-      set pin [get_pins -of_objects $cell -filter "name == CLK"]
-    } elseif {[regexp {_(buf|inv)_} $master]} {
-      set pin [get_pins -of_objects $cell -filter "name == A"]
+    if {[string match *lgcp* $master]} {
+      incr gates
+      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "name == CLK"]]
+    } elseif {[regexp {_(buf|inv|dlygate\w*)_} $master]} {
+      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "name == A"]]
     } else {
-      return other
+      set found "cell $cell_name ($master)"
+      break
     }
   }
-  return other
+  if {$found eq ""} {
+    set found "no end after 64 stages"
+  }
+
+  # Remember each net of the trace with the gates above it
+  foreach step $path {
+    lassign $step name below
+    set ::source_of($name) [list $found [expr {$gates - $below}]]
+  }
+  list $found $gates
 }
 
-# Name the regions of a clock pin
-# A top register counts once by its function (lane, centre, control or capture
-# path) and once by the tap of the trunk that its tree hangs from.
-set centre_modules {u_timeset u_accumulator u_config u_response}
-proc regions_of {pin} {
+# Returns the region of the clock tree that a sink belongs to
+# Partitions go by instance; the top's sinks by where their clock leaves the trunk.
+proc region_of {pin} {
   set name [get_full_name $pin]
   foreach partition $::partitions {
     if {[string match $partition/* $name]} {
-      return [list "partition $partition"]
+      return "partition $partition"
     }
   }
-  set source [clock_source $pin]
-  if {$source eq "root_tmu"} {
-    return [list "capture tmu_clk"]
+  lassign [clock_source [get_nets -of_objects $pin]] source gated
+  if {$source eq "root tmu"} {
+    return "capture tmu_clk"
   }
-  set regions [list "tap [string map {tap_ {}} $source]"]
-  if {[regexp {^g_lane\[(\d+)\]} $name -> lane]} {
-    lappend regions "top lane $lane"
-  } elseif {[string match u_capture.* $name]} {
-    lappend regions "capture core_clk"
-  } elseif {[lsearch -exact $::centre_modules [lindex [split $name .] 0]] >= 0} {
-    lappend regions "top centre"
-  } else {
-    lappend regions "top control"
+  if {$source eq "tap capture"} {
+    return "capture core_clk"
   }
-  return $regions
+  if {[regexp {^tap (\d+)$} $source -> tap] && $gated} {
+    return "top tap $tap"
+  }
+  if {[regexp {^(tap \d+|root core)$} $source] && !$gated} {
+    return "top ungated"
+  }
+  return "unplaced, [expr {$gated ? "gated" : "ungated"}] from $source"
 }
 
-# Collect the clock pins of the flops and SRAMs
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set clock_pins([get_full_name $pin]) $pin
+# Returns whether a tie cell drives a pin's net
+proc tied_off {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[string match *tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
 }
-foreach macro [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] {
-  foreach pin [get_pins -of_objects $macro -filter "name == A_CLK || name == B_CLK"] {
-    set clock_pins([get_full_name $pin]) $pin
+
+# Collect the sinks: every flop clock pin and every SRAM clock pin
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set sink_kind([get_full_name $pin]) flop
+  set sink_pin([get_full_name $pin]) $pin
+}
+set macros [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"]
+set bist_pins {}
+foreach macro $macros {
+  set pins [get_pins -of_objects $macro -filter "name =~ *_CLK"]
+  if {![llength $pins]} {
+    puts "Flat: no clock pin found on SRAM [get_full_name $macro]"
+    exit 1
+  }
+  foreach pin $pins {
+    if {[string match *BIST* [get_name $pin]] && [tied_off $pin]} {
+      lappend bist_pins [get_full_name $pin]
+      unset -nocomplain sink_kind([get_full_name $pin]) sink_pin([get_full_name $pin])
+      continue
+    }
+    set sink_kind([get_full_name $pin]) sram
+    set sink_pin([get_full_name $pin]) $pin
   }
 }
-puts "Flat: [array size clock_pins] flop and SRAM clock pins"
+set sram_count [llength [lsearch -all [array get sink_kind] sram]]
+puts "Flat: [array size sink_pin] sinks, of which $sram_count SRAM clock pins on [llength $macros] SRAMs"
+
+# Name the clock pins that are not sinks, and why
+# A clock gate is a node of the tree, not a sink. Its enable is timed by the cell's
+# own setup and hold checks of GATE against CLK, which the slack above covers.
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ *lgcp*"]
+table_row item "not a sink" clock "clock gates" pins [llength $gates] \
+  note "integrated clock gates are nodes of the tree, and their enables are timed by the setup and hold checks of GATE against CLK"
+puts "Flat: [llength $gates] clock gates are tree nodes, not sinks, and their enables are timed against their own CLK"
+table_row item "not a sink" clock "SRAM BIST clocks" pins [llength $bist_pins] \
+  note "tied off with the BIST port unused, so no clock reaches them"
+puts "Flat: [llength $bist_pins] SRAM BIST clock pins are tied off, not sinks"
+set latches {}
+foreach cell [all_registers -level_sensitive -cells] {
+  if {![string match *lgcp* [get_property $cell ref_name]]} {
+    lappend latches [get_full_name $cell]
+  }
+}
+table_row item unhandled clock latches pins [llength $latches] note [join [lrange $latches 0 4] " "]
+if {[llength $latches]} {
+  puts "Flat: [llength $latches] latches that are neither flops nor clock gates, first [lindex $latches 0]"
+}
 
 # Find the vernier registers, the flops that drive the vernier ports
 array set vernier {}
@@ -179,37 +256,52 @@ foreach cell [get_fanin -to [get_ports $::env(FLAT_VERNIER_PORTS)] -flat -startp
 }
 puts "Flat: [array size vernier] vernier registers"
 
-# Gather the late arrival of every clock pin by region
+# Gather the late arrival of every sink by region and clock
 # Insertion and skew both use the late arrival with its 5% derate. That is the
 # safe side for the insertion limit, and with one derate on every pin the spread
 # is not widened by mixing early and late arrivals.
-set skipped 0
-foreach {name pin} [array get clock_pins] {
-  set arrival [rising_arrival $pin]
-  if {![llength $arrival]} {
-    incr skipped
+set sinks [open $::env(FLAT_REPORTS)/sinks.tsv w]
+puts $sinks [join {pin kind clock region late_ns} \t]
+set unclocked {}
+foreach name [lsort -dictionary [array names sink_pin]] {
+  set arrivals [rising_arrivals $sink_pin($name)]
+  if {![llength $arrivals]} {
+    lappend unclocked $name
     continue
   }
-  lassign $arrival clock early late
-  foreach region [regions_of $pin] {
-    lappend late_of($region|$clock) $late
-  }
-  lappend late_of(block|$clock) $late
-  if {[info exists vernier($name)]} {
-    lappend late_of(vernier|$clock) $late
+  set region [region_of $sink_pin($name)]
+  foreach arrival $arrivals {
+    lassign $arrival clock early late
+    set groups [list $region block]
+    if {[info exists vernier($name)]} {
+      lappend groups vernier
+    }
+    foreach group $groups {
+      lappend late_of($group|$clock) [list $late $name $sink_kind($name)]
+    }
+    puts $sinks [join [list $name $sink_kind($name) $clock $region $late] \t]
   }
 }
-puts "Flat: $skipped clock pins without a rising clock edge in this mode"
+close $sinks
+table_row item unclocked clock "no rising edge" pins [llength $unclocked] note [join [lrange $unclocked 0 4] " "]
+puts "Flat: [llength $unclocked] sinks without a rising clock edge in this mode"
+foreach name [lrange $unclocked 0 9] {
+  puts "Flat:   unclocked $name"
+}
 
-# Write each region's least and greatest late arrival
+# Write each region's least, greatest and mean late arrival with the sinks at both ends
 foreach key [lsort -dictionary [array names late_of]] {
   lassign [split $key |] region clock
-  set arrivals $late_of($key)
-  set least [tcl::mathfunc::min {*}$arrivals]
-  set greatest [tcl::mathfunc::max {*}$arrivals]
-  puts $table [join [list $mode $corner $region $clock [llength $arrivals] $least $greatest] \t]
-  puts [format "Flat: %-24s %-9s %5d pins, insertion %.3f to %.3f ns, spread %.3f ns" \
-    $region $clock [llength $arrivals] $least $greatest [expr {$greatest - $least}]]
+  set entries [lsort -real -index 0 $late_of($key)]
+  set arrivals [lmap entry $entries { lindex $entry 0 }]
+  set srams [llength [lsearch -all -index 2 $entries sram]]
+  lassign [lindex $entries 0] least earliest
+  lassign [lindex $entries end] greatest latest
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  table_row item $region clock $clock pins [llength $entries] srams $srams least_ns $least greatest_ns $greatest \
+    mean_ns [format %.4f $mean] earliest $earliest latest $latest
+  puts [format "Flat: %-26s %-9s %5d sinks (%d SRAM), insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
+    $region $clock [llength $entries] $srams $least $greatest $mean [expr {$greatest - $least}]]
 }
 close $table
 puts "Flat: wrote $::env(FLAT_TABLE)"

@@ -21,15 +21,41 @@ set ::clock_tree_built 1
 read_sdc $::env(TRUNK_SDC)
 set_propagated_clock [all_clocks]
 
-# Take the partition's own tree at this corner
-set suffix [expr {$corner eq "slow" ? "" : "_[string toupper $corner]"}]
-set trees [open $::env(TRUNK_TREES)]
-foreach line [split [read $trees] \n] {
-  if {[regexp {^export\s+(\w+)\s*=\s*(\S+)} $line -> name value]} {
-    set ::env($name) $value
+# Take the register figures of this corner from flat timing's regions
+# Stop when the table is missing or lacks a region that the plan lists, so that no
+# figure of the plan falls back to this layout alone.
+if {![info exists ::env(TRUNK_FLAT_REGIONS)] || ![file readable $::env(TRUNK_FLAT_REGIONS)]} {
+  puts "Trunk plan: no flat timing regions table (TRUNK_FLAT_REGIONS), run make flat-timing first"
+  exit 1
+}
+set mode func
+set flat [dict create file $::env(TRUNK_FLAT_REGIONS) mode $mode corner $corner order {}]
+set table [open $::env(TRUNK_FLAT_REGIONS)]
+set columns [split [gets $table] \t]
+while {[gets $table line] >= 0} {
+  set row [dict create]
+  foreach column $columns value [split $line \t] {
+    dict set row $column $value
+  }
+  if {[dict get $row mode] ne $mode || [dict get $row corner] ne $corner} {
+    continue
+  }
+  set key "[dict get $row region]|[dict get $row clock]"
+  dict set flat $key $row
+  dict lappend flat order $key
+}
+close $table
+set needed [list "capture core_clk|core_clk" "capture tmu_clk|tmu_clk" "block|core_clk" "block|tmu_clk" "vernier|core_clk"]
+foreach partition [instances_of $::floorplan(partition_master)] {
+  lappend needed "partition [$partition getName]|core_clk"
+}
+foreach key $needed {
+  if {![dict exists $flat $key]} {
+    puts "Trunk plan: no $key row at the $corner corner in $::env(TRUNK_FLAT_REGIONS)"
+    exit 1
   }
 }
-close $trees
-set ::env(PARTITION_CLOCK_TREE) $::env(PARTITION_CLOCK_TREE$suffix)
-write_trunk_plan $::env(TRUNK_REPORT) "routed, $corner corner" $::env(PARTITION_CLOCK_TREE) \
-  "$corner corner late and early, wires as extracted for sign-off" $suffix
+puts "Trunk plan: [llength [dict get $flat order]] flat timing regions at the $corner corner"
+
+write_trunk_plan $::env(TRUNK_REPORT) "routed, $corner corner" - \
+  "$corner corner late and early, wires as extracted for sign-off" "" $flat

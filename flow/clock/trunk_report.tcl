@@ -170,60 +170,183 @@ proc write_region_skew {out tree} {
   }
 }
 
-# Writes the plan: taps, gates, enable registers and latency per region.
-proc write_trunk_plan {file stage partition_tree {timing "slow corner late and fast corner early, wires as estimated at this stage"} \
-  {suffix ""}} {
+# Returns an instance's name as the timer writes it.
+proc timer_name {inst} {
+  get_full_name [get_cells [$inst getName]]
+}
+
+# Returns an instance's location in microns as text.
+proc location_of {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  format "%.1f %.1f" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+}
+
+# Returns the register behind a gate's enable and the buffers between them, or the cell that drives it instead.
+proc enable_source {gate} {
+  set net [pin_net $gate GATE]
+  for {set buffers 0} {$buffers < 16} {incr buffers} {
+    set driver [net_driver $net]
+    if {![llength $driver]} {
+      return [list "" "no driver"]
+    }
+    set cell [lindex $driver 0]
+    set master [$cell getMaster]
+    if {[$master isSequential]} {
+      return [list $cell $buffers]
+    }
+    if {![regexp {_(buf|dlygate\w*)_} [$master getName]]} {
+      return [list "" "[timer_name $cell] ([$master getName])"]
+    }
+    set net [pin_net $cell A]
+  }
+  list "" "over 16 buffers"
+}
+
+# Writes the trunk from the port through the H to the taps, with the arrival at each stage's output.
+proc write_trunk_route {out} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set stages {}
+  set root [clock_root_mux core_clk]
+  lappend stages [list root $root [$root getName]]
+  for {set index 1} {[set inst [$block findInst clock_trunk_$index]] ne "NULL"} {incr index} {
+    lappend stages [list "trunk $index" $inst clock_trunk_$index]
+  }
+  foreach {name cell} {centre clock_centre "arm west" clock_arm_west "node west" clock_node_west \
+    "arm east" clock_arm_east "node east" clock_node_east "tap 0" clock_tap_0 "tap 1" clock_tap_1 \
+    "tap 2" clock_tap_2 "tap 3" clock_tap_3 "tap capture" clock_tap_capture} {
+    lappend stages [list $name [$block findInst $cell] $cell]
+  }
+
+  set box [lindex [[lindex [[$block findBTerm core_clk] getBPins] 0] getBoxes] 0]
+  puts $out "Trunk from the core_clk port at [format "%.1f %.1f" [expr {[$box xMin] / double($dbu)}] \
+    [expr {[$box yMin] / double($dbu)}]], arrival at each stage's output"
+  puts $out [format "%-12s %-28s %-16s %-18s %15s" stage cell master at "late/early"]
+  foreach stage $stages {
+    lassign $stage name inst cell
+    if {$inst eq "NULL"} {
+      puts $out [format "%-12s %-28s %-16s" $name $cell "not found"]
+      continue
+    }
+    set pin [get_pins -of_objects [get_cells [timer_name $inst]] -filter "direction == output"]
+    puts $out [format "%-12s %-28s %-16s %-18s %15s" $name [timer_name $inst] [[$inst getMaster] getName] \
+      [location_of $inst] [join [clock_arrival $pin] /]]
+  }
+  puts $out ""
+}
+
+# Returns the flat timing figures of a region as text, or the word none where it has no sinks.
+proc flat_figures {flat region clock} {
+  if {![dict exists $flat "$region|$clock"]} {
+    return [format "%6s %5s %8s %8s %8s %8s" none - - - - -]
+  }
+  set row [dict get $flat "$region|$clock"]
+  format "%6s %5s %8.3f %8.3f %8.3f %8.3f" [dict get $row sinks] [dict get $row sram_pins] [dict get $row min_ns] \
+    [dict get $row mean_ns] [dict get $row max_ns] [dict get $row skew_ns]
+}
+
+# Writes flat timing's insertion and skew of every region at this corner.
+proc write_flat_regions {out flat} {
+  puts $out "Insertion and skew by region, from flat timing, late arrival at the flop and SRAM clock pins, in ns"
+  puts $out [format "%-22s %-9s %6s %5s %8s %8s %8s %8s" region clock sinks SRAM least mean greatest skew]
+  foreach key [dict get $flat order] {
+    lassign [split $key |] region clock
+    puts $out [format "%-22s %-9s %s" $region $clock [flat_figures $flat $region $clock]]
+  }
+}
+
+# Writes the plan: trunk, taps, gates, enable registers and latency per region.
+# With flat timing's regions, the register figures are taken from them; without, from this
+# layout alone with the partition's measured tree.
+proc write_trunk_plan {file stage partition_tree {timing "slow corner late and fast corner early, wires as estimated at this stage"} \
+  {suffix ""} {flat {}}} {
+  set block [ord::get_db_block]
   set out [open $file w]
   puts $out "epc_top clock trunk plan, $stage"
-  puts $out "Latencies in ns from the core_clk port, $timing."
-  puts $out "The partition's own tree is taken as its measured mean of $partition_tree ns."
-  set pin [lindex [get_lib_pins */$::floorplan(partition_master)/clk] 0]
-  set load [get_property $pin capacitance]
-  if {$load > 0.1} {
-    puts $out "The partition view has no clock tree yet (clk pin $load pF), so its registers are taken at"
-    puts $out "the tap plus the planned gate delay of $::env(PLANNED_GATE_DELAY) ns, not at the gate output shown."
+  if {[dict size $flat]} {
+    puts $out "Trunk, tap and gate latencies are from the routed top alone, with each partition as its timing view"
+    puts $out "up to its clk pin, in ns from the clock port ($timing)."
+    puts $out "Register latencies, skews and sink counts are from flat timing of both levels' routed netlists with"
+    puts $out "their sign-off parasitics ([dict get $flat mode] mode, [dict get $flat corner] corner, late arrival),\
+      read from [file tail [dict get $flat file]]."
+  } else {
+    puts $out "Latencies in ns from the core_clk port, $timing."
+    puts $out "The partition's own tree is taken as its measured mean of $partition_tree ns."
+    set pin [lindex [get_lib_pins */$::floorplan(partition_master)/clk] 0]
+    set load [get_property $pin capacitance]
+    if {$load > 0.1} {
+      puts $out "The partition view has no clock tree yet (clk pin $load pF), so its registers are taken at"
+      puts $out "the tap plus the planned gate delay of $::env(PLANNED_GATE_DELAY) ns, not at the gate output shown."
+    }
   }
   puts $out ""
-  puts $out [format "%-8s %-18s %-50s %-18s %-18s %6s %15s %15s %8s" region tap gate "gate at" "enable at" \
-    stages "tap late/early" "gate late/early" "regs"]
+  write_trunk_route $out
+
+  # Find each regional gate with the tap that it hangs from
   set regions {}
   foreach partition [instances_of $::floorplan(partition_master)] index {0 1 2 3} {
-    lappend regions [list "pin $index" [gate_of $partition clk] clock_tap_$index]
+    lappend regions [list "pin $index" [gate_of $partition clk] [$block findInst clock_tap_$index] \
+      "partition [$partition getName]" core_clk]
   }
   set sram [lindex [instances_of $::floorplan(sram_master)] 0]
-  lappend regions [list capture [gate_of $sram B_CLK] clock_tap_capture]
+  lappend regions [list capture [gate_of $sram B_CLK] [$block findInst clock_tap_capture] "capture core_clk" core_clk]
+  if {[dict size $flat]} {
+    lappend regions [list "capture tmu" [gate_of $sram A_CLK] [clock_root_mux tmu_clk] "capture tmu_clk" tmu_clk]
+  }
+
+  # List the taps, gates and enable registers
+  puts $out [format "%-12s %-18s %-44s %-18s %-60s %s" region tap gate "gate at" "enable register" "enable at"]
   foreach region $regions {
-    lassign $region name gate tap_name
-    set tap [$block findInst $tap_name]
-    lassign [$tap getLocation] tap_x tap_y
-    lassign [$gate getLocation] gate_x gate_y
-    set register [enable_register $gate]
+    lassign $region name gate tap
+    lassign [enable_source $gate] register detail
     if {$register eq ""} {
-      set enable_at "not a register"
+      set enable "not a register, driven by $detail"
+      set enable_at -
     } else {
-      lassign [$register getLocation] x y
-      set enable_at [format "%.1f %.1f" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      set enable "[timer_name $register][expr {$detail ? " through $detail buffer[expr {$detail > 1 ? "s" : ""}]" : ""}]"
+      set enable_at [location_of $register]
     }
-    set gate_name [get_full_name [get_cells [$gate getName]]]
-    set at_tap [clock_arrival [get_pins $gate_name/CLK]]
-    set at_gate [gate_arrival $gate_name]
-    set stages [stages_to_root [pin_net $gate CLK]]
-    set spread [register_spread [pin_net $gate GCLK]]
-    puts $out [format "%-8s %-18s %-50s %-18s %-18s %6d %15s %15s %8s" $name \
-      [format "%.1f %.1f" [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}]] $gate_name \
-      [format "%.1f %.1f" [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]] $enable_at \
-      $stages [join $at_tap /] [join $at_gate /] [lindex $spread 3]]
+    puts $out [format "%-12s %-18s %-44s %-18s %-60s %s" $name [location_of $tap] [timer_name $gate] \
+      [location_of $gate] $enable $enable_at]
   }
   puts $out ""
+
+  # Give each region's latency to its tap, its gate output and its registers
+  if {[dict size $flat]} {
+    puts $out "Latency by region: tap and gate output from the routed top alone, registers from flat timing"
+    puts $out [format "%-12s %-9s %6s %15s %15s %6s %5s %8s %8s %8s %8s" region clock stages "tap late/early" \
+      "gate late/early" sinks SRAM least mean greatest skew]
+  } else {
+    puts $out [format "%-12s %-9s %6s %15s %15s %8s" region clock stages "tap late/early" "gate late/early" regs]
+  }
+  foreach region $regions {
+    lassign $region name gate tap flat_region clock
+    set gate_name [timer_name $gate]
+    set at_tap [join [clock_arrival [get_pins $gate_name/CLK]] /]
+    set at_gate [join [gate_arrival $gate_name] /]
+    set stages [stages_to_root [pin_net $gate CLK]]
+    if {[dict size $flat]} {
+      puts $out [format "%-12s %-9s %6d %15s %15s %s" $name $clock $stages $at_tap $at_gate \
+        [flat_figures $flat $flat_region $clock]]
+    } else {
+      puts $out [format "%-12s %-9s %6d %15s %15s %8s" $name $clock $stages $at_tap $at_gate \
+        [lindex [register_spread [pin_net $gate GCLK]] 3]]
+    }
+  }
+  puts $out ""
+  if {[dict size $flat]} {
+    write_flat_regions $out $flat
+    close $out
+    puts "Trunk plan: wrote $file"
+    return
+  }
 
   # Compare each region's own registers with its partition
   puts $out [format "%-8s %10s %10s %26s %10s" region partition "top mean" "top least/greatest (count)" difference]
   set capture [lindex $regions 4]
   foreach region [lrange $regions 0 3] index {0 1 2 3} {
     lassign $region name gate
-    set gate_name [get_full_name [get_cells [$gate getName]]]
     set partition_late [format %.3f [partition_latency $gate]]
     set roots [tap_roots $index]
     if {![llength $roots]} {
