@@ -9,9 +9,6 @@ VERIFY_TOP_RESULTS ?= $(abspath build/top/results/ihp-sg13g2/epc_top/base)
 # Routed netlists by default
 SCAN_PIN_NETLIST ?= $(VERIFY_PIN_RESULTS)/6_final.v
 SCAN_TOP_NETLIST ?= $(VERIFY_TOP_RESULTS)/6_final.v
-XPROP_RTL ?= rtl
-XPROP_TOP_NETLIST ?= build/synth/epc_top/epc_top.v
-XPROP_PIN_NETLIST ?= build/synth/epc_pin/epc_pin.v
 
 # The tool include gives sim_command(FILE_LIST, TOP, THREADS), and the scripts fill in the first two
 verify_simulator = $(call sim_command,{files},{top},$(VERIFY_THREADS))
@@ -45,8 +42,16 @@ scan-shift-stage:
 	$(call write_stage_netlist,$(VERIFY_TOP_RESULTS)/$(SCAN_STAGE).odb,$(SCAN_STAGE_DIR)/epc_top.v)
 	$(call scan_shift,$(SCAN_STAGE_DIR)/epc_pin.v,$(SCAN_STAGE_DIR)/epc_top.v,scan_$(SCAN_STAGE))
 
-# Leave reset from an unknown state in the RTL and the synthesized netlists
+# Leave reset from an unknown state in the RTL and the routed netlists of both levels
+# The netlists then start again from a few random register values, which shows
+# whether an unknown read is real or only pessimism of the four-state models.
+XPROP_RTL ?= rtl
+XPROP_TOP_NETLIST ?= $(VERIFY_TOP_RESULTS)/6_final.v
+XPROP_PIN_NETLIST ?= $(VERIFY_PIN_RESULTS)/6_final.v
+XPROP_RANDOM_STARTS ?= 4
+
 xprop:
 	$(verify_check_simulator)
-	python3 scripts/xprop.py --rtl $(XPROP_RTL) --netlist $(XPROP_TOP_NETLIST) --netlist $(XPROP_PIN_NETLIST) \
+	python3 scripts/xprop.py $(if $(XPROP_RTL),--rtl $(XPROP_RTL)) \
+	  --netlist $(XPROP_TOP_NETLIST) --netlist $(XPROP_PIN_NETLIST) --random-starts $(XPROP_RANDOM_STARTS) \
 	  --liberty $(VERIFY_LIBERTY) --simulator '$(verify_simulator)' --work $(VERIFY_DIR)/xprop

@@ -155,11 +155,49 @@ def port_header(name, pins):
     return lines
 
 
+# Write the package that sets and counts the start state of the storage cells
+# Every start value is drawn from the seed and the instance name, so that a run
+# is repeatable in any simulator.
+def start_package(seed):
+    return f"""package cell_start;
+  localparam bit RANDOM = 1'b{1 if seed is not None else 0};
+  localparam int unsigned SEED = {seed or 0};
+  int registers;
+  int unknown;
+
+  function automatic logic draw(string name);
+    int unsigned hash = 32'h811c9dc5 ^ SEED;
+    for (int index = 0; index < name.len(); index++) begin
+      hash = (hash ^ name[index]) * 32'h01000193;
+    end
+    hash = (hash ^ (hash >> 16)) * 32'h85ebca6b;
+    hash = (hash ^ (hash >> 13)) * 32'hc2b2ae35;
+    return hash[31];
+  endfunction
+endpackage
+"""
+
+
+# Draw the start value of one storage cell and count the registers that start unknown
+# A random start leaves a transparent latch at its data, as the first event at
+# the latch would. Nothing is assigned for an unknown start, so that a simulator
+# that sets registers to 0 on its own is counted, not hidden.
+def start_block(state, open_condition=None, data=None, counted=True):
+    drawn = 'cell_start::draw($sformatf("%m"))'
+    if open_condition:
+        drawn = f'({open_condition}) ? {data} : {drawn}'
+    lines = ['', '  initial begin', '    if (cell_start::RANDOM)', f'      {state} = {drawn};']
+    if counted:
+        lines += ['    cell_start::registers++;', f"    if ({state} === 1'bx)", '      cell_start::unknown++;']
+    lines.append('  end')
+    return lines
+
+
 # Write one storage element, clearing or presetting at once and clocking on an edge
 # An edge or a clear that is unknown keeps the state only where every outcome
 # agrees, as the kit's own primitives do, so a register behind an unknown clock
 # stays unknown instead of loading its data.
-def storage_model(cell, pins, storage, is_latch):
+def storage_model(cell, pins, storage, is_latch, start):
     state, state_inverted = storage.args[0], storage.args[1]
     names = {}
     lines = port_header(cell.args[0], pins)
@@ -208,11 +246,13 @@ def storage_model(cell, pins, storage, is_latch):
     lines.append("      model_value = 1'bx;")
     lines.append(f'    {state} {assign} model_value;')
     lines.append('  end')
+    if start:
+        lines += start_block(state, "model_enable === 1'b1", 'model_data', False) if is_latch else start_block(state)
     return lines
 
 
 # Write an integrated clock gate, its enable latch open while the clock is low
-def clock_gate_model(cell, pins):
+def clock_gate_model(cell, pins, start):
     style = cell.get('clock_gating_integrated_cell', '')
     roles = {}
     for pin in cell.children('pin'):
@@ -238,11 +278,13 @@ def clock_gate_model(cell, pins):
     lines.append('  end')
     lines.append('')
     lines.append(f"  assign {roles['clock_gate_out_pin']} = {clock} & ({opened});")
+    if start:
+        lines += start_block('model_latch', f"{clock} === 1'b0", f'({latched})', False)
     return lines
 
 
 # Write the model of one cell, or None where its kind is not handled
-def cell_model(cell):
+def cell_model(cell, start=False):
     pins = []
     outputs = []
     for pin in cell.children('pin'):
@@ -256,13 +298,13 @@ def cell_model(cell):
         return None
 
     if cell.get('clock_gating_integrated_cell'):
-        lines = clock_gate_model(cell, pins)
+        lines = clock_gate_model(cell, pins, start)
     else:
         storage = cell.child('ff') or cell.child('latch')
         if cell.child('statetable') or cell.child('ff_bank') or cell.child('latch_bank'):
             return None
         if storage:
-            lines = storage_model(cell, pins, storage, storage.kind == 'latch')
+            lines = storage_model(cell, pins, storage, storage.kind == 'latch', start)
         else:
             lines = port_header(cell.args[0], pins)
         for pin in outputs:
@@ -280,15 +322,19 @@ def cell_model(cell):
     return '\n'.join(lines) + '\n'
 
 
-def write_models(liberty_files, output):
+# Write the models of every cell, with the start package where a start is given
+# The start is 'unknown' or the seed of a random start.
+def write_models(liberty_files, output, start=None):
     written = []
     skipped = []
     parts = ['// Cell models written from Liberty\n`timescale 1ns/1ps\n']
+    if start is not None:
+        parts.append(start_package(None if start == 'unknown' else int(start)))
     for liberty in liberty_files:
         root = parse_liberty(Path(liberty).read_text())
         for library in root.children('library'):
             for cell in library.children('cell'):
-                model = cell_model(cell)
+                model = cell_model(cell, start is not None)
                 if model is None:
                     skipped.append(cell.args[0])
                     continue
@@ -337,8 +383,9 @@ def main():
     parser = argparse.ArgumentParser(description='Write Verilog cell models that carry unknown values from Liberty')
     parser.add_argument('liberty', nargs='+')
     parser.add_argument('--output', required=True)
+    parser.add_argument('--start', help="'unknown', or the seed of a random start, to add the start package")
     args = parser.parse_args()
-    written, skipped = write_models(args.liberty, args.output)
+    written, skipped = write_models(args.liberty, args.output, args.start)
     print(f'cells: {len(written)} models written to {args.output}, {len(skipped)} cells left out: {" ".join(skipped)}')
     return 0
 

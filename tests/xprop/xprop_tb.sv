@@ -7,7 +7,7 @@ module xprop_tb;
   localparam real TMU_PERIOD_NS = 20.0;
   localparam int  RESET_CYCLES = 24;
   localparam int  DRAIN_CYCLES = 48;
-  localparam int  CHECKS = 16;
+  localparam int  CHECKS = 18;
 
   logic         core_clk;
   logic         core_rst_n;
@@ -40,6 +40,16 @@ module xprop_tb;
   int           violations [CHECKS];
   real          first_violation [CHECKS];
   string        check_name [CHECKS];
+
+  // reads in flight
+  typedef struct {
+    logic [15:0] address;
+    logic [31:0] mask;
+    logic [31:0] value;
+    int          check;
+  } expectation_t;
+
+  expectation_t expected [$];
 
   epc_top u_dut (
     .core_clk    (core_clk),
@@ -108,7 +118,7 @@ module xprop_tb;
       end
       if (rsp_valid === 1'b1 && rsp_ready === 1'b1) begin
         responses++;
-        $display("xprop: response %0d at %0.2f ns: %h", responses, $realtime, rsp_data);
+        compare_response();
       end
       for (int pin = 0; pin < 4; pin++) begin
         if ($isunknown(vern_valid[pin])) begin
@@ -126,6 +136,24 @@ module xprop_tb;
     end
   end
 
+  // Compare each response with its read, where an unknown bit fails
+  function automatic void compare_response();
+    expectation_t read;
+    if (expected.size() == 0) begin
+      $display("xprop: response %0d at %0.2f ns: %h, with no read waiting", responses, $realtime, rsp_data);
+      violate(11);
+      return;
+    end
+    read = expected.pop_front();
+    if (read.check < 0) begin
+      $display("xprop: response %0d at %0.2f ns: %h", responses, $realtime, rsp_data);
+    end else if ((rsp_data & read.mask) !== read.value) begin
+      $display("xprop: response %0d at %0.2f ns: %h from %h, expected %h under mask %h", responses, $realtime,
+               rsp_data, read.address, read.value, read.mask);
+      violate(read.check);
+    end
+  endfunction
+
   // Leave every request field unknown outside a valid request
   task automatic idle_request();
     req_valid = 1'b0;
@@ -142,6 +170,16 @@ module xprop_tb;
     reads_sent += operation == 2'd2;
     @(negedge core_clk);
     idle_request();
+  endtask
+
+  task automatic read_expect(input logic [15:0] address, input int check, input logic [31:0] mask,
+                             input logic [31:0] value);
+    expected.push_back('{address, mask, value, check});
+    configure(2'd2, address, 32'hx);
+  endtask
+
+  task automatic read(input logic [15:0] address);
+    read_expect(address, -1, '0, '0);
   endtask
 
   // Send one edge request, pins with a zero mask bit sending nothing on that slot
@@ -188,6 +226,8 @@ module xprop_tb;
     end
     check_name[6] = "rsp_data is known whenever rsp_valid is 1";
     check_name[11] = "every read is answered";
+    check_name[16] = "every top register and DESKEW reads exactly 0 after reset";
+    check_name[17] = "STATUS reads exactly 0 after on-time edge requests";
 
     // Assert both resets with functional mode held and the data inputs unknown
     idle_request();
@@ -201,6 +241,7 @@ module xprop_tb;
     core_rst_n = 1'bx;
     tmu_rst_n = 1'bx;
     #1;
+    $display("xprop: %0d of %0d cell registers start unknown", cell_start::unknown, cell_start::registers);
     core_rst_n = 1'b0;
     tmu_rst_n = 1'b0;
     repeat (2) @(negedge core_clk);
@@ -218,8 +259,27 @@ module xprop_tb;
     $display("xprop: resets released at %0.2f ns, outputs checked from here on", $realtime);
     repeat (4) @(negedge core_clk);
 
-    // Enable the pins and capture, then fill a time set, segment entries and a deskew
+    // Read every top register that a read leaves unchanged, STATUS first
+    read_expect(16'h0001, 16, '1, '0);
+    read_expect(16'h0000, 16, '1, '0);
+    read_expect(16'h0002, 16, '1, '0);
+    for (int pin = 0; pin < 4; pin++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        read_expect(16'(16'h0010 + 4 * pin + kind), 16, '1, '0);
+      end
+    end
+    for (int index = 0; index < 32; index++) begin
+      read_expect(16'(16'h0020 + index), 16, '1, '0);
+    end
+    $display("xprop: %0d top registers read after reset", reads_sent);
+
+    // Enable the pins and capture, then read every DESKEW before it is written
     configure(2'd1, 16'h0000, 32'h0000_001f);
+    for (int pin = 0; pin < 4; pin++) begin
+      read_expect(16'((pin + 1) * 16'h1000 + 16'h0200), 16, '1, '0);
+    end
+
+    // Fill a time set, segment entries and a deskew
     configure(2'd1, 16'h0020, 32'h0002_0000);
     for (int pin = 0; pin < 4; pin++) begin
       for (int kind = 1; kind <= 2; kind++) begin
@@ -230,29 +290,31 @@ module xprop_tb;
     $display("xprop: two segment entries for every pin, a time set and a deskew written");
 
     // Read some of them back
-    configure(2'd2, 16'h1020, 32'hx);
-    configure(2'd2, 16'h4140, 32'hx);
-    configure(2'd2, 16'h0020, 32'hx);
-    configure(2'd2, 16'h2200, 32'hx);
-    configure(2'd2, 16'h0000, 32'hx);
-    configure(2'd2, 16'h0001, 32'hx);
+    read(16'h1020);
+    read(16'h4140);
+    read(16'h0020);
+    read(16'h2200);
+    read(16'h0000);
+    read(16'h0001);
 
-    // Send a burst of edge requests on the written entries
-    send_edges(8'hff, 0, 1'b1);
-    for (int request = 1; request < 6; request++) begin
-      send_edges(request == 3 ? 8'b1101_0111 : 8'hff, request, 1'b0);
+    // Send a burst of edge requests two cycles apart, as time set 0 asks
+    // The first one after reset carries no pattern start, so that only the cleared
+    // accumulator keeps its spacing from being checked.
+    for (int request = 0; request < 6; request++) begin
+      send_edges(request == 3 ? 8'b1101_0111 : 8'hff, request, request == 4);
     end
     $display("xprop: edge burst sent, %0d %0d %0d %0d edges to pins 0 to 3", edges_sent[0], edges_sent[1],
              edges_sent[2], edges_sent[3]);
+    read_expect(16'h0001, 17, 32'h0000_000f, '0);
 
     // Take measurements and read them back
     measure(32'h1234_5678);
     measure(32'h0bad_cafe);
     repeat (8) @(negedge core_clk);
-    configure(2'd2, 16'h0002, 32'hx);
-    configure(2'd2, 16'h0003, 32'hx);
-    configure(2'd2, 16'h0003, 32'hx);
-    configure(2'd2, 16'h0003, 32'hx);
+    read(16'h0002);
+    read(16'h0003);
+    read(16'h0003);
+    read(16'h0003);
     $display("xprop: %0d reads sent", reads_sent);
 
     // Drain, then report every check
