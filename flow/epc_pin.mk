@@ -20,6 +20,10 @@ PIN_PICTURE = $(PIN_BUILD)/epc_pin_placed.png
 PIN_ROUTED_PICTURE = $(PIN_BUILD)/epc_pin_routed.png
 PIN_CONFIG = flow/epc_pin/config.mk
 PIN_CORES ?= 6
+PIN_STAMPS = $(PIN_BUILD)/stamps
+
+# Every stage reads the settings and the outline that they include
+PIN_SETTINGS = $(PIN_CONFIG) $(PIN_FLOORPLAN)
 
 PNR_TIMING_BREAKDOWN ?= $(wildcard tools/pnr_failing_paths.tcl)
 
@@ -42,7 +46,9 @@ pin-tools:
 # Compute the outline from the netlist
 # The top's own area is the plan's estimate here, not its netlist: the top is
 # synthesized against this partition's views, so it comes later in a clean build.
-$(PIN_FLOORPLAN): $(EPC_PIN_NETLIST) floorplan/epc_pin_floorplan.py
+$(eval $(call content_stamp,$(PIN_STAMPS)/outline.inputs,$(EPC_PIN_NETLIST) floorplan/epc_pin_floorplan.py))
+
+$(PIN_FLOORPLAN): $(PIN_STAMPS)/outline.inputs
 	python3 floorplan/epc_pin_floorplan.py --netlist $(EPC_PIN_NETLIST) \
 	  --cell-lef $(PLATFORM_LEF_DIR)/sg13g2_stdcell.lef \
 	  --sram-lef $(SRAM_LEF_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(SRAM_LEF_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
@@ -53,13 +59,17 @@ pin-outline: $(PIN_FLOORPLAN)
 # Leave scan_en and test_mode free in the flow
 # Held at 0, they let the repairs move scan inputs onto any net, which breaks
 # the chains. The sign-off modes hold them by case analysis.
-$(PIN_FLOW_SDC): $(EPC_PIN_SDC)
+$(eval $(call content_stamp,$(PIN_STAMPS)/flow_sdc.inputs,$(EPC_PIN_SDC)))
+
+$(PIN_FLOW_SDC): $(PIN_STAMPS)/flow_sdc.inputs
 	mkdir -p $(dir $@)
-	grep -v -E "set_case_analysis .*(scan_en|test_mode)" $< > $@
+	grep -v -E "set_case_analysis .*(scan_en|test_mode)" $(EPC_PIN_SDC) > $@
 
 # Take the netlist and constraints in as the flow's synthesis results
-# The flow settings read the outline at every stage, so it comes first.
-$(PIN_RESULTS)/1_synth.odb: $(EPC_PIN_NETLIST) $(PIN_FLOW_SDC) | pin-tools $(PIN_FLOORPLAN)
+$(eval $(call content_stamp,$(PIN_STAMPS)/1_synth.inputs,$(EPC_PIN_NETLIST) $(PIN_FLOW_SDC) $(PIN_SETTINGS)))
+
+$(PIN_RESULTS)/1_synth.odb $(PIN_RESULTS)/1_synth.sdc &: $(PIN_STAMPS)/1_synth.inputs
+	$(if $(PNR_EXE),,$(error PNR_EXE is not set))
 	mkdir -p $(PIN_RESULTS)
 	cp $(EPC_PIN_NETLIST) $(PIN_RESULTS)/1_2_yosys.v
 	cp $(PIN_FLOW_SDC) $(PIN_RESULTS)/1_2_yosys.sdc
@@ -68,57 +78,84 @@ $(PIN_RESULTS)/1_synth.odb: $(EPC_PIN_NETLIST) $(PIN_FLOW_SDC) | pin-tools $(PIN
 pin-synth: $(PIN_RESULTS)/1_synth.odb
 
 # Each stage restarts from the one before it
-$(PIN_RESULTS)/2_floorplan.odb: $(PIN_RESULTS)/1_synth.odb $(PIN_FLOORPLAN) $(PIN_CONFIG) \
-    flow/epc_pin/floorplan.tcl flow/epc_pin/macros.tcl flow/epc_pin/rows.tcl flow/epc_pin/pdn.tcl \
-    flow/scripts/scan_swap.tcl flow/scripts/tracks.tcl
+# The flow is called for its do- targets, which skip its own date checks.
+$(eval $(call content_stamp,$(PIN_STAMPS)/2_floorplan.inputs,$(PIN_RESULTS)/1_synth.odb $(PIN_RESULTS)/1_synth.sdc \
+  $(PIN_SETTINGS) flow/epc_pin/floorplan.tcl flow/epc_pin/macros.tcl flow/epc_pin/rows.tcl flow/epc_pin/pdn.tcl \
+  flow/scripts/scan_swap.tcl flow/scripts/tracks.tcl))
+
+$(PIN_RESULTS)/2_floorplan.odb $(PIN_RESULTS)/2_floorplan.sdc &: $(PIN_STAMPS)/2_floorplan.inputs
 	$(PIN_FLOW) do-floorplan
 
 pin-floorplan: $(PIN_RESULTS)/2_floorplan.odb
 
-$(PIN_RESULTS)/3_place.odb: $(PIN_RESULTS)/2_floorplan.odb flow/epc_pin/pins.tcl \
-    flow/scripts/pins.tcl flow/scripts/scan_stitch.tcl
+$(eval $(call content_stamp,$(PIN_STAMPS)/3_place.inputs,$(PIN_RESULTS)/2_floorplan.odb $(PIN_RESULTS)/2_floorplan.sdc \
+  $(PIN_SETTINGS) flow/epc_pin/pins.tcl flow/scripts/pins.tcl flow/scripts/scan_stitch.tcl))
+
+$(PIN_RESULTS)/3_place.odb $(PIN_RESULTS)/3_place.sdc &: $(PIN_STAMPS)/3_place.inputs
 	$(PIN_FLOW) do-place
 
 pin-place: $(PIN_RESULTS)/3_place.odb $(PIN_RESULTS)/3_place.def $(PIN_TIMING)/summary.txt
 
 # Build the clock tree, then route globally and in detail
-$(PIN_RESULTS)/4_cts.odb: $(PIN_RESULTS)/3_place.odb flow/epc_pin/cts_post.tcl flow/scripts/clock_trace.tcl \
-    flow/scripts/vernier_clock.tcl flow/scripts/sram_clock.tcl flow/scripts/clock_report.tcl
+# The tree's repair reads the flow constraints again.
+$(eval $(call content_stamp,$(PIN_STAMPS)/4_cts.inputs,$(PIN_RESULTS)/3_place.odb $(PIN_RESULTS)/3_place.sdc \
+  $(PIN_SETTINGS) $(PIN_FLOW_SDC) flow/epc_pin/cts_post.tcl flow/scripts/vernier_clock.tcl flow/scripts/sram_clock.tcl \
+  flow/scripts/clock_report.tcl flow/scripts/clock_trace.tcl))
+
+$(PIN_RESULTS)/4_cts.odb $(PIN_RESULTS)/4_cts.sdc &: $(PIN_STAMPS)/4_cts.inputs
 	$(PIN_FLOW) do-cts
 
 pin-cts: $(PIN_RESULTS)/4_cts.odb
 
-$(PIN_RESULTS)/5_1_grt.odb: $(PIN_RESULTS)/4_cts.odb flow/epc_pin/route_layers.tcl
+$(eval $(call content_stamp,$(PIN_STAMPS)/5_1_grt.inputs,$(PIN_RESULTS)/4_cts.odb $(PIN_RESULTS)/4_cts.sdc \
+  $(PIN_SETTINGS) flow/epc_pin/route_layers.tcl))
+
+$(PIN_RESULTS)/5_1_grt.odb $(PIN_RESULTS)/5_1_grt.sdc &: $(PIN_STAMPS)/5_1_grt.inputs
 	$(PIN_FLOW) do-grt
 
 pin-grt: $(PIN_RESULTS)/5_1_grt.odb
 
-$(PIN_RESULTS)/5_route.odb: $(PIN_RESULTS)/5_1_grt.odb
-	$(PIN_FLOW) do-route
+# Route in detail and fill, from the saved global routes
+# The flow's do-route would route globally again and rewrite 5_1_grt.odb.
+$(eval $(call content_stamp,$(PIN_STAMPS)/5_route.inputs,$(PIN_RESULTS)/5_1_grt.odb $(PIN_RESULTS)/5_1_grt.sdc \
+  $(PIN_SETTINGS)))
+
+$(PIN_RESULTS)/5_route.odb $(PIN_RESULTS)/5_route.sdc &: $(PIN_STAMPS)/5_route.inputs
+	$(PIN_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 pin-route: $(PIN_RESULTS)/5_route.odb
 
 # Write the final database, DEF, netlist and parasitics, then merge the GDS
-$(PIN_RESULTS)/6_final.odb $(PIN_RESULTS)/6_final.def &: $(PIN_RESULTS)/5_route.odb
+$(eval $(call content_stamp,$(PIN_STAMPS)/6_final.inputs,$(PIN_RESULTS)/5_route.odb $(PIN_RESULTS)/5_route.sdc \
+  $(PIN_SETTINGS)))
+
+$(PIN_RESULTS)/6_final.odb $(PIN_RESULTS)/6_final.def $(PIN_RESULTS)/6_final.v &: $(PIN_STAMPS)/6_final.inputs
 	$(PIN_FLOW) do-finish
 
-$(PIN_RESULTS)/6_final.gds: $(PIN_RESULTS)/6_final.def
+$(eval $(call content_stamp,$(PIN_STAMPS)/gds.inputs,$(PIN_RESULTS)/6_final.def $(PIN_SETTINGS)))
+
+$(PIN_RESULTS)/6_final.gds: $(PIN_STAMPS)/gds.inputs
 	$(PIN_FLOW) do-gds
 
 pin-final: $(PIN_RESULTS)/6_final.odb $(PIN_RESULTS)/6_final.def $(PIN_RESULTS)/6_final.gds $(PIN_ROUTED_PICTURE)
 
 # Write the placed layout as DEF
-$(PIN_RESULTS)/3_place.def: $(PIN_RESULTS)/3_place.odb
-	ODB_FILE=$< DEF_FILE=$@ $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl
+$(eval $(call content_stamp,$(PIN_STAMPS)/place_def.inputs,$(PIN_RESULTS)/3_place.odb))
+
+$(PIN_RESULTS)/3_place.def: $(PIN_STAMPS)/place_def.inputs
+	ODB_FILE=$(PIN_RESULTS)/3_place.odb DEF_FILE=$@ $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl
 
 pin-def: $(PIN_RESULTS)/3_place.def
 
 # Time the placed partition at the slow corner, and fail on a constraint that matches nothing
-$(PIN_TIMING)/summary.txt: $(PIN_RESULTS)/3_place.odb $(EPC_PIN_SDC) flow/scripts/placed_timing.tcl
+$(eval $(call content_stamp,$(PIN_STAMPS)/place_timing.inputs,$(PIN_RESULTS)/3_place.odb $(EPC_PIN_SDC) \
+  flow/scripts/placed_timing.tcl $(PNR_TIMING_BREAKDOWN)))
+
+$(PIN_TIMING)/summary.txt: $(PIN_STAMPS)/place_timing.inputs
 	mkdir -p $(PIN_TIMING)
 	TIMING_LEFS="$(PIN_LEFS)" TIMING_LIBS="$(call pin_libs,slow_1p08V_125C,slow_1p08V_125C)" \
-	  TIMING_ODB=$< TIMING_SDC=$(abspath $(EPC_PIN_SDC)) TIMING_REPORTS=$(PIN_TIMING) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  TIMING_MARGIN=1.5 TIMING_BREAKDOWN=$(PNR_TIMING_BREAKDOWN) NUM_CORES=4 \
+	  TIMING_ODB=$(PIN_RESULTS)/3_place.odb TIMING_SDC=$(abspath $(EPC_PIN_SDC)) TIMING_REPORTS=$(PIN_TIMING) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) TIMING_MARGIN=1.5 TIMING_BREAKDOWN=$(PNR_TIMING_BREAKDOWN) NUM_CORES=4 \
 	  $(PNR_EXE) -exit flow/scripts/placed_timing.tcl > $(PIN_TIMING)/timing.log 2>&1 \
 	  || (tail -20 $(PIN_TIMING)/timing.log; false)
 	grep -E "^Timing:" $(PIN_TIMING)/timing.log
@@ -128,16 +165,20 @@ $(PIN_TIMING)/summary.txt: $(PIN_RESULTS)/3_place.odb $(EPC_PIN_SDC) flow/script
 pin-timing: $(PIN_TIMING)/summary.txt
 
 # Draw the placed partition
-$(PIN_PICTURE): $(PIN_RESULTS)/3_place.def flow/scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PIN_LEFS)" PICTURE_DEF=$< PICTURE_WIDTH=1000 PICTURE_PNG=$@ \
-	  openroad -exit flow/scripts/picture.tcl
+$(eval $(call content_stamp,$(PIN_STAMPS)/picture.inputs,$(PIN_RESULTS)/3_place.def flow/scripts/picture.tcl))
+
+$(PIN_PICTURE): $(PIN_STAMPS)/picture.inputs
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PIN_LEFS)" PICTURE_DEF=$(PIN_RESULTS)/3_place.def PICTURE_WIDTH=1000 \
+	  PICTURE_PNG=$@ openroad -exit flow/scripts/picture.tcl
 
 pin-picture: $(PIN_PICTURE)
 
 # Draw the routed partition with its wires
-$(PIN_ROUTED_PICTURE): $(PIN_RESULTS)/6_final.def flow/scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PIN_LEFS)" PICTURE_DEF=$< PICTURE_WIDTH=1000 PICTURE_WIRES=1 \
-	  PICTURE_PNG=$@ openroad -exit flow/scripts/picture.tcl
+$(eval $(call content_stamp,$(PIN_STAMPS)/routed_picture.inputs,$(PIN_RESULTS)/6_final.def flow/scripts/picture.tcl))
+
+$(PIN_ROUTED_PICTURE): $(PIN_STAMPS)/routed_picture.inputs
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PIN_LEFS)" PICTURE_DEF=$(PIN_RESULTS)/6_final.def PICTURE_WIDTH=1000 \
+	  PICTURE_WIRES=1 PICTURE_PNG=$@ openroad -exit flow/scripts/picture.tcl
 
 pin-routed-picture: $(PIN_ROUTED_PICTURE)
 
@@ -152,10 +193,6 @@ pin-check-final: $(PIN_RESULTS)/6_final.def
 	  --stage final --lef $(PIN_LEFS)
 
 # Write the views for the top from the routed partition, one corner a session, slow first
-$(PIN_VIEW_DIR)/epc_pin.sdc: $(EPC_PIN_SDC)
-	mkdir -p $(PIN_VIEW_DIR)
-	grep -v set_driving_cell $< > $@
-
 pin_view = VIEW_LEFS="$(PIN_LEFS)" VIEW_LIBS="$(call pin_libs,$(2),$(3))" VIEW_ODB=$(PIN_RESULTS)/6_final.odb \
 	VIEW_SDC=$(PIN_VIEW_DIR)/epc_pin.sdc VIEW_CORNER=$(1) VIEW_DIR=$(PIN_VIEW_DIR) VIEW_ABSTRACT=$(4) \
 	VIEW_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEW_CAPACITANCE_SCALE=$(5) \
@@ -163,8 +200,14 @@ pin_view = VIEW_LEFS="$(PIN_LEFS)" VIEW_LIBS="$(call pin_libs,$(2),$(3))" VIEW_O
 	> $(PIN_VIEW_DIR)/epc_pin_$(1).log 2>&1 || (tail -20 $(PIN_VIEW_DIR)/epc_pin_$(1).log; false)
 
 PIN_VIEW_FILES = $(addprefix $(PIN_VIEW_DIR)/,epc_pin_slow.lib epc_pin_fast.lib epc_pin_typ.lib epc_pin.lef)
+PIN_VIEW_EXTRAS = $(addprefix $(PIN_VIEW_DIR)/,epc_pin.sdc epc_pin_slow.spef epc_pin_fast.spef epc_pin_typ.spef)
 
-$(PIN_VIEW_FILES) &: $(PIN_RESULTS)/6_final.odb $(PIN_VIEW_DIR)/epc_pin.sdc flow/scripts/write_views.tcl
+$(eval $(call content_stamp,$(PIN_STAMPS)/views.inputs,$(PIN_RESULTS)/6_final.odb $(EPC_PIN_SDC) \
+  flow/scripts/write_views.tcl))
+
+$(PIN_VIEW_FILES) $(PIN_VIEW_EXTRAS) &: $(PIN_STAMPS)/views.inputs
+	mkdir -p $(PIN_VIEW_DIR)
+	grep -v set_driving_cell $(EPC_PIN_SDC) > $(PIN_VIEW_DIR)/epc_pin.sdc
 	$(call pin_view,slow,slow_1p08V_125C,slow_1p08V_125C,1,1.12)
 	$(call pin_view,fast,fast_1p32V_m40C,fast_1p32V_m55C,0,0.88)
 	$(call pin_view,typ,typ_1p20V_25C,typ_1p20V_25C,0,1.0)
@@ -183,5 +226,5 @@ pin-signoff: $(PIN_SIGNOFF_FILES)
 
 # Remove every stage of the partition
 pin-clean:
-	rm -rf $(addprefix $(PIN_BUILD)/,results logs objects reports floorplan flow timing views) $(PIN_PICTURE) \
+	rm -rf $(addprefix $(PIN_BUILD)/,results logs objects reports floorplan flow timing views stamps) $(PIN_PICTURE) \
 	  $(PIN_ROUTED_PICTURE)

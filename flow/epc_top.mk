@@ -1,5 +1,8 @@
 # Top level targets
 
+ifndef content_stamp
+include $(dir $(lastword $(MAKEFILE_LIST)))content.mk
+endif
 ifndef PNR_EXE
 include $(dir $(lastword $(MAKEFILE_LIST)))../tools/tools.mk
 endif
@@ -36,6 +39,10 @@ TOP_FAST_LIBS = $(TOP_PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 TOP_GRT_TIMING = $(TOP_BUILD)/timing/grt
 TOP_ROUTED_PICTURE = $(TOP_BUILD)/epc_top_routed.png
 PNR_TIMING_BREAKDOWN ?= $(wildcard tools/pnr_failing_paths.tcl)
+TOP_STAMPS = $(TOP_BUILD)/stamps
+
+# Every stage reads the settings, the outline that they include and the partition's timing at both corners
+TOP_SETTINGS = $(TOP_CONFIG) $(TOP_FLOORPLAN) $(TOP_VIEWS)/epc_pin_slow.lib $(TOP_VIEWS)/epc_pin_fast.lib
 
 TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PNR_EXE) \
@@ -57,15 +64,14 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 top-tools:
 	@test -n "$(PNR_EXE)" || (echo "PNR_EXE is not set"; false)
 
-# Copy the partition views, so that a new partition run cannot change them under a stage
-$(TOP_VIEWS)/%: $(PARTITION_VIEWS)/%
-	mkdir -p $(TOP_VIEWS)
-	cp $< $@
+# Copy the partition views and GDS, so that a new partition run cannot change them under a stage
+$(eval $(call content_stamp,$(TOP_STAMPS)/views.inputs,$(addprefix $(PARTITION_VIEWS)/,$(notdir $(TOP_VIEW_FILES))) \
+  $(PARTITION_RESULTS)/6_final.gds))
 
-# Copy the partition's GDS beside its views
-$(TOP_VIEWS)/epc_pin.gds: $(PARTITION_RESULTS)/6_final.gds
+$(TOP_VIEW_FILES) $(TOP_VIEWS)/epc_pin.gds &: $(TOP_STAMPS)/views.inputs
 	mkdir -p $(TOP_VIEWS)
-	cp $< $@
+	cp $(addprefix $(PARTITION_VIEWS)/,$(notdir $(TOP_VIEW_FILES))) $(TOP_VIEWS)
+	cp $(PARTITION_RESULTS)/6_final.gds $(TOP_VIEWS)/epc_pin.gds
 
 # Measure the partition's own clock tree at both corners from its routed layout
 PARTITION_LEFS = $(TOP_PLATFORM_DIR)/lef/sg13g2_tech.lef $(TOP_PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -77,7 +83,10 @@ partition_tree = TREE_LEFS="$(PARTITION_LEFS)" \
 	$(PNR_EXE) -exit flow/clock/partition_tree.tcl > $(TOP_VIEWS)/epc_pin_tree_$(1).log 2>&1 \
 	|| (tail -20 $(TOP_VIEWS)/epc_pin_tree_$(1).log; false)
 
-$(TOP_VIEWS)/epc_pin_tree.mk: $(PARTITION_RESULTS)/6_final.odb $(TOP_VIEW_FILES) flow/clock/partition_tree.tcl
+$(eval $(call content_stamp,$(TOP_STAMPS)/partition_tree.inputs,$(PARTITION_RESULTS)/6_final.odb \
+  $(addprefix $(PARTITION_VIEWS)/,epc_pin_slow.spef epc_pin_fast.spef epc_pin.sdc) flow/clock/partition_tree.tcl))
+
+$(TOP_VIEWS)/epc_pin_tree.mk: $(TOP_STAMPS)/partition_tree.inputs
 	rm -f $@.new
 	$(call partition_tree,slow,slow_1p08V_125C,slow_1p08V_125C)
 	$(call partition_tree,fast,fast_1p32V_m40C,fast_1p32V_m55C)
@@ -85,7 +94,10 @@ $(TOP_VIEWS)/epc_pin_tree.mk: $(PARTITION_RESULTS)/6_final.odb $(TOP_VIEW_FILES)
 	mv $@.new $@
 
 # Compute the outline and placement numbers from the netlist and the macros' views
-$(TOP_FLOORPLAN) $(TOP_NUMBERS) &: $(EPC_TOP_NETLIST) $(TOP_VIEWS)/epc_pin.lef floorplan/epc_top_floorplan.py
+$(eval $(call content_stamp,$(TOP_STAMPS)/outline.inputs,$(EPC_TOP_NETLIST) $(TOP_VIEWS)/epc_pin.lef \
+  floorplan/epc_top_floorplan.py))
+
+$(TOP_FLOORPLAN) $(TOP_NUMBERS) &: $(TOP_STAMPS)/outline.inputs
 	python3 floorplan/epc_top_floorplan.py --netlist $(EPC_TOP_NETLIST) \
 	  --partition-lef $(TOP_VIEWS)/epc_pin.lef \
 	  --sram-lef $(TOP_SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
@@ -99,13 +111,19 @@ top-outline: $(TOP_FLOORPLAN)
 # the chains. The sign-off modes hold them by case analysis. The flow's own
 # additions keep core_clk off the tmu_clk registers all the same, and time
 # scan_in for hold in place of its functional path-delay bound.
-$(TOP_FLOW_SDC): $(EPC_TOP_SDC) constraints/epc_top/flow.sdc
+$(eval $(call content_stamp,$(TOP_STAMPS)/flow_sdc.inputs,$(EPC_TOP_SDC) constraints/epc_top/flow.sdc))
+
+$(TOP_FLOW_SDC): $(TOP_STAMPS)/flow_sdc.inputs
 	mkdir -p $(dir $@)
-	grep -v -E "set_case_analysis .*(scan_en|test_mode)|(set_max_delay|set_false_path) .*scan_in" $< > $@
+	grep -v -E "set_case_analysis .*(scan_en|test_mode)|(set_max_delay|set_false_path) .*scan_in" $(EPC_TOP_SDC) > $@
 	cat constraints/epc_top/flow.sdc >> $@
 
 # Take the netlist and constraints in as the flow's synthesis results
-$(TOP_RESULTS)/1_synth.odb: $(EPC_TOP_NETLIST) $(TOP_FLOW_SDC) $(TOP_VIEW_FILES) $(TOP_FLOORPLAN) | top-tools
+$(eval $(call content_stamp,$(TOP_STAMPS)/1_synth.inputs,$(EPC_TOP_NETLIST) $(TOP_FLOW_SDC) $(TOP_VIEWS)/epc_pin.lef \
+  $(TOP_SETTINGS)))
+
+$(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc &: $(TOP_STAMPS)/1_synth.inputs
+	$(if $(PNR_EXE),,$(error PNR_EXE is not set))
 	mkdir -p $(TOP_RESULTS)
 	cp $(EPC_TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_FLOW_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
@@ -114,22 +132,33 @@ $(TOP_RESULTS)/1_synth.odb: $(EPC_TOP_NETLIST) $(TOP_FLOW_SDC) $(TOP_VIEW_FILES)
 top-synth: $(TOP_RESULTS)/1_synth.odb
 
 # Each stage restarts from the one before it
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN) $(TOP_CONFIG) \
-    flow/epc_top/floorplan.tcl flow/epc_top/macros.tcl flow/epc_top/pins.tcl flow/epc_top/rows.tcl \
-    flow/epc_top/pdn.tcl flow/scripts/scan_swap.tcl flow/scripts/tracks.tcl
+# The flow is called for its do- targets, which skip its own date checks. Its
+# floorplan reads the routing layers too.
+$(eval $(call content_stamp,$(TOP_STAMPS)/2_floorplan.inputs,$(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc \
+  $(TOP_SETTINGS) $(TOP_NUMBERS) flow/epc_top/floorplan.tcl flow/epc_top/macros.tcl flow/epc_top/pins.tcl \
+  flow/epc_top/rows.tcl flow/epc_top/pdn.tcl flow/epc_top/route_layers.tcl flow/scripts/scan_swap.tcl \
+  flow/scripts/tracks.tcl))
+
+$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc &: $(TOP_STAMPS)/2_floorplan.inputs
 	$(TOP_FLOW) do-floorplan
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/epc_top/global_place_post.tcl \
-    flow/scripts/scan_stitch.tcl $(TOP_TRUNK_SCRIPTS)
+# The trunk's report reads the planned gate delay and the partition's tree
+$(eval $(call content_stamp,$(TOP_STAMPS)/3_place.inputs,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
+  $(TOP_SETTINGS) $(TOP_NUMBERS) $(TOP_VIEWS)/epc_pin_tree.mk flow/epc_top/global_place_post.tcl \
+  flow/scripts/scan_stitch.tcl $(TOP_TRUNK_SCRIPTS),PLANNED_GATE_DELAY=$(TOP_GATE_DELAY)))
+
+$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc &: $(TOP_STAMPS)/3_place.inputs
 	$(TOP_FLOW) do-place
 
 top-place: $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.def $(TOP_TIMING)/summary.txt
 
 # Write the placed layout as DEF, for the early checks and the picture
-$(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/3_place.odb
-	ODB_FILE=$< DEF_FILE=$@ $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl
+$(eval $(call content_stamp,$(TOP_STAMPS)/place_def.inputs,$(TOP_RESULTS)/3_place.odb))
+
+$(TOP_RESULTS)/3_place.def: $(TOP_STAMPS)/place_def.inputs
+	ODB_FILE=$(TOP_RESULTS)/3_place.odb DEF_FILE=$@ $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl
 
 top-def: $(TOP_RESULTS)/3_place.def
 
@@ -144,15 +173,21 @@ top_timing = mkdir -p $(2) && \
 	! grep -E "STA-[0-9]+.*(not found|does nothing)" $(2)/timing.log && \
 	python3 flow/scripts/timing_triage.py $(2) | tee $(2)/triage.txt
 
-$(TOP_TIMING)/summary.txt: $(TOP_RESULTS)/3_place.odb $(EPC_TOP_SDC) flow/scripts/placed_timing.tcl
-	$(call top_timing,$<,$(TOP_TIMING))
+$(eval $(call content_stamp,$(TOP_STAMPS)/place_timing.inputs,$(TOP_RESULTS)/3_place.odb $(EPC_TOP_SDC) \
+  $(TOP_VIEWS)/epc_pin.lef $(TOP_VIEWS)/epc_pin_slow.lib flow/scripts/placed_timing.tcl $(PNR_TIMING_BREAKDOWN)))
+
+$(TOP_TIMING)/summary.txt: $(TOP_STAMPS)/place_timing.inputs
+	$(call top_timing,$(TOP_RESULTS)/3_place.odb,$(TOP_TIMING))
 
 top-timing: $(TOP_TIMING)/summary.txt
 
 # Draw the placed top
-$(TOP_PICTURE): $(TOP_RESULTS)/3_place.def flow/scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE_WIDTH=1500 PICTURE_PNG=$@ \
-	  openroad -exit flow/scripts/picture.tcl
+$(eval $(call content_stamp,$(TOP_STAMPS)/picture.inputs,$(TOP_RESULTS)/3_place.def $(TOP_VIEWS)/epc_pin.lef \
+  flow/scripts/picture.tcl))
+
+$(TOP_PICTURE): $(TOP_STAMPS)/picture.inputs
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_RESULTS)/3_place.def PICTURE_WIDTH=1500 \
+	  PICTURE_PNG=$@ openroad -exit flow/scripts/picture.tcl
 
 top-picture: $(TOP_PICTURE)
 
@@ -161,13 +196,22 @@ top-early: $(TOP_RESULTS)/3_place.def
 	signoff run signoff/epc_top.toml --early $< --out build/signoff/epc_top.early
 
 # Build the local trees under the trunk, match the latencies and repair
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_TREE_SCRIPTS) $(TOP_VIEWS)/epc_pin_tree.mk
+# The repair reads the flow constraints again.
+$(eval $(call content_stamp,$(TOP_STAMPS)/4_cts.inputs,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
+  $(TOP_SETTINGS) $(TOP_NUMBERS) $(TOP_VIEWS)/epc_pin_tree.mk $(TOP_FLOW_SDC) $(TOP_TREE_SCRIPTS), \
+  PLANNED_GATE_DELAY=$(TOP_GATE_DELAY) CTS_EXTRA_ARGS=$(PNR_TREE_ARGS)))
+
+$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc &: $(TOP_STAMPS)/4_cts.inputs
 	$(TOP_FLOW) do-cts
 
 # Estimate timing with the trees, the regional gates held to their plan while the partition view has none
-$(TOP_CTS_TIMING)/summary.txt: $(TOP_RESULTS)/4_cts.odb $(EPC_TOP_SDC) flow/clock/epc_top_clock_estimate.tcl
+$(eval $(call content_stamp,$(TOP_STAMPS)/cts_timing.inputs,$(TOP_RESULTS)/4_cts.odb $(EPC_TOP_SDC) \
+  $(TOP_VIEWS)/epc_pin.lef $(TOP_VIEWS)/epc_pin_slow.lib flow/clock/epc_top_clock_estimate.tcl, \
+  PLANNED_GATE_DELAY=$(TOP_GATE_DELAY)))
+
+$(TOP_CTS_TIMING)/summary.txt: $(TOP_STAMPS)/cts_timing.inputs
 	mkdir -p $(TOP_CTS_TIMING)
-	TIMING_LEFS="$(TOP_LEFS)" TIMING_LIBS="$(TOP_SLOW_LIBS)" TIMING_ODB=$< \
+	TIMING_LEFS="$(TOP_LEFS)" TIMING_LIBS="$(TOP_SLOW_LIBS)" TIMING_ODB=$(TOP_RESULTS)/4_cts.odb \
 	  TIMING_SDC=$(abspath $(EPC_TOP_SDC)) TIMING_REPORTS=$(TOP_CTS_TIMING) PLATFORM_DIR=$(TOP_PLATFORM_DIR) \
 	  PLANNED_GATE_DELAY=$(TOP_GATE_DELAY) NUM_CORES=3 \
 	  $(PNR_EXE) -exit flow/clock/epc_top_clock_estimate.tcl > $(TOP_CTS_TIMING)/timing.log 2>&1 \
@@ -178,7 +222,10 @@ $(TOP_CTS_TIMING)/summary.txt: $(TOP_RESULTS)/4_cts.odb $(EPC_TOP_SDC) flow/cloc
 top-cts: $(TOP_RESULTS)/4_cts.odb $(TOP_CTS_TIMING)/summary.txt
 
 # Route globally with diodes at the partitions' pins, and time the result
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/epc_top/global_route_pre.tcl flow/epc_top/route_layers.tcl
+$(eval $(call content_stamp,$(TOP_STAMPS)/5_1_grt.inputs,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc \
+  $(TOP_SETTINGS) $(TOP_NUMBERS) flow/epc_top/global_route_pre.tcl flow/epc_top/route_layers.tcl))
+
+$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc &: $(TOP_STAMPS)/5_1_grt.inputs
 	$(TOP_FLOW) do-grt
 
 stage_timing = mkdir -p $(2) && \
@@ -189,31 +236,46 @@ stage_timing = mkdir -p $(2) && \
 	grep -E "^Timing:" $(2)/timing.log && \
 	python3 flow/scripts/timing_triage.py $(2) | tee $(2)/triage.txt
 
-$(TOP_GRT_TIMING)/summary.txt: $(TOP_RESULTS)/5_1_grt.odb $(EPC_TOP_SDC) flow/epc_top/stage_timing.tcl
-	$(call stage_timing,$<,$(TOP_GRT_TIMING),global_routing)
+$(eval $(call content_stamp,$(TOP_STAMPS)/grt_timing.inputs,$(TOP_RESULTS)/5_1_grt.odb $(EPC_TOP_SDC) \
+  $(TOP_VIEWS)/epc_pin.lef $(TOP_VIEWS)/epc_pin_slow.lib flow/epc_top/stage_timing.tcl))
+
+$(TOP_GRT_TIMING)/summary.txt: $(TOP_STAMPS)/grt_timing.inputs
+	$(call stage_timing,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_GRT_TIMING),global_routing)
 
 top-grt: $(TOP_RESULTS)/5_1_grt.odb $(TOP_GRT_TIMING)/summary.txt
 
 # Route in detail and fill, from the saved global routes
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+$(eval $(call content_stamp,$(TOP_STAMPS)/5_route.inputs,$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc \
+  $(TOP_SETTINGS)))
+
+$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc &: $(TOP_STAMPS)/5_route.inputs
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-route: $(TOP_RESULTS)/5_route.odb
 
 # Write the final database, DEF, netlist and parasitics, then merge the GDS with the partitions'
-$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def &: $(TOP_RESULTS)/5_route.odb
+$(eval $(call content_stamp,$(TOP_STAMPS)/6_final.inputs,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
+  $(TOP_SETTINGS)))
+
+$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v &: $(TOP_STAMPS)/6_final.inputs
 	$(TOP_FLOW) do-finish
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(TOP_VIEWS)/epc_pin.gds
+$(eval $(call content_stamp,$(TOP_STAMPS)/gds.inputs,$(TOP_RESULTS)/6_final.def $(TOP_CONFIG) $(TOP_FLOORPLAN) \
+  $(TOP_VIEWS)/epc_pin.lef $(TOP_VIEWS)/epc_pin.gds))
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds.inputs
 	$(TOP_FLOW) do-gds
 
 top-final: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def
 top-gds: $(TOP_RESULTS)/6_final.gds
 
 # Draw the routed top with its wires
-$(TOP_ROUTED_PICTURE): $(TOP_RESULTS)/6_final.def flow/scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE_WIDTH=1500 PICTURE_WIRES=1 \
-	  PICTURE_PNG=$@ openroad -exit flow/scripts/picture.tcl
+$(eval $(call content_stamp,$(TOP_STAMPS)/routed_picture.inputs,$(TOP_RESULTS)/6_final.def $(TOP_VIEWS)/epc_pin.lef \
+  flow/scripts/picture.tcl))
+
+$(TOP_ROUTED_PICTURE): $(TOP_STAMPS)/routed_picture.inputs
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_WIDTH=1500 \
+	  PICTURE_WIRES=1 PICTURE_PNG=$@ openroad -exit flow/scripts/picture.tcl
 
 top-routed-picture: $(TOP_ROUTED_PICTURE)
 
@@ -235,10 +297,21 @@ trunk_plan = TRUNK_LEFS="$(TOP_LEFS)" TRUNK_LIBS="$(2)" TRUNK_ODB=$(TOP_RESULTS)
 	$(PNR_EXE) -exit flow/clock/trunk_plan_routed.tcl > $(TOP_REPORTS)/clock_trunk_plan_routed_$(1).log 2>&1 \
 	|| (tail -20 $(TOP_REPORTS)/clock_trunk_plan_routed_$(1).log; false)
 
-top-trunk-plan: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS)/epc_pin_tree.mk
+TOP_TRUNK_PLANS = $(TOP_REPORTS)/clock_trunk_plan_routed_slow.rpt $(TOP_REPORTS)/clock_trunk_plan_routed_fast.rpt
+
+$(eval $(call content_stamp,$(TOP_STAMPS)/trunk_plan.inputs,$(TOP_RESULTS)/6_final.odb \
+  $(TOP_SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(TOP_SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef $(EPC_TOP_SDC) \
+  $(TOP_VIEWS)/epc_pin.lef $(TOP_VIEWS)/epc_pin_slow.lib $(TOP_VIEWS)/epc_pin_fast.lib $(TOP_VIEWS)/epc_pin_tree.mk \
+  $(TOP_NUMBERS) flow/clock/trunk_plan_routed.tcl flow/clock/trunk_report.tcl flow/clock/clock_query.tcl, \
+  PLANNED_GATE_DELAY=$(TOP_GATE_DELAY)))
+
+$(TOP_TRUNK_PLANS) &: $(TOP_STAMPS)/trunk_plan.inputs
 	$(call trunk_plan,slow,$(TOP_SLOW_LIBS),slow_1p08V_125C)
 	$(call trunk_plan,fast,$(TOP_FAST_LIBS),fast_1p32V_m40C)
-	cat $(TOP_REPORTS)/clock_trunk_plan_routed_slow.rpt $(TOP_REPORTS)/clock_trunk_plan_routed_fast.rpt
+
+top-trunk-plan: $(TOP_TRUNK_PLANS)
+	cat $(TOP_TRUNK_PLANS)
 
 top-clean:
-	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/objects $(TOP_BUILD)/reports $(TOP_BUILD)/timing
+	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/objects $(TOP_BUILD)/reports $(TOP_BUILD)/timing \
+	  $(TOP_STAMPS)
