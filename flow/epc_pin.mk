@@ -222,7 +222,7 @@ pin-slack: $(PIN_SIGNOFF_FILES)
 	signoff run signoff/epc_pin.toml --only slack,electrical --out build/signoff/epc_pin.slack -j $(PIN_CORES)
 
 pin-signoff: $(PIN_SIGNOFF_FILES)
-	signoff run signoff/epc_pin.toml --out build/signoff/epc_pin.full -j $(PIN_CORES)
+	signoff run signoff/epc_pin.toml $(SIGNOFF_FLAGS) --out build/signoff/epc_pin.full -j $(PIN_CORES)
 
 # Remove every stage of the partition
 pin-clean:

@@ -285,13 +285,16 @@ top-slack: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
 
 # Run the whole sign-off of the top, once the partition's own run has finished
 top-signoff: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
-	signoff run signoff/epc_top.toml --out build/signoff/epc_top.full -j 5
+	signoff run signoff/epc_top.toml $(SIGNOFF_FLAGS) --out build/signoff/epc_top.full -j $(TOP_CORES)
 
 # Write the trunk plan from the routed tree at the slow and the fast corner
-TOP_SIGNOFF_PARASITICS ?= build/signoff/epc_top.slack/parasitics
+# Register latencies and spreads come from flat timing's table by region, so
+# the plan is written after flat timing.
+TOP_SIGNOFF_PARASITICS ?= build/signoff/epc_top.full/parasitics
+TOP_FLAT_REGIONS ?= build/measure/flat_timing_regions.tsv
 trunk_plan = TRUNK_LEFS="$(TOP_LEFS)" TRUNK_LIBS="$(2)" TRUNK_ODB=$(TOP_RESULTS)/6_final.odb \
 	TRUNK_SPEF=$(TOP_SIGNOFF_PARASITICS)/$(3).spef TRUNK_SDC=$(abspath $(EPC_TOP_SDC)) TRUNK_CORNER=$(1) \
-	TRUNK_TREES=$(TOP_VIEWS)/epc_pin_tree.mk \
+	TRUNK_FLAT_REGIONS=$(abspath $(TOP_FLAT_REGIONS)) \
 	TRUNK_REPORT=$(TOP_REPORTS)/clock_trunk_plan_routed_$(1).rpt EPC_TOP_NUMBERS=$(TOP_NUMBERS) \
 	EPC_CLOCK=$(abspath flow/clock) PLANNED_GATE_DELAY=$(TOP_GATE_DELAY) NUM_CORES=$(TOP_CORES) \
 	$(PNR_EXE) -exit flow/clock/trunk_plan_routed.tcl > $(TOP_REPORTS)/clock_trunk_plan_routed_$(1).log 2>&1 \
@@ -301,9 +304,9 @@ TOP_TRUNK_PLANS = $(TOP_REPORTS)/clock_trunk_plan_routed_slow.rpt $(TOP_REPORTS)
 
 $(eval $(call content_stamp,$(TOP_STAMPS)/trunk_plan.inputs,$(TOP_RESULTS)/6_final.odb \
   $(TOP_SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(TOP_SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef $(EPC_TOP_SDC) \
-  $(TOP_VIEWS)/epc_pin.lef $(TOP_VIEWS)/epc_pin_slow.lib $(TOP_VIEWS)/epc_pin_fast.lib $(TOP_VIEWS)/epc_pin_tree.mk \
+  $(TOP_VIEWS)/epc_pin.lef $(TOP_VIEWS)/epc_pin_slow.lib $(TOP_VIEWS)/epc_pin_fast.lib \
   $(TOP_NUMBERS) flow/clock/trunk_plan_routed.tcl flow/clock/trunk_report.tcl flow/clock/clock_query.tcl, \
-  PLANNED_GATE_DELAY=$(TOP_GATE_DELAY)))
+  PLANNED_GATE_DELAY=$(TOP_GATE_DELAY),$(TOP_FLAT_REGIONS)))
 
 $(TOP_TRUNK_PLANS) &: $(TOP_STAMPS)/trunk_plan.inputs
 	$(call trunk_plan,slow,$(TOP_SLOW_LIBS),slow_1p08V_125C)

@@ -18,6 +18,12 @@ MEASURE_PIN_PARASITICS ?= $(PIN_SIGNOFF_RUN)/parasitics
 
 .PHONY: flat-timing idle-ratio utilization
 
+# Read the sign-off runs' netlists and the parasitics of corners $(1) as they stand
+# Each check marks its pass only after its command succeeds, because the
+# tables are written before the verdict.
+measure_run_files = $(MEASURE_TOP_NETLIST) $(MEASURE_PIN_NETLIST) \
+	$(foreach corner,$(1),$(MEASURE_TOP_PARASITICS)/$(corner).spef $(MEASURE_PIN_PARASITICS)/$(corner).spef)
+
 # Time the block flat in both modes at the slow and fast corner
 # The skew limit binds every clock of the functional mode, core_clk and tmu_clk,
 # over all of its flop and SRAM clock pins. The vernier limit binds core_clk.
@@ -26,8 +32,7 @@ FLAT_SDC_SHIFT ?= constraints/epc_top/shift.sdc
 FLAT_CORNERS ?= slow fast
 FLAT_REGIONS ?= $(MEASURE_DIR)/flat_timing_regions.tsv
 
-flat-timing:
-	python3 scripts/flat_timing.py --timer "$(MEASURE_TIMER)" --threads $(MEASURE_THREADS) \
+flat_timing_command = python3 scripts/flat_timing.py --timer "$(MEASURE_TIMER)" \
 	  --top-netlist $(MEASURE_TOP_NETLIST) --pin-netlist $(MEASURE_PIN_NETLIST) \
 	  --top-parasitics $(MEASURE_TOP_PARASITICS) --pin-parasitics $(MEASURE_PIN_PARASITICS) \
 	  $(addprefix --partition ,$(MEASURE_PARTITIONS)) \
@@ -36,6 +41,16 @@ flat-timing:
 	  --period core_clk=7.27 --period tmu_clk=20 --period scan_clk=40 \
 	  --insertion-limit 4.6 --skew-limit 0.8 --skew-mode func --vernier-limit 0.5 --vernier-clock core_clk \
 	  --out $(MEASURE_DIR)/flat_timing --table $(MEASURE_DIR)/flat_timing.tsv --regions $(FLAT_REGIONS)
+
+$(eval $(call content_stamp,$(MEASURE_DIR)/flat_timing.inputs,scripts/flat_timing.py scripts/flat_timing.tcl \
+  $(FLAT_SDC_FUNC) $(FLAT_SDC_SHIFT),$(flat_timing_command), \
+  $(call measure_run_files,slow_1p08V_125C fast_1p32V_m40C)))
+
+$(MEASURE_DIR)/flat_timing.passed: $(MEASURE_DIR)/flat_timing.inputs
+	$(flat_timing_command) --threads $(MEASURE_THREADS)
+	touch $@
+
+flat-timing: $(MEASURE_DIR)/flat_timing.passed
 
 # Compare the standard-cell power of the idle run with the workload run
 # The simulator command comes from the tool folder's make include, as
@@ -49,8 +64,7 @@ IDLE_SOURCES = rtl/epc_pkg.sv tb/epc_tb_pkg.sv tb/epc_tb.sv $(MEASURE_PIN_NETLIS
 	$(IDLE_MODEL_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 IDLE_ARGS ?=
 
-idle-ratio:
-	python3 scripts/idle_ratio.py --timer "$(MEASURE_TIMER)" --threads $(MEASURE_THREADS) \
+idle_ratio_command = python3 scripts/idle_ratio.py --timer "$(MEASURE_TIMER)" \
 	  --simulate "$(call sim_dump_command,{files},epc_tb,{vcd})" $(addprefix --source ,$(IDLE_SOURCES)) \
 	  --plusarg +period_ns=7.27 --scope epc_tb/dut \
 	  --top-netlist $(MEASURE_TOP_NETLIST) --pin-netlist $(MEASURE_PIN_NETLIST) \
@@ -60,15 +74,33 @@ idle-ratio:
 	  --corner typ_1p20V_25C --sdc $(IDLE_SDC) --limit 15 \
 	  --out $(MEASURE_DIR)/idle_ratio --table $(MEASURE_DIR)/idle_ratio.tsv $(IDLE_ARGS)
 
+$(eval $(call content_stamp,$(MEASURE_DIR)/idle_ratio.inputs,scripts/idle_ratio.py scripts/idle_ratio.tcl $(IDLE_SDC) \
+  $(filter-out $(MEASURE_TOP_NETLIST) $(MEASURE_PIN_NETLIST),$(IDLE_SOURCES)),$(idle_ratio_command), \
+  $(call measure_run_files,typ_1p20V_25C)))
+
+$(MEASURE_DIR)/idle_ratio.passed: $(MEASURE_DIR)/idle_ratio.inputs
+	$(idle_ratio_command) --threads $(MEASURE_THREADS)
+	touch $@
+
+idle-ratio: $(MEASURE_DIR)/idle_ratio.passed
+
 # Measure the partition's utilization and the block's gated share
 UTILIZATION_DEF ?= build/pin/results/ihp-sg13g2/epc_pin/base/6_final.def
 UTILIZATION_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 
-utilization:
-	python3 scripts/utilization.py --def $(UTILIZATION_DEF) --lef $(UTILIZATION_LEFS) \
+utilization_command = python3 scripts/utilization.py --def $(UTILIZATION_DEF) --lef $(UTILIZATION_LEFS) \
 	  --utilization-target 52 --utilization-tolerance 1 \
 	  --liberty $(MEASURE_CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	  --netlist $(MEASURE_TOP_NETLIST) --netlist $(MEASURE_PIN_NETLIST) \
 	  --top epc_top --clock core_clk --hold test_mode=0 --hold scan_en=0 --gated-min 90 \
 	  --table $(MEASURE_DIR)/utilization.tsv
+
+$(eval $(call content_stamp,$(MEASURE_DIR)/utilization.inputs,scripts/utilization.py scripts/gated_share.py, \
+  $(utilization_command),$(UTILIZATION_DEF) $(MEASURE_TOP_NETLIST) $(MEASURE_PIN_NETLIST)))
+
+$(MEASURE_DIR)/utilization.passed: $(MEASURE_DIR)/utilization.inputs
+	$(utilization_command)
+	touch $@
+
+utilization: $(MEASURE_DIR)/utilization.passed
