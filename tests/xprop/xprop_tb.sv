@@ -136,6 +136,28 @@ module xprop_tb;
     end
   end
 
+  // Name the unknown bits of a response, by field for STATUS
+  // A hex digit prints as X when any of its bits is unknown, which does not say which one.
+  function automatic string unknown_bits(logic [15:0] address, logic [31:0] data);
+    string status_field [4] = '{"spacing_error", "response_overflow", "capture_underflow", "capture_overflow"};
+    string listing = "";
+    int first = -1;
+    for (int index = 0; index <= 32; index++) begin
+      if (index < 32 && $isunknown(data[index])) begin
+        if (address == 16'h0001 && index < 4) begin
+          listing = {listing, listing == "" ? "" : ", ", $sformatf("%0d %s", index, status_field[index])};
+        end else if (first < 0) begin
+          first = index;
+        end
+      end else if (first >= 0) begin
+        listing = {listing, listing == "" ? "" : ", ",
+                   first == index - 1 ? $sformatf("%0d", first) : $sformatf("%0d to %0d", first, index - 1)};
+        first = -1;
+      end
+    end
+    return listing == "" ? "" : {", unknown bits ", listing};
+  endfunction
+
   // Compare each response with its read, where an unknown bit fails
   function automatic void compare_response();
     expectation_t read;
@@ -146,10 +168,11 @@ module xprop_tb;
     end
     read = expected.pop_front();
     if (read.check < 0) begin
-      $display("xprop: response %0d at %0.2f ns: %h", responses, $realtime, rsp_data);
+      $display("xprop: response %0d at %0.2f ns: %h from %h%s", responses, $realtime, rsp_data, read.address,
+               unknown_bits(read.address, rsp_data));
     end else if ((rsp_data & read.mask) !== read.value) begin
-      $display("xprop: response %0d at %0.2f ns: %h from %h, expected %h under mask %h", responses, $realtime,
-               rsp_data, read.address, read.value, read.mask);
+      $display("xprop: response %0d at %0.2f ns: %h from %h, expected %h under mask %h%s", responses, $realtime,
+               rsp_data, read.address, read.value, read.mask, unknown_bits(read.address, rsp_data));
       violate(read.check);
     end
   endfunction
