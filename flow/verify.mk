@@ -14,6 +14,9 @@ SCAN_TOP_NETLIST ?= $(VERIFY_TOP_RESULTS)/6_final.v
 verify_simulator = $(call sim_command,{files},{top},$(VERIFY_THREADS))
 verify_check_simulator = $(if $(sim_command),,$(error The tool include defines no sim_command))
 
+# Stamp the simulator command without its thread count
+verify_words = $(call sim_command,{files},{top},THREADS)
+
 .PHONY: scan-shift scan-shift-stage xprop
 
 # Write the netlist of stage database $(1) into $(2)
@@ -22,13 +25,20 @@ write_stage_netlist = ODB_FILE=$(1) VERILOG_FILE=$(2) $(PNR_EXE) -exit flow/scri
 
 # Shift a pattern through every chain of epc_pin alone and of epc_top with its partitions
 # Netlists and databases are read as they stand and are never prerequisites, so
-# that a check cannot start synthesis or a layout stage.
+# that a check cannot start synthesis or a layout stage. Their sums are taken at
+# every call. A check marks its pass only after its command succeeds.
 scan_shift = python3 scripts/scan_shift.py --pin $(1) --top $(2) --liberty $(VERIFY_LIBERTY) \
 	--simulator '$(verify_simulator)' --work $(VERIFY_DIR)/$(3)
 
-scan-shift:
+$(eval $(call content_stamp,$(VERIFY_DIR)/scan.inputs,scripts/scan_shift.py scripts/xprop_cells.py \
+  $(wildcard tests/scan/*.sv) $(VERIFY_LIBERTY),$(verify_words),$(SCAN_PIN_NETLIST) $(SCAN_TOP_NETLIST)))
+
+$(VERIFY_DIR)/scan.passed: $(VERIFY_DIR)/scan.inputs
 	$(verify_check_simulator)
 	$(call scan_shift,$(SCAN_PIN_NETLIST),$(SCAN_TOP_NETLIST),scan)
+	touch $@
+
+scan-shift: $(VERIFY_DIR)/scan.passed
 
 # Check the chains of another stage of both levels, the placed one by default
 SCAN_STAGE ?= 3_place
@@ -50,8 +60,15 @@ XPROP_TOP_NETLIST ?= $(VERIFY_TOP_RESULTS)/6_final.v
 XPROP_PIN_NETLIST ?= $(VERIFY_PIN_RESULTS)/6_final.v
 XPROP_RANDOM_STARTS ?= 4
 
-xprop:
+$(eval $(call content_stamp,$(VERIFY_DIR)/xprop.inputs,scripts/xprop.py scripts/xprop_cells.py scripts/scan_shift.py \
+  tests/xprop/xprop_tb.sv $(if $(XPROP_RTL),$(wildcard $(XPROP_RTL)/*.sv)) $(VERIFY_LIBERTY), \
+  $(verify_words) --rtl $(XPROP_RTL) --random-starts $(XPROP_RANDOM_STARTS),$(XPROP_TOP_NETLIST) $(XPROP_PIN_NETLIST)))
+
+$(VERIFY_DIR)/xprop.passed: $(VERIFY_DIR)/xprop.inputs
 	$(verify_check_simulator)
 	python3 scripts/xprop.py $(if $(XPROP_RTL),--rtl $(XPROP_RTL)) \
 	  --netlist $(XPROP_TOP_NETLIST) --netlist $(XPROP_PIN_NETLIST) --random-starts $(XPROP_RANDOM_STARTS) \
 	  --liberty $(VERIFY_LIBERTY) --simulator '$(verify_simulator)' --work $(VERIFY_DIR)/xprop
+	touch $@
+
+xprop: $(VERIFY_DIR)/xprop.passed
