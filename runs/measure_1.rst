@@ -53,7 +53,9 @@ idle 2.336 mW, 85% of it in the clock tree, a ratio of 3.85% against the
 limit of 15%. The SRAMs, excluded from the ratio, take 27.70 mW under
 load. From an all-unknown start instead of a seeded random one, the idle
 run's STATUS read returns bit 0 unknown in the gate-level simulation.
-That was not diagnosed further and stands as an open weakness.
+That was not diagnosed further and stands as an open weakness. (Run
+xprop-1 later showed that the unknown bit was bit 3, capture_overflow,
+from the four-state models, and that commit 9647be7 had removed it.)
 
 Partition utilization at the final layout is 51.09% (11,155 cells and
 macros, 286,395 of 560,573 um2), and 98.94% of core_clk flops are behind
