@@ -199,6 +199,10 @@ module epc_tb;
   real tmu_reset_time = 0.0;
   real tmu_release_time = 0.0;
   bit tmu_reset_done = 1'b0;
+  int tmu_fall_cycle = 0;
+  int tmu_rise_cycle = 0;
+  real tmu_toggle_time = 0.0;
+  int capture_carried = 0;
 
   always @(posedge core_clk) cycle <= cycle + 1;
 
@@ -267,6 +271,8 @@ module epc_tb;
     else tmu_edge_index = -1;
     if (meas_valid === 1'b1) measurements.push_back('{$realtime, meas_result, tmu_epoch, tmu_edge_index});
   end
+
+  always @(posedge tmu_clk or negedge tmu_clk) tmu_toggle_time = $realtime;
 
   // Check the vernier ports of one cycle against the vectors or the model.
   function automatic void check_vernier(int k);
@@ -615,6 +621,25 @@ module epc_tb;
     repeat (low_cycles) @(posedge tmu_clk);
     @(negedge tmu_clk);
     tmu_rst_n = 1'b1;
+    tmu_epoch++;
+    tmu_release_time = $realtime;
+    tmu_reset_done = 1'b1;
+  endtask
+
+  // Move a fall that would meet a tmu_clk edge by a quarter nanosecond, so
+  // that the order of the two does not depend on the simulator.
+  task automatic tmu_reset_at(real fall_time, int low_cycles);
+    /* verilator lint_off ZERODLY */
+    #(fall_time - $realtime);
+    if ($realtime - tmu_toggle_time < 0.1 || tmu_toggle_time + tmu_period / 2.0 - $realtime < 0.1) #(0.25);
+    /* verilator lint_on ZERODLY */
+    tmu_rst_n = 1'b0;
+    tmu_reset_time = $realtime;
+    tmu_fall_cycle = cycle;
+    repeat (low_cycles) @(posedge tmu_clk);
+    @(negedge tmu_clk);
+    tmu_rst_n = 1'b1;
+    tmu_rise_cycle = cycle;
     tmu_epoch++;
     tmu_release_time = $realtime;
     tmu_reset_done = 1'b1;
@@ -1891,6 +1916,179 @@ module epc_tb;
       end
     end
     say($sformatf("tmu_reset: %0d results taken from e2 on", taken.size()));
+
+    capture_reads_around_resets();
+  endtask
+
+  function automatic string register_name(int address);
+    case (address)
+      STATUS: return "STATUS";
+      CAPTURE_COUNT: return "CAPTURE_COUNT";
+      CAPTURE_POP: return "CAPTURE_POP";
+      default: return $sformatf("%04h", address);
+    endcase
+  endfunction
+
+  // Check one capture read against the results that the buffer takes, in
+  // order, where next counts those already popped.
+  function automatic void check_capture_read(record_t response, ref bit [31:0] values [$], ref real times [$], ref int next,
+                                             ref bit underflow, input real settle, input string what);
+    int low;
+    int high;
+    bit [31:0] head;
+    head = next < values.size() && times[next] < response.act_time + EPSILON_NS ? values[next] : 32'd0;
+    if (response.address == CAPTURE_POP) begin
+      if (response.data != 0) begin
+        check(head != 0 && response.data == head, $sformatf("%s: pop returned %08h, expected %08h", what, response.data, head));
+        if (head != 0 && response.data == head) next++;
+      end else begin
+        check(next >= values.size() || times[next] > response.act_time - settle - EPSILON_NS,
+              $sformatf("%s: pop returned 0 while %08h was held", what, next < values.size() ? values[next] : 32'd0));
+        underflow = 1'b1;
+      end
+    end else begin
+      low = 0;
+      high = 0;
+      foreach (times[j]) begin
+        if (times[j] < response.act_time - settle - EPSILON_NS) low++;
+        if (times[j] < response.act_time + EPSILON_NS) high++;
+      end
+      low = low > next ? low - next : 0;
+      high = high - next;
+      check(int'(response.data) >= low && int'(response.data) <= high,
+            $sformatf("%s: CAPTURE_COUNT %0d, expected %0d to %0d", what, response.data, low, high));
+    end
+  endfunction
+
+  // Judge the reads of one reset by the cycle in which each acts against k,
+  // the cycle of the fall: the buffer as before up to k, either that or the
+  // empty response at k + 1, then the empty response until the results taken
+  // after the reset are held. A STATUS read shows capture_underflow exactly
+  // when an earlier pop of the window returned 0.
+  function automatic void check_reads_around_reset(int mark, int old_epoch, real settle);
+    bit [31:0] old_values [$];
+    real old_times [$];
+    bit [31:0] new_values [$];
+    real new_times [$];
+    int old_next;
+    int new_next;
+    bit underflow;
+    int k;
+    int shown [3];
+    bit after_rise;
+    k = tmu_fall_cycle;
+    after_rise = 1'b0;
+    foreach (measurements[i]) begin
+      if (measurements[i].epoch == old_epoch && measurements[i].edge_index >= 2 && measurements[i].time_ns < tmu_reset_time) begin
+        old_values.push_back(measurements[i].value);
+        old_times.push_back(measurements[i].time_ns);
+      end
+      if (measurements[i].epoch == old_epoch + 1 && measurements[i].edge_index >= 2) begin
+        new_values.push_back(measurements[i].value);
+        new_times.push_back(measurements[i].time_ns);
+      end
+    end
+    old_next = capture_carried;
+    new_next = 0;
+    underflow = 1'b0;
+    shown = '{0, 0, 0};
+    for (int i = mark; i < records.size(); i++) begin
+      int acts;
+      string what;
+      acts = records[i].cycle + 1;
+      if (records[i].cycle == tmu_rise_cycle + 1) after_rise = 1'b1;
+      what = $sformatf("tmu_reset: %s read in cycle %0d acts at k %s %0d", register_name(records[i].address),
+                       records[i].cycle, acts < k ? "-" : "+", acts < k ? k - acts : acts - k);
+      if (records[i].address == STATUS) begin
+        check(records[i].data[CAPTURE_UNDERFLOW] == underflow,
+              $sformatf("%s: capture_underflow %0d, expected %0d", what, records[i].data[CAPTURE_UNDERFLOW], underflow));
+      end else if (acts <= k) begin
+        check_capture_read(records[i], old_values, old_times, old_next, underflow, settle, $sformatf("%s, the buffer as before", what));
+        shown[0]++;
+      end else if (acts == k + 1 && records[i].data != 0) begin
+        check_capture_read(records[i], old_values, old_times, old_next, underflow, settle, $sformatf("%s, the buffer as before or empty", what));
+        shown[0]++;
+      end else if (acts == k + 1) begin
+        if (records[i].address == CAPTURE_POP) underflow = 1'b1;
+        shown[1]++;
+      end else begin
+        check_capture_read(records[i], new_values, new_times, new_next, underflow, settle, $sformatf("%s, empty until new results are held", what));
+        if (records[i].data != 0) shown[2]++;
+        else shown[1]++;
+      end
+    end
+    check(after_rise, $sformatf("tmu_reset: no read in cycle %0d, the first after the reset rose", tmu_rise_cycle + 1));
+    check(new_next > 0, $sformatf("tmu_reset: no result taken after the reset at cycle %0d was popped", k));
+    say($sformatf("tmu_reset: fall in cycle %0d, rise in cycle %0d, %0d reads saw the buffer as before, %0d the empty response, %0d new results",
+                  k, tmu_rise_cycle, shown[0], shown[1], shown[2]));
+    capture_carried = new_next;
+  endfunction
+
+  // Read two registers in turn in every cycle from eight cycles before
+  // tmu_rst_n falls until a result taken after the release is surely held.
+  task automatic capture_reads_around_reset(int first, int second, real phase, int low_cycles);
+    int mark;
+    int old_epoch;
+    int index;
+    real first_new;
+    real settle;
+    settle = 2.0 * tmu_period + 3.0 * core_period;
+    write(STATUS, 32'h4);
+    old_epoch = tmu_epoch;
+    mark = records.size();
+    tmu_reset_done = 1'b0;
+    fork
+      tmu_reset_at($realtime + (8.5 + phase) * core_period, low_cycles);
+    join_none
+    index = 0;
+    first_new = -1.0;
+    while (!(tmu_reset_done && first_new > 0.0 && $realtime > first_new + settle + 6.0 * core_period) && index < 300) begin
+      read_record(index % 2 == 0 ? first : second);
+      index++;
+      if (first_new < 0.0) begin
+        foreach (measurements[i]) begin
+          if (measurements[i].epoch == old_epoch + 1 && measurements[i].edge_index == 2) first_new = measurements[i].time_ns;
+        end
+      end
+    end
+    read_record(STATUS);
+    drain();
+    check_reads_around_reset(mark, old_epoch, settle);
+  endtask
+
+  // Results keep arriving in every tmu cycle and edge requests run up to
+  // each read window, so that edges are still on their way at the fall.
+  task automatic capture_reads_around_resets();
+    int mark;
+    int held;
+    real phases [6];
+    int first [6];
+    int second [6];
+    say("capture reads in every cycle around a tmu reset");
+    phases = '{0.03, 0.31, 0.56, 0.97, 0.22, 0.78};
+    first = '{CAPTURE_COUNT, CAPTURE_POP, CAPTURE_COUNT, CAPTURE_POP, CAPTURE_POP, STATUS};
+    second = '{CAPTURE_POP, CAPTURE_COUNT, CAPTURE_POP, CAPTURE_COUNT, STATUS, CAPTURE_POP};
+
+    // empty the buffer first
+    meas_mode = 0;
+    idle(cycles_for(2.0 * tmu_period + 3.0 * core_period) + 2);
+    mark = records.size();
+    read_record(CAPTURE_COUNT);
+    drain();
+    held = records.size() == mark + 1 && records[mark].data <= 256 ? int'(records[mark].data) : 0;
+    repeat (held) read_record(CAPTURE_POP);
+    drain();
+    measurements.delete();
+    capture_carried = 0;
+
+    meas_mode = 1;
+    foreach (phases[trial]) begin
+      traffic(36, 60, 20, 0);
+      say($sformatf("tmu reset %0.2f of a core cycle after its edge, reading %s and %s", phases[trial],
+                    register_name(first[trial]), register_name(second[trial])));
+      capture_reads_around_reset(first[trial], second[trial], phases[trial], 4 + trial % 3);
+    end
+    meas_mode = 0;
   endtask
 
   // capture run
