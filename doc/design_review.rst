@@ -176,3 +176,110 @@ Second review
        edge is dropped and counted.
      - window (three and more edges due in one cycle, replayed from the
        model)
+
+Review after the first sign-off
+-------------------------------
+
+After both levels had passed their whole sign-off runs, a reading of
+what had landed found the faults below. Each was fixed at its cause
+with the reason named in the commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The floorplan scripts derived each outline again from every
+       synthesis, so a later netlist could grow the block silently, and
+       the utilization script accepted 49% to 55% against a stated 52%.
+     - medium
+     - The outlines at RTL freeze (epc_pin 686.40 x 850.50 um, epc_top
+       2826.24 x 1130.22 um) are fixed inputs of the floorplan scripts,
+       which stop when a netlist would need more. The die areas are goals
+       of the limits. Utilization is held to 51% to 53%.
+     - The sign-off goals check (die_area_um2) on both levels; the
+       utilization script, seen to fail on the placed partition (49.2%)
+   * - C2
+     - The capture SRAM's write clock hung on the write gate's output,
+       1.33 ns ahead of the registers that drive its port, so tmu_clk
+       spread over 1.42 ns at the slow corner against the 0.8 ns
+       block-wide skew, which holds for every clock.
+     - high
+     - A_CLK stays a leaf of the gate's tree, and a hold uncertainty of
+       0.2 ns on the pin in the flow constraints makes the repair pad the
+       port's inputs for its 0.9 ns hold time. Flat timing bounds the
+       skew of every functional clock at both corners, SRAM clock pins
+       included.
+     - Flat timing (per-clock skew; seen to fail at 1.29 ns on a copy
+       with the pin moved back); the SRAM clock check in the tree stage
+   * - C3
+     - The core-to-tmu pointer crossing was bounded by 20 ns. The read
+       pointer can change in successive 7.27 ns core cycles, so a tmu
+       sample could see a bit of the second change without one of the
+       first, a value that is neither pointer.
+     - medium
+     - Every pointer bit and flag into a first synchroniser stage is
+       bounded by 7.27 ns in both directions, the launching period of the
+       read pointer and the shorter period for the rest.
+     - The sign-off timing and exceptions checks, func mode
+   * - C4
+     - After a tmu reset, CAPTURE_COUNT and CAPTURE_POP could return any
+       value for one tmu cycle plus three core cycles; a count of 12 was
+       read with at most 11 results held, so software could pop a result
+       that was never written.
+     - medium
+     - The read side reads empty from the core cycle after the reset is
+       seen until its core-side copy is released. The interface document
+       gives the cycles (k, k + 1 and k + 2 after the fall), and the
+       model follows them.
+     - tmu_reset (a capture read in every cycle around six resets in
+       mid-traffic, at six phases); the model test of the same cycles
+   * - C5
+     - From an all-unknown start a gate-level idle run read STATUS with
+       an unknown bit after reset.
+     - medium
+     - The unknown bit was capture_overflow (bit 3), not spacing_error,
+       from four-state pessimism at a clock gate whose enable depended on
+       its own register. Commit 9647be7 had already opened that gate
+       through reset. The four-state check now runs the routed netlists
+       of both levels, compares every read strictly and names unknown
+       bits.
+     - Four-state check (xprop-1: fails on the rebuilt netlist before
+       9647be7 and on the current one with the gate's reset term tied
+       off, passes on the current netlists)
+   * - C6
+     - Two control mutants (the hold-off count stuck and the forwarding
+       flag inverted) keep a disabled pin's regional gate open forever,
+       which the specification does not allow, and survived the draw.
+     - medium
+     - The interface document states the closing cycle of a gate whose
+       pin is already idle. The testbench may not reach inside the
+       design, and the effect shows only at the partition's clk pin, so
+       an own check probes the four clk pins around the bench's enables
+       and disables.
+     - Gate check (own), with the mutants as sign-off faults
+   * - C7
+     - The sign-off antenna check does not see nets that cross a
+       partition's edge, and the kit's deck passes most of them because
+       it counts a driver that only a higher metal joins.
+     - medium
+     - A stricter form of the kit's deck, derived at run time, runs on
+       the top's GDS. The diodes that the top places beside each
+       partition input and each gate that a partition drives hold every
+       ratio under the limit.
+     - Antenna check (own), antenna-1
+   * - C8
+     - Layout stages followed file dates, so a fresh checkout with a
+       restored build folder laid everything out again, and a changed
+       script that was not listed could be missed.
+     - low
+     - Every stage of both levels, the views and the own checks depend
+       on a stamp of the sums of every input they read and of the
+       command words that shape them.
+     - stamps-1 (touching every file redoes nothing; a one-line change
+       redoes that stage and the later ones)

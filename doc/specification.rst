@@ -385,7 +385,17 @@ activity for the idle power figure.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9647be7, the last change of rtl/. From then
-on an RTL change needs a reason from a report, a review finding or a
-failing test, and names it in its commit. Coverage of lines and branches
-runs in CI from this point.
+The RTL is frozen at commit 9647be7. From then on an RTL change needs a
+reason from a report, a review finding or a failing test, and names it
+in its commit. Coverage of lines and branches runs in CI from this
+point. The outlines of both levels were fixed at the freeze.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - a0c3ad1
+     - The capture read side reads empty while either reset is seen
+     - Review finding C4
