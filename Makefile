@@ -9,6 +9,7 @@ include flow/epc_top.mk
 include flow/verify.mk
 include flow/measure.mk
 include flow/handoff.mk
+include flow/gates.mk
 
 SIGNOFF_OUT := build/signoff
 
@@ -73,17 +74,23 @@ reset-safety-top: $(TOP_NETLIST) $(PIN_NETLIST)
 # Write the placed partition's netlist for the equivalence check
 PIN_PLACED_NETLIST ?= $(PIN_RESULTS)/3_place.v
 
-$(PIN_RESULTS)/3_place.v: $(PIN_RESULTS)/3_place.odb flow/scripts/write_netlist.tcl
-	ODB_FILE=$< VERILOG_FILE=$@ $(PNR_EXE) -exit flow/scripts/write_netlist.tcl
+$(eval $(call content_stamp,$(PIN_STAMPS)/placed_netlist.inputs,$(PIN_RESULTS)/3_place.odb \
+  flow/scripts/write_netlist.tcl))
+
+$(PIN_RESULTS)/3_place.v: $(PIN_STAMPS)/placed_netlist.inputs
+	ODB_FILE=$(PIN_RESULTS)/3_place.odb VERILOG_FILE=$@ $(PNR_EXE) -exit flow/scripts/write_netlist.tcl
 
 eq-pin-placed: $(PIN_PLACED_NETLIST)
 
-# Rebuild every level to GDS, run the sign-off command on each, then the project's own checks
+# Rebuild every level to GDS, run the sign-off command on each with the release bars, then the project's own checks
+# SIGNOFF_FLAGS= on the command line runs the whole sign-off without them.
 .PHONY: signoff
+signoff: SIGNOFF_FLAGS ?= --release
 signoff:
 	$(MAKE) pin-final pin-views
-	$(MAKE) pin-signoff
+	$(MAKE) pin-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 	$(MAKE) top-gds
-	$(MAKE) top-signoff
-	$(MAKE) scan-shift xprop flat-timing idle-ratio utilization
+	$(MAKE) top-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+	$(MAKE) scan-shift xprop flat-timing idle-ratio utilization gate-check
+	$(MAKE) top-trunk-plan
 	$(MAKE) handoff

@@ -67,3 +67,9 @@ reason = "the chains are swapped in after the floorplan and stitched after the f
 # The testbench instantiates the whole block, whose capture SRAM sits outside this level
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# A pin that never reports idle, so its regional gate in the top never closes
+[[fault]]
+patch = "tests/faults/pin_busy_stuck.patch"
+command = "make gate-check"
+says = "GATES FAIL pin 0 disabled while idle"

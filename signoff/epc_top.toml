@@ -95,3 +95,14 @@ reason = "the chains are swapped in after the floorplan and stitched after the f
 # on this die; a block of over 10,000 cells is judged without them at a release.
 [decks]
 extra_rules = false
+
+# Regional clock gates that never close, which only the clock at each partition's clk pin shows
+[[fault]]
+patch = "tests/faults/hold_off_stuck.patch"
+command = "make gate-check"
+says = "GATES FAIL pin 0 disabled while idle"
+
+[[fault]]
+patch = "tests/faults/forward_inverted.patch"
+command = "make gate-check"
+says = "GATES FAIL pin 0 disabled while idle"
