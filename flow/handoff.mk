@@ -1,46 +1,237 @@
 # Hand-off views of the block
 
-HANDOFF_DIR = $(abspath build/handoff)
-HANDOFF_SDC = $(HANDOFF_DIR)/epc_top.sdc
-HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,epc_top.gds epc_top.lef epc_top_slow.lib epc_top_typ.lib epc_top_fast.lib \
-	epc_top.v epc_top_func.sdc epc_top_shift.sdc epc_top_slow.spef epc_top_typ.spef epc_top_fast.spef)
-top_view_libs = $(TOP_PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(TOP_SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(2).lib \
-	$(TOP_VIEWS)/epc_pin_$(3).lib
+HANDOFF_DIR ?= $(abspath build/handoff)
+HANDOFF_CHECKS = $(HANDOFF_DIR)/checks
+HANDOFF_RESULTS ?= $(TOP_RESULTS)
+HANDOFF_PARTITION_VIEWS ?= $(TOP_VIEWS)
+HANDOFF_TOP_SIGNOFF ?= $(abspath build/signoff/epc_top.full)
+HANDOFF_PIN_SIGNOFF ?= $(abspath build/signoff/epc_pin.full)
+HANDOFF_THREADS ?= 4
+HANDOFF_STA ?= sta
+HANDOFF_OPENROAD ?= openroad
+HANDOFF_CORNERS = slow fast typ
+HANDOFF_MODES = func shift
 
-.PHONY: handoff
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,epc_top.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),epc_top_$(corner).lib epc_top_$(corner).spef))
+HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(HANDOFF_DIR)/epc_top_$(mode)_$(corner).sdc))
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,epc_top.gds epc_top.v) $(HANDOFF_VIEWS) $(HANDOFF_SDCS)
 
-# Keep the constraints by mode, and a copy without the port drivers for the timing views
-$(HANDOFF_DIR)/epc_top_%.sdc: constraints/epc_top/%.sdc
-	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+# Name each corner's cell and SRAM libraries, its capacitance scale and its sign-off parasitics
+handoff_cells_slow = slow_1p08V_125C
+handoff_srams_slow = slow_1p08V_125C
+handoff_scale_slow = 1.12
+handoff_cells_fast = fast_1p32V_m40C
+handoff_srams_fast = fast_1p32V_m55C
+handoff_scale_fast = 0.88
+handoff_cells_typ = typ_1p20V_25C
+handoff_srams_typ = typ_1p20V_25C
+handoff_scale_typ = 1.0
+handoff_libs = $(TOP_PLATFORM_DIR)/lib/sg13g2_stdcell_$(handoff_cells_$(1)).lib \
+	$(TOP_SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(handoff_srams_$(1)).lib \
+	$(HANDOFF_PARTITION_VIEWS)/epc_pin_$(1).lib
+handoff_lefs = $(TOP_PLATFORM_DIR)/lef/sg13g2_tech.lef $(TOP_PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(TOP_SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(HANDOFF_PARTITION_VIEWS)/epc_pin.lef
 
-$(HANDOFF_SDC): constraints/epc_top/func.sdc
-	mkdir -p $(HANDOFF_DIR)
-	grep -v set_driving_cell $< > $@
+# Ports that a mode leaves without a port delay and without a timed path
+# scan_clk is held off both clock roots by test_mode in functional mode, and the
+# functional clocks are held off them in shift mode.
+handoff_idle_func = scan_clk
+handoff_idle_shift = core_clk tmu_clk
+
+# Warnings that bear on no view
+# STA-1010 notes that core_clk and tmu_clk have no common period, which the
+# crossing bounds of the functional constraints already allow for.
+HANDOFF_ALLOWED = --allow "STA-1010|Warning 1010: No common period"
+
+.PHONY: handoff handoff-views handoff-checks
 
 # Write the netlist and copy the GDS of the routed block
-$(HANDOFF_DIR)/epc_top.v: $(TOP_RESULTS)/6_final.odb flow/scripts/write_netlist.tcl
+$(HANDOFF_DIR)/epc_top.v: $(HANDOFF_RESULTS)/6_final.odb flow/scripts/write_netlist.tcl
 	mkdir -p $(HANDOFF_DIR)
 	ODB_FILE=$< VERILOG_FILE=$@ $(PNR_EXE) -exit flow/scripts/write_netlist.tcl
 
-$(HANDOFF_DIR)/epc_top.gds: $(TOP_RESULTS)/6_final.gds
+$(HANDOFF_DIR)/epc_top.gds: $(HANDOFF_RESULTS)/6_final.gds
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-# Write each corner's timing view and parasitics in a session of its own, slow first
-handoff_view = VIEW_LEFS="$(TOP_LEFS)" VIEW_LIBS="$(call top_view_libs,$(2),$(3),$(1))" VIEW_ODB=$(TOP_RESULTS)/6_final.odb \
-	VIEW_SDC=$(HANDOFF_SDC) VIEW_CORNER=$(1) VIEW_DIR=$(HANDOFF_DIR) VIEW_ABSTRACT=$(4) \
-	VIEW_RULES=$(TOP_PLATFORM_DIR)/rcx_patterns.rules VIEW_CAPACITANCE_SCALE=$(5) \
-	PLATFORM_DIR=$(TOP_PLATFORM_DIR) NUM_CORES=$(TOP_CORES) $(PNR_EXE) -exit flow/scripts/write_views.tcl \
-	> $(HANDOFF_DIR)/epc_top_$(1).log 2>&1 || (tail -20 $(HANDOFF_DIR)/epc_top_$(1).log; false)
+# Write the timing views from the functional constraints without the port drivers
+$(HANDOFF_CHECKS)/views.sdc: constraints/epc_top/func.sdc
+	mkdir -p $(HANDOFF_CHECKS)
+	grep -v set_driving_cell $< > $@
 
-$(addprefix $(HANDOFF_DIR)/,epc_top.lef epc_top_slow.lib epc_top_typ.lib epc_top_fast.lib epc_top_slow.spef epc_top_typ.spef epc_top_fast.spef) &: \
-		$(TOP_RESULTS)/6_final.odb $(HANDOFF_SDC) flow/scripts/write_views.tcl
-	$(call handoff_view,slow,slow_1p08V_125C,slow_1p08V_125C,1,1.12)
-	$(call handoff_view,fast,fast_1p32V_m40C,fast_1p32V_m55C,0,0.88)
-	$(call handoff_view,typ,typ_1p20V_25C,typ_1p20V_25C,0,1.0)
-	grep -h "^Views:" $(HANDOFF_DIR)/epc_top_slow.log $(HANDOFF_DIR)/epc_top_fast.log $(HANDOFF_DIR)/epc_top_typ.log
+# Write each corner's timing view in a session of its own, slow first, from sign-off's parasitics
+handoff_view = cp $(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_cells_$(1)).spef $(HANDOFF_DIR)/epc_top_$(1).spef && \
+	VIEW_LEFS="$(handoff_lefs)" VIEW_LIBS="$(call handoff_libs,$(1))" VIEW_ODB=$(HANDOFF_RESULTS)/6_final.odb \
+	VIEW_SDC=$(HANDOFF_CHECKS)/views.sdc VIEW_CORNER=$(1) VIEW_DIR=$(HANDOFF_DIR) VIEW_ABSTRACT=$(2) \
+	VIEW_SPEF=$(HANDOFF_DIR)/epc_top_$(1).spef VIEW_CAPACITANCE_SCALE=$(handoff_scale_$(1)) \
+	NUM_CORES=$(HANDOFF_THREADS) $(PNR_EXE) -exit flow/scripts/handoff_views.tcl \
+	> $(HANDOFF_CHECKS)/views_$(1).log 2>&1 || (tail -20 $(HANDOFF_CHECKS)/views_$(1).log; false)
 
-handoff: $(HANDOFF_FILES)
+$(HANDOFF_VIEWS) &: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_CHECKS)/views.sdc flow/scripts/handoff_views.tcl \
+		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_cells_$(corner)).spef)
+	$(call handoff_view,slow,1)
+	$(call handoff_view,fast,0)
+	$(call handoff_view,typ,0)
+	grep -h "^Views:" $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/views_$(corner).log)
+
+handoff-views: $(HANDOFF_VIEWS)
+
+# Settings of every timing session on the routed block at corner $(1)
+handoff_session = HANDOFF_ROOT=$(CURDIR) HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(call handoff_libs,$(1))" \
+	HANDOFF_LEFS="$(handoff_lefs)" HANDOFF_SPEF=$(HANDOFF_DIR)/epc_top_$(1).spef
+
+# Resolve the mean clock arrivals of mode $(1) at corner $(2) in OpenROAD, from the routed DEF
+# OpenROAD runs sign-off's timer, whose helper picks the reference register as
+# sign-off does, with the macros left out. The router's timer is not used here: it
+# counts an output delay from the reference pin's early arrival and credits the
+# clock path that the two registers share, where sign-off counts from the late
+# arrival. The same session times the committed constraints for the comparison.
+define handoff_mode_corner
+$(HANDOFF_DIR)/epc_top_$(1)_$(2).sdc: $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_DIR)/epc_top_$(2).spef \
+		constraints/epc_top/$(1).sdc flow/scripts/handoff_sdc.tcl flow/scripts/handoff_slacks.tcl
+	mkdir -p $(HANDOFF_CHECKS)
+	$(call handoff_session,$(2)) HANDOFF_DEF=$(HANDOFF_RESULTS)/6_final.def HANDOFF_MODE=$(1) \
+	  HANDOFF_SOURCE_SDC=$(CURDIR)/constraints/epc_top/$(1).sdc HANDOFF_SDC=$$@.new \
+	  HANDOFF_ORIGINAL_TABLE=$(HANDOFF_CHECKS)/$(1)_$(2)_original.tsv \
+	  $(HANDOFF_OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit flow/scripts/handoff_sdc.tcl \
+	  > $(HANDOFF_CHECKS)/$(1)_$(2)_sdc.log 2>&1 || (tail -20 $(HANDOFF_CHECKS)/$(1)_$(2)_sdc.log; false)
+	grep "^Hand-off:" $(HANDOFF_CHECKS)/$(1)_$(2)_sdc.log
+	python3 scripts/check_tool_log.py $(HANDOFF_CHECKS)/$(1)_$(2)_sdc.log $(HANDOFF_ALLOWED) --expect "port delays resolved"
+	mv $$@.new $$@
+
+# Time the routed DEF with the resolved constraints alone
+$(HANDOFF_CHECKS)/$(1)_$(2)_resolved.ok: $(HANDOFF_DIR)/epc_top_$(1)_$(2).sdc flow/scripts/handoff_readback.tcl
+	$(call handoff_session,$(2)) HANDOFF_DEF=$(HANDOFF_RESULTS)/6_final.def HANDOFF_MODE=$(1) \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/epc_top_$(1)_$(2).sdc HANDOFF_TABLE=$(HANDOFF_CHECKS)/$(1)_$(2)_resolved.tsv \
+	  HANDOFF_IDLE_PORTS="$(handoff_idle_$(1))" \
+	  $(HANDOFF_OPENROAD) -no_splash -threads $(HANDOFF_THREADS) -exit flow/scripts/handoff_readback.tcl \
+	  > $(HANDOFF_CHECKS)/$(1)_$(2)_resolved.log 2>&1 || (tail -20 $(HANDOFF_CHECKS)/$(1)_$(2)_resolved.log; false)
+	python3 scripts/check_tool_log.py $(HANDOFF_CHECKS)/$(1)_$(2)_resolved.log $(HANDOFF_ALLOWED) --expect "reads back clean"
+	touch $$@
+
+# Read the netlist, parasitics and resolved constraints back in the timer
+$(HANDOFF_CHECKS)/$(1)_$(2)_netlist.ok: $(HANDOFF_DIR)/epc_top_$(1)_$(2).sdc $(HANDOFF_DIR)/epc_top.v \
+		flow/scripts/handoff_readback.tcl
+	$(call handoff_session,$(2)) HANDOFF_NETLIST=$(HANDOFF_DIR)/epc_top.v HANDOFF_TOP=epc_top HANDOFF_MODE=$(1) \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/epc_top_$(1)_$(2).sdc HANDOFF_TABLE=$(HANDOFF_CHECKS)/$(1)_$(2)_netlist.tsv \
+	  HANDOFF_IDLE_PORTS="$(handoff_idle_$(1))" \
+	  $(HANDOFF_STA) -no_splash -threads $(HANDOFF_THREADS) -exit flow/scripts/handoff_readback.tcl \
+	  > $(HANDOFF_CHECKS)/$(1)_$(2)_netlist.log 2>&1 || (tail -20 $(HANDOFF_CHECKS)/$(1)_$(2)_netlist.log; false)
+	grep "^Hand-off:" $(HANDOFF_CHECKS)/$(1)_$(2)_netlist.log
+	python3 scripts/check_tool_log.py $(HANDOFF_CHECKS)/$(1)_$(2)_netlist.log $(HANDOFF_ALLOWED) --expect "reads back clean"
+	touch $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_mode_corner,$(mode),$(corner)))))
+
+HANDOFF_CASES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+
+# Compare the resolved constraints with the committed ones, and the netlist with the DEF
+# The resolved delays are written to 1 fs, and the timer keeps times in single
+# precision, whose step near 30 ns is 2 fs, so 10 fs of difference is rounding.
+HANDOFF_TOLERANCE ?= 0.00001
+$(HANDOFF_CHECKS)/sdc_compare.tsv: $(foreach case,$(HANDOFF_CASES),$(HANDOFF_CHECKS)/$(case)_resolved.ok) \
+		scripts/compare_slacks.py
+	python3 scripts/compare_slacks.py --tolerance $(HANDOFF_TOLERANCE) --table $@.new \
+	  $(foreach case,$(HANDOFF_CASES),\
+	    --case $(case) $(HANDOFF_CHECKS)/$(case)_original.tsv $(HANDOFF_CHECKS)/$(case)_resolved.tsv)
+	mv $@.new $@
+
+$(HANDOFF_CHECKS)/netlist_compare.tsv: $(foreach case,$(HANDOFF_CASES),$(HANDOFF_CHECKS)/$(case)_netlist.ok \
+		$(HANDOFF_CHECKS)/$(case)_resolved.ok) scripts/compare_slacks.py
+	python3 scripts/compare_slacks.py --tolerance $(HANDOFF_TOLERANCE) --table $@.new \
+	  $(foreach case,$(HANDOFF_CASES),\
+	    --case $(case) $(HANDOFF_CHECKS)/$(case)_resolved.tsv $(HANDOFF_CHECKS)/$(case)_netlist.tsv)
+	mv $@.new $@
+
+# Wrap the block in a small design that instantiates it once
+$(HANDOFF_CHECKS)/epc_top_wrapper.v: $(HANDOFF_DIR)/epc_top.v scripts/handoff_wrapper.py
+	mkdir -p $(HANDOFF_CHECKS)
+	python3 scripts/handoff_wrapper.py $< --module epc_top --top epc_top_wrapper --out $@
+
+# Read each corner's Liberty view alone in the timer, and check its arcs
+# Clocks have tree arcs, outputs clock-to-output arcs, and every other input a
+# setup arc; the request, response-ready and measurement inputs have hold arcs too.
+handoff_model_settings = HANDOFF_TOP=epc_top HANDOFF_WRAPPER=$(HANDOFF_CHECKS)/epc_top_wrapper.v \
+	HANDOFF_WRAPPER_TOP=epc_top_wrapper HANDOFF_CLOCK_PORTS="core_clk tmu_clk" \
+	HANDOFF_UNTIMED_INPUTS="scan_clk scan_en test_mode" HANDOFF_HOLD_INPUTS="req_* rsp_ready meas_*"
+
+$(HANDOFF_CHECKS)/model_%.ok: $(HANDOFF_DIR)/epc_top_%.lib $(HANDOFF_DIR)/epc_top_func_%.sdc \
+		$(HANDOFF_CHECKS)/epc_top_wrapper.v flow/scripts/handoff_model.tcl
+	$(handoff_model_settings) HANDOFF_VIEW_LIB=$(HANDOFF_DIR)/epc_top_$*.lib HANDOFF_SDC=$(HANDOFF_DIR)/epc_top_func_$*.sdc \
+	  $(HANDOFF_STA) -no_splash -threads $(HANDOFF_THREADS) -exit flow/scripts/handoff_model.tcl \
+	  > $(HANDOFF_CHECKS)/model_$*.log 2>&1 || (tail -20 $(HANDOFF_CHECKS)/model_$*.log; false)
+	grep "^Hand-off:" $(HANDOFF_CHECKS)/model_$*.log
+	python3 scripts/check_tool_log.py $(HANDOFF_CHECKS)/model_$*.log $(HANDOFF_ALLOWED) --expect "reads back with its arcs"
+	touch $@
+
+# Place the block's LEF in the router with each corner's Liberty, and route its pins
+handoff_router_settings = HANDOFF_TOP=epc_top HANDOFF_WRAPPER=$(HANDOFF_CHECKS)/epc_top_wrapper.v \
+	HANDOFF_WRAPPER_TOP=epc_top_wrapper HANDOFF_INSTANCE=u_block HANDOFF_ROUTER_MARGIN=20 \
+	HANDOFF_LEFS="$(TOP_PLATFORM_DIR)/lef/sg13g2_tech.lef $(TOP_PLATFORM_DIR)/lef/sg13g2_stdcell.lef" \
+	HANDOFF_SITE=CoreSite HANDOFF_TRACKS=$(TOP_PLATFORM_DIR)/make_tracks.tcl HANDOFF_PIN_LAYER_H=Metal3 \
+	HANDOFF_PIN_LAYER_V=Metal2 HANDOFF_ROUTING_LAYERS=Metal2-Metal5 HANDOFF_WIRE_RC=$(TOP_PLATFORM_DIR)/setRC.tcl
+
+$(HANDOFF_CHECKS)/router_%.ok: $(HANDOFF_DIR)/epc_top.lef $(HANDOFF_DIR)/epc_top_%.lib \
+		$(HANDOFF_CHECKS)/epc_top_wrapper.v flow/scripts/handoff_router.tcl
+	$(handoff_router_settings) HANDOFF_VIEW_LEF=$(HANDOFF_DIR)/epc_top.lef HANDOFF_VIEW_LIB=$(HANDOFF_DIR)/epc_top_$*.lib \
+	  HANDOFF_LIBS=$(TOP_PLATFORM_DIR)/lib/sg13g2_stdcell_$(handoff_cells_$*).lib \
+	  HANDOFF_ROUTER_DRC=$(HANDOFF_CHECKS)/router_$*_drc.rpt \
+	  $(PNR_EXE) -threads $(HANDOFF_THREADS) -exit flow/scripts/handoff_router.tcl \
+	  > $(HANDOFF_CHECKS)/router_$*.log 2>&1 || (tail -20 $(HANDOFF_CHECKS)/router_$*.log; false)
+	grep "^Hand-off:" $(HANDOFF_CHECKS)/router_$*.log
+	python3 scripts/check_tool_log.py $(HANDOFF_CHECKS)/router_$*.log $(HANDOFF_ALLOWED) --expect "the router reads and places"
+	touch $@
+
+# Time the routed block flat at its ports in the timer, partitions included, with sign-off's parasitics
+HANDOFF_PARTITIONS = u_pin0 u_pin1 u_pin2 u_pin3
+HANDOFF_PORT_CORNERS = slow fast
+
+$(HANDOFF_CHECKS)/ports_%.tsv: $(HANDOFF_DIR)/epc_top_func_%.sdc flow/scripts/handoff_ports.tcl \
+		$(HANDOFF_TOP_SIGNOFF)/layout/final.v $(HANDOFF_PIN_SIGNOFF)/layout/final.v
+	HANDOFF_CORNER=$* HANDOFF_PARTITIONS="$(HANDOFF_PARTITIONS)" HANDOFF_TOP=epc_top \
+	  HANDOFF_LIBS="$(TOP_PLATFORM_DIR)/lib/sg13g2_stdcell_$(handoff_cells_$*).lib \
+	    $(foreach sram,1P 2P,$(TOP_SRAM_DIR)/lib/RM_IHPSG13_$(sram)_256x32_c2_bm_bist_$(handoff_srams_$*).lib)" \
+	  HANDOFF_NETLISTS="$(HANDOFF_PIN_SIGNOFF)/layout/final.v $(HANDOFF_TOP_SIGNOFF)/layout/final.v" \
+	  HANDOFF_TOP_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_cells_$*).spef \
+	  HANDOFF_PIN_SPEF=$(HANDOFF_PIN_SIGNOFF)/parasitics/$(handoff_cells_$*).spef \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/epc_top_func_$*.sdc HANDOFF_WORK=$(HANDOFF_CHECKS) HANDOFF_TABLE=$@.new \
+	  $(HANDOFF_STA) -no_splash -threads $(HANDOFF_THREADS) -exit flow/scripts/handoff_ports.tcl \
+	  > $(HANDOFF_CHECKS)/ports_$*.log 2>&1 || (tail -20 $(HANDOFF_CHECKS)/ports_$*.log; false)
+	grep "^Hand-off:" $(HANDOFF_CHECKS)/ports_$*.log
+	python3 scripts/check_tool_log.py $(HANDOFF_CHECKS)/ports_$*.log $(HANDOFF_ALLOWED) --expect "ports timed flat"
+	mv $@.new $@
+
+# Compare the Liberty views' port arcs with flat timing
+# The views give clock-to-output without the derates, which a timer puts on every
+# cell delay, the block's included, so these arcs are compared with the derates on.
+# The margin holds the partition's own views, which the top's view takes as they
+# are: they were written from the router's extraction, so the vernier outputs,
+# which leave through the partitions, come out 20 to 35 ps early against flat
+# timing on sign-off's parasitics. Table lookups and the two timers account for
+# 10 ps more at most.
+HANDOFF_PORT_MARGIN ?= 0.05
+$(HANDOFF_CHECKS)/ports_compare.tsv: $(foreach corner,$(HANDOFF_PORT_CORNERS),$(HANDOFF_CHECKS)/ports_$(corner).tsv \
+		$(HANDOFF_DIR)/epc_top_$(corner).lib) scripts/compare_ports.py
+	python3 scripts/compare_ports.py --cell epc_top \
+	  $(foreach corner,$(HANDOFF_PORT_CORNERS),\
+	    --corner $(corner) $(HANDOFF_DIR)/epc_top_$(corner).lib $(HANDOFF_CHECKS)/ports_$(corner).tsv) \
+	  --group "request=req_*,rsp_ready" --group "response=rsp_valid,rsp_data*" --group "vernier=vern*" \
+	  --group "measurement=meas_*" --late-derate 1.05 --early-derate 0.95 \
+	  --margin $(HANDOFF_PORT_MARGIN) --table $@.new
+	mv $@.new $@
+
+HANDOFF_CHECK_FILES = $(HANDOFF_CHECKS)/sdc_compare.tsv $(HANDOFF_CHECKS)/netlist_compare.tsv \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/model_$(corner).ok $(HANDOFF_CHECKS)/router_$(corner).ok) \
+	$(HANDOFF_CHECKS)/ports_compare.tsv
+
+handoff-checks: $(HANDOFF_CHECK_FILES)
+
+handoff: $(HANDOFF_FILES) $(HANDOFF_CHECK_FILES)
 	@echo "hand-off views in $(HANDOFF_DIR):"
 	@ls -l $(HANDOFF_FILES)
+	@echo "committed against resolved constraints, and the netlist against the DEF:"
+	@cat $(HANDOFF_CHECKS)/sdc_compare.tsv $(HANDOFF_CHECKS)/netlist_compare.tsv
+	@echo "Liberty port arcs against flat timing:"
+	@cat $(HANDOFF_CHECKS)/ports_compare.tsv
