@@ -9,6 +9,7 @@ include flow/epc_top.mk
 include flow/verify.mk
 include flow/measure.mk
 include flow/handoff.mk
+include flow/antenna.mk
 include flow/gates.mk
 
 SIGNOFF_OUT := build/signoff
@@ -87,10 +88,11 @@ eq-pin-placed: $(PIN_PLACED_NETLIST)
 .PHONY: signoff
 signoff: SIGNOFF_FLAGS ?= --release
 signoff:
-	$(MAKE) pin-final pin-views
+	$(MAKE) pin-final
 	$(MAKE) pin-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+	$(MAKE) pin-views
 	$(MAKE) top-gds
 	$(MAKE) top-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
-	$(MAKE) scan-shift xprop flat-timing idle-ratio utilization gate-check
+	$(MAKE) scan-shift xprop flat-timing idle-ratio utilization gate-check antenna
 	$(MAKE) top-trunk-plan
 	$(MAKE) handoff

@@ -193,17 +193,22 @@ pin-check-final: $(PIN_RESULTS)/6_final.def
 	  --stage final --lef $(PIN_LEFS)
 
 # Write the views for the top from the routed partition, one corner a session, slow first
-pin_view = VIEW_LEFS="$(PIN_LEFS)" VIEW_LIBS="$(call pin_libs,$(2),$(3))" VIEW_ODB=$(PIN_RESULTS)/6_final.odb \
+# They are timed with the whole sign-off run's parasitics, which the partition's
+# sign-off therefore comes before, and those parasitics are copied beside them.
+PIN_SIGNOFF_PARASITICS ?= build/signoff/epc_pin.full/parasitics
+pin_view = cp $(PIN_SIGNOFF_PARASITICS)/$(2).spef $(PIN_VIEW_DIR)/epc_pin_$(1).spef && \
+	VIEW_LEFS="$(PIN_LEFS)" VIEW_LIBS="$(call pin_libs,$(2),$(3))" VIEW_ODB=$(PIN_RESULTS)/6_final.odb \
 	VIEW_SDC=$(PIN_VIEW_DIR)/epc_pin.sdc VIEW_CORNER=$(1) VIEW_DIR=$(PIN_VIEW_DIR) VIEW_ABSTRACT=$(4) \
-	VIEW_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEW_CAPACITANCE_SCALE=$(5) \
-	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(PIN_CORES) $(PNR_EXE) -exit flow/scripts/write_views.tcl \
+	VIEW_SPEF=$(PIN_VIEW_DIR)/epc_pin_$(1).spef VIEW_CAPACITANCE_SCALE=$(5) \
+	NUM_CORES=$(PIN_CORES) $(PNR_EXE) -exit flow/scripts/write_views_signoff.tcl \
 	> $(PIN_VIEW_DIR)/epc_pin_$(1).log 2>&1 || (tail -20 $(PIN_VIEW_DIR)/epc_pin_$(1).log; false)
 
 PIN_VIEW_FILES = $(addprefix $(PIN_VIEW_DIR)/,epc_pin_slow.lib epc_pin_fast.lib epc_pin_typ.lib epc_pin.lef)
 PIN_VIEW_EXTRAS = $(addprefix $(PIN_VIEW_DIR)/,epc_pin.sdc epc_pin_slow.spef epc_pin_fast.spef epc_pin_typ.spef)
 
 $(eval $(call content_stamp,$(PIN_STAMPS)/views.inputs,$(PIN_RESULTS)/6_final.odb $(EPC_PIN_SDC) \
-  flow/scripts/write_views.tcl))
+  flow/scripts/write_views_signoff.tcl,,$(addprefix $(PIN_SIGNOFF_PARASITICS)/,slow_1p08V_125C.spef \
+  fast_1p32V_m40C.spef typ_1p20V_25C.spef)))
 
 $(PIN_VIEW_FILES) $(PIN_VIEW_EXTRAS) &: $(PIN_STAMPS)/views.inputs
 	mkdir -p $(PIN_VIEW_DIR)

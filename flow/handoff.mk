@@ -66,10 +66,10 @@ handoff_view = cp $(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_cells_$(1)).spef $
 	VIEW_LEFS="$(handoff_lefs)" VIEW_LIBS="$(call handoff_libs,$(1))" VIEW_ODB=$(HANDOFF_RESULTS)/6_final.odb \
 	VIEW_SDC=$(HANDOFF_CHECKS)/views.sdc VIEW_CORNER=$(1) VIEW_DIR=$(HANDOFF_DIR) VIEW_ABSTRACT=$(2) \
 	VIEW_SPEF=$(HANDOFF_DIR)/epc_top_$(1).spef VIEW_CAPACITANCE_SCALE=$(handoff_scale_$(1)) \
-	NUM_CORES=$(HANDOFF_THREADS) $(PNR_EXE) -exit flow/scripts/handoff_views.tcl \
+	NUM_CORES=$(HANDOFF_THREADS) $(PNR_EXE) -exit flow/scripts/write_views_signoff.tcl \
 	> $(HANDOFF_CHECKS)/views_$(1).log 2>&1 || (tail -20 $(HANDOFF_CHECKS)/views_$(1).log; false)
 
-$(HANDOFF_VIEWS) &: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_CHECKS)/views.sdc flow/scripts/handoff_views.tcl \
+$(HANDOFF_VIEWS) &: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_CHECKS)/views.sdc flow/scripts/write_views_signoff.tcl \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_cells_$(corner)).spef)
 	$(call handoff_view,slow,1)
 	$(call handoff_view,fast,0)

@@ -1,4 +1,4 @@
-# Block views at one corner
+# Timing views at one corner from sign-off parasitics
 
 set_thread_count $::env(NUM_CORES)
 
@@ -15,24 +15,20 @@ set design [[ord::get_db_block] getName]
 file mkdir $::env(VIEW_DIR)
 puts "Views: $design at the $corner corner from [file tail $::env(VIEW_ODB)]"
 
-# Extract the wires and scale their capacitance to the corner
-# The kit's rules are nominal. The sign-off timing takes 12% more capacitance at
-# the slow corner and 12% less at the fast one, and the views do the same.
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(VIEW_RULES)
-set spef $::env(VIEW_DIR)/${design}_$corner.spef
-write_spef $spef
+# Read the corner's sign-off parasitics
+# The router's own extraction gave the clock trunk a quarter of the resistance
+# that sign-off extracts, and views written from it ran 30 to 110 ps early at the
+# ports. The views are therefore timed with sign-off's parasitics, which are also
+# the hand-off SPEF. Their capacitance unit carries the corner's scale.
+set spef $::env(VIEW_SPEF)
 set file [open $spef]
-set text [read $file]
+set head [read $file 4096]
 close $file
-if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $::env(VIEW_CAPACITANCE_SCALE) PF" text] != 1} {
-  utl::error FLW 970 "No capacitance unit line in $spef"
+if {![regexp {\*C_UNIT ([0-9.]+) PF} $head -> scale] || $scale != $::env(VIEW_CAPACITANCE_SCALE)} {
+  utl::error FLW 971 "$spef is not scaled for the $corner corner ($::env(VIEW_CAPACITANCE_SCALE))"
 }
-set file [open $spef w]
-puts -nonewline $file $text
-close $file
 read_spef $spef
-puts "Views: parasitics extracted, capacitance scaled by $::env(VIEW_CAPACITANCE_SCALE)"
+puts "Views: parasitics of [file tail $spef], capacitance scaled by $scale"
 
 # Read the constraints with the clock tree in place
 set ::clock_tree_built 1
