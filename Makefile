@@ -24,7 +24,9 @@ help:
 	@echo "make pin-place   epc_pin through global placement"
 	@echo "make top-place   epc_top through global placement"
 	@echo "make signoff     every level to GDS, the sign-off command and the own checks"
-	@echo "make handoff     the block's GDS, LEF, Liberty, netlist, SPEF and SDC"
+	@echo "make handoff     the block's GDS, LEF, Liberty, netlist, SPEF and SDC, read back and checked"
+	@echo "make gate-check  the regional gates' opening and closing cycles"
+	@echo "make antenna     the kit's antenna rules in their stricter form on the top's GDS"
 
 # Regenerate the replay cases from the reference model
 cases:
