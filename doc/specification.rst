@@ -326,7 +326,10 @@ Metal5 only.
 
 A partition is sized for 52% utilization (cells and macros over its
 core). Its aspect is chosen so that the south strip is just tall enough
-for the top. Inside it, the two SRAMs stay unrotated because their
+for the top. Derived so at RTL freeze, the outlines are 686.40 x
+850.50 um for epc_pin and 2826.24 x 1130.22 um for epc_top, and they are
+now fixed: the floorplan scripts take them as given and stop when a
+netlist would need more. Inside it, the two SRAMs stay unrotated because their
 supply pins run upright on Metal4 and need Metal5 straps across them. A
 partition is too narrow for the pair side by side (2 x 416.6 um), so they
 are stacked with facing pins and a shared register band in the southern
