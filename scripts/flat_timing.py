@@ -112,8 +112,9 @@ def judge(arguments, mode, rows):
                 bound = f"{expected:g}"
                 passed = abs(float(row["least_ns"]) - expected) < 1e-4
         elif item in ("setup_slack", "hold_slack"):
+            # A slack printed as -0.000000 is still a violation
             bound = ">= 0"
-            passed = float(row["least_ns"]) >= 0.0
+            passed = not row["least_ns"].strip().startswith("-") and float(row["least_ns"]) >= 0.0
         elif item == "not a sink":
             bound = "reason given"
             passed = bool(row["note"].strip("- "))

@@ -86,8 +86,8 @@ foreach clock [all_clocks] {
 # Report the worst setup and hold slack
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-table_row item setup_slack least_ns [format %.4f $setup]
-table_row item hold_slack least_ns [format %.4f $hold]
+table_row item setup_slack least_ns [format %.6f $setup]
+table_row item hold_slack least_ns [format %.6f $hold]
 puts [format "Flat: worst setup slack %.3f ns, worst hold slack %.3f ns" $setup $hold]
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 3 \
   > $::env(FLAT_REPORTS)/setup.rpt

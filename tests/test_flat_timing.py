@@ -146,3 +146,13 @@ def test_failed_timer_fails(tmp_path):
     result = run_check(tmp_path, sessions)
     assert result.returncode == 1
     assert "shift fast: the timer failed" in result.stdout
+
+
+def test_negative_zero_hold_fails(tmp_path):
+    # A hold slack just under zero is printed as -0.000000 and must not pass
+    sessions = all_sessions()
+    for row in sessions["shift fast"]:
+        if row["item"] == "hold_slack":
+            row["least_ns"] = "-0.000000"
+    result = run_check(tmp_path, sessions)
+    assert result.returncode == 1

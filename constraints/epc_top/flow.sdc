@@ -8,10 +8,13 @@ set tmu_root [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects 
   -filter "direction == input"]]
 set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] [get_pins [get_full_name $tmu_root]/A1]
 
-# Time scan_in for hold from the mean arrival
+# Time scan_in for hold from the mean arrival, with room for shift mode
 # The functional mode bounds scan_in by a path delay alone, which leaves the chain
-# heads without hold padding, while shift holds them to a minimum delay of 0.
-set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
+# heads without hold padding, while shift holds them to a minimum delay of 0. In
+# shift the mean arrival of scan_clk lies about 0.17 ns ahead of the partitions'
+# registers at the fast corner, because the tmu registers count in it, so the
+# flow pads from 0.3 ns below the mean.
+set_input_delay {*}$core -min -0.3 [get_ports scan_in*]
 
 # Pad the measurement inputs for hold in shift mode
 # In shift mode the tmu registers take scan_clk through the core trunk and the
