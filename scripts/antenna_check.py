@@ -328,7 +328,6 @@ class Mapper:
             design = read_def(path)
             design["grid"] = self.index(design["components"])
             self.designs[cell] = design
-
         # Take the layers from GatPoly up to Metal4 and the pin labels of the metals
         names = ["GatPoly", "Cont", "Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4"]
         numbers = [(5, 0), (6, 0), (8, 0), (19, 0), (10, 0), (29, 0), (30, 0), (49, 0), (50, 0)]
