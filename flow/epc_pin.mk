@@ -195,6 +195,9 @@ pin-check-final: $(PIN_RESULTS)/6_final.def
 # Write the views for the top from the routed partition, one corner a session, slow first
 # They are timed with the whole sign-off run's parasitics, which the partition's
 # sign-off therefore comes before, and those parasitics are copied beside them.
+# scan_en and test_mode stay free and scan_in keeps its hold check, as in the
+# flow, so that the views carry the scan arcs too: the top's flow pads scan_in
+# into the chain heads, and its shift mode times them.
 PIN_SIGNOFF_PARASITICS ?= build/signoff/epc_pin.full/parasitics
 pin_view = cp $(PIN_SIGNOFF_PARASITICS)/$(2).spef $(PIN_VIEW_DIR)/epc_pin_$(1).spef && \
 	VIEW_LEFS="$(PIN_LEFS)" VIEW_LIBS="$(call pin_libs,$(2),$(3))" VIEW_ODB=$(PIN_RESULTS)/6_final.odb \
@@ -212,7 +215,8 @@ $(eval $(call content_stamp,$(PIN_STAMPS)/views.inputs,$(PIN_RESULTS)/6_final.od
 
 $(PIN_VIEW_FILES) $(PIN_VIEW_EXTRAS) &: $(PIN_STAMPS)/views.inputs
 	mkdir -p $(PIN_VIEW_DIR)
-	grep -v set_driving_cell $(EPC_PIN_SDC) > $(PIN_VIEW_DIR)/epc_pin.sdc
+	grep -v -E "set_driving_cell|set_case_analysis .*(scan_en|test_mode)|(set_max_delay|set_false_path) .*scan_in" \
+	  $(EPC_PIN_SDC) > $(PIN_VIEW_DIR)/epc_pin.sdc
 	$(call pin_view,slow,slow_1p08V_125C,slow_1p08V_125C,1,1.12)
 	$(call pin_view,fast,fast_1p32V_m40C,fast_1p32V_m55C,0,0.88)
 	$(call pin_view,typ,typ_1p20V_25C,typ_1p20V_25C,0,1.0)
