@@ -59,11 +59,13 @@ pin-outline: $(PIN_FLOORPLAN)
 # Leave scan_en and test_mode free in the flow
 # Held at 0, they let the repairs move scan inputs onto any net, which breaks
 # the chains. The sign-off modes hold them by case analysis.
-$(eval $(call content_stamp,$(PIN_STAMPS)/flow_sdc.inputs,$(EPC_PIN_SDC)))
+PIN_FLOW_SDC_DROP = set_case_analysis .*(scan_en|test_mode)
+
+$(eval $(call content_stamp,$(PIN_STAMPS)/flow_sdc.inputs,$(EPC_PIN_SDC),grep -v -E "$(PIN_FLOW_SDC_DROP)"))
 
 $(PIN_FLOW_SDC): $(PIN_STAMPS)/flow_sdc.inputs
 	mkdir -p $(dir $@)
-	grep -v -E "set_case_analysis .*(scan_en|test_mode)" $(EPC_PIN_SDC) > $@
+	grep -v -E "$(PIN_FLOW_SDC_DROP)" $(EPC_PIN_SDC) > $@
 
 # Take the netlist and constraints in as the flow's synthesis results
 $(eval $(call content_stamp,$(PIN_STAMPS)/1_synth.inputs,$(EPC_PIN_NETLIST) $(PIN_FLOW_SDC) $(PIN_SETTINGS)))
@@ -209,14 +211,15 @@ pin_view = cp $(PIN_SIGNOFF_PARASITICS)/$(2).spef $(PIN_VIEW_DIR)/epc_pin_$(1).s
 PIN_VIEW_FILES = $(addprefix $(PIN_VIEW_DIR)/,epc_pin_slow.lib epc_pin_fast.lib epc_pin_typ.lib epc_pin.lef)
 PIN_VIEW_EXTRAS = $(addprefix $(PIN_VIEW_DIR)/,epc_pin.sdc epc_pin_slow.spef epc_pin_fast.spef epc_pin_typ.spef)
 
+PIN_VIEW_SDC_DROP = set_driving_cell|set_case_analysis .*(scan_en|test_mode)|(set_max_delay|set_false_path) .*scan_in
+
 $(eval $(call content_stamp,$(PIN_STAMPS)/views.inputs,$(PIN_RESULTS)/6_final.odb $(EPC_PIN_SDC) \
-  flow/scripts/write_views_signoff.tcl,,$(addprefix $(PIN_SIGNOFF_PARASITICS)/,slow_1p08V_125C.spef \
-  fast_1p32V_m40C.spef typ_1p20V_25C.spef)))
+  flow/scripts/write_views_signoff.tcl,grep -v -E "$(PIN_VIEW_SDC_DROP)", \
+  $(addprefix $(PIN_SIGNOFF_PARASITICS)/,slow_1p08V_125C.spef fast_1p32V_m40C.spef typ_1p20V_25C.spef)))
 
 $(PIN_VIEW_FILES) $(PIN_VIEW_EXTRAS) &: $(PIN_STAMPS)/views.inputs
 	mkdir -p $(PIN_VIEW_DIR)
-	grep -v -E "set_driving_cell|set_case_analysis .*(scan_en|test_mode)|(set_max_delay|set_false_path) .*scan_in" \
-	  $(EPC_PIN_SDC) > $(PIN_VIEW_DIR)/epc_pin.sdc
+	grep -v -E "$(PIN_VIEW_SDC_DROP)" $(EPC_PIN_SDC) > $(PIN_VIEW_DIR)/epc_pin.sdc
 	$(call pin_view,slow,slow_1p08V_125C,slow_1p08V_125C,1,1.12)
 	$(call pin_view,fast,fast_1p32V_m40C,fast_1p32V_m55C,0,0.88)
 	$(call pin_view,typ,typ_1p20V_25C,typ_1p20V_25C,0,1.0)

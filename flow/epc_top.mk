@@ -111,11 +111,14 @@ top-outline: $(TOP_FLOORPLAN)
 # the chains. The sign-off modes hold them by case analysis. The flow's own
 # additions keep core_clk off the tmu_clk registers all the same, and time
 # scan_in for hold in place of its functional path-delay bound.
-$(eval $(call content_stamp,$(TOP_STAMPS)/flow_sdc.inputs,$(EPC_TOP_SDC) constraints/epc_top/flow.sdc))
+TOP_FLOW_SDC_DROP = set_case_analysis .*(scan_en|test_mode)|(set_max_delay|set_false_path) .*scan_in
+
+$(eval $(call content_stamp,$(TOP_STAMPS)/flow_sdc.inputs,$(EPC_TOP_SDC) constraints/epc_top/flow.sdc, \
+  grep -v -E "$(TOP_FLOW_SDC_DROP)"))
 
 $(TOP_FLOW_SDC): $(TOP_STAMPS)/flow_sdc.inputs
 	mkdir -p $(dir $@)
-	grep -v -E "set_case_analysis .*(scan_en|test_mode)|(set_max_delay|set_false_path) .*scan_in" $(EPC_TOP_SDC) > $@
+	grep -v -E "$(TOP_FLOW_SDC_DROP)" $(EPC_TOP_SDC) > $@
 	cat constraints/epc_top/flow.sdc >> $@
 
 # Take the netlist and constraints in as the flow's synthesis results
