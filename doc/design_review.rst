@@ -216,7 +216,8 @@ with the reason named in the commit.
        skew of every functional clock at both corners, SRAM clock pins
        included.
      - Flat timing (per-clock skew; seen to fail at 1.29 ns on a copy
-       with the pin moved back); the SRAM clock check in the tree stage
+       with the pin moved back); the SRAM clock check in the tree stage;
+       top-route-3
    * - C3
      - The core-to-tmu pointer crossing was bounded by 20 ns. The read
        pointer can change in successive 7.27 ns core cycles, so a tmu
@@ -262,7 +263,8 @@ with the reason named in the commit.
        design, and the effect shows only at the partition's clk pin, so
        an own check probes the four clk pins around the bench's enables
        and disables.
-     - Gate check (own), with the mutants as sign-off faults
+     - Gate check (own, gates-1), with the three mutants planted as
+       faults in every whole sign-off run
    * - C7
      - The sign-off antenna check does not see nets that cross a
        partition's edge, and the kit's deck passes most of them because
