@@ -150,3 +150,83 @@ area without the SRAMs.
      - 0
      - as pin-signoff-3 and top-route-2
      - signoff_clean_1.rst
+   * - top-route-3
+     - epc_top
+     - GDS, slack, electrical and clocks checks (--only)
+     - +0.637
+     - 0
+     - +0.094
+     - 0
+     - not run
+     - see record
+     - top_route_3.rst
+   * - xprop-1
+     - both, netlists
+     - four-state runs, diagnosis of an unknown STATUS read
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - none
+     - xprop_1.rst
+   * - antenna-1
+     - epc_top, merged GDS
+     - stricter antenna deck, with and without the edge diodes
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - 0 antenna markers (43 without the diodes)
+     - none
+     - antenna_1.rst
+   * - handoff-1
+     - epc_top
+     - hand-off views, read back and compared with flat timing
+     - +0.732 (resolved constraints)
+     - 0
+     - +0.0003 (shift, fast)
+     - not run
+     - not run
+     - none
+     - handoff_1.rst
+   * - gates-1
+     - RTL
+     - own gate check and three planted faults
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - none
+     - gates_1.rst
+   * - rc-2, rc-3
+     - both
+     - GDS, whole sign-off runs, SIGNOFF PASS; own checks
+     - +0.948, +0.914
+     - 0
+     - +0.078, +0.084 (flat shift fast -0.00002, +0.0001)
+     - 0
+     - 0
+     - 265,795 / 265,891
+     - rc_2_3.rst
+   * - rc-4
+     - both
+     - GDS, epc_pin whole sign-off run (SIGNOFF PASS), then stopped
+     - +1.021 (epc_pin)
+     - 0
+     - +0.080 (epc_pin)
+     - 0
+     - 0
+     - 185,893 (epc_pin, 50.8% utilization)
+     - rc_2_3.rst
+   * - stamps-1
+     - both
+     - content stamps shown on a scratch build
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - none
+     - stamps_1.rst

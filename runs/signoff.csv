@@ -22,16 +22,16 @@ epc_top,bench_idle_end_ns,27415.2
 epc_top,bench_idle_start_ns,1185.01
 epc_top,bench_workload_end_ns,11752
 epc_top,bench_workload_start_ns,8029.72
-epc_top,cell_area_um2,259004
+epc_top,cell_area_um2,262665
 epc_top,core_area_um2,3.13967e+06
 epc_top,die_area_um2,3.19427e+06
-epc_top,excepted_endpoints,266
+epc_top,excepted_endpoints,258
 epc_top,exceptions,16
-epc_top,hold_slack_ns,0.092844
-epc_top,max_delays_ns,67.27
+epc_top,hold_slack_ns,0.107481
+epc_top,max_delays_ns,47.27
 epc_top,period_ns,7.27
-epc_top,power_mw,61.7832
-epc_top,setup_slack_ns,0.691392
+epc_top,power_mw,62.025
+epc_top,setup_slack_ns,0.842117
 epc_top,synth_cells,6194
-epc_top,timed_endpoints,12340
-epc_top,wire_length_um,1.10179e+06
+epc_top,timed_endpoints,12336
+epc_top,wire_length_um,1.08484e+06
