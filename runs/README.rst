@@ -230,3 +230,23 @@ area without the SRAMs.
      - not run
      - none
      - stamps_1.rst
+   * - rc-5
+     - both
+     - GDS, whole sign-off runs with --record, SIGNOFF PASS; own checks
+     - +0.843 / +0.842 (flat +0.834)
+     - 0
+     - +0.028 / +0.107 (flat +0.093, shift, fast)
+     - 0
+     - 0
+     - 187,418 / 262,665
+     - rc_2_3.rst, release_1_0.rst
+   * - release-1.0
+     - both, clean checkout of decd60f
+     - make signoff with the release bars, SIGNOFF PASS at both levels, every own check passed
+     - +0.843 / +0.842 (flat +0.834)
+     - 0
+     - +0.028 / +0.107 (flat +0.093, shift, fast)
+     - 0
+     - 0
+     - as rc-5
+     - release_1_0.rst
