@@ -260,7 +260,9 @@ south of its clk pin. The capture path has one gate on core_clk at its
 tap and one on tmu_clk after the tmu root. The enable register of each
 core_clk gate sits beside the gate on a leaf of the top's balanced tree,
 not on the ungated tap, so no flop runs 1.3 ns ahead of the others. The
-tmu_clk gate's enable is a two-flop synchroniser on ungated tmu_clk.
+tmu_clk gate's enable comes from a two-flop synchroniser of the capture
+enable on ungated tmu_clk, held open by a pending result and by the tmu
+reset.
 Every gate's test enable is scan_en. Both clock pins of the capture SRAM
 are leaves of their gates' trees, beside the registers that drive their
 ports, so the 0.8 ns skew holds on tmu_clk as on core_clk. The write
