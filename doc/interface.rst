@@ -263,7 +263,7 @@ Registers
    * - 0x0001
      - STATUS
      - read, write 1 to clear
-     - [0] spacing_error, [1] response_overflow, [2] capture_underflow, [3] capture_overflow (read only)
+     - [0] spacing_error, [1] response_overflow, [2] capture_underflow, [3] capture_overflow
    * - 0x0002
      - CAPTURE_COUNT
      - read
@@ -345,7 +345,10 @@ A read of STATUS in cycle r' therefore sees a spacing error of an edge
 request in cycle r exactly when r' is at least r + 2. The same holds for
 a read of DISABLED_DROPS and an edge request that the count includes.
 The response_overflow and capture_underflow bits are set at the end of
-cycle r + 1 of the read that causes them.
+cycle r + 1 of the read that causes them. A write of STATUS in cycle r
+clears the bits written with 1 at the end of cycle r + 1, capture_overflow
+included. The cycle in which capture_overflow is set is given under
+Capture buffer.
 
 Read responses
 ~~~~~~~~~~~~~~
@@ -378,13 +381,54 @@ and the sticky ``capture_overflow`` bit is set. The buffer counts as full
 on the write side when it holds 256 results by the read pointer as last
 synchronised into tmu_clk. The read pointer passes a two-flop
 synchroniser, so a pop frees its place for a result sampled one to two
-tmu_clk cycles after the pop acts, and not before. The write side judges each result at
-the tmu_clk edge after the one that sampled it. There it writes the
-result or drops it and sets its own overflow flag, which reaches STATUS
-through a two-flop synchroniser. A STATUS read that acts three or more
-core cycles after that judging edge therefore sees ``capture_overflow``,
-and one that acts less than two core cycles after it does not.
-``capture_overflow`` is cleared only by a reset.
+tmu_clk cycles after the pop acts, and not before.
+
+Dropped results and capture_overflow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The write side judges each result at the tmu_clk edge after the one that
+sampled it, and there writes the result or drops it. Call that edge the
+judging edge J of the result. Each drop toggles an event register on
+tmu_clk, at most once per tmu_clk cycle, and the toggle reaches core_clk
+through a two-flop synchroniser. Let q be the core_clk cycle that ends at
+the first core_clk edge after J. The first synchroniser stage takes the
+new value at that edge, or at the next one when J falls inside the
+stage's setup and hold window, which happens in hardware but not in a
+zero-delay simulation. With the first of these, capture_overflow is set at the end of cycle q + 2:
+
+.. list-table:: capture_overflow after a drop judged at J (first stage takes it at the end of cycle q)
+   :header-rows: 1
+
+   * - Access on req_ in cycle r
+     - Result
+   * - STATUS read, r at most q + 1
+     - capture_overflow as it was before the drop
+   * - STATUS read, r at least q + 2
+     - capture_overflow = 1
+   * - STATUS write with bit 3 at 1, r at most q
+     - clears the bit at the end of cycle r + 1, and the drop sets it
+       again at the end of cycle q + 2
+   * - STATUS write with bit 3 at 1, r = q + 1
+     - the set and the clear meet at the end of cycle q + 2, and the
+       bit stays set
+   * - STATUS write with bit 3 at 1, r at least q + 2
+     - clears the bit at the end of cycle r + 1
+
+When the first stage takes the toggle one edge later, every cycle above
+moves one cycle later. In terms of time, a STATUS read whose request is
+sampled four or more core cycles after J sees the drop, and one sampled
+less than two core cycles after J does not.
+
+Every drop sets capture_overflow, also when it is set already, so a clear
+is followed by a set for each drop whose set falls after the clear. Two
+judging edges are at least one tmu_clk period apart and core_clk samples
+the toggle in every cycle, so no drop is lost, including drops in back
+to back tmu_clk cycles. capture_overflow keeps its value while capture is
+disabled, since a disabled buffer takes no result and drops none.
+
+In release 1.0, capture_overflow was read only and was cleared only by a
+reset, which also empties the buffer. A STATUS read there saw a drop
+three or more core cycles after J.
 
 A read of CAPTURE_POP returns the oldest result and removes it. A pop of
 an empty buffer returns 0 and sets the sticky ``capture_underflow`` bit. A
@@ -475,6 +519,24 @@ write pointer has crossed to core_clk as 0 long before then, because the
 reset lasts at least four tmu_clk cycles.
 A core reset empties the buffer in the same way from the core side.
 
+capture_overflow follows either reset. A core reset clears it at the
+first core_clk edge after core_rst_n falls. A
+tmu reset clears it in the cycles of the table above: a STATUS read
+that acts at the end of cycle k or earlier sees the bit as it was, one
+at the end of cycle k + 1 sees either value, and one that acts from the
+end of cycle k + 2 on sees 0. STATUS stays accessible through a tmu
+reset, and a write to it then leaves the bit at 0.
+
+Neither reset can set capture_overflow. The drop toggle on tmu_clk is
+cleared by a tmu reset alone, and it holds its value while the tmu_clk
+side sees a core reset, from the fall of core_rst_n until two tmu_clk
+edges after its rise, so a core reset never moves it. The core side
+ignores changes of the toggle from the cycle after a reset is first seen
+until the read side's hold ends, and a tmu reset lasts long enough for
+the cleared toggle to cross inside that hold. After either reset,
+capture_overflow reads 0 until a result taken after the reset is
+dropped.
+
 First accepted cycle
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -486,6 +548,11 @@ one sampled at e2, that is, on ``req_`` in the cycle that ends at e2.
 For tmu_rst_n, with the tmu_clk edges numbered in the same way, the
 first result taken is the one sampled at e2, provided that capture is
 enabled.
+
+A STATUS read in the first accepted cycle after either reset returns
+capture_overflow = 0, and a STATUS write there that writes bit 3 with 1
+leaves it at 0. After a tmu reset alone every cycle is accepted, and the
+same holds for the first access after the read side's hold ends.
 
 Test mode
 ---------
