@@ -5,14 +5,14 @@ include $(dir $(lastword $(MAKEFILE_LIST)))content.mk
 endif
 
 ECO_NAME := capture_overflow_clear
-ECO_PATCHES := $(addprefix eco/$(ECO_NAME)/,rtl.patch model.patch tb.patch)
+ECO_PATCHES := $(addprefix eco/$(ECO_NAME)/,rtl.patch model.patch tests.patch tb.patch)
 ECO_BUILD := build/eco/$(ECO_NAME)
 ECO_SOURCE := $(ECO_BUILD)/source
 ECO_SYNTH := $(ECO_BUILD)/synth
 ECO_NETLIST := $(ECO_SYNTH)/epc_top.v
 ECO_COPIED := $(RTL_FILES) $(wildcard model/*.py) $(wildcard tb/*.sv) tools/synth.tcl constraints/epc_top/func.sdc
 
-.PHONY: eco-source eco-synth eco-bench
+.PHONY: eco-source eco-synth eco-bench eco-model-test
 
 # Apply the patches to a copy of the release 1.0 sources
 # The copy also holds the synthesis script and the constraints, which find
@@ -32,6 +32,10 @@ $(ECO_SOURCE)/applied: $(ECO_BUILD)/source.inputs
 	touch $@
 
 eco-source: $(ECO_SOURCE)/applied
+
+# Test the patched reference model
+eco-model-test: $(ECO_SOURCE)/applied
+	python3 -m pytest -q $(ECO_SOURCE)/tests
 
 # Synthesize the patched top as the reference of the ECO's equivalence
 $(eval $(call content_stamp,$(ECO_BUILD)/synth.inputs,$(ECO_BUILD)/source.inputs $(PIN_VIEW)))
