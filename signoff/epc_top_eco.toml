@@ -6,8 +6,8 @@ design = "designs/epc_top_eco.json"
 
 [files]
 synth = "build/eco/capture_overflow_clear/synth/epc_top.v"
-def = "build/eco/capture_overflow_clear/layout/6_final.def"
-gds = "build/eco/capture_overflow_clear/layout/6_final.gds"
+def = "build/eco/capture_overflow_clear/layout/results/ihp-sg13g2/epc_top/base/6_final.def"
+gds = "build/eco/capture_overflow_clear/layout/results/ihp-sg13g2/epc_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -113,3 +113,25 @@ says = "GATES FAIL pin 0 disabled while idle"
 patch = "tests/faults/forward_inverted.patch"
 command = "make gate-check"
 says = "GATES FAIL pin 0 disabled while idle"
+
+# The ECO starts from the routed top of release 1.0. Ports, pins, pin order and
+# outline are kept because the chip's floorplan places this block as released;
+# placement is kept so that no released cell moves and the timing of 1.0 stands
+# outside the change. The netlist, logic and clock tree change by design (new
+# cells, a reconnected STATUS read and scan path, two flops on a local clock
+# net), and the base layers change where the new cells stand, so these are left out.
+[frozen]
+start = "build/top/results/ihp-sg13g2/epc_top/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+[[goal]]
+figure = "cells_added"
+max = 50
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
