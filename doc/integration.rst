@@ -20,10 +20,30 @@ the meas ports enter at the south end of the east edge.
 
 Signals route on Metal1 to Metal5 inside the block. TopMetal1 and
 TopMetal2 carry power, and the block's supply pins are its TopMetal2
-straps. Route nothing over the block on Metal1 to Metal5. The block's
-static IR drop is at most 0.107% on VDD and 0.093% on VSS within the top
-and at most 0.107% within a partition, each level against its share of
-1.5% of the 3% limit (sign-off runs of release-1.0).
+straps. Route nothing over the block on Metal1 to Metal5.
+
+The static IR drop limit is 3% on each rail, shared as 1.5% per level.
+Each level's sign-off run solves its own grid from its supply pins, the
+top with each partition's power at the partition's pins, so the drop from
+the block's pins to a partition cell is at most the sum of the two
+levels' worst drops. ``make ir-drop`` adds them from the sign-off reports
+and writes build/measure/ir_drop.tsv.
+
+.. list-table:: Worst static IR drop by rail (% of 1.2 V), sign-off runs of release-1.0, summed in run measure-3
+   :header-rows: 1
+
+   * - Rail
+     - epc_pin
+     - epc_top
+     - Both levels
+   * - VDD
+     - 0.107
+     - 0.107
+     - 0.214
+   * - VSS
+     - 0.070
+     - 0.093
+     - 0.163
 
 Clock trunk plan
 ----------------
@@ -334,42 +354,88 @@ Idle ratio
 ----------
 
 The idle ratio compares the standard-cell power of two gate-level runs
-of the testbench on the routed netlists at the typical corner (1.20 V,
-25 C), with the routed parasitics. The workload run sends a request in
-every cycle with two edges for every pin at the full rate. The idle run
-sends a short configuration and a burst of edges, then stops the
-patterns and disables every pin, and is measured over 3,600 cycles
-without traffic. The SRAMs are left out of the ratio.
+of the testbench on the routed netlists, with the sign-off parasitics.
+The workload run sends a request in every cycle with two edges for
+every pin at the full rate, and is measured from 8,029.7 to 11,752.0 ns.
+The idle run sends a short configuration and a burst of edges, then
+stops the patterns and disables every pin, and is measured over 3,600
+cycles without traffic, from 1,185.0 to 27,415.2 ns. The SRAMs are left
+out of the ratio. The limit of 15% holds at the slow corner (1.08 V,
+125 C). The same activity is also measured at the typical (1.20 V, 25 C)
+and fast (1.32 V, -40 C) corners, which are reported but not judged.
 
-.. list-table:: Idle ratio, run release-1.0
+.. list-table:: Idle ratio by corner (mW), run measure-3 on the release-1.0 layout
    :header-rows: 1
 
-   * - Run
-     - Window (ns)
-     - Registers (mW)
-     - Logic (mW)
-     - Clock (mW)
-     - Standard cells (mW)
-     - SRAMs (mW)
-   * - Workload
-     - 8,029.7 to 11,752.0
+   * - Corner
+     - Run
+     - Registers
+     - Logic
+     - Clock
+     - Standard cells
+     - Leakage in them
+     - SRAMs
+     - Ratio
+   * - Slow
+     - Workload
+     - 25.62
+     - 12.21
+     - 12.84
+     - 50.67
+     - 0.058
+     - 23.40
+     -
+   * - Slow
+     - Idle
+     - 0.29
+     - 0.02
+     - 1.45
+     - 1.77
+     - 0.058
+     - 0.01
+     - 3.49%
+   * - Typical
+     - Workload
      - 29.69
      - 14.84
      - 16.02
      - 60.55
+     - 0.013
      - 27.70
-   * - Idle
-     - 1,185.0 to 27,415.2
+     -
+   * - Typical
+     - Idle
      - 0.34
      - 0.01
      - 1.81
      - 2.16
+     - 0.013
      - 0.00
+     - 3.57%
+   * - Fast
+     - Workload
+     - 35.86
+     - 17.91
+     - 19.79
+     - 73.56
+     - 0.028
+     - 36.22
+     -
+   * - Fast
+     - Idle
+     - 0.42
+     - 0.01
+     - 2.23
+     - 2.66
+     - 0.028
+     - 0.00
+     - 3.62%
 
-Idle standard-cell power is 3.57% of the workload's, against the limit of
-15%. Of the idle 2.16 mW, 1.81 mW is clock power in the trunk and the
-trees up to the closed gates, which keep running while every pin is
-disabled.
+At the slow corner idle standard-cell power is 3.49% of the workload's,
+against the limit of 15%. Of the idle 1.77 mW, 1.45 mW is clock power in
+the trunk and the trees up to the closed gates, which keep running while
+every pin is disabled. Leakage is 0.058 mW at 125 C, about 3% of the idle
+power, so the ratio changes little from corner to corner.
 
 Clocks and resets
 -----------------
@@ -494,7 +560,8 @@ the router without the sign-off command's helper.
 The Liberty views give clock-to-output without the 5% derates; apply the
 block's derates in the chip's timing, as its own constraints do. With the
 derates on, every port arc of the views lies within 9.8 ps of flat
-timing of the routed block at the slow and fast corners (release-1.0), and the
-resolved constraints time the block as the committed ones do to within
-0.004 ps. The typical corner's views were not compared with flat timing.
+timing of the routed block at the slow and fast corners (release-1.0)
+and within 4.7 ps at the typical corner (handoff-2, on the release-1.0
+layout), and the resolved constraints time the block as the committed
+ones do to within 0.004 ps.
 Figures that rest on the SRAMs' Liberty models are the kit's models'.

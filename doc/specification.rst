@@ -357,8 +357,10 @@ epc_pin builds its grid on Metal5 (horizontal, also across the SRAMs)
 and TopMetal1 (vertical, its supply pins). epc_top uses TopMetal1 in the
 strip and channels and TopMetal2 across the whole block, where its
 supply pins are, and TopMetal2 joins the partitions' TopMetal1 pins. The
-drops of the two levels add, so the 3% static IR-drop limit is shared as
-1.5% per level.
+drops of the two levels add, so the 3% static IR-drop limit of each rail
+is shared as 1.5% per level. Each level's sign-off run holds its own drop
+on VDD and on VSS to 1.5%, and ``make ir-drop`` checks the sum of the two
+levels on each rail against 3%.
 
 Test
 ----
@@ -386,6 +388,16 @@ every pin and prints ``FIGURE edges_per_pin_cycle``, the vernier edges
 over its sustained window divided by four times the window's cycles. The
 run named idle stops patterns and disables every pin, and gives the
 activity for the idle power figure.
+
+The idle ratio is the standard-cell power of the idle run over that of
+the workload run, both simulated on the routed netlists of both levels
+and measured with the sign-off parasitics, without the SRAMs. Its limit
+of 15% holds at the slow corner (1.08 V, 125 C), like every target that
+names no corner. ``make idle-ratio`` simulates each run once, measures
+both windows at the slow, typical and fast corners, and fails when the
+slow corner's ratio exceeds the limit. On the release-1.0 layout (run
+measure-3) the ratio is 3.49% at the slow corner, 3.57% at the typical
+corner and 3.62% at the fast corner.
 
 RTL freeze
 ----------

@@ -15,7 +15,7 @@ HANDOFF_THREADS ?= 4
 HANDOFF_STA ?= sta
 HANDOFF_OPENROAD ?= openroad
 HANDOFF_CORNERS = slow fast typ
-HANDOFF_PORT_CORNERS = slow fast
+HANDOFF_PORT_CORNERS = slow fast typ
 HANDOFF_MODES = func shift
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,epc_top.lef \

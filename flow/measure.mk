@@ -16,7 +16,7 @@ MEASURE_PIN_NETLIST ?= $(PIN_SIGNOFF_RUN)/layout/final.v
 MEASURE_TOP_PARASITICS ?= $(TOP_SIGNOFF_RUN)/parasitics
 MEASURE_PIN_PARASITICS ?= $(PIN_SIGNOFF_RUN)/parasitics
 
-.PHONY: flat-timing idle-ratio utilization
+.PHONY: flat-timing idle-ratio utilization ir-drop
 
 # Read the sign-off runs' netlists and the parasitics of corners $(1) as they stand
 # Each check marks its pass only after its command succeeds, because the
@@ -52,10 +52,19 @@ $(MEASURE_DIR)/flat_timing.passed: $(MEASURE_DIR)/flat_timing.inputs
 
 flat-timing: $(MEASURE_DIR)/flat_timing.passed
 
-# Compare the standard-cell power of the idle run with the workload run
+# Compare the standard-cell power of the idle run with the workload run at every corner
 # The simulator command comes from the tool folder's make include, as
 # sim_dump_command(FILE_LIST,TOP,VCD), and dumps every net of the run.
+# The limit binds the slow corner, where the targets are stated. The same
+# dumps are measured at the typical and fast corners, which are only reported.
 IDLE_SDC ?= constraints/epc_top/func.sdc
+IDLE_CORNERS ?= slow typ fast
+IDLE_JUDGED_CORNER ?= slow
+
+# Name each corner's parasitics
+idle_parasitics_slow = slow_1p08V_125C
+idle_parasitics_typ = typ_1p20V_25C
+idle_parasitics_fast = fast_1p32V_m40C
 IDLE_MODEL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 IDLE_SOURCES = rtl/epc_pkg.sv tb/epc_tb_pkg.sv tb/epc_tb.sv $(MEASURE_PIN_NETLIST) $(MEASURE_TOP_NETLIST) \
 	$(IDLE_MODEL_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v $(IDLE_MODEL_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -71,18 +80,35 @@ idle_ratio_command = python3 scripts/idle_ratio.py --timer "$(MEASURE_TIMER)" \
 	  --top-parasitics $(MEASURE_TOP_PARASITICS) --pin-parasitics $(MEASURE_PIN_PARASITICS) \
 	  $(addprefix --partition ,$(MEASURE_PARTITIONS)) \
 	  --cell-lib-dir $(MEASURE_CELL_LIB_DIR) --sram-lib-dir $(MEASURE_SRAM_LIB_DIR) $(addprefix --sram ,$(MEASURE_SRAMS)) \
-	  --corner typ_1p20V_25C --sdc $(IDLE_SDC) --limit 15 \
+	  $(addprefix --corner ,$(IDLE_CORNERS)) --judge $(IDLE_JUDGED_CORNER) --sdc $(IDLE_SDC) --limit 15 \
 	  --out $(MEASURE_DIR)/idle_ratio --table $(MEASURE_DIR)/idle_ratio.tsv $(IDLE_ARGS)
 
 $(eval $(call content_stamp,$(MEASURE_DIR)/idle_ratio.inputs,scripts/idle_ratio.py scripts/idle_ratio.tcl $(IDLE_SDC) \
   $(filter-out $(MEASURE_TOP_NETLIST) $(MEASURE_PIN_NETLIST),$(IDLE_SOURCES)),$(idle_ratio_command), \
-  $(call measure_run_files,typ_1p20V_25C)))
+  $(call measure_run_files,$(foreach corner,$(IDLE_CORNERS),$(idle_parasitics_$(corner))))))
 
 $(MEASURE_DIR)/idle_ratio.passed: $(MEASURE_DIR)/idle_ratio.inputs
 	$(idle_ratio_command) --threads $(MEASURE_THREADS)
 	touch $@
 
 idle-ratio: $(MEASURE_DIR)/idle_ratio.passed
+
+# Add each rail's static IR drop over both levels' sign-off runs
+# Each run judges its own level against its share, so only the sums are judged here.
+IR_DROP_RAILS ?= VDD VSS
+IR_DROP_REPORTS = $(PIN_SIGNOFF_RUN)/report.json $(TOP_SIGNOFF_RUN)/report.json
+
+ir_drop_command = python3 scripts/ir_drop.py --level epc_pin $(PIN_SIGNOFF_RUN)/report.json \
+	  --level epc_top $(TOP_SIGNOFF_RUN)/report.json $(addprefix --rail ,$(IR_DROP_RAILS)) --limit 3 \
+	  --table $(MEASURE_DIR)/ir_drop.tsv
+
+$(eval $(call content_stamp,$(MEASURE_DIR)/ir_drop.inputs,scripts/ir_drop.py,$(ir_drop_command),$(IR_DROP_REPORTS)))
+
+$(MEASURE_DIR)/ir_drop.passed: $(MEASURE_DIR)/ir_drop.inputs
+	$(ir_drop_command)
+	touch $@
+
+ir-drop: $(MEASURE_DIR)/ir_drop.passed
 
 # Measure the partition's utilization and the block's gated share
 UTILIZATION_DEF ?= build/pin/results/ihp-sg13g2/epc_pin/base/6_final.def

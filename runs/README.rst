@@ -250,3 +250,23 @@ area without the SRAMs.
      - 0
      - as rc-5
      - release_1_0.rst
+   * - measure-3
+     - both, release-1.0 layout
+     - idle ratio at three corners, IR drop per rail over both levels
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - none
+     - measure_3.rst
+   * - handoff-2
+     - epc_top, release-1.0 layout
+     - typical Liberty view compared with flat timing
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - none
+     - handoff_2.rst

@@ -13,6 +13,13 @@ HERE = Path(__file__).resolve().parent
 RUNS = ("workload", "idle")
 STANDARD_GROUPS = ("Sequential", "Combinational", "Clock", "Pad")
 
+# Name the cell libraries and parasitics of each corner, then its SRAM libraries
+CORNERS = {
+    "slow": ("slow_1p08V_125C", "slow_1p08V_125C"),
+    "typ": ("typ_1p20V_25C", "typ_1p20V_25C"),
+    "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C"),
+}
+
 
 def log(message):
     print(f"idle ratio: {message}", flush=True)
@@ -91,22 +98,30 @@ def trim_dump(source, target, start_ns, end_ns):
     return False
 
 
-def measure_power(arguments, run, dump, folder):
-    """Power of one run by group, in watts; None when the timer fails."""
-    cells = arguments.cell_lib_dir / f"sg13g2_stdcell_{arguments.corner}.lib"
-    srams = [arguments.sram_lib_dir / f"{sram}_{arguments.corner}.lib" for sram in arguments.sram]
-    inputs = {
-        "POWER_LIBS": [cells] + srams,
+def corner_inputs(arguments, corner):
+    """Libraries and parasitics of one corner, keyed by the variable that passes them."""
+    cells, srams = CORNERS[corner]
+    libraries = [arguments.cell_lib_dir / f"sg13g2_stdcell_{cells}.lib"]
+    libraries += [arguments.sram_lib_dir / f"{sram}_{srams}.lib" for sram in arguments.sram]
+    return {
+        "POWER_LIBS": libraries,
+        "POWER_TOP_SPEF": [arguments.top_parasitics / f"{cells}.spef"],
+        "POWER_PIN_SPEF": [arguments.pin_parasitics / f"{cells}.spef"],
+    }
+
+
+def measure_power(arguments, run, corner, dump, folder):
+    """Power of one run at one corner by group, in watts, as (total, leakage); None when the timer fails."""
+    inputs = corner_inputs(arguments, corner)
+    inputs.update({
         "POWER_PIN_NETLIST": [arguments.pin_netlist],
         "POWER_TOP_NETLIST": [arguments.top_netlist],
-        "POWER_TOP_SPEF": [arguments.top_parasitics / f"{arguments.corner}.spef"],
-        "POWER_PIN_SPEF": [arguments.pin_parasitics / f"{arguments.corner}.spef"],
         "POWER_SDC": [arguments.sdc],
         "POWER_VCD": [dump],
-    }
+    })
     environment = dict(os.environ)
     environment.update({name: " ".join(str(Path(path).resolve()) for path in paths) for name, paths in inputs.items()})
-    result = folder / "power.txt"
+    result = folder / f"power_{corner}.txt"
     result.unlink(missing_ok=True)
     environment.update({
         "POWER_TOP": arguments.top,
@@ -115,8 +130,8 @@ def measure_power(arguments, run, dump, folder):
         "POWER_THREADS": str(arguments.threads),
         "POWER_RESULT": str(result.resolve()),
     })
-    log(f"{run}: power at {arguments.corner}, log in {folder / 'power.log'}")
-    with open(folder / "power.log", "w") as output:
+    log(f"{run}: power at the {corner} corner ({CORNERS[corner][0]}), log in {folder / f'power_{corner}.log'}")
+    with open(folder / f"power_{corner}.log", "w") as output:
         process = subprocess.Popen(shlex.split(arguments.timer) + ["-exit", str(HERE / "idle_ratio.tcl")],
                                    env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         for line in process.stdout:
@@ -125,16 +140,17 @@ def measure_power(arguments, run, dump, folder):
                 print(f"  {line.rstrip()}", flush=True)
         process.wait()
     if process.returncode != 0 or not result.is_file():
-        log(f"{run}: the timer failed (exit {process.returncode})")
+        log(f"{run} {corner}: the timer failed (exit {process.returncode})")
         return None
-    groups = {}
+    totals, leakages = {}, {}
     for line in result.read_text().splitlines():
         words = line.split()
         if words[0] == "unannotated":
-            groups["unannotated"] = int(words[1])
+            totals["unannotated"] = int(words[1])
         else:
-            groups[words[0]] = float(words[4])
-    return groups
+            totals[words[0]] = float(words[4])
+            leakages[words[0]] = float(words[3])
+    return totals, leakages
 
 
 def main():
@@ -158,20 +174,26 @@ def main():
     parser.add_argument("--cell-lib-dir", type=Path, required=True)
     parser.add_argument("--sram-lib-dir", type=Path, required=True)
     parser.add_argument("--sram", action="append", required=True)
-    parser.add_argument("--corner", default="typ_1p20V_25C")
+    parser.add_argument("--corner", action="append", choices=list(CORNERS), required=True,
+                        help="corner to measure; the dumps are shared by every corner")
+    parser.add_argument("--judge", choices=list(CORNERS), required=True, help="corner that the limit binds")
     parser.add_argument("--sdc", type=Path, required=True, help="functional constraints of the block")
     parser.add_argument("--limit", type=float, required=True, help="largest idle ratio in percent")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--table", type=Path, required=True)
     arguments = parser.parse_args()
+    corners = list(dict.fromkeys(arguments.corner))
+    if arguments.judge not in corners:
+        parser.error(f"the judged corner {arguments.judge} is not among the measured corners")
     given_dumps = dict(word.split("=", 1) for word in arguments.vcd)
     given_windows = {run: tuple(float(value) for value in span.split(":"))
                      for run, span in (word.split("=", 1) for word in arguments.window)}
 
     # Check the inputs before anything runs
     needed = [arguments.top_netlist, arguments.pin_netlist, arguments.sdc]
-    needed += [arguments.top_parasitics / f"{arguments.corner}.spef", arguments.pin_parasitics / f"{arguments.corner}.spef"]
+    for corner in corners:
+        needed += [path for paths in corner_inputs(arguments, corner).values() for path in paths]
     needed += [Path(path) for path in arguments.sources if not set(RUNS) <= set(given_dumps)]
     needed += [Path(path) for path in given_dumps.values()]
     missing = [str(path) for path in needed if not path.is_file()]
@@ -185,7 +207,7 @@ def main():
         return 1
 
     # Simulate each run, or take its dump, and keep its window alone
-    powers = {}
+    powers = {corner: {} for corner in corners}
     windows = {}
     for run in RUNS:
         folder = arguments.out / run
@@ -210,36 +232,50 @@ def main():
         if run not in given_dumps:
             dump.unlink()
 
-        # Compute the power of the window
-        groups = measure_power(arguments, run, trimmed, folder)
-        if groups is None:
-            log("FAIL, no power for every run")
-            return 1
-        if groups.get("unannotated", 0):
-            log(f"{run}: {groups['unannotated']} pins have no activity from the dump")
-            log("FAIL, the activity does not cover the design")
-            return 1
-        groups["Standard"] = sum(groups[group] for group in STANDARD_GROUPS)
-        powers[run] = groups
-        log(f"{run}: standard cells {groups['Standard'] * 1e3:.3f} mW, SRAMs {groups['Macro'] * 1e3:.3f} mW")
+        # Compute the power of the window at each corner
+        for corner in corners:
+            measured = measure_power(arguments, run, corner, trimmed, folder)
+            if measured is None:
+                log("FAIL, no power for every run and corner")
+                return 1
+            groups, leakages = measured
+            if groups.get("unannotated", 0):
+                log(f"{run} {corner}: {groups['unannotated']} pins have no activity from the dump")
+                log("FAIL, the activity does not cover the design")
+                return 1
+            groups["Standard"] = sum(groups[group] for group in STANDARD_GROUPS)
+            groups["Leakage"] = sum(leakages[group] for group in STANDARD_GROUPS)
+            powers[corner][run] = groups
+            log(f"{run} {corner}: standard cells {groups['Standard'] * 1e3:.3f} mW "
+                f"(leakage {groups['Leakage'] * 1e3:.3f} mW), SRAMs {groups['Macro'] * 1e3:.3f} mW")
 
-    # Write the table and judge the ratio
-    ratio = 100.0 * powers["idle"]["Standard"] / powers["workload"]["Standard"]
+    # Write the table
+    ratios = {corner: 100.0 * powers[corner]["idle"]["Standard"] / powers[corner]["workload"]["Standard"]
+              for corner in corners}
+    columns = ["Sequential", "Combinational", "Clock", "Standard", "Leakage", "Macro", "Total"]
     arguments.table.parent.mkdir(parents=True, exist_ok=True)
     with open(arguments.table, "w") as table:
-        columns = ["Sequential", "Combinational", "Clock", "Standard", "Macro", "Total"]
-        table.write("\t".join(["run", "start_ns", "end_ns"] + [f"{column.lower()}_mw" for column in columns]) + "\n")
-        for run in RUNS:
-            values = [f"{powers[run][column] * 1e3:.4f}" for column in columns]
-            table.write("\t".join([run, f"{windows[run][0]:.2f}", f"{windows[run][1]:.2f}"] + values) + "\n")
-        table.write(f"ratio_pct\t-\t-\t-\t-\t-\t{ratio:.2f}\t-\t-\n")
+        table.write("\t".join(["corner", "run", "start_ns", "end_ns"] + [f"{column.lower()}_mw" for column in columns])
+                    + "\n")
+        for corner in corners:
+            for run in RUNS:
+                values = [f"{powers[corner][run][column] * 1e3:.4f}" for column in columns]
+                table.write("\t".join([corner, run, f"{windows[run][0]:.2f}", f"{windows[run][1]:.2f}"] + values)
+                            + "\n")
+            blanks = ["-"] * len(columns)
+            blanks[columns.index("Standard")] = f"{ratios[corner]:.2f}"
+            table.write("\t".join([corner, "ratio_pct", "-", "-"] + blanks) + "\n")
     log(f"wrote {arguments.table}")
-    log(f"workload {powers['workload']['Standard'] * 1e3:.3f} mW, idle {powers['idle']['Standard'] * 1e3:.3f} mW "
-        f"(standard cells, {arguments.corner}), ratio {ratio:.2f}%")
-    if ratio > arguments.limit:
-        log(f"FAIL, above {arguments.limit:g}%")
+
+    # Judge the ratio at one corner and report the others
+    for corner in corners:
+        role = "judged" if corner == arguments.judge else "reported"
+        log(f"{corner} ({CORNERS[corner][0]}, {role}): workload {powers[corner]['workload']['Standard'] * 1e3:.3f} mW, "
+            f"idle {powers[corner]['idle']['Standard'] * 1e3:.3f} mW (standard cells), ratio {ratios[corner]:.2f}%")
+    if ratios[arguments.judge] > arguments.limit:
+        log(f"FAIL, {ratios[arguments.judge]:.2f}% at the {arguments.judge} corner is above {arguments.limit:g}%")
         return 1
-    log(f"PASS, at most {arguments.limit:g}%")
+    log(f"PASS, {ratios[arguments.judge]:.2f}% at the {arguments.judge} corner is at most {arguments.limit:g}%")
     return 0
 
 
