@@ -416,3 +416,65 @@ point. The outlines of both levels were fixed at the freeze.
    * - a0c3ad1
      - The capture read side reads empty while either reset is seen
      - Review finding C4
+
+Release 1.1: capture_overflow cleared by a write
+-------------------------------------------------
+
+In release 1.0, STATUS bit 3 (capture_overflow) is cleared only by a
+reset, which also empties the capture buffer, so a test program that
+checks for lost results burst by burst must throw away the results it
+still holds. Release 1.1 makes bit 3 read, write 1 to clear, like bits 0
+to 2. doc/interface.rst gives the cycles of a drop, a clear and each
+reset.
+
+The change is a functional ECO on the routed top of release 1.0. rtl/,
+tb/, model/, the constraints and the flow scripts stay as released, so
+that make rebuilds the 1.0 databases exactly. The RTL, model, model tests
+and testbench of 1.1 are patches in eco/capture_overflow_clear, which
+``make eco-source`` applies to a copy under build/eco. The partitions are
+not touched.
+
+.. list-table:: Release 1.1 logic
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Next state
+   * - u_capture.u_write.overflow_toggle (the 1.0 overflow flag)
+     - tmu_clk
+     - Inverts for each result judged at a full buffer. Cleared by the
+       tmu reset alone, and held while the core reset is seen on the
+       tmu_clk side.
+   * - u_capture.u_read.u_overflow_sync (two stages, as in 1.0)
+     - core_clk
+     - The toggle, synchronised
+   * - u_capture.u_read.toggle_seen (new)
+     - core_clk
+     - The synchronised toggle, in every cycle
+   * - u_capture.u_read.overflow (new, STATUS bit 3)
+     - core_clk
+     - Cleared while either reset is seen. Otherwise set by a change of
+       the synchronised toggle outside the read side's reset hold, and
+       cleared by a STATUS write with bit 3 at 1 unless set in the same
+       cycle.
+
+The toggle crosses through the synchroniser of the 1.0 flag, so the
+crossing keeps its bound of 7.27 ns into the first stage. Two toggles
+are at least one tmu_clk period (20 ns) apart, and core_clk samples
+every 7.27 ns, so the detector sees every change. The toggle must not
+move on a core reset: the core side's hold ends a few core cycles after
+the release, while the tmu_clk side may see the reset for two tmu_clk
+cycles longer, and a toggle cleared there would arrive after the hold
+and read as a drop. A tmu reset lasts at least four tmu_clk cycles, so
+the toggle's clear reaches the detector within the read side's hold.
+
+The two new flops are scan flops. They are stitched into the top chain
+that passes the synchroniser, between its last stage and the next flop,
+so that chain is two flops longer than in 1.0. The ECO script finds the
+released cells by query, adds nine cells (three gates on the tmu_clk
+side, the two flops, two gates of the detector, the clear's gate and a
+tie cell), reuses the two gates of the 1.0 flag's next state for the
+sticky bit, and places the new cells with every released cell locked.
+Its own sign-off configuration, signoff/epc_top_eco.toml, includes the
+top's limits unchanged, adds the toggle's crossing and a [frozen] table,
+and bounds the cells added at 50 with none moved or removed.

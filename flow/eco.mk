@@ -102,3 +102,50 @@ eco-place: $(ECO_LAYOUT)/eco_1_place.odb
 eco-route: $(ECO_LAYOUT)/eco_2_route.odb
 eco-final: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def
 eco-gds: $(ECO_RESULTS)/6_final.gds
+
+# Judge the ECO with the sign-off command
+ECO_SIGNOFF_RUN := build/signoff/epc_top_eco.full
+
+.PHONY: eco-signoff eco-checks eco-trunk-plan eco-handoff
+eco-signoff: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds $(ECO_NETLIST) $(ECO_SOURCE)/applied
+	signoff run signoff/epc_top_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_RUN) -j $(TOP_CORES)
+
+# Run the own checks on the ECO's layout, each in a folder of its own
+# The partition is the release's, so only the top's netlist, parasitics, RTL
+# and bench change.
+ECO_CHECKS = $(ECO_BUILD)/checks
+ECO_CHECK_WORDS = VERIFY_TOP_RESULTS=$(ECO_RESULTS) TOP_SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) \
+	XPROP_RTL=$(ECO_SOURCE)/rtl GATES_RTL=$(ECO_SOURCE)/rtl \
+	VERIFY_DIR=$(ECO_CHECKS)/verify MEASURE_DIR=$(ECO_CHECKS)/measure ANTENNA_DIR=$(ECO_CHECKS)/antenna \
+	ANTENNA_GDS=$(ECO_RESULTS)/6_final.gds ANTENNA_TOP_DEF=$(ECO_RESULTS)/6_final.def \
+	IDLE_TB="$(ECO_SOURCE)/tb/epc_tb_pkg.sv $(ECO_SOURCE)/tb/epc_tb.sv"
+
+eco-checks:
+	$(MAKE) scan-shift xprop flat-timing idle-ratio utilization gate-check antenna ir-drop $(ECO_CHECK_WORDS)
+
+# Write the trunk plan from the ECO's routed tree, after its flat timing
+ECO_TRUNK_PLANS = $(ECO_REPORTS)/clock_trunk_plan_routed_slow.rpt $(ECO_REPORTS)/clock_trunk_plan_routed_fast.rpt
+eco_trunk_plan = TRUNK_LEFS="$(TOP_LEFS)" TRUNK_LIBS="$(2)" TRUNK_ODB=$(ECO_RESULTS)/6_final.odb \
+	TRUNK_SPEF=$(ECO_SIGNOFF_RUN)/parasitics/$(3).spef TRUNK_SDC=$(abspath $(EPC_TOP_SDC)) TRUNK_CORNER=$(1) \
+	TRUNK_FLAT_REGIONS=$(abspath $(ECO_CHECKS)/measure/flat_timing_regions.tsv) \
+	TRUNK_REPORT=$(ECO_REPORTS)/clock_trunk_plan_routed_$(1).rpt EPC_TOP_NUMBERS=$(TOP_NUMBERS) \
+	EPC_CLOCK=$(abspath flow/clock) PLANNED_GATE_DELAY=$(TOP_GATE_DELAY) NUM_CORES=$(TOP_CORES) \
+	$(PNR_EXE) -exit flow/clock/trunk_plan_routed.tcl > $(ECO_REPORTS)/clock_trunk_plan_routed_$(1).log 2>&1 \
+	|| (tail -20 $(ECO_REPORTS)/clock_trunk_plan_routed_$(1).log; false)
+
+$(eval $(call content_stamp,$(ECO_STAMPS)/trunk_plan.inputs,$(ECO_RESULTS)/6_final.odb $(EPC_TOP_SDC) \
+  $(TOP_VIEWS)/epc_pin.lef $(TOP_VIEWS)/epc_pin_slow.lib $(TOP_VIEWS)/epc_pin_fast.lib \
+  $(TOP_NUMBERS) flow/clock/trunk_plan_routed.tcl flow/clock/trunk_report.tcl flow/clock/clock_query.tcl, \
+  PLANNED_GATE_DELAY=$(TOP_GATE_DELAY),$(ECO_SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef \
+  $(ECO_SIGNOFF_RUN)/parasitics/fast_1p32V_m40C.spef $(ECO_CHECKS)/measure/flat_timing_regions.tsv))
+
+$(ECO_TRUNK_PLANS) &: $(ECO_STAMPS)/trunk_plan.inputs
+	$(call eco_trunk_plan,slow,$(TOP_SLOW_LIBS),slow_1p08V_125C)
+	$(call eco_trunk_plan,fast,$(TOP_FAST_LIBS),fast_1p32V_m40C)
+
+eco-trunk-plan: $(ECO_TRUNK_PLANS)
+	cat $(ECO_TRUNK_PLANS)
+
+# Write the hand-off views of release 1.1 from the ECO's database
+eco-handoff:
+	$(MAKE) handoff HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_TOP_SIGNOFF=$(abspath $(ECO_SIGNOFF_RUN))

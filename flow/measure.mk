@@ -66,7 +66,8 @@ idle_parasitics_slow = slow_1p08V_125C
 idle_parasitics_typ = typ_1p20V_25C
 idle_parasitics_fast = fast_1p32V_m40C
 IDLE_MODEL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-IDLE_SOURCES = rtl/epc_pkg.sv tb/epc_tb_pkg.sv tb/epc_tb.sv $(MEASURE_PIN_NETLIST) $(MEASURE_TOP_NETLIST) \
+IDLE_TB ?= tb/epc_tb_pkg.sv tb/epc_tb.sv
+IDLE_SOURCES = rtl/epc_pkg.sv $(IDLE_TB) $(MEASURE_PIN_NETLIST) $(MEASURE_TOP_NETLIST) \
 	$(IDLE_MODEL_DIR)/sg13g2_stdcell/verilog/sg13g2_udp.v $(IDLE_MODEL_DIR)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(foreach sram,$(MEASURE_SRAMS),$(IDLE_MODEL_DIR)/sg13g2_sram/verilog/$(sram).v) \
 	$(IDLE_MODEL_DIR)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \

@@ -127,18 +127,28 @@ if {[llength $strobes] != 1} {
 set status_write_n_net [lindex $strobes 0]
 puts "ECO: STATUS write strobe (inverted) is [$status_write_n_net getName], full is [$full_net getName]"
 
-# Take the local clock net of the core side's synchroniser with room for two sinks
+# Build the core side beside the reused gates, next to the synchroniser's
+# first stage and the read side's pointer clear, which read the same resets
+lassign [$flag_aoi getLocation] anchor_x anchor_y
+
+proc distance {inst} {
+  lassign [$inst getLocation] x y
+  return [expr {abs($x - $::anchor_x) + abs($y - $::anchor_y)}]
+}
+
+# Take the clock net of the nearest capture read register with room for two sinks
 set clock_net {}
 foreach flop [list [register u_capture.u_read.u_overflow_sync.first_stage] $sync_flop $pointer_clear_flop] {
   set net [pin_net $flop CLK]
   set sinks [expr {[llength [$net getITerms]] - 1}]
-  if {$sinks + 2 <= 8 && ($clock_net eq {} || $sinks < $clock_sinks)} {
+  if {$sinks + 2 <= 8 && ($clock_net eq {} || [distance $flop] < $clock_distance)} {
     set clock_net $net
+    set clock_distance [distance $flop]
     set clock_sinks $sinks
   }
 }
 if {$clock_net eq {}} {
-  utl::error ECO 8 "no clock net beside the synchroniser has room for two more sinks"
+  utl::error ECO 8 "no clock net of the capture read registers has room for two more sinks"
 }
 puts "ECO: new flops on [$clock_net getName], which has $clock_sinks sinks"
 
@@ -159,8 +169,8 @@ proc new_net {name} {
   return [odb::dbNet_create $::block $name]
 }
 
-# Makes a cell near the cells that it connects to.
-proc new_cell {master name connections} {
+# Makes a cell at a given place, or else near the cells that it connects to.
+proc new_cell {master name connections {place {}}} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
   set x 0
   set y 0
@@ -177,7 +187,10 @@ proc new_cell {master name connections} {
       }
     }
   }
-  if {$count} {
+  if {$place ne {}} {
+    $inst setLocation {*}$place
+    $inst setPlacementStatus PLACED
+  } elseif {$count} {
     $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
     $inst setPlacementStatus PLACED
   }
@@ -219,17 +232,24 @@ set same [new_net u_capture.u_read.toggle_same]
 set event [new_net u_capture.u_read.overflow_event]
 set clear_n [new_net u_config.overflow_clear_n]
 set scan_enable [pin_net $sync_flop SCE]
-new_cell sg13g2_tiehi u_capture.u_read.eco_tie [list L_HI $tie]
+set anchor [list $anchor_x $anchor_y]
+new_cell sg13g2_tiehi u_capture.u_read.eco_tie [list L_HI $tie] $anchor
 new_cell sg13g2_sdfrbpq_1 {u_capture.u_read.toggle_seen$_DFF_P_} \
-  [list CLK $clock_net D $sync_net RESET_B $tie SCE $scan_enable SCD $sync_net Q $seen]
-new_cell sg13g2_sdfrbpq_1 {u_capture.u_read.overflow$_DFF_P_} \
-  [list CLK $clock_net D $sticky_d RESET_B $tie SCE $scan_enable SCD $seen Q $sticky]
+  [list CLK $clock_net D $sync_net RESET_B $tie SCE $scan_enable SCD $sync_net Q $seen] $anchor
 new_cell sg13g2_xnor2_1 u_capture.u_read.eco_toggle_same \
-  [list A $sync_net B $seen Y $same]
+  [list A $sync_net B $seen Y $same] $anchor
 new_cell sg13g2_nor2_1 u_capture.u_read.eco_overflow_event \
-  [list A $same B $pointer_clear_net Y $event]
-new_cell sg13g2_nand2b_1 u_config.eco_overflow_clear \
-  [list A_N $status_write_n_net B $data3_net Y $clear_n]
+  [list A $same B $pointer_clear_net Y $event] $anchor
+
+# The sticky bit drives the STATUS read and the chain beside the synchroniser's
+# last stage, several hundred microns west, so it takes the stronger flop.
+new_cell sg13g2_sdfrbpq_2 {u_capture.u_read.overflow$_DFF_P_} \
+  [list CLK $clock_net D $sticky_d RESET_B $tie SCE $scan_enable SCD $seen Q $sticky] $anchor
+
+# The clear is formed at the STATUS write strobe and driven east to the sticky bit
+set strobe_cell [[driver $status_write_n_net] getInst]
+new_cell sg13g2_nand2b_2 u_config.eco_overflow_clear \
+  [list A_N $status_write_n_net B $data3_net Y $clear_n] [$strobe_cell getLocation]
 
 # Reuse the old flag's cells for the sticky bit: set wins over clear, either reset clears
 connect $flag_aoi A1 $sticky
