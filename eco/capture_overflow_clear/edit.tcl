@@ -231,11 +231,11 @@ set sticky [new_net u_capture.u_read.overflow]
 set same [new_net u_capture.u_read.toggle_same]
 set event [new_net u_capture.u_read.overflow_event]
 set clear_n [new_net u_config.overflow_clear_n]
-set scan_enable [pin_net $sync_flop SCE]
+set scan_enable [pin_net $pointer_clear_flop SCE]
 set anchor [list $anchor_x $anchor_y]
 new_cell sg13g2_tiehi u_capture.u_read.eco_tie [list L_HI $tie] $anchor
 new_cell sg13g2_sdfrbpq_1 {u_capture.u_read.toggle_seen$_DFF_P_} \
-  [list CLK $clock_net D $sync_net RESET_B $tie SCE $scan_enable SCD $sync_net Q $seen] $anchor
+  [list CLK $clock_net D $sync_net RESET_B $tie SCE $scan_enable SCD $pointer_clear_net Q $seen] $anchor
 new_cell sg13g2_xnor2_1 u_capture.u_read.eco_toggle_same \
   [list A $sync_net B $seen Y $same] $anchor
 new_cell sg13g2_nor2_1 u_capture.u_read.eco_overflow_event \
@@ -257,24 +257,56 @@ connect $flag_aoi A2 $clear_n
 connect $flag_aoi B1 $event
 connect $flag_nor A $reset_seen_net
 
-# Move the STATUS read and the scan chain from the synchroniser to the sticky bit
-# The chain then runs synchroniser, detector, sticky bit, and on as before.
-set moved 0
-foreach iterm [$sync_net getITerms] {
+# Tell a scan path from a functional load: a scan input, or buffers that lead only to scan inputs
+proc scan_load {iterm} {
+  if {[[$iterm getMTerm] getName] eq "SCD"} {
+    return 1
+  }
   set cell [$iterm getInst]
-  if {![$iterm isInputSignal] || [$cell getName] in $added} {
-    continue
+  if {![string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+    return 0
   }
-  if {[[$cell getMaster] isSequential]} {
-    continue
+  set loads 0
+  foreach load [[pin_net $cell X] getITerms] {
+    if {[$load isInputSignal]} {
+      if {![scan_load $load]} {
+        return 0
+      }
+      incr loads
+    }
   }
-  connect $cell [[$iterm getMTerm] getName] $sticky
-  puts "ECO: [$cell getName]/[[$iterm getMTerm] getName] now reads the sticky bit"
-  incr moved
+  return [expr {$loads > 0}]
 }
-if {$moved != 2} {
-  utl::error ECO 9 "expected the STATUS read and the scan path on the synchroniser, found $moved loads"
+
+# Returns the input pins on a net that were there before the edit, scan paths or functional loads.
+proc released_loads {net scan} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $::added && [scan_load $iterm] == $scan} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
 }
+
+# Move the STATUS read from the synchroniser to the sticky bit
+set reads [released_loads $sync_net 0]
+if {[llength $reads] != 1} {
+  utl::error ECO 9 "expected the STATUS read alone on the synchroniser, found [llength $reads] loads"
+}
+foreach iterm $reads {
+  connect [$iterm getInst] [[$iterm getMTerm] getName] $sticky
+  puts "ECO: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] now reads the sticky bit"
+}
+
+# Stitch the new flops into the chain after the pointer clear, the nearest chain flop on core_clk
+set chain [released_loads $pointer_clear_net 1]
+if {[llength $chain] != 1} {
+  utl::error ECO 10 "expected one scan path from [$pointer_clear_flop getName], found [llength $chain]"
+}
+set chain [lindex $chain 0]
+connect [$chain getInst] [[$chain getMTerm] getName] $sticky
+puts "ECO: chain runs [$pointer_clear_flop getName], the detector, the sticky bit, [[$chain getInst] getName]"
 
 global_connect
 puts "ECO: added [llength $added] cells: [join $added {, }]"
