@@ -78,7 +78,7 @@ reset-safety-top: $(TOP_NETLIST) $(PIN_NETLIST)
 PIN_PLACED_NETLIST ?= $(PIN_RESULTS)/3_place.v
 
 $(eval $(call content_stamp,$(PIN_STAMPS)/placed_netlist.inputs,$(PIN_RESULTS)/3_place.odb \
-  flow/scripts/write_netlist.tcl))
+  flow/scripts/write_netlist.tcl,,,PNR))
 
 $(PIN_RESULTS)/3_place.v: $(PIN_STAMPS)/placed_netlist.inputs
 	ODB_FILE=$(PIN_RESULTS)/3_place.odb VERILOG_FILE=$@ $(PNR_EXE) -exit flow/scripts/write_netlist.tcl

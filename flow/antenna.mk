@@ -12,6 +12,11 @@ ANTENNA_TIMEOUT ?= 10800
 ANTENNA_ARGS ?=
 ANTENNA_KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
+# Kit files that the deck reads
+# The deck takes the technology rules from the kit's Python folder, beside its own.
+ANTENNA_KIT_FILES = $(ANTENNA_KIT_DECKS)/antenna.drc $(ANTENNA_KIT_DECKS)/sg13g2_tech_default.json \
+	$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+
 # List ratios from 100 up, so that a clean run still gives its worst ratio
 ANTENNA_FLOOR ?= 100
 
@@ -33,9 +38,9 @@ antenna_command = python3 scripts/antenna_check.py $(ANTENNA_GDS) --top $(ANTENN
 	--floor $(ANTENNA_FLOOR) --def epc_top=$(ANTENNA_TOP_DEF) --def epc_pin=$(ANTENNA_PIN_DEF) \
 	$(addprefix --lef ,$(ANTENNA_LEFS) $(ANTENNA_PARTITION_LEF)) $(ANTENNA_ARGS)
 
-$(eval $(call content_stamp,$(ANTENNA_DIR)/antenna.inputs,scripts/antenna_check.py $(ANTENNA_LEFS) \
-  $(ANTENNA_KIT_DECKS)/antenna.drc $(ANTENNA_KIT_DECKS)/sg13g2_tech_default.json,$(antenna_command), \
-  $(ANTENNA_GDS) $(ANTENNA_TOP_DEF) $(ANTENNA_PIN_DEF) $(ANTENNA_PARTITION_LEF)))
+$(eval $(call content_stamp,$(ANTENNA_DIR)/antenna.inputs,scripts/antenna_check.py,$(antenna_command), \
+  $(ANTENNA_GDS) $(ANTENNA_TOP_DEF) $(ANTENNA_PIN_DEF) $(ANTENNA_PARTITION_LEF) $(ANTENNA_LEFS) $(ANTENNA_KIT_FILES), \
+  PYTHON KLAYOUT))
 
 $(ANTENNA_DIR)/antenna.passed: $(ANTENNA_DIR)/antenna.inputs
 	$(antenna_command) --threads $(ANTENNA_THREADS) --timeout $(ANTENNA_TIMEOUT)

@@ -25,6 +25,15 @@ PIN_STAMPS = $(PIN_BUILD)/stamps
 # Every stage reads the settings and the outline that they include
 PIN_SETTINGS = $(PIN_CONFIG) $(PIN_FLOORPLAN)
 
+# Kit files of the flow's stages
+# Every stage reads both corners' Liberty, the platform's settings and its wire
+# parasitics. Only the first reads the LEFs, which its database carries on.
+PIN_KIT_FILES = $(call pin_libs,slow_1p08V_125C,slow_1p08V_125C) $(call pin_libs,fast_1p32V_m40C,fast_1p32V_m55C) \
+	$(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/setRC.tcl
+PIN_GDS_KIT_FILES = $(PIN_LEFS) $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map \
+	$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+PIN_FLOW_TOOLS = PNR FLOW FLOW_PYTHON
+
 PNR_TIMING_BREAKDOWN ?= $(wildcard tools/pnr_failing_paths.tcl)
 
 PIN_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
@@ -46,7 +55,9 @@ pin-tools:
 # Compute the outline from the netlist
 # The top's own area is the plan's estimate here, not its netlist: the top is
 # synthesized against this partition's views, so it comes later in a clean build.
-$(eval $(call content_stamp,$(PIN_STAMPS)/outline.inputs,$(EPC_PIN_NETLIST) floorplan/epc_pin_floorplan.py))
+$(eval $(call content_stamp,$(PIN_STAMPS)/outline.inputs,$(EPC_PIN_NETLIST) floorplan/epc_pin_floorplan.py,, \
+  $(PLATFORM_LEF_DIR)/sg13g2_stdcell.lef $(SRAM_LEF_DIR)/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+  $(SRAM_LEF_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef,PYTHON))
 
 $(PIN_FLOORPLAN): $(PIN_STAMPS)/outline.inputs
 	python3 floorplan/epc_pin_floorplan.py --netlist $(EPC_PIN_NETLIST) \
@@ -68,7 +79,8 @@ $(PIN_FLOW_SDC): $(PIN_STAMPS)/flow_sdc.inputs
 	grep -v -E "$(PIN_FLOW_SDC_DROP)" $(EPC_PIN_SDC) > $@
 
 # Take the netlist and constraints in as the flow's synthesis results
-$(eval $(call content_stamp,$(PIN_STAMPS)/1_synth.inputs,$(EPC_PIN_NETLIST) $(PIN_FLOW_SDC) $(PIN_SETTINGS)))
+$(eval $(call content_stamp,$(PIN_STAMPS)/1_synth.inputs,$(EPC_PIN_NETLIST) $(PIN_FLOW_SDC) $(PIN_SETTINGS),, \
+  $(PIN_KIT_FILES) $(PIN_LEFS) $(CONSTRAINT_HELPER),$(PIN_FLOW_TOOLS)))
 
 $(PIN_RESULTS)/1_synth.odb $(PIN_RESULTS)/1_synth.sdc &: $(PIN_STAMPS)/1_synth.inputs
 	$(if $(PNR_EXE),,$(error PNR_EXE is not set))
@@ -83,7 +95,7 @@ pin-synth: $(PIN_RESULTS)/1_synth.odb
 # The flow is called for its do- targets, which skip its own date checks.
 $(eval $(call content_stamp,$(PIN_STAMPS)/2_floorplan.inputs,$(PIN_RESULTS)/1_synth.odb $(PIN_RESULTS)/1_synth.sdc \
   $(PIN_SETTINGS) flow/epc_pin/floorplan.tcl flow/epc_pin/macros.tcl flow/epc_pin/rows.tcl flow/epc_pin/pdn.tcl \
-  flow/scripts/scan_swap.tcl flow/scripts/tracks.tcl))
+  flow/scripts/scan_swap.tcl flow/scripts/tracks.tcl,,$(PIN_KIT_FILES) $(PLATFORM_DIR)/fastroute.tcl,$(PIN_FLOW_TOOLS)))
 
 $(PIN_RESULTS)/2_floorplan.odb $(PIN_RESULTS)/2_floorplan.sdc &: $(PIN_STAMPS)/2_floorplan.inputs
 	$(PIN_FLOW) do-floorplan
@@ -91,7 +103,7 @@ $(PIN_RESULTS)/2_floorplan.odb $(PIN_RESULTS)/2_floorplan.sdc &: $(PIN_STAMPS)/2
 pin-floorplan: $(PIN_RESULTS)/2_floorplan.odb
 
 $(eval $(call content_stamp,$(PIN_STAMPS)/3_place.inputs,$(PIN_RESULTS)/2_floorplan.odb $(PIN_RESULTS)/2_floorplan.sdc \
-  $(PIN_SETTINGS) flow/epc_pin/pins.tcl flow/scripts/pins.tcl flow/scripts/scan_stitch.tcl))
+  $(PIN_SETTINGS) flow/epc_pin/pins.tcl flow/scripts/pins.tcl flow/scripts/scan_stitch.tcl,,$(PIN_KIT_FILES),$(PIN_FLOW_TOOLS)))
 
 $(PIN_RESULTS)/3_place.odb $(PIN_RESULTS)/3_place.sdc &: $(PIN_STAMPS)/3_place.inputs
 	$(PIN_FLOW) do-place
@@ -102,7 +114,7 @@ pin-place: $(PIN_RESULTS)/3_place.odb $(PIN_RESULTS)/3_place.def $(PIN_TIMING)/s
 # The tree's repair reads the flow constraints again.
 $(eval $(call content_stamp,$(PIN_STAMPS)/4_cts.inputs,$(PIN_RESULTS)/3_place.odb $(PIN_RESULTS)/3_place.sdc \
   $(PIN_SETTINGS) $(PIN_FLOW_SDC) flow/epc_pin/cts_post.tcl flow/scripts/vernier_clock.tcl flow/scripts/sram_clock.tcl \
-  flow/scripts/clock_report.tcl flow/scripts/clock_trace.tcl))
+  flow/scripts/clock_report.tcl flow/scripts/clock_trace.tcl,,$(PIN_KIT_FILES) $(CONSTRAINT_HELPER),$(PIN_FLOW_TOOLS)))
 
 $(PIN_RESULTS)/4_cts.odb $(PIN_RESULTS)/4_cts.sdc &: $(PIN_STAMPS)/4_cts.inputs
 	$(PIN_FLOW) do-cts
@@ -110,7 +122,7 @@ $(PIN_RESULTS)/4_cts.odb $(PIN_RESULTS)/4_cts.sdc &: $(PIN_STAMPS)/4_cts.inputs
 pin-cts: $(PIN_RESULTS)/4_cts.odb
 
 $(eval $(call content_stamp,$(PIN_STAMPS)/5_1_grt.inputs,$(PIN_RESULTS)/4_cts.odb $(PIN_RESULTS)/4_cts.sdc \
-  $(PIN_SETTINGS) flow/epc_pin/route_layers.tcl))
+  $(PIN_SETTINGS) flow/epc_pin/route_layers.tcl,,$(PIN_KIT_FILES),$(PIN_FLOW_TOOLS)))
 
 $(PIN_RESULTS)/5_1_grt.odb $(PIN_RESULTS)/5_1_grt.sdc &: $(PIN_STAMPS)/5_1_grt.inputs
 	$(PIN_FLOW) do-grt
@@ -120,7 +132,7 @@ pin-grt: $(PIN_RESULTS)/5_1_grt.odb
 # Route in detail and fill, from the saved global routes
 # The flow's do-route would route globally again and rewrite 5_1_grt.odb.
 $(eval $(call content_stamp,$(PIN_STAMPS)/5_route.inputs,$(PIN_RESULTS)/5_1_grt.odb $(PIN_RESULTS)/5_1_grt.sdc \
-  $(PIN_SETTINGS)))
+  $(PIN_SETTINGS),,$(PIN_KIT_FILES),$(PIN_FLOW_TOOLS)))
 
 $(PIN_RESULTS)/5_route.odb $(PIN_RESULTS)/5_route.sdc &: $(PIN_STAMPS)/5_route.inputs
 	$(PIN_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -129,12 +141,13 @@ pin-route: $(PIN_RESULTS)/5_route.odb
 
 # Write the final database, DEF, netlist and parasitics, then merge the GDS
 $(eval $(call content_stamp,$(PIN_STAMPS)/6_final.inputs,$(PIN_RESULTS)/5_route.odb $(PIN_RESULTS)/5_route.sdc \
-  $(PIN_SETTINGS)))
+  $(PIN_SETTINGS),,$(PIN_KIT_FILES) $(PLATFORM_DIR)/rcx_patterns.rules,$(PIN_FLOW_TOOLS)))
 
 $(PIN_RESULTS)/6_final.odb $(PIN_RESULTS)/6_final.def $(PIN_RESULTS)/6_final.v &: $(PIN_STAMPS)/6_final.inputs
 	$(PIN_FLOW) do-finish
 
-$(eval $(call content_stamp,$(PIN_STAMPS)/gds.inputs,$(PIN_RESULTS)/6_final.def $(PIN_SETTINGS)))
+$(eval $(call content_stamp,$(PIN_STAMPS)/gds.inputs,$(PIN_RESULTS)/6_final.def $(PIN_SETTINGS),, \
+  $(PIN_GDS_KIT_FILES),KLAYOUT FLOW FLOW_PYTHON))
 
 $(PIN_RESULTS)/6_final.gds: $(PIN_STAMPS)/gds.inputs
 	$(PIN_FLOW) do-gds
@@ -142,7 +155,7 @@ $(PIN_RESULTS)/6_final.gds: $(PIN_STAMPS)/gds.inputs
 pin-final: $(PIN_RESULTS)/6_final.odb $(PIN_RESULTS)/6_final.def $(PIN_RESULTS)/6_final.gds $(PIN_ROUTED_PICTURE)
 
 # Write the placed layout as DEF
-$(eval $(call content_stamp,$(PIN_STAMPS)/place_def.inputs,$(PIN_RESULTS)/3_place.odb))
+$(eval $(call content_stamp,$(PIN_STAMPS)/place_def.inputs,$(PIN_RESULTS)/3_place.odb,,,PNR FLOW))
 
 $(PIN_RESULTS)/3_place.def: $(PIN_STAMPS)/place_def.inputs
 	ODB_FILE=$(PIN_RESULTS)/3_place.odb DEF_FILE=$@ $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl
@@ -151,7 +164,8 @@ pin-def: $(PIN_RESULTS)/3_place.def
 
 # Time the placed partition at the slow corner, and fail on a constraint that matches nothing
 $(eval $(call content_stamp,$(PIN_STAMPS)/place_timing.inputs,$(PIN_RESULTS)/3_place.odb $(EPC_PIN_SDC) \
-  flow/scripts/placed_timing.tcl $(PNR_TIMING_BREAKDOWN)))
+  flow/scripts/placed_timing.tcl $(PNR_TIMING_BREAKDOWN),,$(PIN_LEFS) $(call pin_libs,slow_1p08V_125C,slow_1p08V_125C) \
+  $(PLATFORM_DIR)/setRC.tcl $(CONSTRAINT_HELPER),PNR PYTHON))
 
 $(PIN_TIMING)/summary.txt: $(PIN_STAMPS)/place_timing.inputs
 	mkdir -p $(PIN_TIMING)
@@ -167,7 +181,8 @@ $(PIN_TIMING)/summary.txt: $(PIN_STAMPS)/place_timing.inputs
 pin-timing: $(PIN_TIMING)/summary.txt
 
 # Draw the placed partition
-$(eval $(call content_stamp,$(PIN_STAMPS)/picture.inputs,$(PIN_RESULTS)/3_place.def flow/scripts/picture.tcl))
+$(eval $(call content_stamp,$(PIN_STAMPS)/picture.inputs,$(PIN_RESULTS)/3_place.def flow/scripts/picture.tcl,, \
+  $(PIN_LEFS),OPENROAD))
 
 $(PIN_PICTURE): $(PIN_STAMPS)/picture.inputs
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PIN_LEFS)" PICTURE_DEF=$(PIN_RESULTS)/3_place.def PICTURE_WIDTH=1000 \
@@ -176,7 +191,8 @@ $(PIN_PICTURE): $(PIN_STAMPS)/picture.inputs
 pin-picture: $(PIN_PICTURE)
 
 # Draw the routed partition with its wires
-$(eval $(call content_stamp,$(PIN_STAMPS)/routed_picture.inputs,$(PIN_RESULTS)/6_final.def flow/scripts/picture.tcl))
+$(eval $(call content_stamp,$(PIN_STAMPS)/routed_picture.inputs,$(PIN_RESULTS)/6_final.def flow/scripts/picture.tcl,, \
+  $(PIN_LEFS),OPENROAD))
 
 $(PIN_ROUTED_PICTURE): $(PIN_STAMPS)/routed_picture.inputs
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PIN_LEFS)" PICTURE_DEF=$(PIN_RESULTS)/6_final.def PICTURE_WIDTH=1000 \
@@ -215,7 +231,9 @@ PIN_VIEW_SDC_DROP = set_driving_cell|set_case_analysis .*(scan_en|test_mode)|(se
 
 $(eval $(call content_stamp,$(PIN_STAMPS)/views.inputs,$(PIN_RESULTS)/6_final.odb $(EPC_PIN_SDC) \
   flow/scripts/write_views_signoff.tcl,grep -v -E "$(PIN_VIEW_SDC_DROP)", \
-  $(addprefix $(PIN_SIGNOFF_PARASITICS)/,slow_1p08V_125C.spef fast_1p32V_m40C.spef typ_1p20V_25C.spef)))
+  $(addprefix $(PIN_SIGNOFF_PARASITICS)/,slow_1p08V_125C.spef fast_1p32V_m40C.spef typ_1p20V_25C.spef) \
+  $(PIN_LEFS) $(call pin_libs,slow_1p08V_125C,slow_1p08V_125C) $(call pin_libs,fast_1p32V_m40C,fast_1p32V_m55C) \
+  $(call pin_libs,typ_1p20V_25C,typ_1p20V_25C) $(CONSTRAINT_HELPER),PNR))
 
 $(PIN_VIEW_FILES) $(PIN_VIEW_EXTRAS) &: $(PIN_STAMPS)/views.inputs
 	mkdir -p $(PIN_VIEW_DIR)

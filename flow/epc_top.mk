@@ -21,10 +21,12 @@ PARTITION_RESULTS ?= $(abspath build/pin/results/ihp-sg13g2/epc_pin/base)
 TOP_CORES ?= 5
 TOP_SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
-TOP_LEFS = $(TOP_PLATFORM_DIR)/lef/sg13g2_tech.lef $(TOP_PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	$(TOP_SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(TOP_VIEWS)/epc_pin.lef
-TOP_SLOW_LIBS = $(TOP_PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(TOP_SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib $(TOP_VIEWS)/epc_pin_slow.lib
+TOP_KIT_LEFS = $(TOP_PLATFORM_DIR)/lef/sg13g2_tech.lef $(TOP_PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(TOP_SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+TOP_LEFS = $(TOP_KIT_LEFS) $(TOP_VIEWS)/epc_pin.lef
+TOP_KIT_SLOW_LIBS = $(TOP_PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(TOP_SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+TOP_SLOW_LIBS = $(TOP_KIT_SLOW_LIBS) $(TOP_VIEWS)/epc_pin_slow.lib
 TOP_VIEW_FILES = $(addprefix $(TOP_VIEWS)/,epc_pin.lef epc_pin_slow.lib epc_pin_fast.lib epc_pin_typ.lib)
 TOP_TIMING = $(TOP_BUILD)/timing/place
 TOP_CTS_TIMING = $(TOP_BUILD)/timing/cts
@@ -34,8 +36,9 @@ TOP_GATE_DELAY = 0.3
 TOP_TRUNK_SCRIPTS = $(addprefix flow/clock/,clock_query.tcl epc_top_clock_cells.tcl epc_top_trunk.tcl trunk_report.tcl)
 TOP_TREE_SCRIPTS = $(addprefix flow/clock/,clock_query.tcl epc_top_local_trees.tcl epc_top_latency.tcl trunk_report.tcl \
 	epc_top_sram_clock.tcl) flow/epc_top/cts_post.tcl
-TOP_FAST_LIBS = $(TOP_PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-	$(TOP_SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib $(TOP_VIEWS)/epc_pin_fast.lib
+TOP_KIT_FAST_LIBS = $(TOP_PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(TOP_SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+TOP_FAST_LIBS = $(TOP_KIT_FAST_LIBS) $(TOP_VIEWS)/epc_pin_fast.lib
 TOP_GRT_TIMING = $(TOP_BUILD)/timing/grt
 TOP_ROUTED_PICTURE = $(TOP_BUILD)/epc_top_routed.png
 PNR_TIMING_BREAKDOWN ?= $(wildcard tools/pnr_failing_paths.tcl)
@@ -43,6 +46,15 @@ TOP_STAMPS = $(TOP_BUILD)/stamps
 
 # Every stage reads the settings, the outline that they include and the partition's timing at both corners
 TOP_SETTINGS = $(TOP_CONFIG) $(TOP_FLOORPLAN) $(TOP_VIEWS)/epc_pin_slow.lib $(TOP_VIEWS)/epc_pin_fast.lib
+
+# Kit files of the flow's stages
+# Every stage reads both corners' Liberty, the platform's settings and its wire
+# parasitics. Only the first reads the LEFs, which its database carries on.
+TOP_KIT_FILES = $(TOP_KIT_SLOW_LIBS) $(TOP_KIT_FAST_LIBS) $(TOP_PLATFORM_DIR)/config.mk $(TOP_PLATFORM_DIR)/setRC.tcl
+TOP_GDS_KIT_FILES = $(TOP_KIT_LEFS) $(TOP_PLATFORM_DIR)/config.mk $(TOP_PLATFORM_DIR)/sg13g2.lyt \
+	$(TOP_PLATFORM_DIR)/sg13g2.map $(TOP_PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	$(TOP_SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+TOP_FLOW_TOOLS = PNR FLOW FLOW_PYTHON
 
 TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	OPENROAD_EXE=$(PNR_EXE) \
@@ -84,7 +96,10 @@ partition_tree = TREE_LEFS="$(PARTITION_LEFS)" \
 	|| (tail -20 $(TOP_VIEWS)/epc_pin_tree_$(1).log; false)
 
 $(eval $(call content_stamp,$(TOP_STAMPS)/partition_tree.inputs,$(PARTITION_RESULTS)/6_final.odb \
-  $(addprefix $(PARTITION_VIEWS)/,epc_pin_slow.spef epc_pin_fast.spef epc_pin.sdc) flow/clock/partition_tree.tcl))
+  $(addprefix $(PARTITION_VIEWS)/,epc_pin_slow.spef epc_pin_fast.spef epc_pin.sdc) flow/clock/partition_tree.tcl,, \
+  $(PARTITION_LEFS) $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(TOP_PLATFORM_DIR)/lib/sg13g2_stdcell_$(corner).lib) \
+  $(foreach corner,slow_1p08V_125C fast_1p32V_m55C,$(TOP_SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$(corner).lib) \
+  $(CONSTRAINT_HELPER),PNR))
 
 $(TOP_VIEWS)/epc_pin_tree.mk: $(TOP_STAMPS)/partition_tree.inputs
 	rm -f $@.new
@@ -95,7 +110,8 @@ $(TOP_VIEWS)/epc_pin_tree.mk: $(TOP_STAMPS)/partition_tree.inputs
 
 # Compute the outline and placement numbers from the netlist and the macros' views
 $(eval $(call content_stamp,$(TOP_STAMPS)/outline.inputs,$(EPC_TOP_NETLIST) $(TOP_VIEWS)/epc_pin.lef \
-  floorplan/epc_top_floorplan.py))
+  floorplan/epc_top_floorplan.py,,$(TOP_SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+  $(TOP_PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib,PYTHON))
 
 $(TOP_FLOORPLAN) $(TOP_NUMBERS) &: $(TOP_STAMPS)/outline.inputs
 	python3 floorplan/epc_top_floorplan.py --netlist $(EPC_TOP_NETLIST) \
@@ -123,7 +139,7 @@ $(TOP_FLOW_SDC): $(TOP_STAMPS)/flow_sdc.inputs
 
 # Take the netlist and constraints in as the flow's synthesis results
 $(eval $(call content_stamp,$(TOP_STAMPS)/1_synth.inputs,$(EPC_TOP_NETLIST) $(TOP_FLOW_SDC) $(TOP_VIEWS)/epc_pin.lef \
-  $(TOP_SETTINGS)))
+  $(TOP_SETTINGS),,$(TOP_KIT_FILES) $(TOP_KIT_LEFS) $(CONSTRAINT_HELPER),$(TOP_FLOW_TOOLS)))
 
 $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc &: $(TOP_STAMPS)/1_synth.inputs
 	$(if $(PNR_EXE),,$(error PNR_EXE is not set))
@@ -140,7 +156,7 @@ top-synth: $(TOP_RESULTS)/1_synth.odb
 $(eval $(call content_stamp,$(TOP_STAMPS)/2_floorplan.inputs,$(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc \
   $(TOP_SETTINGS) $(TOP_NUMBERS) flow/epc_top/floorplan.tcl flow/epc_top/macros.tcl flow/epc_top/pins.tcl \
   flow/epc_top/rows.tcl flow/epc_top/pdn.tcl flow/epc_top/route_layers.tcl flow/scripts/scan_swap.tcl \
-  flow/scripts/tracks.tcl))
+  flow/scripts/tracks.tcl,,$(TOP_KIT_FILES),$(TOP_FLOW_TOOLS)))
 
 $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc &: $(TOP_STAMPS)/2_floorplan.inputs
 	$(TOP_FLOW) do-floorplan
@@ -150,7 +166,8 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 # The trunk's report reads the planned gate delay and the partition's tree
 $(eval $(call content_stamp,$(TOP_STAMPS)/3_place.inputs,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
   $(TOP_SETTINGS) $(TOP_NUMBERS) $(TOP_VIEWS)/epc_pin_tree.mk flow/epc_top/global_place_post.tcl \
-  flow/scripts/scan_stitch.tcl $(TOP_TRUNK_SCRIPTS),PLANNED_GATE_DELAY=$(TOP_GATE_DELAY)))
+  flow/scripts/scan_stitch.tcl $(TOP_TRUNK_SCRIPTS),PLANNED_GATE_DELAY=$(TOP_GATE_DELAY),$(TOP_KIT_FILES), \
+  $(TOP_FLOW_TOOLS)))
 
 $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc &: $(TOP_STAMPS)/3_place.inputs
 	$(TOP_FLOW) do-place
@@ -158,7 +175,7 @@ $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc &: $(TOP_STAMPS)/3_place.i
 top-place: $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.def $(TOP_TIMING)/summary.txt
 
 # Write the placed layout as DEF, for the early checks and the picture
-$(eval $(call content_stamp,$(TOP_STAMPS)/place_def.inputs,$(TOP_RESULTS)/3_place.odb))
+$(eval $(call content_stamp,$(TOP_STAMPS)/place_def.inputs,$(TOP_RESULTS)/3_place.odb,,,PNR FLOW))
 
 $(TOP_RESULTS)/3_place.def: $(TOP_STAMPS)/place_def.inputs
 	ODB_FILE=$(TOP_RESULTS)/3_place.odb DEF_FILE=$@ $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl
@@ -166,6 +183,7 @@ $(TOP_RESULTS)/3_place.def: $(TOP_STAMPS)/place_def.inputs
 top-def: $(TOP_RESULTS)/3_place.def
 
 # Time the placed top at the slow corner, and fail on a constraint that matches nothing
+TOP_TIMING_KIT_FILES = $(TOP_KIT_LEFS) $(TOP_KIT_SLOW_LIBS) $(TOP_PLATFORM_DIR)/setRC.tcl $(CONSTRAINT_HELPER)
 top_timing = mkdir -p $(2) && \
 	TIMING_LEFS="$(TOP_LEFS)" TIMING_LIBS="$(TOP_SLOW_LIBS)" TIMING_ODB=$(1) \
 	  TIMING_SDC=$(abspath $(EPC_TOP_SDC)) TIMING_REPORTS=$(2) PLATFORM_DIR=$(TOP_PLATFORM_DIR) \
@@ -177,7 +195,8 @@ top_timing = mkdir -p $(2) && \
 	python3 flow/scripts/timing_triage.py $(2) | tee $(2)/triage.txt
 
 $(eval $(call content_stamp,$(TOP_STAMPS)/place_timing.inputs,$(TOP_RESULTS)/3_place.odb $(EPC_TOP_SDC) \
-  $(TOP_VIEWS)/epc_pin.lef $(TOP_VIEWS)/epc_pin_slow.lib flow/scripts/placed_timing.tcl $(PNR_TIMING_BREAKDOWN)))
+  $(TOP_VIEWS)/epc_pin.lef $(TOP_VIEWS)/epc_pin_slow.lib flow/scripts/placed_timing.tcl $(PNR_TIMING_BREAKDOWN),, \
+  $(TOP_TIMING_KIT_FILES),PNR PYTHON))
 
 $(TOP_TIMING)/summary.txt: $(TOP_STAMPS)/place_timing.inputs
 	$(call top_timing,$(TOP_RESULTS)/3_place.odb,$(TOP_TIMING))
@@ -186,7 +205,7 @@ top-timing: $(TOP_TIMING)/summary.txt
 
 # Draw the placed top
 $(eval $(call content_stamp,$(TOP_STAMPS)/picture.inputs,$(TOP_RESULTS)/3_place.def $(TOP_VIEWS)/epc_pin.lef \
-  flow/scripts/picture.tcl))
+  flow/scripts/picture.tcl,,$(TOP_KIT_LEFS),OPENROAD))
 
 $(TOP_PICTURE): $(TOP_STAMPS)/picture.inputs
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_RESULTS)/3_place.def PICTURE_WIDTH=1500 \
@@ -202,7 +221,8 @@ top-early: $(TOP_RESULTS)/3_place.def
 # The repair reads the flow constraints again.
 $(eval $(call content_stamp,$(TOP_STAMPS)/4_cts.inputs,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
   $(TOP_SETTINGS) $(TOP_NUMBERS) $(TOP_VIEWS)/epc_pin_tree.mk $(TOP_FLOW_SDC) $(TOP_TREE_SCRIPTS), \
-  PLANNED_GATE_DELAY=$(TOP_GATE_DELAY) CTS_EXTRA_ARGS=$(PNR_TREE_ARGS)))
+  PLANNED_GATE_DELAY=$(TOP_GATE_DELAY) CTS_EXTRA_ARGS=$(PNR_TREE_ARGS),$(TOP_KIT_FILES) $(CONSTRAINT_HELPER), \
+  $(TOP_FLOW_TOOLS)))
 
 $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc &: $(TOP_STAMPS)/4_cts.inputs
 	$(TOP_FLOW) do-cts
@@ -210,7 +230,7 @@ $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc &: $(TOP_STAMPS)/4_cts.inputs
 # Estimate timing with the trees, the regional gates held to their plan while the partition view has none
 $(eval $(call content_stamp,$(TOP_STAMPS)/cts_timing.inputs,$(TOP_RESULTS)/4_cts.odb $(EPC_TOP_SDC) \
   $(TOP_VIEWS)/epc_pin.lef $(TOP_VIEWS)/epc_pin_slow.lib flow/clock/epc_top_clock_estimate.tcl, \
-  PLANNED_GATE_DELAY=$(TOP_GATE_DELAY)))
+  PLANNED_GATE_DELAY=$(TOP_GATE_DELAY),$(TOP_TIMING_KIT_FILES),PNR PYTHON))
 
 $(TOP_CTS_TIMING)/summary.txt: $(TOP_STAMPS)/cts_timing.inputs
 	mkdir -p $(TOP_CTS_TIMING)
@@ -226,7 +246,8 @@ top-cts: $(TOP_RESULTS)/4_cts.odb $(TOP_CTS_TIMING)/summary.txt
 
 # Route globally with diodes at the partitions' pins, and time the result
 $(eval $(call content_stamp,$(TOP_STAMPS)/5_1_grt.inputs,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc \
-  $(TOP_SETTINGS) $(TOP_NUMBERS) flow/epc_top/global_route_pre.tcl flow/epc_top/route_layers.tcl))
+  $(TOP_SETTINGS) $(TOP_NUMBERS) flow/epc_top/global_route_pre.tcl flow/epc_top/route_layers.tcl,, \
+  $(TOP_KIT_FILES),$(TOP_FLOW_TOOLS)))
 
 $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc &: $(TOP_STAMPS)/5_1_grt.inputs
 	$(TOP_FLOW) do-grt
@@ -240,7 +261,8 @@ stage_timing = mkdir -p $(2) && \
 	python3 flow/scripts/timing_triage.py $(2) | tee $(2)/triage.txt
 
 $(eval $(call content_stamp,$(TOP_STAMPS)/grt_timing.inputs,$(TOP_RESULTS)/5_1_grt.odb $(EPC_TOP_SDC) \
-  $(TOP_VIEWS)/epc_pin.lef $(TOP_VIEWS)/epc_pin_slow.lib flow/epc_top/stage_timing.tcl))
+  $(TOP_VIEWS)/epc_pin.lef $(TOP_VIEWS)/epc_pin_slow.lib flow/epc_top/stage_timing.tcl,, \
+  $(TOP_TIMING_KIT_FILES),PNR PYTHON))
 
 $(TOP_GRT_TIMING)/summary.txt: $(TOP_STAMPS)/grt_timing.inputs
 	$(call stage_timing,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_GRT_TIMING),global_routing)
@@ -249,7 +271,7 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb $(TOP_GRT_TIMING)/summary.txt
 
 # Route in detail and fill, from the saved global routes
 $(eval $(call content_stamp,$(TOP_STAMPS)/5_route.inputs,$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc \
-  $(TOP_SETTINGS)))
+  $(TOP_SETTINGS),,$(TOP_KIT_FILES),$(TOP_FLOW_TOOLS)))
 
 $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc &: $(TOP_STAMPS)/5_route.inputs
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -258,13 +280,13 @@ top-route: $(TOP_RESULTS)/5_route.odb
 
 # Write the final database, DEF, netlist and parasitics, then merge the GDS with the partitions'
 $(eval $(call content_stamp,$(TOP_STAMPS)/6_final.inputs,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
-  $(TOP_SETTINGS)))
+  $(TOP_SETTINGS),,$(TOP_KIT_FILES) $(TOP_PLATFORM_DIR)/rcx_patterns.rules,$(TOP_FLOW_TOOLS)))
 
 $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v &: $(TOP_STAMPS)/6_final.inputs
 	$(TOP_FLOW) do-finish
 
 $(eval $(call content_stamp,$(TOP_STAMPS)/gds.inputs,$(TOP_RESULTS)/6_final.def $(TOP_CONFIG) $(TOP_FLOORPLAN) \
-  $(TOP_VIEWS)/epc_pin.lef $(TOP_VIEWS)/epc_pin.gds))
+  $(TOP_VIEWS)/epc_pin.lef $(TOP_VIEWS)/epc_pin.gds,,$(TOP_GDS_KIT_FILES),KLAYOUT FLOW FLOW_PYTHON))
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds.inputs
 	$(TOP_FLOW) do-gds
@@ -274,7 +296,7 @@ top-gds: $(TOP_RESULTS)/6_final.gds
 
 # Draw the routed top with its wires
 $(eval $(call content_stamp,$(TOP_STAMPS)/routed_picture.inputs,$(TOP_RESULTS)/6_final.def $(TOP_VIEWS)/epc_pin.lef \
-  flow/scripts/picture.tcl))
+  flow/scripts/picture.tcl,,$(TOP_KIT_LEFS),OPENROAD))
 
 $(TOP_ROUTED_PICTURE): $(TOP_STAMPS)/routed_picture.inputs
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_WIDTH=1500 \
@@ -309,7 +331,8 @@ $(eval $(call content_stamp,$(TOP_STAMPS)/trunk_plan.inputs,$(TOP_RESULTS)/6_fin
   $(TOP_SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(TOP_SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef $(EPC_TOP_SDC) \
   $(TOP_VIEWS)/epc_pin.lef $(TOP_VIEWS)/epc_pin_slow.lib $(TOP_VIEWS)/epc_pin_fast.lib \
   $(TOP_NUMBERS) flow/clock/trunk_plan_routed.tcl flow/clock/trunk_report.tcl flow/clock/clock_query.tcl, \
-  PLANNED_GATE_DELAY=$(TOP_GATE_DELAY),$(TOP_FLAT_REGIONS)))
+  PLANNED_GATE_DELAY=$(TOP_GATE_DELAY),$(TOP_FLAT_REGIONS) $(TOP_KIT_LEFS) $(TOP_KIT_SLOW_LIBS) $(TOP_KIT_FAST_LIBS) \
+  $(CONSTRAINT_HELPER),PNR))
 
 $(TOP_TRUNK_PLANS) &: $(TOP_STAMPS)/trunk_plan.inputs
 	$(call trunk_plan,slow,$(TOP_SLOW_LIBS),slow_1p08V_125C)

@@ -34,11 +34,12 @@ handoff_scale_fast = 0.88
 handoff_cells_typ = typ_1p20V_25C
 handoff_srams_typ = typ_1p20V_25C
 handoff_scale_typ = 1.0
-handoff_libs = $(TOP_PLATFORM_DIR)/lib/sg13g2_stdcell_$(handoff_cells_$(1)).lib \
-	$(TOP_SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(handoff_srams_$(1)).lib \
-	$(HANDOFF_PARTITION_VIEWS)/epc_pin_$(1).lib
-handoff_lefs = $(TOP_PLATFORM_DIR)/lef/sg13g2_tech.lef $(TOP_PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	$(TOP_SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(HANDOFF_PARTITION_VIEWS)/epc_pin.lef
+handoff_kit_libs = $(TOP_PLATFORM_DIR)/lib/sg13g2_stdcell_$(handoff_cells_$(1)).lib \
+	$(TOP_SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(handoff_srams_$(1)).lib
+handoff_libs = $(call handoff_kit_libs,$(1)) $(HANDOFF_PARTITION_VIEWS)/epc_pin_$(1).lib
+handoff_kit_lefs = $(TOP_PLATFORM_DIR)/lef/sg13g2_tech.lef $(TOP_PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(TOP_SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+handoff_lefs = $(handoff_kit_lefs) $(HANDOFF_PARTITION_VIEWS)/epc_pin.lef
 
 # Ports that a mode leaves without a port delay and without a timed path
 # scan_clk is held off both clock roots by test_mode in functional mode, and the
@@ -68,7 +69,7 @@ handoff_netlist = ODB_FILE=$(HANDOFF_RESULTS)/6_final.odb VERILOG_FILE=$(HANDOFF
 	$(PNR_EXE) -exit flow/scripts/write_netlist.tcl
 
 $(eval $(call content_stamp,$(HANDOFF_STAMPS)/netlist.inputs,flow/scripts/write_netlist.tcl, \
-  $(call handoff_words,$(handoff_netlist)),$(HANDOFF_RESULTS)/6_final.odb))
+  $(call handoff_words,$(handoff_netlist)),$(HANDOFF_RESULTS)/6_final.odb,PNR))
 
 $(HANDOFF_DIR)/epc_top.v: $(HANDOFF_STAMPS)/netlist.inputs
 	mkdir -p $(HANDOFF_DIR)
@@ -99,7 +100,8 @@ $(eval $(call content_stamp,$(HANDOFF_STAMPS)/views.inputs,$(HANDOFF_CHECKS)/vie
   flow/scripts/write_views_signoff.tcl,$(call handoff_words,$(call handoff_view,slow,1,THREADS) \
   $(call handoff_view,fast,0,THREADS) $(call handoff_view,typ,0,THREADS)),$(HANDOFF_RESULTS)/6_final.odb \
   $(HANDOFF_PARTITION_VIEWS)/epc_pin.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARTITION_VIEWS)/epc_pin_$(corner).lib \
-  $(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_cells_$(corner)).spef)))
+  $(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_cells_$(corner)).spef) $(handoff_kit_lefs) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_kit_libs,$(corner))) $(CONSTRAINT_HELPER),PNR))
 
 $(HANDOFF_VIEWS) &: $(HANDOFF_STAMPS)/views.inputs
 	$(call handoff_view,slow,1,$(HANDOFF_THREADS))
@@ -144,7 +146,8 @@ define handoff_mode_corner
 $(eval $(call content_stamp,$(HANDOFF_STAMPS)/$(1)_$(2)_sdc.inputs,$(HANDOFF_DIR)/epc_top_$(2).spef \
   constraints/epc_top/$(1).sdc flow/scripts/handoff_sdc.tcl flow/scripts/handoff_slacks.tcl scripts/check_tool_log.py, \
   $(call handoff_words,$(call handoff_sdc,$(1),$(2),THREADS) $(HANDOFF_ALLOWED)), \
-  $(HANDOFF_RESULTS)/6_final.def $(call handoff_partition,$(2))))
+  $(HANDOFF_RESULTS)/6_final.def $(call handoff_partition,$(2)) $(call handoff_kit_libs,$(2)) $(handoff_kit_lefs) \
+  $(CONSTRAINT_HELPER),OPENROAD PYTHON))
 
 $(HANDOFF_DIR)/epc_top_$(1)_$(2).sdc $(HANDOFF_CHECKS)/$(1)_$(2)_original.tsv &: $(HANDOFF_STAMPS)/$(1)_$(2)_sdc.inputs
 	mkdir -p $(HANDOFF_CHECKS)
@@ -156,7 +159,8 @@ $(HANDOFF_DIR)/epc_top_$(1)_$(2).sdc $(HANDOFF_CHECKS)/$(1)_$(2)_original.tsv &:
 $(eval $(call content_stamp,$(HANDOFF_STAMPS)/$(1)_$(2)_resolved.inputs,$(HANDOFF_DIR)/epc_top_$(1)_$(2).sdc \
   $(HANDOFF_DIR)/epc_top_$(2).spef flow/scripts/handoff_readback.tcl flow/scripts/handoff_slacks.tcl \
   scripts/check_tool_log.py,$(call handoff_words,$(call handoff_resolved,$(1),$(2),THREADS) $(HANDOFF_ALLOWED)), \
-  $(HANDOFF_RESULTS)/6_final.def $(call handoff_partition,$(2))))
+  $(HANDOFF_RESULTS)/6_final.def $(call handoff_partition,$(2)) $(call handoff_kit_libs,$(2)) $(handoff_kit_lefs), \
+  OPENROAD PYTHON))
 
 $(HANDOFF_CHECKS)/$(1)_$(2)_resolved.ok $(HANDOFF_CHECKS)/$(1)_$(2)_resolved.tsv &: \
 		$(HANDOFF_STAMPS)/$(1)_$(2)_resolved.inputs
@@ -168,7 +172,7 @@ $(eval $(call content_stamp,$(HANDOFF_STAMPS)/$(1)_$(2)_netlist.inputs,$(HANDOFF
   $(HANDOFF_DIR)/epc_top.v $(HANDOFF_DIR)/epc_top_$(2).spef flow/scripts/handoff_readback.tcl \
   flow/scripts/handoff_slacks.tcl scripts/check_tool_log.py, \
   $(call handoff_words,$(call handoff_readback,$(1),$(2),THREADS) $(HANDOFF_ALLOWED)), \
-  $(HANDOFF_PARTITION_VIEWS)/epc_pin_$(2).lib))
+  $(HANDOFF_PARTITION_VIEWS)/epc_pin_$(2).lib $(call handoff_kit_libs,$(2)),STA PYTHON))
 
 $(HANDOFF_CHECKS)/$(1)_$(2)_netlist.ok $(HANDOFF_CHECKS)/$(1)_$(2)_netlist.tsv &: \
 		$(HANDOFF_STAMPS)/$(1)_$(2)_netlist.inputs
@@ -190,7 +194,7 @@ handoff_compare = python3 scripts/compare_slacks.py --tolerance $(HANDOFF_TOLERA
 
 $(eval $(call content_stamp,$(HANDOFF_STAMPS)/sdc_compare.inputs,$(foreach case,$(HANDOFF_CASES), \
   $(HANDOFF_CHECKS)/$(case)_original.tsv $(HANDOFF_CHECKS)/$(case)_resolved.tsv) scripts/compare_slacks.py, \
-  $(call handoff_words,$(call handoff_compare,sdc_compare,original,resolved))))
+  $(call handoff_words,$(call handoff_compare,sdc_compare,original,resolved)),,PYTHON))
 
 $(HANDOFF_CHECKS)/sdc_compare.tsv: $(HANDOFF_STAMPS)/sdc_compare.inputs
 	$(call handoff_compare,sdc_compare,original,resolved)
@@ -198,7 +202,7 @@ $(HANDOFF_CHECKS)/sdc_compare.tsv: $(HANDOFF_STAMPS)/sdc_compare.inputs
 
 $(eval $(call content_stamp,$(HANDOFF_STAMPS)/netlist_compare.inputs,$(foreach case,$(HANDOFF_CASES), \
   $(HANDOFF_CHECKS)/$(case)_resolved.tsv $(HANDOFF_CHECKS)/$(case)_netlist.tsv) scripts/compare_slacks.py, \
-  $(call handoff_words,$(call handoff_compare,netlist_compare,resolved,netlist))))
+  $(call handoff_words,$(call handoff_compare,netlist_compare,resolved,netlist)),,PYTHON))
 
 $(HANDOFF_CHECKS)/netlist_compare.tsv: $(HANDOFF_STAMPS)/netlist_compare.inputs
 	$(call handoff_compare,netlist_compare,resolved,netlist)
@@ -209,7 +213,7 @@ handoff_wrapper = python3 scripts/handoff_wrapper.py $(HANDOFF_DIR)/epc_top.v --
 	--out $(HANDOFF_CHECKS)/epc_top_wrapper.v
 
 $(eval $(call content_stamp,$(HANDOFF_STAMPS)/wrapper.inputs,$(HANDOFF_DIR)/epc_top.v scripts/handoff_wrapper.py, \
-  $(call handoff_words,$(handoff_wrapper))))
+  $(call handoff_words,$(handoff_wrapper)),,PYTHON))
 
 $(HANDOFF_CHECKS)/epc_top_wrapper.v: $(HANDOFF_STAMPS)/wrapper.inputs
 	mkdir -p $(HANDOFF_CHECKS)
@@ -231,7 +235,7 @@ define handoff_model_corner
 $(eval $(call content_stamp,$(HANDOFF_STAMPS)/model_$(1).inputs,$(HANDOFF_DIR)/epc_top_$(1).lib \
   $(HANDOFF_DIR)/epc_top_func_$(1).sdc $(HANDOFF_CHECKS)/epc_top_wrapper.v flow/scripts/handoff_model.tcl \
   flow/scripts/handoff_slacks.tcl scripts/check_tool_log.py, \
-  $(call handoff_words,$(call handoff_model,$(1),THREADS) $(HANDOFF_ALLOWED))))
+  $(call handoff_words,$(call handoff_model,$(1),THREADS) $(HANDOFF_ALLOWED)),,STA PYTHON))
 
 $(HANDOFF_CHECKS)/model_$(1).ok: $(HANDOFF_STAMPS)/model_$(1).inputs
 	$(call handoff_model,$(1),$(HANDOFF_THREADS))
@@ -258,7 +262,9 @@ handoff_router = $(handoff_router_settings) HANDOFF_VIEW_LEF=$(HANDOFF_DIR)/epc_
 define handoff_router_corner
 $(eval $(call content_stamp,$(HANDOFF_STAMPS)/router_$(1).inputs,$(HANDOFF_DIR)/epc_top.lef \
   $(HANDOFF_DIR)/epc_top_$(1).lib $(HANDOFF_CHECKS)/epc_top_wrapper.v flow/scripts/handoff_router.tcl \
-  scripts/check_tool_log.py,$(call handoff_words,$(call handoff_router,$(1),THREADS) $(HANDOFF_ALLOWED))))
+  scripts/check_tool_log.py,$(call handoff_words,$(call handoff_router,$(1),THREADS) $(HANDOFF_ALLOWED)), \
+  $(TOP_PLATFORM_DIR)/lef/sg13g2_tech.lef $(TOP_PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_PLATFORM_DIR)/make_tracks.tcl \
+  $(TOP_PLATFORM_DIR)/setRC.tcl $(TOP_PLATFORM_DIR)/lib/sg13g2_stdcell_$(handoff_cells_$(1)).lib,PNR PYTHON))
 
 $(HANDOFF_CHECKS)/router_$(1).ok: $(HANDOFF_STAMPS)/router_$(1).inputs
 	$(call handoff_router,$(1),$(HANDOFF_THREADS))
@@ -270,10 +276,11 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_router_corner,$(corner
 
 # Time the routed block flat at its ports in the timer, partitions included, with sign-off's parasitics
 HANDOFF_PARTITIONS = u_pin0 u_pin1 u_pin2 u_pin3
+handoff_ports_libs = $(TOP_PLATFORM_DIR)/lib/sg13g2_stdcell_$(handoff_cells_$(1)).lib \
+	$(foreach sram,1P 2P,$(TOP_SRAM_DIR)/lib/RM_IHPSG13_$(sram)_256x32_c2_bm_bist_$(handoff_srams_$(1)).lib)
 
 handoff_ports = HANDOFF_CORNER=$(1) HANDOFF_PARTITIONS="$(HANDOFF_PARTITIONS)" HANDOFF_TOP=epc_top \
-	HANDOFF_LIBS="$(TOP_PLATFORM_DIR)/lib/sg13g2_stdcell_$(handoff_cells_$(1)).lib \
-	  $(foreach sram,1P 2P,$(TOP_SRAM_DIR)/lib/RM_IHPSG13_$(sram)_256x32_c2_bm_bist_$(handoff_srams_$(1)).lib)" \
+	HANDOFF_LIBS="$(call handoff_ports_libs,$(1))" \
 	HANDOFF_NETLISTS="$(HANDOFF_PIN_SIGNOFF)/layout/final.v $(HANDOFF_TOP_SIGNOFF)/layout/final.v" \
 	HANDOFF_TOP_SPEF=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_cells_$(1)).spef \
 	HANDOFF_PIN_SPEF=$(HANDOFF_PIN_SIGNOFF)/parasitics/$(handoff_cells_$(1)).spef \
@@ -287,7 +294,8 @@ $(eval $(call content_stamp,$(HANDOFF_STAMPS)/ports_$(1).inputs,$(HANDOFF_DIR)/e
   flow/scripts/handoff_ports.tcl scripts/check_tool_log.py, \
   $(call handoff_words,$(call handoff_ports,$(1),THREADS) $(HANDOFF_ALLOWED)), \
   $(HANDOFF_TOP_SIGNOFF)/layout/final.v $(HANDOFF_PIN_SIGNOFF)/layout/final.v \
-  $(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_cells_$(1)).spef $(HANDOFF_PIN_SIGNOFF)/parasitics/$(handoff_cells_$(1)).spef))
+  $(HANDOFF_TOP_SIGNOFF)/parasitics/$(handoff_cells_$(1)).spef $(HANDOFF_PIN_SIGNOFF)/parasitics/$(handoff_cells_$(1)).spef \
+  $(call handoff_ports_libs,$(1)),STA PYTHON))
 
 $(HANDOFF_CHECKS)/ports_$(1).tsv: $(HANDOFF_STAMPS)/ports_$(1).inputs
 	$(call handoff_ports,$(1),$(HANDOFF_THREADS))
@@ -315,7 +323,7 @@ handoff_ports_compare = python3 scripts/compare_ports.py --cell epc_top \
 
 $(eval $(call content_stamp,$(HANDOFF_STAMPS)/ports_compare.inputs,$(foreach corner,$(HANDOFF_PORT_CORNERS), \
   $(HANDOFF_CHECKS)/ports_$(corner).tsv $(HANDOFF_DIR)/epc_top_$(corner).lib) scripts/compare_ports.py, \
-  $(call handoff_words,$(handoff_ports_compare))))
+  $(call handoff_words,$(handoff_ports_compare)),,PYTHON))
 
 $(HANDOFF_CHECKS)/ports_compare.tsv: $(HANDOFF_STAMPS)/ports_compare.inputs
 	$(handoff_ports_compare)

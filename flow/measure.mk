@@ -24,6 +24,10 @@ MEASURE_PIN_PARASITICS ?= $(PIN_SIGNOFF_RUN)/parasitics
 measure_run_files = $(MEASURE_TOP_NETLIST) $(MEASURE_PIN_NETLIST) \
 	$(foreach corner,$(1),$(MEASURE_TOP_PARASITICS)/$(corner).spef $(MEASURE_PIN_PARASITICS)/$(corner).spef)
 
+# Name the kit's Liberty of cell corner $(1) and SRAM corner $(2)
+measure_kit_libs = $(MEASURE_CELL_LIB_DIR)/sg13g2_stdcell_$(1).lib \
+	$(foreach sram,$(MEASURE_SRAMS),$(MEASURE_SRAM_LIB_DIR)/$(sram)_$(2).lib)
+
 # Time the block flat in both modes at the slow and fast corner
 # The skew limit binds every clock of the functional mode, core_clk and tmu_clk,
 # over all of its flop and SRAM clock pins. The vernier limit binds core_clk.
@@ -44,7 +48,8 @@ flat_timing_command = python3 scripts/flat_timing.py --timer "$(MEASURE_TIMER)" 
 
 $(eval $(call content_stamp,$(MEASURE_DIR)/flat_timing.inputs,scripts/flat_timing.py scripts/flat_timing.tcl \
   $(FLAT_SDC_FUNC) $(FLAT_SDC_SHIFT),$(flat_timing_command), \
-  $(call measure_run_files,slow_1p08V_125C fast_1p32V_m40C)))
+  $(call measure_run_files,slow_1p08V_125C fast_1p32V_m40C) $(call measure_kit_libs,slow_1p08V_125C,slow_1p08V_125C) \
+  $(call measure_kit_libs,fast_1p32V_m40C,fast_1p32V_m55C) $(CONSTRAINT_HELPER),PYTHON PNR))
 
 $(MEASURE_DIR)/flat_timing.passed: $(MEASURE_DIR)/flat_timing.inputs
 	$(flat_timing_command) --threads $(MEASURE_THREADS)
@@ -75,8 +80,9 @@ idle_ratio_command = python3 scripts/idle_ratio.py --timer "$(MEASURE_TIMER)" \
 	  --out $(MEASURE_DIR)/idle_ratio --table $(MEASURE_DIR)/idle_ratio.tsv $(IDLE_ARGS)
 
 $(eval $(call content_stamp,$(MEASURE_DIR)/idle_ratio.inputs,scripts/idle_ratio.py scripts/idle_ratio.tcl $(IDLE_SDC) \
-  $(filter-out $(MEASURE_TOP_NETLIST) $(MEASURE_PIN_NETLIST),$(IDLE_SOURCES)),$(idle_ratio_command), \
-  $(call measure_run_files,typ_1p20V_25C)))
+  $(filter-out $(MEASURE_TOP_NETLIST) $(MEASURE_PIN_NETLIST) $(IDLE_MODEL_DIR)/%,$(IDLE_SOURCES)),$(idle_ratio_command), \
+  $(call measure_run_files,typ_1p20V_25C) $(filter $(IDLE_MODEL_DIR)/%,$(IDLE_SOURCES)) \
+  $(call measure_kit_libs,typ_1p20V_25C,typ_1p20V_25C) $(CONSTRAINT_HELPER),PYTHON SIM PNR))
 
 $(MEASURE_DIR)/idle_ratio.passed: $(MEASURE_DIR)/idle_ratio.inputs
 	$(idle_ratio_command) --threads $(MEASURE_THREADS)
@@ -97,7 +103,8 @@ utilization_command = python3 scripts/utilization.py --def $(UTILIZATION_DEF) --
 	  --table $(MEASURE_DIR)/utilization.tsv
 
 $(eval $(call content_stamp,$(MEASURE_DIR)/utilization.inputs,scripts/utilization.py scripts/gated_share.py, \
-  $(utilization_command),$(UTILIZATION_DEF) $(MEASURE_TOP_NETLIST) $(MEASURE_PIN_NETLIST)))
+  $(utilization_command),$(UTILIZATION_DEF) $(MEASURE_TOP_NETLIST) $(MEASURE_PIN_NETLIST) $(UTILIZATION_LEFS) \
+  $(MEASURE_CELL_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib,PYTHON))
 
 $(MEASURE_DIR)/utilization.passed: $(MEASURE_DIR)/utilization.inputs
 	$(utilization_command)

@@ -19,9 +19,17 @@ synth: synth-pin synth-top
 synth-pin: $(PIN_NETLIST)
 synth-top: $(TOP_NETLIST)
 
+# Kit files that synthesis reads at the slow corner
+SYNTH_KIT_FILES = $(CELL_LIBERTY) \
+	$(foreach sram,1P 2P,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(sram)_256x32_c2_bm_bist_slow_1p08V_125C.lib) \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(CONSTRAINT_HELPER)
+
 # Synthesize each level when the content of its inputs changes
-$(eval $(call content_stamp,$(SYNTH_DIR)/epc_pin.inputs,$(RTL_FILES) constraints/epc_pin/func.sdc $(TOOLS_DIR)/synth.tcl))
-$(eval $(call content_stamp,$(SYNTH_DIR)/epc_top.inputs,$(RTL_FILES) constraints/epc_top/func.sdc $(TOOLS_DIR)/synth.tcl $(PIN_VIEW)))
+$(eval $(call content_stamp,$(SYNTH_DIR)/epc_pin.inputs,$(RTL_FILES) constraints/epc_pin/func.sdc $(TOOLS_DIR)/synth.tcl,, \
+  $(SYNTH_KIT_FILES),SYNTH))
+$(eval $(call content_stamp,$(SYNTH_DIR)/epc_top.inputs,$(RTL_FILES) constraints/epc_top/func.sdc $(TOOLS_DIR)/synth.tcl $(PIN_VIEW),, \
+  $(SYNTH_KIT_FILES),SYNTH))
 
 $(PIN_NETLIST): $(SYNTH_DIR)/epc_pin.inputs
 	$(call synth_command,epc_pin,$(SYNTH_DIR)/epc_pin)

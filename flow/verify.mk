@@ -2,6 +2,11 @@
 
 VERIFY_DIR = build/verify
 VERIFY_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# SRAM models that the scripts find in the kit for both levels
+VERIFY_SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+
 VERIFY_THREADS ?= 2
 VERIFY_PIN_RESULTS ?= $(abspath build/pin/results/ihp-sg13g2/epc_pin/base)
 VERIFY_TOP_RESULTS ?= $(abspath build/top/results/ihp-sg13g2/epc_top/base)
@@ -31,7 +36,8 @@ scan_shift = python3 scripts/scan_shift.py --pin $(1) --top $(2) --liberty $(VER
 	--simulator '$(verify_simulator)' --work $(VERIFY_DIR)/$(3)
 
 $(eval $(call content_stamp,$(VERIFY_DIR)/scan.inputs,scripts/scan_shift.py scripts/xprop_cells.py \
-  $(wildcard tests/scan/*.sv) $(VERIFY_LIBERTY),$(verify_words),$(SCAN_PIN_NETLIST) $(SCAN_TOP_NETLIST)))
+  $(wildcard tests/scan/*.sv),$(verify_words),$(SCAN_PIN_NETLIST) $(SCAN_TOP_NETLIST) $(VERIFY_LIBERTY) \
+  $(VERIFY_SRAM_MODELS),SIM PYTHON))
 
 $(VERIFY_DIR)/scan.passed: $(VERIFY_DIR)/scan.inputs
 	$(verify_check_simulator)
@@ -61,8 +67,9 @@ XPROP_PIN_NETLIST ?= $(VERIFY_PIN_RESULTS)/6_final.v
 XPROP_RANDOM_STARTS ?= 4
 
 $(eval $(call content_stamp,$(VERIFY_DIR)/xprop.inputs,scripts/xprop.py scripts/xprop_cells.py scripts/scan_shift.py \
-  tests/xprop/xprop_tb.sv $(if $(XPROP_RTL),$(wildcard $(XPROP_RTL)/*.sv)) $(VERIFY_LIBERTY), \
-  $(verify_words) --rtl $(XPROP_RTL) --random-starts $(XPROP_RANDOM_STARTS),$(XPROP_TOP_NETLIST) $(XPROP_PIN_NETLIST)))
+  tests/xprop/xprop_tb.sv $(if $(XPROP_RTL),$(wildcard $(XPROP_RTL)/*.sv)), \
+  $(verify_words) --rtl $(XPROP_RTL) --random-starts $(XPROP_RANDOM_STARTS),$(XPROP_TOP_NETLIST) $(XPROP_PIN_NETLIST) \
+  $(VERIFY_LIBERTY) $(VERIFY_SRAM_MODELS),SIM PYTHON))
 
 $(VERIFY_DIR)/xprop.passed: $(VERIFY_DIR)/xprop.inputs
 	$(verify_check_simulator)

@@ -250,3 +250,13 @@ area without the SRAMs.
      - 0
      - as rc-5
      - release_1_0.rst
+   * - stamps-2
+     - both, copy of the release-1.0 build at 6899625
+     - tool version lines and kit sums in every stamp, shown with dry runs and two real stages
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - none
+     - stamps_2.rst

@@ -8,6 +8,11 @@ PNR_EXE ?= /usr/local/bin/laypnr
 SIM_EXE ?= poppy
 EQ_EXE ?= eqcheck
 
+# Version line of each tool
+SYNTH_VERSION_COMMAND = $(SYNTH_EXE) --version
+PNR_VERSION_COMMAND = $(PNR_EXE) --version
+SIM_VERSION_COMMAND = $(SIM_EXE) --version
+
 # Synthesize level $(1) into folder $(2), timing epc_pin by view $(3) where given
 synth_command = $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl $(1) $(2) $(3)
 
