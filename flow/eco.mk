@@ -10,6 +10,7 @@ ECO_BUILD := build/eco/$(ECO_NAME)
 ECO_SOURCE := $(ECO_BUILD)/source
 ECO_SYNTH := $(ECO_BUILD)/synth
 ECO_NETLIST := $(ECO_SYNTH)/epc_top.v
+PATCH_VERSION_COMMAND = patch --version
 ECO_COPIED := $(RTL_FILES) $(wildcard model/*.py) $(wildcard tb/*.sv) tools/synth.tcl constraints/epc_top/func.sdc
 
 .PHONY: eco-source eco-synth eco-bench eco-model-test
@@ -17,7 +18,7 @@ ECO_COPIED := $(RTL_FILES) $(wildcard model/*.py) $(wildcard tb/*.sv) tools/synt
 # Apply the patches to a copy of the release 1.0 sources
 # The copy also holds the synthesis script and the constraints, which find
 # the RTL beside them.
-$(eval $(call content_stamp,$(ECO_BUILD)/source.inputs,$(ECO_COPIED) $(ECO_PATCHES)))
+$(eval $(call content_stamp,$(ECO_BUILD)/source.inputs,$(ECO_COPIED) $(ECO_PATCHES),,,PATCH))
 
 $(ECO_SOURCE)/applied: $(ECO_BUILD)/source.inputs
 	rm -rf $(ECO_SOURCE)
@@ -38,7 +39,7 @@ eco-model-test: $(ECO_SOURCE)/applied
 	python3 -m pytest -q $(ECO_SOURCE)/tests
 
 # Synthesize the patched top as the reference of the ECO's equivalence
-$(eval $(call content_stamp,$(ECO_BUILD)/synth.inputs,$(ECO_BUILD)/source.inputs $(PIN_VIEW)))
+$(eval $(call content_stamp,$(ECO_BUILD)/synth.inputs,$(ECO_BUILD)/source.inputs $(PIN_VIEW),,$(SYNTH_KIT_FILES),SYNTH))
 
 $(ECO_NETLIST): $(ECO_BUILD)/synth.inputs $(ECO_SOURCE)/applied
 	$(SYNTH_EXE) $(ECO_SOURCE)/tools/synth.tcl epc_top $(ECO_SYNTH) $(PIN_VIEW)
@@ -59,14 +60,15 @@ ECO_CORES ?= 4
 ECO_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 ECO_START := $(TOP_RESULTS)/6_final.odb
 ECO_START_SDC := $(TOP_RESULTS)/6_final.sdc
+ECO_KIT_FILES = $(TOP_KIT_SLOW_LIBS) $(TOP_PLATFORM_DIR)/setRC.tcl $(CONSTRAINT_HELPER)
 
 eco_layout = ECO_LIBS="$(TOP_SLOW_LIBS)" ECO_SDC=$(ECO_START_SDC) PLATFORM_DIR=$(TOP_PLATFORM_DIR) \
 	EPC_TOP_FLOW=$(abspath flow/epc_top) NUM_CORES=$(ECO_CORES) ECO_REPORTS=$(ECO_REPORTS) \
 	FILL_CELLS="$(ECO_FILL_CELLS)" $(1) $(PNR_EXE) -exit eco/$(ECO_NAME)/$(2) > $(ECO_LAYOUT)/logs/$(3).log 2>&1 \
 	|| (tail -20 $(ECO_LAYOUT)/logs/$(3).log; false)
 
-$(eval $(call content_stamp,$(ECO_STAMPS)/eco_1_place.inputs,$(ECO_START) $(ECO_START_SDC) $(TOP_SLOW_LIBS) \
-  eco/$(ECO_NAME)/edit.tcl flow/epc_top/route_layers.tcl))
+$(eval $(call content_stamp,$(ECO_STAMPS)/eco_1_place.inputs,$(ECO_START) $(ECO_START_SDC) $(TOP_VIEWS)/epc_pin_slow.lib \
+  eco/$(ECO_NAME)/edit.tcl flow/epc_top/route_layers.tcl,,$(ECO_KIT_FILES),PNR))
 
 $(ECO_LAYOUT)/eco_1_place.odb: $(ECO_STAMPS)/eco_1_place.inputs
 	mkdir -p $(ECO_LAYOUT)/logs $(ECO_REPORTS)
@@ -74,7 +76,8 @@ $(ECO_LAYOUT)/eco_1_place.odb: $(ECO_STAMPS)/eco_1_place.inputs
 	grep "^ECO:" $(ECO_LAYOUT)/logs/eco_1_place.log
 
 $(eval $(call content_stamp,$(ECO_STAMPS)/eco_2_route.inputs,$(ECO_LAYOUT)/eco_1_place.odb $(ECO_START_SDC) \
-  $(TOP_SLOW_LIBS) eco/$(ECO_NAME)/route.tcl flow/epc_top/route_layers.tcl,FILL_CELLS=$(ECO_FILL_CELLS)))
+  $(TOP_VIEWS)/epc_pin_slow.lib eco/$(ECO_NAME)/route.tcl flow/epc_top/route_layers.tcl, \
+  FILL_CELLS=$(ECO_FILL_CELLS),$(ECO_KIT_FILES),PNR))
 
 $(ECO_LAYOUT)/eco_2_route.odb: $(ECO_STAMPS)/eco_2_route.inputs
 	$(call eco_layout,ECO_PLACED=$(ECO_LAYOUT)/eco_1_place.odb ECO_OUT=$@,route.tcl,eco_2_route)
@@ -83,7 +86,8 @@ $(ECO_LAYOUT)/eco_2_route.odb: $(ECO_STAMPS)/eco_2_route.inputs
 # Finish as the top's flow does: final report, database, DEF, netlist and merged GDS
 ECO_FLOW = $(subst WORK_HOME=$(TOP_BUILD),WORK_HOME=$(ECO_LAYOUT),$(TOP_FLOW))
 
-$(eval $(call content_stamp,$(ECO_STAMPS)/6_final.inputs,$(ECO_LAYOUT)/eco_2_route.odb $(ECO_START_SDC) $(TOP_SETTINGS)))
+$(eval $(call content_stamp,$(ECO_STAMPS)/6_final.inputs,$(ECO_LAYOUT)/eco_2_route.odb $(ECO_START_SDC) $(TOP_SETTINGS),, \
+  $(TOP_KIT_FILES) $(TOP_PLATFORM_DIR)/rcx_patterns.rules,$(TOP_FLOW_TOOLS)))
 
 $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v &: $(ECO_STAMPS)/6_final.inputs
 	mkdir -p $(ECO_RESULTS)
@@ -92,7 +96,7 @@ $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v &
 	$(ECO_FLOW) do-finish
 
 $(eval $(call content_stamp,$(ECO_STAMPS)/gds.inputs,$(ECO_RESULTS)/6_final.def $(TOP_CONFIG) $(TOP_FLOORPLAN) \
-  $(TOP_VIEWS)/epc_pin.lef $(TOP_VIEWS)/epc_pin.gds))
+  $(TOP_VIEWS)/epc_pin.lef $(TOP_VIEWS)/epc_pin.gds,,$(TOP_GDS_KIT_FILES),KLAYOUT FLOW FLOW_PYTHON))
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/gds.inputs
 	$(ECO_FLOW) do-gds
@@ -137,7 +141,8 @@ $(eval $(call content_stamp,$(ECO_STAMPS)/trunk_plan.inputs,$(ECO_RESULTS)/6_fin
   $(TOP_VIEWS)/epc_pin.lef $(TOP_VIEWS)/epc_pin_slow.lib $(TOP_VIEWS)/epc_pin_fast.lib \
   $(TOP_NUMBERS) flow/clock/trunk_plan_routed.tcl flow/clock/trunk_report.tcl flow/clock/clock_query.tcl, \
   PLANNED_GATE_DELAY=$(TOP_GATE_DELAY),$(ECO_SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef \
-  $(ECO_SIGNOFF_RUN)/parasitics/fast_1p32V_m40C.spef $(ECO_CHECKS)/measure/flat_timing_regions.tsv))
+  $(ECO_SIGNOFF_RUN)/parasitics/fast_1p32V_m40C.spef $(ECO_CHECKS)/measure/flat_timing_regions.tsv \
+  $(TOP_KIT_LEFS) $(TOP_KIT_SLOW_LIBS) $(TOP_KIT_FAST_LIBS) $(CONSTRAINT_HELPER),PNR))
 
 $(ECO_TRUNK_PLANS) &: $(ECO_STAMPS)/trunk_plan.inputs
 	$(call eco_trunk_plan,slow,$(TOP_SLOW_LIBS),slow_1p08V_125C)
