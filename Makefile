@@ -95,12 +95,13 @@ eq-pin-placed: $(PIN_PLACED_NETLIST)
 .PHONY: signoff
 signoff: SIGNOFF_FLAGS ?= --release
 signoff:
+	$(MAKE) eco-source eco-model-test
 	$(MAKE) pin-final
 	$(MAKE) pin-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 	$(MAKE) pin-views
 	$(MAKE) top-gds
 	$(MAKE) top-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
-	$(MAKE) eco-source eco-model-test eco-synth eco-gds
+	$(MAKE) eco-synth eco-gds
 	$(MAKE) eco-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 	$(MAKE) eco-checks
 	$(MAKE) eco-trunk-plan

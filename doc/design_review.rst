@@ -285,3 +285,123 @@ with the reason named in the commit.
        command words that shape them.
      - stamps-1 (touching every file redoes nothing; a one-line change
        redoes that stage and the later ones)
+
+Review of release 1.0
+---------------------
+
+A reading of release 1.0 (decd60f) against the requirements found the
+gaps below. None changed the released layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The idle ratio was measured at the typical corner only (3.57%),
+       while every target that names no corner holds at the slow corner.
+     - medium
+     - The idle ratio check simulates once and times both runs at the
+       slow, typical and fast corners, and judges the slow one.
+     - measure-3: 3.49% slow, 3.57% typical, 3.62% fast; the check
+       fails with a limit of 3%
+   * - D2
+     - The IR drop was given as one figure per level, while the
+       requirement bounds each rail at 3%, shared as 1.5% per level.
+     - low
+     - VDD and VSS of each level come from the sign-off reports, and an
+       own check sums the two levels per rail.
+     - measure-3: VDD 0.214%, VSS 0.163% over both levels
+   * - D3
+     - The typical corner's Liberty view was not compared with flat
+       timing.
+     - low
+     - The port comparison of the hand-off covers the typical corner.
+     - handoff-2: every typical arc within 4.7 ps
+   * - D4
+     - The README named a tag that the landed repository does not hold.
+     - low
+     - Releases are named by commit.
+     - README
+   * - D5
+     - epc_pin's control mutants stood at 14 of 20, the bar itself.
+     - low
+     - MUTANTS_ANSWER
+     - mutants-2
+   * - D6
+     - Stages followed the project's files, but not the installed tools
+       or the kit.
+     - low
+     - Each stamp holds the version line of every tool that its stage
+       runs and the sums of the kit files that it reads.
+     - stamps-2: a changed line of one tool redoes exactly the stages
+       that run it
+
+Review of the release 1.1 change
+--------------------------------
+
+The plan of release 1.1 makes capture_overflow read, write 1 to clear,
+through a drop toggle on tmu_clk, the existing two-flop synchroniser and
+an edge detector with a sticky bit on core_clk. A review of that plan
+found E1. The other rows were found while the change was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The toggle is at 1 and bit 3 has been cleared. A core reset of the
+       minimum four core cycles, cleared the toggle at the next tmu_clk
+       edge if the toggle followed either reset, and its 0 reached the
+       detector after the core side's hold had ended, so bit 3 was set
+       with nothing dropped. A slower tmu_clk widens the miss.
+     - medium
+     - The toggle is cleared by tmu_rst_n alone and holds while the core
+       reset is seen on the tmu_clk side. Bit 3 is a core_clk register
+       cleared by either reset.
+     - E1_COVER
+   * - E2
+     - While the tmu_clk side sees a core reset, the write pointer is
+       held at 0 and the read pointer's clear is still crossing, so full
+       can be judged against a stale pointer and a result counted as a
+       drop during the reset.
+     - medium
+     - The same hold as E1: the toggle moves only while no core reset is
+       seen on the tmu_clk side.
+     - E2_COVER
+   * - E3
+     - A drop sets bit 3 one core cycle later than the 1.0 flag reached
+       STATUS, because the sticky bit is a register behind the detector.
+     - low
+     - The interface document states the cycles relative to the first
+       core_clk edge after the judging edge (q + 2), and a read four or
+       more core cycles after the judging edge sees the drop.
+     - E3_COVER
+   * - E4
+     - The synchroniser's last stage sits on a local clock net that
+       already has eight sinks, the library's fanout limit, so the new
+       flops could not join it.
+     - low
+     - The ECO script takes the local clock net of the nearest capture
+       read register with room for two more sinks (the pointer clear's).
+     - eco-1 (the electrical check's fanout items pass)
+   * - E5
+     - The first ECO placement put the STATUS clear gate at the centroid
+       of inputs 900 um apart and the sticky bit 700 um from the reused
+       gates. The path from the address registers to the sticky bit
+       kept 0.596 ns of slack with a 1.66 ns slew on one net.
+     - low
+     - The core side stands beside the reused gates and the pointer
+       clear, on that register's clock, and the clear gate stands at the
+       STATUS write strobe with twice the drive.
+     - eco-1: the ECO's worst setup slack equals release 1.0's
+       (+0.842 ns)

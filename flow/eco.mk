@@ -34,6 +34,9 @@ $(ECO_SOURCE)/applied: $(ECO_BUILD)/source.inputs
 
 eco-source: $(ECO_SOURCE)/applied
 
+# The partition's bench runs inside the release 1.1 top and testbench
+pin-signoff bench-pin: $(ECO_SOURCE)/applied
+
 # Test the patched reference model
 eco-model-test: $(ECO_SOURCE)/applied
 	python3 -m pytest -q $(ECO_SOURCE)/tests
@@ -154,3 +157,13 @@ eco-trunk-plan: $(ECO_TRUNK_PLANS)
 # Write the hand-off views of release 1.1 from the ECO's database
 eco-handoff:
 	$(MAKE) handoff HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_TOP_SIGNOFF=$(abspath $(ECO_SIGNOFF_RUN))
+
+# Report the slack of the changed registers at the slow and fast corner from the sign-off parasitics
+eco_paths = PATHS_LIBS="$(2)" PATHS_ODB=$(ECO_RESULTS)/6_final.odb PATHS_CORNER=$(1) \
+	PATHS_SPEF=$(ECO_SIGNOFF_RUN)/parasitics/$(3).spef PATHS_SDC=$(EPC_TOP_SDC) \
+	$(PNR_EXE) -exit eco/$(ECO_NAME)/paths.tcl 2>&1 | grep "^ECO paths:"
+
+.PHONY: eco-paths
+eco-paths:
+	$(call eco_paths,slow,$(TOP_SLOW_LIBS),slow_1p08V_125C)
+	$(call eco_paths,fast,$(TOP_FAST_LIBS),fast_1p32V_m40C)
