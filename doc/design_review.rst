@@ -330,8 +330,14 @@ gaps below. None changed the released layouts.
    * - D5
      - epc_pin's control mutants stood at 14 of 20, the bar itself.
      - low
-     - MUTANTS_ANSWER
-     - mutants-2
+     - The release 1.1 RTL checks that a pin raises rdata_valid only for
+       a read sent to it, and the 1.1 testbench adds port tests for six
+       survivors of a second draw. The busy and hold-off terms show only
+       at a partition's clk pin, which the gate check probes. Lost resets
+       hidden by the minimum reset length and five others change no port.
+       epc_pin is judged with the 1.1 top and testbench around it.
+     - mutants-2 (every survivor of four draws answered); the draws of
+       release-1.1
    * - D6
      - Stages followed the project's files, but not the installed tools
        or the kit.
@@ -368,7 +374,10 @@ found E1. The other rows were found while the change was built.
      - The toggle is cleared by tmu_rst_n alone and holds while the core
        reset is seen on the tmu_clk side. Bit 3 is a core_clk register
        cleared by either reset.
-     - E1_COVER
+     - Testbench run capture_overflow: twelve core resets of exactly four
+       core periods at five tmu and core phases, at tmu_clk periods of
+       20 ns and 31.7 ns. It fails on a copy with the first scheme (244
+       checks, first at 31.7 ns, tmu phase 0.01), run tb-1.1
    * - E2
      - While the tmu_clk side sees a core reset, the write pointer is
        held at 0 and the read pointer's clear is still crossing, so full
@@ -377,7 +386,9 @@ found E1. The other rows were found while the change was built.
      - medium
      - The same hold as E1: the toggle moves only while no core reset is
        seen on the tmu_clk side.
-     - E2_COVER
+     - The two E1 cases in which results are dropped up to the reset;
+       they fail on a copy whose toggle moves during a core reset, run
+       tb-1.1
    * - E3
      - A drop sets bit 3 one core cycle later than the 1.0 flag reached
        STATUS, because the sticky bit is a register behind the detector.
@@ -385,7 +396,9 @@ found E1. The other rows were found while the change was built.
      - The interface document states the cycles relative to the first
        core_clk edge after the judging edge (q + 2), and a read four or
        more core cycles after the judging edge sees the drop.
-     - E3_COVER
+     - The capture_overflow run's sweep (96 drops at eight core phases,
+       clears from q - 2 to q + 3) and the capture run; a copy that sets
+       the bit one cycle later fails both, run tb-1.1
    * - E4
      - The synchroniser's last stage sits on a local clock net that
        already has eight sinks, the library's fanout limit, so the new
@@ -405,3 +418,29 @@ found E1. The other rows were found while the change was built.
        STATUS write strobe with twice the drive.
      - eco-1: the ECO's worst setup slack equals release 1.0's
        (+0.842 ns)
+   * - E6
+     - The detector ignores changes of the toggle while the read side's
+       hold lasts. No reset of legal length shows this at the ports: the
+       clear of a tmu reset crosses long before the hold ends, and a core
+       reset never moves the toggle. A copy without the mask passes every
+       run.
+     - low
+     - None. The mask stays as a guard against a reset shorter than the
+       minimum, which the interface does not allow.
+     - Nothing at the ports; listed as a weakness of the bench
+   * - E7
+     - The 1.0 testbench logged each measurement time through $realtime
+       inside an assignment pattern, which Verilator truncates to whole
+       nanoseconds, so capture windows with a 0.05 ns margin were judged
+       on times up to 1 ns early.
+     - low
+     - The 1.1 testbench takes the time through a variable. The 1.0 tb/
+       keeps the defect.
+     - Every 1.0 run passes with the exact times, run tb-1.1
+   * - E8
+     - The minimum reset length, stated as four cycles, could be read as
+       four rising edges, about three periods, under which E1's first
+       scheme fails over a much wider range of phases.
+     - low
+     - The interface states four periods of the reset's own clock.
+     - The E1 cases use exactly four periods

@@ -474,9 +474,9 @@ Resets
 ------
 
 core_rst_n and tmu_rst_n are asserted asynchronously and released
-through two-flop synchronisers in their own domains. core_clk must run
-for at least four cycles while core_rst_n is low, and tmu_clk likewise
-for tmu_rst_n.
+through two-flop synchronisers in their own domains. core_rst_n must
+stay low for at least four core_clk periods with core_clk running, and
+tmu_rst_n likewise for four tmu_clk periods.
 
 A core reset alone clears the time-set table, the pin enables and
 capture enable, the deskews, the counters and STATUS, empties the

@@ -57,8 +57,8 @@ that is still to land and six by new tests at the ports of epc_top.
 Eleven show only at a partition's clk pin, where ``make gate-check``
 catches them, and nine change no port at all.
 
-Read-valid assertion (still to land)
-------------------------------------
+Read-valid assertion
+--------------------
 
 Three survivors make a pin raise ``out_rdata_valid`` for a write: the
 release draw's 23 (a DESKEW write also raises ``t4_read_deskew``) and 109
@@ -67,11 +67,17 @@ release draw's 23 (a DESKEW write also raises ``t4_read_deskew``) and 109
 pin's read data by the pin that the read at stage 8 was sent to, so
 ``rsp_data`` never changes. They are answered by an assertion in
 rtl/epc_top_response.sv, the reverse of the one that is there now. It
-belongs to the release 1.1 RTL change and is not in this tree::
+was tried as a concurrent assertion::
 
     // Check that a pin raises rdata_valid only for a read sent to it
     pin_reads_sent: assert property (@(posedge clk) disable iff (!rst_n || clear)
       (pin_rdata_valid & ~({4{stage_valid[STAGES]}} & stage_pin[STAGES])) == 4'd0);
+
+The release 1.1 RTL patch (eco/capture_overflow_clear/rtl.patch) adds the
+same condition as an immediate assertion beside the existing one, under
+the same reset terms::
+
+    assert (!pin_rdata_valid[p] || (stage_valid[STAGES] & stage_pin[STAGES][p]));
 
 It was tried in a scratch clone of the project with only that file
 changed, by ``signoff run signoff/epc_pin.toml --only bench,mutants -j 2``
@@ -92,7 +98,8 @@ Six survivors of the seed-2 draws change a port in a case that the bench
 never builds. Each test below was added to a copy of tb/epc_tb.sv, and the
 bench was rebuilt from the draw's own build command and run with the
 mutant on. Every one failed, and with no mutant all ten runs passed at
-both levels. tb/ of release 1.0 is unchanged.
+both levels. The release 1.1 testbench patch carries these tests; tb/ of
+release 1.0 is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -254,8 +261,12 @@ change no port.
 Not run
 -------
 
-The assertion and the tests are not in rtl/ or tb/, so the release
-sources still stand at 14 of 20 and at 25 of 30 in the second draw. The
-assertion was not tried in the gate-level simulations, nor was a
-``--release`` or whole sign-off run made. The gate check has no case for
-a disable in the cycle after a DESKEW write. No further seeds were drawn.
+The assertion and the tests are not in rtl/ or tb/, so the release 1.0
+sources still stand at 14 of 20 and at 25 of 30 in the second draw.
+signoff/epc_pin.toml now runs the partition's bench inside the release
+1.1 top and testbench, so its draws see both. The numbers with the
+answers in come from the scratch clone with the concurrent form of the
+assertion; the release 1.1 sign-off run gives the draws of the landed
+patches. The assertion was not tried in the gate-level simulations. The
+gate check has no case for a disable in the cycle after a DESKEW write.
+No further seeds were drawn.

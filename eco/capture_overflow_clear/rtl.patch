@@ -9,7 +9,7 @@ diff -ruN a/rtl/epc_top.sv b/rtl/epc_top.sv
  
    logic [39:0] t1_edges [4];
    logic [3:0]  t1_load;
-@@ -246,6 +247,7 @@
+@@ -246,12 +247,14 @@
      .timeset_write     (timeset_write),
      .read_timeset      (read_timeset),
      .read_pop          (read_pop),
@@ -17,7 +17,14 @@ diff -ruN a/rtl/epc_top.sv b/rtl/epc_top.sv
      .read_data         (register_data)
    );
  
-@@ -285,6 +287,7 @@
+   epc_top_response u_response (
+     .clk             (core_root),
+     .rst_n           (core_reset_n),
++    .rst_port_n      (core_rst_n),
+     .clear           (clear),
+     .scan_en         (scan_en),
+     .req_valid       (req_valid),
+@@ -285,6 +288,7 @@
      .scan_en        (scan_en),
      .capture_enable (capture_enable),
      .pop            (read_pop),
@@ -217,17 +224,27 @@ diff -ruN a/rtl/epc_top_config.sv b/rtl/epc_top_config.sv
 diff -ruN a/rtl/epc_top_response.sv b/rtl/epc_top_response.sv
 --- a/rtl/epc_top_response.sv
 +++ b/rtl/epc_top_response.sv
-@@ -211,12 +211,14 @@
+@@ -2,6 +2,7 @@
+ module epc_top_response (
+   input  logic        clk,
+   input  logic        rst_n,
++  input  logic        rst_port_n,
+   input  logic        clear,
+   input  logic        scan_en,
+ 
+@@ -211,12 +212,15 @@
    assign rsp_valid = queue_valid & rst_n;
    assign rsp_data = {32{queue_valid}} & words[read_pointer];
  
 -  // Check that a pin answers every read sent to it, once reset has acted.
 -  // The reset port term keeps the check quiet from a random power-up state.
 +  // Check that a pin answers every read sent to it, and only those, once
-+  // reset has acted. The reset port term keeps the check quiet from a random
-+  // power-up state.
++  // reset has acted. The reset port keeps the checks quiet from a random
++  // power-up state, where the synchroniser's output may read as released
++  // until the first edge, and the checks read nothing else of it.
    always_ff @(posedge clk) begin
-     if (rst_n && !clear) begin
+-    if (rst_n && !clear) begin
++    if (rst_port_n && rst_n && !clear) begin
        for (int p = 0; p < 4; p++) begin
          assert (!(stage_valid[STAGES] & stage_pin[STAGES][p]) || pin_rdata_valid[p]);
 +        assert (!pin_rdata_valid[p] || (stage_valid[STAGES] & stage_pin[STAGES][p]));
