@@ -280,3 +280,33 @@ area without the SRAMs.
      - not run
      - none
      - stamps_2.rst
+   * - mutants-2
+     - both, release 1.0 sources, then with the 1.1 answers
+     - second mutant draw (seed 2) of both levels and an answer to every survivor
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - none
+     - mutants_2.rst
+   * - tb-1.1
+     - epc_top_eco bench
+     - release 1.1 testbench on the patched RTL, with wrong copies of the RTL
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - none
+     - tb_1_1.rst
+   * - eco-1
+     - epc_top, ECO on the release-1.0 layout
+     - capture_overflow ECO to GDS, whole sign-off run of signoff/epc_top_eco.toml
+     - +0.842 (sign-off)
+     - 0
+     - +0.108 (sign-off, shift, fast)
+     - 0
+     - 0
+     - 262,870
+     - eco_capture_overflow_1.rst

@@ -258,6 +258,34 @@ two cores each). Every bench run passed, and no draw moved.
 The remaining survivors are those seen only at the clk pin and those that
 change no port.
 
+Draws of the landed answers
+---------------------------
+
+The assertion landed in eco/capture_overflow_clear/rtl.patch and the
+tests in tb.patch, and signoff/epc_pin.toml runs the partition's bench
+inside the patched top and testbench. The draws of the landed sources
+(the default seed from whole sign-off runs made before the release run,
+seed 2 from ``--only mutants`` runs on four cores):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Default seed
+     - Seed 2
+   * - epc_pin (release 1.1 bench)
+     - 29 of 30, control 15 of 20
+     - 28 of 30, control 16 of 20
+   * - epc_top_eco (release 1.1 RTL and bench)
+     - ECO_DEFAULT_DRAW
+     - 29 of 30, control 17 of 20
+
+Every survivor of these draws is one of the kinds above: a term of
+``busy`` or a hold-off count, which only a partition's clk pin shows, a
+flop without reset that the minimum reset length hides, or the collision
+counter gate's extra loads. The 1.0 top (signoff/epc_top.toml) keeps the
+1.0 bench and stands at 28 of 30 and 18 of 20.
+
 Not run
 -------
 
