@@ -277,7 +277,7 @@ seed 2 from ``--only mutants`` runs on four cores):
      - 29 of 30, control 15 of 20
      - 28 of 30, control 16 of 20
    * - epc_top_eco (release 1.1 RTL and bench)
-     - ECO_DEFAULT_DRAW
+     - 28 of 30, control 18 of 20
      - 29 of 30, control 17 of 20
 
 Every survivor of these draws is one of the kinds above: a term of
