@@ -5,7 +5,9 @@ These notes are for the chip team that places Tonga-EPC. The chip holds
 two instances, one for each group of four tester channels. Each instance
 is a hard block, epc_top, with its own power grid and clock trunk. Every
 figure below names the run that measured it. The runs are described in
-runs/, and release-1.0 is the run of release 1.0.
+runs/, and release-1.1 is the run of release 1.1. Its top is the
+capture_overflow ECO on the routed top of release 1.0, and its views
+come from the ECO's database.
 
 Placement
 ---------
@@ -29,7 +31,7 @@ the block's pins to a partition cell is at most the sum of the two
 levels' worst drops. ``make ir-drop`` adds them from the sign-off reports
 and writes build/measure/ir_drop.tsv.
 
-.. list-table:: Worst static IR drop by rail (% of 1.2 V), sign-off runs of release-1.0, summed in run measure-3
+.. list-table:: Worst static IR drop by rail (% of 1.2 V), sign-off runs of release-1.1, summed by its IR-drop check
    :header-rows: 1
 
    * - Rail
@@ -59,7 +61,7 @@ width and spacing. The table gives each stage's location and its arrival
 from the port, late and early, from the routed top with its sign-off
 parasitics (each partition as its timing view).
 
-.. list-table:: Trunk stages, arrival at the output (ns, late/early), run release-1.0
+.. list-table:: Trunk stages, arrival at the output (ns, late/early), run release-1.1
    :header-rows: 1
 
    * - Stage
@@ -96,7 +98,7 @@ parasitics (each partition as its timing view).
      - clock_arm_west, sg13g2_buf_16
      - 1054.1, 223.0
      - 1.132/1.024
-     - 0.501/0.454
+     - 0.502/0.454
    * - H node, west
      - clock_node_west, sg13g2_buf_16
      - 700.8, 223.0
@@ -145,7 +147,7 @@ The tmu_clk gate of the capture path follows the tmu root; its enable is
 the synchronised capture enable, ORed with a pending result and with the
 tmu reset, so it has no register of its own.
 
-.. list-table:: Regional gates, run release-1.0
+.. list-table:: Regional gates, run release-1.1
    :header-rows: 1
 
    * - Region
@@ -192,7 +194,7 @@ both levels, late arrival at the flop and SRAM clock pins. Each pin
 branch has one sg13g2_buf_4 between tap and gate that the latency match
 added.
 
-.. list-table:: Latency by region (ns, late/early for the gates, late for the registers), run release-1.0
+.. list-table:: Latency by region (ns, late/early for the gates, late for the registers), run release-1.1
    :header-rows: 1
 
    * - Region
@@ -207,8 +209,8 @@ added.
      - 3.041 to 3.274
    * - Pin 1
      - slow
-     - 1.574/1.424
-     - 1.771/1.621
+     - 1.574/1.425
+     - 1.771/1.622
      - 3.045 to 3.278
    * - Pin 2
      - slow
@@ -259,7 +261,7 @@ added.
      - fast
      - 0.130/0.117
      - 0.212/0.199
-     - 0.666 to 0.768
+     - 0.666 to 0.769
 
 ``make top-trunk-plan`` writes the same plan, with every stage, as
 build/top/reports/ihp-sg13g2/epc_top/base/clock_trunk_plan_routed_slow.rpt
@@ -276,7 +278,7 @@ the tree: the registers behind gates at each tap (taps 0 and 3 have none
 of the top's), the top's ungated registers, and the capture path on
 each clock.
 
-.. list-table:: Insertion and skew, func mode, late arrival (ns), run release-1.0
+.. list-table:: Insertion and skew, func mode, late arrival (ns), run release-1.1
    :header-rows: 1
 
    * - Region
@@ -292,8 +294,8 @@ each clock.
    * - Partition u_pin1
      - core_clk
      - 1537 (2)
-     - 3.045 to 3.278, 0.233
-     - 1.323 to 1.420, 0.096
+     - 3.045 to 3.278, 0.234
+     - 1.323 to 1.419, 0.096
    * - Partition u_pin2
      - core_clk
      - 1537 (2)
@@ -307,8 +309,8 @@ each clock.
    * - Top, gated at tap 1
      - core_clk
      - 2367 (0)
-     - 3.202 to 3.583, 0.380
-     - 1.337 to 1.457, 0.119
+     - 3.203 to 3.580, 0.377
+     - 1.338 to 1.456, 0.118
    * - Top, gated at tap 2
      - core_clk
      - 121 (0)
@@ -316,7 +318,7 @@ each clock.
      - 1.370 to 1.385, 0.015
    * - Top, ungated
      - core_clk
-     - 93 (0)
+     - 95 (0)
      - 3.127 to 3.246, 0.119
      - 1.360 to 1.411, 0.052
    * - Capture path
@@ -327,27 +329,27 @@ each clock.
    * - Capture path
      - tmu_clk
      - 78 (1)
-     - 1.713 to 1.843, 0.130
-     - 0.667 to 0.768, 0.102
+     - 1.712 to 1.843, 0.131
+     - 0.666 to 0.769, 0.102
    * - Vernier port registers, all four pins
      - core_clk
      - 112 (0)
      - 3.147 to 3.207, 0.060
-     - 1.365 to 1.406, 0.042
+     - 1.365 to 1.406, 0.041
    * - Block
      - core_clk
-     - 8798 (9)
-     - 3.041 to 3.583, 0.542
-     - 1.323 to 1.457, 0.133
+     - 8800 (9)
+     - 3.041 to 3.580, 0.539
+     - 1.323 to 1.456, 0.133
    * - Block
      - tmu_clk
      - 78 (1)
-     - 1.713 to 1.843, 0.130
-     - 0.667 to 0.768, 0.102
+     - 1.712 to 1.843, 0.131
+     - 0.666 to 0.769, 0.102
 
 The limits are 4.6 ns of insertion at the slow corner, 0.8 ns of skew
 for each clock and 0.5 ns across the vernier registers. In shift mode
-scan_clk reaches 8876 sinks with a spread of 0.58 ns at the slow corner,
+scan_clk reaches 8878 sinks with a spread of 0.58 ns at the slow corner,
 which no limit bounds.
 
 Idle ratio
@@ -364,7 +366,7 @@ out of the ratio. The limit of 15% holds at the slow corner (1.08 V,
 125 C). The same activity is also measured at the typical (1.20 V, 25 C)
 and fast (1.32 V, -40 C) corners, which are reported but not judged.
 
-.. list-table:: Idle ratio by corner (mW), run measure-3 on the release-1.0 layout
+.. list-table:: Idle ratio by corner (mW), run release-1.1
    :header-rows: 1
 
    * - Corner
@@ -380,59 +382,59 @@ and fast (1.32 V, -40 C) corners, which are reported but not judged.
      - Workload
      - 25.62
      - 12.21
-     - 12.84
-     - 50.67
+     - 12.85
+     - 50.68
      - 0.058
      - 23.40
-     -
+     - -
    * - Slow
      - Idle
-     - 0.29
+     - 0.30
      - 0.02
      - 1.45
-     - 1.77
+     - 1.78
      - 0.058
      - 0.01
-     - 3.49%
+     - 3.50%
    * - Typical
      - Workload
-     - 29.69
+     - 29.70
      - 14.84
-     - 16.02
-     - 60.55
+     - 16.03
+     - 60.56
      - 0.013
      - 27.70
-     -
+     - -
    * - Typical
      - Idle
      - 0.34
      - 0.01
-     - 1.81
-     - 2.16
+     - 1.82
+     - 2.17
      - 0.013
      - 0.00
-     - 3.57%
+     - 3.58%
    * - Fast
      - Workload
-     - 35.86
+     - 35.87
      - 17.91
-     - 19.79
-     - 73.56
+     - 19.80
+     - 73.58
      - 0.028
      - 36.22
-     -
+     - -
    * - Fast
      - Idle
      - 0.42
      - 0.01
-     - 2.23
-     - 2.66
+     - 2.24
+     - 2.67
      - 0.028
      - 0.00
-     - 3.62%
+     - 3.63%
 
-At the slow corner idle standard-cell power is 3.49% of the workload's,
-against the limit of 15%. Of the idle 1.77 mW, 1.45 mW is clock power in
+At the slow corner idle standard-cell power is 3.50% of the workload's,
+against the limit of 15%. Of the idle 1.78 mW, 1.45 mW is clock power in
 the trunk and the trees up to the closed gates, which keep running while
 every pin is disabled. Leakage is 0.058 mW at 125 C, about 3% of the idle
 power, so the ratio changes little from corner to corner.
@@ -445,7 +447,7 @@ registers. The hand-off constraints write that arrival out as numbers.
 The table gives the arrival, at the reference register that the
 sign-off command picks nearest the mean, that the budgets assume.
 
-.. list-table:: Clock arrival assumed by the port budgets (ns after the port), run release-1.0
+.. list-table:: Clock arrival assumed by the port budgets (ns after the port), run release-1.1
    :header-rows: 1
 
    * - Clock
@@ -453,9 +455,9 @@ sign-off command picks nearest the mean, that the budgets assume.
      - Typical, late/early
      - Fast, late/early
    * - core_clk
-     - 3.305/2.989
-     - 2.070/1.872
-     - 1.386/1.253
+     - 3.306/2.989
+     - 2.071/1.873
+     - 1.387/1.254
    * - tmu_clk
      - 1.807/1.626
      - 1.124/1.013
@@ -464,9 +466,9 @@ sign-off command picks nearest the mean, that the budgets assume.
 tmu_clk is asynchronous to core_clk, and no path between them needs a
 chip-level constraint beyond the block's own.
 
-Both resets may be asserted at any time. core_clk must keep running for
-at least four cycles while core_rst_n is low, and tmu_clk likewise while
-tmu_rst_n is low, because the registers that drive SRAM inputs and
+Both resets may be asserted at any time. core_rst_n must stay low for at
+least four core_clk periods with core_clk running, and tmu_rst_n likewise
+for four tmu_clk periods, because the registers that drive SRAM inputs and
 clock-gate enables clear at a clock edge. The first request accepted
 after a core reset is the one sampled at the third rising edge that
 samples core_rst_n high (e2 in the interface document), and the same
@@ -527,7 +529,7 @@ partition p. Shift with
 test_mode and scan_en at 1 and scan_clk at up to 25 MHz, holding both
 resets high. The SRAMs are deselected in test mode and their BIST ports
 are tied off. A shift of a pattern through every chain of the routed
-netlists passes (release-1.0).
+netlists passes (release-1.1).
 
 Views
 -----
@@ -560,8 +562,7 @@ the router without the sign-off command's helper.
 The Liberty views give clock-to-output without the 5% derates; apply the
 block's derates in the chip's timing, as its own constraints do. With the
 derates on, every port arc of the views lies within 9.8 ps of flat
-timing of the routed block at the slow and fast corners (release-1.0)
-and within 4.7 ps at the typical corner (handoff-2, on the release-1.0
-layout), and the resolved constraints time the block as the committed
+timing of the routed block at the slow corner, 2.7 ps at the fast corner
+and 4.7 ps at the typical corner (release-1.1), and the resolved constraints time the block as the committed
 ones do to within 0.004 ps.
 Figures that rest on the SRAMs' Liberty models are the kit's models'.

@@ -395,9 +395,10 @@ and measured with the sign-off parasitics, without the SRAMs. Its limit
 of 15% holds at the slow corner (1.08 V, 125 C), like every target that
 names no corner. ``make idle-ratio`` simulates each run once, measures
 both windows at the slow, typical and fast corners, and fails when the
-slow corner's ratio exceeds the limit. On the release-1.0 layout (run
-measure-3) the ratio is 3.49% at the slow corner, 3.57% at the typical
-corner and 3.62% at the fast corner.
+slow corner's ratio exceeds the limit. On the release 1.1 layout (run
+release-1.1) the ratio is 3.50% at the slow corner, 3.58% at the typical
+corner and 3.63% at the fast corner; on the release 1.0 layout (run
+measure-3) it was 3.49%, 3.57% and 3.62%.
 
 RTL freeze
 ----------

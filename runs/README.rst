@@ -310,3 +310,13 @@ area without the SRAMs.
      - 0
      - 262,870
      - eco_capture_overflow_1.rst
+   * - release-1.1
+     - both and the ECO, clean checkout of d739fe8
+     - make signoff with the release bars, SIGNOFF PASS for epc_pin, epc_top and epc_top_eco, every own check passed on the ECO's layout
+     - +0.843 / +0.842 / +0.842 (flat +0.834)
+     - 0
+     - +0.028 / +0.107 / +0.108 (flat +0.110, func, fast)
+     - 0
+     - 0
+     - 187,418 / 262,665 / 262,870
+     - release_1_1.rst
