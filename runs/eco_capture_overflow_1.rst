@@ -150,12 +150,16 @@ parasitics (ns):
 
 Clock figures of the sign-off command: block skew 0.5498 ns before and
 0.5472 ns after, insertion 3.2400 and 3.2407 ns, port skew 0.2790 and
-0.2797 ns, all at the slow corner.
+0.2797 ns, all at the slow corner. Flat timing of both levels (release
+1.0 against run release-1.1, which repeated this ECO): latest core_clk
+arrival 3.583 and 3.580 ns slow, 1.457 and 1.456 ns fast; core_clk skew
+0.542 and 0.539 ns slow, 0.133 and 0.133 ns fast; tmu_clk skew 0.130
+and 0.131 ns slow; vernier spread 0.060 and 0.060 ns slow.
 
 Not run or open
 ---------------
 
-The own checks and the trunk plan on the ECO's layout, and the whole
-sign-off run with the release bars, belong to the release run. The
+This run made no own check and no run with the release bars; run
+release-1.1 made both on the same ECO layout (runs/release_1_1.rst). The
 detector's mask of the read side's hold is not shown at the ports by any
 reset of legal length (finding E6).
