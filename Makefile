@@ -11,7 +11,6 @@ include flow/measure.mk
 include flow/handoff.mk
 include flow/antenna.mk
 include flow/gates.mk
-include flow/eco.mk
 
 SIGNOFF_OUT := build/signoff
 
@@ -28,8 +27,6 @@ help:
 	@echo "make handoff     the block's GDS, LEF, Liberty, netlist, SPEF and SDC, read back and checked"
 	@echo "make gate-check  the regional gates' opening and closing cycles"
 	@echo "make antenna     the kit's antenna rules in their stricter form on the top's GDS"
-	@echo "make eco-gds     release 1.1: the capture_overflow ECO on the routed 1.0 top"
-	@echo "make eco-bench   release 1.1: the patched testbench through the sign-off command"
 
 # Regenerate the replay cases from the reference model
 cases:
@@ -88,21 +85,20 @@ $(PIN_RESULTS)/3_place.v: $(PIN_STAMPS)/placed_netlist.inputs
 
 eq-pin-placed: $(PIN_PLACED_NETLIST)
 
-# Rebuild every level to GDS and apply the ECO of release 1.1, run the sign-off command with the release bars
-# on the partition, the 1.0 top and the ECO, then the project's own checks, the trunk plan and the hand-off
-# views on the ECO's layout
+# Rebuild every level to GDS, run the sign-off command with the release bars on
+# both levels, then the project's own checks, the trunk plan and the hand-off views
 # SIGNOFF_FLAGS= on the command line runs the whole sign-off without them.
-.PHONY: signoff
+.PHONY: signoff checks
 signoff: SIGNOFF_FLAGS ?= --release
 signoff:
-	$(MAKE) eco-source eco-model-test
 	$(MAKE) pin-final
 	$(MAKE) pin-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 	$(MAKE) pin-views
 	$(MAKE) top-gds
 	$(MAKE) top-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
-	$(MAKE) eco-synth eco-gds
-	$(MAKE) eco-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
-	$(MAKE) eco-checks
-	$(MAKE) eco-trunk-plan
-	$(MAKE) eco-handoff
+	$(MAKE) checks
+	$(MAKE) top-trunk-plan
+	$(MAKE) handoff
+
+checks:
+	$(MAKE) scan-shift xprop flat-timing idle-ratio utilization gate-check antenna ir-drop

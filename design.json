@@ -76,6 +76,7 @@
       "+test=core_reset",
       "+test=tmu_reset",
       "+test=capture",
+      "+test=capture_overflow",
       "+test=response"
     ]
   },

@@ -24,24 +24,24 @@
   "bench": {
     "top": "epc_tb",
     "files": [
-      "build/eco/capture_overflow_clear/source/rtl/epc_capture_sram.sv",
-      "build/eco/capture_overflow_clear/source/rtl/epc_clock_mux.sv",
-      "build/eco/capture_overflow_clear/source/rtl/epc_reset_sync.sv",
-      "build/eco/capture_overflow_clear/source/rtl/epc_sync.sv",
-      "build/eco/capture_overflow_clear/source/rtl/epc_top.sv",
-      "build/eco/capture_overflow_clear/source/rtl/epc_top_accumulator.sv",
-      "build/eco/capture_overflow_clear/source/rtl/epc_top_capture.sv",
-      "build/eco/capture_overflow_clear/source/rtl/epc_top_capture_read.sv",
-      "build/eco/capture_overflow_clear/source/rtl/epc_top_capture_write.sv",
-      "build/eco/capture_overflow_clear/source/rtl/epc_top_config.sv",
-      "build/eco/capture_overflow_clear/source/rtl/epc_top_counter.sv",
-      "build/eco/capture_overflow_clear/source/rtl/epc_top_gray_sync.sv",
-      "build/eco/capture_overflow_clear/source/rtl/epc_top_lane.sv",
-      "build/eco/capture_overflow_clear/source/rtl/epc_top_request.sv",
-      "build/eco/capture_overflow_clear/source/rtl/epc_top_response.sv",
-      "build/eco/capture_overflow_clear/source/rtl/epc_top_timeset.sv",
-      "build/eco/capture_overflow_clear/source/tb/epc_tb_pkg.sv",
-      "build/eco/capture_overflow_clear/source/tb/epc_tb.sv"
+      "rtl/epc_capture_sram.sv",
+      "rtl/epc_clock_mux.sv",
+      "rtl/epc_reset_sync.sv",
+      "rtl/epc_sync.sv",
+      "rtl/epc_top.sv",
+      "rtl/epc_top_accumulator.sv",
+      "rtl/epc_top_capture.sv",
+      "rtl/epc_top_capture_read.sv",
+      "rtl/epc_top_capture_write.sv",
+      "rtl/epc_top_config.sv",
+      "rtl/epc_top_counter.sv",
+      "rtl/epc_top_gray_sync.sv",
+      "rtl/epc_top_lane.sv",
+      "rtl/epc_top_request.sv",
+      "rtl/epc_top_response.sv",
+      "rtl/epc_top_timeset.sv",
+      "tb/epc_tb_pkg.sv",
+      "tb/epc_tb.sv"
     ],
     "inc": [],
     "data": [

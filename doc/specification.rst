@@ -428,12 +428,12 @@ still holds. Release 1.1 makes bit 3 read, write 1 to clear, like bits 0
 to 2. doc/interface.rst gives the cycles of a drop, a clear and each
 reset.
 
-The change is a functional ECO on the routed top of release 1.0. rtl/,
-tb/, model/, the constraints and the flow scripts stay as released, so
-that make rebuilds the 1.0 databases exactly. The RTL, model, model tests
-and testbench of 1.1 are patches in eco/capture_overflow_clear, which
-``make eco-source`` applies to a copy under build/eco. The partitions are
-not touched.
+Release 1.1 (commit d739fe8) made the change as a functional ECO on the
+routed top of release 1.0, with the RTL, model, model tests and testbench
+changes kept as patches beside the 1.0 sources. The partitions were not
+touched. From release 2.0 on, rtl/, model/, tests/ and tb/ hold the 1.1
+function as plain sources, and the ECO's scripts stand only at that
+commit.
 
 .. list-table:: Release 1.1 logic
    :header-rows: 1
@@ -476,6 +476,6 @@ released cells by query, adds nine cells (three gates on the tmu_clk
 side, the two flops, two gates of the detector, the clear's gate and a
 tie cell), reuses the two gates of the 1.0 flag's next state for the
 sticky bit, and places the new cells with every released cell locked.
-Its own sign-off configuration, signoff/epc_top_eco.toml, includes the
-top's limits unchanged, adds the toggle's crossing and a [frozen] table,
-and bounds the cells added at 50 with none moved or removed.
+Its own sign-off configuration included the top's limits unchanged,
+added the toggle's crossing and a [frozen] table, and bounded the cells
+added at 50 with none moved or removed.

@@ -86,6 +86,7 @@ module epc_top (
   logic [8:0]  capture_count;
   logic [31:0] pop_data;
   logic        capture_overflow;
+  logic        overflow_clear;
 
   logic [39:0] t1_edges [4];
   logic [3:0]  t1_load;
@@ -246,12 +247,14 @@ module epc_top (
     .timeset_write     (timeset_write),
     .read_timeset      (read_timeset),
     .read_pop          (read_pop),
+    .overflow_clear    (overflow_clear),
     .read_data         (register_data)
   );
 
   epc_top_response u_response (
     .clk             (core_root),
     .rst_n           (core_reset_n),
+    .rst_port_n      (core_rst_n),
     .clear           (clear),
     .scan_en         (scan_en),
     .req_valid       (req_valid),
@@ -285,6 +288,7 @@ module epc_top (
     .scan_en        (scan_en),
     .capture_enable (capture_enable),
     .pop            (read_pop),
+    .overflow_clear (overflow_clear),
     .pop_hit        (pop_hit),
     .underflow      (capture_underflow),
     .count          (capture_count),

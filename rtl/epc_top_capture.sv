@@ -12,6 +12,7 @@ module epc_top_capture (
   // register access on core_clk
   input  logic        capture_enable,
   input  logic        pop,
+  input  logic        overflow_clear,
   output logic        pop_hit,
   output logic        underflow,
   output logic [8:0]  count,
@@ -26,7 +27,7 @@ module epc_top_capture (
   logic [8:0]  write_gray;
   logic [8:0]  read_gray;
   logic        activity;
-  logic        write_overflow;
+  logic        overflow_toggle;
   logic        write_clk;
   logic        write;
   logic [7:0]  write_address;
@@ -47,7 +48,7 @@ module epc_top_capture (
     .read_gray      (read_gray),
     .write_gray     (write_gray),
     .activity       (activity),
-    .overflow       (write_overflow),
+    .overflow_toggle (overflow_toggle),
     .meas_valid     (meas_valid),
     .meas_result    (meas_result),
     .sram_clk       (write_clk),
@@ -63,14 +64,15 @@ module epc_top_capture (
     .scan_en        (scan_en),
     .capture_enable (capture_enable),
     .pop            (pop),
+    .overflow_clear (overflow_clear),
     .pop_hit        (pop_hit),
     .underflow      (underflow),
     .count          (count),
     .pop_data       (pop_data),
-    .overflow_sync  (overflow),
+    .overflow       (overflow),
     .write_gray     (write_gray),
     .activity       (activity),
-    .overflow       (write_overflow),
+    .overflow_toggle (overflow_toggle),
     .read_gray      (read_gray),
     .sram_clk       (read_clk),
     .sram_read      (read),

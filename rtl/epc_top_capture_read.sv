@@ -8,16 +8,17 @@ module epc_top_capture_read (
   // register access
   input  logic        capture_enable,
   input  logic        pop,
+  input  logic        overflow_clear,
   output logic        pop_hit,
   output logic        underflow,
   output logic [8:0]  count,
   output logic [31:0] pop_data,
-  output logic        overflow_sync,
+  output logic        overflow,
 
   // write side
   input  logic [8:0]  write_gray,
   input  logic        activity,
-  input  logic        overflow,
+  input  logic        overflow_toggle,
   output logic [8:0]  read_gray,
 
   // SRAM port B
@@ -28,7 +29,11 @@ module epc_top_capture_read (
 );
 
   logic       pointer_clear;
+  logic       reset_seen;
   logic       activity_sync;
+  logic       toggle_sync;
+  logic       toggle_seen;
+  logic       overflow_event;
   logic       open;
   logic       empty;
   logic [8:0] write_gray_sync;
@@ -37,8 +42,10 @@ module epc_top_capture_read (
   logic [8:0] next_binary;
 
   // sample either reset for the pointers
+  assign reset_seen = ~(core_rst_n & tmu_rst_n);
+
   always_ff @(posedge clk) begin
-    pointer_clear <= ~(core_rst_n & tmu_rst_n);
+    pointer_clear <= reset_seen;
   end
 
   epc_sync u_activity_sync (
@@ -51,9 +58,28 @@ module epc_top_capture_read (
   epc_sync u_overflow_sync (
     .clk      (clk),
     .rst_n    (1'b1),
-    .async_in (overflow),
-    .sync_out (overflow_sync)
+    .async_in (overflow_toggle),
+    .sync_out (toggle_sync)
   );
+
+  // Detect each change of the synchronised drop toggle. The last value is
+  // taken in every cycle, so a toggle cleared by a tmu reset is followed
+  // while the pointers are held and never reads as a drop afterwards.
+  always_ff @(posedge clk) begin
+    toggle_seen <= toggle_sync;
+  end
+
+  assign overflow_event = (toggle_sync ^ toggle_seen) & ~pointer_clear;
+
+  // Keep capture_overflow until a write of 1 clears it. A drop in the same
+  // cycle as the clear wins, and either reset clears it.
+  always_ff @(posedge clk) begin
+    if (reset_seen) begin
+      overflow <= 1'b0;
+    end else begin
+      overflow <= (overflow & ~overflow_clear) | overflow_event;
+    end
+  end
 
   // Keep the read side clocked while capture is on, results are held or
   // the write side may still add one, and through reset to clear it.

@@ -10,7 +10,7 @@ module epc_top_capture_write (
   input  logic [8:0]  read_gray,
   output logic [8:0]  write_gray,
   output logic        activity,
-  output logic        overflow,
+  output logic        overflow_toggle,
 
   // measurement port
   input  logic        meas_valid,
@@ -85,17 +85,24 @@ module epc_top_capture_write (
     if (pointer_clear) begin
       write_binary <= '0;
       write_gray <= '0;
-      overflow <= 1'b0;
       activity <= 1'b0;
     end else begin
       if (sram_write) begin
         write_binary <= next_binary;
         write_gray <= next_binary ^ (next_binary >> 1);
       end
-      if (pending & full) begin
-        overflow <= 1'b1;
-      end
       activity <= enable_sync | pending;
+    end
+  end
+
+  // Toggle once for each dropped result. Only the tmu reset clears the
+  // toggle, and it holds while the core reset is seen here, since full is
+  // not judged then and the core side must never take a reset for a drop.
+  always_ff @(posedge clk) begin
+    if (!tmu_rst_n) begin
+      overflow_toggle <= 1'b0;
+    end else if (core_rst_n & pending & full) begin
+      overflow_toggle <= ~overflow_toggle;
     end
   end
 

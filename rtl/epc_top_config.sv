@@ -36,6 +36,7 @@ module epc_top_config (
   // reads decoded at T2
   output logic        read_timeset,
   output logic        read_pop,
+  output logic        overflow_clear,
   output logic [31:0] read_data
 );
 
@@ -108,6 +109,9 @@ module epc_top_config (
       status_sticky <= status_next;
     end
   end
+
+  // clear capture_overflow by a write of 1, in the capture buffer's read side
+  assign overflow_clear = status_write & t1_data[3];
 
   // select the read value of the top registers, sampled at T2
   always_comb begin

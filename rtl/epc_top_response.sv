@@ -2,6 +2,7 @@
 module epc_top_response (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_port_n,
   input  logic        clear,
   input  logic        scan_en,
 
@@ -211,12 +212,15 @@ module epc_top_response (
   assign rsp_valid = queue_valid & rst_n;
   assign rsp_data = {32{queue_valid}} & words[read_pointer];
 
-  // Check that a pin answers every read sent to it, once reset has acted.
-  // The reset port term keeps the check quiet from a random power-up state.
+  // Check that a pin answers every read sent to it, and only those, once
+  // reset has acted. The reset port keeps the checks quiet from a random
+  // power-up state, where the synchroniser's output may read as released
+  // until the first edge, and the checks read nothing else of it.
   always_ff @(posedge clk) begin
-    if (rst_n && !clear) begin
+    if (rst_port_n && rst_n && !clear) begin
       for (int p = 0; p < 4; p++) begin
         assert (!(stage_valid[STAGES] & stage_pin[STAGES][p]) || pin_rdata_valid[p]);
+        assert (!pin_rdata_valid[p] || (stage_valid[STAGES] & stage_pin[STAGES][p]));
       end
     end
   end

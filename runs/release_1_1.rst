@@ -130,3 +130,7 @@ Not run: the DRC's extra rules (their only markers, on the kit's SRAM
 cells, are described in the README), and a second seed of the mutant
 draws in this run (runs/mutants_2.rst has the seed-2 draws of the same
 sources).
+
+The release 1.1 testbench patch also created tb/epc_tb.sv.orig, a
+3,310-line copy of an earlier 1.1 testbench that no target reads. It was
+left out when release 2.0 took the patches into tb/.

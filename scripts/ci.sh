@@ -38,11 +38,9 @@ signoff_step() {
 mkdir -p build/ci
 
 step "model and script tests" python3 -m pytest -q tests
-step "release 1.1 sources and model" make eco-source eco-model-test
 step "regional clock gates" make gate-check
 step "bench of epc_top" signoff_step build/ci/bench_top.log signoff/epc_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/epc_top.ci
 step "bench of epc_pin" signoff_step build/ci/bench_pin.log signoff/epc_pin.toml --only lock,design,bench,mutants --out build/signoff/epc_pin.ci
-step "bench of the release 1.1 ECO" signoff_step build/ci/bench_eco.log signoff/epc_top_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/epc_top_eco.ci
 step "epc_pin through global placement" make pin-place
 step "equivalence of the placed epc_pin" make eq-pin-placed
 step "floorplan and scan targets of epc_pin" make pin-check

@@ -82,7 +82,12 @@ reason = "Gray pointers of the capture buffer, each bit through a two-flop synch
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config.capture_enable*", "u_capture.u_write.activity*", "u_capture.u_write.overflow*"]
+from = ["u_capture.u_write.overflow_toggle"]
+reason = "drop event toggle on tmu_clk through a two-flop synchroniser; an edge detector on core_clk sets capture_overflow, and two toggles are at least one tmu_clk period apart, so core_clk sees each change"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.capture_enable*", "u_capture.u_write.activity*"]
 reason = "single flags, each through a two-flop synchroniser on the capturing clock"
 
 [[inserted]]

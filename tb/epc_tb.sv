@@ -27,11 +27,28 @@ module epc_tb;
     bit [31:0] value;
     int epoch;
     int edge_index;
+    real judged;
+    int judged_cycle;
   } measurement_t;
+
+  // a result dropped into the full buffer, judged at a tmu_clk edge
+  typedef struct {
+    real judged;
+    int judged_cycle;
+    bit certain;
+  } drop_t;
+
+  // a reset that clears capture_overflow at the end of one cycle in [low, high]
+  typedef struct {
+    int low;
+    int high;
+    real fall;
+  } overflow_reset_t;
 
   // clocks and resets
   real core_period = 7.27;
   real tmu_period = 20.0;
+  real tmu_stretch = 0.0;
   logic core_clk = 1'b0;
   logic tmu_clk = 1'b0;
   logic scan_clk = 1'b0;
@@ -118,11 +135,16 @@ module epc_tb;
   end
 
   // measurement clock, offset from the core clock
+  // A test shifts its phase by holding one low half longer.
   initial begin : tmu_clock
     #(1.3);
     forever begin
       #(tmu_period / 2.0);
       tmu_clk = ~tmu_clk;
+      if (!tmu_clk && tmu_stretch > 0.0) begin
+        #(tmu_stretch);
+        tmu_stretch = 0.0;
+      end
     end
   end
 
@@ -202,9 +224,25 @@ module epc_tb;
   int tmu_fall_cycle = 0;
   int tmu_rise_cycle = 0;
   real tmu_toggle_time = 0.0;
+  real tmu_rise_time = 0.0;
+  real core_fall_phase = 0.0;
   int capture_carried = 0;
 
+  // capture_overflow history: drops, cleared cycles and resets
+  drop_t overflow_drops[$];
+  int overflow_clears[$];
+  overflow_reset_t overflow_resets[$];
+  bit log_edges = 1'b0;
+  real core_rise_time = 0.0;
+  real cycle_end_time[int];
+
   always @(posedge core_clk) cycle <= cycle + 1;
+
+  // log the edge that ends each cycle
+  always @(posedge core_clk) begin
+    core_rise_time = $realtime;
+    if (log_edges) cycle_end_time[cycle] = $realtime;
+  end
 
   function automatic bit [31:0] random_word();
     return bench_random.next();
@@ -265,11 +303,18 @@ module epc_tb;
     end
   end
 
-  // measurement log
+  // measurement log, each result with the edge after its sampling edge
+  // Take the time through a variable, because the simulator truncates
+  // $realtime to whole nanoseconds inside an assignment pattern.
   always @(posedge tmu_clk) begin
+    tmu_rise_time = $realtime;
     if (tmu_rst_n === 1'b1) tmu_edge_index = tmu_edge_index + 1;
     else tmu_edge_index = -1;
-    if (meas_valid === 1'b1) measurements.push_back('{$realtime, meas_result, tmu_epoch, tmu_edge_index});
+    if (measurements.size() > 0 && measurements[measurements.size() - 1].judged < 0.0) begin
+      measurements[measurements.size() - 1].judged = $realtime;
+      measurements[measurements.size() - 1].judged_cycle = cycle;
+    end
+    if (meas_valid === 1'b1) measurements.push_back('{tmu_rise_time, meas_result, tmu_epoch, tmu_edge_index, -1.0, 0});
   end
 
   always @(posedge tmu_clk or negedge tmu_clk) tmu_toggle_time = $realtime;
@@ -440,6 +485,7 @@ module epc_tb;
     address = int'(data[47:32]);
     if (operation == 1) begin
       model.config_write(k, address, data[31:0]);
+      if (address == STATUS && data[CAPTURE_OVERFLOW]) overflow_clears.push_back(k + 1);
     end else if (operation == 2) begin
       if (expect_queue.size() >= RESPONSE_DEPTH) begin
         model.response_dropped(k);
@@ -503,6 +549,7 @@ module epc_tb;
                             input step_action_t action);
     int k;
     bit ready;
+    real fall;
     logic [165:0] word;
     @(negedge core_clk);
     k = cycle;
@@ -541,6 +588,8 @@ module epc_tb;
         last_take = -1000;
         model.core_reset(k + 1);
         vernier_grace_until = k + 2;
+        fall = $realtime;
+        overflow_resets.push_back('{k + 1, k + 1, fall});
       end
       STEP_RELEASE: begin
         core_rst_n = 1'b1;
@@ -618,6 +667,7 @@ module epc_tb;
     /* verilator lint_on ZERODLY */
     tmu_rst_n = 1'b0;
     tmu_reset_time = $realtime;
+    overflow_resets.push_back('{cycle, cycle + 1, tmu_reset_time});
     repeat (low_cycles) @(posedge tmu_clk);
     @(negedge tmu_clk);
     tmu_rst_n = 1'b1;
@@ -636,6 +686,7 @@ module epc_tb;
     tmu_rst_n = 1'b0;
     tmu_reset_time = $realtime;
     tmu_fall_cycle = cycle;
+    overflow_resets.push_back('{cycle, cycle + 1, tmu_reset_time});
     repeat (low_cycles) @(posedge tmu_clk);
     @(negedge tmu_clk);
     tmu_rst_n = 1'b1;
@@ -1170,6 +1221,8 @@ module epc_tb;
     repeat (3) send(random_edges(0, 1'b1, 100));
     idle(3);
     read_counters();
+    for (int i = 16; i < 32; i++) write(timeset_address(i), random_word());
+    read_counters();
     for (int p = 0; p < PINS; p++) write(counter_address(p, DISABLED_DROP), random_word());
     read_counters();
     send(random_edges(0, 1'b1, 100));
@@ -1402,6 +1455,40 @@ module epc_tb;
     end
   endtask
 
+  // Fill the window up to chosen places, so that an edge taken into a low
+  // place alone, or two edges of one request taken into places far apart,
+  // fall due together with an equal fine code. Types 4 and 5 share fine code
+  // 300 and types 6 and 7 share 400, so only the age order puts them apart.
+  task automatic window_places();
+    say("place 22 taken alone, due with the older edge in place 12");
+    program_fixed_entries('{30, 1, 2, 2, 2, 2, 20, 15});
+    repeat (6) send(fixed_edges(0, 0));
+    send(fixed_edges(6, 0));
+    repeat (4) send(fixed_edges(0, 0));
+    send(fixed_edges(7, 8));
+    idle(50);
+
+    // The edges of type 1 leave only after every later place is filled.
+    say("places 1 and 15 taken by one request");
+    program_fixed_entries('{40, 10, 2, 2, 4, 4, 2, 2});
+    send(fixed_edges(0, 1));
+    repeat (6) send(fixed_edges(0, 0));
+    send(fixed_edges(0, 1));
+    idle(22);
+    send(fixed_edges(4, 5));
+    idle(60);
+
+    say("place 11 refilled alone, due with the older edge in place 20");
+    program_fixed_entries('{40, 12, 2, 2, 2, 2, 17, 2});
+    repeat (5) send(fixed_edges(0, 0));
+    send(fixed_edges(0, 1));
+    repeat (4) send(fixed_edges(0, 0));
+    send(fixed_edges(6, 8));
+    idle(14);
+    send(fixed_edges(7, 8));
+    idle(60);
+  endtask
+
   task automatic run_window();
     bit loaded;
     watchdog_ns = 60000.0;
@@ -1412,6 +1499,7 @@ module epc_tb;
     junk_enabled = 1'b1;
     window_patterns();
     window_shuffle();
+    window_places();
     idle(8);
     read_counters();
   endtask
@@ -1522,6 +1610,14 @@ module epc_tb;
     say("a request 600 cycles after one that set a spacing of 3");
     send(edge_header(1, 1'b1));
     idle(599);
+    send(edge_header(1, 1'b0));
+    read(STATUS);
+    read(STATUS);
+    write(STATUS, 32'h1);
+
+    say("a request 515 cycles after one that set a spacing of 3");
+    send(edge_header(1, 1'b1));
+    idle(514);
     send(edge_header(1, 1'b0));
     read(STATUS);
     read(STATUS);
@@ -2175,8 +2271,10 @@ module epc_tb;
   task automatic capture_fill(real period);
     int mark;
     int polls;
+    int q;
+    int shown [2];
+    bit meets;
     real pop_time;
-    real judge_time;
     real late_time;
     bit [31:0] value;
     say($sformatf("capture fill and overflow at a tmu period of %0.1f ns", period));
@@ -2218,21 +2316,29 @@ module epc_tb;
     end
     check(records[mark - polls].data[3] == 1'b0, "capture: capture_overflow set before the buffer was full");
 
-    // judge the first drop one tmu edge after its sampling edge
-    judge_time = measurements[256].time_ns + period;
-    for (int i = mark - polls + 1; i <= mark; i++) begin
-      if (records[i].act_time < judge_time + 2 * core_period - EPSILON_NS)
-        check(records[i].data[3] == 1'b0, $sformatf("capture: STATUS read in cycle %0d shows capture_overflow %0.2f core cycles after the judging edge, expected 0 below 2",
-                                                    records[i].cycle, (records[i].act_time - judge_time) / core_period));
-      if (records[i].act_time > judge_time + 3 * core_period - EPSILON_NS)
-        check(records[i].data[3] == 1'b1, $sformatf("capture: STATUS read in cycle %0d misses capture_overflow %0.2f core cycles after the judging edge, expected 1 from 3 on",
-                                                    records[i].cycle, (records[i].act_time - judge_time) / core_period));
+    // judge the first drop by the cycle q that ends at the first core_clk edge after its judging edge
+    q = drop_cycle(measurements[256].judged, measurements[256].judged_cycle, meets);
+    check(q >= 0, $sformatf("capture: no core_clk edge logged after the judging edge at %0.2f ns", measurements[256].judged));
+    shown = '{0, 0};
+    for (int i = mark - polls + 1; i <= mark && q >= 0; i++) begin
+      if (records[i].cycle <= q + 1) begin
+        check(records[i].data[3] == 1'b0, $sformatf("capture: STATUS read in cycle q + %0d shows capture_overflow before the drop judged at %0.2f ns, expected 0 up to q + 1",
+                                                    records[i].cycle - q, measurements[256].judged));
+        shown[0]++;
+      end
+      if (records[i].cycle >= q + 2 + int'(meets)) begin
+        check(records[i].data[3] == 1'b1, $sformatf("capture: STATUS read in cycle q + %0d misses the drop judged at %0.2f ns, expected 1 from q + 2",
+                                                    records[i].cycle - q, measurements[256].judged));
+        shown[1]++;
+      end
     end
+    check(shown[0] > 0 && shown[1] > 0, $sformatf("capture: %0d STATUS reads up to q + 1 and %0d from q + 2, expected some of each", shown[0], shown[1]));
+    say($sformatf("capture: first drop judged in cycle q = %0d, %0d reads up to q + 1 and %0d from q + 2", q, shown[0], shown[1]));
     check(records[mark + 1].data[3] == 1'b1, "capture: capture_overflow not set after results were dropped");
     check(records[mark + 2].data == measurements[0].value,
           $sformatf("capture: first pop of the full buffer returned %08h, expected %08h", records[mark + 2].data, measurements[0].value));
     check(records[mark + 3].data == 256, $sformatf("capture: CAPTURE_COUNT %0d after the refill, expected 256", records[mark + 3].data));
-    check(records[mark + 4].data[3] == 1'b1, "capture: capture_overflow cleared by a write");
+    check(records[mark + 4].data[3] == 1'b0, $sformatf("capture: STATUS %08h after a write of 1 to capture_overflow, expected the bit cleared", records[mark + 4].data));
     for (int i = 1; i < 256; i++) begin
       check(records[mark + 4 + i].data == measurements[i].value,
             $sformatf("capture: pop %0d returned %08h, expected %08h", i, records[mark + 4 + i].data, measurements[i].value));
@@ -2245,8 +2351,8 @@ module epc_tb;
           $sformatf("capture: pop in cycle %0d freed a place for the result sampled %0.2f tmu cycles after it acted, expected one to two",
                     records[mark + 2].cycle, (late_time - pop_time) / period));
     check(records[mark + 261].data == 0, $sformatf("capture: pop of the empty buffer returned %08h", records[mark + 261].data));
-    check(records[mark + 262].data[3:2] == 2'b11, $sformatf("capture: STATUS %08h after the pop of the empty buffer", records[mark + 262].data));
-    check(records[mark + 263].data[3:2] == 2'b10, $sformatf("capture: STATUS %08h after clearing capture_underflow", records[mark + 263].data));
+    check(records[mark + 262].data[3:2] == 2'b01, $sformatf("capture: STATUS %08h after the pop of the empty buffer, expected only capture_underflow of bits 3 and 2", records[mark + 262].data));
+    check(records[mark + 263].data[3:2] == 2'b00, $sformatf("capture: STATUS %08h after clearing capture_underflow", records[mark + 263].data));
   endtask
 
   // Stream results with gaps while the core side pops and counts at random.
@@ -2417,8 +2523,44 @@ module epc_tb;
     drain();
   endtask
 
+  // Leave the buffer empty with its read pointer away from 0 and capture off,
+  // so that the read side stops, then reset the core. The read pointer must be
+  // cleared all the same.
+  task automatic capture_reset_while_stopped();
+    int mark;
+    say("core reset while capture is off and the buffer is empty");
+    write(CONTROL, 32'h10);
+    idle(cycles_for(4 * tmu_period));
+    meas_budget = 3;
+    meas_mode = 1;
+    idle(cycles_for(8 * tmu_period));
+    meas_mode = 0;
+    meas_budget = -1;
+    write(CONTROL, 32'h0);
+    idle(cycles_for(3 * tmu_period) + 4);
+    mark = records.size();
+    repeat (4) read_record(CAPTURE_POP);
+    drain();
+    check(records.size() == mark + 4 && records[mark + 2].data != 0 && records[mark + 3].data == 0,
+          "capture: expected three results and then an empty pop before the reset");
+    idle(cycles_for(4 * tmu_period) + 4);
+    core_reset_pulse(5);
+    idle(2);
+    write(CONTROL, 32'h10);
+    idle(cycles_for(6 * tmu_period) + 4);
+    mark = records.size();
+    read_record(CAPTURE_COUNT);
+    read_record(CAPTURE_POP);
+    drain();
+    check(records.size() == mark + 2 && records[mark].data == 0 && records[mark + 1].data == 0,
+          $sformatf("capture: CAPTURE_COUNT %0d and CAPTURE_POP %08h after a core reset with the buffer empty, expected 0 and 0",
+                    records[mark].data, records[mark + 1].data));
+    write(STATUS, 32'h4);
+  endtask
+
   task automatic run_capture();
     watchdog_ns = 150000.0;
+    log_edges = 1'b1;
     start_run();
     junk_enabled = 1'b1;
     model.capture_active = 1'b1;
@@ -2430,6 +2572,7 @@ module epc_tb;
     capture_enable_window(31.7);
     capture_stream(31.7, 48);
     tmu_period = 20.0;
+    capture_reset_while_stopped();
 
     // write the entries that the test-mode requests aim at
     write(CONTROL, 32'h1F);
@@ -2447,6 +2590,641 @@ module epc_tb;
     write(CONTROL, 32'h10);
     capture_test_mode();
     segment_test_mode_write();
+  endtask
+
+  // capture_overflow run
+
+  function automatic real fraction(real value);
+    return value - $floor(value);
+  endfunction
+
+  // Return the cycle q that ends at the first core_clk edge after a judging
+  // edge. When the two edges meet, the first synchroniser stage may take the
+  // toggle one edge later, which meets reports.
+  function automatic int drop_cycle(real judged, int hint, output bit meets);
+    meets = 1'b0;
+    for (int c = hint - 2; c <= hint + 2; c++) begin
+      if (cycle_end_time.exists(c) && cycle_end_time[c] > judged - 0.0005) begin
+        meets = cycle_end_time[c] < judged + 0.0005;
+        return c;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void note_drop(int index, bit certain);
+    check(index < measurements.size() && measurements[index].judged >= 0.0,
+          $sformatf("capture_overflow: result %0d of %0d has no judging edge yet", index, measurements.size()));
+    if (index < measurements.size()) overflow_drops.push_back('{measurements[index].judged, measurements[index].judged_cycle, certain});
+  endfunction
+
+  // the cycles at whose end each drop can set capture_overflow
+  typedef struct {
+    int low;
+    int high;
+    bit certain;
+    real judged;
+  } set_span_t;
+
+  set_span_t overflow_sets[$];
+
+  // A drop sets the bit at the end of cycle q + 2, or q + 3 when its edges
+  // meet. A reset that falls after the judging edge and is seen before that
+  // set hides it, and one seen in the cycle of the set leaves it open.
+  function automatic int collect_sets();
+    int missing;
+    missing = 0;
+    overflow_sets.delete();
+    foreach (overflow_drops[i]) begin
+      set_span_t span;
+      int q;
+      bit meets;
+      bit hidden;
+      q = drop_cycle(overflow_drops[i].judged, overflow_drops[i].judged_cycle, meets);
+      if (q < 0) begin
+        missing++;
+        continue;
+      end
+      span = '{q + 2, q + 2 + int'(meets), overflow_drops[i].certain, overflow_drops[i].judged};
+      hidden = 1'b0;
+      foreach (overflow_resets[j]) begin
+        if (overflow_resets[j].fall > span.judged) begin
+          if (span.low > overflow_resets[j].low) hidden = 1'b1;
+          else if (span.high >= overflow_resets[j].low) span.certain = 1'b0;
+        end
+      end
+      if (!hidden) overflow_sets.push_back(span);
+    end
+    return missing;
+  endfunction
+
+  // Give capture_overflow as a STATUS read in cycle r returns it, the value at
+  // the end of cycle r. A set wins over a write that clears in the same cycle.
+  function automatic void overflow_expected(int r, output bit value, output bit free);
+    int sure_clear;
+    int maybe_clear;
+    bit sure;
+    bit maybe;
+    sure_clear = -1000;
+    foreach (overflow_clears[i]) begin
+      if (overflow_clears[i] <= r && overflow_clears[i] > sure_clear) sure_clear = overflow_clears[i];
+    end
+    maybe_clear = sure_clear;
+    foreach (overflow_resets[i]) begin
+      if (overflow_resets[i].high <= r && overflow_resets[i].high > sure_clear) sure_clear = overflow_resets[i].high;
+      if (overflow_resets[i].low <= r && overflow_resets[i].low > maybe_clear) maybe_clear = overflow_resets[i].low;
+    end
+    if (sure_clear > maybe_clear) maybe_clear = sure_clear;
+    sure = 1'b0;
+    maybe = 1'b0;
+    foreach (overflow_sets[i]) begin
+      if (overflow_sets[i].certain && overflow_sets[i].low >= maybe_clear && overflow_sets[i].high <= r) sure = 1'b1;
+      if (overflow_sets[i].high >= sure_clear && overflow_sets[i].low <= r) maybe = 1'b1;
+    end
+    value = sure;
+    free = maybe && !sure;
+  endfunction
+
+  // Name a read cycle by the latest drop judged before it and the clears and resets near it.
+  function automatic string overflow_context(int r);
+    int best;
+    int written;
+    int reset;
+    int q;
+    string text;
+    best = -1;
+    foreach (overflow_sets[i]) begin
+      if (overflow_sets[i].low - 2 <= r && (best < 0 || overflow_sets[i].low > overflow_sets[best].low)) best = i;
+    end
+    written = -1000;
+    foreach (overflow_clears[i]) begin
+      if (overflow_clears[i] - 1 <= r && overflow_clears[i] - 1 > written) written = overflow_clears[i] - 1;
+    end
+    reset = -1000;
+    foreach (overflow_resets[i]) begin
+      if (overflow_resets[i].low <= r + 2 && overflow_resets[i].low > reset) reset = overflow_resets[i].low;
+    end
+    if (best < 0) begin
+      text = "no drop before it";
+      q = r;
+    end else begin
+      q = overflow_sets[best].low - 2;
+      text = $sformatf("q + %0d of the drop judged at %0.2f ns (q = %0d)", r - q, overflow_sets[best].judged, q);
+    end
+    if (written > q - 8) text = {text, $sformatf(", write of 1 to capture_overflow in cycle q %s %0d", written < q ? "-" : "+", written < q ? q - written : written - q)};
+    if (reset > r - 60) text = {text, $sformatf(", reset seen in cycle %0d", reset)};
+    return text;
+  endfunction
+
+  // Check capture_overflow in every STATUS read recorded from mark on.
+  function automatic void check_overflow_reads(int mark, string what);
+    int missing;
+    int reads;
+    int ones;
+    int open;
+    missing = collect_sets();
+    check(missing == 0, $sformatf("%s: %0d drops have no core_clk edge logged after their judging edge", what, missing));
+    reads = 0;
+    ones = 0;
+    open = 0;
+    for (int i = mark; i < records.size(); i++) begin
+      bit value;
+      bit free;
+      if (records[i].address != STATUS) continue;
+      overflow_expected(records[i].cycle, value, free);
+      reads++;
+      if (free) begin
+        open++;
+        continue;
+      end
+      if (value) ones++;
+      check(records[i].data[CAPTURE_OVERFLOW] == value,
+            $sformatf("%s: STATUS read in cycle %0d, %s: capture_overflow %0d, expected %0d",
+                      what, records[i].cycle, overflow_context(records[i].cycle), records[i].data[CAPTURE_OVERFLOW], value));
+    end
+    check(reads - open > 0, $sformatf("%s: no STATUS read to check", what));
+    say($sformatf("%s: %0d STATUS reads checked, %0d of them with capture_overflow set, %0d left open", what, reads - open, ones, open));
+    forget_overflow_history();
+  endfunction
+
+  // Drop the history from well before the latest sure clear, which no later
+  // read can see, so that the checks stay short.
+  function automatic void forget_overflow_history();
+    int horizon;
+    drop_t drops [$];
+    int clears [$];
+    overflow_reset_t resets [$];
+    horizon = -1000;
+    foreach (overflow_clears[i]) begin
+      if (overflow_clears[i] <= last_step_cycle && overflow_clears[i] > horizon) horizon = overflow_clears[i];
+    end
+    foreach (overflow_resets[i]) begin
+      if (overflow_resets[i].high <= last_step_cycle && overflow_resets[i].high > horizon) horizon = overflow_resets[i].high;
+    end
+    horizon -= 20;
+    foreach (overflow_drops[i]) if (overflow_drops[i].judged_cycle >= horizon - 5) drops.push_back(overflow_drops[i]);
+    foreach (overflow_clears[i]) if (overflow_clears[i] >= horizon) clears.push_back(overflow_clears[i]);
+    foreach (overflow_resets[i]) if (overflow_resets[i].high >= horizon) resets.push_back(overflow_resets[i]);
+    overflow_drops = drops;
+    overflow_clears = clears;
+    overflow_resets = resets;
+  endfunction
+
+  // Look for the STATUS read of one cycle among the records from mark on.
+  function automatic void check_answered(int mark, int k, string what);
+    bit found;
+    found = 1'b0;
+    for (int i = mark; i < records.size(); i++) begin
+      if (records[i].address == STATUS && records[i].cycle == k) found = 1'b1;
+    end
+    check(found, $sformatf("%s: no response to the STATUS read in cycle %0d", what, k));
+  endfunction
+
+  // One request slot: a write of 1 to capture_overflow, an edge request when one is due, or a STATUS read.
+  task automatic status_step(bit clear, bit edges);
+    int due;
+    int k;
+    due = model.next_edge_cycle();
+    k = last_step_cycle + 1;
+    if (clear) write(STATUS, 32'h8);
+    else if (edges && (due < 0 || k >= due)) send(random_edges(random_below(8), k > due, 60));
+    else read_record(STATUS);
+  endtask
+
+  // Read STATUS in every cycle and clear capture_overflow in every clear_every-th one.
+  task automatic status_window(int cycles, int clear_every);
+    for (int n = 0; n < cycles; n++) status_step(clear_every > 0 && n % clear_every == clear_every - 1, 1'b0);
+  endtask
+
+  // Send edge requests at their spacing and read STATUS in the other cycles.
+  task automatic status_traffic(int cycles);
+    for (int n = 0; n < cycles; n++) status_step(1'b0, 1'b1);
+  endtask
+
+  // Enable capture and fill the buffer to 256 results.
+  task automatic fill_capture(real period);
+    int mark;
+    int held;
+    tmu_period = period;
+    meas_mode = 0;
+    meas_budget = -1;
+    write(CONTROL, 32'h1F);
+    idle(cycles_for(4 * period));
+    mark = records.size();
+    read_record(CAPTURE_COUNT);
+    drain();
+    held = (records.size() == mark + 1 && records[mark].data <= 256) ? int'(records[mark].data) : 0;
+    measurements.delete();
+    meas_budget = 256 - held;
+    meas_mode = 1;
+    while (meas_budget > 0) idle(1);
+    meas_mode = 0;
+    idle(cycles_for(2.0 * period + 3.0 * core_period) + 2);
+    mark = records.size();
+    read_record(CAPTURE_COUNT);
+    drain();
+    check(records.size() == mark + 1 && records[mark].data == 256,
+          $sformatf("capture_overflow: CAPTURE_COUNT %0d after %0d results at a tmu period of %0.1f ns, expected 256",
+                    records.size() == mark + 1 ? records[mark].data : 32'hFFFF_FFFF, 256 - held, period));
+  endtask
+
+  // Send one result into the full buffer and read STATUS until its drop shows.
+  task automatic drop_one();
+    int count;
+    count = measurements.size();
+    meas_budget = 1;
+    meas_mode = 1;
+    while (measurements.size() == count || measurements[measurements.size() - 1].judged < 0.0) read_record(STATUS);
+    repeat (4) read_record(STATUS);
+    note_drop(measurements.size() - 1, 1'b1);
+  endtask
+
+  task automatic overflow_basics();
+    int mark;
+    int n;
+    mark = records.size();
+    say("capture_overflow: a write of 1 with no overflow");
+    read_record(STATUS);
+    write(STATUS, 32'h8);
+    read_record(STATUS);
+    write(STATUS, 32'hF);
+    read_record(STATUS);
+
+    say("capture_overflow: buffer filled at a tmu period of 13.1 ns, no drop yet");
+    fill_capture(13.1);
+    status_window(4, 0);
+
+    say("capture_overflow: a drop sets it, a write of 0 keeps it, a write of 1 clears it, a later drop sets it again");
+    measurements.delete();
+    write(STATUS, 32'h8);
+    read_record(STATUS);
+    drop_one();
+    write(STATUS, 32'h7);
+    read_record(STATUS);
+    write(STATUS, 32'h0);
+    read_record(STATUS);
+    write(STATUS, 32'h8);
+    read_record(STATUS);
+    status_window(cycles_for(2 * tmu_period), 0);
+    drop_one();
+    status_window(4, 0);
+
+    say("capture_overflow: twelve drops in back-to-back tmu cycles, cleared in every fourth core cycle");
+    measurements.delete();
+    meas_budget = 12;
+    meas_mode = 1;
+    n = 0;
+    while (meas_budget > 0 || measurements.size() < 12 || measurements[measurements.size() - 1].judged < 0.0) begin
+      status_step(n % 4 == 3, 1'b0);
+      n++;
+    end
+    status_window(6, 0);
+    foreach (measurements[i]) note_drop(i, 1'b1);
+
+    tmu_period = 20.0;
+    idle(cycles_for(2 * tmu_period));
+    drain();
+    check_overflow_reads(mark, "capture_overflow basics");
+  endtask
+
+  // Place the judging edge of one dropped result at the given fraction of a
+  // core cycle after a core_clk edge and return the cycle q in which it falls.
+  // The stretch is set in a high half of tmu_clk, so the next falling edge
+  // both sends the result and takes the stretch.
+  task automatic drop_at_phase(real phase, output int q, output real judged);
+    real fall;
+    real plain;
+    real stretch;
+    while (!(tmu_clk === 1'b1 && $realtime - tmu_toggle_time > 0.2 && tmu_toggle_time + tmu_period / 2.0 - $realtime > 0.2)) read_record(STATUS);
+    fall = tmu_toggle_time + tmu_period / 2.0;
+    plain = fall + 1.5 * tmu_period;
+    stretch = fraction(phase - fraction((plain - core_rise_time) / core_period)) * core_period;
+    tmu_stretch = stretch;
+    meas_budget = 1;
+    meas_mode = 1;
+    judged = plain + stretch;
+    q = cycle + int'($floor((judged - core_rise_time) / core_period));
+  endtask
+
+  // Drop one result judged at the given phase and write 1 to capture_overflow
+  // in cycle q + offset, reading STATUS in every other cycle up to q + 6.
+  task automatic overflow_clear_trial(real phase, int offset, bit set_before, inout bit state);
+    int q;
+    int start;
+    int count;
+    real judged;
+    if (set_before && !state) drop_one();
+    if (!set_before && state) begin
+      write(STATUS, 32'h8);
+      read_record(STATUS);
+    end
+    count = measurements.size();
+    drop_at_phase(phase, q, judged);
+    start = last_step_cycle;
+    check(q + offset > start, $sformatf("capture_overflow: cycle q + %0d passed before the drop at phase %0.3f was planned", offset, phase));
+    for (int k = start + 1; k <= q + 6; k++) begin
+      if (k == q + offset) write(STATUS, 32'h8);
+      else read_record(STATUS);
+    end
+    if (measurements.size() == count + 1 && measurements[count].judged > judged - 0.002 && measurements[count].judged < judged + 0.002) begin
+      note_drop(count, 1'b1);
+    end else begin
+      check(1'b0, $sformatf("capture_overflow: %0d results for the drop planned at %0.3f ns, the first judged at %0.3f ns",
+                            measurements.size() - count, judged, measurements.size() > count ? measurements[count].judged : -1.0));
+    end
+    state = offset <= 1;
+  endtask
+
+  task automatic overflow_clear_sweep();
+    int offsets [6];
+    int mark;
+    bit state;
+    offsets = '{-2, -1, 0, 1, 2, 3};
+    tmu_period = 20.0;
+    measurements.delete();
+    mark = records.size();
+    state = 1'b1;
+    for (int p = 0; p < 8; p++) begin
+      real phase;
+      phase = (2 * p + 1) / 16.0;
+      say($sformatf("capture_overflow: drops judged %0.4f of a core cycle after a core_clk edge, writes from q - 2 to q + 3", phase));
+      foreach (offsets[o]) begin
+        overflow_clear_trial(phase, offsets[o], 1'b1, state);
+        overflow_clear_trial(phase, offsets[o], 1'b0, state);
+      end
+    end
+    meas_budget = 0;
+    drain();
+    check_overflow_reads(mark, "capture_overflow sweep");
+  endtask
+
+  task automatic overflow_capture_enable();
+    int mark;
+    real off_time;
+    real on_time;
+    real period;
+    period = 20.0;
+    tmu_period = period;
+    mark = records.size();
+    say("capture_overflow: results in every tmu cycle at the full buffer, capture disabled");
+    measurements.delete();
+    meas_budget = -1;
+    meas_mode = 1;
+    status_window(cycles_for(4 * period), 4);
+    write(CONTROL, 32'h0F);
+    off_time = last_act_time;
+    status_window(cycles_for(6 * period), 0);
+
+    say("capture_overflow: kept while capture is disabled, cleared, then no drop while disabled");
+    write(STATUS, 32'h8);
+    status_window(cycles_for(6 * period), 0);
+
+    say("capture_overflow: capture enabled again, the next drops set it");
+    write(CONTROL, 32'h1F);
+    on_time = last_act_time;
+    status_window(cycles_for(8 * period), 0);
+    meas_mode = 0;
+    status_window(cycles_for(3 * period) + 4, 0);
+
+    // taken, and so dropped, before the disable reaches tmu_clk and after the enable does
+    foreach (measurements[i]) begin
+      real sampled;
+      sampled = measurements[i].time_ns;
+      if (sampled < off_time + 2 * period - EPSILON_NS) note_drop(i, 1'b1);
+      else if (sampled < off_time + 3 * period + EPSILON_NS) note_drop(i, 1'b0);
+      else if (sampled > on_time + 3 * period + EPSILON_NS) note_drop(i, 1'b1);
+      else if (sampled > on_time + 2 * period - EPSILON_NS) note_drop(i, 1'b0);
+    end
+    drain();
+    check_overflow_reads(mark, "capture_overflow around a capture disable");
+  endtask
+
+  // Write the registers that a core reset clears and the traffic needs.
+  task automatic restore_tables();
+    write(CONTROL, 32'h0F);
+    write(timeset_address(0), {6'd0, 2'd0, 8'd1, 16'd0});
+    for (int i = 1; i < 8; i++) write(timeset_address(i), random_timeset(i % 2));
+    for (int p = 0; p < PINS; p++) write(deskew_address(p), random_below(512));
+  endtask
+
+  // Reset the core alone in mid-traffic, with capture_overflow set by drops
+  // that go on up to the reset or cleared before it, and read or write STATUS
+  // in the first accepted cycle after the release.
+  task automatic overflow_core_reset(bit set_before, bit write_first, int low_cycles);
+    int mark;
+    int first;
+    real fall;
+    string what;
+    what = {"capture_overflow core reset, ", set_before ? "set" : "cleared", " before it, STATUS ", write_first ? "write" : "read", " at e2"};
+    say(what);
+    fill_capture(13.1);
+    tmu_period = 20.0;
+    idle(cycles_for(2 * tmu_period));
+    mark = records.size();
+    measurements.delete();
+    if (set_before) begin
+      meas_budget = -1;
+      meas_mode = 1;
+      status_traffic(cycles_for(10 * tmu_period));
+    end else begin
+      drop_one();
+      write(STATUS, 32'h8);
+      read_record(STATUS);
+      drain();
+      status_traffic(cycles_for(3 * tmu_period));
+    end
+    cycle_step(1'b1, 1'b1, config_word(2, STATUS, 32'd0), STEP_RESET);
+    fall = overflow_resets[overflow_resets.size() - 1].fall;
+    repeat (low_cycles) junk_step();
+    cycle_step(1'b1, 1'b1, config_word(2, STATUS, 32'd0), STEP_RELEASE);
+    first = accept_from;
+    read_record(STATUS);
+    if (write_first) write(STATUS, 32'h8);
+    else read_record(STATUS);
+    status_window(cycles_for(10 * tmu_period), 0);
+    meas_mode = 0;
+    restore_tables();
+    status_traffic(20);
+    foreach (measurements[i]) begin
+      if (measurements[i].judged >= 0.0 && measurements[i].judged < fall) note_drop(i, 1'b1);
+    end
+    drain();
+    check_overflow_reads(mark, what);
+    check_answered(mark, write_first ? first + 1 : first, what);
+  endtask
+
+  // Reset the tmu side alone in mid-traffic. STATUS is read in every cycle
+  // and, for write_first, written once while the reset lasts, in the cycle in
+  // which it is released and where the read side's hold ends.
+  task automatic overflow_tmu_reset(bit set_before, bit write_first, int low_cycles, real phase);
+    int mark;
+    int rise;
+    int k;
+    bit planned;
+    real predicted;
+    string what;
+    what = {"capture_overflow tmu reset, ", set_before ? "set" : "cleared", " before it, STATUS ", write_first ? "write" : "read", " after it"};
+    say(what);
+    fill_capture(13.1);
+    tmu_period = 20.0;
+    idle(cycles_for(2 * tmu_period));
+    mark = records.size();
+    measurements.delete();
+    if (set_before) begin
+      meas_budget = -1;
+      meas_mode = 1;
+      status_traffic(cycles_for(4 * tmu_period));
+    end else begin
+      drop_one();
+      write(STATUS, 32'h8);
+      read_record(STATUS);
+      drain();
+      status_traffic(cycles_for(2 * tmu_period));
+    end
+    tmu_reset_done = 1'b0;
+    fork
+      tmu_reset_at($realtime + (8.5 + phase) * core_period, low_cycles);
+    join_none
+
+    // predict the release once the fall is seen: a falling edge of tmu_clk after low_cycles rising edges
+    rise = -1;
+    while (!tmu_reset_done || last_step_cycle < rise + 8) begin
+      if (rise < 0 && tmu_rst_n === 1'b0) begin
+        predicted = (tmu_rise_time > tmu_reset_time ? tmu_rise_time : tmu_rise_time + tmu_period) + (low_cycles - 0.5) * tmu_period;
+        rise = cycle + int'($floor((predicted - core_rise_time) / core_period));
+        if (!set_before) begin
+          meas_budget = -1;
+          meas_mode = 1;
+        end
+      end
+      k = last_step_cycle + 1;
+      planned = rise >= 0 && (k == tmu_fall_cycle + 2 || k == rise || k == rise + 4 || k == rise + 5);
+      status_step(write_first && planned, !planned);
+    end
+    check(tmu_rise_cycle == rise, $sformatf("%s: tmu_rst_n rose in cycle %0d, planned for cycle %0d", what, tmu_rise_cycle, rise));
+    status_traffic(cycles_for(10 * tmu_period));
+    meas_mode = 0;
+    status_traffic(cycles_for(3 * tmu_period));
+    foreach (measurements[i]) begin
+      if (measurements[i].judged >= 0.0 && measurements[i].judged < tmu_reset_time) note_drop(i, 1'b1);
+    end
+    drain();
+    say($sformatf("%s: tmu_rst_n fell in cycle k = %0d and rose in cycle %0d", what, tmu_fall_cycle, tmu_rise_cycle));
+    check_overflow_reads(mark, what);
+    if (!write_first) check_answered(mark, rise, what);
+  endtask
+
+  // Pull core_rst_n low for a given time from a given fall, apart from the
+  // step driver, so that a reset can be as short as the spec allows. The
+  // caller keeps req_valid low from before the fall until after the release.
+  task automatic core_reset_at(real fall_time, real length);
+    real fall;
+    /* verilator lint_off ZERODLY */
+    #(fall_time - $realtime);
+    /* verilator lint_on ZERODLY */
+    fall = $realtime;
+    core_rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    expect_queue.delete();
+    head_seen = 1'b0;
+    last_take = -1000;
+    model.core_reset(cycle);
+    vernier_grace_until = cycle + 1;
+    overflow_resets.push_back('{cycle, cycle, fall});
+    core_fall_phase = fraction((fall - tmu_rise_time) / tmu_period);
+    /* verilator lint_off ZERODLY */
+    #(length);
+    /* verilator lint_on ZERODLY */
+    core_rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    accept_from = cycle + 2;
+  endtask
+
+  // Reset the core alone for four core periods, with capture_overflow
+  // cleared after a drop, or with results still dropped in every tmu cycle.
+  // The fall comes tmu_phase of a tmu period after a rising edge of tmu_clk,
+  // which the clock is shifted for, and core_phase of a core period after a
+  // core_clk edge. The drop toggle on tmu_clk must not move, so the bit reads
+  // 0 from the first accepted cycle on.
+  task automatic overflow_short_core_reset(real period, real tmu_phase, real core_phase, bit stream);
+    int mark;
+    int start;
+    real fall;
+    string what;
+    what = $sformatf("capture_overflow four-cycle core reset at a tmu period of %0.1f ns, tmu phase %0.2f, core phase %0.2f",
+                     period, tmu_phase, core_phase);
+    if (stream) what = {what, ", drops up to it"};
+    fill_capture(13.1);
+    tmu_period = period;
+    idle(cycles_for(3 * period));
+    mark = records.size();
+    measurements.delete();
+    drop_one();
+    write(STATUS, 32'h8);
+    read_record(STATUS);
+    drain();
+    if (stream) begin
+      meas_budget = -1;
+      meas_mode = 1;
+      status_window(cycles_for(5 * period), 0);
+    end
+
+    // shift tmu_clk so that one of its rising edges comes tmu_phase before the fall
+    while (!(tmu_clk === 1'b1 && $realtime - tmu_toggle_time > 0.2 && tmu_toggle_time + tmu_period / 2.0 - $realtime > 0.2)) idle(1);
+    start = last_step_cycle + cycles_for(4 * period);
+    fall = core_rise_time + (start - cycle + core_phase) * core_period;
+    tmu_stretch = fraction((fall - tmu_phase * period - tmu_toggle_time - period) / period) * period;
+    fork
+      core_reset_at(fall, 4 * core_period);
+    join_none
+
+    // the release comes in cycle start + 4, so e2 ends cycle start + 6
+    while (last_step_cycle < start + 4) idle(1);
+    read_record(STATUS);
+    read_record(STATUS);
+    status_window(cycles_for(12 * period), 0);
+    meas_mode = 0;
+    foreach (measurements[i]) begin
+      if (i > 0 && measurements[i].judged >= 0.0 && measurements[i].judged < fall) note_drop(i, 1'b1);
+    end
+    check(accept_from == start + 6, $sformatf("%s: first accepted cycle %0d, planned %0d", what, accept_from, start + 6));
+    check(core_fall_phase > tmu_phase - 0.005 && core_fall_phase < tmu_phase + 0.005,
+          $sformatf("%s: core_rst_n fell %0.3f of a tmu period after a rising edge of tmu_clk", what, core_fall_phase));
+    drain();
+    say($sformatf("%s: core_rst_n low from %0.2f ns for %0.2f ns, first accepted cycle %0d", what, fall, 4 * core_period, start + 6));
+    check_overflow_reads(mark, what);
+    check_answered(mark, start + 6, what);
+  endtask
+
+  task automatic run_capture_overflow();
+    bit [1:0] variants [4];
+    real periods [12];
+    real tmu_phases [12];
+    real core_phases [12];
+    bit streams [12];
+    watchdog_ns = 300000.0;
+    log_edges = 1'b1;
+    start_run();
+    load_window_depth();
+    junk_enabled = 1'b1;
+    program_tables(8, 15);
+    model.capture_active = 1'b1;
+    overflow_basics();
+    overflow_clear_sweep();
+    overflow_capture_enable();
+    restore_tables();
+
+    // set or cleared before the reset, read or write after it
+    variants = '{2'b10, 2'b11, 2'b00, 2'b01};
+    foreach (variants[i]) overflow_core_reset(variants[i][1], variants[i][0], 5);
+    foreach (variants[i]) overflow_tmu_reset(variants[i][1], variants[i][0], 4 + i % 2, 0.2 + 0.25 * i);
+
+    // four-cycle core resets, also at the slowest tmu_clk
+    periods = '{20.0, 20.0, 20.0, 20.0, 20.0, 31.7, 31.7, 31.7, 31.7, 31.7, 31.7, 31.7};
+    tmu_phases = '{0.01, 0.03, 0.3, 0.55, 0.8, 0.01, 0.03, 0.3, 0.55, 0.8, 0.01, 0.03};
+    core_phases = '{0.95, 0.9, 0.9, 0.3, 0.6, 0.95, 0.9, 0.9, 0.3, 0.6, 0.95, 0.9};
+    streams = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1};
+    foreach (periods[i]) overflow_short_core_reset(periods[i], tmu_phases[i], core_phases[i], streams[i]);
   endtask
 
   // response run
@@ -2516,7 +3294,7 @@ module epc_tb;
     trace = $test$plusargs("trace");
     say($sformatf("run %s, core period %0.2f ns", test_name, core_period));
     run_started = 1'b1;
-    if (!(test_name inside {"workload", "idle", "config", "window", "spacing", "enable", "core_reset", "tmu_reset", "capture", "response"})) begin
+    if (!(test_name inside {"workload", "idle", "config", "window", "spacing", "enable", "core_reset", "tmu_reset", "capture", "capture_overflow", "response"})) begin
       check(1'b0, $sformatf("unknown run '%s'", test_name));
       finish_run();
     end
@@ -2590,6 +3368,14 @@ module epc_tb;
     wait (run_started);
     if (test_name == "capture") begin
       run_capture();
+      finish_run();
+    end
+  end
+
+  initial begin : start_capture_overflow
+    wait (run_started);
+    if (test_name == "capture_overflow") begin
+      run_capture_overflow();
       finish_run();
     end
   end
