@@ -3,6 +3,12 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+# Lay out at the 160 MHz grade
+# Synthesis, the layout and its own timing read the core period from the
+# constraints' variable. The same layout is signed off at 6.25 and 7.27 ns.
+EPC_CORE_PERIOD ?= 6.25
+export EPC_CORE_PERIOD
+
 include flow/synth.mk
 include flow/epc_pin.mk
 include flow/epc_top.mk
@@ -100,5 +106,11 @@ signoff:
 	$(MAKE) top-trunk-plan
 	$(MAKE) handoff
 
+# Run the checks that the period moves at each grade, then the rest once
 checks:
-	$(MAKE) scan-shift xprop flat-timing idle-ratio utilization gate-check antenna ir-drop
+	$(MAKE) flat-timing idle-ratio ir-drop MEASURE_PERIOD=6.25 MEASURE_DIR=build/measure/160 \
+	  TOP_SIGNOFF_RUN=build/signoff/epc_top_160.full PIN_SIGNOFF_RUN=build/signoff/epc_pin_160.full
+	$(MAKE) flat-timing idle-ratio ir-drop MEASURE_PERIOD=7.27 MEASURE_DIR=build/measure/137 \
+	  TOP_SIGNOFF_RUN=build/signoff/epc_top.full PIN_SIGNOFF_RUN=build/signoff/epc_pin.full
+	$(MAKE) scan-shift xprop utilization gate-check antenna MEASURE_DIR=build/measure/160 \
+	  TOP_SIGNOFF_RUN=build/signoff/epc_top_160.full PIN_SIGNOFF_RUN=build/signoff/epc_pin_160.full

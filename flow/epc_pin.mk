@@ -176,7 +176,7 @@ $(PIN_TIMING)/summary.txt: $(PIN_STAMPS)/place_timing.inputs
 	  || (tail -20 $(PIN_TIMING)/timing.log; false)
 	grep -E "^Timing:" $(PIN_TIMING)/timing.log
 	! grep -E "STA-[0-9]+.*(not found|does nothing)" $(PIN_TIMING)/timing.log
-	python3 flow/scripts/timing_triage.py $(PIN_TIMING) | tee $(PIN_TIMING)/triage.txt
+	python3 flow/scripts/timing_triage.py --period $(EPC_CORE_PERIOD) $(PIN_TIMING) | tee $(PIN_TIMING)/triage.txt
 
 pin-timing: $(PIN_TIMING)/summary.txt
 
@@ -213,10 +213,12 @@ pin-check-final: $(PIN_RESULTS)/6_final.def
 # Write the views for the top from the routed partition, one corner a session, slow first
 # They are timed with the whole sign-off run's parasitics, which the partition's
 # sign-off therefore comes before, and those parasitics are copied beside them.
+# The views are timed at the layout's grade, 6.25 ns; the arcs do not depend on
+# the period, only the constraints' budgets on the ports do.
 # scan_en and test_mode stay free and scan_in keeps its hold check, as in the
 # flow, so that the views carry the scan arcs too: the top's flow pads scan_in
 # into the chain heads, and its shift mode times them.
-PIN_SIGNOFF_PARASITICS ?= build/signoff/epc_pin.full/parasitics
+PIN_SIGNOFF_PARASITICS ?= build/signoff/epc_pin_160.full/parasitics
 pin_view = cp $(PIN_SIGNOFF_PARASITICS)/$(2).spef $(PIN_VIEW_DIR)/epc_pin_$(1).spef && \
 	VIEW_LEFS="$(PIN_LEFS)" VIEW_LIBS="$(call pin_libs,$(2),$(3))" VIEW_ODB=$(PIN_RESULTS)/6_final.odb \
 	VIEW_SDC=$(PIN_VIEW_DIR)/epc_pin.sdc VIEW_CORNER=$(1) VIEW_DIR=$(PIN_VIEW_DIR) VIEW_ABSTRACT=$(4) \
@@ -248,10 +250,15 @@ pin-views: $(PIN_VIEW_FILES)
 # Judge the routed partition, timing alone between layouts and then every check
 PIN_SIGNOFF_FILES = $(PIN_RESULTS)/6_final.def $(PIN_RESULTS)/6_final.gds
 
+# The same layout is judged at the 160 MHz grade (epc_pin_160) and at 137.5 MHz (epc_pin).
 pin-slack: $(PIN_SIGNOFF_FILES)
+	signoff run signoff/epc_pin_160.toml --only slack,electrical --out build/signoff/epc_pin_160.slack -j $(PIN_CORES)
+
+pin-slack-137: $(PIN_SIGNOFF_FILES)
 	signoff run signoff/epc_pin.toml --only slack,electrical --out build/signoff/epc_pin.slack -j $(PIN_CORES)
 
 pin-signoff: $(PIN_SIGNOFF_FILES)
+	signoff run signoff/epc_pin_160.toml $(SIGNOFF_FLAGS) --out build/signoff/epc_pin_160.full -j $(PIN_CORES)
 	signoff run signoff/epc_pin.toml $(SIGNOFF_FLAGS) --out build/signoff/epc_pin.full -j $(PIN_CORES)
 
 # Remove every stage of the partition

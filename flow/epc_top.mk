@@ -192,7 +192,7 @@ top_timing = mkdir -p $(2) && \
 	  || (tail -20 $(2)/timing.log; false) && \
 	grep -E "^Timing:" $(2)/timing.log && \
 	! grep -E "STA-[0-9]+.*(not found|does nothing)" $(2)/timing.log && \
-	python3 flow/scripts/timing_triage.py $(2) | tee $(2)/triage.txt
+	python3 flow/scripts/timing_triage.py --period $(EPC_CORE_PERIOD) $(2) | tee $(2)/triage.txt
 
 $(eval $(call content_stamp,$(TOP_STAMPS)/place_timing.inputs,$(TOP_RESULTS)/3_place.odb $(EPC_TOP_SDC) \
   $(TOP_VIEWS)/epc_pin.lef $(TOP_VIEWS)/epc_pin_slow.lib flow/scripts/placed_timing.tcl $(PNR_TIMING_BREAKDOWN),, \
@@ -240,7 +240,7 @@ $(TOP_CTS_TIMING)/summary.txt: $(TOP_STAMPS)/cts_timing.inputs
 	  $(PNR_EXE) -exit flow/clock/epc_top_clock_estimate.tcl > $(TOP_CTS_TIMING)/timing.log 2>&1 \
 	  || (tail -20 $(TOP_CTS_TIMING)/timing.log; false)
 	grep -E "^Estimate:" $(TOP_CTS_TIMING)/timing.log
-	python3 flow/scripts/timing_triage.py $(TOP_CTS_TIMING) | tee $(TOP_CTS_TIMING)/triage.txt
+	python3 flow/scripts/timing_triage.py --period $(EPC_CORE_PERIOD) $(TOP_CTS_TIMING) | tee $(TOP_CTS_TIMING)/triage.txt
 
 top-cts: $(TOP_RESULTS)/4_cts.odb $(TOP_CTS_TIMING)/summary.txt
 
@@ -258,7 +258,7 @@ stage_timing = mkdir -p $(2) && \
 	  $(PNR_EXE) -exit flow/epc_top/stage_timing.tcl > $(2)/timing.log 2>&1 \
 	  || (tail -20 $(2)/timing.log; false) && \
 	grep -E "^Timing:" $(2)/timing.log && \
-	python3 flow/scripts/timing_triage.py $(2) | tee $(2)/triage.txt
+	python3 flow/scripts/timing_triage.py --period $(EPC_CORE_PERIOD) $(2) | tee $(2)/triage.txt
 
 $(eval $(call content_stamp,$(TOP_STAMPS)/grt_timing.inputs,$(TOP_RESULTS)/5_1_grt.odb $(EPC_TOP_SDC) \
   $(TOP_VIEWS)/epc_pin.lef $(TOP_VIEWS)/epc_pin_slow.lib flow/epc_top/stage_timing.tcl,, \
@@ -306,17 +306,21 @@ top-routed-picture: $(TOP_ROUTED_PICTURE)
 
 # Judge slack and electrical limits of the routed top between layouts
 top-slack: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
-	signoff run signoff/epc_top.toml --only slack,electrical --out build/signoff/epc_top.slack
+	signoff run signoff/epc_top_160.toml --only slack,electrical --out build/signoff/epc_top_160.slack -j $(TOP_CORES)
+
+top-slack-137: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
+	signoff run signoff/epc_top.toml --only slack,electrical --out build/signoff/epc_top.slack -j $(TOP_CORES)
 
 # Run the whole sign-off of the top, once the partition's own run has finished
 top-signoff: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
+	signoff run signoff/epc_top_160.toml $(SIGNOFF_FLAGS) --out build/signoff/epc_top_160.full -j $(TOP_CORES)
 	signoff run signoff/epc_top.toml $(SIGNOFF_FLAGS) --out build/signoff/epc_top.full -j $(TOP_CORES)
 
 # Write the trunk plan from the routed tree at the slow and the fast corner
 # Register latencies and spreads come from flat timing's table by region, so
 # the plan is written after flat timing.
-TOP_SIGNOFF_PARASITICS ?= build/signoff/epc_top.full/parasitics
-TOP_FLAT_REGIONS ?= build/measure/flat_timing_regions.tsv
+TOP_SIGNOFF_PARASITICS ?= build/signoff/epc_top_160.full/parasitics
+TOP_FLAT_REGIONS ?= build/measure/160/flat_timing_regions.tsv
 trunk_plan = TRUNK_LEFS="$(TOP_LEFS)" TRUNK_LIBS="$(2)" TRUNK_ODB=$(TOP_RESULTS)/6_final.odb \
 	TRUNK_SPEF=$(TOP_SIGNOFF_PARASITICS)/$(3).spef TRUNK_SDC=$(abspath $(EPC_TOP_SDC)) TRUNK_CORNER=$(1) \
 	TRUNK_FLAT_REGIONS=$(abspath $(TOP_FLAT_REGIONS)) \

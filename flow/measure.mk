@@ -1,6 +1,7 @@
 # Measurements on the final layouts
 
-MEASURE_DIR = build/measure
+MEASURE_DIR ?= build/measure
+MEASURE_PERIOD ?= $(EPC_CORE_PERIOD)
 MEASURE_THREADS ?= 4
 MEASURE_TIMER ?= $(PNR_EXE)
 MEASURE_CELL_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -36,13 +37,13 @@ FLAT_SDC_SHIFT ?= constraints/epc_top/shift.sdc
 FLAT_CORNERS ?= slow fast
 FLAT_REGIONS ?= $(MEASURE_DIR)/flat_timing_regions.tsv
 
-flat_timing_command = python3 scripts/flat_timing.py --timer "$(MEASURE_TIMER)" \
+flat_timing_command = EPC_CORE_PERIOD=$(MEASURE_PERIOD) python3 scripts/flat_timing.py --timer "$(MEASURE_TIMER)" \
 	  --top-netlist $(MEASURE_TOP_NETLIST) --pin-netlist $(MEASURE_PIN_NETLIST) \
 	  --top-parasitics $(MEASURE_TOP_PARASITICS) --pin-parasitics $(MEASURE_PIN_PARASITICS) \
 	  $(addprefix --partition ,$(MEASURE_PARTITIONS)) \
 	  --cell-lib-dir $(MEASURE_CELL_LIB_DIR) --sram-lib-dir $(MEASURE_SRAM_LIB_DIR) $(addprefix --sram ,$(MEASURE_SRAMS)) \
 	  --sdc func=$(FLAT_SDC_FUNC) --sdc shift=$(FLAT_SDC_SHIFT) $(addprefix --corner ,$(FLAT_CORNERS)) \
-	  --period core_clk=7.27 --period tmu_clk=20 --period scan_clk=40 \
+	  --period core_clk=$(MEASURE_PERIOD) --period tmu_clk=20 --period scan_clk=40 \
 	  --insertion-limit 4.6 --skew-limit 0.8 --skew-mode func --vernier-limit 0.5 --vernier-clock core_clk \
 	  --out $(MEASURE_DIR)/flat_timing --table $(MEASURE_DIR)/flat_timing.tsv --regions $(FLAT_REGIONS)
 
@@ -82,9 +83,9 @@ IDLE_SOURCES = rtl/epc_pkg.sv $(IDLE_TB) $(MEASURE_PIN_NETLIST) $(MEASURE_TOP_NE
 	$(IDLE_MODEL_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 IDLE_ARGS ?=
 
-idle_ratio_command = python3 scripts/idle_ratio.py --timer "$(MEASURE_TIMER)" \
+idle_ratio_command = EPC_CORE_PERIOD=$(MEASURE_PERIOD) python3 scripts/idle_ratio.py --timer "$(MEASURE_TIMER)" \
 	  --simulate "$(call sim_dump_command,{files},epc_tb,{vcd})" $(addprefix --source ,$(IDLE_SOURCES)) \
-	  --plusarg +period_ns=7.27 --scope epc_tb/dut \
+	  --plusarg +period_ns=$(MEASURE_PERIOD) --scope epc_tb/dut \
 	  --top-netlist $(MEASURE_TOP_NETLIST) --pin-netlist $(MEASURE_PIN_NETLIST) \
 	  --top-parasitics $(MEASURE_TOP_PARASITICS) --pin-parasitics $(MEASURE_PIN_PARASITICS) \
 	  $(addprefix --partition ,$(MEASURE_PARTITIONS)) \

@@ -1,75 +1,14 @@
-# Pin partition sign-off
-include = "signoff/epc_pin.limits.toml"
+# Pin partition sign-off at 7.27 ns
+include = ["signoff/epc_pin.limits.toml", "signoff/epc_pin.layout.toml"]
 design = "designs/epc_pin.json"
 
-[files]
-synth = "build/synth/epc_pin/epc_pin.v"
-def = "build/pin/results/ihp-sg13g2/epc_pin/base/6_final.def"
-gds = "build/pin/results/ihp-sg13g2/epc_pin/base/6_final.gds"
-
+# Each mode reads the core period from the grade
 [[mode]]
 name = "func"
 sdc = ["constraints/epc_pin/func.sdc"]
+vars = { EPC_CORE_PERIOD = "7.27" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/epc_pin/shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-# Own port budgets, from the split of the block's period
-[[timing.port]]
-name = "*"
-driver = "sg13g2_buf_2"            # every input, the clock too
-
-[[timing.port]]
-name = "in_*"                      # from the top's T3 registers under the partition
-input_ns = [0.0, 2.0]
-against = "mean"
-
-[[timing.port]]
-name = "rst_n"                     # from the top's reset synchroniser at the southwest corner
-input_ns = [0.0, 3.0]
-against = "mean"
-
-[[timing.port]]
-name = "out_*"                     # to top registers up to 1,500 um away
-output_ns = [0.0, 3.0]
-load_ff = 20
-against = "mean"
-
-[[timing.port]]
-name = "vern_*"                    # the delay lines abut the block
-output_ns = [0.0, 2.6]
-load_ff = 10
-against = "mean"
-
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
-load_ff = 20
-against = "mean"
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-load_ff = 20                       # chain tails carry no budget outside shift, only the top's load
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the chains are swapped in after the floorplan and stitched after the first global placement"
-
-# The testbench instantiates the whole block, whose capture SRAM sits outside this level
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# A pin that never reports idle, so its regional gate in the top never closes
-[[fault]]
-patch = "tests/faults/pin_busy_stuck.patch"
-command = "make gate-check"
-says = "GATES FAIL pin 0 disabled while idle"
+vars = { EPC_CORE_PERIOD = "7.27" }

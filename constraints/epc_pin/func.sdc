@@ -1,7 +1,9 @@
 # Pin partition, functional mode
 
 # Define the clock
-create_clock -name core_clk -period 7.27 [get_ports clk]
+# The grade sets the core period: 7.27 ns for 137.5 MHz, 6.25 ns for 160 MHz.
+set core_period $::env(EPC_CORE_PERIOD)
+create_clock -name core_clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 

@@ -1,10 +1,14 @@
 # Block, functional mode
 
 # Define the clocks
-create_clock -name core_clk -period 7.27 [get_ports core_clk]
+# The grade sets the core period: 7.27 ns for 137.5 MHz, 6.25 ns for 160 MHz. Every
+# bound below that derives from it uses core_period.
+set core_period $::env(EPC_CORE_PERIOD)
+set tmu_period 20.0
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.22 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
-create_clock -name tmu_clk -period 20.0 [get_ports tmu_clk]
+create_clock -name tmu_clk -period $tmu_period [get_ports tmu_clk]
 set_clock_uncertainty -setup 0.6 [get_clocks tmu_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks tmu_clk]
 
@@ -60,7 +64,7 @@ set_false_path -hold -to [get_ports scan_out*]
 # core_rst_n and tmu_rst_n are asserted asynchronously and reach only the clears of
 # the two-flop reset synchronisers, in both clock domains. Their release is retimed
 # there, so hold is not checked and the path is bounded by the core period.
-set_max_delay 7.27 -ignore_clock_latency -from [get_ports {core_rst_n tmu_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n tmu_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n tmu_rst_n}]
 
 # Find the first synchroniser stages of a clock
@@ -80,13 +84,14 @@ proc first_stages {clock} {
 # synchroniser. A pointer can change at successive edges of its launching clock,
 # so each bit is bounded by that clock's period: every bit of one change then
 # arrives before any bit of the next, and a sample sees the old or the new value.
-# The read pointer launches on core_clk, so the tmu_clk side gets 7.27 ns, not its
-# own 20 ns. The tmu-to-core bound uses the core period as well, the shorter of the
-# two, so the flags reach the first stage within one core cycle in both directions.
-# Hold is not checked, because the second stage settles it.
+# The read pointer launches on core_clk, so the tmu_clk side gets the core period, not
+# its own 20 ns. The tmu-to-core bound takes the shorter of the two periods, so the
+# flags reach the first stage within one core cycle in both directions. Hold is not
+# checked, because the second stage settles it.
+set crossing_bound [expr {min($core_period, $tmu_period)}]
 set tmu_stages [first_stages tmu_clk]
-set_max_delay 7.27 -ignore_clock_latency -from [get_clocks core_clk] -to $tmu_stages
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to $tmu_stages
 set_false_path -hold -from [get_clocks core_clk] -to $tmu_stages
 set core_stages [first_stages core_clk]
-set_max_delay 7.27 -ignore_clock_latency -from [get_clocks tmu_clk] -to $core_stages
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tmu_clk] -to $core_stages
 set_false_path -hold -from [get_clocks tmu_clk] -to $core_stages

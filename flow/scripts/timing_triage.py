@@ -56,7 +56,7 @@ def main():
     parser = argparse.ArgumentParser(description="Summarize the worst setup paths of a timing run")
     parser.add_argument("report_dir")
     parser.add_argument("--count", type=int, default=15)
-    parser.add_argument("--period", type=float, default=7.27)
+    parser.add_argument("--period", type=float, required=True)
     args = parser.parse_args()
     report_dir = Path(args.report_dir)
 
