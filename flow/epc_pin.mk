@@ -103,7 +103,8 @@ $(PIN_RESULTS)/2_floorplan.odb $(PIN_RESULTS)/2_floorplan.sdc &: $(PIN_STAMPS)/2
 pin-floorplan: $(PIN_RESULTS)/2_floorplan.odb
 
 $(eval $(call content_stamp,$(PIN_STAMPS)/3_place.inputs,$(PIN_RESULTS)/2_floorplan.odb $(PIN_RESULTS)/2_floorplan.sdc \
-  $(PIN_SETTINGS) flow/epc_pin/pins.tcl flow/scripts/pins.tcl flow/scripts/scan_stitch.tcl,,$(PIN_KIT_FILES),$(PIN_FLOW_TOOLS)))
+  $(PIN_SETTINGS) flow/epc_pin/pins.tcl flow/scripts/pins.tcl flow/scripts/scan_stitch.tcl flow/scripts/reset_tree.tcl,, \
+  $(PIN_KIT_FILES),$(PIN_FLOW_TOOLS)))
 
 $(PIN_RESULTS)/3_place.odb $(PIN_RESULTS)/3_place.sdc &: $(PIN_STAMPS)/3_place.inputs
 	$(PIN_FLOW) do-place

@@ -46,6 +46,10 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Placement
 export PLACE_DENSITY = 0.60
+
+# Reset tree, rebuilt by place ahead of the repairs
+export PRE_RESIZE_TCL = $(EPC_SCRIPTS)/reset_tree.tcl
+export EPC_RESET_PORT = rst_n
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
