@@ -32,6 +32,7 @@ help:
 	@echo "make signoff     every level to GDS, the sign-off command and the own checks"
 	@echo "make handoff     the block's GDS, LEF, Liberty, netlist, SPEF and SDC, read back and checked"
 	@echo "make gate-check  the regional gates' opening and closing cycles"
+	@echo "make bounds-check the crossing and reset bounds against the core period at 6.25 and 7.27 ns"
 	@echo "make antenna     the kit's antenna rules in their stricter form on the top's GDS"
 
 # Regenerate the replay cases from the reference model
@@ -63,6 +64,16 @@ early-top: synth-top
 
 ci:
 	bash scripts/ci.sh
+
+# Hold the crossing and reset bounds of both levels' functional constraints to the
+# core period at each grade, and the scan ports' bounds to the scan period
+# epc_pin has one clock and so no crossing bound.
+BOUNDS_PERIODS ?= 6.25 7.27
+.PHONY: bounds-check
+
+bounds-check:
+	python3 scripts/check_bounds.py constraints/epc_top/func.sdc --period $(BOUNDS_PERIODS)
+	python3 scripts/check_bounds.py constraints/epc_pin/func.sdc --period $(BOUNDS_PERIODS) --allow-no-crossing
 
 # Check that no asynchronous clear reaches an SRAM input or an SRAM clock gate
 # Either reset empties the capture buffer, so only the segment SRAMs, which

@@ -38,6 +38,7 @@ signoff_step() {
 mkdir -p build/ci
 
 step "model and script tests" python3 -m pytest -q tests
+step "crossing and reset bounds at 6.25 and 7.27 ns" make bounds-check
 step "regional clock gates" make gate-check
 step "bench of epc_top" signoff_step build/ci/bench_top.log signoff/epc_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/epc_top.ci
 step "bench of epc_pin" signoff_step build/ci/bench_pin.log signoff/epc_pin.toml --only lock,design,bench,mutants --out build/signoff/epc_pin.ci
