@@ -20,7 +20,7 @@ include flow/gates.mk
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help test model-test cases bench bench-pin mutants early early-pin early-top ci
+.PHONY: help test model-test cases bench bench-pin mutants early early-pin early-top ci sram-report
 
 help:
 	@echo "make ci          the checks that CI runs"
@@ -33,6 +33,7 @@ help:
 	@echo "make handoff     the block's GDS, LEF, Liberty, netlist, SPEF and SDC, read back and checked"
 	@echo "make gate-check  the regional gates' opening and closing cycles"
 	@echo "make antenna     the kit's antenna rules in their stricter form on the top's GDS"
+	@echo "make sram-report clock arrivals, leads and slacks of every SRAM, routed, at both corners"
 
 # Regenerate the replay cases from the reference model
 cases:
@@ -63,6 +64,9 @@ early-top: synth-top
 
 ci:
 	bash scripts/ci.sh
+
+# Report the clock and timing of every SRAM at both levels
+sram-report: pin-sram-report top-sram-report
 
 # Check that no asynchronous clear reaches an SRAM input or an SRAM clock gate
 # Either reset empties the capture buffer, so only the segment SRAMs, which
