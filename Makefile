@@ -20,7 +20,7 @@ include flow/gates.mk
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help test model-test cases bench bench-pin mutants early early-pin early-top ci
+.PHONY: help test model-test cases bench bench-pin mutants early early-pin early-top ci sram-report
 
 help:
 	@echo "make ci          the checks that CI runs"
@@ -34,6 +34,7 @@ help:
 	@echo "make gate-check  the regional gates' opening and closing cycles"
 	@echo "make bounds-check the crossing and reset bounds against the core period at 6.25 and 7.27 ns"
 	@echo "make antenna     the kit's antenna rules in their stricter form on the top's GDS"
+	@echo "make sram-report clock arrivals, leads and slacks of every SRAM, routed, at both corners"
 
 # Regenerate the replay cases from the reference model
 cases:
@@ -74,6 +75,9 @@ BOUNDS_PERIODS ?= 6.25 7.27
 bounds-check:
 	python3 scripts/check_bounds.py constraints/epc_top/func.sdc --period $(BOUNDS_PERIODS)
 	python3 scripts/check_bounds.py constraints/epc_pin/func.sdc --period $(BOUNDS_PERIODS) --allow-no-crossing
+
+# Report the clock and timing of every SRAM at both levels
+sram-report: pin-sram-report top-sram-report
 
 # Check that no asynchronous clear reaches an SRAM input or an SRAM clock gate
 # Either reset empties the capture buffer, so only the segment SRAMs, which

@@ -1,16 +1,5 @@
 #!/usr/bin/env python3
 # Crossing and reset bound check
-#
-# Reads an SDC as the constraints are read at a given core period and holds every
-# set_max_delay -ignore_clock_latency bound to its limit. A Gray pointer's bound must
-# never exceed its launching clock's period, and the crossings and the reset ports
-# are bounded from the core period, so each of them must stay within the core
-# period; a bound from or to the scan ports is held to the scan period instead.
-#
-# The SDC is evaluated in tclsh with EPC_CORE_PERIOD set and with stub commands that
-# record their arguments, because its bounds are Tcl variables and expr. Object
-# queries return {kind name} pairs, and register queries return no register, so a
-# bound to registers that the SDC picks by name shows an empty list.
 
 import argparse
 import os
