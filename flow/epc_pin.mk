@@ -71,13 +71,17 @@ pin-outline: $(PIN_FLOORPLAN)
 # Leave scan_en and test_mode free in the flow
 # Held at 0, they let the repairs move scan inputs onto any net, which breaks
 # the chains. The sign-off modes hold them by case analysis.
-PIN_FLOW_SDC_DROP = set_case_analysis .*(scan_en|test_mode)
+# The flow's own additions time scan_in for hold in place of its functional
+# path-delay bound.
+PIN_FLOW_SDC_DROP = set_case_analysis .*(scan_en|test_mode)|(set_max_delay|set_false_path) .*scan_in
 
-$(eval $(call content_stamp,$(PIN_STAMPS)/flow_sdc.inputs,$(EPC_PIN_SDC),grep -v -E "$(PIN_FLOW_SDC_DROP)"))
+$(eval $(call content_stamp,$(PIN_STAMPS)/flow_sdc.inputs,$(EPC_PIN_SDC) constraints/epc_pin/flow.sdc, \
+  grep -v -E "$(PIN_FLOW_SDC_DROP)"))
 
 $(PIN_FLOW_SDC): $(PIN_STAMPS)/flow_sdc.inputs
 	mkdir -p $(dir $@)
 	grep -v -E "$(PIN_FLOW_SDC_DROP)" $(EPC_PIN_SDC) > $@
+	cat constraints/epc_pin/flow.sdc >> $@
 
 # Take the netlist and constraints in as the flow's synthesis results
 $(eval $(call content_stamp,$(PIN_STAMPS)/1_synth.inputs,$(EPC_PIN_NETLIST) $(PIN_FLOW_SDC) $(PIN_SETTINGS),, \

@@ -1,9 +1,13 @@
 # Pin partition: the layout and its own entries, judged at both grades
 
+# Layout folder; -D pin_build=FOLDER judges a trial layout
+[vars]
+pin_build = "build/pin"
+
 [files]
 synth = "build/synth/epc_pin/epc_pin.v"
-def = "build/pin/results/ihp-sg13g2/epc_pin/base/6_final.def"
-gds = "build/pin/results/ihp-sg13g2/epc_pin/base/6_final.gds"
+def = "$pin_build/results/ihp-sg13g2/epc_pin/base/6_final.def"
+gds = "$pin_build/results/ihp-sg13g2/epc_pin/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

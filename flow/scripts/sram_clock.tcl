@@ -2,32 +2,35 @@
 
 source $::env(EPC_SCRIPTS)/clock_trace.tcl
 set block [ord::get_db_block]
-set lead_limit 0.3
+set lead_min 0.2
+set lead_max 0.3
 set tap_min 0.3
-set tap_max 0.5
-set tap_aim 0.4
+set tap_max 0.8
+set tap_aim 0.48
 
 # Move each SRAM clock pin onto the branch of its read registers
 # The tree builder clocks the SRAMs about 0.6 ns ahead of the registers that
-# take their read data, to help the read path. The SRAM clock pins count in the
-# block's skew, so their lead is held to 0.3 ns. Each clock pin gets a buffer
-# of its own, fed from the net of that branch whose arrival leads the registers
-# by 0.3 to 0.5 ns. The buffer stands by that net's driver, so the register
-# branch carries no long wire to the SRAM.
+# take their read data. The read path needs a lead of 0.2 to 0.3 ns at 6.25 ns,
+# which the address and enable side pays, and the SRAM clock pins count in the
+# block's skew. Each clock pin gets a buffer of its own, fed from a net of that
+# branch, by that net's driver. Taps and buffer sizes are tried in turn, nearest
+# the aim first, until the lead lands within the window at the placement estimate.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend srams $inst
   }
 }
+set micron [expr {double([$block getDbUnitsPerMicron])}]
 foreach sram $srams {
   set readers [read_flops $sram]
   set mean [mean_arrival $readers]
   if {$mean eq ""} {
     utl::error FLW 960 "[$sram getName] has no clocked read register"
   }
-  set best ""
-  set best_gap 1e9
+
+  # List the taps on the read registers' branches
+  set taps {}
   foreach flop $readers {
     set net [[$flop findITerm CLK] getNet]
     for {set level 0} {$level < 6} {incr level} {
@@ -35,40 +38,62 @@ foreach sram $srams {
       if {$driver eq ""} break
       set inst [$driver getInst]
       set time [clock_arrival [get_pins [$inst getName]/[[$driver getMTerm] getName]]]
-      if {$time ne "" && [llength [$net getITerms]] < 8} {
-        set gap [expr {abs($mean - $time - $tap_aim)}]
-        if {$mean - $time >= $tap_min && $mean - $time <= $tap_max && $gap < $best_gap} {
-          set best $net
-          set best_gap $gap
-          set best_driver $inst
-        }
+      if {$time ne "" && [llength [$net getITerms]] < 8 && $mean - $time >= $tap_min && $mean - $time <= $tap_max} {
+        dict set taps [$net getName] [list $net $inst [expr {abs($mean - $time - $tap_aim)}]]
       }
       set input [$inst findITerm A]
       if {$input eq "NULL"} break
       set net [$input getNet]
     }
   }
-  if {$best eq ""} {
+  set taps [lsort -real -index 2 [dict values $taps]]
+  if {![llength $taps]} {
     utl::error FLW 961 "No net leads the read registers of [$sram getName] by $tap_min to $tap_max ns"
   }
 
-  # Reconnect the clock pin through a buffer and drop a tree cell left without loads
+  # Try each tap and buffer size until the lead fits
   set clock_pin [$sram findITerm A_CLK]
   set old [$clock_pin getNet]
   set old_name [$old getName]
-  $clock_pin disconnect
-  $clock_pin connect $best
-  set micron [expr {double([$block getDbUnitsPerMicron])}]
-  lassign [center $best_driver] x y
-  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$sram getName]/A_CLK] \
-    -location [list [expr {$x / $micron}] [expr {$y / $micron}]] -buffer_name sram_clock_buffer -net_name sram_clock]
   set old_driver [net_driver $old]
+  set placed 0
+  foreach tap $taps {
+    lassign $tap net driver gap
+    lassign [center $driver] x y
+    foreach cell {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_1} {
+      $clock_pin disconnect
+      $clock_pin connect $net
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [$sram getName]/A_CLK] \
+        -location [list [expr {$x / $micron}] [expr {$y / $micron}]] -buffer_name sram_clock_buffer -net_name sram_clock]
+      estimate_parasitics -placement
+      set lead [expr {$mean - [clock_arrival [get_pins [$sram getName]/A_CLK]]}]
+      puts [format "SRAM clock: %s on %s behind %s gives a lead of %.3f ns" [$sram getName] [$net getName] $cell $lead]
+      if {$lead >= $lead_min && $lead <= $lead_max} {
+        set placed 1
+        break
+      }
+
+      # Take the trial buffer out again
+      set buffer_inst [$block findInst [get_full_name $buffer]]
+      set buffer_net [$clock_pin getNet]
+      $clock_pin disconnect
+      odb::dbInst_destroy $buffer_inst
+      odb::dbNet_destroy $buffer_net
+      $clock_pin connect $old
+    }
+    if {$placed} break
+  }
+  if {!$placed} {
+    utl::error FLW 963 "No tap gives [$sram getName] a lead of $lead_min to $lead_max ns"
+  }
+
+  # Drop the tree cell left without loads
   if {[llength [$old getITerms]] == 1 && $old_driver ne ""} {
     odb::dbInst_destroy [$old_driver getInst]
     odb::dbNet_destroy $old
   }
   set sram_clocks([$sram getName]) $mean
-  puts [format "SRAM clock: %s moved from %s to %s behind %s" [$sram getName] $old_name [$best getName] [get_full_name $buffer]]
+  puts [format "SRAM clock: %s moved from %s to %s" [$sram getName] $old_name [$net getName]]
 }
 
 # Check the lead of each SRAM clock
@@ -76,7 +101,7 @@ estimate_parasitics -placement
 foreach {name mean} [array get sram_clocks] {
   set lead [expr {$mean - [clock_arrival [get_pins $name/A_CLK]]}]
   puts [format "SRAM clock: %s leads its read registers by %.3f ns" $name $lead]
-  if {$lead < 0 || $lead > $lead_limit} {
-    utl::warn FLW 962 "The clock of $name leads its read registers by $lead ns, outside 0 to $lead_limit ns"
+  if {$lead < $lead_min || $lead > $lead_max} {
+    utl::error FLW 962 "The clock of $name leads its read registers by $lead ns, outside $lead_min to $lead_max ns"
   }
 }
