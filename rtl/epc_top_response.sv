@@ -57,6 +57,8 @@ module epc_top_response (
   logic [31:0]     queue_data;
   logic [4:0]      queue_count;
   logic [4:0]      queue_count_next;
+  logic [4:0]      count_kept;
+  logic [4:0]      count_taken;
   logic [3:0]      write_pointer;
   logic [3:0]      read_pointer;
   logic [31:0]     words [DEPTH];
@@ -186,8 +188,11 @@ module epc_top_response (
   end
 
   // Move the queue pointers. The valid flag has its own register for the
-  // output delay of the response port.
-  assign queue_count_next = queue_count + 5'(queue_write) - 5'(taken);
+  // output delay of the response port. rsp_ready arrives late in the cycle, so
+  // both counts are formed ahead of it and taken only picks one.
+  assign count_kept = queue_count + 5'(queue_write);
+  assign count_taken = count_kept - 5'd1;
+  assign queue_count_next = taken ? count_taken : count_kept;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -203,7 +208,7 @@ module epc_top_response (
         read_pointer <= read_pointer + 4'd1;
       end
       queue_count <= queue_count_next;
-      queue_valid <= queue_count_next != '0;
+      queue_valid <= taken ? count_taken != '0 : count_kept != '0;
     end
   end
 
