@@ -119,7 +119,15 @@ signoff:
 	$(MAKE) top-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 	$(MAKE) checks
 	$(MAKE) top-trunk-plan
+	$(MAKE) sram-report
 	$(MAKE) handoff
+	$(MAKE) handoff-137
+
+# Write the hand-off views and constraints at 7.27 ns beside those at 6.25 ns
+.PHONY: handoff-137
+handoff-137:
+	$(MAKE) handoff EPC_CORE_PERIOD=7.27 HANDOFF_DIR=$(abspath build/handoff_7p27) \
+	  HANDOFF_TOP_SIGNOFF=$(abspath build/signoff/epc_top.full) HANDOFF_PIN_SIGNOFF=$(abspath build/signoff/epc_pin.full)
 
 # Run the checks that the period moves at each grade, then the rest once
 checks:

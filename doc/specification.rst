@@ -7,7 +7,9 @@ programmed edges per pin, corrects each delay code through a calibrated
 segment table, adds the pin's deskew and the tester cycle's start, and
 hands each pin's vernier delay line up to two 10-bit fine codes per cycle
 in time order. The chip carries two such blocks for eight channels. The
-block is built in IHP SG13G2 and runs at 137.5 MHz (7.27 ns).
+block is built in IHP SG13G2. One layout serves two speed grades: 137.5 MHz
+(7.27 ns), the requirements' clock, and 160 MHz (6.25 ns), the faster
+product's.
 
 The ports, registers and cycle timing that you see from outside are in
 the interface document (Tonga-EPC interface). This document describes how
@@ -109,7 +111,8 @@ sequencer schedules its compare strobes against.
 Arithmetic
 ~~~~~~~~~~
 
-The fine unit is 1/1024 of the core period (7.10 ps). A segment entry
+The fine unit is 1/1024 of the core period (7.10 ps at 7.27 ns and 6.10 ps
+at 6.25 ns). A segment entry
 holds an 18-bit offset in fine units and a 14-bit slope with 13 fraction
 bits, so a slope of 8192 is one fine unit per code step. The segment
 covers the 8192 codes that share code[15:13]. The corrected time is held
@@ -150,10 +153,32 @@ edges per cycle, so the window sustains full rate only while
 The plan set the depth at 16, which gives W up to 7. After the first
 synthesis the depth was raised to 24, the top of the allowed range 8 to
 24, because the partition came out far below its estimate of 15,000
-cells (see the sizing section). At depth 24 the limit is W = 11, which
-covers an offset, deskew and cycle start that add up to about eleven
-periods. The interface document gives
-the drop rules for the two ways of exceeding it.
+cells (see the sizing section). At depth 24 the limit is W = 11, so
+the corrected delay (offset, slope term, deskew and cycle start) must stay
+under 12 periods. Offsets, deskews and the delay lines' delays are fixed
+in ns, so the reach in ns depends on the grade.
+
+.. list-table:: Full-rate reach of the window at depth 24
+   :header-rows: 1
+
+   * - Grade
+     - Period
+     - Fine unit
+     - Corrected delay at full rate
+   * - 137.5 MHz
+     - 7.27 ns
+     - 7.10 ps
+     - under 87.2 ns
+   * - 160 MHz
+     - 6.25 ns
+     - 6.10 ps
+     - under 75.0 ns
+
+A test program that corrects edges to 80 ns runs at full rate on the
+137.5 MHz grade (W = 11, 24 entries) but needs 26 entries on the 160 MHz
+grade, where the window drops edges as overflows. The segment tables of
+each grade are calibrated in its own fine unit. The interface document
+gives the drop rules for the two ways of exceeding the limit.
 
 Period accumulator
 ~~~~~~~~~~~~~~~~~~
@@ -191,7 +216,7 @@ Clocks, resets and modes
      - Source and entry
      - Drives
    * - core_clk
-     - 7.27 ns
+     - 7.27 ns or 6.25 ns, by grade
      - Chip clock pad, southwest corner
      - Everything but the capture write side
    * - tmu_clk
@@ -210,7 +235,8 @@ clock multiplexer at each root selects scan_clk when test_mode is 1, and
 the tmu root then takes the core trunk's capture tap, so one scan clock
 reaches every flop. core_clk and tmu_clk are never timed against each
 other. Every crossing is a two-flop synchroniser or a Gray-coded pointer,
-bounded by a maximum delay of 7.27 ns in both directions. A pointer can
+bounded by a maximum delay of one core period in both directions (7.27
+or 6.25 ns). A pointer can
 change at successive edges of its launching clock, so the bound is the
 launching period for the read pointer and the shorter period for the
 write pointer and the flags, which keeps every bit of one change ahead of

@@ -11,15 +11,6 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# The partition's LEF and Liberty as the top's layout copied them, so that a newer
-# partition run cannot change them under a sign-off run. The GDS stays the
-# partition's own, which its sign-off run judges.
-[[macro]]
-name = "epc_pin"
-lef = "build/top/views/epc_pin.lef"
-gds = "build/pin/results/ihp-sg13g2/epc_pin/base/6_final.gds"
-lib = { slow = "build/top/views/epc_pin_slow.lib", typical = "build/top/views/epc_pin_typ.lib", fast = "build/top/views/epc_pin_fast.lib" }
-
 # Drivers, loads and the shift mode's budgets
 [[timing.port]]
 name = "*"

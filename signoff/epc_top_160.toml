@@ -12,3 +12,13 @@ vars = { EPC_CORE_PERIOD = "6.25" }
 name = "shift"
 sdc = ["constraints/epc_top/shift.sdc"]
 vars = { EPC_CORE_PERIOD = "6.25" }
+
+# The partition's LEF and Liberty as the top's layout copied them, so that a newer
+# partition run cannot change them under a sign-off run. The GDS stays the
+# partition's own, which its sign-off run judges.
+[[macro]]
+name = "epc_pin"
+lef = "build/top/views/epc_pin.lef"
+gds = "build/pin/results/ihp-sg13g2/epc_pin/base/6_final.gds"
+report = "build/signoff/epc_pin_160.full/report.json"
+lib = { slow = "build/top/views/epc_pin_slow.lib", typical = "build/top/views/epc_pin_typ.lib", fast = "build/top/views/epc_pin_fast.lib" }
