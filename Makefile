@@ -20,7 +20,7 @@ include flow/gates.mk
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help test model-test cases bench bench-pin mutants early early-pin early-top ci sram-report
+.PHONY: help test model-test cases bench bench-pin mutants early early-pin early-top ci
 
 help:
 	@echo "make ci          the checks that CI runs"
@@ -76,8 +76,6 @@ bounds-check:
 	python3 scripts/check_bounds.py constraints/epc_top/func.sdc --period $(BOUNDS_PERIODS)
 	python3 scripts/check_bounds.py constraints/epc_pin/func.sdc --period $(BOUNDS_PERIODS) --allow-no-crossing
 
-# Report the clock and timing of every SRAM at both levels
-sram-report: pin-sram-report top-sram-report
 
 # Check that no asynchronous clear reaches an SRAM input or an SRAM clock gate
 # Either reset empties the capture buffer, so only the segment SRAMs, which
@@ -119,7 +117,6 @@ signoff:
 	$(MAKE) top-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 	$(MAKE) checks
 	$(MAKE) top-trunk-plan
-	$(MAKE) sram-report
 	$(MAKE) handoff
 	$(MAKE) handoff-137
 
@@ -131,9 +128,9 @@ handoff-137:
 
 # Run the checks that the period moves at each grade, then the rest once
 checks:
-	$(MAKE) flat-timing idle-ratio ir-drop MEASURE_PERIOD=6.25 MEASURE_DIR=build/measure/160 \
+	$(MAKE) flat-timing idle-ratio ir-drop sram-report MEASURE_PERIOD=6.25 MEASURE_DIR=build/measure/160 \
 	  TOP_SIGNOFF_RUN=build/signoff/epc_top_160.full PIN_SIGNOFF_RUN=build/signoff/epc_pin_160.full
-	$(MAKE) flat-timing idle-ratio ir-drop MEASURE_PERIOD=7.27 MEASURE_DIR=build/measure/137 \
+	$(MAKE) flat-timing idle-ratio ir-drop sram-report MEASURE_PERIOD=7.27 MEASURE_DIR=build/measure/137 \
 	  TOP_SIGNOFF_RUN=build/signoff/epc_top.full PIN_SIGNOFF_RUN=build/signoff/epc_pin.full
 	$(MAKE) scan-shift xprop utilization gate-check antenna MEASURE_DIR=build/measure/160 \
 	  TOP_SIGNOFF_RUN=build/signoff/epc_top_160.full PIN_SIGNOFF_RUN=build/signoff/epc_pin_160.full

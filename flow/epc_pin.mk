@@ -46,7 +46,7 @@ PIN_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(PIN_CORES)
 
 .PHONY: pin-tools pin-outline pin-synth pin-floorplan pin-place pin-timing pin-def pin-picture pin-check \
-	pin-cts pin-grt pin-route pin-final pin-routed-picture pin-check-final pin-views pin-slack pin-signoff pin-sram-report \
+	pin-cts pin-grt pin-route pin-final pin-routed-picture pin-check-final pin-views pin-slack pin-signoff \
 	pin-clean
 
 # Stop early without the place-and-route program, which the tools make include names
@@ -266,32 +266,6 @@ pin-slack-137: $(PIN_SIGNOFF_FILES)
 pin-signoff: $(PIN_SIGNOFF_FILES)
 	signoff run signoff/epc_pin_160.toml $(SIGNOFF_FLAGS) --out build/signoff/epc_pin_160.full -j $(PIN_CORES)
 	signoff run signoff/epc_pin.toml $(SIGNOFF_FLAGS) --out build/signoff/epc_pin.full -j $(PIN_CORES)
-
-# Report the clock and timing of each SRAM of the routed partition, one corner a session
-# The report reads the whole sign-off run's parasitics, like the views.
-PIN_SRAM_REPORT_DIR = $(PIN_BUILD)/reports
-PIN_SRAM_REPORTS = $(PIN_SRAM_REPORT_DIR)/sram_clock_slow.tsv $(PIN_SRAM_REPORT_DIR)/sram_clock_fast.tsv
-pin_sram_report = SRAM_REPORT_LEFS="$(PIN_LEFS)" SRAM_REPORT_LIBS="$(call pin_libs,$(2),$(3))" \
-	SRAM_REPORT_ODB=$(PIN_RESULTS)/6_final.odb SRAM_REPORT_SPEF=$(PIN_SIGNOFF_PARASITICS)/$(2).spef \
-	SRAM_REPORT_SDC=$(abspath $(EPC_PIN_SDC)) SRAM_REPORT_CORNER=$(1) \
-	SRAM_REPORT_OUT=$(PIN_SRAM_REPORT_DIR)/sram_clock_$(1).tsv SRAM_REPORT_MAX_LEAD=$(SRAM_REPORT_MAX_LEAD) NUM_CORES=4 \
-	$(PNR_EXE) -exit flow/scripts/sram_report.tcl > $(PIN_SRAM_REPORT_DIR)/sram_clock_$(1).log 2>&1 \
-	|| (tail -20 $(PIN_SRAM_REPORT_DIR)/sram_clock_$(1).log; false)
-
-$(eval $(call content_stamp,$(PIN_STAMPS)/sram_report.inputs,$(PIN_RESULTS)/6_final.odb $(EPC_PIN_SDC) \
-  flow/scripts/sram_report.tcl flow/scripts/clock_trace.tcl, \
-  EPC_CORE_PERIOD=$(EPC_CORE_PERIOD) SRAM_REPORT_MAX_LEAD=$(SRAM_REPORT_MAX_LEAD), \
-  $(addprefix $(PIN_SIGNOFF_PARASITICS)/,slow_1p08V_125C.spef fast_1p32V_m40C.spef) $(PIN_LEFS) \
-  $(call pin_libs,slow_1p08V_125C,slow_1p08V_125C) $(call pin_libs,fast_1p32V_m40C,fast_1p32V_m55C) \
-  $(CONSTRAINT_HELPER),PNR))
-
-$(PIN_SRAM_REPORTS) &: $(PIN_STAMPS)/sram_report.inputs
-	mkdir -p $(PIN_SRAM_REPORT_DIR)
-	$(call pin_sram_report,slow,slow_1p08V_125C,slow_1p08V_125C)
-	$(call pin_sram_report,fast,fast_1p32V_m40C,fast_1p32V_m55C)
-	grep -h "^SRAM report:" $(PIN_SRAM_REPORT_DIR)/sram_clock_slow.log $(PIN_SRAM_REPORT_DIR)/sram_clock_fast.log
-
-pin-sram-report: $(PIN_SRAM_REPORTS)
 
 # Remove every stage of the partition
 pin-clean:

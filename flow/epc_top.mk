@@ -70,8 +70,7 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_CORES)
 
 .PHONY: top-tools top-outline top-synth top-floorplan top-place top-timing top-def top-picture top-cts \
-	top-early top-clean top-grt top-route top-final top-gds top-routed-picture top-slack top-signoff top-trunk-plan \
-	top-sram-report
+	top-early top-clean top-grt top-route top-final top-gds top-routed-picture top-slack top-signoff top-trunk-plan
 
 # Stop early without the place-and-route program, which the tools make include names
 top-tools:
@@ -345,31 +344,6 @@ $(TOP_TRUNK_PLANS) &: $(TOP_STAMPS)/trunk_plan.inputs
 
 top-trunk-plan: $(TOP_TRUNK_PLANS)
 	cat $(TOP_TRUNK_PLANS)
-
-# Report the clock and timing of the capture SRAM of the routed top, one corner a session
-TOP_SRAM_REPORT_DIR = $(TOP_BUILD)/reports
-TOP_SRAM_REPORTS = $(TOP_SRAM_REPORT_DIR)/sram_clock_slow.tsv $(TOP_SRAM_REPORT_DIR)/sram_clock_fast.tsv
-top_sram_report = SRAM_REPORT_LEFS="$(TOP_LEFS)" SRAM_REPORT_LIBS="$(2)" SRAM_REPORT_ODB=$(TOP_RESULTS)/6_final.odb \
-	SRAM_REPORT_SPEF=$(TOP_SIGNOFF_PARASITICS)/$(3).spef SRAM_REPORT_SDC=$(abspath $(EPC_TOP_SDC)) \
-	SRAM_REPORT_CORNER=$(1) SRAM_REPORT_OUT=$(TOP_SRAM_REPORT_DIR)/sram_clock_$(1).tsv \
-	SRAM_REPORT_MAX_LEAD=$(SRAM_REPORT_MAX_LEAD) NUM_CORES=4 \
-	$(PNR_EXE) -exit flow/scripts/sram_report.tcl > $(TOP_SRAM_REPORT_DIR)/sram_clock_$(1).log 2>&1 \
-	|| (tail -20 $(TOP_SRAM_REPORT_DIR)/sram_clock_$(1).log; false)
-
-$(eval $(call content_stamp,$(TOP_STAMPS)/sram_report.inputs,$(TOP_RESULTS)/6_final.odb $(EPC_TOP_SDC) \
-  $(TOP_VIEWS)/epc_pin.lef $(TOP_VIEWS)/epc_pin_slow.lib $(TOP_VIEWS)/epc_pin_fast.lib \
-  flow/scripts/sram_report.tcl flow/scripts/clock_trace.tcl, \
-  EPC_CORE_PERIOD=$(EPC_CORE_PERIOD) SRAM_REPORT_MAX_LEAD=$(SRAM_REPORT_MAX_LEAD), \
-  $(TOP_SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(TOP_SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef \
-  $(TOP_KIT_LEFS) $(TOP_KIT_SLOW_LIBS) $(TOP_KIT_FAST_LIBS) $(CONSTRAINT_HELPER),PNR))
-
-$(TOP_SRAM_REPORTS) &: $(TOP_STAMPS)/sram_report.inputs
-	mkdir -p $(TOP_SRAM_REPORT_DIR)
-	$(call top_sram_report,slow,$(TOP_SLOW_LIBS),slow_1p08V_125C)
-	$(call top_sram_report,fast,$(TOP_FAST_LIBS),fast_1p32V_m40C)
-	grep -h "^SRAM report:" $(TOP_SRAM_REPORT_DIR)/sram_clock_slow.log $(TOP_SRAM_REPORT_DIR)/sram_clock_fast.log
-
-top-sram-report: $(TOP_SRAM_REPORTS)
 
 top-clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/objects $(TOP_BUILD)/reports $(TOP_BUILD)/timing \

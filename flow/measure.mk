@@ -17,7 +17,7 @@ MEASURE_PIN_NETLIST ?= $(PIN_SIGNOFF_RUN)/layout/final.v
 MEASURE_TOP_PARASITICS ?= $(TOP_SIGNOFF_RUN)/parasitics
 MEASURE_PIN_PARASITICS ?= $(PIN_SIGNOFF_RUN)/parasitics
 
-.PHONY: flat-timing idle-ratio utilization ir-drop
+.PHONY: flat-timing idle-ratio utilization ir-drop sram-report
 
 # Read the sign-off runs' netlists and the parasitics of corners $(1) as they stand
 # Each check marks its pass only after its command succeeds, because the
@@ -144,3 +144,36 @@ $(MEASURE_DIR)/utilization.passed: $(MEASURE_DIR)/utilization.inputs
 	touch $@
 
 utilization: $(MEASURE_DIR)/utilization.passed
+
+# Report each SRAM's clock lead and the slack of its read data, address and enables
+# The report runs in the sign-off command's timer on each level's sign-off
+# database and parasitics, one corner a session, so its slacks are sign-off's.
+SRAM_REPORT_CORNERS = slow fast
+sram_report_cells_slow = slow_1p08V_125C
+sram_report_srams_slow = slow_1p08V_125C
+sram_report_cells_fast = fast_1p32V_m40C
+sram_report_srams_fast = fast_1p32V_m55C
+sram_report = EPC_CORE_PERIOD=$(MEASURE_PERIOD) SRAM_REPORT_LEFS= \
+	SRAM_REPORT_LIBS="$(call measure_kit_libs,$(sram_report_cells_$(2)),$(sram_report_srams_$(2))) $(4)" \
+	SRAM_REPORT_ODB=$(3)/layout/final.odb SRAM_REPORT_SPEF=$(3)/parasitics/$(sram_report_cells_$(2)).spef \
+	SRAM_REPORT_SDC=$(CURDIR)/constraints/$(1)/func.sdc SRAM_REPORT_CORNER=$(2) \
+	SRAM_REPORT_OUT=$(MEASURE_DIR)/sram_clock_$(1)_$(2).tsv NUM_CORES=$(MEASURE_THREADS) \
+	openroad -no_splash -exit flow/scripts/sram_report.tcl > $(MEASURE_DIR)/sram_clock_$(1)_$(2).log 2>&1 \
+	|| (tail -20 $(MEASURE_DIR)/sram_clock_$(1)_$(2).log; false)
+
+$(eval $(call content_stamp,$(MEASURE_DIR)/sram_report.inputs,flow/scripts/sram_report.tcl flow/scripts/clock_trace.tcl \
+  constraints/epc_pin/func.sdc constraints/epc_top/func.sdc,$(foreach corner,$(SRAM_REPORT_CORNERS), \
+  $(call sram_report,epc_pin,$(corner),$(PIN_SIGNOFF_RUN)) $(call sram_report,epc_top,$(corner),$(TOP_SIGNOFF_RUN))), \
+  $(foreach run,$(PIN_SIGNOFF_RUN) $(TOP_SIGNOFF_RUN),$(run)/layout/final.odb \
+  $(foreach corner,$(SRAM_REPORT_CORNERS),$(run)/parasitics/$(sram_report_cells_$(corner)).spef)) \
+  $(foreach corner,$(SRAM_REPORT_CORNERS),$(call measure_kit_libs,$(sram_report_cells_$(corner)),$(sram_report_srams_$(corner))) \
+  build/top/views/epc_pin_$(corner).lib) $(CONSTRAINT_HELPER),OPENROAD))
+
+$(MEASURE_DIR)/sram_report.passed: $(MEASURE_DIR)/sram_report.inputs
+	mkdir -p $(MEASURE_DIR)
+	$(foreach corner,$(SRAM_REPORT_CORNERS),$(call sram_report,epc_pin,$(corner),$(PIN_SIGNOFF_RUN)) && \
+	  $(call sram_report,epc_top,$(corner),$(TOP_SIGNOFF_RUN),build/top/views/epc_pin_$(corner).lib) &&) true
+	grep -h "^SRAM report:" $(MEASURE_DIR)/sram_clock_*.log
+	touch $@
+
+sram-report: $(MEASURE_DIR)/sram_report.passed

@@ -1,6 +1,17 @@
 # SRAM clock report
 
 source [file join [file dirname [file normalize [info script]]] clock_trace.tcl]
+
+# Return the late arrival of the rising clock edge at a pin, or an empty string
+# This replaces the tree scripts' query, so that the report runs in the
+# sign-off command's timer on its database and parasitics.
+proc clock_arrival {pin} {
+  set late [get_property $pin arrival_max_rise]
+  if {$late eq "" || abs($late) > 1e6} {
+    return ""
+  }
+  return $late
+}
 set_thread_count $::env(NUM_CORES)
 
 # Read the layout with one corner's libraries
