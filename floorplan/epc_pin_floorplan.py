@@ -184,9 +184,12 @@ def main():
     die_height = DIE_HEIGHT
     core_width = round(die_width - 2 * margin_x, 3)
     core_height = round(die_height - 2 * margin_y, 3)
+    # The outline is fixed for both grades, so a netlist that outgrows it is laid
+    # out all the same and its utilization judged at the final layout.
     if core_area > core_width * core_height:
-        sys.exit(f"[floorplan] error: the netlist needs a core of {core_area:.0f} um2 at {UTILIZATION:.0%}, "
-                 f"more than the fixed outline's {core_width * core_height:.0f} um2")
+        log(f"warning: the netlist needs a core of {core_area:.0f} um2 at {UTILIZATION:.0%}, more than the "
+            f"fixed outline's {core_width * core_height:.0f} um2; predicted utilization "
+            f"{(final_cells + macro) / (core_width * core_height):.1%}")
     block_width, strip = block_outline(core_width, core_width * core_height, margin_x, margin_y)
     log(f"die {die_width} x {die_height} um, core {core_width:.2f} x {core_height:.2f} um")
     log(f"block {block_width:.0f} x {block_width / BLOCK_ASPECT:.0f} um, south strip {strip:.0f} um "

@@ -169,8 +169,10 @@ $(PIN_RESULTS)/3_place.def: $(PIN_STAMPS)/place_def.inputs
 pin-def: $(PIN_RESULTS)/3_place.def
 
 # Time the placed partition at the slow corner, and fail on a constraint that matches nothing
+# The segment SRAMs' clocks are timed with the lead that the tree gives them, 0.2 to 0.3 ns.
+PIN_PLANNED_LATENCY = g_slot*.u_sram.u_macro/A_CLK -0.25
 $(eval $(call content_stamp,$(PIN_STAMPS)/place_timing.inputs,$(PIN_RESULTS)/3_place.odb $(EPC_PIN_SDC) \
-  flow/scripts/placed_timing.tcl $(PNR_TIMING_BREAKDOWN),,$(PIN_LEFS) $(call pin_libs,slow_1p08V_125C,slow_1p08V_125C) \
+  flow/scripts/placed_timing.tcl $(PNR_TIMING_BREAKDOWN),PIN_PLANNED_LATENCY=$(PIN_PLANNED_LATENCY),$(PIN_LEFS) $(call pin_libs,slow_1p08V_125C,slow_1p08V_125C) \
   $(PLATFORM_DIR)/setRC.tcl $(CONSTRAINT_HELPER),PNR PYTHON))
 
 $(PIN_TIMING)/summary.txt: $(PIN_STAMPS)/place_timing.inputs
@@ -178,6 +180,7 @@ $(PIN_TIMING)/summary.txt: $(PIN_STAMPS)/place_timing.inputs
 	TIMING_LEFS="$(PIN_LEFS)" TIMING_LIBS="$(call pin_libs,slow_1p08V_125C,slow_1p08V_125C)" \
 	  TIMING_ODB=$(PIN_RESULTS)/3_place.odb TIMING_SDC=$(abspath $(EPC_PIN_SDC)) TIMING_REPORTS=$(PIN_TIMING) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) TIMING_MARGIN=1.5 TIMING_BREAKDOWN=$(PNR_TIMING_BREAKDOWN) NUM_CORES=4 \
+	  TIMING_PLANNED_LATENCY="$(PIN_PLANNED_LATENCY)" \
 	  $(PNR_EXE) -exit flow/scripts/placed_timing.tcl > $(PIN_TIMING)/timing.log 2>&1 \
 	  || (tail -20 $(PIN_TIMING)/timing.log; false)
 	grep -E "^Timing:" $(PIN_TIMING)/timing.log

@@ -183,11 +183,14 @@ $(TOP_RESULTS)/3_place.def: $(TOP_STAMPS)/place_def.inputs
 top-def: $(TOP_RESULTS)/3_place.def
 
 # Time the placed top at the slow corner, and fail on a constraint that matches nothing
+# The capture read data registers are timed with the delay that the tree gives their leaf.
+TOP_PLANNED_LATENCY = u_capture.u_read.pop_data*/CLK 0.4
 TOP_TIMING_KIT_FILES = $(TOP_KIT_LEFS) $(TOP_KIT_SLOW_LIBS) $(TOP_PLATFORM_DIR)/setRC.tcl $(CONSTRAINT_HELPER)
 top_timing = mkdir -p $(2) && \
 	TIMING_LEFS="$(TOP_LEFS)" TIMING_LIBS="$(TOP_SLOW_LIBS)" TIMING_ODB=$(1) \
 	  TIMING_SDC=$(abspath $(EPC_TOP_SDC)) TIMING_REPORTS=$(2) PLATFORM_DIR=$(TOP_PLATFORM_DIR) \
 	  TIMING_MARGIN=1.5 TIMING_BREAKDOWN=$(PNR_TIMING_BREAKDOWN) NUM_CORES=3 \
+	  TIMING_PLANNED_LATENCY="$(TOP_PLANNED_LATENCY)" \
 	  $(PNR_EXE) -exit flow/scripts/placed_timing.tcl > $(2)/timing.log 2>&1 \
 	  || (tail -20 $(2)/timing.log; false) && \
 	grep -E "^Timing:" $(2)/timing.log && \
@@ -195,7 +198,8 @@ top_timing = mkdir -p $(2) && \
 	python3 flow/scripts/timing_triage.py --period $(EPC_CORE_PERIOD) $(2) | tee $(2)/triage.txt
 
 $(eval $(call content_stamp,$(TOP_STAMPS)/place_timing.inputs,$(TOP_RESULTS)/3_place.odb $(EPC_TOP_SDC) \
-  $(TOP_VIEWS)/epc_pin.lef $(TOP_VIEWS)/epc_pin_slow.lib flow/scripts/placed_timing.tcl $(PNR_TIMING_BREAKDOWN),, \
+  $(TOP_VIEWS)/epc_pin.lef $(TOP_VIEWS)/epc_pin_slow.lib flow/scripts/placed_timing.tcl $(PNR_TIMING_BREAKDOWN), \
+  TOP_PLANNED_LATENCY=$(TOP_PLANNED_LATENCY), \
   $(TOP_TIMING_KIT_FILES),PNR PYTHON))
 
 $(TOP_TIMING)/summary.txt: $(TOP_STAMPS)/place_timing.inputs

@@ -19,6 +19,17 @@ file mkdir $report_dir
 puts "Timing: estimating parasitics of [file tail $::env(TIMING_ODB)]"
 estimate_parasitics -placement
 
+# Give clock pins the latency that the tree will build for them
+# Clocks are ideal here, so an SRAM clock that the tree makes lead its read
+# registers, or a leaf that it delays, is timed with its planned offset.
+if {[info exists ::env(TIMING_PLANNED_LATENCY)]} {
+  foreach {pattern latency} $::env(TIMING_PLANNED_LATENCY) {
+    set pins [get_pins $pattern]
+    set_clock_latency $latency $pins
+    puts "Timing: planned clock latency of $latency ns on [llength $pins] pins of $pattern"
+  }
+}
+
 # Write the summary, the worst paths and the endpoints
 set worst [sta::worst_slack -max]
 set total [sta::total_negative_slack -max]
