@@ -145,6 +145,16 @@ are registered, so issue selection starts from registers. Because an
 entry's contents never change while it waits, each entry sits behind its
 own clock gate, which opens only when the entry is written.
 
+The picks for issue are computed a cycle ahead. A second flag per entry
+marks an edge due in the cycle after next (its due cycle equals the count
+plus one, or W = 1 at insert) and becomes the due flag a cycle later.
+From these flags and the age matrix the window picks the oldest and the
+second oldest edge due next cycle, and takes edges inserted in the same
+cycle with W = 0 after them, slot 0 before slot 1. The two one-hot picks
+are registered, so T10 only reads the two chosen entries. The cycles and
+the order of issue are the same as with picks made from the due flags in
+the issue cycle.
+
 An edge holds its entry for W + 1 cycles, and a pin receives at most two
 edges per cycle, so the window sustains full rate only while
 
