@@ -19,15 +19,33 @@ module epc_pin_window
 
   localparam int DEPTH = EPC_WINDOW_DEPTH;
   localparam int PAIR_COUNT = DEPTH * (DEPTH - 1) / 2;
+  localparam int TREE_WIDTH = 1 << $clog2(DEPTH);
 
   // position of the age bit of entries low < high
   function automatic int pair_index(input int low, input int high);
     return low * DEPTH - low * (low + 1) / 2 + high - low - 1;
   endfunction
 
+  // Whether any bit is set and whether two or more are, by a tree
+  function automatic logic [1:0] any_and_two(input logic [DEPTH-1:0] bits);
+    logic [TREE_WIDTH-1:0] any_level;
+    logic [TREE_WIDTH-1:0] two_level;
+    any_level = TREE_WIDTH'(bits);
+    two_level = '0;
+    for (int width = TREE_WIDTH / 2; width >= 1; width = width / 2) begin
+      for (int k = 0; k < width; k++) begin
+        two_level[k] = two_level[2 * k] | two_level[2 * k + 1] | (any_level[2 * k] & any_level[2 * k + 1]);
+        any_level[k] = any_level[2 * k] | any_level[2 * k + 1];
+      end
+    end
+    return {two_level[0], any_level[0]};
+  endfunction
+
   logic [WHOLE_WIDTH-1:0] time_next;
+  logic [WHOLE_WIDTH-1:0] time_after_next;
   logic [DEPTH-1:0]       occupied;
   logic [DEPTH-1:0]       due;
+  logic [DEPTH-1:0]       due_soon;
   logic [TYPE_WIDTH-1:0]  entry_type [DEPTH];
   logic [FINE_WIDTH-1:0]  entry_fine [DEPTH];
   logic [WHOLE_WIDTH-1:0] entry_target [DEPTH];
@@ -44,11 +62,23 @@ module epc_pin_window
   logic [1:0]             dropped;
   logic [WHOLE_WIDTH-1:0] insert_target [2];
   logic [1:0]             due_next_cycle;
+  logic [1:0]             due_after_next;
+  logic [DEPTH-1:0]       due_next;
+  logic [DEPTH-1:0]       new_due0;
+  logic [DEPTH-1:0]       new_due1;
+  logic [1:0]             new_due;
   logic [DEPTH-1:0]       entry_clk;
   logic                   age_clk;
 
+  logic [1:0]             soon_any_two;
+  logic [1:0]             older_any_two [DEPTH];
+  logic [DEPTH-1:0]       held_first;
+  logic [DEPTH-1:0]       held_second;
+  logic [DEPTH-1:0]       new_first;
+  logic [DEPTH-1:0]       new_second;
+  logic [DEPTH-1:0]       next_first;
+  logic [DEPTH-1:0]       next_second;
   logic [DEPTH-1:0]       first;
-  logic [DEPTH-1:0]       remaining;
   logic [DEPTH-1:0]       second;
   logic [TYPE_WIDTH-1:0]  first_type;
   logic [FINE_WIDTH-1:0]  first_fine;
@@ -57,9 +87,10 @@ module epc_pin_window
   logic [4:0]             due_count;
 
   // The time base holds the number of the next cycle. Each entry keeps the number of the
-  // cycle in which it falls due, and the compare loads its due flag a cycle ahead, so
-  // issue selection starts from registers. The 9-bit count wraps after 512 cycles, which
-  // is more than the longest hold of 289.
+  // cycle in which it falls due. Its compare with the number of the cycle after next
+  // loads a soon-due flag, which becomes the due flag a cycle later, so that next cycle's
+  // picks are registered and issue starts from registers. The 9-bit count wraps after
+  // 512 cycles, which is more than the longest hold of 289.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       time_next <= '0;
@@ -67,6 +98,8 @@ module epc_pin_window
       time_next <= time_next + 1'b1;
     end
   end
+
+  assign time_after_next = time_next + 1'b1;
 
   // Take the two lowest free entries, slot 0 first
   assign free = ~occupied | due;
@@ -83,22 +116,46 @@ module epc_pin_window
   for (genvar slot = 0; slot < 2; slot++) begin : g_insert
     assign insert_target[slot] = time_next + insert_whole[slot];
     assign due_next_cycle[slot] = insert_whole[slot] == '0;
+    assign due_after_next[slot] = insert_whole[slot] == WHOLE_WIDTH'(1);
   end
 
-  // Occupancy and due flags
+  // Next cycle's due flags: a new edge with W = 0, or a held edge that was soon due
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (insert_slot0[i]) begin
+        due_next[i] = due_next_cycle[0];
+      end else if (insert_slot1[i]) begin
+        due_next[i] = due_next_cycle[1];
+      end else begin
+        due_next[i] = due_soon[i];
+      end
+    end
+  end
+
+  // Edges stored now with W = 0
+  assign new_due0 = insert_slot0 & due_next;
+  assign new_due1 = insert_slot1 & due_next;
+  assign new_due[0] = insert_valid[0] & ~dropped[0] & due_next_cycle[0];
+  assign new_due[1] = insert_valid[1] & ~dropped[1] & due_next_cycle[1];
+
+  // Occupancy, due flags and the flags of edges due in the cycle after next. A held edge
+  // compares its due cycle with the cycle after next. An edge that is due now holds the
+  // number of this cycle and one due next cycle that of the next, so neither matches.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       occupied <= '0;
       due <= '0;
+      due_soon <= '0;
     end else begin
+      due <= due_next;
       for (int i = 0; i < DEPTH; i++) begin
         occupied[i] <= inserted[i] | (occupied[i] & ~due[i]);
         if (insert_slot0[i]) begin
-          due[i] <= due_next_cycle[0];
+          due_soon[i] <= due_after_next[0];
         end else if (insert_slot1[i]) begin
-          due[i] <= due_next_cycle[1];
+          due_soon[i] <= due_after_next[1];
         end else begin
-          due[i] <= occupied[i] & ~due[i] & (entry_target[i] == time_next);
+          due_soon[i] <= occupied[i] & (entry_target[i] == time_after_next);
         end
       end
     end
@@ -181,14 +238,33 @@ module epc_pin_window
     end
   end
 
-  // Pick the oldest due edge, then the oldest of the rest
+  // Pick next cycle's due edges. Held edges that fall due next cycle are older than the
+  // edges inserted now with W = 0, and slot 0 of a request is older than slot 1. Among
+  // the held edges, the first has no older one that falls due with it and the second has
+  // exactly one.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
-      first[i] = due[i] & ~|(due & older_than[i]);
+      older_any_two[i] = any_and_two(due_soon & older_than[i]);
+      held_first[i] = due_soon[i] & ~older_any_two[i][0];
+      held_second[i] = due_soon[i] & older_any_two[i][0] & ~older_any_two[i][1];
     end
-    remaining = due & ~first;
-    for (int i = 0; i < DEPTH; i++) begin
-      second[i] = remaining[i] & ~|(remaining & older_than[i]);
+  end
+
+  assign soon_any_two = any_and_two(due_soon);
+  assign new_first = new_due0 | (new_due1 & {DEPTH{~new_due[0]}});
+  assign new_second = new_due1 & {DEPTH{new_due[0]}};
+  assign next_first = held_first | (new_first & {DEPTH{~soon_any_two[0]}});
+  assign next_second = held_second | (new_first & {DEPTH{soon_any_two[0] & ~soon_any_two[1]}})
+                     | (new_second & {DEPTH{~soon_any_two[0]}});
+
+  // Registered picks
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first <= '0;
+      second <= '0;
+    end else begin
+      first <= next_first;
+      second <= next_second;
     end
   end
 
@@ -225,7 +301,7 @@ module epc_pin_window
       collisions <= '0;
       overflows <= '0;
     end else begin
-      issue_valid <= {|remaining, |due};
+      issue_valid <= {|second, |first};
       issue_type[0] <= first_type;
       issue_type[1] <= second_type;
       issue_fine[0] <= first_fine;
@@ -237,8 +313,11 @@ module epc_pin_window
 
   assign busy = |occupied | |issue_valid;
 
-  // Check that at most one entry is chosen for each issue slot
+  // Check that at most one entry is chosen for each issue slot, that the two differ and
+  // that the registered picks are due
   first_one_hot: assert property (@(posedge clk) disable iff (!rst_n) (first & (first - 1'b1)) == '0);
   second_one_hot: assert property (@(posedge clk) disable iff (!rst_n) (second & (second - 1'b1)) == '0);
+  picks_apart: assert property (@(posedge clk) disable iff (!rst_n) (first & second) == '0);
+  picks_due: assert property (@(posedge clk) disable iff (!rst_n) ((first | second) & ~due) == '0);
 
 endmodule
