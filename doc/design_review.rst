@@ -444,3 +444,134 @@ found E1. The other rows were found while the change was built.
      - low
      - The interface states four periods of the reset's own clock.
      - The E1 cases use exactly four periods
+
+Review of the release 2.0 plan
+------------------------------
+
+Release 2.0 adds the 160 MHz grade: the release 1.1 function laid out
+once at 6.25 ns and signed off at 6.25 ns against the grade's limits and
+at 7.27 ns against the requirements'. The plan of the grade was reviewed
+against the budgets at 6.25 ns and against signing one layout off at two
+periods, from the requirements, the plan, the released specification,
+model, testbench and constraints, the kit's SRAM Liberty and release
+1.1's sign-off reports. Rows G1 to G4 are that review's. Rows H1 to H6
+are faults found while the grade was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan offered to keep the window entries in fine-code order so
+       that issue becomes a short pick. Request A in cycle r has W = 2
+       and fine code 900, B in r + 1 has W = 1 and 500, C in r + 2 has
+       W = 0 and 100, all due in cycle r + L + 2. The specification
+       issues B in slot 0 and A in slot 1 and drops C. A pick by fine
+       code issues C and B and drops A.
+     - high
+     - The two oldest due edges leave by the age matrix, as before, and
+       are put in fine-code order between themselves. Next cycle's first
+       and second picks are computed from a registered flag of the edges
+       due in the cycle after next and from this cycle's inserts with
+       W = 0, and registered, so issue starts from registers.
+     - Bench run window (three edges due together) at 6.25 and 7.27 ns
+       in release-2.0. The issue registers keep +2.63 ns at 6.25 ns and
+       the new pick registers +0.81 ns (grade-window-1), against
+       -0.109 ns before. A comparison test runs the window cycle by cycle
+       against the release 1.1 window on random inserts
+   * - G2
+     - The plan led every SRAM clock by 0.2 to 0.3 ns. For the 2P macro,
+       B_DOUT into pop_data has -0.18 ns at 6.25 ns with B_CLK 0.17 ns
+       after the registers, and its read enable B_MEN, from address bits
+       registered 2.1 mm away, has +0.58 ns. Leading B_CLK by 0.37 to
+       0.47 ns leaves B_MEN +0.11 to +0.21 ns, under the 5% floor.
+     - medium
+     - The 1P clocks lead their read registers by 0.2 to 0.3 ns at the
+       tree. The capture read data registers get a leaf of their own,
+       delayed until they lag B_CLK by 0.35 to 0.5 ns. A per-macro report
+       gives clock-pin arrival against the read registers and the slacks
+       of read data, address and enables at both corners.
+     - SRAM report of release-2.0 at both periods and corners;
+       signed-off setup and hold at 6.25 ns (grade-sram-1)
+   * - G3
+     - At depth 24 full rate needs W of at most 11, corrected delays
+       under 12 periods: 87.2 ns at 7.27 ns but 75.0 ns at 6.25 ns.
+       Edges corrected to 80 ns at two per cycle need 24 entries at
+       7.27 ns and 26 at 6.25 ns, where they are dropped.
+     - medium
+     - The specification and the integration notes give the reach in ns
+       for each grade.
+     - Model tests at both periods with edges corrected 0.01 ns under
+       and over each grade's reach, and at 80 ns: full rate with no
+       overflow under, 28 overflows per pin over
+   * - G4
+     - The crossing and reset bounds were written as set_max_delay 7.27.
+       At 6.25 ns the read pointer steps 0, 1, 2 (Gray 000, 001, 011) on
+       successive core edges; bit 0 takes 7.0 ns, bit 1 0.5 ns, and a
+       tmu sample at 6.8 ns reads 010, so the write side sees an entry
+       that is not free.
+     - low
+     - Every bound derived from the core period takes it from the same
+       variable of the constraints, and a Gray pointer's bound never
+       exceeds its launching clock's period.
+     - The crossings check of epc_top_160 in release-2.0; the settings
+       check in CI holds every crossing and reset bound at or below the
+       grade's core period, and fails on a copy with a fixed 7.27 ns
+       bound at 6.25 ns
+   * - H1
+     - Synthesis builds the partition's reset fanout tree before
+       placement, and the repairs strung buffers along it. At 6.25 ns
+       the recovery path from rst_n to the vernier registers ran through
+       14 buffers with +0.181 ns at placement.
+     - medium
+     - A hook ahead of the placement repair takes synthesis's reset
+       buffers down, and the repair builds the tree from the placed
+       loads.
+     - grade-reset-1: +1.15 ns at placement through 7 buffers, +0.437 ns
+       signed off at 6.25 ns
+   * - H2
+     - The partition's flow bounds scan_in by a path delay alone and never
+       pads the chain heads, while shift mode checks their hold from the
+       mean clock arrival. One layout at 6.25 ns missed it by 0.015 ns at
+       the fast corner.
+     - low
+     - The partition's flow constraints time scan_in for hold from
+       0.1 ns below the mean arrival.
+     - Shift-mode hold of epc_pin_160 and epc_pin at the fast corner in
+       release-2.0
+   * - H3
+     - The segment SRAMs' clock tap was chosen to lead by 0.3 to 0.5 ns
+       before its buffer, whose own delay took the leads down to 0.131
+       and 0.191 ns at the tree.
+     - low
+     - The tree script tries the taps and four buffer sizes until the
+       lead lands in 0.2 to 0.3 ns, and stops the flow when none does.
+     - grade-sram-1 and the SRAM report of release-2.0
+   * - H4
+     - rsp_ready reached the response queue count through nine cells,
+       the top's closest path after the tree at 6.25 ns (+0.221 ns).
+     - low
+     - Both next counts are formed from registers ahead of rsp_ready,
+       which only selects one.
+     - Bench at both periods; the top's setup slack in release-2.0
+   * - H5
+     - The window's registered picks add about 70 flops and 8,600 um2
+       to the partition, and its netlist needs more than the fixed
+       outline at 52%, so the outline script stopped.
+     - low
+     - The outline stays as released. The script warns, and the final
+       utilization is judged against the project's band.
+     - Utilization in release-2.0
+   * - H6
+     - The first SRAM report ran in the router's timer, whose clock
+       arrivals and hold slacks differ from sign-off's (an address hold
+       of -0.108 ns where sign-off has +0.417 ns).
+     - low
+     - The report runs in sign-off's timer on each sign-off run's
+       database and parasitics.
+     - grade-sram-1

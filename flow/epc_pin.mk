@@ -46,7 +46,7 @@ PIN_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(PIN_CORES)
 
 .PHONY: pin-tools pin-outline pin-synth pin-floorplan pin-place pin-timing pin-def pin-picture pin-check \
-	pin-cts pin-grt pin-route pin-final pin-routed-picture pin-check-final pin-views pin-slack pin-signoff \
+	pin-cts pin-grt pin-route pin-final pin-routed-picture pin-check-final pin-views pin-slack pin-signoff pin-signoff-160 pin-signoff-137 \
 	pin-clean
 
 # Stop early without the place-and-route program, which the tools make include names
@@ -266,8 +266,14 @@ pin-slack: $(PIN_SIGNOFF_FILES)
 pin-slack-137: $(PIN_SIGNOFF_FILES)
 	signoff run signoff/epc_pin.toml --only slack,electrical --out build/signoff/epc_pin.slack -j $(PIN_CORES)
 
+# The two grades' runs go side by side, each on its own cores.
 pin-signoff: $(PIN_SIGNOFF_FILES)
+	$(MAKE) -j 2 pin-signoff-160 pin-signoff-137
+
+pin-signoff-160:
 	signoff run signoff/epc_pin_160.toml $(SIGNOFF_FLAGS) --out build/signoff/epc_pin_160.full -j $(PIN_CORES)
+
+pin-signoff-137:
 	signoff run signoff/epc_pin.toml $(SIGNOFF_FLAGS) --out build/signoff/epc_pin.full -j $(PIN_CORES)
 
 # Remove every stage of the partition

@@ -320,3 +320,73 @@ area without the SRAMs.
      - 0
      - 187,418 / 262,665 / 262,870
      - release_1_1.rst
+   * - grade-place-1
+     - both, release 1.1 sources at 6.25 ns
+     - global placement, ideal clocks
+     - +0.181 (pin, recovery) / +0.008 (top, capture read)
+     - 0
+     - -0.419 / -0.514 (ideal clock)
+     - not run
+     - not run
+     - 143,967 / 171,245 at synthesis
+     - grade_place_1.rst
+   * - grade-route-1
+     - epc_pin at 6.25 ns, own reset tree
+     - GDS, sign-off slack and electrical only
+     - -0.109 (window issue)
+     - -0.382
+     - +0.017 (shift, fast)
+     - 0
+     - not run
+     - see record
+     - grade_window_1.rst
+   * - grade-reset-1
+     - epc_pin at 6.25 ns
+     - three reset trees on one global placement, placement repair
+     - +0.181 / +0.29 / +1.15 (recovery)
+     - 0
+     - not timed
+     - not run
+     - not run
+     - none
+     - grade_reset_1.rst
+   * - grade-route-2
+     - epc_pin at 6.25 ns, reset tree by the repair, SRAM leads, scan_in padded
+     - GDS, sign-off slack and electrical only
+     - +0.038 (window issue)
+     - 0
+     - +0.096 (func, fast)
+     - 0
+     - not run
+     - see record
+     - grade_sram_1.rst
+   * - grade-top-1
+     - epc_top at 6.25 ns around grade-route-1
+     - GDS, sign-off slack and electrical only
+     - +0.335 (partition minimum period -0.525)
+     - 0
+     - +0.091 (shift, fast)
+     - 0
+     - not run
+     - see record
+     - grade_top_1.rst
+   * - grade-window-1
+     - epc_pin at 6.25 ns with registered window picks
+     - GDS, sign-off slack and electrical only
+     - +0.360 (SRAM read)
+     - 0
+     - +0.105 (func, fast)
+     - 0
+     - not run
+     - see record
+     - grade_window_1.rst
+   * - grade-top-2
+     - both at 6.25 ns, window and response count changed
+     - GDS, whole sign-off runs of all four configurations (recorded figures)
+     - +0.390 / +0.206 at 6.25 ns, +1.410 / +1.226 at 7.27 ns
+     - 0
+     - +0.098 / +0.066
+     - 0
+     - 0
+     - 193,422 / 271,866
+     - grade_top_1.rst

@@ -1,9 +1,13 @@
 # Block: the layout and its own entries, judged at both grades
 
+# Layout folder; -D top_build=FOLDER judges a trial layout
+[vars]
+top_build = "build/top"
+
 [files]
 synth = "build/synth/epc_top/epc_top.v"
-def = "build/top/results/ihp-sg13g2/epc_top/base/6_final.def"
-gds = "build/top/results/ihp-sg13g2/epc_top/base/6_final.gds"
+def = "$top_build/results/ihp-sg13g2/epc_top/base/6_final.def"
+gds = "$top_build/results/ihp-sg13g2/epc_top/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -1,9 +1,4 @@
-# Reference model tests of the reorder window's reach at both grades
-#
-# The fine unit is 1/1024 of the core period, so a correction fixed in ns takes more
-# fine units at 6.25 ns than at 7.27 ns. An edge holds its window entry for W + 1
-# cycles, so at two edges per pin per cycle the window keeps full rate only while
-# 2 (W + 1) <= EPC_WINDOW_DEPTH: its reach is EPC_WINDOW_DEPTH / 2 core periods in ns.
+# Reach of the reorder window at both grades
 
 import re
 import sys
