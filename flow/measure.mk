@@ -17,7 +17,7 @@ MEASURE_PIN_NETLIST ?= $(PIN_SIGNOFF_RUN)/layout/final.v
 MEASURE_TOP_PARASITICS ?= $(TOP_SIGNOFF_RUN)/parasitics
 MEASURE_PIN_PARASITICS ?= $(PIN_SIGNOFF_RUN)/parasitics
 
-.PHONY: flat-timing idle-ratio utilization ir-drop sram-report
+.PHONY: flat-timing idle-ratio utilization ir-drop sram-report near-paths
 
 # Read the sign-off runs' netlists and the parasitics of corners $(1) as they stand
 # Each check marks its pass only after its command succeeds, because the
@@ -177,3 +177,13 @@ $(MEASURE_DIR)/sram_report.passed: $(MEASURE_DIR)/sram_report.inputs
 	touch $@
 
 sram-report: $(MEASURE_DIR)/sram_report.passed
+
+# Report the worst path into each group of the top's registers that the grade watches
+NEAR_PATH_GROUPS = phase_loop u_accumulator.* read_pointer u_response.read_pointer* queue_count u_response.queue_count* \
+	t1_request u_request.t1_* t1_edges g_lane*.u_lane.t1_edges* pop_data u_capture.u_read.pop_data*
+
+near-paths:
+	EPC_CORE_PERIOD=$(MEASURE_PERIOD) PATHS_LIBS="$(call measure_kit_libs,slow_1p08V_125C,slow_1p08V_125C) \
+	  build/top/views/epc_pin_slow.lib" PATHS_ODB=$(TOP_SIGNOFF_RUN)/layout/final.odb \
+	  PATHS_SPEF=$(TOP_SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef PATHS_SDC=constraints/epc_top/func.sdc \
+	  PATHS_GROUPS="$(NEAR_PATH_GROUPS)" openroad -no_splash -exit flow/scripts/near_paths.tcl
