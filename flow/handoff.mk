@@ -112,7 +112,7 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_STAMPS)/views.inputs
 handoff-views: $(HANDOFF_VIEWS)
 
 # Settings of every timing session on the routed block at corner $(1)
-handoff_session = HANDOFF_ROOT=$(CURDIR) HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(call handoff_libs,$(1))" \
+handoff_session = EPC_CORE_PERIOD=$(EPC_CORE_PERIOD) HANDOFF_ROOT=$(CURDIR) HANDOFF_CORNER=$(1) HANDOFF_LIBS="$(call handoff_libs,$(1))" \
 	HANDOFF_LEFS="$(handoff_lefs)" HANDOFF_SPEF=$(HANDOFF_DIR)/epc_top_$(1).spef
 
 # Resolve the mean clock arrivals of mode $(1) at corner $(2) in OpenROAD, from the routed DEF

@@ -62,9 +62,10 @@ foreach port $ports {
 puts "Hand-off: [llength $ports] ports checked for their arcs"
 
 # Time the wrapper from each port's own clock with zero port delays
+# The clocks take their periods from the numeric settings ahead of them.
 set file [open $::env(HANDOFF_SDC)]
 foreach line [split [read $file] \n] {
-  if {[regexp {^\s*create_clock\s} $line]} {
+  if {[regexp {^\s*create_clock\s} $line] || [regexp {^\s*set\s+\w+\s+[0-9.]+\s*$} $line]} {
     eval $line
   }
 }
