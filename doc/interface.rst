@@ -31,7 +31,7 @@ Ports
      - in
      - 1
      -
-     - Core clock, 137.5 MHz
+     - Core clock, 137.5 MHz (7.27 ns) or 160 MHz (6.25 ns) by grade
    * - core_rst_n
      - in
      - 1

@@ -515,3 +515,101 @@ sticky bit, and places the new cells with every released cell locked.
 Its own sign-off configuration included the top's limits unchanged,
 added the toggle's crossing and a [frozen] table, and bounded the cells
 added at 50 with none moved or removed.
+
+Release 2.0: the 160 MHz grade
+------------------------------
+
+The chip's faster product runs core_clk at 160 MHz (6.25 ns). Release
+2.0 lays the release 1.1 function out at 6.25 ns and signs the one
+layout off at 6.25 ns against the grade's limits and at 7.27 ns against
+the requirements'. The function, the ports and every cycle of the
+interface document are unchanged, and so are the outlines and die areas
+of both levels, the partitions' places and pins, the clock structure,
+the power grid, tmu_clk at 20 ns, scan_clk at 40 ns, the uncertainties,
+the top's port budgets in ns and every target of the requirements.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode's constraints read the core period from the variable
+EPC_CORE_PERIOD, which the sign-off configuration of each grade sets and
+the make files set to 6.25 ns for synthesis and layout. Every bound that
+derives from the period follows it: the reset ports' and the crossings'
+path-delay bounds are one core period, and a Gray pointer's bound never
+exceeds its launching clock's period (for the tmu-to-core direction the
+shorter of the two periods). A check in CI evaluates the functional
+constraints at both periods and fails on any crossing or reset bound
+above the core period.
+
+The partition's port budgets split the period between the top and the
+partition. The part outside the partition is set by wires of the top
+that do not scale with the period, so it keeps its length in ns, and the
+partition's part is the rest of the period.
+
+.. list-table:: Partition port budgets (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Outside the partition
+     - Inside at 7.27 ns
+     - Inside at 6.25 ns
+     - Reason for the outside part
+   * - in_
+     - 2.0
+     - 5.27
+     - 4.25
+     - T3 register under the partition, route to the SRAM register band
+   * - rst_n
+     - 3.0
+     - 4.27
+     - 3.25
+     - reset synchroniser at the southwest corner, up to 3 mm away
+   * - out_
+     - 3.0
+     - 4.27
+     - 3.25
+     - top registers up to 1,500 um away
+   * - vern_
+     - 2.6
+     - 4.67
+     - 3.65
+     - the block's own budget, the delay lines abut
+
+Every in_ and out_ bit is registered at the partition's edge or in the
+register band, so the inside part needs about 1 ns, and rst_n needs the
+reset tree's depth. The recovery path from rst_n keeps +0.57 ns at
+6.25 ns because the partition's reset tree is built from the placed
+loads (a hook takes down synthesis's reset buffers ahead of the
+placement repair).
+
+Window issue
+~~~~~~~~~~~~
+
+At 6.25 ns the issue path of release 1.1 (due flags, age-matrix picks,
+one-hot read of the entries) missed by 0.11 ns. The picks are now
+computed a cycle ahead and registered, as the reorder window section
+describes, so issue starts from registers.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The single-port SRAM's clock-to-output is 5.13 to 5.44 ns at the slow
+corner and the two-port macro's 5.26 to 5.57 ns, about 5.7 ns with the
+late derate, which leaves under 0.2 ns at 6.25 ns for a register beside
+the macro. The clock tree script therefore moves each segment SRAM's
+clock pin onto a branch that leads its read registers by 0.2 to 0.3 ns,
+trying taps and buffer sizes until the lead lands in that window. The
+capture SRAM's B_CLK cannot lead, because its read enable comes from
+configuration address bits registered under partition 0, 2.1 mm away;
+its read data registers take a leaf of their own instead, delayed by
+buffers until they lag B_CLK by 0.35 to 0.5 ns, which their path into
+the response queue pays. Placement timing sets the same offsets on the
+clock pins as planned latencies.
+
+Utilization
+~~~~~~~~~~~
+
+The registered picks add about 70 flops and 8,600 um2 to the partition,
+so its netlist needs more core than the fixed outline gives at 52%. The
+outline stays as released, and the final utilization is judged against
+the project's band of 51% to 53%.

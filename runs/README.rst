@@ -390,3 +390,13 @@ area without the SRAMs.
      - 0
      - 193,422 / 271,866
      - grade_top_1.rst
+   * - grade-near-1
+     - epc_top at 6.25 ns, layout of grade-top-2
+     - the review's near paths, timed from the sign-off database
+     - +0.206 (rsp_ready to t1_read)
+     - 0
+     - not timed
+     - not run
+     - not run
+     - none
+     - grade_near_1.rst
