@@ -5,9 +5,44 @@ These notes are for the chip team that places Tonga-EPC. The chip holds
 two instances, one for each group of four tester channels. Each instance
 is a hard block, epc_top, with its own power grid and clock trunk. Every
 figure below names the run that measured it. The runs are described in
-runs/, and release-1.1 is the run of release 1.1. Its top is the
-capture_overflow ECO on the routed top of release 1.0, and its views
-come from the ECO's database.
+runs/, and release-2.0 is the run of release 2.0.
+
+Speed grades
+------------
+
+One layout serves both grades of the chip: 137.5 MHz (core_clk at
+7.27 ns) and 160 MHz (6.25 ns). The block was laid out at 6.25 ns and
+signed off at both periods. The port budgets are the same in ns at both
+grades, because the sequencer's and the delay lines' own delays do not
+scale with the period. Time the block at your grade with the hand-off
+constraints of that period (see Views).
+
+The fine unit is 1/1024 of the core period, so offsets, deskews and the
+delay lines' delays, which are fixed in ns, take more fine units on the
+faster grade, and the segment tables of each grade must be calibrated in
+its own fine unit. The reorder window sustains two edges per pin per
+cycle while the corrected delay stays under 12 periods:
+
+.. list-table:: Full-rate reach of the window
+   :header-rows: 1
+
+   * - Grade
+     - Period
+     - Fine unit
+     - Corrected delay at full rate
+   * - 137.5 MHz
+     - 7.27 ns
+     - 7.10 ps
+     - under 87.2 ns
+   * - 160 MHz
+     - 6.25 ns
+     - 6.10 ps
+     - under 75.0 ns
+
+A test program that corrects edges to between 75.0 and 87.2 ns runs at
+full rate on the 137.5 MHz grade but drops edges as window overflows on
+the 160 MHz grade, so the grade is a drop-in only for programs within
+its reach.
 
 Placement
 ---------
@@ -29,23 +64,38 @@ Each level's sign-off run solves its own grid from its supply pins, the
 top with each partition's power at the partition's pins, so the drop from
 the block's pins to a partition cell is at most the sum of the two
 levels' worst drops. ``make ir-drop`` adds them from the sign-off reports
-and writes build/measure/ir_drop.tsv.
+of each grade and writes build/measure/160/ir_drop.tsv and
+build/measure/137/ir_drop.tsv. The drop is larger at 6.25 ns because the
+same activity runs faster.
 
-.. list-table:: Worst static IR drop by rail (% of 1.2 V), sign-off runs of release-1.1, summed by its IR-drop check
+.. list-table:: Worst static IR drop by rail (% of 1.2 V), sign-off runs of release-2.0, summed by its IR-drop check
    :header-rows: 1
 
    * - Rail
+     - Grade
      - epc_pin
      - epc_top
      - Both levels
    * - VDD
-     - 0.107
-     - 0.107
-     - 0.214
+     - 6.25 ns
+     - 0.199
+     - 0.299
+     - 0.498
+   * - VDD
+     - 7.27 ns
+     - 0.172
+     - 0.258
+     - 0.429
    * - VSS
-     - 0.070
-     - 0.093
-     - 0.163
+     - 6.25 ns
+     - 0.088
+     - 0.109
+     - 0.197
+   * - VSS
+     - 7.27 ns
+     - 0.076
+     - 0.094
+     - 0.170
 
 Clock trunk plan
 ----------------
@@ -61,7 +111,7 @@ width and spacing. The table gives each stage's location and its arrival
 from the port, late and early, from the routed top with its sign-off
 parasitics (each partition as its timing view).
 
-.. list-table:: Trunk stages, arrival at the output (ns, late/early), run release-1.1
+.. list-table:: Trunk stages, arrival at the output (ns, late/early), run release-2.0
    :header-rows: 1
 
    * - Stage
@@ -72,73 +122,73 @@ parasitics (each partition as its timing view).
    * - Root (test multiplexer)
      - u_core_clock_mux.u_cell, sg13g2_mux2_2
      - 19.7, 15.1
-     - 0.296/0.268
-     - 0.114/0.103
+     - 0.299/0.270
+     - 0.116/0.105
    * - Trunk 1
      - clock_trunk_1, sg13g2_buf_16
      - 222.2, 204.1
-     - 0.493/0.446
-     - 0.195/0.176
+     - 0.497/0.450
+     - 0.195/0.177
    * - Trunk 2
      - clock_trunk_2, sg13g2_buf_16
      - 617.3, 204.1
-     - 0.647/0.585
-     - 0.271/0.246
+     - 0.669/0.605
+     - 0.283/0.256
    * - Trunk 3
      - clock_trunk_3, sg13g2_buf_16
      - 1012.3, 204.1
-     - 0.805/0.728
-     - 0.351/0.318
+     - 0.822/0.743
+     - 0.357/0.323
    * - Centre node
      - clock_centre, sg13g2_buf_16
      - 1407.4, 204.1
-     - 0.969/0.877
-     - 0.427/0.386
+     - 0.981/0.888
+     - 0.428/0.387
    * - H arm, west
      - clock_arm_west, sg13g2_buf_16
      - 1054.1, 223.0
-     - 1.132/1.024
-     - 0.502/0.454
+     - 1.154/1.044
+     - 0.511/0.463
    * - H node, west
      - clock_node_west, sg13g2_buf_16
      - 700.8, 223.0
-     - 1.289/1.167
-     - 0.573/0.518
+     - 1.308/1.183
+     - 0.580/0.525
    * - H arm, east
      - clock_arm_east, sg13g2_buf_16
      - 1760.2, 223.0
-     - 1.148/1.039
-     - 0.515/0.466
+     - 1.166/1.055
+     - 0.522/0.472
    * - H node, east
      - clock_node_east, sg13g2_buf_16
      - 2113.9, 223.0
-     - 1.304/1.180
-     - 0.585/0.529
+     - 1.322/1.196
+     - 0.592/0.536
    * - Tap 0
      - clock_tap_0, sg13g2_buf_8
      - 350.4, 245.7
-     - 1.444/1.307
-     - 0.647/0.585
+     - 1.478/1.337
+     - 0.666/0.602
    * - Tap 1
      - clock_tap_1, sg13g2_buf_8
      - 1057.0, 245.7
-     - 1.441/1.304
-     - 0.642/0.580
+     - 1.457/1.318
+     - 0.646/0.585
    * - Tap 2
      - clock_tap_2, sg13g2_buf_8
      - 1763.5, 245.7
-     - 1.459/1.320
-     - 0.656/0.594
+     - 1.474/1.334
+     - 0.665/0.602
    * - Tap 3
      - clock_tap_3, sg13g2_buf_8
      - 2470.1, 245.7
-     - 1.453/1.314
-     - 0.654/0.591
+     - 1.470/1.330
+     - 0.660/0.597
    * - Capture tap
      - clock_tap_capture, sg13g2_buf_8
      - 2461.4, 162.5
-     - 1.455/1.316
-     - 0.655/0.592
+     - 1.468/1.328
+     - 0.660/0.597
 
 Each pin partition and the capture path sit behind a regional gate
 (sg13g2_slgcp_1) at their tap. A core_clk gate's enable register sits
@@ -147,7 +197,7 @@ The tmu_clk gate of the capture path follows the tmu root; its enable is
 the synchronised capture enable, ORed with a pending result and with the
 tmu reset, so it has no register of its own.
 
-.. list-table:: Regional gates, run release-1.1
+.. list-table:: Regional gates, run release-2.0
    :header-rows: 1
 
    * - Region
@@ -191,10 +241,11 @@ input of its gate (after the tap and the delay buffers that match the
 regions), to the gate's output, and to its registers. Gate latencies are
 from the routed top alone; register latencies are from flat timing of
 both levels, late arrival at the flop and SRAM clock pins. Each pin
-branch has one sg13g2_buf_4 between tap and gate that the latency match
-added.
+branch has four sg13g2_buf_4 between tap and gate that the latency match
+added, because the top's own trees behind tap 1 came out later than the
+partitions. The clock is the same at both grades.
 
-.. list-table:: Latency by region (ns, late/early for the gates, late for the registers), run release-1.1
+.. list-table:: Latency by region (ns, late/early for the gates, late for the registers), run release-2.0
    :header-rows: 1
 
    * - Region
@@ -204,64 +255,64 @@ added.
      - Registers, least to greatest
    * - Pin 0
      - slow
-     - 1.574/1.424
-     - 1.770/1.620
-     - 3.041 to 3.274
+     - 1.999/1.809
+     - 2.246/2.056
+     - 3.433 to 3.726
    * - Pin 1
      - slow
-     - 1.574/1.425
-     - 1.771/1.622
-     - 3.045 to 3.278
+     - 1.987/1.798
+     - 2.237/2.048
+     - 3.425 to 3.719
    * - Pin 2
      - slow
-     - 1.591/1.439
-     - 1.793/1.641
-     - 3.067 to 3.300
+     - 1.994/1.804
+     - 2.242/2.052
+     - 3.429 to 3.723
    * - Pin 3
      - slow
-     - 1.583/1.432
-     - 1.785/1.634
-     - 3.059 to 3.292
+     - 1.996/1.806
+     - 2.244/2.054
+     - 3.430 to 3.724
    * - Capture, core_clk
      - slow
-     - 1.456/1.317
-     - 1.593/1.454
-     - 3.210 to 3.258
+     - 1.469/1.329
+     - 1.640/1.500
+     - 3.664 to 4.179
    * - Capture, tmu_clk
      - slow
-     - 0.354/0.320
-     - 0.547/0.513
-     - 1.712 to 1.843
+     - 0.326/0.295
+     - 0.749/0.718
+     - 1.466 to 1.521
    * - Pin 0
      - fast
-     - 0.703/0.636
-     - 0.786/0.719
-     - 1.327 to 1.423
+     - 0.886/0.802
+     - 0.986/0.902
+     - 1.475 to 1.611
    * - Pin 1
      - fast
-     - 0.698/0.632
-     - 0.782/0.716
-     - 1.323 to 1.419
+     - 0.870/0.787
+     - 0.971/0.888
+     - 1.460 to 1.596
    * - Pin 2
      - fast
-     - 0.712/0.645
-     - 0.798/0.731
-     - 1.339 to 1.435
+     - 0.885/0.801
+     - 0.986/0.902
+     - 1.474 to 1.610
    * - Pin 3
      - fast
-     - 0.709/0.642
-     - 0.794/0.727
-     - 1.336 to 1.432
+     - 0.883/0.799
+     - 0.984/0.900
+     - 1.472 to 1.607
    * - Capture, core_clk
      - fast
-     - 0.656/0.593
-     - 0.716/0.653
-     - 1.332 to 1.410
+     - 0.661/0.598
+     - 0.731/0.668
+     - 1.583 to 1.800
    * - Capture, tmu_clk
      - fast
-     - 0.130/0.117
-     - 0.212/0.199
-     - 0.666 to 0.769
+     - 0.121/0.109
+     - 0.272/0.260
+     - 0.565 to 0.608
 
 ``make top-trunk-plan`` writes the same plan, with every stage, as
 build/top/reports/ihp-sg13g2/epc_top/base/clock_trunk_plan_routed_slow.rpt
@@ -274,11 +325,13 @@ Flat timing reads both levels' routed netlists with their sign-off
 parasitics and counts every flop and SRAM clock pin, through the
 regional gates. The clock gates themselves are tree nodes and the SRAMs'
 tied BIST clock pins see no clock, so neither counts. Top regions follow
-the tree: the registers behind gates at each tap (taps 0 and 3 have none
-of the top's), the top's ungated registers, and the capture path on
-each clock.
+the tree: the registers behind gates at each tap (only tap 1 has any of
+the top's in this layout), the top's ungated registers, and the capture
+path on each clock. The segment SRAMs' clock pins lead their read
+registers by about 0.3 ns and the capture read data registers lag B_CLK
+by about 0.4 ns, on purpose (see SRAM clocks below).
 
-.. list-table:: Insertion and skew, func mode, late arrival (ns), run release-1.1
+.. list-table:: Insertion and skew, func mode, late arrival (ns), run release-2.0
    :header-rows: 1
 
    * - Region
@@ -288,68 +341,63 @@ each clock.
      - Fast: least to greatest, skew
    * - Partition u_pin0
      - core_clk
-     - 1537 (2)
-     - 3.041 to 3.274, 0.233
-     - 1.327 to 1.423, 0.096
+     - 1609 (2)
+     - 3.433 to 3.726, 0.294
+     - 1.475 to 1.611, 0.136
    * - Partition u_pin1
      - core_clk
-     - 1537 (2)
-     - 3.045 to 3.278, 0.234
-     - 1.323 to 1.419, 0.096
+     - 1609 (2)
+     - 3.425 to 3.719, 0.294
+     - 1.460 to 1.596, 0.136
    * - Partition u_pin2
      - core_clk
-     - 1537 (2)
-     - 3.067 to 3.300, 0.233
-     - 1.339 to 1.435, 0.096
+     - 1609 (2)
+     - 3.429 to 3.723, 0.294
+     - 1.474 to 1.610, 0.136
    * - Partition u_pin3
      - core_clk
-     - 1537 (2)
-     - 3.059 to 3.292, 0.234
-     - 1.336 to 1.432, 0.096
+     - 1609 (2)
+     - 3.430 to 3.724, 0.294
+     - 1.472 to 1.607, 0.136
    * - Top, gated at tap 1
      - core_clk
-     - 2367 (0)
-     - 3.203 to 3.580, 0.377
-     - 1.338 to 1.456, 0.118
-   * - Top, gated at tap 2
-     - core_clk
-     - 121 (0)
-     - 3.146 to 3.193, 0.047
-     - 1.370 to 1.385, 0.015
+     - 2488 (0)
+     - 3.704 to 4.193, 0.489
+     - 1.531 to 1.688, 0.157
    * - Top, ungated
      - core_clk
      - 95 (0)
-     - 3.127 to 3.246, 0.119
-     - 1.360 to 1.411, 0.052
+     - 3.626 to 3.716, 0.090
+     - 1.557 to 1.612, 0.055
    * - Capture path
      - core_clk
      - 69 (1)
-     - 3.210 to 3.258, 0.048
-     - 1.332 to 1.410, 0.078
+     - 3.664 to 4.179, 0.515
+     - 1.583 to 1.800, 0.217
    * - Capture path
      - tmu_clk
      - 78 (1)
-     - 1.712 to 1.843, 0.131
-     - 0.666 to 0.769, 0.102
+     - 1.466 to 1.521, 0.055
+     - 0.565 to 0.608, 0.043
    * - Vernier port registers, all four pins
      - core_clk
      - 112 (0)
-     - 3.147 to 3.207, 0.060
-     - 1.365 to 1.406, 0.041
+     - 3.448 to 3.646, 0.198
+     - 1.482 to 1.586, 0.104
    * - Block
      - core_clk
-     - 8800 (9)
-     - 3.041 to 3.580, 0.539
-     - 1.323 to 1.456, 0.133
+     - 9088 (9)
+     - 3.425 to 4.193, 0.768
+     - 1.460 to 1.800, 0.341
    * - Block
      - tmu_clk
      - 78 (1)
-     - 1.712 to 1.843, 0.131
-     - 0.666 to 0.769, 0.102
+     - 1.466 to 1.521, 0.055
+     - 0.565 to 0.608, 0.043
 
 The limits are 4.6 ns of insertion at the slow corner, 0.8 ns of skew
 for each clock and 0.5 ns across the vernier registers. In shift mode
-scan_clk reaches 8878 sinks with a spread of 0.58 ns at the slow corner,
+scan_clk reaches 9166 sinks with a spread of 1.40 ns at the slow corner,
 which no limit bounds.
 
 Idle ratio
@@ -358,18 +406,21 @@ Idle ratio
 The idle ratio compares the standard-cell power of two gate-level runs
 of the testbench on the routed netlists, with the sign-off parasitics.
 The workload run sends a request in every cycle with two edges for
-every pin at the full rate, and is measured from 8,029.7 to 11,752.0 ns.
-The idle run sends a short configuration and a burst of edges, then
-stops the patterns and disables every pin, and is measured over 3,600
-cycles without traffic, from 1,185.0 to 27,415.2 ns. The SRAMs are left
+every pin at the full rate, and is measured from 6,921.9 to 10,121.9 ns
+at 6.25 ns and from 8,029.7 to 11,752.0 ns at 7.27 ns. The idle run
+sends a short configuration and a burst of edges, then stops the
+patterns and disables every pin, and is measured over 3,600 cycles
+without traffic, from 1,037.5 to 23,587.5 ns at 6.25 ns and from 1,185.0
+to 27,415.2 ns at 7.27 ns. Each grade's runs go at its own period. The SRAMs are left
 out of the ratio. The limit of 15% holds at the slow corner (1.08 V,
 125 C). The same activity is also measured at the typical (1.20 V, 25 C)
 and fast (1.32 V, -40 C) corners, which are reported but not judged.
 
-.. list-table:: Idle ratio by corner (mW), run release-1.1
+.. list-table:: Idle ratio by corner (mW), run release-2.0
    :header-rows: 1
 
-   * - Corner
+   * - Grade
+     - Corner
      - Run
      - Registers
      - Logic
@@ -378,76 +429,222 @@ and fast (1.32 V, -40 C) corners, which are reported but not judged.
      - Leakage in them
      - SRAMs
      - Ratio
-   * - Slow
+   * - 6.25 ns
+     - Slow
      - Workload
-     - 25.62
-     - 12.21
-     - 12.85
-     - 50.68
-     - 0.058
-     - 23.40
+     - 30.75
+     - 14.10
+     - 15.31
+     - 60.16
+     - 0.060
+     - 27.21
      - -
-   * - Slow
+   * - 6.25 ns
+     - Slow
+     - Idle
+     - 0.34
+     - 0.03
+     - 1.85
+     - 2.21
+     - 0.059
+     - 0.01
+     - 3.68%
+   * - 6.25 ns
+     - Typical
+     - Workload
+     - 35.72
+     - 17.14
+     - 19.14
+     - 72.01
+     - 0.013
+     - 32.22
+     - -
+   * - 6.25 ns
+     - Typical
+     - Idle
+     - 0.39
+     - 0.01
+     - 2.33
+     - 2.73
+     - 0.013
+     - 0.00
+     - 3.79%
+   * - 6.25 ns
+     - Fast
+     - Workload
+     - 43.19
+     - 20.71
+     - 23.74
+     - 87.63
+     - 0.029
+     - 42.14
+     - -
+   * - 6.25 ns
+     - Fast
+     - Idle
+     - 0.48
+     - 0.02
+     - 2.93
+     - 3.42
+     - 0.029
+     - 0.00
+     - 3.91%
+   * - 7.27 ns
+     - Slow
+     - Workload
+     - 26.44
+     - 12.12
+     - 13.16
+     - 51.72
+     - 0.060
+     - 23.37
+     - -
+   * - 7.27 ns
+     - Slow
      - Idle
      - 0.30
-     - 0.02
-     - 1.45
-     - 1.78
-     - 0.058
+     - 0.03
+     - 1.60
+     - 1.92
+     - 0.059
      - 0.01
-     - 3.50%
-   * - Typical
+     - 3.72%
+   * - 7.27 ns
+     - Typical
      - Workload
-     - 29.70
-     - 14.84
-     - 16.03
-     - 60.56
+     - 30.71
+     - 14.73
+     - 16.46
+     - 61.89
      - 0.013
-     - 27.70
+     - 27.67
      - -
-   * - Typical
+   * - 7.27 ns
+     - Typical
      - Idle
      - 0.34
      - 0.01
-     - 1.82
-     - 2.17
+     - 2.01
+     - 2.36
      - 0.013
      - 0.00
-     - 3.58%
-   * - Fast
+     - 3.82%
+   * - 7.27 ns
+     - Fast
      - Workload
-     - 35.87
-     - 17.91
-     - 19.80
-     - 73.58
-     - 0.028
-     - 36.22
+     - 37.12
+     - 17.80
+     - 20.41
+     - 75.33
+     - 0.029
+     - 36.19
      - -
-   * - Fast
+   * - 7.27 ns
+     - Fast
      - Idle
      - 0.42
-     - 0.01
-     - 2.24
-     - 2.67
-     - 0.028
+     - 0.02
+     - 2.53
+     - 2.97
+     - 0.029
      - 0.00
-     - 3.63%
+     - 3.94%
 
-At the slow corner idle standard-cell power is 3.50% of the workload's,
-against the limit of 15%. Of the idle 1.78 mW, 1.45 mW is clock power in
-the trunk and the trees up to the closed gates, which keep running while
-every pin is disabled. Leakage is 0.058 mW at 125 C, about 3% of the idle
-power, so the ratio changes little from corner to corner.
+At the slow corner idle standard-cell power is 3.68% of the workload's at
+6.25 ns and 3.72% at 7.27 ns, against the limit of 15%. Of the idle
+2.21 mW at 6.25 ns, 1.85 mW is clock power in the trunk and the trees up
+to the closed gates, which keep running while every pin is disabled.
+Leakage is 0.059 mW at 125 C, under 3% of the idle power, so the ratio
+changes little from corner to corner or grade to grade.
+
+SRAM clocks
+-----------
+
+The SRAMs' read paths are the tightest of the block at 6.25 ns, so their
+clocks are set apart from their registers on purpose. Each segment SRAM's
+clock pin leads its 32 read registers, and the address and enable side
+pays for it. The capture SRAM's B_CLK cannot lead, because its read
+enable comes from address bits registered under partition 0, so the
+capture read data registers sit on a leaf of their own that lags B_CLK.
+``make sram-report`` writes the table for each grade from the sign-off
+runs (build/measure/160 and build/measure/137); the figures below are at
+6.25 ns. A lead is the registers' mean arrival less the clock pin's.
+
+.. list-table:: SRAM clocks and slacks at 6.25 ns (ns), run release-2.0
+   :header-rows: 1
+
+   * - Macro, port
+     - Corner
+     - Clock pin
+     - Read registers, mean
+     - Lead
+     - Read data setup/hold
+     - Address setup/hold
+     - Enables setup/hold
+   * - u_capture, B
+     - slow
+     - 3.666
+     - 4.132
+     - 0.466
+     - +0.528/+4.539
+     - +4.808/+0.558
+     - +0.894/+1.342
+   * - u_capture, B
+     - fast
+     - 1.584
+     - 1.782
+     - 0.198
+     - +4.046/+1.602
+     - +5.495/+0.155
+     - +4.159/+0.431
+   * - u_pinN/g_slot[0], A
+     - slow
+     - 1.203
+     - 1.469
+     - 0.266
+     - +0.390/+4.666
+     - +4.880/+0.451
+     - +4.346/+0.509
+   * - u_pinN/g_slot[0], A
+     - fast
+     - 0.493
+     - 0.610
+     - 0.117
+     - +3.980/+1.664
+     - +5.487/+0.130
+     - +5.320/+0.178
+   * - u_pinN/g_slot[1], A
+     - slow
+     - 1.191
+     - 1.470
+     - 0.279
+     - +0.420/+4.634
+     - +4.852/+0.387
+     - +4.317/+0.520
+   * - u_pinN/g_slot[1], A
+     - fast
+     - 0.499
+     - 0.610
+     - 0.111
+     - +3.978/+1.665
+     - +5.493/+0.099
+     - +5.322/+0.158
+
+The partition's figures are from its own sign-off run, where its clock
+starts at its clk pin. The capture SRAM's write port (A, tmu_clk) has
++16.56 ns of setup and +0.10 ns of hold at the slow corner. At 7.27 ns
+every setup figure is 1.02 ns larger and the hold figures are the same.
 
 Clocks and resets
 -----------------
 
 The port budgets count from the mean clock arrival at the block's
 registers. The hand-off constraints write that arrival out as numbers.
+It is the same at both grades.
 The table gives the arrival, at the reference register that the
 sign-off command picks nearest the mean, that the budgets assume.
 
-.. list-table:: Clock arrival assumed by the port budgets (ns after the port), run release-1.1
+.. list-table:: Clock arrival assumed by the port budgets (ns after the port), run release-2.0
    :header-rows: 1
 
    * - Clock
@@ -455,13 +652,13 @@ sign-off command picks nearest the mean, that the budgets assume.
      - Typical, late/early
      - Fast, late/early
    * - core_clk
-     - 3.306/2.989
-     - 2.071/1.873
-     - 1.387/1.254
+     - 3.810/3.445
+     - 2.376/2.149
+     - 1.586/1.435
    * - tmu_clk
-     - 1.807/1.626
-     - 1.124/1.013
-     - 0.732/0.661
+     - 1.497/1.347
+     - 0.918/0.825
+     - 0.583/0.526
 
 tmu_clk is asynchronous to core_clk, and no path between them needs a
 chip-level constraint beyond the block's own.
@@ -529,14 +726,18 @@ partition p. Shift with
 test_mode and scan_en at 1 and scan_clk at up to 25 MHz, holding both
 resets high. The SRAMs are deselected in test mode and their BIST ports
 are tied off. A shift of a pattern through every chain of the routed
-netlists passes (release-1.1).
+netlists passes (release-2.0).
 
 Views
 -----
 
 ``make handoff`` writes the views into build/handoff from the signed-off
-layout, and reads each back in a fresh session of the timing tool and
-the router without the sign-off command's helper.
+layout with the constraints at 6.25 ns, and ``make handoff-137`` writes
+the same set into build/handoff_7p27 with the constraints at 7.27 ns.
+Each set is read back in a fresh session of the timing tool and the
+router without the sign-off command's helper. The layout, LEF, netlist
+and SPEF of the two sets are the same, and the constraints differ in the
+core period and the bounds that follow it.
 
 .. list-table::
    :header-rows: 1
@@ -556,13 +757,13 @@ the router without the sign-off command's helper.
    * - epc_top_slow.spef, _typ.spef, _fast.spef
      - The sign-off parasitics of the routed block
    * - epc_top_func_CORNER.sdc, epc_top_shift_CORNER.sdc
-     - The constraints of each mode at each corner, with the clock
-       arrivals above written out as numbers
+     - The constraints of each mode at each corner, with the core period
+       and the clock arrivals above written out as numbers
 
 The Liberty views give clock-to-output without the 5% derates; apply the
 block's derates in the chip's timing, as its own constraints do. With the
-derates on, every port arc of the views lies within 9.8 ps of flat
-timing of the routed block at the slow corner, 2.7 ps at the fast corner
-and 4.7 ps at the typical corner (release-1.1), and the resolved constraints time the block as the committed
-ones do to within 0.004 ps.
+derates on, every port arc of the 6.25 ns views lies within 11.9 ps of
+flat timing of the routed block at the slow corner, 4.3 ps at the fast
+corner and 5.6 ps at the typical corner (release-2.0), and the resolved
+constraints time the block as the committed ones do to within 0.006 ps.
 Figures that rest on the SRAMs' Liberty models are the kit's models'.

@@ -400,3 +400,13 @@ area without the SRAMs.
      - not run
      - none
      - grade_near_1.rst
+   * - grade-gate-1
+     - both, layout of grade-top-2
+     - placement (both) and global route (top), planned SRAM clock offsets
+     - +0.435 / +0.355 at placement, +0.442 at global route
+     - 0
+     - ideal clocks at placement
+     - not reported
+     - not run
+     - none
+     - grade_gate_1.rst
