@@ -480,8 +480,8 @@ are faults found while the grade was built.
        due in the cycle after next and from this cycle's inserts with
        W = 0, and registered, so issue starts from registers.
      - Bench run window (three edges due together) at 6.25 and 7.27 ns
-       in release-2.0. The issue registers keep +2.63 ns at 6.25 ns and
-       the new pick registers +0.81 ns (grade-window-1), against
+       in release-2.0. The issue registers keep +2.97 ns at 6.25 ns and
+       the new pick registers +0.87 ns (grade-window-1), against
        -0.109 ns before. A comparison test runs the window cycle by cycle
        against the release 1.1 window on random inserts
    * - G2

@@ -29,31 +29,40 @@ between themselves, and a third is dropped and counted.
 
    * - Figure
      - Before
-     - After
+     - After, trial layout (grade-window-1)
+     - After, released layout (grade-top-2)
    * - Synthesis: cells, flops, area
      - 8,835, 1,535, 143,967 um2
      - 9,494, 1,607, 152,612 um2
+     - the same netlist
    * - Synthesis: worst slack (wire-load estimate)
      - +0.312 ns
      - +0.186 ns
+     - the same netlist
    * - Routed, issue registers (u_window.issue_*)
      - -0.109 ns (grade-route-1), +0.038 ns (grade-route-2)
      - +2.626 ns
+     - +2.970 ns
    * - Routed, pick registers (u_window.first*, second*)
      -
      - +0.808 ns, +0.853 ns
+     - +0.889 ns, +0.871 ns
    * - Routed, due flags (u_window.due*, due_soon*)
      - +0.951 ns
      - +0.734 ns
+     - +0.800 ns
    * - Routed, worst of the partition
      - -0.109 ns (window)
+     - +0.360 ns (SRAM read into the segment registers)
      - +0.390 ns (SRAM read into the segment registers)
    * - Final utilization
      - 50.8%
      - 52.2%
+     - 52.2%
 
-The routed figures after the change are from the sign-off command's
-timing of the partition laid out with it (grade-window-1). The locked
+The routed figures are from the sign-off command's database and
+parasitics of each layout, timed in sign-off's timer at 6.25 ns. The
+trial layout took an earlier copy of the same change. The locked
 bench passes at both periods on the changed window (14 of 14 items for
 the partition, 16 of 16 for the block), and a comparison test runs the
 window cycle by cycle against the release 1.1 window on random inserts
