@@ -575,3 +575,13 @@ are faults found while the grade was built.
      - The report runs in sign-off's timer on each sign-off run's
        database and parasitics.
      - grade-sram-1
+   * - H7
+     - The hand-off constraints are the committed constraints with the
+       clock arrivals resolved, and kept the read of EPC_CORE_PERIOD, so
+       a chip team would have needed the variable to time the block. The
+       view check that evaluates only the clock definitions stopped on it.
+     - low
+     - The hand-off writer sets the period as a number and refuses any
+       line that still reads the environment; each grade's set is
+       written with its own period.
+     - make handoff and make handoff-137 in release-2.0
