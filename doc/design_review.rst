@@ -454,7 +454,7 @@ at 7.27 ns against the requirements'. The plan of the grade was reviewed
 against the budgets at 6.25 ns and against signing one layout off at two
 periods, from the requirements, the plan, the released specification,
 model, testbench and constraints, the kit's SRAM Liberty and release
-1.1's sign-off reports. Rows G1 to G4 are that review's. Rows H1 to H6
+1.1's sign-off reports. Rows G1 to G4 are that review's. Rows H1 to H7
 are faults found while the grade was built.
 
 .. list-table::
