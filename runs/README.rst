@@ -410,3 +410,13 @@ area without the SRAMs.
      - not run
      - none
      - grade_gate_1.rst
+   * - release-2.0
+     - both, clean checkout of 5cd3624
+     - make signoff with the release bars, SIGNOFF PASS for epc_pin_160, epc_top_160, epc_pin and epc_top, every own check passed
+     - +0.390 / +0.206 at 6.25 ns (flat +0.315), +1.410 / +1.226 at 7.27 ns (flat +1.335)
+     - 0
+     - +0.098 / +0.066 (flat +0.066, func, fast)
+     - 0
+     - 0
+     - 193,422 / 271,866
+     - release_2_0.rst
