@@ -31,7 +31,7 @@ placement repair and timed at the slow corner:
    * - synthesis's tree removed, a tree of own buffers split by place
        (256, 32 and 4 buffers)
      - 11, plus 6 repair buffers on the long upper nets
-     - +0.29 (and -0.560 after the flow's timing repair)
+     - +0.29 in the trial, -0.560 in the flow's placement stage
    * - synthesis's tree removed, the repair builds the tree
      - 7
      - +1.15
