@@ -1,5 +1,5 @@
-# Cycle by cycle comparison of the reorder window with the window before its picks were
-# registered (commit d56e66c), on long random insert sequences
+# Reorder window against its release 1.1 version
+
 import os
 import shutil
 import subprocess

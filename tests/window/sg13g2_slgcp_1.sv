@@ -1,6 +1,7 @@
-// Behavioural model of the kit's integrated clock gate for the window comparison. The
-// enable latch is open while the clock is low, and the test enable joins the enable
-// before the latch.
+// Clock gate model
+
+// The enable latch is open while the clock is low, and the test enable joins the
+// enable before the latch.
 module sg13g2_slgcp_1 (
   input  logic CLK,
   input  logic GATE,

@@ -1,9 +1,9 @@
-// Cycle by cycle comparison of epc_pin_window with the window before its picks were
-// registered. The test builds the earlier module as epc_pin_window_before from git.
-// scan_en stays low: in the RTL a high scan_en clocks every entry with slot 0's data,
-// which means nothing outside scan shift.
+// Window comparison bench
 `timescale 1ns/1ps
 
+// Hold scan_en low, because a high scan_en clocks every entry with slot 0's data,
+// which means nothing outside scan shift. The earlier module is built as
+// epc_pin_window_before from git by the test.
 module window_compare_tb;
 
   import epc_pkg::*;
