@@ -100,7 +100,7 @@ pin-synth: $(PIN_RESULTS)/1_synth.odb
 # The flow is called for its do- targets, which skip its own date checks.
 $(eval $(call content_stamp,$(PIN_STAMPS)/2_floorplan.inputs,$(PIN_RESULTS)/1_synth.odb $(PIN_RESULTS)/1_synth.sdc \
   $(PIN_SETTINGS) flow/epc_pin/floorplan.tcl flow/epc_pin/macros.tcl flow/epc_pin/rows.tcl flow/epc_pin/pdn.tcl \
-  flow/scripts/scan_swap.tcl flow/scripts/tracks.tcl,,$(PIN_KIT_FILES) $(PLATFORM_DIR)/fastroute.tcl,$(PIN_FLOW_TOOLS)))
+  flow/scripts/scan_swap.tcl flow/scripts/tracks.tcl flow/scripts/spare_cells.tcl,,$(PIN_KIT_FILES) $(PLATFORM_DIR)/fastroute.tcl,$(PIN_FLOW_TOOLS)))
 
 $(PIN_RESULTS)/2_floorplan.odb $(PIN_RESULTS)/2_floorplan.sdc &: $(PIN_STAMPS)/2_floorplan.inputs
 	$(PIN_FLOW) do-floorplan
@@ -120,6 +120,7 @@ pin-place: $(PIN_RESULTS)/3_place.odb $(PIN_RESULTS)/3_place.def $(PIN_TIMING)/s
 # The tree's repair reads the flow constraints again.
 $(eval $(call content_stamp,$(PIN_STAMPS)/4_cts.inputs,$(PIN_RESULTS)/3_place.odb $(PIN_RESULTS)/3_place.sdc \
   $(PIN_SETTINGS) $(PIN_FLOW_SDC) flow/epc_pin/cts_post.tcl flow/scripts/vernier_clock.tcl flow/scripts/sram_clock.tcl \
+  flow/scripts/spare_flops.tcl \
   flow/scripts/clock_report.tcl flow/scripts/clock_trace.tcl,,$(PIN_KIT_FILES) $(CONSTRAINT_HELPER),$(PIN_FLOW_TOOLS)))
 
 $(PIN_RESULTS)/4_cts.odb $(PIN_RESULTS)/4_cts.sdc &: $(PIN_STAMPS)/4_cts.inputs
@@ -128,7 +129,7 @@ $(PIN_RESULTS)/4_cts.odb $(PIN_RESULTS)/4_cts.sdc &: $(PIN_STAMPS)/4_cts.inputs
 pin-cts: $(PIN_RESULTS)/4_cts.odb
 
 $(eval $(call content_stamp,$(PIN_STAMPS)/5_1_grt.inputs,$(PIN_RESULTS)/4_cts.odb $(PIN_RESULTS)/4_cts.sdc \
-  $(PIN_SETTINGS) flow/epc_pin/route_layers.tcl,,$(PIN_KIT_FILES),$(PIN_FLOW_TOOLS)))
+  $(PIN_SETTINGS) flow/epc_pin/route_layers.tcl flow/scripts/antenna_margin.tcl,,$(PIN_KIT_FILES),$(PIN_FLOW_TOOLS)))
 
 $(PIN_RESULTS)/5_1_grt.odb $(PIN_RESULTS)/5_1_grt.sdc &: $(PIN_STAMPS)/5_1_grt.inputs
 	$(PIN_FLOW) do-grt
@@ -138,7 +139,7 @@ pin-grt: $(PIN_RESULTS)/5_1_grt.odb
 # Route in detail and fill, from the saved global routes
 # The flow's do-route would route globally again and rewrite 5_1_grt.odb.
 $(eval $(call content_stamp,$(PIN_STAMPS)/5_route.inputs,$(PIN_RESULTS)/5_1_grt.odb $(PIN_RESULTS)/5_1_grt.sdc \
-  $(PIN_SETTINGS),,$(PIN_KIT_FILES),$(PIN_FLOW_TOOLS)))
+  $(PIN_SETTINGS) flow/scripts/antenna_margin.tcl,,$(PIN_KIT_FILES),$(PIN_FLOW_TOOLS)))
 
 $(PIN_RESULTS)/5_route.odb $(PIN_RESULTS)/5_route.sdc &: $(PIN_STAMPS)/5_route.inputs
 	$(PIN_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

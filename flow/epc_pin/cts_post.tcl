@@ -1,5 +1,9 @@
 # Timing repair behind the clock tree
 
+# Hold the spare flops again
+set ::spare_hold 1
+source $::env(EPC_SCRIPTS)/spare_flops.tcl
+
 # Read the constraints again, so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(EPC_PIN_SDC)

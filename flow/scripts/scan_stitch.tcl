@@ -104,10 +104,16 @@ proc chain_order {strip domain domain_size row_height} {
 }
 
 # Collect the scan flops and their clock roots
+# Spare flops stay out of the chains, so that a metal-only change never breaks one.
 set flops {}
 set domain [dict create]
+set spares 0
 foreach inst [$block getInsts] {
   if {![regexp {^sg13g2_sdfrbpq?_} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
     continue
   }
   lappend flops $inst
@@ -116,7 +122,7 @@ foreach inst [$block getInsts] {
   dict incr domain_size $root
 }
 set flop_count [llength $flops]
-puts "Scan stitch: $flop_count flops into $chain_count chains, clock roots: $domain_size"
+puts "Scan stitch: $flop_count flops into $chain_count chains, $spares spare flops left out, clock roots: $domain_size"
 
 # Set the flops of the own-chain clocks apart
 set shared {}
