@@ -10,6 +10,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import gated_share  # noqa: E402
 
 PHYSICAL_CELLS = re.compile(r"fill|decap")
+SPARE_PREFIX = "spare_"
 
 
 def log(message):
@@ -55,6 +56,14 @@ def core_area(rows):
         low, high = by_height.get(round(y, 4), (x_low, x_high))
         by_height[round(y, 4)] = (min(low, x_low), max(high, x_high))
     return sum((high - low) * pitch for low, high in by_height.values())
+
+
+def cell_areas(components, sizes):
+    """Count and area of the cells and macros, and of the spare cells among them."""
+    counted = [(name, master) for name, master in components if not PHYSICAL_CELLS.search(master)]
+    spares = [master for name, master in counted if name.startswith(SPARE_PREFIX)]
+    return {"count": len(counted), "area": sum(sizes[master][0] * sizes[master][1] for _, master in counted),
+            "spare_count": len(spares), "spare_area": sum(sizes[master][0] * sizes[master][1] for master in spares)}
 
 
 class LayoutModule(gated_share.Module):
@@ -149,16 +158,23 @@ def main():
     if unknown:
         log(f"no LEF size for {', '.join(unknown)}")
         return 1
-    counted = [master for _, master in components if not PHYSICAL_CELLS.search(master)]
-    cell_area = sum(sizes[master][0] * sizes[master][1] for master in counted)
+    areas = cell_areas(components, sizes)
+    cell_count, cell_area = areas["count"], areas["area"]
     core = core_area(rows)
     utilization = 100.0 * cell_area / core
     low = arguments.utilization_target - arguments.utilization_tolerance
     high = arguments.utilization_target + arguments.utilization_tolerance
     within = low <= utilization <= high
     failures += not within
-    log(f"partition: {len(counted)} cells and macros, {cell_area:.0f} um2 over a core of {core:.0f} um2, "
+    log(f"partition: {cell_count} cells and macros, {cell_area:.0f} um2 over a core of {core:.0f} um2, "
         f"{utilization:.1f}% ({'within' if within else 'outside'} {low:g} to {high:g}%)")
+
+    # Report the figure without the spare cells, which is not judged
+    bare_count = cell_count - areas["spare_count"]
+    bare_area = cell_area - areas["spare_area"]
+    bare_utilization = 100.0 * bare_area / core
+    log(f"partition without spares: {bare_count} cells and macros, {bare_area:.0f} um2, {bare_utilization:.1f}% "
+        f"({areas['spare_count']} spare cells of {areas['spare_area']:.0f} um2 left out, reported only)")
 
     # Count the gated share of the final netlists, each partition once an instance
     held = {port: int(value) for port, _, value in (word.partition("=") for word in arguments.hold)}
@@ -177,8 +193,10 @@ def main():
     arguments.table.parent.mkdir(parents=True, exist_ok=True)
     with open(arguments.table, "w") as table:
         table.write("figure\tvalue\tcount\tbound\tverdict\n")
-        table.write(f"partition_utilization_pct\t{utilization:.2f}\t{len(counted)} cells, {cell_area:.0f} of {core:.0f} um2"
+        table.write(f"partition_utilization_pct\t{utilization:.2f}\t{cell_count} cells, {cell_area:.0f} of {core:.0f} um2"
                     f"\t{low:g} to {high:g}\t{'pass' if within else 'MISS'}\n")
+        table.write(f"partition_utilization_without_spares_pct\t{bare_utilization:.2f}\t{bare_count} cells, "
+                    f"{bare_area:.0f} of {core:.0f} um2\t-\treported\n")
         table.write(f"gated_share_pct\t{share:.2f}\t{gated} of {count}\t>= {arguments.gated_min:g}"
                     f"\t{'pass' if enough else 'MISS'}\n")
     log(f"wrote {arguments.table}")

@@ -13,6 +13,7 @@ CHECK = SCRIPTS / "check_spares.py"
 sys.path.insert(0, str(SCRIPTS))
 
 import check_spares  # noqa: E402
+import utilization  # noqa: E402
 
 UNITS = 1000
 ROW_HEIGHT = 3.78
@@ -372,3 +373,15 @@ def test_top_counts_rows_below_only(tmp_path, cells, cell_lef):
     result = run_check(top(cells), tmp_path / "all_rows.def", cell_lef, level="top")
     assert_fails(result, "in row NORTH_4")
 
+
+def test_utilization_leaves_spares_out(tmp_path, cells):
+    layout = partition(cells).write(tmp_path / "utilization.def")
+    _, components = utilization.read_layout(layout)
+    sizes = {master: (cell["width"], cell["height"]) for master, cell in cells.items()}
+    figures = utilization.cell_areas(components, sizes)
+    group_area = sum(cells[master]["width"] * ROW_HEIGHT for master in check_spares.SPARE_CELLS.values())
+    assert figures["spare_count"] == 36
+    assert figures["spare_area"] == pytest.approx(2 * group_area)
+    assert figures["count"] - figures["spare_count"] == 2
+    assert figures["area"] - figures["spare_area"] == pytest.approx(
+        (cells["sg13g2_buf_8"]["width"] + cells["sg13g2_dfrbp_1"]["width"]) * ROW_HEIGHT)
