@@ -209,15 +209,19 @@ $(PIN_ROUTED_PICTURE): $(PIN_STAMPS)/routed_picture.inputs
 
 pin-routed-picture: $(PIN_ROUTED_PICTURE)
 
-# Hold the placed partition to its floorplan and scan targets
+# Hold the placed partition to its floorplan, scan and spare-cell targets
+PIN_SPARE_CHECK = --level pin --groups 12
+
 pin-check: $(PIN_RESULTS)/3_place.def
 	python3 scripts/check_floorplan.py --def $< --settings $(PIN_FLOORPLAN) --config $(PIN_CONFIG) \
 	  --stage place --lef $(PIN_LEFS)
+	python3 scripts/check_spares.py --def $< --lef $(PIN_LEFS) $(PIN_SPARE_CHECK)
 
 # Hold the routed partition to the same targets, with the final utilization
 pin-check-final: $(PIN_RESULTS)/6_final.def
 	python3 scripts/check_floorplan.py --def $< --settings $(PIN_FLOORPLAN) --config $(PIN_CONFIG) \
 	  --stage final --lef $(PIN_LEFS)
+	python3 scripts/check_spares.py --def $< --lef $(PIN_LEFS) $(PIN_SPARE_CHECK)
 
 # Write the views for the top from the routed partition, one corner a session, slow first
 # They are timed with the whole sign-off run's parasitics, which the partition's

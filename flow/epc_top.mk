@@ -70,7 +70,8 @@ TOP_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_CORES)
 
 .PHONY: top-tools top-outline top-synth top-floorplan top-place top-timing top-def top-picture top-cts \
-	top-early top-clean top-grt top-route top-final top-gds top-routed-picture top-slack top-signoff top-trunk-plan
+	top-early top-clean top-grt top-route top-final top-gds top-check-final top-routed-picture top-slack top-signoff \
+	top-trunk-plan
 
 # Stop early without the place-and-route program, which the tools make include names
 top-tools:
@@ -297,6 +298,15 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds.inputs
 
 top-final: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def
 top-gds: $(TOP_RESULTS)/6_final.gds
+
+# Hold the routed top's spare-cell groups to their plan
+# Only the south strip is held to the distance rule. The rows above the
+# partitions hold the vernier port buffers alone.
+TOP_SPARE_GROUPS ?= 20
+TOP_SPARE_CHECK = --level top --groups $(TOP_SPARE_GROUPS) --rows-below 262
+
+top-check-final: $(TOP_RESULTS)/6_final.def
+	python3 scripts/check_spares.py --def $< --lef $(TOP_LEFS) $(TOP_SPARE_CHECK)
 
 # Draw the routed top with its wires
 $(eval $(call content_stamp,$(TOP_STAMPS)/routed_picture.inputs,$(TOP_RESULTS)/6_final.def $(TOP_VIEWS)/epc_pin.lef \
