@@ -8,6 +8,7 @@ HANDOFF_DIR ?= $(abspath build/handoff)
 HANDOFF_CHECKS = $(HANDOFF_DIR)/checks
 HANDOFF_STAMPS = $(HANDOFF_DIR)/stamps
 HANDOFF_RESULTS ?= $(TOP_RESULTS)
+HANDOFF_PARTITION_RESULTS ?= $(PARTITION_RESULTS)
 HANDOFF_PARTITION_VIEWS ?= $(TOP_VIEWS)
 HANDOFF_TOP_SIGNOFF ?= $(abspath build/signoff/epc_top_160.full)
 HANDOFF_PIN_SIGNOFF ?= $(abspath build/signoff/epc_pin_160.full)
@@ -22,7 +23,8 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,epc_top.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),epc_top_$(corner).lib epc_top_$(corner).spef))
 HANDOFF_SDCS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(HANDOFF_DIR)/epc_top_$(mode)_$(corner).sdc))
-HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,epc_top.gds epc_top.v) $(HANDOFF_VIEWS) $(HANDOFF_SDCS)
+HANDOFF_SPARE_LISTS = $(HANDOFF_DIR)/epc_pin_spares.tsv $(HANDOFF_DIR)/epc_top_spares.tsv
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,epc_top.gds epc_top.v) $(HANDOFF_SPARE_LISTS) $(HANDOFF_VIEWS) $(HANDOFF_SDCS)
 
 # Name each corner's cell and SRAM libraries, its capacitance scale and its sign-off parasitics
 handoff_cells_slow = slow_1p08V_125C
@@ -80,6 +82,29 @@ $(eval $(call content_stamp,$(HANDOFF_STAMPS)/gds.inputs,,,$(HANDOFF_RESULTS)/6_
 $(HANDOFF_DIR)/epc_top.gds: $(HANDOFF_STAMPS)/gds.inputs
 	mkdir -p $(HANDOFF_DIR)
 	cp $(HANDOFF_RESULTS)/6_final.gds $@
+
+# Write each level's spare list from its routed DEF, checked as the layout targets check it
+# The list is moved into place only after every check has passed.
+handoff_spare_def_pin = $(HANDOFF_PARTITION_RESULTS)/6_final.def
+handoff_spare_lefs_pin = $(PARTITION_LEFS)
+handoff_spare_check_pin = $(PIN_SPARE_CHECK)
+handoff_spare_def_top = $(HANDOFF_RESULTS)/6_final.def
+handoff_spare_lefs_top = $(handoff_lefs)
+handoff_spare_check_top = $(TOP_SPARE_CHECK)
+handoff_spares = python3 scripts/check_spares.py --def $(handoff_spare_def_$(1)) --lef $(handoff_spare_lefs_$(1)) \
+	$(handoff_spare_check_$(1)) --list $(HANDOFF_DIR)/epc_$(1)_spares.tsv.new
+
+define handoff_spare_list
+$(eval $(call content_stamp,$(HANDOFF_STAMPS)/$(1)_spares.inputs,scripts/check_spares.py scripts/check_floorplan.py, \
+  $(call handoff_words,$(call handoff_spares,$(1))),$(handoff_spare_def_$(1)) $(handoff_spare_lefs_$(1)),PYTHON))
+
+$(HANDOFF_DIR)/epc_$(1)_spares.tsv: $(HANDOFF_STAMPS)/$(1)_spares.inputs
+	mkdir -p $(HANDOFF_DIR)
+	rm -f $$@.new
+	$(call handoff_spares,$(1))
+	mv $$@.new $$@
+endef
+$(foreach level,pin top,$(eval $(call handoff_spare_list,$(level))))
 
 # Write the timing views from the functional constraints without the port drivers
 $(eval $(call content_stamp,$(HANDOFF_STAMPS)/views_sdc.inputs,constraints/epc_top/func.sdc))
