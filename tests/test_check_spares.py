@@ -139,7 +139,7 @@ def partition(cells):
     design.place("g_slot\\[1\\].u_reg", "sg13g2_dfrbp_1", 150.0, 13.78)
     design.connect("clock_leaf", "g_slot\\[1\\].u_reg", "CLK")
     design.routes["clock_leaf"] = ("\n      + ROUTED Metal2 ( 200000 15000 ) ( * 20000 ) Via1_YY"
-                                   "\n      NEW Metal3 ( 100000 20000 ) ( 200000 * ) + NONDEFAULTRULE CTS_NDR_0")
+                                   "\n      NEW Metal3 ( 100000 20000 ) ( 200000 * )")
     design.add_group("g00", 20.0, 10.0, "clock_leaf")
     design.add_group("g01", 250.0, 17.56, "clock_leaf")
     return design
