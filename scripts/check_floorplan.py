@@ -252,7 +252,12 @@ def main():
     # Scan chains
     chain_count = int(config["SCAN_CHAINS"])
     chain_limit = int(config["SCAN_CHAIN_LIMIT"])
-    scan_flops = {component["name"] for component in design["components"] if component["master"].startswith("sg13g2_sdf")}
+    # Leave the spare flops out of the chains' count
+    # They are kept out of every chain on purpose, and check_spares.py checks
+    # that. One that is stitched in all the same still fails here, because the
+    # chains then hold a flop that the count does not.
+    scan_flops = {component["name"] for component in design["components"]
+                  if component["master"].startswith("sg13g2_sdf") and not component["name"].startswith("spare_")}
     chains = trace_chains(design, chain_count)
     covered = set()
     for index, (members, complete) in enumerate(chains):

@@ -385,3 +385,43 @@ def test_utilization_leaves_spares_out(tmp_path, cells):
     assert figures["count"] - figures["spare_count"] == 2
     assert figures["area"] - figures["spare_area"] == pytest.approx(
         (cells["sg13g2_buf_8"]["width"] + cells["sg13g2_dfrbp_1"]["width"]) * ROW_HEIGHT)
+
+
+def floorplan_check(design, tmp_path, cell_lef):
+    # Chain one plain scan flop from scan_in[0] to scan_out[0] beside the spares
+    design.ports += [("scan_in[0]", 100.0), ("scan_out[0]", 120.0)]
+    design.place("chain_flop", "sg13g2_sdfrbp_1", 110.0, 13.78)
+    design.connect("clock_leaf", "chain_flop", "CLK")
+    design.connect("scan_in_0", "PIN", "scan_in[0]")
+    design.connect("scan_in_0", "chain_flop", "SCD")
+    layout = design.write(tmp_path / "chain.def")
+    settings = tmp_path / "floorplan.mk"
+    settings.write_text("CORE_AREA = 10 10 470 30\nEPC_UTILIZATION_TARGET = 0.52\nEPC_UTILIZATION_SCAN = 0.5\n"
+                        "EPC_SRAM_HALO = 10 4\n")
+    config = tmp_path / "config.mk"
+    config.write_text("export SCAN_CHAINS = 1\nexport SCAN_CHAIN_LIMIT = 600\n")
+    result = subprocess.run([sys.executable, str(SCRIPTS / "check_floorplan.py"), "--def", str(layout),
+                             "--settings", str(settings), "--config", str(config), "--lef", str(cell_lef)],
+                            capture_output=True, text=True)
+    print(result.stdout, result.stderr)
+    return result
+
+
+def test_floorplan_chains_leave_spare_flops_out(tmp_path, cells, cell_lef):
+    design = partition(cells)
+    design.connect("scan_out_0", "chain_flop", "Q")
+    design.connect("scan_out_0", "PIN", "scan_out[0]")
+    result = floorplan_check(design, tmp_path, cell_lef)
+    assert "[check] PASS 1 chains of 1 hold 1 of 1 scan flops" in result.stdout
+
+
+def test_floorplan_chains_fail_on_a_stitched_spare_flop(tmp_path, cells, cell_lef):
+    design = partition(cells)
+    design.disconnect("spare_g00_sdfrbp_0", "SCD")
+    design.connect("chain_middle", "chain_flop", "Q")
+    design.connect("chain_middle", "spare_g00_sdfrbp_0", "SCD")
+    design.connect("scan_out_0", "spare_g00_sdfrbp_0", "Q")
+    design.connect("scan_out_0", "PIN", "scan_out[0]")
+    result = floorplan_check(design, tmp_path, cell_lef)
+    assert result.returncode == 1
+    assert "[check] FAIL 1 chains of 1 hold 2 of 1 scan flops" in result.stdout
