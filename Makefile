@@ -128,9 +128,9 @@ handoff-137:
 
 # Run the checks that the period moves at each grade, then the rest once
 checks:
-	$(MAKE) flat-timing idle-ratio ir-drop sram-report near-paths MEASURE_PERIOD=6.25 MEASURE_DIR=build/measure/160 \
+	$(MAKE) flat-timing idle-ratio ir-drop sram-report near-paths cross-tap MEASURE_PERIOD=6.25 MEASURE_DIR=build/measure/160 \
 	  TOP_SIGNOFF_RUN=build/signoff/epc_top_160.full PIN_SIGNOFF_RUN=build/signoff/epc_pin_160.full
-	$(MAKE) flat-timing idle-ratio ir-drop sram-report near-paths MEASURE_PERIOD=7.27 MEASURE_DIR=build/measure/137 \
+	$(MAKE) flat-timing idle-ratio ir-drop sram-report near-paths cross-tap MEASURE_PERIOD=7.27 MEASURE_DIR=build/measure/137 \
 	  TOP_SIGNOFF_RUN=build/signoff/epc_top.full PIN_SIGNOFF_RUN=build/signoff/epc_pin.full
 	$(MAKE) scan-shift xprop utilization gate-check antenna MEASURE_DIR=build/measure/160 \
 	  TOP_SIGNOFF_RUN=build/signoff/epc_top_160.full PIN_SIGNOFF_RUN=build/signoff/epc_pin_160.full

@@ -187,3 +187,32 @@ near-paths:
 	  build/top/views/epc_pin_slow.lib" PATHS_ODB=$(TOP_SIGNOFF_RUN)/layout/final.odb \
 	  PATHS_SPEF=$(TOP_SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef PATHS_SDC=constraints/epc_top/func.sdc \
 	  PATHS_GROUPS="$(NEAR_PATH_GROUPS)" openroad -no_splash -exit flow/scripts/near_paths.tcl
+
+# Judge the data delay of every setup path whose two ends hang from different clock taps
+# Such a path shares its clocks only up to the trunk's centre, so it gets no
+# common-path credit below it, and its data delay is bounded by 60% of the period.
+CROSS_TAP_VIEW ?= build/top/views/epc_pin_slow.lib
+CROSS_TAP_TABLE = $(MEASURE_DIR)/cross_tap.tsv
+
+cross_tap_command = EPC_CORE_PERIOD=$(MEASURE_PERIOD) \
+	CROSS_TAP_LIBS="$(call measure_kit_libs,slow_1p08V_125C,slow_1p08V_125C) $(CROSS_TAP_VIEW)" \
+	CROSS_TAP_ODB=$(TOP_SIGNOFF_RUN)/layout/final.odb CROSS_TAP_SPEF=$(TOP_SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef \
+	CROSS_TAP_SDC=$(CURDIR)/constraints/epc_top/func.sdc CROSS_TAP_OUT=$(CROSS_TAP_TABLE) NUM_CORES=$(MEASURE_THREADS) \
+	openroad -no_splash -exit flow/scripts/cross_tap.tcl > $(MEASURE_DIR)/cross_tap.log 2>&1 \
+	|| (tail -20 $(MEASURE_DIR)/cross_tap.log; false)
+cross_tap_check = python3 scripts/cross_tap_check.py $(CROSS_TAP_TABLE) --period $(MEASURE_PERIOD) --limit-fraction 0.6
+
+$(eval $(call content_stamp,$(MEASURE_DIR)/cross_tap.inputs,flow/scripts/cross_tap.tcl flow/clock/clock_query.tcl \
+  scripts/cross_tap_check.py constraints/epc_top/func.sdc,$(cross_tap_command) $(cross_tap_check), \
+  $(TOP_SIGNOFF_RUN)/layout/final.odb $(TOP_SIGNOFF_RUN)/parasitics/slow_1p08V_125C.spef \
+  $(call measure_kit_libs,slow_1p08V_125C,slow_1p08V_125C) $(CROSS_TAP_VIEW) $(CONSTRAINT_HELPER),OPENROAD PYTHON))
+
+$(MEASURE_DIR)/cross_tap.passed: $(MEASURE_DIR)/cross_tap.inputs
+	mkdir -p $(MEASURE_DIR)
+	$(cross_tap_command)
+	grep -h "^Cross-tap:" $(MEASURE_DIR)/cross_tap.log
+	$(cross_tap_check)
+	touch $@
+
+.PHONY: cross-tap
+cross-tap: $(MEASURE_DIR)/cross_tap.passed
