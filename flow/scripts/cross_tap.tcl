@@ -171,7 +171,7 @@ set rows [lsort -dictionary -index 0 $rows]
 file mkdir [file dirname $::env(CROSS_TAP_OUT)]
 set table [open $::env(CROSS_TAP_OUT) w]
 puts $table "# Cross-tap setup paths of [$block getName]"
-puts $table "# One search from each launching clock pin of core_clk, worst setup path into each endpoint"
+puts $table "# One search from each launching clock pin of core_clk, the longest setup path into each endpoint per tap pair"
 puts $table [format "# constraints clock=core_clk period_ns=%.3f corner=%s" $period $corner]
 puts $table "# enumerated launch_pins=[llength $launches] searches=[llength $launches] path_ends=$path_ends\
   setup_ends=$setup_ends cross_tap_ends=$cross_ends rows=[llength $rows] recovery_ends_skipped=$recovery_ends"
