@@ -200,7 +200,8 @@ cross_tap_command = EPC_CORE_PERIOD=$(MEASURE_PERIOD) \
 	CROSS_TAP_SDC=$(CURDIR)/constraints/epc_top/func.sdc CROSS_TAP_OUT=$(CROSS_TAP_TABLE) NUM_CORES=$(MEASURE_THREADS) \
 	openroad -no_splash -exit flow/scripts/cross_tap.tcl > $(MEASURE_DIR)/cross_tap.log 2>&1 \
 	|| (tail -20 $(MEASURE_DIR)/cross_tap.log; false)
-cross_tap_check = python3 scripts/cross_tap_check.py $(CROSS_TAP_TABLE) --period $(MEASURE_PERIOD) --limit-fraction 0.6
+cross_tap_check = python3 scripts/cross_tap_check.py $(CROSS_TAP_TABLE) --period $(MEASURE_PERIOD) --limit-fraction 0.6 \
+	$(addprefix --port-block ,$(MEASURE_PARTITIONS))
 
 $(eval $(call content_stamp,$(MEASURE_DIR)/cross_tap.inputs,flow/scripts/cross_tap.tcl flow/clock/clock_query.tcl \
   scripts/cross_tap_check.py constraints/epc_top/func.sdc,$(cross_tap_command) $(cross_tap_check), \

@@ -125,6 +125,8 @@ def main():
     parser.add_argument("table", help="cross_tap.tsv written by flow/scripts/cross_tap.tcl")
     parser.add_argument("--period", type=float, required=True, help="core_clk period in ns")
     parser.add_argument("--limit-fraction", type=float, default=0.6, help="share of the period that a path may take")
+    parser.add_argument("--port-block", action="append", default=[],
+                        help="instance whose pins end port paths, which are reported and not judged")
     arguments = parser.parse_args()
 
     # Read and check the table
@@ -140,6 +142,19 @@ def main():
     limit = arguments.limit_fraction * arguments.period
     log(f"{len(rows)} cross-tap endpoints from {enumerated['launch_pins']} launching clock pins, "
         f"limit {limit:.3f} ns ({arguments.limit_fraction:g} of {arguments.period:g} ns)")
+
+    # Set the partitions' port paths apart
+    # Their data delay holds the partition's own clock tree and inside path,
+    # which the partition's port budgets bound, so they are only reported.
+    def on_block(pin):
+        return any(pin.startswith(block + "/") for block in arguments.port_block)
+
+    ports = [row for row in rows if on_block(row[2]) or on_block(row[3])]
+    rows = [row for row in rows if not (on_block(row[2]) or on_block(row[3]))]
+    if ports:
+        longest = max(ports, key=lambda row: row[4])
+        log(f"{plural(len(ports), 'port path')} of {', '.join(arguments.port_block)} reported, not judged: longest "
+            f"{longest[4]:.3f} ns from {longest[2]} to {longest[3]} (slack {longest[5]:.3f} ns)")
 
     # Report each pair and judge each row
     misses = []

@@ -142,3 +142,15 @@ def test_a_table_of_another_period_fails(tmp_path):
     result = run_check(tmp_path / "cross_tap.tsv")
     assert result.returncode == 1
     assert "the table was timed at 7.27 ns and the check is at 6.25 ns" in result.stdout
+
+
+def test_partition_port_paths_are_reported_and_not_judged(tmp_path):
+    rows = ROWS + ["clock_tap_3\tclock_tap_1\tu_pin3/clk\tu_response.g_word[9].word[29]$_DFF_P_/D\t4.6500\t1.2104"]
+    (tmp_path / "cross_tap.tsv").write_text(table(rows))
+    command = [sys.executable, os.path.join(ROOT, "scripts", "cross_tap_check.py"), str(tmp_path / "cross_tap.tsv"),
+               "--period", "6.25", "--port-block", "u_pin0", "--port-block", "u_pin3"]
+    result = subprocess.run(command, capture_output=True, text=True)
+    print(result.stdout, result.stderr)
+    assert result.returncode == 0
+    assert "2 port paths of u_pin0, u_pin3 reported, not judged: longest 4.650 ns from u_pin3/clk" in result.stdout
+    assert "Cross-tap: PASS, all 2 cross-tap paths within 3.750 ns" in result.stdout
