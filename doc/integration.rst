@@ -104,12 +104,15 @@ core_clk enters at the core_clk port (22.0, 0.0 um), passes the test
 multiplexer and runs east along the south strip as a trunk of three
 repeaters to the centre node. From there a balanced H runs west and
 east to two nodes and down to the five taps: one under the middle of
-each partition's south edge and one for the capture path. All four pin
-branches have the same buffers and wire lengths, so pin 0, nearest the
-pad, gets no shortcut. The trunk is routed on Metal4 and Metal5 at double
-width and spacing. The table gives each stage's location and its arrival
-from the port, late and early, from the routed top with its sign-off
-parasitics (each partition as its timing view).
+each partition's south edge and one for the capture path. From release
+2.1 a sixth tap, clock_tap_centre, is driven by the centre node itself
+and sits at the trunk's centre (x = 1413.12 um) in the row of the side
+taps. All four pin branches have the same buffers and wire lengths, so
+pin 0, nearest the pad, gets no shortcut. The trunk is routed on Metal4
+and Metal5 at double width and spacing. The table gives each stage's
+location and its arrival from the port, late and early, from the routed
+top with its sign-off parasitics (each partition as its timing view).
+Release 2.0 had no centre tap, so the table has no row for it.
 
 .. list-table:: Trunk stages, arrival at the output (ns, late/early), run release-2.0
    :header-rows: 1
@@ -240,10 +243,10 @@ The next table gives each region's latency from its clock port to the
 input of its gate (after the tap and the delay buffers that match the
 regions), to the gate's output, and to its registers. Gate latencies are
 from the routed top alone; register latencies are from flat timing of
-both levels, late arrival at the flop and SRAM clock pins. Each pin
-branch has four sg13g2_buf_4 between tap and gate that the latency match
-added, because the top's own trees behind tap 1 came out later than the
-partitions. The clock is the same at both grades.
+both levels, late arrival at the flop and SRAM clock pins. In release
+2.0 each pin branch had four sg13g2_buf_4 between tap and gate that the
+latency match added, because the top's own trees behind tap 1 came out
+later than the partitions. The clock is the same at both grades.
 
 .. list-table:: Latency by region (ns, late/early for the gates, late for the registers), run release-2.0
    :header-rows: 1
@@ -318,6 +321,40 @@ partitions. The clock is the same at both grades.
 build/top/reports/ihp-sg13g2/epc_top/base/clock_trunk_plan_routed_slow.rpt
 and _fast.rpt.
 
+From release 2.1 the top's own sinks take their tap by logic group, not
+by position (flow/clock/epc_top_trunk.tcl). A path whose two ends hang
+from different taps shares its clock only down to the trunk's centre and
+gets no common-path credit below it, so each group is kept on one tap.
+
+.. list-table:: Taps of the top's core_clk sinks from release 2.1
+   :header-rows: 1
+
+   * - Sinks
+     - Tap
+   * - Registers and clock gates of lane i (g_lane[i])
+     - clock_tap_i, under partition i
+   * - The centre cluster, which is every other top register on core_clk
+       (time-set table, accumulator, request and response logic,
+       configuration, reset synchronisers)
+     - clock_tap_centre
+   * - core_clk registers of the capture read side (u_capture)
+     - The side tap nearest the middle of their span
+   * - Spare flops of a core_clk group
+     - The side tap nearest the group
+
+The centre tap starts two stages earlier than the side taps, and the
+latency match pads that back. The latency match also pads the four
+regional gates until the partitions wait for the full mean of the latest
+top group.
+
+Lane 3's registers and gates are held by a placement region west of the
+capture SRAM, from x = 1766.40 to 2107.96 um over the rows from 192.78
+to 260.82 um (flow/epc_top/lane_regions.tcl). Left free, its event
+counters are placed in the middle of the strip beside the response
+logic that reads them, 1.3 mm from tap 3. The placer finds no room for
+the lane in a region over the SRAM's columns, so the region ends at the
+SRAM's halo.
+
 Insertion and skew by region
 ----------------------------
 
@@ -326,10 +363,10 @@ parasitics and counts every flop and SRAM clock pin, through the
 regional gates. The clock gates themselves are tree nodes and the SRAMs'
 tied BIST clock pins see no clock, so neither counts. Top regions follow
 the tree: the registers behind gates at each tap (only tap 1 has any of
-the top's in this layout), the top's ungated registers, and the capture
-path on each clock. The segment SRAMs' clock pins lead their read
-registers by about 0.3 ns and the capture read data registers lag B_CLK
-by about 0.4 ns, on purpose (see SRAM clocks below).
+the top's in the release 2.0 layout), the top's ungated registers, and
+the capture path on each clock. The segment SRAMs' clock pins lead their
+read registers by about 0.3 ns and the capture read data registers lag
+B_CLK by about 0.4 ns, on purpose (see SRAM clocks below).
 
 .. list-table:: Insertion and skew, func mode, late arrival (ns), run release-2.0
    :header-rows: 1
@@ -563,12 +600,23 @@ SRAM clocks
 The SRAMs' read paths are the tightest of the block at 6.25 ns, so their
 clocks are set apart from their registers on purpose. Each segment SRAM's
 clock pin leads its 32 read registers, and the address and enable side
-pays for it. The capture SRAM's B_CLK cannot lead, because its read
-enable comes from address bits registered under partition 0, so the
-capture read data registers sit on a leaf of their own that lags B_CLK.
+pays for it.
+
+In release 2.0 the capture SRAM's B_CLK stayed on its leaf, because its
+read enable comes from address bits registered under partition 0, and
+the capture read data registers took a leaf of their own, delayed 0.35
+to 0.5 ns behind B_CLK. From release 2.1 the read data registers are on
+an ordinary leaf of their group's tree, and B_CLK leads them through the
+clock tree alone. The latency match puts a delay chain behind the read
+gate. flow/clock/epc_top_sram_clock.tcl moves B_CLK off its leaf to the
+end of that chain, then up the chain one stage at a time, until the
+estimated lead is 0.15 to 0.25 ns. Routed leads come out about 0.1 ns
+above the estimate, and the aim is about 0.27 ns routed.
+
 ``make sram-report`` writes the table for each grade from the sign-off
 runs (build/measure/160 and build/measure/137); the figures below are at
-6.25 ns. A lead is the registers' mean arrival less the clock pin's.
+6.25 ns and from release 2.0. A lead is the registers' mean arrival less
+the clock pin's.
 
 .. list-table:: SRAM clocks and slacks at 6.25 ns (ns), run release-2.0
    :header-rows: 1
@@ -737,7 +785,8 @@ the same set into build/handoff_7p27 with the constraints at 7.27 ns.
 Each set is read back in a fresh session of the timing tool and the
 router without the sign-off command's helper. The layout, LEF, netlist
 and SPEF of the two sets are the same, and the constraints differ in the
-core period and the bounds that follow it.
+core period and the bounds that follow it. Each set also holds the spare
+lists of both levels (see Spare cells).
 
 .. list-table::
    :header-rows: 1
@@ -767,3 +816,180 @@ flat timing of the routed block at the slow corner, 4.3 ps at the fast
 corner and 5.6 ps at the typical corner (release-2.0), and the resolved
 constraints time the block as the committed ones do to within 0.006 ps.
 Figures that rest on the SRAMs' Liberty models are the kit's models'.
+
+Spare cells
+-----------
+
+From release 2.1 both levels carry groups of spare cells, so that a later
+fix can be made in the metal layers alone. A group contains 18 cells,
+placed FIXED in two adjacent rows over about 283 um2. The instances are
+named spare_<group>_<cell>. The groups are numbered g00, g01 and so on,
+and the top has one more group, named tmu.
+
+.. list-table:: Cells of a spare group
+   :header-rows: 1
+
+   * - Row
+     - Cells
+     - Master
+   * - Lower
+     - sdfrbp_0, sdfrbp_1
+     - sg13g2_sdfrbp_1
+   * - Lower
+     - buf
+     - sg13g2_buf_4
+   * - Lower
+     - tiehi
+     - sg13g2_tiehi
+   * - Lower
+     - tielo_0, tielo_1
+     - sg13g2_tielo
+   * - Upper
+     - mux2
+     - sg13g2_mux2_1
+   * - Upper
+     - nand2_0, nand2_1
+     - sg13g2_nand2_1
+   * - Upper
+     - nor2_0, nor2_1
+     - sg13g2_nor2_1
+   * - Upper
+     - inv_0, inv_1
+     - sg13g2_inv_2
+   * - Upper
+     - a21oi
+     - sg13g2_a21oi_1
+   * - Upper
+     - o21ai
+     - sg13g2_o21ai_1
+   * - Upper
+     - xor2
+     - sg13g2_xor2_1
+   * - Upper
+     - tielo_2, tielo_3
+     - sg13g2_tielo
+
+Every data, select, scan data and scan enable input is tied low to one of
+the group's four tie-low cells, which take 7 inputs each, and each flop's
+RESET_B is tied high to the group's tie-high cell. Every output is open.
+The scan stitch (flow/scripts/scan_stitch.tcl) leaves the spare flops
+out of the chains. Because the spares drive nothing, the equivalence runs
+prove the netlists with spares equal to the RTL.
+
+flow/scripts/spare_cells.tcl inserts the groups at the floorplan, in the
+tap-cell step after the macros and before the power grid. It is called
+from flow/epc_pin/rows.tcl and flow/epc_top/rows.tcl. The script finds
+the rows by query and takes a point every 10 um along each row that it
+serves. It adds each new group at the point farthest from the groups so
+far, evens the groups out by minimax rounds and pushes, and places each
+group on the nearest free two-row site. Distances are Manhattan, from a
+row point to the outline of the nearest group.
+
+.. list-table:: Spare groups by level
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Rows served
+     - Largest row-to-group distance
+   * - epc_pin
+     - 12 (g00 to g11)
+     - Every row outside the SRAMs and their halos
+     - 179.0 um, on the routed partition
+   * - epc_top
+     - 20 (g00 to g19) and tmu
+     - The south strip, with groups below y = 196 um
+     - 173.1 um, on the placed layout of the first top trial
+
+At the top, the rows above y = 196 um hold the trunk, the taps, the gates
+and the diodes, so the groups are placed below them. They also keep out
+of small areas round the clock root and the capture SRAM's clock cells.
+One group sits beside each lane, at its tap's x and about y = 176 um. One
+core_clk group sits 60 um west of the capture SRAM's B_CLK pin, and the
+tmu group, on tmu_clk, 60 um east of its A_CLK pin. Further groups are
+added until every row point of the strip is within 190 um of a group.
+
+Spare flops are clock sinks, so a change that needs a flop finds one
+already clocked. In the partition they are connected to the clk pin's net
+before the tree is built, and the tree builder gives them leaves ahead of
+any leaf clock gate. At the top, the trunk script moves the flops of a
+core_clk group onto the ungated root of the side tap nearest the group
+(clock_direct_<i>), and those of the tmu group onto the ungated tmu_clk
+root (clock_direct_tmu). The spare flops are held (dont_touch) except
+during the clock tree step, which must move their clock pins onto leaves
+(flow/scripts/spare_flops.tcl). The other spare cells and the tie nets
+are held from insertion on.
+
+scripts/check_spares.py holds each level to this plan. It checks the
+group count, that every group is complete with its masters and FIXED,
+that every input is tied to its own group's tie cells with a fanout of
+at most 8, that every output is open and no spare flop is in a scan
+chain, that every flop is on its intended clock, and that the largest
+row-to-group distance is at most 200 um. It runs in CI on the placed
+partition (``make pin-check``) and in ``make signoff`` on both routed
+levels (``make pin-check-final`` and ``make top-check-final``).
+
+Spare lists
+~~~~~~~~~~~
+
+``make handoff`` runs the same check on both routed levels and then
+writes epc_pin_spares.tsv and epc_top_spares.tsv into the hand-off
+folder. Each list is tab-separated, with a header line and one line per
+spare cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - group
+     - g00, g01 and so on, or tmu
+   * - cell
+     - The instance name, spare_<group>_<cell>
+   * - master
+     - The library cell
+   * - x, y
+     - The lower left corner, in um
+   * - orientation
+     - As in the DEF (N or FS)
+   * - clock
+     - clk in the partition, and core_clk tap N or tmu_clk at the top
+
+The partition's list is in the partition's own coordinates. The four
+partitions are one layout, placed unrotated, so the list serves u_pin0 to
+u_pin3 alike, and a change inside the partition reaches all four pins.
+
+Making a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change rewires spare cells in the routed database of the
+released layout and leaves every cell where it is. Make the change on
+the level that holds the logic. After a change inside the partition,
+write its views again and take the top through sign-off with them.
+
+#. Choose spare cells near the logic that you change from the level's
+   list. A spare flop already has its clock. If the change needs a flop
+   on another clock, take one from a group on that clock, as the list's
+   clock column gives it.
+#. Read the level's routed database and start an incremental global
+   route (``global_route -start_incremental``).
+#. Release the spare instances and tie nets that you touch from
+   dont_touch. Disconnect each spare input that you use from its tie net,
+   then connect it and the outputs that you use to the nets of the change
+   (disconnect and connect on the instance terminals in odb). Hold the
+   spare instances again. A tie cell left without loads stays where it
+   is.
+#. Destroy the wires of every touched net (``odb::dbWire_destroy``), end
+   the incremental global route (``global_route -end_incremental``) and
+   route in detail (``detailed_route``).
+#. Repair antennas and fill as the flow does. The release's antenna
+   repairs keep 10% below the rule to leave room for such a change, but a
+   longer net can still break it. A repair diode is a new cell and changes
+   the base layers, so fix such a net in the metal instead, for example
+   by taking it up to a higher layer near the gate.
+#. Hold the base layers to the release. Add a [frozen] table to the
+   level's sign-off configuration with the released database as its start
+   and keep = ["base_layers"], so that the sign-off command fails if any
+   cell, its place or the fill differs.
+#. Prove the changed netlist equal to the changed RTL in the equivalence
+   run, then run the whole sign-off.

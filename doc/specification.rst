@@ -613,3 +613,121 @@ The registered picks add about 70 flops and 8,600 um2 to the partition,
 so its netlist needs more core than the fixed outline gives at 52%. The
 outline stays as released, and the final utilization is judged against
 the project's band of 51% to 53%.
+
+Release 2.1: spare cells and the top's clock by tap
+---------------------------------------------------
+
+Release 2.1 makes the layout the base revision for later metal-only
+changes and gives back margin that release 2.0 left thin. It adds spare
+cells to both levels, hangs the top's sinks from the clock taps by logic
+group and keeps a margin in the antenna repairs. Release 2.0's block-wide
+core_clk skew was 0.768 ns at the slow corner against the limit of
+0.8 ns, and its worst antenna ratio was 198.2 against the rule of 200.
+The function, every cycle of the interface document, the ports and pins,
+the outlines and die areas of both levels, the partitions' places, the
+power grid and the two speed grades are unchanged.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare groups of 18 cells in two adjacent rows, about
+283 um2 each: two scan flops, a buffer, a multiplexer, two NAND and two
+NOR gates, two inverters, an AOI, an OAI, an XOR and the tie cells.
+The partition has 12 groups, and the top has 20 and one on tmu_clk.
+Every input is tied to the group's own tie cells, every output is open,
+the spare flops are clocked but stay out of the scan chains, and every
+spare cell is fixed in place. The Integration notes, section Spare
+cells, give the cells, their places and clocks, the hand-off lists and
+the steps of a metal-only change.
+
+The plan had one tie-low cell per group. The kit's Liberty sets a
+default maximum fanout of 8 on every output, which the sign-off
+command's electrical check enforces, and a group has 28 inputs to hold
+low, so each group has four tie-low cells with 7 loads each. The spares
+take the partition's utilization from 52.3% to 52.9% (216 cells,
+3,397 um2 over the 560,573 um2 core), inside the band of 51% to 53%.
+
+Clock by tap
+~~~~~~~~~~~~
+
+A path whose ends hang from different taps shares its clock only down
+to the trunk's centre, so release 2.1 gives the top's sinks their tap by
+logic group instead of by position. Each lane's registers and gates hang
+from the tap under its own partition. The centre cluster, which holds
+every other top register on core_clk, hangs whole from a new tap,
+clock_tap_centre, placed at the trunk's centre and driven by
+clock_centre, two stages earlier than the side taps. The latency match
+pads that back, and it pads the four regional gates until the
+partitions wait for the full mean of the latest top group. The capture
+read side takes the tap nearest the middle of its span, and a spare
+group the side tap nearest it. Lane 3's registers and gates are held by
+a placement region west of the capture SRAM, because left free its
+event counters are placed beside the response logic that reads them,
+1.3 mm from tap 3.
+
+The capture read data registers are on an ordinary leaf of their
+group's tree, and B_CLK leads them through the clock tree alone. B_CLK
+is moved from its leaf to the end of the delay chain behind the read gate
+and then up the chain, one stage at a time, until the estimated lead
+falls within its window. The Integration notes, section Clock trunk
+plan, give the taps and the region, and section SRAM clocks gives the
+lead.
+
+Antennas
+~~~~~~~~
+
+Both levels' antenna repairs keep a ratio margin of 10%, after global
+and after detailed routing (flow/scripts/antenna_margin.tcl), and route
+in detail again only where the repair added cells. The rule stays the
+kit's 200, and the goal is a worst ratio of at most 190 in the project's
+strict antenna check (``make antenna`` on the merged top GDS). Release
+2.0's worst ratio was on a top input port net. On a trial top with the
+margin, the top's nets came out at 179.3 at most.
+
+The partition's router repair found nothing to add at a margin of 10% or
+20%. Its model counts the driver's diffusion as protection on every
+layer, whereas the strict check counts a driver only where the lower
+layers reach it. The partition's worst ratio in the strict check was
+154.7 on a routed layout with spares. The gate areas of the partition's
+abstract were left as they were, because the top's margin reached the
+goal.
+
+Checks and reports
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check or report
+     - Run by
+     - Holds or reports
+   * - Spare groups (scripts/check_spares.py)
+     - ``make pin-check`` in CI, ``make pin-check-final`` and
+       ``make top-check-final`` in ``make signoff``
+     - Each level's groups against the plan, with a largest
+       row-to-group distance of at most 200 um
+   * - Cross-tap paths (flow/scripts/cross_tap.tcl,
+       scripts/cross_tap_check.py)
+     - ``make cross-tap``, in ``make signoff`` at 6.25 and 7.27 ns
+     - The data delay of every core_clk register-to-register setup path
+       whose ends hang from different taps, at most 60% of the period
+       for the top's own ends (3.75 ns at 6.25 ns, 4.362 ns at 7.27 ns)
+   * - Clock goals (scripts/clock_goals.py)
+     - ``make flat-timing``
+     - Flat timing's regions against the release goals, reported and
+       not a limit
+   * - Spare lists
+     - ``make handoff``
+     - epc_pin_spares.tsv and epc_top_spares.tsv
+
+The data delay of a cross-tap path is its data arrival less the launch
+clock's arrival. Paths that start or end at a partition's pins are
+listed apart and not judged, because their data delay includes the
+partition's own clock tree and inside path, which its port budgets
+bound.
+
+The clock goals are a block-wide core_clk skew of at most 0.6 ns, a
+latest core_clk sink of at most 4.0 ns, the top's latest sink within
+0.3 ns of the mean of the partition registers, and a vernier spread of
+at most 0.198 ns. They are compared at the slow corner, with the fast
+corner shown beside.
