@@ -62,3 +62,7 @@ if {[info exists ::env(CTS_EXTRA_ARGS)]} {
 }
 set ::env(CTS_ARGS) $arguments
 puts "Local trees: leaves of $::env(CTS_CLUSTER_SIZE) sinks at most, further options: [lrange $arguments 6 end]"
+
+# Free the spare flops for the tree builder
+set ::spare_hold 0
+source $::env(EPC_SCRIPTS)/spare_flops.tcl

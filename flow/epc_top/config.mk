@@ -77,6 +77,12 @@ export HOLD_SLACK_MARGIN = 0.15
 # Global route, with diodes at the partitions' pins
 export PRE_GLOBAL_ROUTE_TCL = $(EPC_TOP_FLOW)/global_route_pre.tcl
 
+# Antennas
+# Both repairs keep 10% below the rules, for room in a later metal-only change.
+export EPC_ANTENNA_MARGIN = 10
+export POST_GLOBAL_ROUTE_TCL = $(EPC_SCRIPTS)/antenna_margin.tcl
+export POST_DETAIL_ROUTE_TCL = $(EPC_SCRIPTS)/antenna_margin.tcl
+
 # Fill
 # Plain fill cells only, because the decap cells break rule M1.b.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

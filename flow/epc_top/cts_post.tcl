@@ -1,5 +1,9 @@
 # Top level after the clock tree
 
+# Hold the spare flops again
+set ::spare_hold 1
+source $::env(EPC_SCRIPTS)/spare_flops.tcl
+
 # Match the latency of the top's own trees to the partitions
 source $::env(EPC_CLOCK)/epc_top_latency.tcl
 

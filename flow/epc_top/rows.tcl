@@ -42,3 +42,32 @@ dict for {y kind} $pieces {
   incr north
 }
 puts "Rows: [expr {[llength [$block getRows]] - $north}] rows in the south strip, $north above the partitions, $dropped dropped under the partition row"
+
+# Place the spare groups in the south strip
+# One group sits beside each lane and one on each clock beside the capture SRAM,
+# and the rest keep every strip row within about 200 um of a group. The trunk,
+# its taps and the gates take the rows from y 196 up, and the capture clock cells
+# the band over the SRAM's pins, so groups stay out of both.
+source $::env(EPC_CLOCK)/clock_query.tcl
+set core_net [pin_net [clock_root_mux core_clk] X]
+set tmu_net [pin_net [clock_root_mux tmu_clk] X]
+set sram [lindex [instances_of $::floorplan(sram_master)] 0]
+lassign [pin_centre $sram B_CLK] read_x
+lassign [pin_centre $sram A_CLK] write_x
+lassign $::floorplan(capture_tap) capture_x capture_y
+set lane_y 176.0
+set ::spare_forced {}
+foreach tap $::floorplan(taps) {
+  lappend ::spare_forced [list "" $tap $lane_y $core_net]
+}
+lappend ::spare_forced [list "" [expr {$read_x - 60.0}] $lane_y $core_net]
+lappend ::spare_forced [list tmu [expr {$write_x + 60.0}] $lane_y $tmu_net]
+set ::spare_keepouts [list {0 196 3000 300} {0 0 60 40} \
+  [list [expr {$read_x - 30}] 145 [expr {$read_x + 30}] 170] \
+  [list [expr {$write_x - 30}] 145 [expr {$write_x + 30}] 170] \
+  [list [expr {$capture_x - 30}] 145 [expr {$capture_x + 30}] 170]]
+set ::spare_count 0
+set ::spare_reach 190
+set ::spare_rows_below [expr {$::floorplan(partition_y) - $::floorplan(partition_halo)}]
+set ::spare_clock $core_net
+source $::env(EPC_SCRIPTS)/spare_cells.tcl
