@@ -35,7 +35,7 @@ TOP_CONFIG = flow/epc_top/config.mk
 TOP_GATE_DELAY = 0.3
 TOP_TRUNK_SCRIPTS = $(addprefix flow/clock/,clock_query.tcl epc_top_clock_cells.tcl epc_top_trunk.tcl trunk_report.tcl)
 TOP_TREE_SCRIPTS = $(addprefix flow/clock/,clock_query.tcl epc_top_local_trees.tcl epc_top_latency.tcl trunk_report.tcl \
-	epc_top_sram_clock.tcl) flow/epc_top/cts_post.tcl
+	epc_top_sram_clock.tcl) flow/epc_top/cts_post.tcl flow/scripts/spare_flops.tcl
 TOP_KIT_FAST_LIBS = $(TOP_PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(TOP_SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 TOP_FAST_LIBS = $(TOP_KIT_FAST_LIBS) $(TOP_VIEWS)/epc_pin_fast.lib
@@ -157,7 +157,7 @@ top-synth: $(TOP_RESULTS)/1_synth.odb
 $(eval $(call content_stamp,$(TOP_STAMPS)/2_floorplan.inputs,$(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc \
   $(TOP_SETTINGS) $(TOP_NUMBERS) flow/epc_top/floorplan.tcl flow/epc_top/macros.tcl flow/epc_top/pins.tcl \
   flow/epc_top/rows.tcl flow/epc_top/pdn.tcl flow/epc_top/route_layers.tcl flow/scripts/scan_swap.tcl \
-  flow/scripts/tracks.tcl,,$(TOP_KIT_FILES),$(TOP_FLOW_TOOLS)))
+  flow/scripts/tracks.tcl flow/scripts/spare_cells.tcl flow/clock/clock_query.tcl,,$(TOP_KIT_FILES),$(TOP_FLOW_TOOLS)))
 
 $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc &: $(TOP_STAMPS)/2_floorplan.inputs
 	$(TOP_FLOW) do-floorplan
@@ -167,7 +167,7 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 # The trunk's report reads the planned gate delay and the partition's tree
 $(eval $(call content_stamp,$(TOP_STAMPS)/3_place.inputs,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
   $(TOP_SETTINGS) $(TOP_NUMBERS) $(TOP_VIEWS)/epc_pin_tree.mk flow/epc_top/global_place_post.tcl \
-  flow/scripts/scan_stitch.tcl $(TOP_TRUNK_SCRIPTS),PLANNED_GATE_DELAY=$(TOP_GATE_DELAY),$(TOP_KIT_FILES), \
+  flow/scripts/scan_stitch.tcl flow/epc_top/lane_regions.tcl $(TOP_TRUNK_SCRIPTS),PLANNED_GATE_DELAY=$(TOP_GATE_DELAY),$(TOP_KIT_FILES), \
   $(TOP_FLOW_TOOLS)))
 
 $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc &: $(TOP_STAMPS)/3_place.inputs
@@ -251,7 +251,8 @@ top-cts: $(TOP_RESULTS)/4_cts.odb $(TOP_CTS_TIMING)/summary.txt
 
 # Route globally with diodes at the partitions' pins, and time the result
 $(eval $(call content_stamp,$(TOP_STAMPS)/5_1_grt.inputs,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc \
-  $(TOP_SETTINGS) $(TOP_NUMBERS) flow/epc_top/global_route_pre.tcl flow/epc_top/route_layers.tcl,, \
+  $(TOP_SETTINGS) $(TOP_NUMBERS) flow/epc_top/global_route_pre.tcl flow/epc_top/route_layers.tcl \
+  flow/scripts/antenna_margin.tcl,, \
   $(TOP_KIT_FILES),$(TOP_FLOW_TOOLS)))
 
 $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc &: $(TOP_STAMPS)/5_1_grt.inputs
@@ -276,7 +277,7 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb $(TOP_GRT_TIMING)/summary.txt
 
 # Route in detail and fill, from the saved global routes
 $(eval $(call content_stamp,$(TOP_STAMPS)/5_route.inputs,$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc \
-  $(TOP_SETTINGS),,$(TOP_KIT_FILES),$(TOP_FLOW_TOOLS)))
+  $(TOP_SETTINGS) flow/scripts/antenna_margin.tcl,,$(TOP_KIT_FILES),$(TOP_FLOW_TOOLS)))
 
 $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc &: $(TOP_STAMPS)/5_route.inputs
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

@@ -47,13 +47,19 @@ flat_timing_command = EPC_CORE_PERIOD=$(MEASURE_PERIOD) python3 scripts/flat_tim
 	  --insertion-limit 4.6 --skew-limit 0.8 --skew-mode func --vernier-limit 0.5 --vernier-clock core_clk \
 	  --out $(MEASURE_DIR)/flat_timing --table $(MEASURE_DIR)/flat_timing.tsv --regions $(FLAT_REGIONS)
 
+# The release's clock goals are reported beside the limits and judged by no check.
+CLOCK_GOALS ?= skew=0.6 insertion=4.0 top_late=0.3 vernier=0.198
+clock_goals_command = python3 scripts/clock_goals.py $(FLAT_REGIONS) $(addprefix --goal ,$(CLOCK_GOALS)) \
+	  --table $(MEASURE_DIR)/clock_goals.tsv
+
 $(eval $(call content_stamp,$(MEASURE_DIR)/flat_timing.inputs,scripts/flat_timing.py scripts/flat_timing.tcl \
-  $(FLAT_SDC_FUNC) $(FLAT_SDC_SHIFT),$(flat_timing_command), \
+  scripts/clock_goals.py $(FLAT_SDC_FUNC) $(FLAT_SDC_SHIFT),$(flat_timing_command) $(clock_goals_command), \
   $(call measure_run_files,slow_1p08V_125C fast_1p32V_m40C) $(call measure_kit_libs,slow_1p08V_125C,slow_1p08V_125C) \
   $(call measure_kit_libs,fast_1p32V_m40C,fast_1p32V_m55C) $(CONSTRAINT_HELPER),PYTHON PNR))
 
 $(MEASURE_DIR)/flat_timing.passed: $(MEASURE_DIR)/flat_timing.inputs
 	$(flat_timing_command) --threads $(MEASURE_THREADS)
+	$(clock_goals_command)
 	touch $@
 
 flat-timing: $(MEASURE_DIR)/flat_timing.passed

@@ -177,10 +177,10 @@ proc region_of {pin} {
   if {$source eq "tap capture"} {
     return "capture core_clk"
   }
-  if {[regexp {^tap (\d+)$} $source -> tap] && $gated} {
+  if {[regexp {^tap (\d+|centre)$} $source -> tap] && $gated} {
     return "top tap $tap"
   }
-  if {[regexp {^(tap \d+|root core)$} $source] && !$gated} {
+  if {[regexp {^(tap \d+|tap centre|root core)$} $source] && !$gated} {
     return "top ungated"
   }
   return "unplaced, [expr {$gated ? "gated" : "ungated"}] from $source"

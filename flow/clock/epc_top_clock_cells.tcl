@@ -48,3 +48,6 @@ lassign [place_fixed $tmu_root [expr {$write_x + 12.0}] [expr {$band_y - 7.56}]]
 puts "Clock cells: tmu root [$tmu_root getName] at $x $y"
 lassign [place_fixed $write_gate $write_x [expr {$band_y - 7.56}]] x y
 puts "Clock cells: capture write gate [$write_gate getName] at $x $y"
+
+# Hold lane 3 near its tap
+source $::env(EPC_TOP_FLOW)/lane_regions.tcl

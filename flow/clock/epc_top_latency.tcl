@@ -120,6 +120,12 @@ proc tap_groups {index} {
   return $groups
 }
 
+# List the taps that carry the top's own registers
+set tap_indexes {0 1 2 3}
+if {[$block findInst clock_tap_centre] ne "NULL"} {
+  lappend tap_indexes centre
+}
+
 # Find the partitions' latency and the latest group of the top's own registers
 set partitions [instances_of $::floorplan(partition_master)]
 set sram [lindex [instances_of $::floorplan(sram_master)] 0]
@@ -127,7 +133,7 @@ set read_gate [gate_of $sram B_CLK]
 set regional_gates [lmap partition $partitions { gate_of $partition clk }]
 set partition_late [tcl::mathfunc::max {*}[lmap gate $regional_gates { partition_latency $gate }]]
 set latest 0.0
-foreach index {0 1 2 3} {
+foreach index $tap_indexes {
   foreach group [tap_groups $index] {
     set mean [lindex [register_spread [list [lindex $group 2]]] 0]
     if {$mean ne "-"} {
@@ -138,8 +144,10 @@ foreach index {0 1 2 3} {
 
 # Aim every region at one latency, and delay the four regional gates alike where the top's trees are later
 # A top group cannot be made earlier than its tree, so the partitions wait for the
-# latest one instead, which keeps the vernier registers of all pins together.
-set target [expr {max($partition_late, $latest - $tolerance)}]
+# latest one instead, which keeps the vernier registers of all pins together. They
+# wait for its mean in full: each partition's SRAMs lead its registers by design
+# and are the block's earliest sinks, so a partition left short adds to the skew.
+set target [expr {max($partition_late, $latest)}]
 set count [stages_for [expr {$target - $partition_late}]]
 puts [format "Latency: partitions %.3f ns, latest top group %.3f ns, aim %.3f ns, %d buffers at each regional gate" \
   $partition_late $latest $target $count]
@@ -153,7 +161,7 @@ if {$count} {
 estimate_parasitics -placement
 
 # Pad each gate root until its latest gate group meets the aim
-foreach index {0 1 2 3} {
+foreach index $tap_indexes {
   set root [$block findInst clock_local_$index]
   if {$root eq "NULL"} {
     continue
@@ -166,7 +174,7 @@ foreach index {0 1 2 3} {
     }
   }
   set count [stages_for [expr {$target - $root_latest}]]
-  puts [format "Latency: tap %d gates latest %.3f ns, %d buffers at the root" $index $root_latest $count]
+  puts [format "Latency: tap %s gates latest %.3f ns, %d buffers at the root" $index $root_latest $count]
   if {$count} {
     delay_ahead $root A tap_$index $count
     incr added $count
@@ -177,7 +185,7 @@ estimate_parasitics -placement
 # Pad each gate behind its output, and the ungated roots ahead of theirs, up to the aim
 for {set round 1} {$round <= 2} {incr round} {
   set padded 0
-  foreach index {0 1 2 3} {
+  foreach index $tap_indexes {
     foreach group [tap_groups $index] {
       lassign $group inst pin net
       set mean [lindex [register_spread [list $net]] 0]

@@ -25,14 +25,16 @@ foreach iterm [$leaf getITerms] {
 puts "SRAM clock: [$sram getName]/A_CLK on leaf [$leaf getName] of [$gate getName], driven by\
   [$driver getName], beside $registers registers"
 
-# Delay the leaf of the capture read data registers
+# Lead the capture read data registers with B_CLK
 # B_DOUT reaches the pop_data registers 5.3 to 5.6 ns after B_CLK at the slow
-# corner, which leaves nothing at 6.25 ns. B_CLK cannot lead instead, because its
-# read enable comes from address bits registered under partition 0, 2.1 mm away.
-# The pop_data registers therefore take a leaf of their own, behind buffers that
-# delay it by 0.35 to 0.5 ns, which their path into the response queue pays.
-set lag_min 0.35
-set lag_max 0.5
+# corner, so B_CLK must lead their ordinary leaf by 0.2 to 0.35 ns. Routed leads
+# came out about 0.1 ns above these estimates, so 0.15 to 0.25 ns is aimed at. The latency
+# match pads the read gate's output up to the block's aim, B_CLK with it, so
+# B_CLK is moved off its leaf to the chain's end, then up the chain one stage at
+# a time, until it leads. A lead that is too large is taken back by a delay
+# buffer ahead of B_CLK alone.
+set lead_min 0.15
+set lead_max 0.25
 set readers {}
 set pending {}
 foreach iterm [$sram getITerms] {
@@ -61,29 +63,59 @@ if {![llength $readers]} {
   error "SRAM clock: [$sram getName] port B has no read data register"
 }
 set reader_pins [lmap reader $readers { get_full_name [get_pins [get_full_name [get_cells [$reader getName]]]/CLK] }]
+set read_gate [gate_of $sram B_CLK]
 
-# Add one buffer at a time ahead of the readers until their lag fits
+# List the delay chain behind the read gate, from the gate's output down
+set chain [list [pin_net $read_gate GCLK]]
+while {1} {
+  set next ""
+  foreach iterm [[lindex $chain end] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match clock_delay_* [$inst getName]]} {
+      set next [pin_net $inst X]
+    }
+  }
+  if {$next eq ""} {
+    break
+  }
+  lappend chain $next
+}
+puts "SRAM clock: [expr {[llength $chain] - 1}] delay buffers behind [$read_gate getName]"
+
+# Move B_CLK up the chain, then add one buffer at a time, until the lead fits
 estimate_parasitics -placement
+set clock_iterm [$sram findITerm B_CLK]
+set step [llength $chain]
 set clock_pin [get_pins [get_full_name [get_cells [$sram getName]]]/B_CLK]
 for {set stage 0} {$stage <= 6} {incr stage} {
   set times [lmap pin $reader_pins { lindex [clock_arrival [get_pins $pin]] 0 }]
-  set lag [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [lindex [clock_arrival $clock_pin] 0]}]
-  puts [format "SRAM clock: %d read data registers of %s lag B_CLK by %.3f ns after %d buffers" \
-    [llength $readers] [$sram getName] $lag $stage]
-  if {$lag >= $lag_min || $stage == 6} {
+  set lead [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [lindex [clock_arrival $clock_pin] 0]}]
+  puts [format "SRAM clock: B_CLK of %s leads its %d read data registers by %.3f ns after %d steps" \
+    [$sram getName] [llength $readers] $lead $stage]
+  if {($lead >= $lead_min && $lead <= $lead_max) || $stage == 6} {
     break
   }
-  set leaves {}
-  foreach reader $readers {
-    dict lappend leaves [[[$reader findITerm CLK] getNet] getName] "[get_full_name [get_cells [$reader getName]]]/CLK"
-  }
-  dict for {leaf pins} $leaves {
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pins] -buffer_name capture_read_delay \
-      -net_name capture_read_delay
+  if {$lead > $lead_max} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clock_pin -buffer_name capture_read_clock_delay \
+      -net_name capture_read_clock_delay
+  } elseif {$step > 0} {
+    incr step -1
+    $clock_iterm disconnect
+    $clock_iterm connect [lindex $chain $step]
+    puts "SRAM clock: B_CLK moved to [[lindex $chain $step] getName]"
+  } else {
+    set leaves {}
+    foreach reader $readers {
+      dict lappend leaves [[[$reader findITerm CLK] getNet] getName] "[get_full_name [get_cells [$reader getName]]]/CLK"
+    }
+    dict for {leaf pins} $leaves {
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins $pins] -buffer_name capture_read_delay \
+        -net_name capture_read_delay
+    }
   }
   estimate_parasitics -placement
 }
-if {$lag < $lag_min || $lag > $lag_max} {
-  error [format "SRAM clock: the read data registers of %s lag B_CLK by %.3f ns, outside %.2f to %.2f ns" \
-    [$sram getName] $lag $lag_min $lag_max]
+if {$lead < $lead_min || $lead > $lead_max} {
+  error [format "SRAM clock: B_CLK of %s leads its read data registers by %.3f ns, outside %.2f to %.2f ns" \
+    [$sram getName] $lead $lead_min $lead_max]
 }

@@ -33,7 +33,11 @@ set sinks {}
 foreach iterm [$root_net getITerms] {
   if {[$iterm isInputSignal]} {
     lappend sinks $iterm
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $iterm disconnect
+    $inst setDoNotTouch $held
   }
 }
 lappend ::trunk_nets $root_net
@@ -81,6 +85,19 @@ lassign $::floorplan(capture_tap) capture_x capture_y
 set capture_net [add_clock_buffer clock_tap_capture $tap_master $capture_x $capture_y [lindex $node_nets 1]]
 puts "Trunk: taps [join $::floorplan(taps)], capture tap $capture_x $capture_y"
 
+# Give the centre cluster a tap at the trunk's centre
+# The cluster straddles the strip's middle, 1.2 mm wide, so from a side tap its
+# tree would reach 0.9 mm. The centre tap starts two stages earlier, which the
+# latency match pads back.
+set tap_x [dict create]
+set tap_net [dict create]
+foreach tap $::floorplan(taps) index {0 1 2 3} net $tap_nets {
+  dict set tap_x $index $tap
+  dict set tap_net $index $net
+}
+dict set tap_x centre $centre
+dict set tap_net centre [add_clock_buffer clock_tap_centre $tap_master $centre $leaf_y $centre_net]
+
 # Hang the gates and the tmu root on their taps
 set partitions [instances_of $::floorplan(partition_master)]
 set tap_gates {}
@@ -91,7 +108,69 @@ set sram [lindex [instances_of $::floorplan(sram_master)] 0]
 set read_gate [gate_of $sram B_CLK]
 set tmu_root [clock_root_mux tmu_clk]
 
-# Hang the top's own registers on local roots at the nearest tap
+# Returns the logic group of a top sink: its lane, its module, or the centre cluster
+proc sink_group {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^g_lane\[(\d+)\]\.} $name -> lane]} {
+    return lane_$lane
+  }
+  if {[string match spare_* $name]} {
+    return $name
+  }
+  if {[string match u_capture.* $name]} {
+    return capture
+  }
+  return centre
+}
+
+# Returns the tap nearest an x in um.
+proc nearest_tap {x} {
+  set best 0
+  foreach tap $::floorplan(taps) index {0 1 2 3} {
+    if {abs($x - $tap) < abs($x - [lindex $::floorplan(taps) $best])} {
+      set best $index
+    }
+  }
+  return $best
+}
+
+# Give each logic group its tap
+# A path whose clocks part at the trunk's centre loses the common-path credit of
+# the taps, so each lane hangs from the tap under its own partition, and the
+# centre cluster whole from the centre tap. The capture read side takes the tap
+# nearest the middle of its span, and a spare group the tap nearest it.
+set spans [dict create]
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[lsearch $tap_gates $inst] >= 0 || $inst eq $read_gate || $inst eq $tmu_root} {
+    continue
+  }
+  set x [expr {[lindex [$inst getLocation] 0] / double($dbu)}]
+  set group [sink_group $inst]
+  if {[dict exists $spans $group]} {
+    lassign [dict get $spans $group] least greatest count
+    dict set spans $group [list [expr {min($least, $x)}] [expr {max($greatest, $x)}] [incr count]]
+  } else {
+    dict set spans $group [list $x $x 1]
+  }
+}
+set group_tap [dict create]
+dict for {group span} $spans {
+  lassign $span least greatest count
+  if {[regexp {^lane_(\d+)$} $group -> lane]} {
+    dict set group_tap $group $lane
+  } elseif {$group eq "centre"} {
+    dict set group_tap $group centre
+  } else {
+    dict set group_tap $group [nearest_tap [expr {($least + $greatest) / 2.0}]]
+  }
+  if {![string match spare_* $group]} {
+    puts [format "Trunk: group %-8s %5d sinks from x %7.1f to %7.1f on tap %s" $group $count $least $greatest \
+      [dict get $group_tap $group]]
+  }
+}
+
+# Hang the top's own registers on local roots at their group's tap
 # Each tap gets one root for its clock gates and one for its ungated registers,
 # so that the two kinds can be padded apart once their trees are built.
 set local_nets {}
@@ -106,22 +185,19 @@ foreach iterm $sinks {
     $iterm connect $capture_net
     continue
   }
-  lassign [$inst getLocation] x y
-  set best 0
-  foreach tap $::floorplan(taps) index {0 1 2 3} {
-    if {abs($x / double($dbu) - $tap) < abs($x / double($dbu) - [lindex $::floorplan(taps) $best])} {
-      set best $index
-    }
-  }
+  set best [dict get $group_tap [sink_group $inst]]
   set kind [expr {[string match *slgcp* [[$inst getMaster] getName]] ? "local" : "direct"}]
   if {![dict exists $local_nets $kind $best]} {
-    set tap [lindex $::floorplan(taps) $best]
+    set tap [dict get $tap_x $best]
     set offset [expr {$kind eq "local" ? 20.0 : -20.0}]
     dict set local_nets $kind $best [add_clock_buffer clock_${kind}_$best $local_master \
-      [expr {$tap + $offset}] $leaf_y [lindex $tap_nets $best]]
+      [expr {$tap + $offset}] $leaf_y [dict get $tap_net $best]]
     set ::trunk_nets [lrange $::trunk_nets 0 end-1]
   }
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $iterm connect [dict get $local_nets $kind $best]
+  $inst setDoNotTouch $held
 }
 dict for {kind roots} $local_nets {
   dict for {index net} $roots {
@@ -138,7 +214,11 @@ set direct_sinks {}
 foreach iterm [$tmu_net getITerms] {
   if {[$iterm isInputSignal] && ![string match *slgcp* [[[$iterm getInst] getMaster] getName]]} {
     lappend direct_sinks $iterm
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $iterm disconnect
+    $inst setDoNotTouch $held
   }
 }
 lassign [$tmu_root getLocation] x y
@@ -147,7 +227,11 @@ set direct_net [add_clock_buffer clock_direct_tmu $local_master [expr {$x / doub
   [expr {$y / double($dbu)}] $tmu_net]
 set ::trunk_nets [lrange $::trunk_nets 0 end-1]
 foreach iterm $direct_sinks {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $iterm connect $direct_net
+  $inst setDoNotTouch $held
 }
 puts "Trunk: tmu root direct root drives [llength $direct_sinks] sinks"
 

@@ -155,6 +155,15 @@ proc write_region_skew {out tree} {
       }
     }
   }
+  set roots [tap_roots centre]
+  if {[llength $roots]} {
+    lassign [register_spread $roots] mean least greatest count
+    if {$mean ne "-"} {
+      region_row $out "centre top" $least $greatest $count
+      set core_least [expr {min($core_least, $least)}]
+      set core_greatest [expr {max($core_greatest, $greatest)}]
+    }
+  }
   set sram [lindex [instances_of $::floorplan(sram_master)] 0]
   lassign [register_spread [list [pin_net [gate_of $sram B_CLK] GCLK]]] mean least greatest count
   if {$mean ne "-"} {
@@ -215,7 +224,7 @@ proc write_trunk_route {out} {
   }
   foreach {name cell} {centre clock_centre "arm west" clock_arm_west "node west" clock_node_west \
     "arm east" clock_arm_east "node east" clock_node_east "tap 0" clock_tap_0 "tap 1" clock_tap_1 \
-    "tap 2" clock_tap_2 "tap 3" clock_tap_3 "tap capture" clock_tap_capture} {
+    "tap 2" clock_tap_2 "tap 3" clock_tap_3 "tap centre" clock_tap_centre "tap capture" clock_tap_capture} {
     lappend stages [list $name [$block findInst $cell] $cell]
   }
 
@@ -356,6 +365,13 @@ proc write_trunk_plan {file stage partition_tree {timing "slow corner late and f
     lassign [register_spread $roots] mean least greatest count
     set difference [expr {$mean eq "-" || $partition_late eq "-" ? "-" : [format %+.3f [expr {$mean - $partition_late}]]}]
     puts $out [format "%-8s %10s %10s %26s %10s" $name $partition_late $mean "$least/$greatest ($count)" $difference]
+  }
+  set roots [tap_roots centre]
+  if {[llength $roots]} {
+    set partition_late [format %.3f [partition_latency [lindex $regions 1 1]]]
+    lassign [register_spread $roots] mean least greatest count
+    set difference [expr {$mean eq "-" ? "-" : [format %+.3f [expr {$mean - $partition_late}]]}]
+    puts $out [format "%-8s %10s %10s %26s %10s" centre $partition_late $mean "$least/$greatest ($count)" $difference]
   }
   lassign $capture name gate
   set partition_late [format %.3f [partition_latency [gate_of [lindex [instances_of $::floorplan(partition_master)] 3] clk]]]
