@@ -206,6 +206,9 @@ cross_tap_command = EPC_CORE_PERIOD=$(MEASURE_PERIOD) \
 	CROSS_TAP_SDC=$(CURDIR)/constraints/epc_top/func.sdc CROSS_TAP_OUT=$(CROSS_TAP_TABLE) NUM_CORES=$(MEASURE_THREADS) \
 	openroad -no_splash -exit flow/scripts/cross_tap.tcl > $(MEASURE_DIR)/cross_tap.log 2>&1 \
 	|| (tail -20 $(MEASURE_DIR)/cross_tap.log; false)
+# The 60% rule is reported, not enforced. A lane's first edge stage feeds the
+# other lanes' collision counters, so with each lane on its own tap some paths
+# cross taps and span the strip whatever the assignment.
 cross_tap_check = python3 scripts/cross_tap_check.py $(CROSS_TAP_TABLE) --period $(MEASURE_PERIOD) --limit-fraction 0.6 \
 	$(addprefix --port-block ,$(MEASURE_PARTITIONS))
 

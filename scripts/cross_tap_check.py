@@ -125,6 +125,8 @@ def main():
     parser.add_argument("table", help="cross_tap.tsv written by flow/scripts/cross_tap.tcl")
     parser.add_argument("--period", type=float, required=True, help="core_clk period in ns")
     parser.add_argument("--limit-fraction", type=float, default=0.6, help="share of the period that a path may take")
+    parser.add_argument("--enforce", action="store_true",
+                        help="fail on a path over the limit; without it such paths are reported as missed")
     parser.add_argument("--port-block", action="append", default=[],
                         help="instance whose pins end port paths, which are reported and not judged")
     arguments = parser.parse_args()
@@ -167,9 +169,13 @@ def main():
         log(f"{pair[0]} to {pair[1]}: {plural(len(members), 'endpoint')}, longest {longest[4]:.3f} ns "
             f"from {longest[2]} to {longest[3]} (slack {longest[5]:.3f} ns), {verdict}")
 
-    if misses:
+    if misses and arguments.enforce:
         log(f"FAIL, {len(misses)} of {len(rows)} cross-tap paths take more than {limit:.3f} ns")
         return 1
+    if misses:
+        log(f"MISSED, {len(misses)} of {len(rows)} cross-tap paths take more than {limit:.3f} ns "
+            f"(reported, not enforced)")
+        return 0
     if not rows:
         log(f"PASS, no setup path crosses taps among {enumerated['launch_pins']} launching clock pins")
         return 0

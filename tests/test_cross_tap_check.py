@@ -31,9 +31,9 @@ def table(rows=ROWS, period="6.250", launch_pins=2656, pairs=None, header=HEADER
     return "\n".join(lines + rows) + "\n"
 
 
-def run_check(path, period=6.25):
+def run_check(path, period=6.25, enforce=True):
     command = [sys.executable, os.path.join(ROOT, "scripts", "cross_tap_check.py"), str(path),
-               "--period", str(period), "--limit-fraction", "0.6"]
+               "--period", str(period), "--limit-fraction", "0.6"] + (["--enforce"] if enforce else [])
     result = subprocess.run(command, capture_output=True, text=True)
     print(result.stdout, result.stderr)
     return result
@@ -154,3 +154,19 @@ def test_partition_port_paths_are_reported_and_not_judged(tmp_path):
     assert result.returncode == 0
     assert "2 port paths of u_pin0, u_pin3 reported, not judged: longest 4.650 ns from u_pin3/clk" in result.stdout
     assert "Cross-tap: PASS, all 2 cross-tap paths within 3.750 ns" in result.stdout
+
+
+def test_a_row_over_the_limit_is_reported_without_enforce(tmp_path):
+    rows = ROWS + ["clock_tap_0\tclock_tap_3\tg_lane[0].u_lane.t1_edges[35]$_DFF_P_/CLK\t"
+                   "g_lane[3].u_lane.region_enable$_SDFF_PP1_/D\t4.6110\t0.5104"]
+    (tmp_path / "cross_tap.tsv").write_text(table(rows))
+    result = run_check(tmp_path / "cross_tap.tsv", enforce=False)
+    assert result.returncode == 0
+    assert "clock_tap_0 to clock_tap_3: 1 endpoint, longest 4.611 ns" in result.stdout
+    assert "Cross-tap: MISSED, 1 of 4 cross-tap paths take more than 3.750 ns (reported, not enforced)" in result.stdout
+
+
+def test_a_malformed_table_fails_without_enforce(tmp_path):
+    (tmp_path / "cross_tap.tsv").write_text(table(header=None))
+    result = run_check(tmp_path / "cross_tap.tsv", enforce=False)
+    assert result.returncode == 1
