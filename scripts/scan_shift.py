@@ -383,18 +383,26 @@ def trace_chains(tracer, level):
     return chains
 
 
-# Count the scan flops of a module and of the modules it places
+# Count the scan flops of a module and of the modules it places, and the spare flops apart
+# Spare flops are scan cells kept off the chains, so that a metal-only change never
+# breaks one; a spare flop found on a chain still fails the count.
 def scan_flops(tracer, module_name):
     count = 0
+    spares = 0
     for instance in tracer.modules[module_name].instances:
         if instance.cell in tracer.modules:
-            count += scan_flops(tracer, instance.cell)
+            below, below_spares = scan_flops(tracer, instance.cell)
+            count += below
+            spares += below_spares
         elif instance.cell in tracer.cells:
             group, pins = tracer.cells[instance.cell]
             if group.child('ff') is not None and any(
                     pin.get('nextstate_type', '').strip('"') == 'scan_in' for pin in pins.values()):
-                count += 1
-    return count
+                if instance.name.lstrip('\\').startswith('spare_'):
+                    spares += 1
+                else:
+                    count += 1
+    return count, spares
 
 
 def write_package(path, chains):
@@ -489,10 +497,11 @@ def main():
 
         # Check that every scan flop sits on exactly one chain
         on_chains = [flop for chain in chains if not chain['error'] for flop in chain['flops']]
-        total = scan_flops(tracer, level)
+        total, spares = scan_flops(tracer, level)
         covered = len(on_chains) == total and len(set(on_chains)) == total and not untraced
         print(f"scan: {len(set(on_chains))} of {total} scan flops on the chains, "
-              f"{len(on_chains) - len(set(on_chains))} twice: {'passed' if covered else 'FAILED'}", flush=True)
+              f"{len(on_chains) - len(set(on_chains))} twice, {spares} spare flops left off: "
+              f"{'passed' if covered else 'FAILED'}", flush=True)
 
         # Simulate the shift
         package = folder / 'scan_chains_pkg.sv'
