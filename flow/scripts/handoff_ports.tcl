@@ -21,18 +21,29 @@ foreach partition $partitions {
 }
 
 # Count the drivers with a load that the parasitics miss
+# Spare cells' outputs are open and have no net, so they are passed over.
 set listing [file join $::env(HANDOFF_WORK) annotation_$corner.rpt]
 report_parasitic_annotation -report_unannotated > $listing
 set file [open $listing]
 set lines [split [read $file] \n]
 close $file
 set missed 0
+set open 0
 foreach line $lines {
   set pin [get_pins -quiet [string trim $line]]
-  if {[llength $pin] == 1 && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]]] > 1} {
+  if {[llength $pin] != 1} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net] || $net eq "NULL"} {
+    incr open
+    continue
+  }
+  if {[llength [get_pins -quiet -of_objects $net]] > 1} {
     incr missed
   }
 }
+puts "Hand-off: $open unannotated drivers with no net, such as open spare outputs"
 if {$missed} {
   error "Hand-off: $missed loaded drivers have no parasitics"
 }
