@@ -165,7 +165,7 @@ def main():
         longest = max(members, key=lambda row: row[4])
         over = [row for row in members if row[4] > limit]
         misses += over
-        verdict = f"FAIL, {len(over)} over the limit" if over else "PASS"
+        verdict = (f"{'FAIL' if arguments.enforce else 'MISSED'}, {len(over)} over the limit") if over else "PASS"
         log(f"{pair[0]} to {pair[1]}: {plural(len(members), 'endpoint')}, longest {longest[4]:.3f} ns "
             f"from {longest[2]} to {longest[3]} (slack {longest[5]:.3f} ns), {verdict}")
 
