@@ -585,3 +585,103 @@ are faults found while the grade was built.
        line that still reads the environment; each grade's set is
        written with its own period.
      - make handoff and make handoff-137 in release-2.0
+
+Review of release 2.0 and of the release 2.1 plan
+-------------------------------------------------
+
+Release 2.1 is a base revision of release 2.0 for production: the same
+function, cycles, pins, outline, die areas, partition places, grid and
+grades, with spare cells at both levels, the top's clock taps given by
+logic group, and a margin on the antenna repairs. A reading of release
+2.0 (9bf7d08) with one make signoff from a clean checkout found rows V1
+to V4. The plan of release 2.1 was reviewed from the requirements, the
+whole plan, and release 2.0's README, release record, trunk plan, flat
+timing by region, SRAM report and utilization, with the kit's cell
+areas; rows H1 to H3 are that review's. Figures are at 6.25 ns and the
+slow corner from run release-2.1 unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Release check: make signoff from a clean clone of 9bf7d08 passed
+       with the release bars for all four configurations, and every
+       figure of the README and the release record equalled that run's.
+     - none
+     - Nothing to fix.
+     - release-2.0
+   * - V2
+     - Block-wide core_clk skew was 0.768 ns against 0.8 ns. The latest
+       sink, a lane 3 register, hung from tap 1's tree of 2,488 sinks;
+       the capture read data leaf lagged B_CLK by 0.35 to 0.5 ns; the
+       segment SRAMs' clock pins, led by design, were the earliest.
+     - medium
+     - Taps by logic group, a centre tap for the centre cluster, lane 3
+       held near its tap, B_CLK led by the tree with its read registers
+       on an ordinary leaf (rows H1 and H3).
+     - Flat timing and the clock goal report at both periods in
+       release-2.1: skew 0.705 ns, latest sink 3.927 ns; eight trial
+       layouts in grade-tap-1 to grade-tap-8
+   * - V3
+     - The top's worst antenna ratio was 198.2 against 200, on nets that
+       cross a partition's edge, which leaves a metal-only change on
+       such a net no room.
+     - medium
+     - Both levels' antenna repairs keep 10% below the rules.
+     - The strict antenna check (make antenna) on the merged top in
+       release-2.1
+   * - V4
+     - The window comparison test builds the release 1.1 window from an
+       earlier commit, so it fails in an export of the files without
+       their history.
+     - low
+     - It still fails loudly there; the README's test section says that
+       the test command needs a clone with its history.
+     - The README
+   * - H1
+     - The plan gave each top register the tap of its quarter of the
+       strip. The quarter boundary runs through the centre cluster, so a
+       single-cycle path such as the phase loop would launch on one tap
+       and capture on the next and lose 0.05 to 0.27 ns of common-path
+       credit.
+     - medium
+     - Taps by logic group: g_lane[i] on tap i, the centre cluster whole
+       on one tap (a centre tap at the trunk's centre), no single-cycle
+       loop split. A report lists every register-to-register path whose
+       ends hang from different taps, with its data delay, against 60%
+       of the period.
+     - make cross-tap at both periods in release-2.1; the top's signed
+       setup at 6.25 ns. The rule is not met: 347 top paths take more
+       than 3.75 ns at 6.25 ns (41 over 4.362 ns at 7.27 ns), among
+       them each lane's first edge stage into the other lanes' collision
+       counters and the configuration into the lanes' counters. The
+       report lists them and does not fail the run.
+   * - H2
+     - The plan counted 8 groups as 0.56 points of partition
+       utilization; they are 0.37 points, and 8 groups leave about
+       245 um, not 200 um, between a row point and a group.
+     - medium
+     - 12 groups in the partition, and at the top as many as the same
+       rule needs (20 and the tmu group). Each group has four tie-low
+       cells, since the kit limits every output to a fanout of 8.
+     - The spare check in CI on the placed partition and in make
+       signoff on both routed levels: largest distance 179.0 um
+       (partition) and 173.1 um (top); utilization 52.9% with the spares
+       and 52.3% without them
+   * - H3
+     - The plan registered the capture SRAM's read enables beside the
+       macro, an RTL change, with the release 2.0 lag as fallback; the
+       fallback misses every goal.
+     - medium
+     - The clock tree leads B_CLK first; the enables are registered only
+       if their routed slack with the lead falls below 0.31 ns. The
+       fallback is removed.
+     - SRAM report at both corners and periods in release-2.1: B_CLK
+       leads its read registers by 0.225 ns, enables +0.604 ns, read
+       data +0.236 ns, so the enables stay as they are
