@@ -201,12 +201,14 @@ $(PIN_PICTURE): $(PIN_STAMPS)/picture.inputs
 pin-picture: $(PIN_PICTURE)
 
 # Draw the routed partition with its wires
-$(eval $(call content_stamp,$(PIN_STAMPS)/routed_picture.inputs,$(PIN_RESULTS)/6_final.def flow/scripts/picture.tcl,, \
-  $(PIN_LEFS),OPENROAD))
+# The spare groups are outlined in white.
+$(eval $(call content_stamp,$(PIN_STAMPS)/routed_picture.inputs,$(PIN_RESULTS)/6_final.def flow/scripts/picture.tcl \
+  scripts/picture_marks.py,,$(PIN_LEFS),OPENROAD PYTHON))
 
 $(PIN_ROUTED_PICTURE): $(PIN_STAMPS)/routed_picture.inputs
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PIN_LEFS)" PICTURE_DEF=$(PIN_RESULTS)/6_final.def PICTURE_WIDTH=1000 \
 	  PICTURE_WIRES=1 PICTURE_PNG=$@ openroad -exit flow/scripts/picture.tcl
+	python3 scripts/picture_marks.py $@ --def $(PIN_RESULTS)/6_final.def --lef $(PIN_LEFS)
 
 pin-routed-picture: $(PIN_ROUTED_PICTURE)
 

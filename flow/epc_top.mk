@@ -310,12 +310,14 @@ top-check-final: $(TOP_RESULTS)/6_final.def
 	python3 scripts/check_spares.py --def $< --lef $(TOP_LEFS) $(TOP_SPARE_CHECK)
 
 # Draw the routed top with its wires
+# The spare groups are outlined in white.
 $(eval $(call content_stamp,$(TOP_STAMPS)/routed_picture.inputs,$(TOP_RESULTS)/6_final.def $(TOP_VIEWS)/epc_pin.lef \
-  flow/scripts/picture.tcl,,$(TOP_KIT_LEFS),OPENROAD))
+  flow/scripts/picture.tcl scripts/picture_marks.py,,$(TOP_KIT_LEFS),OPENROAD PYTHON))
 
 $(TOP_ROUTED_PICTURE): $(TOP_STAMPS)/routed_picture.inputs
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_WIDTH=1500 \
 	  PICTURE_WIRES=1 PICTURE_PNG=$@ openroad -exit flow/scripts/picture.tcl
+	python3 scripts/picture_marks.py $@ --def $(TOP_RESULTS)/6_final.def --lef $(TOP_LEFS)
 
 top-routed-picture: $(TOP_ROUTED_PICTURE)
 
