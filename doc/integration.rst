@@ -5,7 +5,8 @@ These notes are for the chip team that places Tonga-EPC. The chip holds
 two instances, one for each group of four tester channels. Each instance
 is a hard block, epc_top, with its own power grid and clock trunk. Every
 figure below names the run that measured it. The runs are described in
-runs/, and release-2.0 is the run of release 2.0.
+runs/, and release-2.1 is the run of release 2.1, ``make signoff`` from a
+clean checkout of commit 9b01e93.
 
 Speed grades
 ------------
@@ -68,7 +69,7 @@ of each grade and writes build/measure/160/ir_drop.tsv and
 build/measure/137/ir_drop.tsv. The drop is larger at 6.25 ns because the
 same activity runs faster.
 
-.. list-table:: Worst static IR drop by rail (% of 1.2 V), sign-off runs of release-2.0, summed by its IR-drop check
+.. list-table:: Worst static IR drop by rail (% of 1.2 V), sign-off runs of release-2.1, summed by its IR-drop check
    :header-rows: 1
 
    * - Rail
@@ -78,24 +79,24 @@ same activity runs faster.
      - Both levels
    * - VDD
      - 6.25 ns
-     - 0.199
-     - 0.299
-     - 0.498
+     - 0.175
+     - 0.356
+     - 0.531
    * - VDD
      - 7.27 ns
-     - 0.172
-     - 0.258
-     - 0.429
+     - 0.151
+     - 0.307
+     - 0.457
    * - VSS
      - 6.25 ns
-     - 0.088
-     - 0.109
-     - 0.197
+     - 0.081
+     - 0.099
+     - 0.181
    * - VSS
      - 7.27 ns
-     - 0.076
-     - 0.094
-     - 0.170
+     - 0.070
+     - 0.086
+     - 0.156
 
 Clock trunk plan
 ----------------
@@ -112,9 +113,8 @@ pin 0, nearest the pad, gets no shortcut. The trunk is routed on Metal4
 and Metal5 at double width and spacing. The table gives each stage's
 location and its arrival from the port, late and early, from the routed
 top with its sign-off parasitics (each partition as its timing view).
-Release 2.0 had no centre tap, so the table has no row for it.
 
-.. list-table:: Trunk stages, arrival at the output (ns, late/early), run release-2.0
+.. list-table:: Trunk stages, arrival at the output (ns, late/early), run release-2.1
    :header-rows: 1
 
    * - Stage
@@ -125,73 +125,78 @@ Release 2.0 had no centre tap, so the table has no row for it.
    * - Root (test multiplexer)
      - u_core_clock_mux.u_cell, sg13g2_mux2_2
      - 19.7, 15.1
-     - 0.299/0.270
-     - 0.116/0.105
+     - 0.304/0.275
+     - 0.117/0.106
    * - Trunk 1
      - clock_trunk_1, sg13g2_buf_16
      - 222.2, 204.1
-     - 0.497/0.450
-     - 0.195/0.177
+     - 0.509/0.461
+     - 0.200/0.181
    * - Trunk 2
      - clock_trunk_2, sg13g2_buf_16
      - 617.3, 204.1
-     - 0.669/0.605
-     - 0.283/0.256
+     - 0.663/0.600
+     - 0.275/0.249
    * - Trunk 3
      - clock_trunk_3, sg13g2_buf_16
      - 1012.3, 204.1
-     - 0.822/0.743
-     - 0.357/0.323
+     - 0.815/0.738
+     - 0.348/0.315
    * - Centre node
      - clock_centre, sg13g2_buf_16
      - 1407.4, 204.1
-     - 0.981/0.888
-     - 0.428/0.387
+     - 0.983/0.889
+     - 0.425/0.385
    * - H arm, west
      - clock_arm_west, sg13g2_buf_16
      - 1054.1, 223.0
-     - 1.154/1.044
-     - 0.511/0.463
+     - 1.151/1.042
+     - 0.505/0.457
    * - H node, west
      - clock_node_west, sg13g2_buf_16
      - 700.8, 223.0
-     - 1.308/1.183
-     - 0.580/0.525
+     - 1.299/1.175
+     - 0.570/0.516
    * - H arm, east
      - clock_arm_east, sg13g2_buf_16
      - 1760.2, 223.0
-     - 1.166/1.055
-     - 0.522/0.472
+     - 1.151/1.041
+     - 0.504/0.456
    * - H node, east
      - clock_node_east, sg13g2_buf_16
      - 2113.9, 223.0
-     - 1.322/1.196
-     - 0.592/0.536
+     - 1.305/1.181
+     - 0.571/0.517
    * - Tap 0
      - clock_tap_0, sg13g2_buf_8
      - 350.4, 245.7
-     - 1.478/1.337
-     - 0.666/0.602
+     - 1.452/1.314
+     - 0.642/0.581
    * - Tap 1
      - clock_tap_1, sg13g2_buf_8
      - 1057.0, 245.7
-     - 1.457/1.318
-     - 0.646/0.585
+     - 1.441/1.304
+     - 0.633/0.573
    * - Tap 2
      - clock_tap_2, sg13g2_buf_8
      - 1763.5, 245.7
-     - 1.474/1.334
-     - 0.665/0.602
+     - 1.458/1.319
+     - 0.642/0.580
    * - Tap 3
      - clock_tap_3, sg13g2_buf_8
      - 2470.1, 245.7
-     - 1.470/1.330
-     - 0.660/0.597
+     - 1.462/1.322
+     - 0.645/0.583
+   * - Centre tap
+     - clock_tap_centre, sg13g2_buf_8
+     - 1410.2, 245.7
+     - 1.128/1.021
+     - 0.488/0.441
    * - Capture tap
      - clock_tap_capture, sg13g2_buf_8
      - 2461.4, 162.5
-     - 1.468/1.328
-     - 0.660/0.597
+     - 1.458/1.319
+     - 0.644/0.583
 
 Each pin partition and the capture path sit behind a regional gate
 (sg13g2_slgcp_1) at their tap. A core_clk gate's enable register sits
@@ -200,7 +205,7 @@ The tmu_clk gate of the capture path follows the tmu root; its enable is
 the synchronised capture enable, ORed with a pending result and with the
 tmu reset, so it has no register of its own.
 
-.. list-table:: Regional gates, run release-2.0
+.. list-table:: Regional gates, run release-2.1
    :header-rows: 1
 
    * - Region
@@ -243,12 +248,12 @@ The next table gives each region's latency from its clock port to the
 input of its gate (after the tap and the delay buffers that match the
 regions), to the gate's output, and to its registers. Gate latencies are
 from the routed top alone; register latencies are from flat timing of
-both levels, late arrival at the flop and SRAM clock pins. In release
-2.0 each pin branch had four sg13g2_buf_4 between tap and gate that the
-latency match added, because the top's own trees behind tap 1 came out
-later than the partitions. The clock is the same at both grades.
+both levels, late arrival at the flop and SRAM clock pins. In
+release-2.1 the latency match puts one sg13g2_buf_4 between each pin's
+tap and its gate (clock_delay_pin_<i>_0) and none on the capture path.
+The clock is the same at both grades.
 
-.. list-table:: Latency by region (ns, late/early for the gates, late for the registers), run release-2.0
+.. list-table:: Latency by region (ns, late/early for the gates, late for the registers), run release-2.1
    :header-rows: 1
 
    * - Region
@@ -258,64 +263,64 @@ later than the partitions. The clock is the same at both grades.
      - Registers, least to greatest
    * - Pin 0
      - slow
-     - 1.999/1.809
-     - 2.246/2.056
-     - 3.433 to 3.726
+     - 1.588/1.436
+     - 1.823/1.671
+     - 3.238 to 3.628
    * - Pin 1
      - slow
-     - 1.987/1.798
-     - 2.237/2.048
-     - 3.425 to 3.719
+     - 1.577/1.426
+     - 1.809/1.658
+     - 3.223 to 3.612
    * - Pin 2
      - slow
-     - 1.994/1.804
-     - 2.242/2.052
-     - 3.429 to 3.723
+     - 1.592/1.441
+     - 1.829/1.678
+     - 3.247 to 3.636
    * - Pin 3
      - slow
-     - 1.996/1.806
-     - 2.244/2.054
-     - 3.430 to 3.724
+     - 1.604/1.451
+     - 1.837/1.684
+     - 3.250 to 3.640
    * - Capture, core_clk
      - slow
-     - 1.469/1.329
-     - 1.640/1.500
-     - 3.664 to 4.179
+     - 1.458/1.320
+     - 1.624/1.486
+     - 3.356 to 3.594
    * - Capture, tmu_clk
      - slow
-     - 0.326/0.295
-     - 0.749/0.718
-     - 1.466 to 1.521
+     - 0.352/0.318
+     - 0.770/0.736
+     - 1.871 to 1.984
    * - Pin 0
      - fast
-     - 0.886/0.802
-     - 0.986/0.902
-     - 1.475 to 1.611
+     - 0.700/0.633
+     - 0.792/0.725
+     - 1.346 to 1.521
    * - Pin 1
      - fast
-     - 0.870/0.787
-     - 0.971/0.888
-     - 1.460 to 1.596
+     - 0.691/0.625
+     - 0.783/0.717
+     - 1.335 to 1.511
    * - Pin 2
      - fast
-     - 0.885/0.801
-     - 0.986/0.902
-     - 1.474 to 1.610
+     - 0.699/0.632
+     - 0.792/0.725
+     - 1.346 to 1.522
    * - Pin 3
      - fast
-     - 0.883/0.799
-     - 0.984/0.900
-     - 1.472 to 1.607
+     - 0.706/0.639
+     - 0.798/0.731
+     - 1.351 to 1.526
    * - Capture, core_clk
      - fast
-     - 0.661/0.598
-     - 0.731/0.668
-     - 1.583 to 1.800
+     - 0.645/0.583
+     - 0.714/0.652
+     - 1.433 to 1.558
    * - Capture, tmu_clk
      - fast
-     - 0.121/0.109
-     - 0.272/0.260
-     - 0.565 to 0.608
+     - 0.129/0.117
+     - 0.277/0.265
+     - 0.719 to 0.818
 
 ``make top-trunk-plan`` writes the same plan, with every stage, as
 build/top/reports/ihp-sg13g2/epc_top/base/clock_trunk_plan_routed_slow.rpt
@@ -325,6 +330,13 @@ From release 2.1 the top's own sinks take their tap by logic group, not
 by position (flow/clock/epc_top_trunk.tcl). A path whose two ends hang
 from different taps shares its clock only down to the trunk's centre and
 gets no common-path credit below it, so each group is kept on one tap.
+Paths between groups still cross taps, and such a path should take at
+most 60% of the period. This rule is reported, not enforced. In run
+release-2.1, 347 of the 2,237 paths between taps among the top's own
+registers take more than 3.75 ns at 6.25 ns, and 41 take more than
+4.362 ns at 7.27 ns. Every one of them meets setup. Paths to and from
+the partitions' ports are reported apart, because the partitions' port
+budgets bound them.
 
 .. list-table:: Taps of the top's core_clk sinks from release 2.1
    :header-rows: 1
@@ -362,13 +374,13 @@ Flat timing reads both levels' routed netlists with their sign-off
 parasitics and counts every flop and SRAM clock pin, through the
 regional gates. The clock gates themselves are tree nodes and the SRAMs'
 tied BIST clock pins see no clock, so neither counts. Top regions follow
-the tree: the registers behind gates at each tap (only tap 1 has any of
-the top's in the release 2.0 layout), the top's ungated registers, and
-the capture path on each clock. The segment SRAMs' clock pins lead their
-read registers by about 0.3 ns and the capture read data registers lag
-B_CLK by about 0.4 ns, on purpose (see SRAM clocks below).
+the tree: the registers behind gates at each tap, the centre tap
+included, the top's ungated registers, and the capture path on each
+clock. The segment SRAMs' clock pins lead their read registers by about
+0.3 ns and the capture read data registers lag B_CLK by about 0.2 ns, on
+purpose (see SRAM clocks below).
 
-.. list-table:: Insertion and skew, func mode, late arrival (ns), run release-2.0
+.. list-table:: Insertion and skew, func mode, late arrival (ns), run release-2.1
    :header-rows: 1
 
    * - Region
@@ -378,64 +390,84 @@ B_CLK by about 0.4 ns, on purpose (see SRAM clocks below).
      - Fast: least to greatest, skew
    * - Partition u_pin0
      - core_clk
-     - 1609 (2)
-     - 3.433 to 3.726, 0.294
-     - 1.475 to 1.611, 0.136
+     - 1633 (2)
+     - 3.238 to 3.628, 0.390
+     - 1.346 to 1.521, 0.176
    * - Partition u_pin1
      - core_clk
-     - 1609 (2)
-     - 3.425 to 3.719, 0.294
-     - 1.460 to 1.596, 0.136
+     - 1633 (2)
+     - 3.223 to 3.612, 0.390
+     - 1.335 to 1.511, 0.175
    * - Partition u_pin2
      - core_clk
-     - 1609 (2)
-     - 3.429 to 3.723, 0.294
-     - 1.474 to 1.610, 0.136
+     - 1633 (2)
+     - 3.247 to 3.636, 0.390
+     - 1.346 to 1.522, 0.176
    * - Partition u_pin3
      - core_clk
-     - 1609 (2)
-     - 3.430 to 3.724, 0.294
-     - 1.472 to 1.607, 0.136
+     - 1633 (2)
+     - 3.250 to 3.640, 0.390
+     - 1.351 to 1.526, 0.175
+   * - Top, gated at tap 0
+     - core_clk
+     - 169 (0)
+     - 3.731 to 3.927, 0.196
+     - 1.521 to 1.608, 0.087
    * - Top, gated at tap 1
      - core_clk
-     - 2488 (0)
-     - 3.704 to 4.193, 0.489
-     - 1.531 to 1.688, 0.157
+     - 169 (0)
+     - 3.489 to 3.640, 0.150
+     - 1.486 to 1.559, 0.073
+   * - Top, gated at tap 2
+     - core_clk
+     - 169 (0)
+     - 3.458 to 3.657, 0.199
+     - 1.481 to 1.570, 0.089
+   * - Top, gated at tap 3
+     - core_clk
+     - 169 (0)
+     - 3.691 to 3.791, 0.100
+     - 1.512 to 1.550, 0.038
+   * - Top, gated at the centre tap
+     - core_clk
+     - 1812 (0)
+     - 3.634 to 3.914, 0.280
+     - 1.451 to 1.538, 0.087
    * - Top, ungated
      - core_clk
-     - 95 (0)
-     - 3.626 to 3.716, 0.090
-     - 1.557 to 1.612, 0.055
+     - 135 (0)
+     - 3.535 to 3.675, 0.141
+     - 1.523 to 1.592, 0.069
    * - Capture path
      - core_clk
      - 69 (1)
-     - 3.664 to 4.179, 0.515
-     - 1.583 to 1.800, 0.217
+     - 3.356 to 3.594, 0.237
+     - 1.433 to 1.558, 0.126
    * - Capture path
      - tmu_clk
-     - 78 (1)
-     - 1.466 to 1.521, 0.055
-     - 0.565 to 0.608, 0.043
+     - 80 (1)
+     - 1.871 to 1.984, 0.113
+     - 0.719 to 0.818, 0.100
    * - Vernier port registers, all four pins
      - core_clk
      - 112 (0)
-     - 3.448 to 3.646, 0.198
-     - 1.482 to 1.586, 0.104
+     - 3.472 to 3.608, 0.136
+     - 1.456 to 1.506, 0.049
    * - Block
      - core_clk
-     - 9088 (9)
-     - 3.425 to 4.193, 0.768
-     - 1.460 to 1.800, 0.341
+     - 9224 (9)
+     - 3.223 to 3.927, 0.705
+     - 1.335 to 1.608, 0.273
    * - Block
      - tmu_clk
-     - 78 (1)
-     - 1.466 to 1.521, 0.055
-     - 0.565 to 0.608, 0.043
+     - 80 (1)
+     - 1.871 to 1.984, 0.113
+     - 0.719 to 0.818, 0.100
 
 The limits are 4.6 ns of insertion at the slow corner, 0.8 ns of skew
 for each clock and 0.5 ns across the vernier registers. In shift mode
-scan_clk reaches 9166 sinks with a spread of 1.40 ns at the slow corner,
-which no limit bounds.
+scan_clk reaches 9304 sinks (10 SRAM pins) with a spread of 0.761 ns at
+the slow corner, which no limit bounds.
 
 Idle ratio
 ----------
@@ -453,7 +485,7 @@ out of the ratio. The limit of 15% holds at the slow corner (1.08 V,
 125 C). The same activity is also measured at the typical (1.20 V, 25 C)
 and fast (1.32 V, -40 C) corners, which are reported but not judged.
 
-.. list-table:: Idle ratio by corner (mW), run release-2.0
+.. list-table:: Idle ratio by corner (mW), run release-2.1
    :header-rows: 1
 
    * - Grade
@@ -469,129 +501,129 @@ and fast (1.32 V, -40 C) corners, which are reported but not judged.
    * - 6.25 ns
      - Slow
      - Workload
-     - 30.75
-     - 14.10
-     - 15.31
-     - 60.16
-     - 0.060
-     - 27.21
+     - 31.10
+     - 14.31
+     - 16.30
+     - 61.71
+     - 0.061
+     - 27.22
      - -
    * - 6.25 ns
      - Slow
      - Idle
-     - 0.34
+     - 0.45
      - 0.03
-     - 1.85
-     - 2.21
-     - 0.059
+     - 2.80
+     - 3.28
+     - 0.060
      - 0.01
-     - 3.68%
+     - 5.31%
    * - 6.25 ns
      - Typical
      - Workload
-     - 35.72
-     - 17.14
-     - 19.14
-     - 72.01
-     - 0.013
+     - 36.19
+     - 17.38
+     - 20.33
+     - 73.90
+     - 0.014
      - 32.22
      - -
    * - 6.25 ns
      - Typical
      - Idle
-     - 0.39
+     - 0.53
      - 0.01
-     - 2.33
-     - 2.73
-     - 0.013
+     - 3.49
+     - 4.03
+     - 0.014
      - 0.00
-     - 3.79%
+     - 5.45%
    * - 6.25 ns
      - Fast
      - Workload
-     - 43.19
-     - 20.71
-     - 23.74
-     - 87.63
-     - 0.029
-     - 42.14
+     - 43.77
+     - 20.96
+     - 25.11
+     - 89.84
+     - 0.030
+     - 42.15
      - -
    * - 6.25 ns
      - Fast
      - Idle
-     - 0.48
+     - 0.65
      - 0.02
-     - 2.93
-     - 3.42
-     - 0.029
+     - 4.28
+     - 4.95
+     - 0.030
      - 0.00
-     - 3.91%
+     - 5.50%
    * - 7.27 ns
      - Slow
      - Workload
-     - 26.44
-     - 12.12
-     - 13.16
-     - 51.72
-     - 0.060
-     - 23.37
+     - 26.74
+     - 12.30
+     - 14.02
+     - 53.06
+     - 0.061
+     - 23.38
      - -
    * - 7.27 ns
      - Slow
      - Idle
-     - 0.30
+     - 0.40
      - 0.03
-     - 1.60
-     - 1.92
-     - 0.059
+     - 2.43
+     - 2.85
+     - 0.060
      - 0.01
-     - 3.72%
+     - 5.37%
    * - 7.27 ns
      - Typical
      - Workload
-     - 30.71
-     - 14.73
-     - 16.46
-     - 61.89
-     - 0.013
+     - 31.11
+     - 14.93
+     - 17.49
+     - 63.53
+     - 0.014
      - 27.67
      - -
    * - 7.27 ns
      - Typical
      - Idle
-     - 0.34
+     - 0.47
      - 0.01
-     - 2.01
-     - 2.36
-     - 0.013
+     - 3.02
+     - 3.49
+     - 0.014
      - 0.00
-     - 3.82%
+     - 5.50%
    * - 7.27 ns
      - Fast
      - Workload
-     - 37.12
-     - 17.80
-     - 20.41
-     - 75.33
-     - 0.029
-     - 36.19
+     - 37.63
+     - 18.02
+     - 21.60
+     - 77.24
+     - 0.030
+     - 36.20
      - -
    * - 7.27 ns
      - Fast
      - Idle
-     - 0.42
+     - 0.57
      - 0.02
-     - 2.53
-     - 2.97
-     - 0.029
+     - 3.70
+     - 4.29
+     - 0.030
      - 0.00
-     - 3.94%
+     - 5.55%
 
-At the slow corner idle standard-cell power is 3.68% of the workload's at
-6.25 ns and 3.72% at 7.27 ns, against the limit of 15%. Of the idle
-2.21 mW at 6.25 ns, 1.85 mW is clock power in the trunk and the trees up
+At the slow corner idle standard-cell power is 5.31% of the workload's at
+6.25 ns and 5.37% at 7.27 ns, against the limit of 15%. Of the idle
+3.28 mW at 6.25 ns, 2.80 mW is clock power in the trunk and the trees up
 to the closed gates, which keep running while every pin is disabled.
-Leakage is 0.059 mW at 125 C, under 3% of the idle power, so the ratio
+Leakage is 0.060 mW at 125 C, under 3% of the idle power, so the ratio
 changes little from corner to corner or grade to grade.
 
 SRAM clocks
@@ -614,11 +646,11 @@ estimated lead is 0.15 to 0.25 ns. Routed leads come out about 0.1 ns
 above the estimate, and the aim is about 0.27 ns routed.
 
 ``make sram-report`` writes the table for each grade from the sign-off
-runs (build/measure/160 and build/measure/137); the figures below are at
-6.25 ns and from release 2.0. A lead is the registers' mean arrival less
-the clock pin's.
+runs (build/measure/160 and build/measure/137). The figures below are
+at 6.25 ns from run release-2.1. A lead is the registers' mean arrival
+less the clock pin's.
 
-.. list-table:: SRAM clocks and slacks at 6.25 ns (ns), run release-2.0
+.. list-table:: SRAM clocks and slacks at 6.25 ns (ns), run release-2.1
    :header-rows: 1
 
    * - Macro, port
@@ -631,57 +663,58 @@ the clock pin's.
      - Enables setup/hold
    * - u_capture, B
      - slow
-     - 3.666
-     - 4.132
-     - 0.466
-     - +0.528/+4.539
-     - +4.808/+0.558
-     - +0.894/+1.342
+     - 3.358
+     - 3.582
+     - 0.225
+     - +0.236/+4.834
+     - +4.739/+0.392
+     - +0.604/+1.057
    * - u_capture, B
      - fast
-     - 1.584
-     - 1.782
-     - 0.198
-     - +4.046/+1.602
-     - +5.495/+0.155
-     - +4.159/+0.431
+     - 1.433
+     - 1.547
+     - 0.114
+     - +3.940/+1.700
+     - +5.468/+0.143
+     - +4.046/+0.367
    * - u_pinN/g_slot[0], A
      - slow
-     - 1.203
-     - 1.469
-     - 0.266
-     - +0.390/+4.666
-     - +4.880/+0.451
-     - +4.346/+0.509
+     - 1.408
+     - 1.756
+     - 0.348
+     - +0.450/+4.599
+     - +4.784/+0.491
+     - +3.961/+0.537
    * - u_pinN/g_slot[0], A
      - fast
-     - 0.493
-     - 0.610
-     - 0.117
-     - +3.980/+1.664
-     - +5.487/+0.130
-     - +5.320/+0.178
+     - 0.554
+     - 0.699
+     - 0.146
+     - +3.998/+1.639
+     - +5.484/+0.136
+     - +5.159/+0.175
    * - u_pinN/g_slot[1], A
      - slow
-     - 1.191
-     - 1.470
-     - 0.279
-     - +0.420/+4.634
-     - +4.852/+0.387
-     - +4.317/+0.520
+     - 1.454
+     - 1.764
+     - 0.309
+     - +0.408/+4.579
+     - +4.484/+0.650
+     - +3.978/+0.732
    * - u_pinN/g_slot[1], A
      - fast
-     - 0.499
-     - 0.610
-     - 0.111
-     - +3.978/+1.665
-     - +5.493/+0.099
-     - +5.322/+0.158
+     - 0.579
+     - 0.703
+     - 0.125
+     - +3.984/+1.637
+     - +5.353/+0.240
+     - +5.175/+0.242
 
 The partition's figures are from its own sign-off run, where its clock
 starts at its clk pin. The capture SRAM's write port (A, tmu_clk) has
-+16.56 ns of setup and +0.10 ns of hold at the slow corner. At 7.27 ns
-every setup figure is 1.02 ns larger and the hold figures are the same.
++16.285 ns of setup and +0.394 ns of hold at the slow corner. At 7.27 ns
+every setup figure of the table is 1.02 ns larger, and the hold figures
+and the write port's are the same.
 
 Clocks and resets
 -----------------
@@ -692,7 +725,7 @@ It is the same at both grades.
 The table gives the arrival, at the reference register that the
 sign-off command picks nearest the mean, that the budgets assume.
 
-.. list-table:: Clock arrival assumed by the port budgets (ns after the port), run release-2.0
+.. list-table:: Clock arrival assumed by the port budgets (ns after the port), run release-2.1
    :header-rows: 1
 
    * - Clock
@@ -700,13 +733,13 @@ sign-off command picks nearest the mean, that the budgets assume.
      - Typical, late/early
      - Fast, late/early
    * - core_clk
-     - 3.810/3.445
-     - 2.376/2.149
-     - 1.586/1.435
+     - 3.738/3.381
+     - 2.308/2.087
+     - 1.513/1.368
    * - tmu_clk
-     - 1.497/1.347
-     - 0.918/0.825
-     - 0.583/0.526
+     - 1.937/1.744
+     - 1.203/1.085
+     - 0.791/0.714
 
 tmu_clk is asynchronous to core_clk, and no path between them needs a
 chip-level constraint beyond the block's own.
@@ -774,7 +807,7 @@ partition p. Shift with
 test_mode and scan_en at 1 and scan_clk at up to 25 MHz, holding both
 resets high. The SRAMs are deselected in test mode and their BIST ports
 are tied off. A shift of a pattern through every chain of the routed
-netlists passes (release-2.0).
+netlists passed in run release-2.0.
 
 Views
 -----
@@ -811,9 +844,9 @@ lists of both levels (see Spare cells).
 
 The Liberty views give clock-to-output without the 5% derates; apply the
 block's derates in the chip's timing, as its own constraints do. With the
-derates on, every port arc of the 6.25 ns views lies within 11.9 ps of
-flat timing of the routed block at the slow corner, 4.3 ps at the fast
-corner and 5.6 ps at the typical corner (release-2.0), and the resolved
+derates on, every port arc of the 6.25 ns views lies within 14.7 ps of
+flat timing of the routed block at the slow corner, 4.9 ps at the fast
+corner and 7.0 ps at the typical corner (release-2.1), and the resolved
 constraints time the block as the committed ones do to within 0.006 ps.
 Figures that rest on the SRAMs' Liberty models are the kit's models'.
 
@@ -899,7 +932,7 @@ row point to the outline of the nearest group.
    * - epc_top
      - 20 (g00 to g19) and tmu
      - The south strip, with groups below y = 196 um
-     - 173.1 um, on the placed layout of the first top trial
+     - 173.1 um, on the routed top
 
 At the top, the rows above y = 196 um hold the trunk, the taps, the gates
 and the diodes, so the groups are placed below them. They also keep out
