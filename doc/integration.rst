@@ -806,8 +806,10 @@ tmu_clk registers alone, and chain 6 + 4p + c is chain c of pin
 partition p. Shift with
 test_mode and scan_en at 1 and scan_clk at up to 25 MHz, holding both
 resets high. The SRAMs are deselected in test mode and their BIST ports
-are tied off. A shift of a pattern through every chain of the routed
-netlists passed in run release-2.0.
+are tied off. The spare flops are on no chain. A shift of a pattern
+through every chain of the routed netlists passed in run release-2.1,
+with every scan flop but the spares on exactly one chain (1,607 in the
+partition, 9,156 in the block).
 
 Views
 -----

@@ -420,3 +420,43 @@ area without the SRAMs.
      - 0
      - 193,422 / 271,866
      - release_2_0.rst
+   * - spares-1 to spares-4
+     - epc_pin (1, 2), epc_top (3, 4), floorplan to routing
+     - spare groups placed and checked; largest row-to-group distance 206.9, 179.0, 199.6 and 173.1 um
+     - +0.413 (epc_pin, spares-1, sign-off)
+     - 0
+     - +0.097
+     - not reported
+     - not run
+     - 198,170 (epc_pin with spares, spares-1)
+     - spares_1.rst
+   * - grade-tap-1 to grade-tap-3
+     - epc_top at 6.25 ns, release 2.0's partition views
+     - clock tree (tap by logic group, centre tap, lane regions), grade-tap-2 stopped in placement
+     - not routed
+     - not routed
+     - not routed
+     - not run
+     - not run
+     - not compared
+     - grade_tap_1.rst
+   * - grade-tap-4 to grade-tap-8
+     - epc_top at 6.25 ns, release 2.0's partition views
+     - GDS, sign-off slack and flat timing
+     - +0.006, +0.089, +0.041, +0.090, +0.078 (sign-off)
+     - 0
+     - +0.074, +0.080, +0.075, +0.066, +0.067
+     - not reported
+     - not run
+     - not compared
+     - grade_tap_1.rst
+   * - release-2.1
+     - both, clean checkout of 9b01e93
+     - make signoff with the release bars, SIGNOFF PASS for epc_pin_160, epc_top_160, epc_pin and epc_top, every own check passed
+     - +0.408 / +0.101 at 6.25 ns (flat +0.220), +1.428 / +1.121 at 7.27 ns (flat +1.240)
+     - 0
+     - +0.115 / +0.051 (flat +0.047, func, fast)
+     - 0
+     - 0
+     - 197,487 / 276,462
+     - release_2_1.rst
