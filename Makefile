@@ -132,5 +132,5 @@ checks:
 	  TOP_SIGNOFF_RUN=build/signoff/epc_top_160.full PIN_SIGNOFF_RUN=build/signoff/epc_pin_160.full
 	$(MAKE) flat-timing idle-ratio ir-drop sram-report near-paths cross-tap MEASURE_PERIOD=7.27 MEASURE_DIR=build/measure/137 \
 	  TOP_SIGNOFF_RUN=build/signoff/epc_top.full PIN_SIGNOFF_RUN=build/signoff/epc_pin.full
-	$(MAKE) scan-shift xprop utilization gate-check antenna pin-check-final top-check-final MEASURE_DIR=build/measure/160 \
+	$(MAKE) scan-shift xprop utilization gate-check antenna abstract-antenna pin-check-final top-check-final MEASURE_DIR=build/measure/160 \
 	  TOP_SIGNOFF_RUN=build/signoff/epc_top_160.full PIN_SIGNOFF_RUN=build/signoff/epc_pin_160.full

@@ -47,3 +47,12 @@ $(ANTENNA_DIR)/antenna.passed: $(ANTENNA_DIR)/antenna.inputs
 	touch $@
 
 antenna: $(ANTENNA_DIR)/antenna.passed
+
+# Hold the partition abstract's input gate areas to the gates behind each pin
+# A top net into an input whose abstract understates the gate behind it would
+# be judged by the top's repair at too high a ratio.
+.PHONY: abstract-antenna
+
+abstract-antenna:
+	python3 scripts/check_abstract_antenna.py --abstract $(ANTENNA_PARTITION_LEF) --macro epc_pin \
+	  --def $(ANTENNA_PIN_DEF) --lef $(ANTENNA_LEFS)
