@@ -6,7 +6,7 @@ two instances, one for each group of four tester channels. Each instance
 is a hard block, epc_top, with its own power grid and clock trunk. Every
 figure below names the run that measured it. The runs are described in
 runs/, and release-2.1 is the run of release 2.1, ``make signoff`` from a
-clean checkout of commit 9b01e93.
+clean checkout of commit f2f70de.
 
 Speed grades
 ------------

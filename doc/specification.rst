@@ -688,9 +688,11 @@ The partition's router repair found nothing to add at a margin of 10% or
 20%. Its model counts the driver's diffusion as protection on every
 layer, whereas the strict check counts a driver only where the lower
 layers reach it. The partition's worst ratio in the strict check was
-154.7 on a routed layout with spares. The gate areas of the partition's
-abstract were left as they were, because the top's margin reached the
-goal.
+154.7 on a routed layout with spares, and the release layout's worst
+over the whole merged top is 178.9 (run release-2.1). Each of the
+abstract's 110 input pins gives at least the gate area that its net
+reaches inside the partition (``make abstract-antenna``), so the abstract
+needed no correction.
 
 Checks and reports
 ~~~~~~~~~~~~~~~~~~

@@ -451,7 +451,7 @@ area without the SRAMs.
      - not compared
      - grade_tap_1.rst
    * - release-2.1
-     - both, clean checkout of 9b01e93
+     - both, clean checkout of f2f70de
      - make signoff with the release bars, SIGNOFF PASS for epc_pin_160, epc_top_160, epc_pin and epc_top, every own check passed
      - +0.408 / +0.101 at 6.25 ns (flat +0.220), +1.428 / +1.121 at 7.27 ns (flat +1.240)
      - 0
