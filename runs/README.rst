@@ -460,3 +460,13 @@ area without the SRAMs.
      - 0
      - 197,487 / 276,462
      - release_2_1.rst
+   * - antenna-2 to antenna-4
+     - epc_top trial grade-tap-4, epc_pin with spares, release layout
+     - strict antenna check with the repairs' 10% margin (20% on the partition in antenna-3)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - none
+     - antenna_2.rst
