@@ -420,9 +420,9 @@ area without the SRAMs.
      - 0
      - 193,422 / 271,866
      - release_2_0.rst
-   * - spares-1 to spares-4
-     - epc_pin (1, 2), epc_top (3, 4), floorplan to routing
-     - spare groups placed and checked; largest row-to-group distance 206.9, 179.0, 199.6 and 173.1 um
+   * - spares-1 to spares-5
+     - epc_pin (1, 2, 5), epc_top (3, 4), floorplan to routing
+     - spare groups placed and checked; largest row-to-group distance 206.9, 179.0, 199.6 and 173.1 um; spares-5 bounded the partition tree's skew
      - +0.413 (epc_pin, spares-1, sign-off)
      - 0
      - +0.097

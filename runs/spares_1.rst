@@ -85,4 +85,12 @@ arrive about 0.3 ns later (1.112 to 1.674 ns at the tree stage, against
 spare flops are not the latest sinks: at sign-off they arrive at 1.511
 to 1.581 ns, the latest registers at 1.623 ns. The top's latency match
 follows the partition's measured tree, so the block's insertion carries
-this. No bound on the tree builder's levels was tried.
+this.
+
+Run spares-5 bounded the partition's tree builder by its skew
+(``-max_skew 0.1``, the top's setting). At the tree stage the registers
+then arrived at 1.489 to 1.594 ns (105 ps of skew), but after the SRAM
+clock taps, the repairs and routing the partition's measured tree was
+1.354 to 1.737 ns with a mean of 1.623 ns, against 1.315 to 1.704 ns and
+1.645 ns without the bound. A trial top on that partition had -0.028 ns
+of setup at 6.25 ns at sign-off, so the bound was dropped.
