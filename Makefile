@@ -17,6 +17,7 @@ include flow/measure.mk
 include flow/handoff.mk
 include flow/antenna.mk
 include flow/gates.mk
+include flow/eco.mk
 
 SIGNOFF_OUT := build/signoff
 
