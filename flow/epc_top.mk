@@ -8,8 +8,14 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../tools/tools.mk
 endif
 
 TOP_BUILD ?= $(abspath build/top)
-TOP_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/epc_top/base
-TOP_REPORTS = $(TOP_BUILD)/reports/ihp-sg13g2/epc_top/base
+TOP_BASE_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/epc_top/base
+
+# Routed layout that the checks, pictures and hand-off read
+# The flow's stages build the base variant, release 2.1's layout. The eco
+# variant is release 2.2's metal-only change of it (flow/eco.mk).
+TOP_VARIANT ?= base
+TOP_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/epc_top/$(TOP_VARIANT)
+TOP_REPORTS = $(TOP_BUILD)/reports/ihp-sg13g2/epc_top/$(TOP_VARIANT)
 TOP_FLOORPLAN = $(TOP_BUILD)/floorplan/epc_top_floorplan.mk
 TOP_NUMBERS = $(TOP_BUILD)/floorplan/epc_top_floorplan.tcl
 TOP_FLOW_SDC = $(TOP_BUILD)/flow/epc_top.sdc
@@ -40,9 +46,10 @@ TOP_KIT_FAST_LIBS = $(TOP_PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(TOP_SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
 TOP_FAST_LIBS = $(TOP_KIT_FAST_LIBS) $(TOP_VIEWS)/epc_pin_fast.lib
 TOP_GRT_TIMING = $(TOP_BUILD)/timing/grt
-TOP_ROUTED_PICTURE = $(TOP_BUILD)/epc_top_routed.png
+TOP_ROUTED_PICTURE = $(TOP_BUILD)/epc_top_routed$(if $(filter-out base,$(TOP_VARIANT)),_$(TOP_VARIANT)).png
 PNR_TIMING_BREAKDOWN ?= $(wildcard tools/pnr_failing_paths.tcl)
 TOP_STAMPS = $(TOP_BUILD)/stamps
+TOP_CHECK_STAMPS = $(TOP_STAMPS)$(if $(filter-out base,$(TOP_VARIANT)),/$(TOP_VARIANT))
 
 # Every stage reads the settings, the outline that they include and the partition's timing at both corners
 TOP_SETTINGS = $(TOP_CONFIG) $(TOP_FLOORPLAN) $(TOP_VIEWS)/epc_pin_slow.lib $(TOP_VIEWS)/epc_pin_fast.lib
@@ -142,46 +149,46 @@ $(TOP_FLOW_SDC): $(TOP_STAMPS)/flow_sdc.inputs
 $(eval $(call content_stamp,$(TOP_STAMPS)/1_synth.inputs,$(EPC_TOP_NETLIST) $(TOP_FLOW_SDC) $(TOP_VIEWS)/epc_pin.lef \
   $(TOP_SETTINGS),,$(TOP_KIT_FILES) $(TOP_KIT_LEFS) $(CONSTRAINT_HELPER),$(TOP_FLOW_TOOLS)))
 
-$(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc &: $(TOP_STAMPS)/1_synth.inputs
+$(TOP_BASE_RESULTS)/1_synth.odb $(TOP_BASE_RESULTS)/1_synth.sdc &: $(TOP_STAMPS)/1_synth.inputs
 	$(if $(PNR_EXE),,$(error PNR_EXE is not set))
-	mkdir -p $(TOP_RESULTS)
-	cp $(EPC_TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
-	cp $(TOP_FLOW_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	mkdir -p $(TOP_BASE_RESULTS)
+	cp $(EPC_TOP_NETLIST) $(TOP_BASE_RESULTS)/1_2_yosys.v
+	cp $(TOP_FLOW_SDC) $(TOP_BASE_RESULTS)/1_2_yosys.sdc
 	$(TOP_FLOW) do-1_synth
 
-top-synth: $(TOP_RESULTS)/1_synth.odb
+top-synth: $(TOP_BASE_RESULTS)/1_synth.odb
 
 # Each stage restarts from the one before it
 # The flow is called for its do- targets, which skip its own date checks. Its
 # floorplan reads the routing layers too.
-$(eval $(call content_stamp,$(TOP_STAMPS)/2_floorplan.inputs,$(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc \
+$(eval $(call content_stamp,$(TOP_STAMPS)/2_floorplan.inputs,$(TOP_BASE_RESULTS)/1_synth.odb $(TOP_BASE_RESULTS)/1_synth.sdc \
   $(TOP_SETTINGS) $(TOP_NUMBERS) flow/epc_top/floorplan.tcl flow/epc_top/macros.tcl flow/epc_top/pins.tcl \
   flow/epc_top/rows.tcl flow/epc_top/pdn.tcl flow/epc_top/route_layers.tcl flow/scripts/scan_swap.tcl \
   flow/scripts/tracks.tcl flow/scripts/spare_cells.tcl flow/clock/clock_query.tcl,,$(TOP_KIT_FILES),$(TOP_FLOW_TOOLS)))
 
-$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc &: $(TOP_STAMPS)/2_floorplan.inputs
+$(TOP_BASE_RESULTS)/2_floorplan.odb $(TOP_BASE_RESULTS)/2_floorplan.sdc &: $(TOP_STAMPS)/2_floorplan.inputs
 	$(TOP_FLOW) do-floorplan
 
-top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-floorplan: $(TOP_BASE_RESULTS)/2_floorplan.odb
 
 # The trunk's report reads the planned gate delay and the partition's tree
-$(eval $(call content_stamp,$(TOP_STAMPS)/3_place.inputs,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
+$(eval $(call content_stamp,$(TOP_STAMPS)/3_place.inputs,$(TOP_BASE_RESULTS)/2_floorplan.odb $(TOP_BASE_RESULTS)/2_floorplan.sdc \
   $(TOP_SETTINGS) $(TOP_NUMBERS) $(TOP_VIEWS)/epc_pin_tree.mk flow/epc_top/global_place_post.tcl \
   flow/scripts/scan_stitch.tcl flow/epc_top/lane_regions.tcl $(TOP_TRUNK_SCRIPTS),PLANNED_GATE_DELAY=$(TOP_GATE_DELAY),$(TOP_KIT_FILES), \
   $(TOP_FLOW_TOOLS)))
 
-$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc &: $(TOP_STAMPS)/3_place.inputs
+$(TOP_BASE_RESULTS)/3_place.odb $(TOP_BASE_RESULTS)/3_place.sdc &: $(TOP_STAMPS)/3_place.inputs
 	$(TOP_FLOW) do-place
 
-top-place: $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.def $(TOP_TIMING)/summary.txt
+top-place: $(TOP_BASE_RESULTS)/3_place.odb $(TOP_BASE_RESULTS)/3_place.def $(TOP_TIMING)/summary.txt
 
 # Write the placed layout as DEF, for the early checks and the picture
-$(eval $(call content_stamp,$(TOP_STAMPS)/place_def.inputs,$(TOP_RESULTS)/3_place.odb,,,PNR FLOW))
+$(eval $(call content_stamp,$(TOP_STAMPS)/place_def.inputs,$(TOP_BASE_RESULTS)/3_place.odb,,,PNR FLOW))
 
-$(TOP_RESULTS)/3_place.def: $(TOP_STAMPS)/place_def.inputs
-	ODB_FILE=$(TOP_RESULTS)/3_place.odb DEF_FILE=$@ $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl
+$(TOP_BASE_RESULTS)/3_place.def: $(TOP_STAMPS)/place_def.inputs
+	ODB_FILE=$(TOP_BASE_RESULTS)/3_place.odb DEF_FILE=$@ $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl
 
-top-def: $(TOP_RESULTS)/3_place.def
+top-def: $(TOP_BASE_RESULTS)/3_place.def
 
 # Time the placed top at the slow corner, and fail on a constraint that matches nothing
 # The capture read data registers are timed with the delay that the tree gives their leaf.
@@ -198,48 +205,48 @@ top_timing = mkdir -p $(2) && \
 	! grep -E "STA-[0-9]+.*(not found|does nothing)" $(2)/timing.log && \
 	python3 flow/scripts/timing_triage.py --period $(EPC_CORE_PERIOD) $(2) | tee $(2)/triage.txt
 
-$(eval $(call content_stamp,$(TOP_STAMPS)/place_timing.inputs,$(TOP_RESULTS)/3_place.odb $(EPC_TOP_SDC) \
+$(eval $(call content_stamp,$(TOP_STAMPS)/place_timing.inputs,$(TOP_BASE_RESULTS)/3_place.odb $(EPC_TOP_SDC) \
   $(TOP_VIEWS)/epc_pin.lef $(TOP_VIEWS)/epc_pin_slow.lib flow/scripts/placed_timing.tcl $(PNR_TIMING_BREAKDOWN), \
   TOP_PLANNED_LATENCY=$(TOP_PLANNED_LATENCY), \
   $(TOP_TIMING_KIT_FILES),PNR PYTHON))
 
 $(TOP_TIMING)/summary.txt: $(TOP_STAMPS)/place_timing.inputs
-	$(call top_timing,$(TOP_RESULTS)/3_place.odb,$(TOP_TIMING))
+	$(call top_timing,$(TOP_BASE_RESULTS)/3_place.odb,$(TOP_TIMING))
 
 top-timing: $(TOP_TIMING)/summary.txt
 
 # Draw the placed top
-$(eval $(call content_stamp,$(TOP_STAMPS)/picture.inputs,$(TOP_RESULTS)/3_place.def $(TOP_VIEWS)/epc_pin.lef \
+$(eval $(call content_stamp,$(TOP_STAMPS)/picture.inputs,$(TOP_BASE_RESULTS)/3_place.def $(TOP_VIEWS)/epc_pin.lef \
   flow/scripts/picture.tcl,,$(TOP_KIT_LEFS),OPENROAD))
 
 $(TOP_PICTURE): $(TOP_STAMPS)/picture.inputs
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_RESULTS)/3_place.def PICTURE_WIDTH=1500 \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_BASE_RESULTS)/3_place.def PICTURE_WIDTH=1500 \
 	  PICTURE_PNG=$@ openroad -exit flow/scripts/picture.tcl
 
 top-picture: $(TOP_PICTURE)
 
 # Hold the top's constraints to their limits on the placed layout
-top-early: $(TOP_RESULTS)/3_place.def
+top-early: $(TOP_BASE_RESULTS)/3_place.def
 	signoff run signoff/epc_top.toml --early $< --out build/signoff/epc_top.early
 
 # Build the local trees under the trunk, match the latencies and repair
 # The repair reads the flow constraints again.
-$(eval $(call content_stamp,$(TOP_STAMPS)/4_cts.inputs,$(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
+$(eval $(call content_stamp,$(TOP_STAMPS)/4_cts.inputs,$(TOP_BASE_RESULTS)/3_place.odb $(TOP_BASE_RESULTS)/3_place.sdc \
   $(TOP_SETTINGS) $(TOP_NUMBERS) $(TOP_VIEWS)/epc_pin_tree.mk $(TOP_FLOW_SDC) $(TOP_TREE_SCRIPTS), \
   PLANNED_GATE_DELAY=$(TOP_GATE_DELAY) CTS_EXTRA_ARGS=$(PNR_TREE_ARGS),$(TOP_KIT_FILES) $(CONSTRAINT_HELPER), \
   $(TOP_FLOW_TOOLS)))
 
-$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc &: $(TOP_STAMPS)/4_cts.inputs
+$(TOP_BASE_RESULTS)/4_cts.odb $(TOP_BASE_RESULTS)/4_cts.sdc &: $(TOP_STAMPS)/4_cts.inputs
 	$(TOP_FLOW) do-cts
 
 # Estimate timing with the trees, the regional gates held to their plan while the partition view has none
-$(eval $(call content_stamp,$(TOP_STAMPS)/cts_timing.inputs,$(TOP_RESULTS)/4_cts.odb $(EPC_TOP_SDC) \
+$(eval $(call content_stamp,$(TOP_STAMPS)/cts_timing.inputs,$(TOP_BASE_RESULTS)/4_cts.odb $(EPC_TOP_SDC) \
   $(TOP_VIEWS)/epc_pin.lef $(TOP_VIEWS)/epc_pin_slow.lib flow/clock/epc_top_clock_estimate.tcl, \
   PLANNED_GATE_DELAY=$(TOP_GATE_DELAY),$(TOP_TIMING_KIT_FILES),PNR PYTHON))
 
 $(TOP_CTS_TIMING)/summary.txt: $(TOP_STAMPS)/cts_timing.inputs
 	mkdir -p $(TOP_CTS_TIMING)
-	TIMING_LEFS="$(TOP_LEFS)" TIMING_LIBS="$(TOP_SLOW_LIBS)" TIMING_ODB=$(TOP_RESULTS)/4_cts.odb \
+	TIMING_LEFS="$(TOP_LEFS)" TIMING_LIBS="$(TOP_SLOW_LIBS)" TIMING_ODB=$(TOP_BASE_RESULTS)/4_cts.odb \
 	  TIMING_SDC=$(abspath $(EPC_TOP_SDC)) TIMING_REPORTS=$(TOP_CTS_TIMING) PLATFORM_DIR=$(TOP_PLATFORM_DIR) \
 	  PLANNED_GATE_DELAY=$(TOP_GATE_DELAY) NUM_CORES=3 \
 	  $(PNR_EXE) -exit flow/clock/epc_top_clock_estimate.tcl > $(TOP_CTS_TIMING)/timing.log 2>&1 \
@@ -247,15 +254,15 @@ $(TOP_CTS_TIMING)/summary.txt: $(TOP_STAMPS)/cts_timing.inputs
 	grep -E "^Estimate:" $(TOP_CTS_TIMING)/timing.log
 	python3 flow/scripts/timing_triage.py --period $(EPC_CORE_PERIOD) $(TOP_CTS_TIMING) | tee $(TOP_CTS_TIMING)/triage.txt
 
-top-cts: $(TOP_RESULTS)/4_cts.odb $(TOP_CTS_TIMING)/summary.txt
+top-cts: $(TOP_BASE_RESULTS)/4_cts.odb $(TOP_CTS_TIMING)/summary.txt
 
 # Route globally with diodes at the partitions' pins, and time the result
-$(eval $(call content_stamp,$(TOP_STAMPS)/5_1_grt.inputs,$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc \
+$(eval $(call content_stamp,$(TOP_STAMPS)/5_1_grt.inputs,$(TOP_BASE_RESULTS)/4_cts.odb $(TOP_BASE_RESULTS)/4_cts.sdc \
   $(TOP_SETTINGS) $(TOP_NUMBERS) flow/epc_top/global_route_pre.tcl flow/epc_top/route_layers.tcl \
   flow/scripts/antenna_margin.tcl,, \
   $(TOP_KIT_FILES),$(TOP_FLOW_TOOLS)))
 
-$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc &: $(TOP_STAMPS)/5_1_grt.inputs
+$(TOP_BASE_RESULTS)/5_1_grt.odb $(TOP_BASE_RESULTS)/5_1_grt.sdc &: $(TOP_STAMPS)/5_1_grt.inputs
 	$(TOP_FLOW) do-grt
 
 stage_timing = mkdir -p $(2) && \
@@ -266,39 +273,39 @@ stage_timing = mkdir -p $(2) && \
 	grep -E "^Timing:" $(2)/timing.log && \
 	python3 flow/scripts/timing_triage.py --period $(EPC_CORE_PERIOD) $(2) | tee $(2)/triage.txt
 
-$(eval $(call content_stamp,$(TOP_STAMPS)/grt_timing.inputs,$(TOP_RESULTS)/5_1_grt.odb $(EPC_TOP_SDC) \
+$(eval $(call content_stamp,$(TOP_STAMPS)/grt_timing.inputs,$(TOP_BASE_RESULTS)/5_1_grt.odb $(EPC_TOP_SDC) \
   $(TOP_VIEWS)/epc_pin.lef $(TOP_VIEWS)/epc_pin_slow.lib flow/epc_top/stage_timing.tcl,, \
   $(TOP_TIMING_KIT_FILES),PNR PYTHON))
 
 $(TOP_GRT_TIMING)/summary.txt: $(TOP_STAMPS)/grt_timing.inputs
-	$(call stage_timing,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_GRT_TIMING),global_routing)
+	$(call stage_timing,$(TOP_BASE_RESULTS)/5_1_grt.odb,$(TOP_GRT_TIMING),global_routing)
 
-top-grt: $(TOP_RESULTS)/5_1_grt.odb $(TOP_GRT_TIMING)/summary.txt
+top-grt: $(TOP_BASE_RESULTS)/5_1_grt.odb $(TOP_GRT_TIMING)/summary.txt
 
 # Route in detail and fill, from the saved global routes
-$(eval $(call content_stamp,$(TOP_STAMPS)/5_route.inputs,$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc \
+$(eval $(call content_stamp,$(TOP_STAMPS)/5_route.inputs,$(TOP_BASE_RESULTS)/5_1_grt.odb $(TOP_BASE_RESULTS)/5_1_grt.sdc \
   $(TOP_SETTINGS) flow/scripts/antenna_margin.tcl,,$(TOP_KIT_FILES),$(TOP_FLOW_TOOLS)))
 
-$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc &: $(TOP_STAMPS)/5_route.inputs
+$(TOP_BASE_RESULTS)/5_route.odb $(TOP_BASE_RESULTS)/5_route.sdc &: $(TOP_STAMPS)/5_route.inputs
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-top-route: $(TOP_RESULTS)/5_route.odb
+top-route: $(TOP_BASE_RESULTS)/5_route.odb
 
 # Write the final database, DEF, netlist and parasitics, then merge the GDS with the partitions'
-$(eval $(call content_stamp,$(TOP_STAMPS)/6_final.inputs,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
+$(eval $(call content_stamp,$(TOP_STAMPS)/6_final.inputs,$(TOP_BASE_RESULTS)/5_route.odb $(TOP_BASE_RESULTS)/5_route.sdc \
   $(TOP_SETTINGS),,$(TOP_KIT_FILES) $(TOP_PLATFORM_DIR)/rcx_patterns.rules,$(TOP_FLOW_TOOLS)))
 
-$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v &: $(TOP_STAMPS)/6_final.inputs
+$(TOP_BASE_RESULTS)/6_final.odb $(TOP_BASE_RESULTS)/6_final.def $(TOP_BASE_RESULTS)/6_final.v &: $(TOP_STAMPS)/6_final.inputs
 	$(TOP_FLOW) do-finish
 
-$(eval $(call content_stamp,$(TOP_STAMPS)/gds.inputs,$(TOP_RESULTS)/6_final.def $(TOP_CONFIG) $(TOP_FLOORPLAN) \
+$(eval $(call content_stamp,$(TOP_STAMPS)/gds.inputs,$(TOP_BASE_RESULTS)/6_final.def $(TOP_CONFIG) $(TOP_FLOORPLAN) \
   $(TOP_VIEWS)/epc_pin.lef $(TOP_VIEWS)/epc_pin.gds,,$(TOP_GDS_KIT_FILES),KLAYOUT FLOW FLOW_PYTHON))
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds.inputs
+$(TOP_BASE_RESULTS)/6_final.gds: $(TOP_STAMPS)/gds.inputs
 	$(TOP_FLOW) do-gds
 
-top-final: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def
-top-gds: $(TOP_RESULTS)/6_final.gds
+top-final: $(TOP_BASE_RESULTS)/6_final.odb $(TOP_BASE_RESULTS)/6_final.def
+top-gds: $(TOP_BASE_RESULTS)/6_final.gds
 
 # Hold the routed top's spare-cell groups to their plan
 # Only the south strip is held to the distance rule. The rows above the
@@ -311,32 +318,36 @@ top-check-final: $(TOP_RESULTS)/6_final.def
 
 # Draw the routed top with its wires
 # The spare groups are outlined in white.
-$(eval $(call content_stamp,$(TOP_STAMPS)/routed_picture.inputs,$(TOP_RESULTS)/6_final.def $(TOP_VIEWS)/epc_pin.lef \
+$(eval $(call content_stamp,$(TOP_CHECK_STAMPS)/routed_picture.inputs,$(TOP_RESULTS)/6_final.def $(TOP_VIEWS)/epc_pin.lef \
   flow/scripts/picture.tcl scripts/picture_marks.py,,$(TOP_KIT_LEFS),OPENROAD PYTHON))
 
-$(TOP_ROUTED_PICTURE): $(TOP_STAMPS)/routed_picture.inputs
+$(TOP_ROUTED_PICTURE): $(TOP_CHECK_STAMPS)/routed_picture.inputs
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_WIDTH=1500 \
 	  PICTURE_WIRES=1 PICTURE_PNG=$@ openroad -exit flow/scripts/picture.tcl
 	python3 scripts/picture_marks.py $@ --def $(TOP_RESULTS)/6_final.def --lef $(TOP_LEFS)
 
 top-routed-picture: $(TOP_ROUTED_PICTURE)
 
+# Sign-off configurations of the variant at 6.25 and 7.27 ns
+TOP_SIGNOFF_160 = $(if $(filter eco,$(TOP_VARIANT)),epc_top_eco_160,epc_top_160)
+TOP_SIGNOFF_137 = $(if $(filter eco,$(TOP_VARIANT)),epc_top_eco,epc_top)
+
 # Judge slack and electrical limits of the routed top between layouts
 top-slack: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
-	signoff run signoff/epc_top_160.toml --only slack,electrical --out build/signoff/epc_top_160.slack -j $(TOP_CORES)
+	signoff run signoff/$(TOP_SIGNOFF_160).toml --only slack,electrical --out build/signoff/$(TOP_SIGNOFF_160).slack -j $(TOP_CORES)
 
 top-slack-137: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
-	signoff run signoff/epc_top.toml --only slack,electrical --out build/signoff/epc_top.slack -j $(TOP_CORES)
+	signoff run signoff/$(TOP_SIGNOFF_137).toml --only slack,electrical --out build/signoff/$(TOP_SIGNOFF_137).slack -j $(TOP_CORES)
 
 # Run the whole sign-off of the top, once the partition's own run has finished
 top-signoff: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
-	signoff run signoff/epc_top_160.toml $(SIGNOFF_FLAGS) --out build/signoff/epc_top_160.full -j $(TOP_CORES)
-	signoff run signoff/epc_top.toml $(SIGNOFF_FLAGS) --out build/signoff/epc_top.full -j $(TOP_CORES)
+	signoff run signoff/$(TOP_SIGNOFF_160).toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP_SIGNOFF_160).full -j $(TOP_CORES)
+	signoff run signoff/$(TOP_SIGNOFF_137).toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP_SIGNOFF_137).full -j $(TOP_CORES)
 
 # Write the trunk plan from the routed tree at the slow and the fast corner
 # Register latencies and spreads come from flat timing's table by region, so
 # the plan is written after flat timing.
-TOP_SIGNOFF_PARASITICS ?= build/signoff/epc_top_160.full/parasitics
+TOP_SIGNOFF_PARASITICS ?= build/signoff/$(TOP_SIGNOFF_160).full/parasitics
 TOP_FLAT_REGIONS ?= build/measure/160/flat_timing_regions.tsv
 trunk_plan = TRUNK_LEFS="$(TOP_LEFS)" TRUNK_LIBS="$(2)" TRUNK_ODB=$(TOP_RESULTS)/6_final.odb \
 	TRUNK_SPEF=$(TOP_SIGNOFF_PARASITICS)/$(3).spef TRUNK_SDC=$(abspath $(EPC_TOP_SDC)) TRUNK_CORNER=$(1) \
@@ -348,14 +359,14 @@ trunk_plan = TRUNK_LEFS="$(TOP_LEFS)" TRUNK_LIBS="$(2)" TRUNK_ODB=$(TOP_RESULTS)
 
 TOP_TRUNK_PLANS = $(TOP_REPORTS)/clock_trunk_plan_routed_slow.rpt $(TOP_REPORTS)/clock_trunk_plan_routed_fast.rpt
 
-$(eval $(call content_stamp,$(TOP_STAMPS)/trunk_plan.inputs,$(TOP_RESULTS)/6_final.odb \
+$(eval $(call content_stamp,$(TOP_CHECK_STAMPS)/trunk_plan.inputs,$(TOP_RESULTS)/6_final.odb \
   $(TOP_SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(TOP_SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef $(EPC_TOP_SDC) \
   $(TOP_VIEWS)/epc_pin.lef $(TOP_VIEWS)/epc_pin_slow.lib $(TOP_VIEWS)/epc_pin_fast.lib \
   $(TOP_NUMBERS) flow/clock/trunk_plan_routed.tcl flow/clock/trunk_report.tcl flow/clock/clock_query.tcl, \
   PLANNED_GATE_DELAY=$(TOP_GATE_DELAY),$(TOP_FLAT_REGIONS) $(TOP_KIT_LEFS) $(TOP_KIT_SLOW_LIBS) $(TOP_KIT_FAST_LIBS) \
   $(CONSTRAINT_HELPER),PNR))
 
-$(TOP_TRUNK_PLANS) &: $(TOP_STAMPS)/trunk_plan.inputs
+$(TOP_TRUNK_PLANS) &: $(TOP_CHECK_STAMPS)/trunk_plan.inputs
 	$(call trunk_plan,slow,$(TOP_SLOW_LIBS),slow_1p08V_125C)
 	$(call trunk_plan,fast,$(TOP_FAST_LIBS),fast_1p32V_m40C)
 
