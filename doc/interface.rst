@@ -238,6 +238,35 @@ edges, so the pin runs at full rate only while 2(W + 1) is at most
 EPC_WINDOW_DEPTH. At the depth of this design (24) that is W up to 11. A
 larger W, or a burst of larger W, overflows the window.
 
+Turning the spacing check off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sequencer can hold a cycle on purpose, for example while a match loop
+waits for the device. Every exit from such a loop arrives at another
+spacing than its time set gives, and the spacing_error bit that it sets
+would hide a real spacing error elsewhere in the pattern. From release
+2.2 you can turn the check off around such sections with CONTROL bit 5
+(spacing_check_off).
+
+While the bit is 1, an edge request at another spacing does not set
+``spacing_error``. The request is still processed as if it were on time,
+and the phase, the spacing that the next request must keep and the count
+of cycles since the last request run on exactly as with the check on. The
+first edge request after the bit returns to 0 is therefore judged against
+the spacing that its predecessor set, even if that predecessor came while
+the check was off.
+
+The bit is written like the other CONTROL bits, so a write of it takes
+effect for every edge request after the write and for none before it. An
+edge request at another spacing in the slot just before a write that sets
+the bit still sets ``spacing_error``, and one in the slot just after it
+does not. When the bit is cleared, a request just before the write is not
+flagged and a request just after it is.
+
+Releases up to 2.1 have no bit 5. They ignore a write of it and read 0
+there, so you can tell the releases apart by writing CONTROL with bit 5
+at 1 and reading it back.
+
 Configuration
 -------------
 
@@ -259,7 +288,8 @@ Registers
    * - 0x0000
      - CONTROL
      - read, write
-     - [3:0] pin enable, [4] capture enable
+     - [3:0] pin enable, [4] capture enable, [5] spacing_check_off
+       (release 2.2 and later)
    * - 0x0001
      - STATUS
      - read, write 1 to clear
@@ -349,6 +379,22 @@ cycle r + 1 of the read that causes them. A write of STATUS in cycle r
 clears the bits written with 1 at the end of cycle r + 1, capture_overflow
 included. The cycle in which capture_overflow is set is given under
 Capture buffer.
+
+A STATUS write in cycle r + 1 that writes bit 0 with 1 meets the set of
+an edge request at another spacing in cycle r at the end of cycle r + 2.
+While the check is on, the set wins as for every STATUS bit. An edge
+request that spacing_check_off exempts sets nothing, so the clear then
+acts alone:
+
+.. list-table:: spacing_error after an edge request at another spacing in cycle r and a write of STATUS bit 0 in cycle r + 1
+   :header-rows: 1
+
+   * - spacing_check_off for the request
+     - spacing_error at the end of cycle r + 2
+   * - 0
+     - 1
+   * - 1
+     - 0
 
 Read responses
 ~~~~~~~~~~~~~~
@@ -478,10 +524,10 @@ through two-flop synchronisers in their own domains. core_rst_n must
 stay low for at least four core_clk periods with core_clk running, and
 tmu_rst_n likewise for four tmu_clk periods.
 
-A core reset alone clears the time-set table, the pin enables and
-capture enable, the deskews, the counters and STATUS, empties the
-response queue and drops every request in flight. The capture buffer is
-emptied from both sides. The segment tables keep their contents: the
+A core reset alone clears the time-set table, every CONTROL bit
+(spacing_check_off included), the deskews, the counters and STATUS,
+empties the response queue and drops every request in flight. The
+capture buffer is emptied from both sides. The segment tables keep their contents: the
 registers that drive the SRAM inputs and the clock-gate enables are
 cleared at a core_clk edge, never by an asynchronous clear, so a reset
 cannot change an SRAM input between clock edges. A segment write that
@@ -491,9 +537,9 @@ processing of the tmu_clk side is not affected.
 
 A tmu reset alone clears the write side of the capture buffer and
 empties it from both sides. ``meas_valid`` is ignored while it lasts.
-Edge processing and the responses are not affected. The read side is
-held empty from the assertion on, so that no read sees the write pointer
-while it jumps back to 0. Let k be the core_clk cycle in which tmu_rst_n
+Edge processing, CONTROL and the responses are not affected. The read
+side is held empty from the assertion on, so that no read sees the write
+pointer while it jumps back to 0. Let k be the core_clk cycle in which tmu_rst_n
 falls:
 
 .. list-table:: Capture reads around a tmu reset
@@ -553,6 +599,10 @@ A STATUS read in the first accepted cycle after either reset returns
 capture_overflow = 0, and a STATUS write there that writes bit 3 with 1
 leaves it at 0. After a tmu reset alone every cycle is accepted, and the
 same holds for the first access after the read side's hold ends.
+
+After a core reset a CONTROL read in the first accepted cycle returns 0,
+and the spacing check is on from that cycle, even if spacing_check_off
+was 1 before the reset.
 
 Test mode
 ---------
