@@ -48,6 +48,8 @@ TMU_ROOT = "clock_direct_tmu"
 PARTITION_CLOCK = "clk"
 ROTATED = {"E", "W", "FE", "FW"}
 SHOWN = 6
+USED_COLUMNS = ["cell", "master", "group", "use", "chain"]
+CHAIN_PORT = re.compile(r"scan_out\[\d+\]$")
 
 
 def log(message):
@@ -58,6 +60,34 @@ def listed(items):
     items = list(items)
     more = f" and {len(items) - SHOWN} more" if len(items) > SHOWN else ""
     return "; ".join(items[:SHOWN]) + more
+
+
+def read_used(path):
+    """Rows of a list of used spare cells in file order, and the lines that did not parse."""
+    rows = []
+    problems = []
+    header = False
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if not header:
+            header = True
+            if fields != USED_COLUMNS:
+                problems.append(f"line {number} is no header {' '.join(USED_COLUMNS)}")
+            continue
+        if len(fields) != len(USED_COLUMNS) or any(not field.strip() or field != field.strip() for field in fields):
+            problems.append(f"line {number} has {len(fields)} fields, not {len(USED_COLUMNS)} filled ones "
+                            "between tabs")
+            continue
+        row = dict(zip(USED_COLUMNS, fields), line=number)
+        if row["chain"] != "-" and not CHAIN_PORT.match(row["chain"]):
+            problems.append(f"line {number} names chain {row['chain']}, neither - nor a scan_out bit")
+            continue
+        rows.append(row)
+    if not header:
+        problems.append("no header line")
+    return rows, problems
 
 
 def read_lef_cells(paths):
@@ -163,6 +193,7 @@ class SpareCheck:
         self.cells = cells
         self.level = level
         self.groups = {}
+        self.kind = {}
         self.strays = []
         for name, component in sorted(layout.components.items()):
             if not name.startswith("spare_"):
@@ -170,6 +201,7 @@ class SpareCheck:
             match = SPARE_NAME.match(name)
             if match and match.group(2) in SPARE_CELLS:
                 self.groups.setdefault(match.group(1), {})[match.group(2)] = component
+                self.kind[name] = match.groups()
             else:
                 self.strays.append(name)
 
@@ -297,6 +329,17 @@ class SpareCheck:
             net = self.layout.net_of.get((instance, inputs[0]))
         return None, "open clock input" if net is None else f"loop at net {net}"
 
+    # A cell is still spare with every input but a flop's clock on its group's ties and every output
+    # open, and a tie cell is still spare while it drives only unused cells of its own group.
+    def still_spare(self, name, ties, output_loads, tie_loads, used):
+        group, cell = self.kind[name]
+        if cell in TIE_LOW or cell == TIE_HIGH:
+            return all(instance.startswith(f"spare_{group}_") and instance not in used
+                       for instance, _ in tie_loads.get((group, name), []))
+        inputs = [pin for pin in self.pins(name, "INPUT") if not (pin == CLOCK_PIN and cell in FLOPS)]
+        return all(ties.get((name, pin), "open") is None for pin in inputs) and \
+            not any(output_loads.get((name, pin)) for pin in self.pins(name, "OUTPUT"))
+
     def taps(self):
         found = {}
         for tap in TAPS:
@@ -323,15 +366,21 @@ def main():
     parser.add_argument("--max-distance", type=float, default=200.0, help="um, Manhattan")
     parser.add_argument("--rows-below", type=float, help="um; only rows whose y is below are sampled")
     parser.add_argument("--step", type=float, default=5.0, help="um between sample points along a row")
-    parser.add_argument("--list", type=Path, help="spare list to write, tab-separated")
+    parser.add_argument("--list", type=Path,
+                        help="spare list to write, tab-separated; with --used a last column state gives each cell "
+                             "as spare or used")
+    parser.add_argument("--used", type=Path,
+                        help="list of used spare cells (cell, master, group, use, chain); the listed cells are left "
+                             "out of the tie, open-output and scan rules and must have left their spare state")
     args = parser.parse_args()
 
     check = Check()
 
     # Read the LEFs and the DEF
-    missing = [path for path in [args.def_file, *args.lef] if not Path(path).is_file()]
+    missing = [path for path in [args.def_file, *args.lef, *([args.used] if args.used else [])]
+               if not Path(path).is_file()]
     if missing:
-        check.result(False, f"missing input {', '.join(missing)}")
+        check.result(False, f"missing input {', '.join(str(path) for path in missing)}")
         sys.exit(1)
     log(f"reading {len(args.lef)} LEFs")
     cells = read_lef_cells(args.lef)
@@ -388,6 +437,36 @@ def main():
                  f"{len(spares.groups)} groups of {len(SPARE_CELLS)} cells each with their masters"
                  + (f"; {listed(problems)}" if problems else ""))
 
+    # Read the used list
+    used = {}
+    if args.used:
+        log(f"reading {args.used}")
+        rows, problems = read_used(args.used)
+        check.result(not problems, f"used list {args.used}: {len(rows)} rows read"
+                     + (f"; {listed(problems)}" if problems else ""))
+
+        # Listed cells are spare cells of a group, each listed once
+        problems = []
+        for row in rows:
+            name = row["cell"]
+            if name in used:
+                problems.append(f"{name} listed twice (lines {used[name]['line']} and {row['line']})")
+            elif name not in spares.kind:
+                problems.append(f"{name} is not in the layout" if name not in layout.components
+                                else f"{name} is no spare cell of a group")
+            else:
+                group, cell = spares.kind[name]
+                master = layout.components[name]["master"]
+                if row["master"] != master or row["group"] != group:
+                    problems.append(f"{name} listed as {row['master']} of {row['group']}, "
+                                    f"placed as {master} of {group}")
+                if row["chain"] != "-" and cell not in FLOPS:
+                    problems.append(f"{name} is no flop but is listed on chain {row['chain']}")
+                used[name] = row
+        check.result(bool(rows) and not problems,
+                     f"{len(used)} listed cells are spare cells of a group, each listed once"
+                     + (f"; {listed(problems)}" if problems else ""))
+
     # Every spare instance FIXED
     loose = [f"{component['name']} {component['status'] or 'without status'}"
              for members in spares.groups.values() for component in members.values() if component["status"] != "FIXED"]
@@ -397,34 +476,44 @@ def main():
                  + (f"; not: {listed(loose)}" if loose else ""))
 
     # Inputs tied to the group's own tie cells
-    ties = spares.ties()
+    every_tie = spares.ties()
+    ties = {key: problem for key, problem in every_tie.items() if key[0] not in used}
+    left_out = f" ({len(used)} used cells left out)" if args.used else ""
     untied = [f"{instance}/{pin} {problem}" for (instance, pin), problem in sorted(ties.items()) if problem]
     check.result(bool(ties) and not untied,
                  f"{len(ties) - len(untied)} of {len(ties)} spare inputs tied (RESET_B high, the others low) "
-                 "to their own group's tie cells" + (f"; {listed(untied)}" if untied else ""))
+                 "to their own group's tie cells" + left_out + (f"; {listed(untied)}" if untied else ""))
 
     # Tie fanout
     tie_loads = spares.tie_loads()
     heavy = [f"{name} drives {len(loads)}" for (_, name), loads in sorted(tie_loads.items())
              if len(loads) > TIE_FANOUT]
     foreign = [f"{name} drives {instance}/{pin}" for (group, name), loads in sorted(tie_loads.items())
-               for instance, pin in loads if not instance.startswith(f"spare_{group}_")]
+               if name not in used for instance, pin in loads if not instance.startswith(f"spare_{group}_")]
     largest = max(tie_loads.items(), key=lambda item: len(item[1]), default=((None, "none"), []))
     check.result(bool(tie_loads) and not heavy and not foreign,
                  f"tie fanout at most {TIE_FANOUT}, largest {len(largest[1])} at {largest[0][1]}, "
                  f"no load outside the tie's group" + (f"; {listed(heavy + foreign)}" if heavy or foreign else ""))
 
     # Outputs open
-    output_loads = spares.output_loads()
+    every_load = spares.output_loads()
+    output_loads = {key: loads for key, loads in every_load.items() if key[0] not in used}
     driving = [f"{instance}/{pin} drives {spares.describe(loads)}"
                for (instance, pin), loads in sorted(output_loads.items()) if loads]
     check.result(bool(output_loads) and not driving,
-                 f"{len(output_loads) - len(driving)} of {len(output_loads)} spare outputs open"
+                 f"{len(output_loads) - len(driving)} of {len(output_loads)} spare outputs open" + left_out
                  + (f"; {listed(driving)}" if driving else ""))
+
+    # Used cells out of their spare state
+    if args.used:
+        idle = [name for name in sorted(used) if spares.still_spare(name, every_tie, every_load, tie_loads, used)]
+        check.result(bool(used) and not idle,
+                     f"{len(used) - len(idle)} of {len(used)} used cells left their spare state"
+                     + (f"; listed used but still tied with open outputs: {listed(idle)}" if idle else ""))
 
     # No spare flop in a scan chain, which follows from tied scan inputs and open outputs
     flops = [component["name"] for members in spares.groups.values() for cell, component in sorted(members.items())
-             if cell in FLOPS]
+             if cell in FLOPS and component["name"] not in used]
     chained = []
     for flop in flops:
         reasons = [f"{pin} {ties[(flop, pin)]}" for pin in SCAN_PINS if ties.get((flop, pin), "open")]
@@ -434,9 +523,12 @@ def main():
             chained.append(f"{flop}: {', '.join(reasons)}")
     check.result(bool(flops) and not chained,
                  f"no spare flop in a scan chain: {len(flops) - len(chained)} of {len(flops)} flops "
-                 "have SCD and SCE tied low and Q and Q_N open" + (f"; {listed(chained)}" if chained else ""))
+                 "have SCD and SCE tied low and Q and Q_N open" + left_out
+                 + (f"; {listed(chained)}" if chained else ""))
 
-    # Each flop on the tree of its intended clock
+    # Each flop on the tree of its intended clock, used ones included
+    flops = [component["name"] for members in spares.groups.values() for cell, component in sorted(members.items())
+             if cell in FLOPS]
     taps = spares.taps()
     clocks = {}
     wrong = []
@@ -497,18 +589,31 @@ def main():
                      f"nearest group {group}; at most {args.max_distance:g} um over {points} points of "
                      f"{len(rows)} rows ({scope}, every {args.step:g} um)")
 
+    # Name the used cells of each group
+    if args.used:
+        touched = {}
+        for name in sorted(used):
+            touched.setdefault(spares.kind[name][0], []).append(name)
+        log(f"{len(spares.groups) - len(touched)} of {len(spares.groups)} groups left complete, "
+            f"{len(used)} cells used in {len(touched)}")
+        for group, names in sorted(touched.items()):
+            uses = [f"{name} ({used[name]['use']}" + (f", on {used[name]['chain']})" if used[name]["chain"] != "-"
+                                                      else ")") for name in names]
+            log(f"used in {group}: {', '.join(uses)}")
+
     # Write the spare list
     if args.list:
         try:
             args.list.parent.mkdir(parents=True, exist_ok=True)
             with open(args.list, "w") as table:
-                table.write("group\tcell\tmaster\tx\ty\torientation\tclock\n")
+                table.write("group\tcell\tmaster\tx\ty\torientation\tclock" + ("\tstate" if args.used else "") + "\n")
                 for group, members in sorted(spares.groups.items()):
                     for component in sorted(members.values(), key=lambda component: component["name"]):
                         place = (f"{component['x']:.3f}\t{component['y']:.3f}" if component["x"] is not None
                                  else "-\t-")
+                        state = ("\tused" if component["name"] in used else "\tspare") if args.used else ""
                         table.write(f"{group}\t{component['name']}\t{component['master']}\t{place}\t"
-                                    f"{component['orient'] or '-'}\t{clocks[group]}\n")
+                                    f"{component['orient'] or '-'}\t{clocks[group]}{state}\n")
             check.result(True, f"spare list of {spare_count - len(spares.strays)} cells written to {args.list}")
         except OSError as error:
             check.result(False, f"cannot write the spare list {args.list}: {error}")

@@ -425,3 +425,101 @@ def test_floorplan_chains_fail_on_a_stitched_spare_flop(tmp_path, cells, cell_le
     result = floorplan_check(design, tmp_path, cell_lef)
     assert result.returncode == 1
     assert "[check] FAIL 1 chains of 1 hold 2 of 1 scan flops" in result.stdout
+
+
+def write_used(path, rows, header="cell\tmaster\tgroup\tuse\tchain"):
+    path.write_text("\n".join([header, *("\t".join(row) for row in rows)]) + "\n")
+    return path
+
+
+def rewired(cells):
+    # Put spare_g00_inv_0 between the slot register's Q and D, and load the g01 flop from it
+    design = partition(cells)
+    design.disconnect("spare_g00_inv_0", "A")
+    design.connect("slot_q", "g_slot\\[1\\].u_reg", "Q")
+    design.connect("slot_q", "spare_g00_inv_0", "A")
+    design.connect("slot_d", "spare_g00_inv_0", "Y")
+    design.connect("slot_d", "g_slot\\[1\\].u_reg", "D")
+    design.disconnect("spare_g01_sdfrbp_0", "D")
+    design.connect("slot_d", "spare_g01_sdfrbp_0", "D")
+    return design
+
+
+GOOD_USED = [("spare_g00_inv_0", "sg13g2_inv_2", "g00", "slot next state", "-"),
+             ("spare_g01_sdfrbp_0", "sg13g2_sdfrbp_1", "g01", "u_slot.copy", "-")]
+
+
+def test_good_used_list_passes(tmp_path, cells, cell_lef):
+    used = write_used(tmp_path / "used.tsv", GOOD_USED)
+    listing = tmp_path / "spares.tsv"
+    result = run_check(rewired(cells), tmp_path / "rewired.def", cell_lef, "--used", str(used), "--list", str(listing))
+    assert result.returncode == 0
+    assert not failed(result)
+    assert "2 of 2 used cells left their spare state" in result.stdout
+    assert "55 of 55 spare inputs tied" in result.stdout
+    assert "no spare flop in a scan chain: 3 of 3 flops" in result.stdout
+    assert "[check] 0 of 2 groups left complete, 2 cells used in 2" in result.stdout
+    assert "[check] used in g00: spare_g00_inv_0 (slot next state)" in result.stdout
+    rows = [line.split("\t") for line in listing.read_text().splitlines()]
+    assert rows[0] == ["group", "cell", "master", "x", "y", "orientation", "clock", "state"]
+    states = {row[1]: row[7] for row in rows[1:]}
+    assert len(states) == 36
+    assert {name for name, state in states.items() if state == "used"} == {"spare_g00_inv_0", "spare_g01_sdfrbp_0"}
+    assert set(states.values()) == {"spare", "used"}
+
+
+def test_rewired_spares_without_the_list_fail(tmp_path, cells, cell_lef):
+    result = run_check(rewired(cells), tmp_path / "rewired.def", cell_lef)
+    assert_fails(result, "58 of 60 spare inputs tied", "spare_g00_inv_0/A on slot_q")
+    assert_fails(result, "spare_g00_inv_0/Y drives")
+
+
+def test_used_cell_that_is_no_spare_fails(tmp_path, cells, cell_lef):
+    rows = [*GOOD_USED, ("clock_buffer_0", "sg13g2_buf_8", "g00", "clock", "-"),
+            ("spare_g07_inv_0", "sg13g2_inv_2", "g07", "nothing", "-")]
+    used = write_used(tmp_path / "used.tsv", rows)
+    result = run_check(rewired(cells), tmp_path / "rewired.def", cell_lef, "--used", str(used))
+    assert_fails(result, "2 listed cells are spare cells", "clock_buffer_0 is no spare cell of a group",
+                 "spare_g07_inv_0 is not in the layout")
+
+
+def test_used_spare_still_tied_fails(tmp_path, cells, cell_lef):
+    rows = [*GOOD_USED, ("spare_g01_nand2_0", "sg13g2_nand2_1", "g01", "unwired", "-"),
+            ("spare_g01_tielo_2", "sg13g2_tielo", "g01", "unwired tie", "-")]
+    used = write_used(tmp_path / "used.tsv", rows)
+    result = run_check(rewired(cells), tmp_path / "rewired.def", cell_lef, "--used", str(used))
+    assert_fails(result, "2 of 4 used cells left their spare state",
+                 "listed used but still tied with open outputs: spare_g01_nand2_0; spare_g01_tielo_2")
+
+
+def test_cell_listed_twice_fails(tmp_path, cells, cell_lef):
+    used = write_used(tmp_path / "used.tsv", [*GOOD_USED, GOOD_USED[0]])
+    result = run_check(rewired(cells), tmp_path / "rewired.def", cell_lef, "--used", str(used))
+    assert_fails(result, "spare_g00_inv_0 listed twice (lines 2 and 4)")
+
+
+def test_used_list_with_a_malformed_line_fails(tmp_path, cells, cell_lef):
+    used = tmp_path / "used.tsv"
+    used.write_text("# used spare cells\ncell\tmaster\tgroup\tuse\tchain\n\n"
+                    + "\t".join(GOOD_USED[0]) + "\n" + "\t".join(GOOD_USED[1][:4]) + "\n")
+    result = run_check(rewired(cells), tmp_path / "rewired.def", cell_lef, "--used", str(used))
+    assert_fails(result, "1 rows read", "line 5 has 4 fields")
+
+
+def test_used_list_with_a_wrong_chain_fails(tmp_path, cells, cell_lef):
+    rows = [GOOD_USED[0][:4] + ("scan_out[2]",), GOOD_USED[1][:4] + ("chain 2",)]
+    used = write_used(tmp_path / "used.tsv", rows)
+    result = run_check(rewired(cells), tmp_path / "rewired.def", cell_lef, "--used", str(used))
+    assert_fails(result, "line 3 names chain chain 2")
+    assert_fails(result, "spare_g00_inv_0 is no flop but is listed on chain scan_out[2]")
+
+
+def test_used_list_without_header_fails(tmp_path, cells, cell_lef):
+    used = write_used(tmp_path / "used.tsv", GOOD_USED, header="cell\tmaster\tgroup\tchain")
+    result = run_check(rewired(cells), tmp_path / "rewired.def", cell_lef, "--used", str(used))
+    assert_fails(result, "line 1 is no header cell master group use chain")
+
+
+def test_missing_used_list_fails(tmp_path, cells, cell_lef):
+    result = run_check(rewired(cells), tmp_path / "rewired.def", cell_lef, "--used", str(tmp_path / "none.tsv"))
+    assert_fails(result, "missing input", "none.tsv")
