@@ -48,3 +48,32 @@ $(ECO_NETLIST): $(ECO_BUILD)/synth.inputs
 
 eco-synth: eco-sources
 	$(MAKE) $(ECO_NETLIST)
+
+# Plan the change on the routed release 2.1 top
+# The planner reads the routed netlist and DEF, finds the nets of the change by
+# simulation, picks the spare cells nearest them and checks the rewired
+# next-state functions against the change before it writes the plan.
+ECO_BASE = $(TOP_BASE_RESULTS)
+ECO_PLAN = $(ECO_BUILD)/plan.tsv
+ECO_USED = $(ECO_BUILD)/used_spares.tsv
+ECO_NETS = $(ECO_BUILD)/changed_nets.txt
+ECO_LOGIC = $(ECO_BUILD)/eco_logic
+
+$(eval $(call content_stamp,$(ECO_BUILD)/plan.inputs,$(ECO_BASE)/6_final.v $(ECO_BASE)/6_final.def scripts/eco_plan.py,,$(CELL_LIBERTY),PYTHON))
+
+$(ECO_PLAN) $(ECO_USED) &: $(ECO_BUILD)/plan.inputs
+	python3 scripts/eco_plan.py --netlist $(ECO_BASE)/6_final.v --def $(ECO_BASE)/6_final.def \
+	  --liberty $(CELL_LIBERTY) --plan $(ECO_PLAN) --used $(ECO_USED)
+
+# Rewire the spare cells in the routed database and take the touched nets' wires off
+$(eval $(call content_stamp,$(ECO_BUILD)/apply.inputs,$(ECO_BASE)/6_final.odb $(ECO_PLAN) flow/eco/apply_plan.tcl,,,PNR))
+
+$(ECO_LOGIC).odb $(ECO_LOGIC).def $(ECO_NETS) &: $(ECO_BUILD)/apply.inputs
+	ECO_START=$(ECO_BASE)/6_final.odb ECO_PLAN=$(ECO_PLAN) ECO_DB=$(ECO_LOGIC).odb ECO_DEF=$(ECO_LOGIC).def \
+	  ECO_NETS=$(ECO_NETS) $(PNR_EXE) -exit flow/eco/apply_plan.tcl > $(ECO_BUILD)/apply.log 2>&1 \
+	  || (tail -20 $(ECO_BUILD)/apply.log; false)
+	grep "^apply_plan:" $(ECO_BUILD)/apply.log | tail -3
+
+.PHONY: eco-plan eco-apply
+eco-plan: $(ECO_PLAN)
+eco-apply: $(ECO_LOGIC).def
