@@ -383,10 +383,19 @@ def trace_chains(tracer, level):
     return chains
 
 
+def is_scan_flop(tracer, cell):
+    if cell not in tracer.cells:
+        return False
+    group, pins = tracer.cells[cell]
+    return group.child('ff') is not None and any(
+        pin.get('nextstate_type', '').strip('"') == 'scan_in' for pin in pins.values())
+
+
 # Count the scan flops of a module and of the modules it places, and the spare flops apart
 # Spare flops are scan cells kept off the chains, so that a metal-only change never
-# breaks one; a spare flop found on a chain still fails the count.
-def scan_flops(tracer, module_name):
+# breaks one; a spare flop found on a chain still fails the count. A used spare flop
+# of the module itself that the ECO stitched into a chain counts as a chain flop.
+def scan_flops(tracer, module_name, stitched=()):
     count = 0
     spares = 0
     for instance in tracer.modules[module_name].instances:
@@ -394,15 +403,52 @@ def scan_flops(tracer, module_name):
             below, below_spares = scan_flops(tracer, instance.cell)
             count += below
             spares += below_spares
-        elif instance.cell in tracer.cells:
-            group, pins = tracer.cells[instance.cell]
-            if group.child('ff') is not None and any(
-                    pin.get('nextstate_type', '').strip('"') == 'scan_in' for pin in pins.values()):
-                if instance.name.lstrip('\\').startswith('spare_'):
-                    spares += 1
-                else:
-                    count += 1
+        elif is_scan_flop(tracer, instance.cell):
+            name = instance.name.lstrip('\\')
+            if name.startswith('spare_') and name not in stitched:
+                spares += 1
+            else:
+                count += 1
     return count, spares
+
+
+# Hold the used list against the top and the spare flops found on the chains
+def used_problems(tracer, level, chains, used):
+    stitched = {row['cell']: row['chain'] for row in used if row['chain'] != '-'}
+    instances = {instance.name.lstrip('\\'): instance for instance in tracer.modules[level].instances}
+    problems = []
+    for row in used:
+        instance = instances.get(row['cell'])
+        if instance is None:
+            problems.append(f"used cell {row['cell']} is not in {level}")
+        elif not row['cell'].startswith('spare_'):
+            problems.append(f"used cell {row['cell']} is no spare cell")
+        elif row['cell'] in stitched and not is_scan_flop(tracer, instance.cell):
+            problems.append(f"used cell {row['cell']} ({instance.cell}) is listed on {row['chain']} "
+                            "but is no scan flop")
+    found = {flop: f"scan_out[{chain['chain']}]" for chain in chains if not chain['error'] for flop in chain['flops']}
+    for flop, port in sorted(found.items()):
+        if flop.split('/')[-1].startswith('spare_') and stitched.get(flop) != port:
+            listed = f'listed on {stitched[flop]}' if flop in stitched else 'not listed as stitched'
+            problems.append(f'spare flop {flop} is on the chain to {port}, {listed}')
+    for flop, port in sorted(stitched.items()):
+        if flop not in found:
+            problems.append(f'used spare flop {flop} is listed on {port} but is on no chain')
+    return stitched, problems
+
+
+# Check that every scan flop sits on exactly one chain
+def coverage(tracer, level, chains, used=None):
+    on_chains = [flop for chain in chains if not chain['error'] for flop in chain['flops']]
+    untraced = sum(1 for chain in chains if chain['error'])
+    stitched, problems = used_problems(tracer, level, chains, used or [])
+    total, spares = scan_flops(tracer, level, stitched)
+    covered = len(on_chains) == total and len(set(on_chains)) == total and not untraced and not problems
+    summary = (f"scan: {len(set(on_chains))} of {total} scan flops on the chains, "
+               f"{len(on_chains) - len(set(on_chains))} twice, {spares} spare flops left off"
+               + (f", {len(stitched)} used spare flops stitched" if used is not None else '')
+               + f": {'passed' if covered else 'FAILED'}")
+    return covered, [f'scan: {problem}' for problem in problems] + [summary]
 
 
 def write_package(path, chains):
@@ -451,7 +497,28 @@ def main():
                         help='simulation command with {files} for the file list and {top} for the top module')
     parser.add_argument('--work', default='build/verify/scan')
     parser.add_argument('--levels', default='epc_pin,epc_top')
+    parser.add_argument('--used', type=Path,
+                        help="the ECO's list of used spare cells of epc_top (cell, master, group, use, chain); a used "
+                             'spare flop listed on a chain is then a chain flop')
     args = parser.parse_args()
+
+    # Read the used list, which names cells of the top alone
+    # The reader is imported here, so that the scripts that import this one
+    # do not depend on the spare check.
+    used = None
+    if args.used:
+        from check_spares import read_used
+        if 'epc_top' not in args.levels.split(','):
+            raise SystemExit('scan: --used names cells of epc_top, so give the epc_top level')
+        if not args.used.is_file():
+            raise SystemExit(f'scan: no used list {args.used}')
+        used, problems = read_used(args.used)
+        names = [row['cell'] for row in used]
+        problems += [f'{name} listed twice' for name in sorted({name for name in names if names.count(name) > 1})]
+        if problems:
+            raise SystemExit(f"scan: used list {args.used}: {'; '.join(problems)}")
+        print(f"scan: used list {args.used}: {len(used)} cells, "
+              f"{sum(row['chain'] != '-' for row in used)} listed on a chain", flush=True)
 
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
@@ -496,12 +563,9 @@ def main():
         untraced = sum(1 for chain in chains if chain['error'])
 
         # Check that every scan flop sits on exactly one chain
-        on_chains = [flop for chain in chains if not chain['error'] for flop in chain['flops']]
-        total, spares = scan_flops(tracer, level)
-        covered = len(on_chains) == total and len(set(on_chains)) == total and not untraced
-        print(f"scan: {len(set(on_chains))} of {total} scan flops on the chains, "
-              f"{len(on_chains) - len(set(on_chains))} twice, {spares} spare flops left off: "
-              f"{'passed' if covered else 'FAILED'}", flush=True)
+        covered, lines = coverage(tracer, level, chains, used if args.used and level == 'epc_top' else None)
+        for line in lines:
+            print(line, flush=True)
 
         # Simulate the shift
         package = folder / 'scan_chains_pkg.sv'
