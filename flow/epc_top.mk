@@ -309,9 +309,13 @@ top-gds: $(TOP_BASE_RESULTS)/6_final.gds
 
 # Hold the routed top's spare-cell groups to their plan
 # Only the south strip is held to the distance rule. The rows above the
-# partitions hold the vernier port buffers alone.
+# partitions hold the vernier port buffers alone. TOP_USED_SPARES names the
+# ECO's list of used spare cells. The spare check, the scan shift check and the
+# top's hand-off spare list read it when it is set, and it stays empty for the
+# layout of release 2.1.
 TOP_SPARE_GROUPS ?= 20
-TOP_SPARE_CHECK = --level top --groups $(TOP_SPARE_GROUPS) --rows-below 262
+TOP_USED_SPARES ?=
+TOP_SPARE_CHECK = --level top --groups $(TOP_SPARE_GROUPS) --rows-below 262$(if $(TOP_USED_SPARES), --used $(TOP_USED_SPARES))
 
 top-check-final: $(TOP_RESULTS)/6_final.def
 	python3 scripts/check_spares.py --def $< --lef $(TOP_LEFS) $(TOP_SPARE_CHECK)

@@ -91,12 +91,14 @@ handoff_spare_check_pin = $(PIN_SPARE_CHECK)
 handoff_spare_def_top = $(HANDOFF_RESULTS)/6_final.def
 handoff_spare_lefs_top = $(handoff_lefs)
 handoff_spare_check_top = $(TOP_SPARE_CHECK)
+handoff_spare_used_top = $(TOP_USED_SPARES)
 handoff_spares = python3 scripts/check_spares.py --def $(handoff_spare_def_$(1)) --lef $(handoff_spare_lefs_$(1)) \
 	$(handoff_spare_check_$(1)) --list $(HANDOFF_DIR)/epc_$(1)_spares.tsv.new
 
 define handoff_spare_list
 $(eval $(call content_stamp,$(HANDOFF_STAMPS)/$(1)_spares.inputs,scripts/check_spares.py scripts/check_floorplan.py, \
-  $(call handoff_words,$(call handoff_spares,$(1))),$(handoff_spare_def_$(1)) $(handoff_spare_lefs_$(1)),PYTHON))
+  $(call handoff_words,$(call handoff_spares,$(1))),$(handoff_spare_def_$(1)) $(handoff_spare_lefs_$(1)) \
+  $(handoff_spare_used_$(1)),PYTHON))
 
 $(HANDOFF_DIR)/epc_$(1)_spares.tsv: $(HANDOFF_STAMPS)/$(1)_spares.inputs
 	mkdir -p $(HANDOFF_DIR)

@@ -31,17 +31,20 @@ write_stage_netlist = ODB_FILE=$(1) VERILOG_FILE=$(2) $(PNR_EXE) -exit flow/scri
 # Shift a pattern through every chain of epc_pin alone and of epc_top with its partitions
 # Netlists and databases are read as they stand and are never prerequisites, so
 # that a check cannot start synthesis or a layout stage. Their sums are taken at
-# every call. A check marks its pass only after its command succeeds.
+# every call. A check marks its pass only after its command succeeds. The
+# routed netlists' run reads the ECO's used spare cells when TOP_USED_SPARES
+# is set, and the spare check's list reader with them.
 scan_shift = python3 scripts/scan_shift.py --pin $(1) --top $(2) --liberty $(VERIFY_LIBERTY) \
-	--simulator '$(verify_simulator)' --work $(VERIFY_DIR)/$(3)
+	--simulator '$(verify_simulator)' --work $(VERIFY_DIR)/$(3)$(if $(4), --used $(4))
 
 $(eval $(call content_stamp,$(VERIFY_DIR)/scan.inputs,scripts/scan_shift.py scripts/xprop_cells.py \
+  $(if $(TOP_USED_SPARES),scripts/check_spares.py scripts/check_floorplan.py) \
   $(wildcard tests/scan/*.sv),$(verify_words),$(SCAN_PIN_NETLIST) $(SCAN_TOP_NETLIST) $(VERIFY_LIBERTY) \
-  $(VERIFY_SRAM_MODELS),SIM PYTHON))
+  $(VERIFY_SRAM_MODELS) $(TOP_USED_SPARES),SIM PYTHON))
 
 $(VERIFY_DIR)/scan.passed: $(VERIFY_DIR)/scan.inputs
 	$(verify_check_simulator)
-	$(call scan_shift,$(SCAN_PIN_NETLIST),$(SCAN_TOP_NETLIST),scan)
+	$(call scan_shift,$(SCAN_PIN_NETLIST),$(SCAN_TOP_NETLIST),scan,$(TOP_USED_SPARES))
 	touch $@
 
 scan-shift: $(VERIFY_DIR)/scan.passed
