@@ -30,6 +30,11 @@ eq_command = cd $(1) && $(EQ_EXE) --config job.yaml
 # after the trees does not see. -max_skew is laypnr's own option.
 PNR_TREE_ARGS ?= -max_skew 0.1
 
+# Cure antennas of an ECO's changed nets with metal bridges alone
+# Otherwise laypnr's detailed_route may add a repeater or a diode, which a
+# metal-only change cannot. Both are laypnr's own options.
+PNR_ECO_ROUTE_ARGS ?= -bridge_antennas -no_timing
+
 # Cells without function in a placed netlist
 EQ_PHYSICAL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 \
 	sg13g2_decap_4 sg13g2_decap_8 sg13g2_antennanp
