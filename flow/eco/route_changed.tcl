@@ -82,7 +82,7 @@ foreach name $listed {
           set worst_share $share
           set worst_net $name
         }
-        if {$share > $limit && [lsearch $failed $name] < 0} {
+        if {$share > $limit && [lsearch -exact $failed $name] < 0} {
           lappend failed $name
         }
       }
@@ -92,14 +92,14 @@ foreach name $listed {
     }
   }
   close $handle
-  if {$count > 0 && [lsearch $failed $name] < 0} {
+  if {$count > 0 && [lsearch -exact $failed $name] < 0} {
     lappend failed $name
   }
 }
-puts [format "ECO route: worst antenna ratio %.1f%% of its rule on %s, limit %.0f%%" \
+puts [format "ECO route: worst antenna ratio %.1f%% of its rule on %s, limit %.1f%%" \
   [expr {100.0 * $worst_share}] $worst_net [expr {100.0 * $limit}]]
 if {[llength $failed] > 0} {
-  error "ECO route: antenna ratios over [expr {100 - $margin}]% of the rules on [join $failed {, }]"
+  error [format "ECO route: antenna ratios over %.1f%% of the rules on %s" [expr {100.0 - $margin}] [join $failed {, }]]
 }
 
 write_def $::env(ECO_ROUTED_DEF)
