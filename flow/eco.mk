@@ -59,11 +59,15 @@ ECO_USED = $(ECO_BUILD)/used_spares.tsv
 ECO_NETS = $(ECO_BUILD)/changed_nets.txt
 ECO_LOGIC = $(ECO_BUILD)/eco_logic
 
-$(eval $(call content_stamp,$(ECO_BUILD)/plan.inputs,$(ECO_BASE)/6_final.v $(ECO_BASE)/6_final.def scripts/eco_plan.py,,$(CELL_LIBERTY),PYTHON))
+# The new flops join the nearest top chains
+ECO_PLAN_ARGS = --stitch
+
+$(eval $(call content_stamp,$(ECO_BUILD)/plan.inputs,$(ECO_BASE)/6_final.v $(ECO_BASE)/6_final.def scripts/eco_plan.py, \
+  $(ECO_PLAN_ARGS),$(CELL_LIBERTY),PYTHON))
 
 $(ECO_PLAN) $(ECO_USED) &: $(ECO_BUILD)/plan.inputs
 	python3 scripts/eco_plan.py --netlist $(ECO_BASE)/6_final.v --def $(ECO_BASE)/6_final.def \
-	  --liberty $(CELL_LIBERTY) --plan $(ECO_PLAN) --used $(ECO_USED)
+	  --liberty $(CELL_LIBERTY) --plan $(ECO_PLAN) --used $(ECO_USED) $(ECO_PLAN_ARGS)
 
 # Rewire the spare cells in the routed database and take the touched nets' wires off
 $(eval $(call content_stamp,$(ECO_BUILD)/apply.inputs,$(ECO_BASE)/6_final.odb $(ECO_PLAN) flow/eco/apply_plan.tcl,,,PNR))
@@ -73,7 +77,66 @@ $(ECO_LOGIC).odb $(ECO_LOGIC).def $(ECO_NETS) &: $(ECO_BUILD)/apply.inputs
 	  ECO_NETS=$(ECO_NETS) $(PNR_EXE) -exit flow/eco/apply_plan.tcl > $(ECO_BUILD)/apply.log 2>&1 \
 	  || (tail -20 $(ECO_BUILD)/apply.log; false)
 	grep "^apply_plan:" $(ECO_BUILD)/apply.log | tail -3
+	$(eco_bound_check)
+
+# Hold the sign-off bound on rerouted nets to the length of the list
+# The bound is a number in each configuration, so a plan that changes more
+# nets stops here rather than passing a looser goal.
+ECO_SIGNOFF_CONFIGS = signoff/epc_top_eco_160.toml signoff/epc_top_eco.toml
+define eco_bound_check
+python3 -c 'import sys, tomllib; nets = sum(1 for line in open(sys.argv[1]) if line.strip()); \
+  bounds = [goal["max"] for path in sys.argv[2:] for goal in tomllib.load(open(path, "rb")).get("goal", []) \
+  if goal["figure"] == "nets_rerouted"]; print(f"eco: {nets} changed nets, sign-off bounds {bounds}"); \
+  sys.exit(0 if len(bounds) == len(sys.argv) - 2 and set(bounds) == {nets} else 1)' $(ECO_NETS) $(ECO_SIGNOFF_CONFIGS)
+endef
 
 .PHONY: eco-plan eco-apply
 eco-plan: $(ECO_PLAN)
 eco-apply: $(ECO_LOGIC).def
+
+# Route the changed nets alone, every other net held as special wiring
+# The router moves neighbouring wires and clock trunks even when they are
+# marked fixed, so it routes a scratch copy of the layout in which every other
+# net is special. The changed nets' routes are then spliced into the rewired
+# layout, and every net outside the list is compared with the base, wire by wire.
+ECO_TECH_LEF = $(TOP_PLATFORM_DIR)/lef/sg13g2_tech.lef
+ECO_ROUTE_REPORTS = $(ECO_BUILD)/route
+ECO_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/epc_top/eco
+ECO_THREADS ?= 4
+eco_route_env = ECO_LEFS="$(TOP_LEFS)" ECO_TRACKS=flow/scripts/tracks.tcl ECO_ROUTE_LAYERS=flow/epc_top/route_layers.tcl \
+	ECO_THREADS=$(ECO_THREADS) EPC_ANTENNA_MARGIN=10 ECO_ROUTE_ARGS="$(PNR_ECO_ROUTE_ARGS)" ECO_REPORTS=$(ECO_ROUTE_REPORTS)
+
+$(eval $(call content_stamp,$(ECO_BUILD)/route.inputs,$(ECO_LOGIC).def $(ECO_NETS) $(TOP_BASE_RESULTS)/6_final.def \
+  $(TOP_VIEWS)/epc_pin.lef scripts/eco_def.py flow/eco/route_changed.tcl flow/eco/write_database.tcl \
+  flow/scripts/tracks.tcl flow/epc_top/route_layers.tcl,ECO_THREADS=$(ECO_THREADS) $(PNR_ECO_ROUTE_ARGS), \
+  $(TOP_KIT_LEFS),PNR PYTHON))
+
+$(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc &: $(ECO_BUILD)/route.inputs
+	mkdir -p $(ECO_ROUTE_REPORTS) $(ECO_RESULTS)
+	python3 scripts/eco_def.py hold $(ECO_LOGIC).def --nets $(ECO_NETS) --lef $(ECO_TECH_LEF) -o $(ECO_BUILD)/scratch.def
+	ECO_SCRATCH_DEF=$(ECO_BUILD)/scratch.def ECO_NET_LIST=$(ECO_NETS) ECO_ROUTED_DEF=$(ECO_BUILD)/routed.def \
+	  $(eco_route_env) $(PNR_EXE) -exit flow/eco/route_changed.tcl > $(ECO_BUILD)/route.log 2>&1 \
+	  || (tail -20 $(ECO_BUILD)/route.log; false)
+	grep "^ECO route:" $(ECO_BUILD)/route.log
+	python3 scripts/eco_def.py splice $(ECO_LOGIC).def $(ECO_BUILD)/routed.def --nets $(ECO_NETS) \
+	  --lef $(ECO_TECH_LEF) -o $(ECO_BUILD)/spliced.def
+	python3 scripts/eco_def.py compare $(TOP_BASE_RESULTS)/6_final.def $(ECO_BUILD)/spliced.def --nets $(ECO_NETS) \
+	  --lef $(ECO_TECH_LEF) | tee $(ECO_BUILD)/compare.txt
+	ECO_SPLICED_DEF=$(ECO_BUILD)/spliced.def ECO_DATABASE=$(ECO_RESULTS)/6_1_fill.odb \
+	  $(eco_route_env) $(PNR_EXE) -exit flow/eco/write_database.tcl > $(ECO_BUILD)/database.log 2>&1 \
+	  || (tail -20 $(ECO_BUILD)/database.log; false)
+	grep "^ECO database:" $(ECO_BUILD)/database.log
+	cp $(TOP_BASE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+# Write the final database, DEF, netlist and parasitics, and merge the GDS, as the flow does
+$(eval $(call content_stamp,$(ECO_BUILD)/final.inputs,$(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc \
+  $(TOP_SETTINGS) $(TOP_VIEWS)/epc_pin.lef $(TOP_VIEWS)/epc_pin.gds,,$(TOP_KIT_FILES) $(TOP_GDS_KIT_FILES) \
+  $(TOP_PLATFORM_DIR)/rcx_patterns.rules,$(TOP_FLOW_TOOLS) KLAYOUT))
+
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.gds &: \
+  $(ECO_BUILD)/final.inputs
+	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+
+.PHONY: eco-route eco-final
+eco-route: $(ECO_RESULTS)/6_1_fill.odb
+eco-final: $(ECO_RESULTS)/6_final.gds

@@ -40,6 +40,8 @@ class Netlist:
             self.cells[name] = (master, pins)
         if len(self.cells) < 1000:
             sys.exit(f"eco_plan: only {len(self.cells)} instances read from {path}")
+        self.assigns = {right.strip(): left.strip() for left, right in
+                        re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;", text, re.M)}
         self.outputs = outputs
         self.index()
 
@@ -230,6 +232,65 @@ def pick(netlist, places, candidates, point, inverted, what):
     return best[1]
 
 
+# Nets that carry scan_en, by simulation against the port
+def scan_enable_nets(simulator, netlist):
+    port = simulator.value("scan_en")
+    return [net for net in list(simulator.drivers) if (simulator.value(net) == port).all()]
+
+
+# Chain link P.Q to N.SCD, direct, that adds the least wire through a point
+def nearest_link(netlist, places, point, taken):
+    best = None
+    for name, (master, pins) in netlist.cells.items():
+        if not master.startswith("sg13g2_sdf") or def_name(name).startswith("spare_") or name in taken:
+            continue
+        source = netlist.driver.get(pins.get("SCD"))
+        if not source or source[1] != "Q" or source[0] in taken:
+            continue
+        if not netlist.cells[source[0]][0].startswith("sg13g2_sdf") or def_name(source[0]).startswith("spare_"):
+            continue
+        before, after = places.get(def_name(source[0])), places.get(def_name(name))
+        if before is None or after is None:
+            continue
+        cost = distance(before, point) + distance(point, after) - distance(before, after)
+        if best is None or cost < best[0]:
+            best = (cost, source[0], name)
+    if best is None:
+        sys.exit("eco_plan: no chain link found")
+    return best[1], best[2]
+
+
+# Scan output port that a chain flop shifts toward
+# Between two chain flops the path may pass buffers, delay cells and
+# inverter pairs that the repairs added.
+def chain_port(netlist, flop):
+    port = re.compile(r"scan_out\[\d+\]")
+    net = netlist.net(flop, "Q")
+    for _ in range(20000):
+        if port.fullmatch(net):
+            return net
+        if port.fullmatch(netlist.assigns.get(net, "")):
+            return netlist.assigns[net]
+        frontier, following = [(net, 0)], None
+        while frontier and following is None:
+            current, depth = frontier.pop(0)
+            for cell, pin in netlist.loads.get(current, []):
+                master = netlist.cells[cell][0]
+                if pin == "SCD" and master.startswith("sg13g2_sdf"):
+                    following = netlist.net(cell, "Q")
+                    break
+                if pin == "A" and depth < 6 and re.match(r"sg13g2_(buf|inv|dlygate)", master):
+                    onward = netlist.net(cell, "Y" if "_inv_" in master else "X")
+                    if port.fullmatch(onward) or port.fullmatch(netlist.assigns.get(onward, "")):
+                        following = onward
+                        break
+                    frontier.append((onward, depth + 1))
+        if following is None:
+            sys.exit(f"eco_plan: the chain through {def_name(flop)} ends at {net}")
+        net = following
+    sys.exit(f"eco_plan: the chain through {def_name(flop)} does not end")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Plan the spacing_check_off ECO from the routed top")
     parser.add_argument("--netlist", required=True)
@@ -238,6 +299,7 @@ def main():
     parser.add_argument("--plan", type=Path, required=True, help="connections to make, tab-separated")
     parser.add_argument("--used", type=Path, required=True, help="spare cells used, tab-separated")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--stitch", action="store_true", help="stitch the new flops into the nearest chains")
     args = parser.parse_args()
 
     functions, outputs = read_functions(args.liberty)
@@ -358,6 +420,25 @@ def main():
         (stage2_flop, "D", "eco_stage2_bit5"),
     ]
 
+    # Stitch each new flop between the nearest pair of chain neighbours
+    chains = {}
+    if args.stitch:
+        enables = scan_enable_nets(simulator, netlist)
+        linked, enabling = set(), set()
+        for flop, output in ((R("sdfrbp_0"), "eco_spacing_check_off"), (D("sdfrbp_0"), "eco_control_read")):
+            scan_enable = pick(netlist, places, [(net, False) for net in enables if net not in enabling],
+                               places[def_name(flop)], False, "scan enable")
+            enabling.add(scan_enable)
+            before, after = nearest_link(netlist, places, places[def_name(flop)], linked)
+            linked |= {before, after}
+            chains[flop] = chain_port(netlist, after)
+            log(f"stitch {def_name(flop)} between {def_name(before)} and {def_name(after)} on {chains[flop]}")
+            plan += [
+                (flop, "SCD", netlist.net(before, "Q")),
+                (after, "SCD", output),
+                (flop, "SCE", scan_enable),
+            ]
+
     # Check the patched netlist against the reference terms
     before = {net: simulator.value(net) for net in (netlist.net(status_flop, "D"),
                                                      netlist.net(status_gate, "GATE"), stage2_input)}
@@ -433,7 +514,7 @@ def main():
         out.write("cell\tmaster\tgroup\tuse\tchain\n")
         for (group, role), use in uses.items():
             name = cell(group, role)
-            out.write(f"{def_name(name)}\t{netlist.cells[name][0]}\t{group}\t{use}\t-\n")
+            out.write(f"{def_name(name)}\t{netlist.cells[name][0]}\t{group}\t{use}\t{chains.get(name, '-')}\n")
     log(f"{len(plan)} connections, {len(uses)} spare cells, {len(touched)} nets touched; PASS")
 
 

@@ -59,7 +59,7 @@ foreach step $plan {
   }
   $net setDoNotTouch 0
   $iterm connect $net
-  dict set touched $net_name 1
+  dict set touched [$net getName] 1
 }
 
 # Take the wiring off every touched net, and drop nets left without pins
