@@ -576,14 +576,15 @@ def held_statement(statement, shapes, technology, layout):
     return "\n".join(lines) + " ;\n"
 
 
-def spacing_rule(layout, technology, held):
+def spacing_rule(layout, technology, held, floor=0):
     """Rule for the changed nets that keeps every held net's rule spacing.
 
     A special net carries no non-default rule, so the router would keep only
     the LEF spacing to a held clock net. The changed nets get the LEF widths
-    with the largest spacing that a held net's rule asks on each layer instead.
+    with the largest spacing that a held net's rule asks on each layer instead,
+    and at least floor (database units) where that is given.
     """
-    spacing = {}
+    spacing = {layer: floor for layer in technology.routing} if floor else {}
     for name in held:
         for layer, (value, _) in rule_spacings(layout, technology, net_rule(layout.nets[name], layout)).items():
             spacing[layer] = max(spacing.get(layer, 0), value)
@@ -672,7 +673,8 @@ def hold(arguments):
     rules = [rule.text for rule in patched.statements("NONDEFAULTRULES").values()]
     replacements = {"SPECIALNETS": (len(patched.special) + len(held),
                                     [each.text for each in patched.special.values()] + held)}
-    found = spacing_rule(patched, technology, [name for name in patched.nets if name not in changed])
+    floor = round(arguments.spacing * patched.units) if arguments.spacing else 0
+    found = spacing_rule(patched, technology, [name for name in patched.nets if name not in changed], floor)
     if found:
         if ECO_RULE in patched.rules:
             raise EcoError(f"{patched.path.name} already has a rule named {ECO_RULE}")
@@ -883,6 +885,8 @@ def main():
     command.add_argument("--nets", required=True, help="changed nets, one a line")
     command.add_argument("--lef", required=True, action="append", help="technology LEF")
     command.add_argument("-o", "--output", required=True, help="scratch DEF to write")
+    command.add_argument("--spacing", type=float, default=0.0,
+                         help="least spacing in um between a changed net and any other wire, on every layer")
     command.set_defaults(run=hold)
 
     command = commands.add_parser("splice", help="put the changed nets' routes into the patched DEF")

@@ -14,8 +14,8 @@ import numpy as np
 # response stage 2, and the repeater group nearest the lane 0 T1 register of
 # request bit 5, whose net would otherwise run the width of the strip.
 ROLES = {
-    "register": ["sdfrbp_0", "mux2", "nand2_0", "inv_0", "nor2_0", "inv_1"],
-    "read": ["sdfrbp_0", "a21oi", "inv_0"],
+    "register": ["sdfrbp_0", "mux2", "nand2_0", "inv_0", "nor2_0", "inv_1", "buf"],
+    "read": ["sdfrbp_0", "a21oi", "inv_0", "buf"],
     "repeater": ["buf"],
 }
 MAX_FANOUT = 8
@@ -421,11 +421,16 @@ def main():
     ]
 
     # Stitch each new flop between the nearest pair of chain neighbours
+    # The group's buffer sits in the scan input as a hold delay, because the
+    # spare flops clock up to 0.14 ns after the centre tap's earliest sinks.
     chains = {}
+    uses = {}
     if args.stitch:
         enables = scan_enable_nets(simulator, netlist)
         linked, enabling = set(), set()
-        for flop, output in ((R("sdfrbp_0"), "eco_spacing_check_off"), (D("sdfrbp_0"), "eco_control_read")):
+        stitched = ((register_group, R("sdfrbp_0"), "eco_spacing_check_off", "eco_check_off_scan_in"),
+                    (read_group, D("sdfrbp_0"), "eco_control_read", "eco_control_read_scan_in"))
+        for group, flop, output, scan_in in stitched:
             scan_enable = pick(netlist, places, [(net, False) for net in enables if net not in enabling],
                                places[def_name(flop)], False, "scan enable")
             enabling.add(scan_enable)
@@ -434,10 +439,13 @@ def main():
             chains[flop] = chain_port(netlist, after)
             log(f"stitch {def_name(flop)} between {def_name(before)} and {def_name(after)} on {chains[flop]}")
             plan += [
-                (flop, "SCD", netlist.net(before, "Q")),
+                (cell(group, "buf"), "A", netlist.net(before, "Q")),
+                (cell(group, "buf"), "X", scan_in),
+                (flop, "SCD", scan_in),
                 (after, "SCD", output),
                 (flop, "SCE", scan_enable),
             ]
+            uses[(group, "buf")] = "shift hold delay of the stitched flop"
 
     # Check the patched netlist against the reference terms
     before = {net: simulator.value(net) for net in (netlist.net(status_flop, "D"),
@@ -498,7 +506,7 @@ def main():
         out.write("instance\tpin\tnet\n")
         for name, pin, net in plan:
             out.write(f"{def_name(name)}\t{pin}\t{def_name(net)}\n")
-    uses = {
+    uses.update({
         (repeater_group, "buf"): "repeater of request bit 5",
         (register_group, "sdfrbp_0"): "u_config.spacing_check_off",
         (register_group, "mux2"): "spacing_check_off load select",
@@ -509,7 +517,7 @@ def main():
         (read_group, "sdfrbp_0"): "u_config.control_read",
         (read_group, "a21oi"): "stage 2 bit 5 OR",
         (read_group, "inv_0"): "stage 2 bit 5 OR, inverted",
-    }
+    })
     with args.used.open("w") as out:
         out.write("cell\tmaster\tgroup\tuse\tchain\n")
         for (group, role), use in uses.items():

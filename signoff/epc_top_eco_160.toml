@@ -24,4 +24,4 @@ lib = { slow = "build/top/views/epc_pin_slow.lib", typical = "build/top/views/ep
 # Changed nets, as the ECO's list gives them
 [[goal]]
 figure = "nets_rerouted"
-max = 27
+max = 29
