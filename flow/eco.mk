@@ -11,7 +11,7 @@ endif
 
 ECO_NAME ?= spacing_check_off
 ECO_PATCHES = eco/$(ECO_NAME)
-ECO_BUILD = build/eco/$(ECO_NAME)
+ECO_BUILD ?= build/eco/$(ECO_NAME)
 ECO_SRC = $(ECO_BUILD)/src
 
 # Folders copied from the checkout before the patches are applied
@@ -143,3 +143,26 @@ $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $
 .PHONY: eco-route eco-final
 eco-route: $(ECO_RESULTS)/6_1_fill.odb
 eco-final: $(ECO_RESULTS)/6_final.gds
+
+# Slack of every path through a rewired pin, at both corners in both modes
+# Read from the sign-off run's layout and parasitics, each corner in a
+# session of its own. A negative slack or a pin that is not found fails.
+ECO_PATH_CORNERS = slow fast
+eco_path_cells_slow = slow_1p08V_125C
+eco_path_cells_fast = fast_1p32V_m40C
+eco_path_srams_slow = slow_1p08V_125C
+eco_path_srams_fast = fast_1p32V_m55C
+eco_paths = EPC_CORE_PERIOD=$(MEASURE_PERIOD) \
+	PATHS_LIBS="$(call measure_kit_libs,$(eco_path_cells_$(1)),$(eco_path_srams_$(1))) $(TOP_VIEWS)/epc_pin_$(1).lib" \
+	PATHS_ODB=$(TOP_SIGNOFF_RUN)/layout/final.odb PATHS_SPEF=$(TOP_SIGNOFF_RUN)/parasitics/$(eco_path_cells_$(1)).spef \
+	PATHS_SDC=constraints/epc_top/$(2).sdc PATHS_CORNER=$(1) PATHS_PLAN=$(ECO_PLAN) \
+	PATHS_TABLE=$(MEASURE_DIR)/eco_paths_$(2)_$(1).tsv \
+	openroad -no_splash -exit flow/eco/eco_paths.tcl > $(MEASURE_DIR)/eco_paths_$(2)_$(1).log 2>&1 \
+	|| (tail -20 $(MEASURE_DIR)/eco_paths_$(2)_$(1).log; false)
+
+.PHONY: eco-paths
+eco-paths: $(ECO_PLAN)
+	mkdir -p $(MEASURE_DIR)
+	$(foreach corner,$(ECO_PATH_CORNERS),$(foreach mode,func shift,$(call eco_paths,$(corner),$(mode)) && \
+	  echo "$(mode): $$(grep '^ECO paths: [a-z]*,' $(MEASURE_DIR)/eco_paths_$(mode)_$(corner).log)" &&)) true
+	! grep -h -P "\t-[0-9.]+\t" $(MEASURE_DIR)/eco_paths_*.tsv

@@ -9,7 +9,7 @@ VERIFY_SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/ver
 
 VERIFY_THREADS ?= 2
 VERIFY_PIN_RESULTS ?= $(abspath build/pin/results/ihp-sg13g2/epc_pin/base)
-VERIFY_TOP_RESULTS ?= $(abspath build/top/results/ihp-sg13g2/epc_top/base)
+VERIFY_TOP_RESULTS ?= $(abspath $(TOP_RESULTS))
 
 # Routed netlists by default
 SCAN_PIN_NETLIST ?= $(VERIFY_PIN_RESULTS)/6_final.v
