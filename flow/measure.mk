@@ -89,6 +89,10 @@ IDLE_SOURCES = rtl/epc_pkg.sv $(IDLE_TB) $(MEASURE_PIN_NETLIST) $(MEASURE_TOP_NE
 	$(IDLE_MODEL_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 IDLE_ARGS ?=
 
+# Groups whose idle power is reported apart: the spare flops of both levels and
+# the top's latency padding ahead of the regional gates
+IDLE_SPLIT ?= spare_flops=*spare_*_sdfrbp_* tap_padding=clock_delay_tap_*
+
 idle_ratio_command = EPC_CORE_PERIOD=$(MEASURE_PERIOD) python3 scripts/idle_ratio.py --timer "$(MEASURE_TIMER)" \
 	  --simulate "$(call sim_dump_command,{files},epc_tb,{vcd})" $(addprefix --source ,$(IDLE_SOURCES)) \
 	  --plusarg +period_ns=$(MEASURE_PERIOD) --scope epc_tb/dut \
@@ -97,7 +101,8 @@ idle_ratio_command = EPC_CORE_PERIOD=$(MEASURE_PERIOD) python3 scripts/idle_rati
 	  $(addprefix --partition ,$(MEASURE_PARTITIONS)) \
 	  --cell-lib-dir $(MEASURE_CELL_LIB_DIR) --sram-lib-dir $(MEASURE_SRAM_LIB_DIR) $(addprefix --sram ,$(MEASURE_SRAMS)) \
 	  $(addprefix --corner ,$(IDLE_CORNERS)) --judge $(IDLE_JUDGED_CORNER) --sdc $(IDLE_SDC) --limit 15 \
-	  --out $(MEASURE_DIR)/idle_ratio --table $(MEASURE_DIR)/idle_ratio.tsv $(IDLE_ARGS)
+	  --out $(MEASURE_DIR)/idle_ratio --table $(MEASURE_DIR)/idle_ratio.tsv $(IDLE_ARGS) \
+	  $(addprefix --split ,$(IDLE_SPLIT)) --split-table $(MEASURE_DIR)/idle_split.tsv
 
 $(eval $(call content_stamp,$(MEASURE_DIR)/idle_ratio.inputs,scripts/idle_ratio.py scripts/idle_ratio.tcl $(IDLE_SDC) \
   $(filter-out $(MEASURE_TOP_NETLIST) $(MEASURE_PIN_NETLIST) $(IDLE_MODEL_DIR)/%,$(IDLE_SOURCES)),$(idle_ratio_command), \

@@ -130,6 +130,8 @@ def measure_power(arguments, run, corner, dump, folder):
         "POWER_THREADS": str(arguments.threads),
         "POWER_RESULT": str(result.resolve()),
     })
+    if arguments.split:
+        environment["POWER_SPLIT"] = " ".join(word.replace("=", " ", 1) for word in arguments.split)
     log(f"{run}: power at the {corner} corner ({CORNERS[corner][0]}), log in {folder / f'power_{corner}.log'}")
     with open(folder / f"power_{corner}.log", "w") as output:
         process = subprocess.Popen(shlex.split(arguments.timer) + ["-exit", str(HERE / "idle_ratio.tcl")],
@@ -147,6 +149,8 @@ def measure_power(arguments, run, corner, dump, folder):
         words = line.split()
         if words[0] == "unannotated":
             totals["unannotated"] = int(words[1])
+        elif words[0] == "split":
+            totals.setdefault("split", {})[words[1]] = (int(words[2]), float(words[3]))
         else:
             totals[words[0]] = float(words[4])
             leakages[words[0]] = float(words[3])
@@ -180,6 +184,9 @@ def main():
     parser.add_argument("--sdc", type=Path, required=True, help="functional constraints of the block")
     parser.add_argument("--limit", type=float, required=True, help="largest idle ratio in percent")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--split", action="append", default=[],
+                        help="LABEL=PATTERN: report the power of these cells apart, in a table of their own")
+    parser.add_argument("--split-table", type=Path, help="table of the split groups")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--table", type=Path, required=True)
     arguments = parser.parse_args()
@@ -266,6 +273,29 @@ def main():
             blanks[columns.index("Standard")] = f"{ratios[corner]:.2f}"
             table.write("\t".join([corner, "ratio_pct", "-", "-"] + blanks) + "\n")
     log(f"wrote {arguments.table}")
+
+    # Write the split groups and the rest of the standard cells
+    if arguments.split:
+        if arguments.split_table is None:
+            log("FAIL, --split needs --split-table")
+            return 1
+        with open(arguments.split_table, "w") as table:
+            table.write("corner\trun\tgroup\tcells\tpower_mw\tshare_pct\n")
+            for corner in corners:
+                for run in RUNS:
+                    groups = powers[corner][run].get("split", {})
+                    if len(groups) != len(arguments.split):
+                        log(f"FAIL, {run} {corner}: {len(groups)} of {len(arguments.split)} groups measured")
+                        return 1
+                    standard = powers[corner][run]["Standard"]
+                    rest = standard
+                    for label, (count, power) in groups.items():
+                        rest -= power
+                        table.write(f"{corner}\t{run}\t{label}\t{count}\t{power * 1e3:.4f}\t{100 * power / standard:.2f}\n")
+                    table.write(f"{corner}\t{run}\trest\t-\t{rest * 1e3:.4f}\t{100 * rest / standard:.2f}\n")
+                    log(f"{run} {corner}: " + ", ".join(f"{label} {power * 1e3:.3f} mW" for label, (_, power) in groups.items())
+                        + f", rest {rest * 1e3:.3f} mW")
+        log(f"wrote {arguments.split_table}")
 
     # Judge the ratio at one corner and report the others
     for corner in corners:

@@ -52,5 +52,33 @@ foreach group {Sequential Combinational Clock Macro Pad Total} {
   }
   puts $result "$group $internal $switching $leakage $total"
 }
+
+# Split off named groups of cells
+# Each group's power is the sum over its instances, so that the share of the
+# spare flops and of the clock padding can be read apart from the rest.
+if {[info exists ::env(POWER_SPLIT)]} {
+  foreach {label pattern} $::env(POWER_SPLIT) {
+    set cells [get_cells -hierarchical -quiet $pattern]
+    if {![llength $cells]} {
+      puts "Power: group $label ($pattern) matches no cell"
+      exit 1
+    }
+    with_output_to_variable listing {report_power -instances $cells -digits 9}
+    set total 0.0
+    set counted 0
+    foreach line [split $listing "\n"] {
+      if {[regexp {^\s*([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+([-+0-9.eE]+)\s+\S+} $line -> internal switching leakage power]} {
+        set total [expr {$total + $power}]
+        incr counted
+      }
+    }
+    if {$counted != [llength $cells]} {
+      puts "Power: group $label read $counted of [llength $cells] instances from the report"
+      exit 1
+    }
+    puts $result "split $label $counted $total"
+    puts [format "Power: group %s, %d cells, %.6f mW" $label $counted [expr {$total * 1e3}]]
+  }
+}
 close $result
 puts "Power: wrote $::env(POWER_RESULT)"
