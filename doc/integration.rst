@@ -989,6 +989,9 @@ spare cell.
      - As in the DEF (N or FS)
    * - clock
      - clk in the partition, and core_clk tap N or tmu_clk at the top
+   * - state
+     - spare or used, in a list written with a list of used cells (the
+       top from release 2.2)
 
 The partition's list is in the partition's own coordinates. The four
 partitions are one layout, placed unrotated, so the list serves u_pin0 to
@@ -1002,29 +1005,109 @@ released layout and leaves every cell where it is. Make the change on
 the level that holds the logic. After a change inside the partition,
 write its views again and take the top through sign-off with them.
 
-#. Choose spare cells near the logic that you change from the level's
-   list. A spare flop already has its clock. If the change needs a flop
-   on another clock, take one from a group on that clock, as the list's
-   clock column gives it.
-#. Read the level's routed database and start an incremental global
-   route (``global_route -start_incremental``).
-#. Release the spare instances and tie nets that you touch from
-   dont_touch. Disconnect each spare input that you use from its tie net,
-   then connect it and the outputs that you use to the nets of the change
-   (disconnect and connect on the instance terminals in odb). Hold the
-   spare instances again. A tie cell left without loads stays where it
-   is.
-#. Destroy the wires of every touched net (``odb::dbWire_destroy``), end
-   the incremental global route (``global_route -end_incremental``) and
-   route in detail (``detailed_route``).
-#. Repair antennas and fill as the flow does. The release's antenna
-   repairs keep 10% below the rule to leave room for such a change, but a
-   longer net can still break it. A repair diode is a new cell and changes
-   the base layers, so fix such a net in the metal instead, for example
-   by taking it up to a higher layer near the gate.
-#. Hold the base layers to the release. Add a [frozen] table to the
-   level's sign-off configuration with the released database as its start
-   and keep = ["base_layers"], so that the sign-off command fails if any
-   cell, its place or the fill differs.
-#. Prove the changed netlist equal to the changed RTL in the equivalence
-   run, then run the whole sign-off.
+At the top, flow/eco.mk runs a change as a chain of make stages. They
+start from the routed top of the base release
+(build/top/results/ihp-sg13g2/epc_top/base), work in
+build/eco/<name> and write the layout as the flow variant eco. The
+RTL, model, testbench and tests of the base stay as they are. The change
+to them is a set of patches in eco/<name>/, and the stages judge the
+patched copy. Release 2.2's change, spacing_check_off, was built this
+way. The whole chain takes about 65 s from the routed base.
+
+.. list-table:: ECO stages at the top
+   :header-rows: 1
+   :widths: 14 54 32
+
+   * - Target
+     - Work
+     - Stops on
+   * - eco-sources
+     - Copies rtl, model, tb, tests, constraints, tools and designs into
+       build/eco/<name>/src and applies the patches in name order with
+       ``patch -p1``. The copy is synchronised by content, so a later
+       stage reruns only when a file's content changes.
+     - A patch that does not apply
+   * - eco-synth
+     - Synthesizes the patched RTL with the base's synthesis script and
+       constraints. The ECO's equivalence check proves the layout's
+       netlist against this netlist.
+     - A synthesis error
+   * - eco-plan
+     - scripts/eco_plan.py reads the routed netlist, the DEF and the cell
+       functions of the slow Liberty. It finds the nets of the change by
+       random simulation of the combinational netlist (16,384 patterns,
+       with registers and ports free), takes the spare groups nearest
+       the logic and tap nets with fewer than 8 loads near each group,
+       and checks every rewired next-state function against the change.
+       With ``--stitch`` each new flop goes between the nearest pair of
+       chain neighbours. It writes plan.tsv (instance, pin, net) and
+       used_spares.tsv (cell, master, group, use, chain).
+     - A term not found, a group without the cells, a next state that
+       differs on any pattern, a net over 8 loads
+   * - eco-apply
+     - flow/eco/apply_plan.tcl makes each connection in the routed
+       database, releases the used cells and touched nets from
+       dont_touch, takes the wiring off every touched net and writes
+       eco_logic.odb, its DEF and changed_nets.txt. A make step then
+       compares the nets_rerouted bound of both sign-off configurations
+       with the length of that list.
+     - An instance, pin or net not found, a net left without pins, a
+       changed cell count, a bound that is not the list's length
+   * - eco-route
+     - scripts/eco_def.py hold writes a scratch layout in which every
+       other wired net is special wiring with its own shapes.
+       flow/eco/route_changed.tcl routes the changed nets in it, globally
+       and in detail, on the top's tracks and layers with 4 threads.
+       eco_def.py splice puts their routes into the rewired layout, and
+       eco_def.py compare checks it against the base.
+       flow/eco/write_database.tcl checks the whole layout and writes
+       6_1_fill.odb.
+     - A router violation, a changed cell count, an antenna ratio over
+       90% of its rule, a changed net outside Metal1 to Metal5, any other
+       net's
+       wiring or the components, pins or special nets changed, a rule
+       violation, wiring fault or antenna violation in the whole layout
+   * - eco-final
+     - Runs the flow's final report and GDS merge as FLOW_VARIANT=eco
+       (6_final.odb, .def, .v, .spef and .gds).
+     - A failing flow step
+   * - eco-paths
+     - flow/eco/eco_paths.tcl reports the worst setup and hold path
+       through every rewired input pin, and the top's worst paths, at the
+       slow and fast corners in func and shift mode, from a sign-off
+       run's layout and parasitics. ``make checks`` runs it at 6.25 and
+       7.27 ns.
+     - A negative slack, a pin not found
+
+The router moves neighbouring wires and clock trunks even when they are
+marked fixed, so the changed nets are routed in the scratch layout with
+every other net held as special wiring, and only their routes are put
+back. Held wires do not move, but a new wire can still run beside one.
+In run eco-1, without a floor, the 700 um net of request bit 5 ran
+0.64 um from two gated clock nets on Metal5 and cost the top's worst
+hold path 11 ps. The scratch rule of the changed nets therefore keeps at
+least 2 um from every held wire on every layer, and at least a held
+clock rule's spacing (ECO_ROUTE_SPACING, in um). The floor makes the
+detailed route take about 15 s instead of 2 s. eco_def.py compare lists
+each place where a changed net still comes inside a clock net's
+non-default spacing as MISSED. It does not fail on them, so judge them
+by the timing of the worst paths before and after.
+
+Choose spare cells near the logic from the level's spare list. A spare
+flop already has its clock. If the change needs a flop on another clock,
+take one from a group on that clock, as the list's clock column gives
+it. A repair diode is a new cell and changes the base layers, so fix an
+antenna on a new net in the metal, by the choice of spares or a route
+that climbs near the gate. The release's antenna repairs keep 10% below
+the rule, and eco-route holds the changed nets to the same margin.
+
+The sign-off configuration of the changed level carries a [frozen] table
+with the released database as its start and keeps ports, pins,
+pin_order, outline, placement, base_layers and clock_tree. Its goals
+hold cells_added, cells_moved, cells_removed and cells_resized at 0 and
+nets_rerouted at the length of the list of changed nets. The equivalence
+checks prove the ECO's netlist equal to the resynthesised patched RTL
+and to the patched RTL, with each new register a renamed spare flop.
+Then run the whole sign-off. Note that a database read from DEF carries
+no dont_touch marks, route guides or global connection rules, so a
+later change on the ECO's database must set them again.
