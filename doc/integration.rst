@@ -809,7 +809,8 @@ resets high. The SRAMs are deselected in test mode and their BIST ports
 are tied off. The spare flops are on no chain. A shift of a pattern
 through every chain of the routed netlists passed in run release-2.1,
 with every scan flop but the spares on exactly one chain (1,607 in the
-partition, 9,156 in the block).
+partition, 9,156 in the block). Release 2.2 stitches two used spare
+flops into chains 2 and 3 (see Release 2.2).
 
 Views
 -----
@@ -1111,3 +1112,112 @@ and to the patched RTL, with each new register a renamed spare flop.
 Then run the whole sign-off. Note that a database read from DEF carries
 no dont_touch marks, route guides or global connection rules, so a
 later change on the ECO's database must set them again.
+
+Release 2.2
+-----------
+
+Release 2.2 adds CONTROL bit 5, spacing_check_off (Interface, section
+Turning the spacing check off), as a metal-only change of the routed
+release 2.1 top. The partitions, every cell and its place, the clock
+tree, the power grid and the block's ports, pins and outline are those of
+release 2.1, and the figures of the sections above are those of run
+release-2.1. The change rewires 12 of the top's 378
+spare cells and reroutes 29 nets on Metal1 to Metal5. No cell was added,
+moved, removed or resized, no clock net was touched, and TopMetal1,
+TopMetal2 and their vias are unchanged (sign-off frozen check of run
+eco-3).
+
+.. list-table:: Spare cells used by release 2.2
+   :header-rows: 1
+   :widths: 22 8 46 24
+
+   * - Cell
+     - Group
+     - Use
+     - Chain
+   * - spare_g03_buf
+     - g03
+     - Repeater of request bit 5 on its 700 um run to g08
+     - none
+   * - spare_g08_sdfrbp_0
+     - g08
+     - u_config.spacing_check_off
+     - scan_out[2]
+   * - spare_g08_mux2
+     - g08
+     - Load select of the bit, selected by the CONTROL write
+     - none
+   * - spare_g08_nand2_0
+     - g08
+     - Clear of the bit, from the inverted clear
+     - none
+   * - spare_g08_inv_0
+     - g08
+     - Next state of the bit
+     - none
+   * - spare_g08_nor2_0
+     - g08
+     - Mask, the inverted spacing violation NOR the bit
+     - none
+   * - spare_g08_inv_1
+     - g08
+     - Masked violation, inverted, into the STATUS register's logic and
+       its clock gate's enable
+     - none
+   * - spare_g08_buf
+     - g08
+     - Hold delay in the scan input of spare_g08_sdfrbp_0
+     - none
+   * - spare_g11_sdfrbp_0
+     - g11
+     - u_config.control_read, the decode of address 0x0000
+     - scan_out[3]
+   * - spare_g11_a21oi
+     - g11
+     - Bit 5 ORed into response stage 2
+     - none
+   * - spare_g11_inv_0
+     - g11
+     - Drives u_response.stage2_data[5]
+     - none
+   * - spare_g11_buf
+     - g11
+     - Hold delay in the scan input of spare_g11_sdfrbp_0
+     - none
+
+18 of the top's 21 groups are left complete, and every spare of the
+partition is unused. The spare flops were already sinks of the ungated
+root of the nearest side tap, so the new registers needed no clock
+wiring.
+
+The two new flops are stitched into the nearest top chains, each between
+two neighbouring chain flops, with its group's buffer in its scan input as
+a hold delay. scan_out[2] (between u_response.g_stage[5].data[20] and
+u_response.g_stage[4].data[24]) and scan_out[3] (between
+u_response.stage3_data[6] and u_response.g_stage[4].data[14]) are
+therefore one flop longer, and the top's chains hold 9,158 flops: the
+9,156 scan flops of release 2.1 and the two used spare flops. Test
+patterns written for release 2.1 must be generated again from the release
+2.2 netlist.
+
+The ECO writes its list of used spare cells (cell, master, group, use,
+chain), and the spare check, the scan shift check and the hand-off spare
+list read it. The spare check holds every unused spare to the release 2.1
+rules and fails a listed cell that is no spare or that is still tied
+with open outputs. The scan shift check counts a listed spare flop on a
+chain as a chain flop. The top's spare list in the hand-off folder is
+written from the ECO's database and has the state column, with used for
+the 12 cells above and spare for the rest. Without the list
+(``TOP_VARIANT=base``) the checks and the list behave as in release 2.1.
+
+At 6.25 ns the top's worst setup path is still rsp_ready into
+u_response.queue_count[4], at +0.0997 ns against +0.1006 ns on the
+release 2.1 layout, and the worst hold path is still release 2.1's, at
++0.0502 ns against +0.0505 ns (slow corner, run eco-3). The data path of
+rsp_ready is unchanged to 0.1 ps. The 0.9 ps come from the port budget's
+reference, because its input delay is taken against the mean of the
+core_clk register arrivals, which the two used spare flops now join.
+Take release 2.2's clock arrivals for the port budgets from its hand-off
+constraints rather than from the table in Clocks and resets. Every new
+path keeps at least +1.537 ns of setup and +0.107 ns of hold at 6.25 ns
+over both corners (``make eco-paths``, run eco-3).
