@@ -470,3 +470,13 @@ area without the SRAMs.
      - not run
      - none
      - antenna_2.rst
+   * - eco-1 to eco-3
+     - epc_top, spacing_check_off ECO on the release-2.1 layout
+     - rewired, changed nets routed and spliced, final layout; sign-off frozen, slack, electrical, antenna and equivalence at 6.25 ns
+     - +0.0996, +0.1002, +0.0997 (sign-off)
+     - 0
+     - +0.039, +0.043 (new scan path, fast), +0.050
+     - not reported
+     - 0 (whole-layout check)
+     - 276,462 (no cell added)
+     - eco_spacing_check_off_1.rst

@@ -1,0 +1,169 @@
+ECO: spacing_check_off on the release 2.1 top
+==============================================
+
+Runs eco-1 to eco-3 took release 2.2's change, CONTROL bit 5
+spacing_check_off, through ``make eco-plan`` to ``make eco-final`` on the
+routed top of release 2.1 (commit f2f70de, flow variant base). Each
+layout was judged with ``signoff --only frozen,slack,electrical,antenna,equiv``
+on signoff/epc_top_eco_160.toml at 6.25 ns. Run base-160-slack gives the
+same checks on the release 2.1 layout. The ECO stages of eco-3 took
+about 65 s from the routed base, on 4 threads.
+
+The plan
+--------
+
+The planner found the nets of the change in the routed netlist by
+simulation and took the register group nearest the STATUS register, the
+read group nearest response stage 2 and a repeater group nearest the
+lane 0 register of request bit 5. The inverted spacing violation that it
+cuts is _01605_, whose only loads are the STATUS register's D logic and
+its clock gate's enable::
+
+   eco_plan: 11720 instances, 42419 placed components
+   eco_plan: group g08 at 1056.1, 176.4 is nearest u_config.status_sticky[0]$_SDFF_PP0_
+   eco_plan: group g11 at 1506.3, 184.0 is nearest u_response.stage2_data[5]$_DFF_P_
+   eco_plan: group g03 at 349.5, 176.4 is nearest g_lane[0].u_lane.t1_edges[5]$_DFF_P_
+   eco_plan: spacing violation, inverted: _01605_, loads [('_05076_', 'A'), ('_07037_', 'A1')]
+   eco_plan: stitch spare_g08_sdfrbp_0 between u_response.g_stage[5].data[20]$_DFF_P_ and u_response.g_stage[4].data[24]$_DFF_P_ on scan_out[2]
+   eco_plan: stitch spare_g11_sdfrbp_0 between u_response.stage3_data[6]$_DFF_P_ and u_response.g_stage[4].data[14]$_DFF_P_ on scan_out[3]
+   eco_plan: check STATUS bit 0 next state, check off, violation: equal on 1699 patterns
+   eco_plan: 39 connections, 12 spare cells, 29 nets touched; PASS
+
+Bit 5 is ORed in at response stage 2, which had +3.442 ns into
+stage2_data[5] on the base, far more than 5% of the period (0.3125 ns)
+and the added gates need. The integration notes (section Release 2.2)
+list the 12 cells and their uses.
+
+Cause and fix
+-------------
+
+eco-1 routed its 27 changed nets with only the held clock rules' spacing.
+Setup stayed at the release path, but the top's worst hold path,
+g_lane[1].u_lane.t2_edges[5] into u_request.t2_deskew/SCD, lost 11 ps.
+The 700 um net eco_request_bit5 ran 0.64 um from the gated clock nets
+_00233_ and clknet_0__00233_ of u_request.u_t2_config_gate's tree on
+Metal5 and added 0.8 fF to the capture clock's first net. The wire kept
+the clock rule's spacing (0.44 um on Metal5), so eco_def.py compare,
+which listed 6 intrusions into clock non-default spacing elsewhere, did
+not flag it.
+
+eco-2 gave the changed nets a scratch rule with a spacing of at least
+2 um from every held wire on every layer. The release 2.1 paths came
+back to within 0.1 ps of the base. The top's worst hold was then the new
+stitched scan path, u_response.stage3_data[6] into spare_g11_sdfrbp_0/SCD,
+with +0.043 ns at the fast corner (g08's had +0.055 ns), below the
+release's +0.0505 ns.
+
+eco-3 put each stitched group's buf_4 into its flop's scan input as a
+shift hold delay, which adds two nets. The worst hold is release 2.1's
+path again, and the new paths' worst hold rose to +0.107 ns. Setup moved
+by 0.9 ps on the same path, whose data path is unchanged to 0.1 ps. The
+port budget's reference moved instead: rsp_ready's input delay is taken
+against the mean of the core_clk register arrivals, which the two used
+spare flops now join.
+
+.. list-table:: Worst slack at 6.25 ns, slow corner unless stated (ns)
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - eco-1
+     - eco-2
+     - eco-3
+   * - Nets rerouted
+     - none
+     - 27
+     - 27
+     - 29
+   * - Setup, rsp_ready into u_response.queue_count[4]
+     - +0.1006
+     - +0.0996
+     - +0.1002
+     - +0.0997
+   * - Hold, t2_edges[5] into u_request.t2_deskew/SCD
+     - +0.0505
+     - +0.0393
+     - +0.0504
+     - +0.0502
+   * - Hold, worst new path, fast corner
+     - none
+     - +0.049 (g11 scan input)
+     - +0.043 (g11 scan input)
+     - +0.107 (g08 scan input)
+   * - Setup, worst new path
+     - none
+     - not recorded
+     - not recorded
+     - +1.537
+
+The new paths of eco-3 from ``make eco-paths`` on eco-3's sign-off
+layout and parasitics at 6.25 ns, worst over the 27 rewired pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, slow
+     - +1.537 (g_lane[0].u_lane.t1_edges[35] into spare_g11_sdfrbp_0/D)
+     - +0.149
+   * - func, fast
+     - +4.420
+     - +0.107 (u_response.g_stage[5].data[20] into spare_g08_sdfrbp_0/SCD)
+   * - shift, slow
+     - +35.287
+     - +0.149
+   * - shift, fast
+     - +38.170
+     - +0.107
+
+Reports of eco-3
+----------------
+
+Router, splice and whole-layout check::
+
+   eco_def: 29 changed nets keep the held nets' rule spacing Metal1 2000, Metal2 2000, Metal3 2000, Metal4 2000, Metal5 2000, TopMetal1 2000, TopMetal2 4000
+   ECO route: global route in 3.16 s
+   ECO route: detailed route in 14.667 s, 0 violations
+   ECO route: worst antenna ratio 54.7% of its rule on net4084, limit 90.0%
+   ECO route: 29 nets routed, 0 violations
+   eco_def: 29 nets whose wiring differs, 0 listed nets with their old wiring, 29 in the list, 25 rule spacing intrusions
+   eco_def: compare spliced.def against 6_final.def: PASS
+   ECO database: 0 rule violations, 0 wiring faults, 0 antenna violations
+   eco: 29 changed nets, sign-off bounds [29, 29]
+
+Sign-off checks::
+
+   PASS  antenna      1 of 1 items passed, 19 s
+   PASS  frozen       11 of 11 items passed, 25 s
+   PASS  equiv        6 of 6 items passed, 30 s
+   PASS  electrical   19 of 19 items passed, 36 s
+   PASS  slack        45 of 45 items passed, 36 s
+   figures: period_ns=6.25 setup_slack_ns=0.099694 hold_slack_ns=0.050205
+
+The frozen figures were cells_added, cells_moved, cells_removed and
+cells_resized 0 and nets_rerouted 29 (27 in eco-1 and eco-2), with
+TopMetal1, TopMetal2, TopVia1 and TopVia2 unchanged and the placement,
+base layers, clock tree, ports, pins, pin order and outline kept. The
+detailed route took 14.7 s with the 2 um rule and 2.2 s without it.
+
+Not run or open
+---------------
+
+These runs checked only 6.25 ns and only the five checks above. The
+7.27 ns configuration (signoff/epc_top_eco.toml), the RTL proof (rtl),
+the whole sign-off with the release bars, ``make eco-paths`` at 7.27 ns
+and the own checks on the ECO's top (flat timing and its clock
+arrivals, idle ratio with its split, IR drop, scan shift with the used
+list, spare check) were not run. They belong to the release run. eco-1
+also asked for the goals check, which has no bench or die-area figure
+in a partial run and ended in error.
+
+eco_def.py compare lists 25 places in eco-3 (20 in eco-2) where a
+changed net comes inside a clock net's non-default spacing. They are
+listed as MISSED and do not fail the stage. The worst paths above show
+their effect. The scan enable pins of the two new flops are unconstrained
+in both modes. The nets_rerouted bound step was seen to fail once, with
+a bound of 30 against 29 nets, and ``make eco-paths`` once on a table
+with a negative slack.
