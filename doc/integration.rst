@@ -1085,8 +1085,8 @@ marked fixed, so the changed nets are routed in the scratch layout with
 every other net held as special wiring, and only their routes are put
 back. Held wires do not move, but a new wire can still run beside one.
 In run eco-1, without a floor, the 700 um net of request bit 5 ran
-0.64 um from two gated clock nets on Metal5 and cost the top's worst
-hold path 11 ps. The scratch rule of the changed nets therefore keeps at
+0.64 um from two gated clock nets on Metal5, outside their rule's
+0.44 um, and cost the top's worst hold path 11 ps. The scratch rule of the changed nets therefore keeps at
 least 2 um from every held wire on every layer, and at least a held
 clock rule's spacing (ECO_ROUTE_SPACING, in um). The floor makes the
 detailed route take about 15 s instead of 2 s. eco_def.py compare lists
