@@ -685,3 +685,126 @@ slow corner from run release-2.1 unless a row says otherwise.
      - SRAM report at both corners and periods in release-2.1: B_CLK
        leads its read registers by 0.225 ns, enables +0.604 ns, read
        data +0.236 ns, so the enables stay as they are
+
+Review of release 2.1 and of the release 2.2 plan
+-------------------------------------------------
+
+Release 2.2 adds CONTROL bit 5, spacing_check_off, as a metal-only
+change of the routed release 2.1 top with its spare cells. A reading of
+release 2.1 at 740dc17 with one make signoff from a clean checkout found
+rows W1 to W4. The plan of release 2.2 was reviewed from the
+requirements, the whole plan, the released interface, configuration,
+accumulator, request and top RTL, the integration notes' spare section,
+release 2.1's record, flat timing by region, spare list and README, and
+the sign-off command's notes on frozen checks and ECOs. Rows J1 to J3
+are that review's. Figures are at 6.25 ns and the slow corner unless a
+row says otherwise. Runs eco-1 to eco-3 are the ECO's runs on the
+release 2.1 layout, and figures that only the release run gives are
+named by the check that reports them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - Release check: make signoff from a clean clone of 740dc17 with an
+       empty build folder and the locked limits beside it passed in
+       69 minutes with the release bars for all four configurations,
+       every own check passed at both periods, and every figure of the
+       README and the release record equalled that run's.
+     - none
+     - Nothing to fix.
+     - release-2.1
+   * - W2
+     - The idle ratio rose from 3.68% in release 2.0 to 5.31% at 6.25 ns,
+       because the 138 spare flops (42 at the top, 24 in each partition)
+       and the top's latency padding ahead of the regional gates switch
+       while every gate is closed. It is far inside 15%, and a metal-only
+       release can move neither.
+     - low
+     - make idle-ratio splits the idle run's standard-cell power into the
+       spare flops of both levels, the padding buffers
+       (clock_delay_tap_*) and the rest, so that a later base revision
+       knows what moving the padding below the gates would save.
+     - idle_split.tsv of make idle-ratio at both periods in the release
+       run, and the release record
+   * - W3
+     - The top's worst path at 6.25 ns, rsp_ready into the response
+       queue's count, has +0.101 ns and reached it only after routing
+       (+0.262 ns at global route). A change that reroutes a neighbour
+       or a clock trunk can take it, or the top's worst hold
+       (+0.051 ns), below zero.
+     - medium
+     - The ECO routes its changed nets alone, with every other net held
+       and 2 um from every held wire, and both paths are given before
+       and after.
+     - eco-3: setup +0.1006 to +0.0997 ns, hold +0.0505 to +0.0502 ns,
+       both on release 2.1's paths; the ECO's sign-off timing at both
+       periods in the release run
+   * - W4
+     - Still open from release 2.1: core_clk skew 0.705 ns against the
+       0.6 ns goal, the top's latest sink 0.358 ns after the partitions'
+       mean (goal 0.3 ns), 347 cross-tap paths over 60% of 6.25 ns, and
+       partition utilization 52.9% with 0.1 point left in the band.
+     - low
+     - None in a metal-only release, which keeps the clock tree, the
+       placement and the partitions. The README keeps them in its open
+       list.
+     - The clock goal report of make flat-timing, make cross-tap and
+       make utilization in the release run
+   * - J1
+     - With the new flop stitched into a top chain, the scan shift check,
+       which counts every spare flop apart and fails one found on a
+       chain, finds more flops on the chains than the 9,156 scan flops,
+       and make signoff fails.
+     - medium
+     - The ECO writes its list of used spare cells. The spare check
+       (scripts/check_spares.py --used), the scan shift check
+       (scripts/scan_shift.py --used) and the hand-off spare list read
+       it through TOP_USED_SPARES, which the Makefile sets for the eco
+       variant. A used spare flop on a chain counts as a chain flop,
+       every unused spare keeps the release 2.1 rules, and the spare
+       list gains a state column (spare or used). Without the list the
+       checks behave as in release 2.1.
+     - tests/test_check_spares.py and tests/test_scan_shift.py feed a
+       good list and bad ones (a cell that is no spare, a spare listed
+       used but still tied, a cell listed twice, a malformed line, a
+       stitched spare flop not listed) in CI; scan shift on the ECO's
+       top in release-2.2, with 9,158 flops on the chains
+   * - J2
+     - The plan ORed bit 5 into the T1 read mux, which starts at the
+       lanes' T1 registers and is the top's longest path class
+       (g_lane[0].u_lane.t1_edges[35] into u_response.stage1_data[2],
+       4.972 ns with +0.271 ns in release-2.1). Spare gates 200 to 400 um
+       away add about 0.2 to 0.3 ns, which a metal-only change cannot
+       repair.
+     - medium
+     - The RTL patch ORs control_read AND spacing_check_off into
+       response stage 2, from a second flop holding the T1 decode of
+       address 0x0000. Stage 2 samples at the end of r + 2, so the read
+       order holds. Stage 2 had +3.442 ns into stage2_data[5] on the
+       routed base, far more than the added gates and 5% of the period.
+     - make eco-paths at both corners and periods (eco-3: every new path
+       at least +1.537 ns setup and +0.107 ns hold at 6.25 ns); bench
+       cases of a CONTROL read just before and just after a write
+       (+test=spacing_check_off on the patched bench)
+   * - J3
+     - The [frozen] items compare cells, places, sinks and fill, while
+       the detailed router moves neighbouring wires and clock trunks
+       even when they are fixed. A moved trunk passes every frozen item
+       and shifts the clock under the top's worst setup and hold paths.
+     - medium
+     - A goal of nets_rerouted at most the length of the ECO's list of
+       changed nets (29), held to the list by a make step. The changed
+       nets are routed with every other net held as special wiring and
+       compared wire by wire with the base (eco_def.py compare). After
+       eco-1 the changed nets keep 2 um from every held wire.
+     - The frozen figures of eco-1 to eco-3 (cells added, moved, removed
+       and resized 0, nets rerouted 27 and 29); eco-1's lost 11 ps of
+       hold and eco-2's return to 0.1 ps of the base; flat timing's clock
+       arrivals before and after in the release record
