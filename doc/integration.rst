@@ -1013,7 +1013,7 @@ build/eco/<name> and write the layout as the flow variant eco. The
 RTL, model, testbench and tests of the base stay as they are. The change
 to them is a set of patches in eco/<name>/, and the stages judge the
 patched copy. Release 2.2's change, spacing_check_off, was built this
-way. The whole chain takes about 65 s from the routed base.
+way. The whole chain takes about 65 s from the routed base (run eco-3).
 
 .. list-table:: ECO stages at the top
    :header-rows: 1
@@ -1089,7 +1089,7 @@ In run eco-1, without a floor, the 700 um net of request bit 5 ran
 0.44 um, and cost the top's worst hold path 11 ps. The scratch rule of the changed nets therefore keeps at
 least 2 um from every held wire on every layer, and at least a held
 clock rule's spacing (ECO_ROUTE_SPACING, in um). The floor makes the
-detailed route take about 15 s instead of 2 s. eco_def.py compare lists
+detailed route take about 15 s instead of 2 s (eco-3 against eco-1). eco_def.py compare lists
 each place where a changed net still comes inside a clock net's
 non-default spacing as MISSED. It does not fail on them, so judge them
 by the timing of the worst paths before and after.
@@ -1116,12 +1116,12 @@ later change on the ECO's database must set them again.
 Release 2.2
 -----------
 
-Release 2.2 adds CONTROL bit 5, spacing_check_off (Interface, section
-Turning the spacing check off), as a metal-only change of the routed
-release 2.1 top. The partitions, every cell and its place, the clock
-tree, the power grid and the block's ports, pins and outline are those of
-release 2.1, and the figures of the sections above are those of run
-release-2.1. The change rewires 12 of the top's 378
+Release 2.2 adds CONTROL bit 5, spacing_check_off (the interface
+document, section Turning the spacing check off), as a metal-only change
+of the routed release 2.1 top. The partitions, every cell and its place,
+the clock tree, the power grid and the block's ports, pins and outline
+are those of release 2.1, and the figures of the sections above are
+those of run release-2.1. The change rewires 12 of the top's 378
 spare cells and reroutes 29 nets on Metal1 to Metal5. No cell was added,
 moved, removed or resized, no clock net was touched, and TopMetal1,
 TopMetal2 and their vias are unchanged (sign-off frozen check of run
