@@ -323,12 +323,13 @@ top-check-final: $(TOP_RESULTS)/6_final.def
 # Draw the routed top with its wires
 # The spare groups are outlined in white.
 $(eval $(call content_stamp,$(TOP_CHECK_STAMPS)/routed_picture.inputs,$(TOP_RESULTS)/6_final.def $(TOP_VIEWS)/epc_pin.lef \
-  flow/scripts/picture.tcl scripts/picture_marks.py,,$(TOP_KIT_LEFS),OPENROAD PYTHON))
+  flow/scripts/picture.tcl scripts/picture_marks.py $(TOP_USED_SPARES),,$(TOP_KIT_LEFS),OPENROAD PYTHON))
 
 $(TOP_ROUTED_PICTURE): $(TOP_CHECK_STAMPS)/routed_picture.inputs
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_WIDTH=1500 \
 	  PICTURE_WIRES=1 PICTURE_PNG=$@ openroad -exit flow/scripts/picture.tcl
-	python3 scripts/picture_marks.py $@ --def $(TOP_RESULTS)/6_final.def --lef $(TOP_LEFS)
+	python3 scripts/picture_marks.py $@ --def $(TOP_RESULTS)/6_final.def --lef $(TOP_LEFS) \
+	  $(if $(TOP_USED_SPARES),--used $(TOP_USED_SPARES))
 
 top-routed-picture: $(TOP_ROUTED_PICTURE)
 

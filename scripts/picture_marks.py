@@ -9,6 +9,7 @@ import zlib
 from pathlib import Path
 
 COLOUR = (255, 255, 255, 255)
+USED_COLOUR = (255, 64, 64, 255)
 
 
 def log(message):
@@ -93,6 +94,41 @@ def read_groups(path, widths):
     return die, groups
 
 
+def read_cells(path, widths, names):
+    """Outline of each named component in microns, from a DEF and cell widths."""
+    text = Path(path).read_text()
+    units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    boxes = {}
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(\S+)\s+(\S+)\s*\)", text, re.M):
+        if match.group(1) in names:
+            x, y = float(match.group(3)) / units, float(match.group(4)) / units
+            width, height = widths[match.group(2)]
+            boxes[match.group(1)] = [x, y, x + width, y + height]
+    missing = sorted(set(names) - set(boxes))
+    if missing:
+        raise ValueError(f"used cells not placed in {path}: {', '.join(missing)}")
+    return boxes
+
+
+def read_used(path):
+    """Cell names of a used spare list, the first column after its header."""
+    lines = [line for line in Path(path).read_text().splitlines() if line.strip() and not line.startswith("#")]
+    if not lines or lines[0].split("\t")[0] != "cell":
+        raise ValueError(f"{path} has no header line")
+    return [line.split("\t")[0] for line in lines[1:]]
+
+
+def outline(rows, width, height, box, die, scale_x, scale_y, margin, colour):
+    left = int((box[0] - margin - die[0]) * scale_x)
+    right = int((box[2] + margin - die[0]) * scale_x)
+    top = int((die[3] - box[3] - margin) * scale_y)
+    bottom = int((die[3] - box[1] + margin) * scale_y)
+    for row in range(max(top, 0), min(bottom, height - 1) + 1):
+        for column in range(max(left, 0), min(right, width - 1) + 1):
+            if min(row - top, bottom - row, column - left, right - column) < 3:
+                rows[row][4 * column:4 * column + 4] = bytes(colour)
+
+
 def read_sizes(paths):
     sizes = {}
     for path in paths:
@@ -109,12 +145,15 @@ def main():
     parser.add_argument("--def", dest="def_file", type=Path, required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--margin", type=float, default=4.0, help="um added round each group")
+    parser.add_argument("--used", type=Path, help="list of used spare cells, each marked in red")
     arguments = parser.parse_args()
 
     try:
         width, height, rows = read_png(arguments.png)
-        die, groups = read_groups(arguments.def_file, read_sizes(arguments.lef))
-    except (OSError, ValueError, AttributeError) as error:
+        sizes = read_sizes(arguments.lef)
+        die, groups = read_groups(arguments.def_file, sizes)
+        used = read_cells(arguments.def_file, sizes, read_used(arguments.used)) if arguments.used else {}
+    except (OSError, ValueError, AttributeError, KeyError) as error:
         log(f"FAIL, {error}")
         return 1
     if not groups:
@@ -125,16 +164,12 @@ def main():
     scale_x = width / (die[2] - die[0])
     scale_y = height / (die[3] - die[1])
     for box in groups.values():
-        left = int((box[0] - arguments.margin - die[0]) * scale_x)
-        right = int((box[2] + arguments.margin - die[0]) * scale_x)
-        top = int((die[3] - box[3] - arguments.margin) * scale_y)
-        bottom = int((die[3] - box[1] + arguments.margin) * scale_y)
-        for row in range(max(top, 0), min(bottom, height - 1) + 1):
-            for column in range(max(left, 0), min(right, width - 1) + 1):
-                if min(row - top, bottom - row, column - left, right - column) < 3:
-                    rows[row][4 * column:4 * column + 4] = bytes(COLOUR)
+        outline(rows, width, height, box, die, scale_x, scale_y, arguments.margin, COLOUR)
+    for box in used.values():
+        outline(rows, width, height, box, die, scale_x, scale_y, arguments.margin / 2, USED_COLOUR)
     write_png(arguments.png, width, height, rows)
-    log(f"{len(groups)} spare groups outlined on {arguments.png}")
+    log(f"{len(groups)} spare groups outlined on {arguments.png}"
+        + (f", {len(used)} used spare cells marked" if arguments.used else ""))
     return 0
 
 
