@@ -166,3 +166,9 @@ eco-paths: $(ECO_PLAN)
 	$(foreach corner,$(ECO_PATH_CORNERS),$(foreach mode,func shift,$(call eco_paths,$(corner),$(mode)) && \
 	  echo "$(mode): $$(grep '^ECO paths: [a-z]*,' $(MEASURE_DIR)/eco_paths_$(mode)_$(corner).log)" &&)) true
 	! grep -h -P "\t-[0-9.]+\t" $(MEASURE_DIR)/eco_paths_*.tsv
+
+# The gate and four-state checks of the eco variant read the patched copy
+# The copy is made again first, so that a fault planted in rtl/ reaches it.
+ifeq ($(TOP_VARIANT),eco)
+$(VERIFY_DIR)/gates.inputs $(VERIFY_DIR)/xprop.inputs: | eco-sources
+endif
