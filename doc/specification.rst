@@ -733,3 +733,148 @@ latest core_clk sink of at most 4.0 ns, the top's latest sink within
 0.3 ns of the mean of the partition registers, and a vernier spread of
 at most 0.198 ns. They are compared at the slow corner, with the fast
 corner shown beside.
+
+Release 2.2: spacing_check_off as a metal-only ECO
+--------------------------------------------------
+
+Release 2.2 adds CONTROL bit 5, spacing_check_off, which turns the
+spacing check off around sections of a pattern that hold a cycle on
+purpose (the Interface document, section Registers, gives its
+behaviour). The change is made in the metal layers of the release 2.1
+top alone, with its spare cells. The partitions, every cell place and
+size, the clock tree and the power grid stay those of release 2.1, and
+``make`` still rebuilds release 2.1's databases, since rtl/, model/,
+tb/, tests/ and the flow's stages are unchanged. The RTL, model, bench
+and test changes are patches in eco/spacing_check_off/, which
+``make eco-sources`` applies to a copy under build/eco/spacing_check_off/src.
+
+Logic
+~~~~~
+
+The RTL patch adds two registers in u_config and three terms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register or term
+     - Function
+   * - u_config.spacing_check_off
+     - Loaded by a CONTROL write from request bit 5 (t1_word[5]) at the
+       end of cycle r + 1, cleared at a core_clk edge while clear is
+       asserted. It has no asynchronous clear, because it reaches the
+       STATUS gate's enable.
+   * - u_config.control_read
+     - The decode of T1 address 0x0000, taken in every cycle beside
+       response stage 1. It has no reset, because stage 2 loads only
+       for a read, whose T1 address is known.
+   * - status_set[0]
+     - spacing_violation AND NOT spacing_check_off, so that a masked
+       violation neither sets STATUS bit 0 nor opens the STATUS gate.
+   * - stage2_data[5]
+     - ORs in control_read AND spacing_check_off. Stage 2 samples at the
+       end of cycle r + 2 for a read in cycle r, so a read returns the
+       value written by every request before it and by none after it.
+
+Bit 5 does not pass through the T1 read mux. That mux starts at the
+lanes' T1 registers and holds the top's longest path class
+(g_lane[0].u_lane.t1_edges[35] into u_response.stage1_data[2], 4.972 ns
+with +0.271 ns at 6.25 ns in run release-2.1), and spare cells 200 to
+400 um away would add 0.2 to 0.3 ns to it. Stage 2 had +3.442 ns into
+stage2_data[5] on the routed 2.1 top at 6.25 ns (slow corner, sign-off
+parasitics), far more than the added gates and their detour need.
+
+Layout
+~~~~~~
+
+The ECO uses 12 of the top's 378 spare cells, from three groups, and
+leaves 18 of the 21 groups complete. The register group is the one
+nearest the STATUS register (g08), the read group the one nearest
+response stage 2 (g11), and a third group's buffer (g03) repeats request
+bit 5 from the lane 0 T1 register, about 700 um west of g08. Both new
+flops are spare flops, which hang from their side tap's ungated root
+already, so no clock net changes. Each is stitched into the top chain
+link nearest it, with its group's buffer in the scan input as a hold
+delay.
+
+The change is made by the project's ECO stages (flow/eco.mk). The
+planner (scripts/eco_plan.py) finds the nets that carry the terms of the
+change by simulating the routed netlist, so it does not depend on the
+names that synthesis and repair gave them, and it checks the rewired
+next-state functions against the change before anything is written. The
+rewiring stage makes the connections in the routed database and takes
+the wiring off every net that gained or lost a pin. Only those nets are
+routed, in a scratch copy of the layout in which every other net is held
+as special wiring, because the router moves neighbouring wires and clock
+trunks even when they are marked fixed. The routes are spliced back, and
+every net outside the list is compared with release 2.1's wire by wire.
+The changed nets keep at least 2 um from every other wire, since a first
+route ran 0.64 um beside a gated clock net and cost the top's worst hold
+path 11 ps (runs/eco_spacing_check_off_1.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frozen item
+     - Goal
+   * - Cells added, moved, removed, resized
+     - 0
+   * - Nets rerouted
+     - at most the ECO's list of changed nets (29)
+   * - Ports, pins, pin order, outline, placement, base layers, clock tree
+     - as release 2.1
+   * - TopMetal1, TopMetal2 and their vias
+     - as release 2.1
+
+Timing
+~~~~~~
+
+The new paths are the T1 data and decode into the two new flops, the
+bit into the STATUS register and its clock gate's enable, the bit into
+response stage 2, and the shift paths through the two stitched flops.
+``make eco-paths`` reports the worst setup and hold path through every
+rewired input pin at the slow and fast corners, in functional and shift
+mode, at each period, from the sign-off runs' layouts and parasitics,
+and fails on a negative slack. The two flops hang from a side tap's
+ungated root, which is up to 0.14 ns later than the centre tap's
+earliest sinks at the fast corner, so each stitched flop takes its
+group's buffer in its scan input as a hold delay.
+
+The top's worst setup path of release 2.1 (rsp_ready into the response
+queue's count) and its worst hold path (a lane 1 T2 register into the
+request's deskew register, shift input) are on no changed net, and the
+release record gives both before and after. The rsp_ready port budget
+is taken against the mean of the core_clk register arrivals, which the
+two used spare flops now join.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check or report
+     - Run by
+     - Holds or reports
+   * - Planner self-check (scripts/eco_plan.py)
+     - ``make eco-plan``
+     - The rewired next-state functions against the change, by
+       simulation, and the fanout limit of every net that gains a load
+   * - Held wiring (scripts/eco_def.py compare)
+     - ``make eco-route``
+     - Every net outside the ECO's list, the special nets, the
+       components and the pins equal to release 2.1's
+   * - Rerouted-net bound
+     - ``make eco-apply``
+     - The sign-off goal nets_rerouted equal to the ECO's list length
+   * - Rewired pins' slack (flow/eco/eco_paths.tcl)
+     - ``make eco-paths``, in ``make signoff`` at both periods
+     - No negative slack through a rewired pin
+   * - Spare and scan checks with the used list
+     - ``make top-check-final`` and ``make scan-shift``
+     - Every unused spare held to the release 2.1 rules, every used one
+       out of its spare state, a used spare flop on a chain counted as a
+       chain flop
+   * - Idle power split
+     - ``make idle-ratio``
+     - The idle run's standard-cell power of the spare flops, of the
+       top's latency padding ahead of the regional gates and of the rest

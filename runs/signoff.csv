@@ -71,3 +71,39 @@ epc_top_160,setup_slack_ns,0.10061
 epc_top_160,synth_cells,6303
 epc_top_160,timed_endpoints,12344
 epc_top_160,wire_length_um,1.13333e+06
+epc_top_eco,bench_edges_per_pin_cycle,2
+epc_top_eco,bench_idle_end_ns,27415.2
+epc_top_eco,bench_idle_start_ns,1185.01
+epc_top_eco,bench_workload_end_ns,11752
+epc_top_eco,bench_workload_start_ns,8029.72
+epc_top_eco,cell_area_um2,276462
+epc_top_eco,core_area_um2,3.13967e+06
+epc_top_eco,die_area_um2,3.19427e+06
+epc_top_eco,excepted_endpoints,260
+epc_top_eco,exceptions,16
+epc_top_eco,hold_slack_ns,0.050205
+epc_top_eco,max_delays_ns,47.27
+epc_top_eco,period_ns,7.27
+epc_top_eco,power_mw,66.3018
+epc_top_eco,setup_slack_ns,1.11969
+epc_top_eco,synth_cells,6475
+epc_top_eco,timed_endpoints,12352
+epc_top_eco,wire_length_um,1.13694e+06
+epc_top_eco_160,bench_edges_per_pin_cycle,2
+epc_top_eco_160,bench_idle_end_ns,23587.5
+epc_top_eco_160,bench_idle_start_ns,1037.5
+epc_top_eco_160,bench_workload_end_ns,10121.9
+epc_top_eco_160,bench_workload_start_ns,6921.88
+epc_top_eco_160,cell_area_um2,276462
+epc_top_eco_160,core_area_um2,3.13967e+06
+epc_top_eco_160,die_area_um2,3.19427e+06
+epc_top_eco_160,excepted_endpoints,260
+epc_top_eco_160,exceptions,16
+epc_top_eco_160,hold_slack_ns,0.050205
+epc_top_eco_160,max_delays_ns,46.25
+epc_top_eco_160,period_ns,6.25
+epc_top_eco_160,power_mw,76.9308
+epc_top_eco_160,setup_slack_ns,0.099694
+epc_top_eco_160,synth_cells,6475
+epc_top_eco_160,timed_endpoints,12352
+epc_top_eco_160,wire_length_um,1.13694e+06
