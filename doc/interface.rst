@@ -357,7 +357,7 @@ set.
 Timing of accesses
 ~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Where each access acts (request on req_ in cycle r)
+.. list-table:: Where each access acts (request on ``req_`` in cycle r)
    :header-rows: 1
 
    * - Access
@@ -445,7 +445,7 @@ zero-delay simulation. With the first of these, capture_overflow is set at the e
 .. list-table:: capture_overflow after a drop judged at J (first stage takes it at the end of cycle q)
    :header-rows: 1
 
-   * - Access on req_ in cycle r
+   * - Access on ``req_`` in cycle r
      - Result
    * - STATUS read, r at most q + 1
      - capture_overflow as it was before the drop
@@ -626,7 +626,7 @@ Latency summary
    * - Edge with W whole periods
      - On the vernier port in cycle r + 11 + W
    * - Read with rsp_ready high
-     - On rsp_ in cycle r + 10
+     - On ``rsp_`` in cycle r + 10
    * - Write
      - Seen by the next request
 

@@ -357,7 +357,7 @@ Floorplan
 ---------
 
 The outline is a 2.5:1 rectangle. The four partitions sit in a row on
-the north edge, 20 um apart, with their vern_ pins on the block's north
+the north edge, 20 um apart, with their ``vern_`` pins on the block's north
 edge. The south strip below them holds the top logic and the capture
 SRAM. The top routes nothing over a partition, and signals use Metal1 to
 Metal5 only.
@@ -554,7 +554,7 @@ partition's part is the rest of the period.
      - Inside at 7.27 ns
      - Inside at 6.25 ns
      - Reason for the outside part
-   * - in_
+   * - ``in_``
      - 2.0
      - 5.27
      - 4.25
@@ -564,18 +564,18 @@ partition's part is the rest of the period.
      - 4.27
      - 3.25
      - reset synchroniser at the southwest corner, up to 3 mm away
-   * - out_
+   * - ``out_``
      - 3.0
      - 4.27
      - 3.25
      - top registers up to 1,500 um away
-   * - vern_
+   * - ``vern_``
      - 2.6
      - 4.67
      - 3.65
      - the block's own budget, the delay lines abut
 
-Every in_ and out_ bit is registered at the partition's edge or in the
+Every ``in_`` and ``out_`` bit is registered at the partition's edge or in the
 register band, so the inside part needs about 1 ns, and rst_n needs the
 reset tree's depth. The recovery path from rst_n keeps +0.57 ns at
 6.25 ns because the partition's reset tree is built from the placed
