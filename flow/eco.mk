@@ -104,19 +104,22 @@ ECO_ROUTE_REPORTS = $(ECO_BUILD)/route
 ECO_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/epc_top/eco
 ECO_THREADS ?= 4
 ECO_ROUTE_SPACING ?= 2.0
+ECO_CLOCK_MOAT ?= 1.5
+ECO_MOAT_CLEARANCE ?= 0.5
 eco_route_env = ECO_LEFS="$(TOP_LEFS)" ECO_TRACKS=flow/scripts/tracks.tcl ECO_ROUTE_LAYERS=flow/epc_top/route_layers.tcl \
 	ECO_THREADS=$(ECO_THREADS) EPC_ANTENNA_MARGIN=10 ECO_ROUTE_ARGS="$(PNR_ECO_ROUTE_ARGS)" ECO_REPORTS=$(ECO_ROUTE_REPORTS)
 
 $(eval $(call content_stamp,$(ECO_BUILD)/route.inputs,$(ECO_LOGIC).def $(ECO_NETS) $(TOP_BASE_RESULTS)/6_final.def \
   $(TOP_VIEWS)/epc_pin.lef scripts/eco_def.py flow/eco/route_changed.tcl flow/eco/write_database.tcl \
-  flow/scripts/tracks.tcl flow/epc_top/route_layers.tcl,ECO_THREADS=$(ECO_THREADS) ECO_ROUTE_SPACING=$(ECO_ROUTE_SPACING) \
+  flow/scripts/tracks.tcl flow/epc_top/route_layers.tcl,ECO_THREADS=$(ECO_THREADS) ECO_ROUTE_SPACING=$(ECO_ROUTE_SPACING) ECO_CLOCK_MOAT=$(ECO_CLOCK_MOAT) ECO_MOAT_CLEARANCE=$(ECO_MOAT_CLEARANCE) \
   $(PNR_ECO_ROUTE_ARGS), \
   $(TOP_KIT_LEFS),PNR PYTHON))
 
 $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc &: $(ECO_BUILD)/route.inputs
 	mkdir -p $(ECO_ROUTE_REPORTS) $(ECO_RESULTS)
 	python3 scripts/eco_def.py hold $(ECO_LOGIC).def --nets $(ECO_NETS) --lef $(ECO_TECH_LEF) \
-	  --spacing $(ECO_ROUTE_SPACING) -o $(ECO_BUILD)/scratch.def
+	  --spacing $(ECO_ROUTE_SPACING) --clock-moat $(ECO_CLOCK_MOAT) --moat-clearance $(ECO_MOAT_CLEARANCE) \
+	  -o $(ECO_BUILD)/scratch.def
 	ECO_SCRATCH_DEF=$(ECO_BUILD)/scratch.def ECO_NET_LIST=$(ECO_NETS) ECO_ROUTED_DEF=$(ECO_BUILD)/routed.def \
 	  $(eco_route_env) $(PNR_EXE) -exit flow/eco/route_changed.tcl > $(ECO_BUILD)/route.log 2>&1 \
 	  || (tail -20 $(ECO_BUILD)/route.log; false)

@@ -645,6 +645,44 @@ def rewrite_sections(layout, replacements):
     return "".join(out + lines[position:])
 
 
+def clock_moat(layout, technology, changed, distance, layers, clearance):
+    """Blockages round the held clock nets' wires on the given layers.
+
+    The router keeps the changed nets' rule spacing against most held wires
+    but not against all of them, and a changed net beside a clock wire adds
+    to the clock's load. Each blockage ring reaches distance from a clock
+    wire and stops at clearance from every held shape, clock wires included,
+    which is more than any spacing that a held wire's width or rule asks, so
+    that no blockage comes near a held wire.
+    """
+    import klayout.db as db
+    clocks, held = {}, {}
+    for name, statement in layout.nets.items():
+        if name in changed:
+            continue
+        clock = re.search(r"\+\s*USE\s+CLOCK\b", statement.text) is not None
+        for box in metal_boxes(regular_shapes(statement, technology, layout), technology):
+            if box[1] in layers:
+                shape = db.Box(box[2], box[3], box[4], box[5])
+                held.setdefault(box[1], db.Region()).insert(shape)
+                if clock:
+                    clocks.setdefault(box[1], db.Region()).insert(shape)
+    for statement in layout.special.values():
+        for box in special_shapes(statement, technology, layout):
+            if box[0] == "box" and box[1] in layers:
+                held.setdefault(box[1], db.Region()).insert(db.Box(box[2], box[3], box[4], box[5]))
+    lines = []
+    for layer in layers:
+        if layer not in clocks:
+            continue
+        ring = clocks[layer].sized(distance) - held[layer].sized(clearance)
+        for polygon in ring.merged().decompose_trapezoids_to_region().each():
+            box = polygon.bbox()
+            if box.width() > 0 and box.height() > 0:
+                lines.append(f"    - LAYER {layer} RECT ( {box.left} {box.bottom} ) ( {box.right} {box.top} ) ;\n")
+    return lines
+
+
 def hold(arguments):
     patched = Layout(arguments.patched)
     technology = read_technology(arguments.lef, patched.units)
@@ -687,6 +725,21 @@ def hold(arguments):
         say(f"{len(given)} changed nets keep the held nets' rule spacing "
             + ", ".join(f"{layer} {value}" for layer, value in sorted(spacing.items())))
     replacements["NETS"] = (len(nets), nets)
+    if arguments.clock_moat:
+        layers = arguments.moat_layers.split(",")
+        for layer in layers:
+            if layer not in technology.routing:
+                raise EcoError(f"{layer} is not a routing layer")
+        moat = clock_moat(patched, technology, changed, round(arguments.clock_moat * patched.units), layers,
+                          round(arguments.moat_clearance * patched.units))
+        kept, count = [], 0
+        if "BLOCKAGES" in patched.sections:
+            start, end = patched.sections["BLOCKAGES"]
+            kept = patched.lines[start + 1:end]
+            count = int(patched.lines[start].split()[1])
+        replacements["BLOCKAGES"] = (count + len(moat), kept + moat)
+        say(f"{len(moat)} blockages keep the changed nets {arguments.clock_moat} um from the held clock wires on "
+            + ", ".join(layers))
     Path(arguments.output).write_text(rewrite_sections(patched, replacements))
     say(f"wrote {arguments.output}: {len(changed)} nets to route")
     return 0
@@ -885,6 +938,11 @@ def main():
     command.add_argument("--nets", required=True, help="changed nets, one a line")
     command.add_argument("--lef", required=True, action="append", help="technology LEF")
     command.add_argument("-o", "--output", required=True, help="scratch DEF to write")
+    command.add_argument("--clock-moat", type=float, default=0.0,
+                         help="um round every held clock wire that the changed nets keep clear of, by blockages")
+    command.add_argument("--moat-layers", default="Metal4,Metal5", help="layers of the clock moat, comma-separated")
+    command.add_argument("--moat-clearance", type=float, default=1.0,
+                         help="um between a moat blockage and any held shape")
     command.add_argument("--spacing", type=float, default=0.0,
                          help="least spacing in um between a changed net and any other wire, on every layer")
     command.set_defaults(run=hold)

@@ -341,3 +341,31 @@ def test_compare_reports_a_new_wire_inside_the_clock_spacing(case):
     result = compare(case, "result.def", "--enforce-rule-spacing")
     assert result.returncode == 1
     assert "FAIL net spare_in lies inside the rule spacing of net clk on Metal3" in result.stdout
+
+
+def test_hold_rings_the_clock_wires_with_blockages(case):
+    result = run(case, "hold", case / "patched.def", "--nets", case / "nets.txt", "-o", case / "scratch.def",
+                 "--clock-moat", "1.5", "--moat-clearance", "0.5", "--moat-layers", "Metal2,Metal3")
+    assert result.returncode == 0
+    scratch = (case / "scratch.def").read_text()
+    assert "blockages keep the changed nets 1.5 um from the held clock wires on Metal2, Metal3" in result.stdout
+    assert any(line.split()[:2] == ["-", "LAYER"] for line in scratch.splitlines()), "no blockage written"
+    technology = eco_def.read_technology([case / "tech.lef"], 1000)
+    patched = eco_def.Layout(case / "patched.def")
+    held = [box for name in ("net_a", "clk")
+            for box in eco_def.metal_boxes(eco_def.regular_shapes(patched.nets[name], technology, patched), technology)]
+    clock = eco_def.metal_boxes(eco_def.regular_shapes(patched.nets["clk"], technology, patched), technology)
+    for line in scratch.splitlines():
+        words = line.split()
+        if words[:2] != ["-", "LAYER"] or not words[2].startswith("Metal"):
+            continue
+        box = ("box", words[2], int(words[5]), int(words[6]), int(words[9]), int(words[10]))
+        assert all(eco_def.distance(box, other) >= 500 for other in held if other[1] == box[1])
+        assert any(eco_def.distance(box, other) < 1500 for other in clock if other[1] == box[1])
+
+
+def test_hold_fails_on_an_unknown_moat_layer(case):
+    result = run(case, "hold", case / "patched.def", "--nets", case / "nets.txt", "-o", case / "scratch.def",
+                 "--clock-moat", "1.5", "--moat-layers", "Metal9")
+    assert result.returncode == 1
+    assert "Metal9 is not a routing layer" in result.stdout
