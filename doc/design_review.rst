@@ -741,10 +741,10 @@ named by the check that reports them.
        (+0.051 ns), below zero.
      - medium
      - The ECO routes its changed nets alone, with every other net held
-       and 2 um from every held wire, and both paths are given before
-       and after.
-     - eco-3: setup +0.1006 to +0.0997 ns, hold +0.0505 to +0.0502 ns,
-       both on release 2.1's paths; the ECO's sign-off timing at both
+       2 um from every held wire and outside a blockage ring round every
+       held clock wire, and both paths are given before and after.
+     - eco-3 and eco-5: setup +0.1006 to +0.0997 and +0.1002 ns, hold
+       +0.0505 to +0.0502 and +0.0503 ns, all on release 2.1's paths; the ECO's sign-off timing at both
        periods in the release run
    * - W4
      - Still open from release 2.1: core_clk skew 0.705 ns against the
@@ -803,8 +803,11 @@ named by the check that reports them.
        changed nets (29), held to the list by a make step. The changed
        nets are routed with every other net held as special wiring and
        compared wire by wire with the base (eco_def.py compare). After
-       eco-1 the changed nets keep 2 um from every held wire.
-     - The frozen figures of eco-1 to eco-3 (cells added, moved, removed
+       eco-1 the changed nets keep 2 um from every held wire, and after
+       eco-3 every held clock wire on Metal4 and Metal5 is ringed by
+       blockages from 0.5 to 1.5 um.
+     - The frozen figures of eco-1 to eco-5 (cells added, moved, removed
        and resized 0, nets rerouted 27 and 29); eco-1's lost 11 ps of
        hold and eco-2's return to 0.1 ps of the base; flat timing's clock
-       arrivals before and after in the release record
+       arrivals by region, up to 6.2 ps late at tap 0 in eco-3 and within
+       0.7 ps of the base in eco-5; the release record's before and after

@@ -1086,10 +1086,18 @@ every other net held as special wiring, and only their routes are put
 back. Held wires do not move, but a new wire can still run beside one.
 In run eco-1, without a floor, the 700 um net of request bit 5 ran
 0.64 um from two gated clock nets on Metal5, outside their rule's
-0.44 um, and cost the top's worst hold path 11 ps. The scratch rule of the changed nets therefore keeps at
-least 2 um from every held wire on every layer, and at least a held
-clock rule's spacing (ECO_ROUTE_SPACING, in um). The floor makes the
-detailed route take about 15 s instead of 2 s (eco-3 against eco-1). eco_def.py compare lists
+0.44 um, and cost the top's worst hold path 11 ps. The scratch rule of
+the changed nets therefore keeps at least 2 um from every held wire on
+every layer, and at least a held clock rule's spacing
+(ECO_ROUTE_SPACING, in um). The router keeps that rule against most held
+wires but not all of them, and in run eco-3 a rerouted net ran 67 um
+0.22 um beside a leaf clock net of tap 0, whose sinks then arrived up to
+6.2 ps late. Every held clock wire on Metal4 and Metal5 is therefore
+ringed by blockages from 0.5 to 1.5 um (ECO_MOAT_CLEARANCE and
+ECO_CLOCK_MOAT), too narrow inside for a wire and its spacings; with the
+ring every region's clock arrivals stayed within 0.7 ps of release 2.1
+(run eco-5). The detailed route then takes about 25 s instead of 2 s.
+eco_def.py compare lists
 each place where a changed net still comes inside a clock net's
 non-default spacing as MISSED. It does not fail on them, so judge them
 by the timing of the worst paths before and after.

@@ -809,7 +809,10 @@ trunks even when they are marked fixed. The routes are spliced back, and
 every net outside the list is compared with release 2.1's wire by wire.
 The changed nets keep at least 2 um from every other wire, since a first
 route ran 0.64 um beside a gated clock net and cost the top's worst hold
-path 11 ps (runs/eco_spacing_check_off_1.rst).
+path 11 ps, and every held clock wire on Metal4 and Metal5 is ringed by
+blockages from 0.5 to 1.5 um, since the router did not keep that rule
+against every held wire and a later route ran 0.22 um beside a leaf
+clock net (runs/eco_spacing_check_off_1.rst).
 
 .. list-table::
    :header-rows: 1

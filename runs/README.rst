@@ -470,12 +470,12 @@ area without the SRAMs.
      - not run
      - none
      - antenna_2.rst
-   * - eco-1 to eco-3
+   * - eco-1 to eco-5
      - epc_top, spacing_check_off ECO on the release-2.1 layout
-     - rewired, changed nets routed and spliced, final layout; sign-off frozen, slack, electrical, antenna and equivalence at 6.25 ns
-     - +0.0996, +0.1002, +0.0997 (sign-off)
+     - rewired, changed nets routed and spliced, final layout; sign-off frozen, slack, electrical, antenna and equivalence at 6.25 ns; flat clock arrivals of eco-3 and eco-5
+     - +0.0996, +0.1002, +0.0997, +0.1000, +0.1002 (sign-off)
      - 0
-     - +0.039, +0.043 (new scan path, fast), +0.050
+     - +0.039, +0.043 (new scan path, fast), +0.050, +0.051, +0.050
      - not reported
      - 0 (whole-layout check)
      - 276,462 (no cell added)

@@ -1,13 +1,16 @@
 ECO: spacing_check_off on the release 2.1 top
 ==============================================
 
-Runs eco-1 to eco-3 took release 2.2's change, CONTROL bit 5
+Runs eco-1 to eco-5 took release 2.2's change, CONTROL bit 5
 spacing_check_off, through ``make eco-plan`` to ``make eco-final`` on the
 routed top of release 2.1 (commit f2f70de, flow variant base). Each
 layout was judged with ``signoff --only frozen,slack,electrical,antenna,equiv``
 on signoff/epc_top_eco_160.toml at 6.25 ns. Run base-160-slack gives the
-same checks on the release 2.1 layout. The ECO stages of eco-3 took
-about 65 s from the routed base, on 4 threads.
+same checks on the release 2.1 layout. The ECO stages of eco-5 took
+about 100 s from the routed base, on 4 threads. eco-3 and eco-5 were
+also timed flat (``make flat-timing`` on their sign-off parasitics) and
+compared region by region with the base (run base-160-flat, the same
+target on base-160-slack).
 
 The plan
 --------
@@ -62,6 +65,29 @@ port budget's reference moved instead: rsp_ready's input delay is taken
 against the mean of the core_clk register arrivals, which the two used
 spare flops now join.
 
+eco-3's flat timing showed what the worst paths did not. Every region's
+clock arrivals were within 1.5 ps of the base except tap 0's, whose
+sinks arrived 3.4 to 6.2 ps later at the slow corner (3.3 ps at the fast
+one), so that the block's skew went from 0.705 to 0.708 ns. Tap 0's
+leaf net clknet_leaf_0_clock_local_0_clk had gained 6.1 fF (4.4%) in the
+sign-off parasitics. u_response.stage3_data[6], rerouted because it now
+feeds g11's scan input, ran beside it on Metal5 for 67 um at 0.22 um,
+and the control write decode _01322_ for 22 um at 0.64 um: the router
+had kept the 2 um rule against most held wires but not all of them.
+About a fifth of the changed wire lay within 1 um of another net.
+
+eco-4 ringed every held clock wire on Metal4 and Metal5 with blockages
+reaching 1.5 um from it and stopping 1.0 um from every held shape.
+The router left the ring's inside open, though: stage3_data[6] entered
+the 1 um corridor next to the clock wire from its pin end and still ran
+60 um there, and tap 0's sinks still came 2.8 to 5.3 ps late.
+
+eco-5 moved the ring's inner edge to 0.5 um from every held shape, too
+narrow for a wire and its two spacings. The router routed the 29 nets
+with no violation, the changed nets came inside a clock rule's spacing
+at 4 places (25 in eco-3), and every region's clock arrivals are within
+0.7 ps of the base.
+
 .. list-table:: Worst slack at 6.25 ns, slow corner unless stated (ns)
    :header-rows: 1
 
@@ -70,31 +96,49 @@ spare flops now join.
      - eco-1
      - eco-2
      - eco-3
+     - eco-5
    * - Nets rerouted
      - none
      - 27
      - 27
+     - 29
      - 29
    * - Setup, rsp_ready into u_response.queue_count[4]
      - +0.1006
      - +0.0996
      - +0.1002
      - +0.0997
+     - +0.1002
    * - Hold, t2_edges[5] into u_request.t2_deskew/SCD
      - +0.0505
      - +0.0393
      - +0.0504
      - +0.0502
+     - +0.0503
    * - Hold, worst new path, fast corner
      - none
      - +0.049 (g11 scan input)
      - +0.043 (g11 scan input)
      - +0.107 (g08 scan input)
+     - see run release-2.2
    * - Setup, worst new path
      - none
      - not recorded
      - not recorded
      - +1.537
+     - see run release-2.2
+   * - Largest change of a region's clock arrival (flat, slow)
+     - none
+     - not timed flat
+     - not timed flat
+     - 6.2 ps (tap 0)
+     - 0.7 ps (tap 0)
+   * - core_clk skew, flat, slow
+     - 0.705
+     - not timed flat
+     - not timed flat
+     - 0.708
+     - 0.705
 
 The new paths of eco-3 from ``make eco-paths`` on eco-3's sign-off
 layout and parasitics at 6.25 ns, worst over the 27 rewired pins:
@@ -151,7 +195,8 @@ detailed route took 14.7 s with the 2 um rule and 2.2 s without it.
 Not run or open
 ---------------
 
-These runs checked only 6.25 ns and only the five checks above. The
+These runs checked only 6.25 ns, the five checks above and, for eco-3
+and eco-5, flat timing at 6.25 ns. The
 7.27 ns configuration (signoff/epc_top_eco.toml), the RTL proof (rtl),
 the whole sign-off with the release bars, ``make eco-paths`` at 7.27 ns
 and the own checks on the ECO's top (flat timing and its clock
@@ -160,8 +205,8 @@ list, spare check) were not run. They belong to the release run. eco-1
 also asked for the goals check, which has no bench or die-area figure
 in a partial run and ended in error.
 
-eco_def.py compare lists 25 places in eco-3 (20 in eco-2) where a
-changed net comes inside a clock net's non-default spacing. They are
+eco_def.py compare lists 4 places in eco-5 (25 in eco-3, 20 in eco-2)
+where a changed net comes inside a clock net's non-default spacing. They are
 listed as MISSED and do not fail the stage. The worst paths above show
 their effect. The scan enable pins of the two new flops are unconstrained
 in both modes. The nets_rerouted bound step was seen to fail once, with
