@@ -81,14 +81,14 @@ epc_top_eco,core_area_um2,3.13967e+06
 epc_top_eco,die_area_um2,3.19427e+06
 epc_top_eco,excepted_endpoints,260
 epc_top_eco,exceptions,16
-epc_top_eco,hold_slack_ns,0.050205
+epc_top_eco,hold_slack_ns,0.050335
 epc_top_eco,max_delays_ns,47.27
 epc_top_eco,period_ns,7.27
-epc_top_eco,power_mw,66.3018
-epc_top_eco,setup_slack_ns,1.11969
+epc_top_eco,power_mw,66.3006
+epc_top_eco,setup_slack_ns,1.12018
 epc_top_eco,synth_cells,6475
 epc_top_eco,timed_endpoints,12352
-epc_top_eco,wire_length_um,1.13694e+06
+epc_top_eco,wire_length_um,1.13729e+06
 epc_top_eco_160,bench_edges_per_pin_cycle,2
 epc_top_eco_160,bench_idle_end_ns,23587.5
 epc_top_eco_160,bench_idle_start_ns,1037.5
@@ -99,11 +99,11 @@ epc_top_eco_160,core_area_um2,3.13967e+06
 epc_top_eco_160,die_area_um2,3.19427e+06
 epc_top_eco_160,excepted_endpoints,260
 epc_top_eco_160,exceptions,16
-epc_top_eco_160,hold_slack_ns,0.050205
+epc_top_eco_160,hold_slack_ns,0.050335
 epc_top_eco_160,max_delays_ns,46.25
 epc_top_eco_160,period_ns,6.25
-epc_top_eco_160,power_mw,76.9308
-epc_top_eco_160,setup_slack_ns,0.099694
+epc_top_eco_160,power_mw,76.9295
+epc_top_eco_160,setup_slack_ns,0.100179
 epc_top_eco_160,synth_cells,6475
 epc_top_eco_160,timed_endpoints,12352
-epc_top_eco_160,wire_length_um,1.13694e+06
+epc_top_eco_160,wire_length_um,1.13729e+06
