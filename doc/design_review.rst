@@ -698,9 +698,9 @@ accumulator, request and top RTL, the integration notes' spare section,
 release 2.1's record, flat timing by region, spare list and README, and
 the sign-off command's notes on frozen checks and ECOs. Rows J1 to J3
 are that review's. Figures are at 6.25 ns and the slow corner unless a
-row says otherwise. Runs eco-1 to eco-3 are the ECO's runs on the
-release 2.1 layout, and figures that only the release run gives are
-named by the check that reports them.
+row says otherwise. Runs eco-1 to eco-5 are the ECO's runs on the
+release 2.1 layout, and run release-2.2 is make signoff from a clean
+checkout of e272b4b (runs/release_2_2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -743,9 +743,10 @@ named by the check that reports them.
      - The ECO routes its changed nets alone, with every other net held
        2 um from every held wire and outside a blockage ring round every
        held clock wire, and both paths are given before and after.
-     - eco-3 and eco-5: setup +0.1006 to +0.0997 and +0.1002 ns, hold
-       +0.0505 to +0.0502 and +0.0503 ns, all on release 2.1's paths; the ECO's sign-off timing at both
-       periods in the release run
+     - release-2.2: setup +0.1006 to +0.1002 ns and hold +0.0505 to
+       +0.0503 ns at 6.25 ns, setup +1.121 to +1.120 ns at 7.27 ns, all
+       on release 2.1's paths (eco-3: +0.0997 and +0.0502 ns); the
+       release record's before and after table
    * - W4
      - Still open from release 2.1: core_clk skew 0.705 ns against the
        0.6 ns goal, the top's latest sink 0.358 ns after the partitions'
@@ -755,8 +756,9 @@ named by the check that reports them.
      - None in a metal-only release, which keeps the clock tree, the
        placement and the partitions. The README keeps them in its open
        list.
-     - The clock goal report of make flat-timing, make cross-tap and
-       make utilization in the release run
+     - release-2.2: the clock goal report of make flat-timing (skew
+       0.705 ns, latest top sink 0.358 ns after the mean), make
+       cross-tap (343 of 2,247) and make utilization (52.9%)
    * - J1
      - With the new flop stitched into a top chain, the scan shift check,
        which counts every spare flop apart and fails one found on a
@@ -775,7 +777,9 @@ named by the check that reports them.
        good list and bad ones (a cell that is no spare, a spare listed
        used but still tied, a cell listed twice, a malformed line, a
        stitched spare flop not listed) in CI; scan shift on the ECO's
-       top in release-2.2, with 9,158 flops on the chains
+       top in release-2.2, with 9,158 flops on the chains, and the spare
+       check there with the used list (12 of 12 used cells, 18 of 21
+       groups complete)
    * - J2
      - The plan ORed bit 5 into the T1 read mux, which starts at the
        lanes' T1 registers and is the top's longest path class
@@ -789,8 +793,9 @@ named by the check that reports them.
        address 0x0000. Stage 2 samples at the end of r + 2, so the read
        order holds. Stage 2 had +3.442 ns into stage2_data[5] on the
        routed base, far more than the added gates and 5% of the period.
-     - make eco-paths at both corners and periods (eco-3: every new path
-       at least +1.537 ns setup and +0.107 ns hold at 6.25 ns); bench
+     - make eco-paths at both corners and periods (release-2.2: every
+       new path at least +1.321 ns setup and +0.107 ns hold at 6.25 ns,
+       +2.341 ns setup at 7.27 ns; eco-3: +1.537 ns); bench
        cases of a CONTROL read just before and just after a write
        (+test=spacing_check_off on the patched bench)
    * - J3
@@ -810,4 +815,6 @@ named by the check that reports them.
        and resized 0, nets rerouted 27 and 29); eco-1's lost 11 ps of
        hold and eco-2's return to 0.1 ps of the base; flat timing's clock
        arrivals by region, up to 6.2 ps late at tap 0 in eco-3 and within
-       0.7 ps of the base in eco-5; the release record's before and after
+       0.7 ps of the base in eco-5 and in release-2.2; the frozen check
+       of release-2.2 (nets rerouted 29, at most 29); the release
+       record's before and after

@@ -1013,7 +1013,8 @@ build/eco/<name> and write the layout as the flow variant eco. The
 RTL, model, testbench and tests of the base stay as they are. The change
 to them is a set of patches in eco/<name>/, and the stages judge the
 patched copy. Release 2.2's change, spacing_check_off, was built this
-way. The whole chain takes about 65 s from the routed base (run eco-3).
+way. The whole chain takes about 100 s from the routed base on 4
+threads (run eco-5).
 
 .. list-table:: ECO stages at the top
    :header-rows: 1
@@ -1133,7 +1134,7 @@ those of run release-2.1. The change rewires 12 of the top's 378
 spare cells and reroutes 29 nets on Metal1 to Metal5. No cell was added,
 moved, removed or resized, no clock net was touched, and TopMetal1,
 TopMetal2 and their vias are unchanged (sign-off frozen check of run
-eco-3).
+release-2.2).
 
 .. list-table:: Spare cells used by release 2.2
    :header-rows: 1
@@ -1219,13 +1220,16 @@ the 12 cells above and spare for the rest. Without the list
 (``TOP_VARIANT=base``) the checks and the list behave as in release 2.1.
 
 At 6.25 ns the top's worst setup path is still rsp_ready into
-u_response.queue_count[4], at +0.0997 ns against +0.1006 ns on the
+u_response.queue_count[4], at +0.1002 ns against +0.1006 ns on the
 release 2.1 layout, and the worst hold path is still release 2.1's, at
-+0.0502 ns against +0.0505 ns (slow corner, run eco-3). The data path of
-rsp_ready is unchanged to 0.1 ps. The 0.9 ps come from the port budget's
-reference, because its input delay is taken against the mean of the
-core_clk register arrivals, which the two used spare flops now join.
-Take release 2.2's clock arrivals for the port budgets from its hand-off
-constraints rather than from the table in Clocks and resets. Every new
-path keeps at least +1.537 ns of setup and +0.107 ns of hold at 6.25 ns
-over both corners (``make eco-paths``, run eco-3).
++0.0503 ns against +0.0505 ns (slow corner, run release-2.2). In run
+eco-3 the data path of rsp_ready was unchanged to 0.1 ps, and the change
+came from the port budget's reference: its input delay is taken against
+the mean of the core_clk register arrivals, which the two used spare
+flops now join. Take release 2.2's clock arrivals for the port budgets
+from its hand-off constraints rather than from the table in Clocks and
+resets. Every new path keeps at least +1.321 ns of setup and +0.107 ns
+of hold at 6.25 ns over both corners and modes, and +2.341 ns of setup
+at 7.27 ns (``make eco-paths``, run release-2.2). Every region's clock
+arrivals are within 0.7 ps of release 2.1's (flat timing, run
+release-2.2).

@@ -480,3 +480,13 @@ area without the SRAMs.
      - 0 (whole-layout check)
      - 276,462 (no cell added)
      - eco_spacing_check_off_1.rst
+   * - release-2.2
+     - both, clean checkout of e272b4b; ECO top on the release 2.1 layout
+     - make signoff with the release bars, SIGNOFF PASS for epc_pin_160, epc_pin, epc_top_eco_160 and epc_top_eco with the frozen goals met, every own check passed
+     - +0.408 / +0.1002 at 6.25 ns (flat +0.219), +1.428 / +1.120 at 7.27 ns (flat +1.239)
+     - 0
+     - +0.115 / +0.0503 (flat +0.047, func, fast)
+     - 0
+     - 0
+     - 197,487 / 276,462 (no cell added)
+     - release_2_2.rst

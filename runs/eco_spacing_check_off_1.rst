@@ -120,13 +120,13 @@ at 4 places (25 in eco-3), and every region's clock arrivals are within
      - +0.049 (g11 scan input)
      - +0.043 (g11 scan input)
      - +0.107 (g08 scan input)
-     - see run release-2.2
+     - +0.107 (g08 scan input, run release-2.2)
    * - Setup, worst new path
      - none
      - not recorded
      - not recorded
      - +1.537
-     - see run release-2.2
+     - +1.321 (run release-2.2)
    * - Largest change of a region's clock arrival (flat, slow)
      - none
      - not timed flat
