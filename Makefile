@@ -9,20 +9,6 @@ SHELL := /bin/bash
 EPC_CORE_PERIOD ?= 6.25
 export EPC_CORE_PERIOD
 
-# Release 2.2's top is the ECO's layout of release 2.1's routed top
-# The checks, the sign-off runs of the top and the hand-off read the variant
-# named here. TOP_VARIANT=base judges and hands off release 2.1's layout. The
-# gate check and the four-state check then read the patched RTL, and the spare
-# and scan checks the ECO's list of used spare cells.
-TOP_VARIANT ?= eco
-ECO_NAME ?= spacing_check_off
-ECO_BUILD ?= build/eco/$(ECO_NAME)
-ifeq ($(TOP_VARIANT),eco)
-GATES_RTL ?= $(ECO_BUILD)/src/rtl
-XPROP_RTL ?= $(ECO_BUILD)/src/rtl
-TOP_USED_SPARES ?= $(ECO_BUILD)/used_spares.tsv
-endif
-
 include flow/synth.mk
 include flow/epc_pin.mk
 include flow/epc_top.mk
@@ -31,8 +17,6 @@ include flow/measure.mk
 include flow/handoff.mk
 include flow/antenna.mk
 include flow/gates.mk
-include flow/eco.mk
-include flow/eco_bench.mk
 
 SIGNOFF_OUT := build/signoff
 
@@ -60,14 +44,25 @@ cases:
 test:
 	python3 -m pytest -q tests
 
+# Copy the replay cases to where the testbench reads them
+# The testbench reads its cases from build/eco/spacing_check_off/src/tests/cases,
+# the copy that release 2.2's patched sources kept under the build folder. The
+# cases now live in tests/cases, so every run of the bench gets a fresh copy.
+BENCH_CASES = build/eco/spacing_check_off/src/tests/cases
+.PHONY: bench-cases
+
+bench-cases:
+	mkdir -p $(BENCH_CASES)
+	rsync -rc --delete tests/cases/ $(BENCH_CASES)/
+
 # Run the testbench through the sign-off command
-bench:
+bench: bench-cases
 	signoff run signoff/epc_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/epc_top.bench
 
-bench-pin:
+bench-pin: bench-cases
 	signoff run signoff/epc_pin.toml --only lock,design,bench --out $(SIGNOFF_OUT)/epc_pin.bench
 
-mutants:
+mutants: bench-cases
 	signoff run signoff/epc_top.toml --only mutants --out $(SIGNOFF_OUT)/epc_top.mutants
 
 # Hold each level's constraints to its limits before routing
@@ -130,8 +125,6 @@ signoff:
 	$(MAKE) pin-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 	$(MAKE) pin-views
 	$(MAKE) top-gds
-	$(MAKE) eco-synth
-	$(MAKE) eco-final
 	$(MAKE) top-signoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
 	$(MAKE) checks
 	$(MAKE) top-trunk-plan
@@ -145,13 +138,11 @@ handoff-137:
 	  HANDOFF_TOP_SIGNOFF=$(abspath build/signoff/$(TOP_SIGNOFF_137).full) HANDOFF_PIN_SIGNOFF=$(abspath build/signoff/epc_pin.full)
 
 # Run the checks that the period moves at each grade, then the rest once
-CHECKS_PERIOD = $(if $(filter eco,$(TOP_VARIANT)),eco-paths)
-
 checks:
-	$(MAKE) flat-timing idle-ratio ir-drop sram-report near-paths cross-tap $(CHECKS_PERIOD) MEASURE_PERIOD=6.25 \
+	$(MAKE) flat-timing idle-ratio ir-drop sram-report near-paths cross-tap MEASURE_PERIOD=6.25 \
 	  MEASURE_DIR=build/measure/160 TOP_SIGNOFF_RUN=build/signoff/$(TOP_SIGNOFF_160).full \
 	  PIN_SIGNOFF_RUN=build/signoff/epc_pin_160.full
-	$(MAKE) flat-timing idle-ratio ir-drop sram-report near-paths cross-tap $(CHECKS_PERIOD) MEASURE_PERIOD=7.27 \
+	$(MAKE) flat-timing idle-ratio ir-drop sram-report near-paths cross-tap MEASURE_PERIOD=7.27 \
 	  MEASURE_DIR=build/measure/137 TOP_SIGNOFF_RUN=build/signoff/$(TOP_SIGNOFF_137).full \
 	  PIN_SIGNOFF_RUN=build/signoff/epc_pin.full
 	$(MAKE) scan-shift xprop utilization gate-check antenna abstract-antenna pin-check-final top-check-final \

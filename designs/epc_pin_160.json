@@ -45,7 +45,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/eco/spacing_check_off/src/tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -61,7 +61,8 @@
       "+test=tmu_reset",
       "+test=capture",
       "+test=capture_overflow",
-      "+test=response"
+      "+test=response",
+      "+test=spacing_check_off"
     ]
   },
   "spec": "doc/interface.rst",

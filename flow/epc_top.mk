@@ -11,8 +11,8 @@ TOP_BUILD ?= $(abspath build/top)
 TOP_BASE_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/epc_top/base
 
 # Routed layout that the checks, pictures and hand-off read
-# The flow's stages build the base variant, release 2.1's layout. The eco
-# variant is release 2.2's metal-only change of it (flow/eco.mk).
+# The flow's stages build the base variant. A metal-only change writes its
+# layout as a variant of its own (integration notes, metal-only changes).
 TOP_VARIANT ?= base
 TOP_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/epc_top/$(TOP_VARIANT)
 TOP_REPORTS = $(TOP_BUILD)/reports/ihp-sg13g2/epc_top/$(TOP_VARIANT)
@@ -334,8 +334,8 @@ $(TOP_ROUTED_PICTURE): $(TOP_CHECK_STAMPS)/routed_picture.inputs
 top-routed-picture: $(TOP_ROUTED_PICTURE)
 
 # Sign-off configurations of the variant at 6.25 and 7.27 ns
-TOP_SIGNOFF_160 = $(if $(filter eco,$(TOP_VARIANT)),epc_top_eco_160,epc_top_160)
-TOP_SIGNOFF_137 = $(if $(filter eco,$(TOP_VARIANT)),epc_top_eco,epc_top)
+TOP_SIGNOFF_160 = epc_top_160
+TOP_SIGNOFF_137 = epc_top
 
 # Judge slack and electrical limits of the routed top between layouts
 top-slack: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
@@ -345,7 +345,7 @@ top-slack-137: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
 	signoff run signoff/$(TOP_SIGNOFF_137).toml --only slack,electrical --out build/signoff/$(TOP_SIGNOFF_137).slack -j $(TOP_CORES)
 
 # Run the whole sign-off of the top, once the partition's own run has finished
-top-signoff: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
+top-signoff: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds | bench-cases
 	signoff run signoff/$(TOP_SIGNOFF_160).toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP_SIGNOFF_160).full -j $(TOP_CORES)
 	signoff run signoff/$(TOP_SIGNOFF_137).toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP_SIGNOFF_137).full -j $(TOP_CORES)
 

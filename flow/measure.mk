@@ -111,7 +111,7 @@ $(eval $(call content_stamp,$(MEASURE_DIR)/idle_ratio.inputs,scripts/idle_ratio.
   $(foreach corner,$(IDLE_CORNERS),$(call measure_kit_libs,$(idle_parasitics_$(corner)),$(idle_sram_$(corner)))) \
   $(CONSTRAINT_HELPER),PYTHON SIM PNR))
 
-$(MEASURE_DIR)/idle_ratio.passed: $(MEASURE_DIR)/idle_ratio.inputs
+$(MEASURE_DIR)/idle_ratio.passed: $(MEASURE_DIR)/idle_ratio.inputs | bench-cases
 	$(idle_ratio_command) --threads $(MEASURE_THREADS)
 	touch $@
 

@@ -40,8 +40,9 @@ PIN_BASE = 0x1000
 SEGMENT_COPY_OFFSET = 0x100
 DESKEW_OFFSET = 0x200
 
-CONTROL_MASK = 0x1F
+CONTROL_MASK = 0x3F
 CAPTURE_ENABLE = 0x10
+SPACING_CHECK_OFF = 0x20
 TIME_SET_MASK = 0x3FFFFFF
 DESKEW_MASK = 0x3FFF
 
@@ -379,8 +380,11 @@ class EpcModel:
         else:
             cycle_start = self.phase
             if self.next_edge_cycle is not None and cycle != self.next_edge_cycle:
-                self.top_updates[cycle + SPACING_ERROR_STAGE].status_set |= STATUS_SPACING_ERROR
-                self.events.append(Event("spacing_error", cycle))
+                if self.control & SPACING_CHECK_OFF:
+                    self.events.append(Event("spacing_exempt", cycle))
+                else:
+                    self.top_updates[cycle + SPACING_ERROR_STAGE].status_set |= STATUS_SPACING_ERROR
+                    self.events.append(Event("spacing_error", cycle))
 
         # advance the phase
         total = cycle_start + fraction

@@ -69,6 +69,8 @@ module epc_top (
   logic [3:0]  read_pin;
   logic [25:0] t2_entry;
   logic        spacing_violation;
+  logic        spacing_check_off;
+  logic        control_read;
 
   logic [3:0]  pin_enable;
   logic [3:0]  pin_enable_next;
@@ -229,7 +231,7 @@ module epc_top (
     .t1_write          (t1_write),
     .t1_read           (t1_read),
     .t1_address        (t1_address),
-    .t1_data           (t1_word[4:0]),
+    .t1_data           (t1_word[5:0]),
     .collisions        (collisions),
     .overflows         (overflows),
     .drops             (drops),
@@ -248,7 +250,9 @@ module epc_top (
     .read_timeset      (read_timeset),
     .read_pop          (read_pop),
     .overflow_clear    (overflow_clear),
-    .read_data         (register_data)
+    .read_data         (register_data),
+    .spacing_check_off (spacing_check_off),
+    .control_read      (control_read)
   );
 
   epc_top_response u_response (
@@ -268,6 +272,8 @@ module epc_top (
     .pop_hit         (pop_hit),
     .read_pin        (read_pin),
     .timeset_entry   (t2_entry),
+    .control_read    (control_read),
+    .spacing_check_off (spacing_check_off),
     .pin_enable      (pin_enable),
     .pop_data        (pop_data),
     .pin_rdata_valid (out_rdata_valid),

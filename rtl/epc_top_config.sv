@@ -8,7 +8,7 @@ module epc_top_config (
   input  logic        t1_write,
   input  logic        t1_read,
   input  logic [15:0] t1_address,
-  input  logic [4:0]  t1_data,
+  input  logic [5:0]  t1_data,
 
   // register sources
   input  logic [15:0] collisions [4],
@@ -26,6 +26,7 @@ module epc_top_config (
   output logic [3:0]  pin_enable,
   output logic [3:0]  pin_enable_next,
   output logic        capture_enable,
+  output logic        spacing_check_off,
 
   // writes decoded at T2
   output logic [3:0]  zero_collisions,
@@ -37,7 +38,10 @@ module epc_top_config (
   output logic        read_timeset,
   output logic        read_pop,
   output logic        overflow_clear,
-  output logic [31:0] read_data
+  output logic [31:0] read_data,
+
+  // CONTROL[5] for the read response, added at stage 2
+  output logic        control_read
 );
 
   logic        control_clk;
@@ -91,8 +95,28 @@ module epc_top_config (
     end
   end
 
+  // CONTROL[5], spacing_check_off, release 2.2
+  // One register on the ungated clock, cleared at an edge by the core reset
+  // and loaded by a CONTROL write. It feeds the STATUS gate's enable through
+  // the masked spacing term, so it takes no asynchronous clear.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      spacing_check_off <= 1'b0;
+    end else if (control_write) begin
+      spacing_check_off <= t1_data[5];
+    end
+  end
+
+  // The decode of address 0x0000 taken at T1 in every cycle, beside response
+  // stage 1, so that stage 2 adds bit 5 to a read of CONTROL. It has no reset:
+  // stage 2 loads only for a read, whose T1 address is known.
+  always_ff @(posedge clk) begin
+    control_read <= t1_address == 16'h0000;
+  end
+
   // keep a STATUS bit that is set in the same cycle as a write of 1
-  assign status_set = {capture_underflow, read_refused, spacing_violation};
+  // A spacing violation sets nothing while the check is off.
+  assign status_set = {capture_underflow, read_refused, spacing_violation & ~spacing_check_off};
   assign status_next = (status_sticky & ~({3{status_write}} & t1_data[2:0])) | status_set;
 
   epc_clock_gate u_status_gate (

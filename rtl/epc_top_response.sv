@@ -22,6 +22,8 @@ module epc_top_response (
 
   // read sources at T3 and later
   input  logic [25:0] timeset_entry,
+  input  logic        control_read,
+  input  logic        spacing_check_off,
   input  logic [3:0]  pin_enable,
   input  logic [31:0] pop_data,
   input  logic [3:0]  pin_rdata_valid,
@@ -104,6 +106,8 @@ module epc_top_response (
   assign stage_pin[1] = read_pin;
 
   // add the time-set entry at stage 2 and drop reads of disabled pins
+  // CONTROL[5] joins a read of CONTROL here, from the stage-1 decode, with the
+  // value that stands at the end of cycle r + 2 for a read in cycle r.
   epc_clock_gate u_stage2_gate (
     .clk         (clk),
     .enable      (stage_valid[1]),
@@ -112,7 +116,8 @@ module epc_top_response (
   );
 
   always_ff @(posedge stage2_clk) begin
-    stage2_data <= stage1_data | ({32{stage1_timeset}} & {6'd0, timeset_entry});
+    stage2_data <= stage1_data | ({32{stage1_timeset}} & {6'd0, timeset_entry})
+      | {26'd0, control_read & spacing_check_off, 5'd0};
     stage2_pin <= read_pin & pin_enable;
     stage2_pop <= stage1_pop;
   end

@@ -40,13 +40,11 @@ mkdir -p build/ci
 step "model and script tests" python3 -m pytest -q tests
 step "crossing and reset bounds at 6.25 and 7.27 ns" make bounds-check
 step "regional clock gates" make gate-check
+step "replay cases for the testbench" make bench-cases
 step "bench of epc_top at 6.25 ns" signoff_step build/ci/bench_top_160.log signoff/epc_top_160.toml --only lock,design,bench,coverage,mutants --out build/signoff/epc_top_160.ci
 step "bench of epc_pin at 6.25 ns" signoff_step build/ci/bench_pin_160.log signoff/epc_pin_160.toml --only lock,design,bench,mutants --out build/signoff/epc_pin_160.ci
 step "bench of epc_top at 7.27 ns" signoff_step build/ci/bench_top.log signoff/epc_top.toml --only lock,design,bench --out build/signoff/epc_top.ci
 step "bench of epc_pin at 7.27 ns" signoff_step build/ci/bench_pin.log signoff/epc_pin.toml --only lock,design,bench --out build/signoff/epc_pin.ci
-step "release 2.2 sources" make eco-sources
-step "model tests of release 2.2" make eco-model-test
-step "bench of the release 2.2 top at 6.25 ns" signoff_step build/ci/bench_top_eco_160.log signoff/epc_top_eco_160.toml --only lock,design,bench --out build/signoff/epc_top_eco_160.ci
 step "epc_pin through global placement at 6.25 ns" make pin-place
 step "equivalence of the placed epc_pin" make eq-pin-placed
 step "floorplan and scan targets of epc_pin" make pin-check

@@ -151,7 +151,9 @@ package epc_tb_pkg;
     bit [13:0] deskew [PINS];
     bit [3:0] pin_enable;
     bit capture_enable;
+    bit spacing_check_off;
     int unknown_segment_uses = 0;
+    int exempt_requests = 0;
 
     // period accumulator
     bit [15:0] phase;
@@ -184,6 +186,7 @@ package epc_tb_pkg;
       foreach (deskew[p]) deskew[p] = '0;
       pin_enable = '0;
       capture_enable = 1'b0;
+      spacing_check_off = 1'b0;
       phase = '0;
       edge_seen = 1'b0;
       last_edge_cycle = 0;
@@ -241,7 +244,8 @@ package epc_tb_pkg;
       end else begin
         cycle_start = int'(phase);
         if (edge_seen && (cycle - last_edge_cycle != spacing)) begin
-          status_sets[SPACING_ERROR].push_back('{cycle + 2, cycle + 2});
+          if (spacing_check_off) exempt_requests++;
+          else status_sets[SPACING_ERROR].push_back('{cycle + 2, cycle + 2});
         end
       end
       sum = cycle_start + fraction;
@@ -303,6 +307,7 @@ package epc_tb_pkg;
       if (address == CONTROL) begin
         pin_enable = data[3:0];
         capture_enable = data[4];
+        spacing_check_off = data[5];
       end else if (address == STATUS) begin
         for (int b = 0; b < 3; b++) begin
           if (data[b]) status_clear[b] = cycle + 1;
@@ -372,7 +377,7 @@ package epc_tb_pkg;
       e.high = '0;
       e.act_time = 0.0;
       if (address == CONTROL) begin
-        e.value = {27'd0, capture_enable, pin_enable};
+        e.value = {26'd0, spacing_check_off, capture_enable, pin_enable};
       end else if (address == STATUS) begin
         for (int b = 0; b < 3; b++) begin
           status_bit(b, cycle, value, free);

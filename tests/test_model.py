@@ -362,7 +362,7 @@ def test_register_masks_and_empty_addresses():
     driver.step(True, True, packet(0, ADDRESS_CONTROL, 0))
     addresses = [ADDRESS_CONTROL, time_set_address(7), deskew_address(3), 0x0004, 0x0013, 0x1201, 0x5000]
     reads = [driver.read(address) for address in addresses]
-    assert [driver.response(cycle) for cycle in reads] == [0xF, 0x3FFFFFF, 0x3FFF, 0, 0, 0, 0]
+    assert [driver.response(cycle) for cycle in reads] == [0x2F, 0x3FFFFFF, 0x3FFF, 0, 0, 0, 0]
 
 
 def test_read_latency_back_to_back():
@@ -481,6 +481,6 @@ def test_cases_are_current(tmp_path):
     subprocess.run([sys.executable, str(REPOSITORY / "model" / "make_cases.py"), "--output", str(tmp_path)],
                    check=True, capture_output=True)
     names = sorted(str(path.relative_to(tmp_path)) for path in tmp_path.rglob("*") if path.is_file())
-    assert len(names) == 4 * 6 + 1
+    assert len(names) == 5 * 6 + 1
     match, mismatch, errors = filecmp.cmpfiles(tmp_path, case_directory, names, shallow=False)
     assert not mismatch and not errors, mismatch + errors

@@ -1,106 +1,0 @@
-{
-  "top": "epc_top",
-  "files": [
-    "build/eco/spacing_check_off/src/rtl/epc_pkg.sv",
-    "build/eco/spacing_check_off/src/rtl/epc_capture_sram.sv",
-    "build/eco/spacing_check_off/src/rtl/epc_clock_gate.sv",
-    "build/eco/spacing_check_off/src/rtl/epc_clock_mux.sv",
-    "build/eco/spacing_check_off/src/rtl/epc_pin.sv",
-    "build/eco/spacing_check_off/src/rtl/epc_pin_datapath.sv",
-    "build/eco/spacing_check_off/src/rtl/epc_pin_window.sv",
-    "build/eco/spacing_check_off/src/rtl/epc_reset_sync.sv",
-    "build/eco/spacing_check_off/src/rtl/epc_seg_sram.sv",
-    "build/eco/spacing_check_off/src/rtl/epc_sync.sv",
-    "build/eco/spacing_check_off/src/rtl/epc_top.sv",
-    "build/eco/spacing_check_off/src/rtl/epc_top_accumulator.sv",
-    "build/eco/spacing_check_off/src/rtl/epc_top_capture.sv",
-    "build/eco/spacing_check_off/src/rtl/epc_top_capture_read.sv",
-    "build/eco/spacing_check_off/src/rtl/epc_top_capture_write.sv",
-    "build/eco/spacing_check_off/src/rtl/epc_top_config.sv",
-    "build/eco/spacing_check_off/src/rtl/epc_top_counter.sv",
-    "build/eco/spacing_check_off/src/rtl/epc_top_gray_sync.sv",
-    "build/eco/spacing_check_off/src/rtl/epc_top_lane.sv",
-    "build/eco/spacing_check_off/src/rtl/epc_top_request.sv",
-    "build/eco/spacing_check_off/src/rtl/epc_top_response.sv",
-    "build/eco/spacing_check_off/src/rtl/epc_top_timeset.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 6.25,
-      "target_ns": 6.25
-    },
-    {
-      "port": "tmu_clk",
-      "period_ns": 20.0,
-      "target_ns": 20.0
-    },
-    {
-      "port": "scan_clk",
-      "period_ns": 40.0,
-      "target_ns": 40.0
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "tmu_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "epc_tb",
-    "files": [
-      "build/eco/spacing_check_off/src/tb/epc_tb_pkg.sv",
-      "build/eco/spacing_check_off/src/tb/epc_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "build/eco/spacing_check_off/src/tests/cases"
-    ],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=idle",
-      "+test=config",
-      "+test=window",
-      "+test=spacing",
-      "+test=enable",
-      "+test=core_reset",
-      "+test=tmu_reset",
-      "+test=capture",
-      "+test=capture_overflow",
-      "+test=response",
-      "+test=spacing_check_off"
-    ]
-  },
-  "spec": "doc/interface.rst",
-  "model": "build/eco/spacing_check_off/src/model/epc_model.py",
-  "macros": [
-    "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "epc_pin"
-  ],
-  "platform": "ihp-sg13g2",
-  "flow": {
-    "config": "flow/epc_top/config.mk",
-    "sdc": [
-      "constraints/epc_top/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_edges_per_pin_cycle",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
