@@ -1098,10 +1098,10 @@ ringed by blockages from 0.5 to 1.5 um (ECO_MOAT_CLEARANCE and
 ECO_CLOCK_MOAT), too narrow inside for a wire and its spacings; with the
 ring every region's clock arrivals stayed within 0.7 ps of release 2.1
 (run eco-5). The detailed route then takes about 25 s instead of 2 s.
-eco_def.py compare lists
-each place where a changed net still comes inside a clock net's
-non-default spacing as MISSED. It does not fail on them, so judge them
-by the timing of the worst paths before and after.
+eco_def.py compare fails
+on each place where a changed net still comes inside a clock net's
+non-default spacing and gives the distance, the rule's spacing and the
+point in um. Reroute the changed net at each place it names.
 
 Choose spare cells near the logic from the level's spare list. A spare
 flop already has its clock. If the change needs a flop on another clock,

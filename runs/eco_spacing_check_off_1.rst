@@ -212,3 +212,33 @@ their effect. The scan enable pins of the two new flops are unconstrained
 in both modes. The nets_rerouted bound step was seen to fail once, with
 a bound of 30 against 29 nets, and ``make eco-paths`` once on a table
 with a negative slack.
+
+Clock spacing check after the release
+-------------------------------------
+
+eco_def.py compare now fails where a changed net comes inside a held
+net's non-default spacing. For each place it names the changed net, the
+clock net, the layer, the distance found, the spacing that the rule asks
+and the point between the two closest shapes, in um. The rest of its
+report is unchanged. It was run with eco-route's command on the layout
+of release 2.2 in that release's build folder::
+
+   python3 scripts/eco_def.py compare build/top/results/ihp-sg13g2/epc_top/base/6_final.def \
+     build/eco/spacing_check_off/spliced.def --nets build/eco/spacing_check_off/changed_nets.txt \
+     --lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+It failed with exit status 1 on the 4 places that eco-5 had listed as
+MISSED::
+
+   eco_def: FAIL net _01605_ lies inside the rule spacing of clock net clknet_3_0_0_clock_local_centre_clk on Metal3: 0.235 um where the rule asks 0.440 um, at (960.217, 141.537) um
+   eco_def: FAIL net eco_request_bit5 lies inside the rule spacing of clock net clknet_4_1__f__00262_ on Metal5: 0.220 um where the rule asks 0.440 um, at (705.600, 13.650) um
+   eco_def: FAIL net net4084 lies inside the rule spacing of clock net clknet_2_1__f__00298_ on Metal5: 0.220 um where the rule asks 0.440 um, at (1370.400, 43.470) um
+   eco_def: FAIL net spare_g08_low_1 lies inside the rule spacing of clock net clknet_2_0__f__00303_ on Metal5: 0.220 um where the rule asks 0.440 um, at (1057.920, 182.910) um
+   eco_def: 29 nets whose wiring differs, 0 listed nets with their old wiring, 29 in the list, 4 rule spacing intrusions
+   eco_def: compare spliced.def against 6_final.def: FAIL
+
+Note that eco-route pipes compare into tee, and the shell of the
+makefiles does not set pipefail, so the stage still goes on after this
+failure. Read compare.txt in the ECO's build folder, or run the command
+above, to see the verdict. The layout has not been routed again, so the 4
+places stand.

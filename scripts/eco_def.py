@@ -837,14 +837,40 @@ def distance(first, second):
     return (dx * dx + dy * dy) ** 0.5
 
 
+def gap_centre(first, second):
+    """Point halfway across the gap between two boxes, or the middle of their overlap."""
+    x = (max(first[2], second[2]) + min(first[4], second[4])) / 2
+    y = (max(first[3], second[3]) + min(first[5], second[5])) / 2
+    return x, y
+
+
+@dataclass
+class Intrusion:
+    net: str
+    ruled: str
+    clock: bool
+    layer: str
+    distance: float
+    spacing: float
+    x: float
+    y: float
+
+
 def rule_intrusions(layout, changed, technology):
-    """Places where a changed net's metal lies inside another net's rule spacing."""
+    """Places where a changed net's metal lies inside another net's rule spacing.
+
+    A place is a changed net, a ruled net and a layer. It is given by the
+    closest pair of boxes, with their distance and the point between them.
+    """
     bins = {}
     size = 10 * layout.units
+    clocks = set()
     for name, statement in layout.nets.items():
         rule_name = net_rule(statement, layout)
         if name in changed or rule_name is None:
             continue
+        if re.search(r"\+\s*USE\s+CLOCK\b", statement.text):
+            clocks.add(name)
         extra = rule_spacings(layout, technology, rule_name)
         ruled = []
         regular_shapes(statement, technology, layout, ruled)
@@ -854,7 +880,7 @@ def rule_intrusions(layout, changed, technology):
                 for x in range((box[2] - spacing) // size, (box[4] + spacing) // size + 1):
                     for y in range((box[3] - spacing) // size, (box[5] + spacing) // size + 1):
                         bins.setdefault((box[1], x, y), []).append((name, spacing, box))
-    found = set()
+    closest = {}
     for name in changed:
         if name not in layout.nets:
             continue
@@ -862,9 +888,23 @@ def rule_intrusions(layout, changed, technology):
             for x in range(box[2] // size, box[4] // size + 1):
                 for y in range(box[3] // size, box[5] // size + 1):
                     for other, spacing, ruled in bins.get((box[1], x, y), []):
-                        if distance(box, ruled) < spacing:
-                            found.add((name, other, box[1]))
-    return sorted(found)
+                        gap = distance(box, ruled)
+                        if gap >= spacing:
+                            continue
+                        place = (name, other, box[1])
+                        found = (gap, gap_centre(box, ruled), spacing)
+                        if place not in closest or found[:2] < closest[place][:2]:
+                            closest[place] = found
+    units = layout.units
+    return [Intrusion(name, other, other in clocks, layer, gap / units, spacing / units, x / units, y / units)
+            for (name, other, layer), (gap, (x, y), spacing) in sorted(closest.items())]
+
+
+def intrusion_message(intrusion):
+    kind = "clock net" if intrusion.clock else "net"
+    return (f"net {intrusion.net} lies inside the rule spacing of {kind} {intrusion.ruled} on {intrusion.layer}: "
+            f"{intrusion.distance:.3f} um where the rule asks {intrusion.spacing:.3f} um, "
+            f"at ({intrusion.x:.3f}, {intrusion.y:.3f}) um")
 
 
 def compare(arguments):
@@ -908,16 +948,12 @@ def compare(arguments):
         if len(upper) > 1:
             failures.append(f"net {name} changed its shapes above {arguments.top}")
 
-    # Report metal of the changed nets inside a held net's rule spacing
-    # The base layout keeps these spacings, but the router treats them as a
-    # preference, so they fail only on request.
+    # Fail on metal of the changed nets inside a held net's rule spacing
+    # Print every place, outside the cap on other failures, because each one
+    # adds load to a clock net and needs its own reroute.
     intrusions = rule_intrusions(result, changed, technology)
-    for name, other, layer in intrusions:
-        message = f"net {name} lies inside the rule spacing of net {other} on {layer}"
-        if arguments.enforce_rule_spacing:
-            failures.append(message)
-        else:
-            say(f"MISSED {message}")
+    for intrusion in intrusions:
+        say(f"FAIL {intrusion_message(intrusion)}")
 
     for failure in failures[:20]:
         say(f"FAIL {failure}")
@@ -925,8 +961,9 @@ def compare(arguments):
         say(f"FAIL and {len(failures) - 20} more")
     say(f"{rewired} nets whose wiring differs, {unchanged} listed nets with their old wiring, "
         f"{len(changed)} in the list, {len(intrusions)} rule spacing intrusions")
-    say(f"compare {result.path.name} against {base.path.name}: {'FAIL' if failures else 'PASS'}")
-    return 1 if failures else 0
+    failed = bool(failures or intrusions)
+    say(f"compare {result.path.name} against {base.path.name}: {'FAIL' if failed else 'PASS'}")
+    return 1 if failed else 0
 
 
 def main():
@@ -963,8 +1000,6 @@ def main():
     command.add_argument("--nets", required=True, help="changed nets, one a line")
     command.add_argument("--lef", required=True, action="append", help="technology LEF")
     command.add_argument("--top", default="Metal5", help="highest layer a changed net may use")
-    command.add_argument("--enforce-rule-spacing", action="store_true",
-                         help="fail where a changed net lies inside a held net's non-default rule spacing")
     command.set_defaults(run=compare)
 
     arguments = parser.parse_args()

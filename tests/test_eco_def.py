@@ -332,15 +332,26 @@ def test_compare_fails_on_a_net_that_does_not_exist(case):
     assert "net no_such_net does not exist in base.def" in result.stdout
 
 
-def test_compare_reports_a_new_wire_inside_the_clock_spacing(case):
-    close = SPARE_ROUTE.replace("9600", "8500")
+def test_compare_fails_on_a_new_wire_inside_the_clock_spacing(case):
+    close = SPARE_ROUTE.replace("9600", "8505")
     (case / "result.def").write_text(layout(NET_A, CLOCK, OPEN, TIE_PATCHED, SPARE_PATCHED[:-3] + "\n" + close))
     result = compare(case, "result.def")
-    assert result.returncode == 0
-    assert "MISSED net spare_in lies inside the rule spacing of net clk on Metal3" in result.stdout
-    result = compare(case, "result.def", "--enforce-rule-spacing")
     assert result.returncode == 1
-    assert "FAIL net spare_in lies inside the rule spacing of net clk on Metal3" in result.stdout
+    assert ("FAIL net spare_in lies inside the rule spacing of clock net clk on Metal3: "
+            "0.260 um where the rule asks 0.440 um, at (1.500, 8.230) um") in result.stdout
+    assert "2 nets whose wiring differs, 0 listed nets with their old wiring, 2 in the list, " \
+           "1 rule spacing intrusions" in result.stdout
+    assert "compare result.def against base.def: FAIL" in result.stdout
+
+
+def test_compare_passes_a_new_wire_at_the_clock_spacing(case):
+    apart = SPARE_ROUTE.replace("9600", "8685")
+    (case / "result.def").write_text(layout(NET_A, CLOCK, OPEN, TIE_PATCHED, SPARE_PATCHED[:-3] + "\n" + apart))
+    result = compare(case, "result.def")
+    assert result.returncode == 0
+    assert "FAIL" not in result.stdout
+    assert "2 in the list, 0 rule spacing intrusions" in result.stdout
+    assert "compare result.def against base.def: PASS" in result.stdout
 
 
 def test_hold_rings_the_clock_wires_with_blockages(case):
