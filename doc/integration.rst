@@ -1006,80 +1006,46 @@ released layout and leaves every cell where it is. Make the change on
 the level that holds the logic. After a change inside the partition,
 write its views again and take the top through sign-off with them.
 
-At the top, flow/eco.mk runs a change as a chain of make stages. They
-start from the routed top of the base release
-(build/top/results/ihp-sg13g2/epc_top/base), work in
-build/eco/<name> and write the layout as the flow variant eco. The
-RTL, model, testbench and tests of the base stay as they are. The change
-to them is a set of patches in eco/<name>/, and the stages judge the
-patched copy. Release 2.2's change, spacing_check_off, was built this
-way. The whole chain takes about 100 s from the routed base on 4
-threads (run eco-5).
+Release 2.2 made its change at the top as a chain of make stages
+(flow/eco.mk at commit e272b4b): copy the sources and apply the RTL,
+model, testbench and test patches, synthesize the patched RTL, plan the
+rewiring on the routed netlist, make the connections in the routed
+database, route the changed nets, write the final views and report every
+path through a rewired pin. From release 3.0 on, that change is part of
+the sources, so the chain left the build. The routing part is general
+and stays, and the next change can reuse it as follows.
 
-.. list-table:: ECO stages at the top
+.. list-table:: Routing the changed nets
    :header-rows: 1
-   :widths: 14 54 32
+   :widths: 36 64
 
-   * - Target
+   * - Step
      - Work
-     - Stops on
-   * - eco-sources
-     - Copies rtl, model, tb, tests, constraints, tools and designs into
-       build/eco/<name>/src and applies the patches in name order with
-       ``patch -p1``. The copy is synchronised by content, so a later
-       stage reruns only when a file's content changes.
-     - A patch that does not apply
-   * - eco-synth
-     - Synthesizes the patched RTL with the base's synthesis script and
-       constraints. The ECO's equivalence check proves the layout's
-       netlist against this netlist.
-     - A synthesis error
-   * - eco-plan
-     - scripts/eco_plan.py reads the routed netlist, the DEF and the cell
-       functions of the slow Liberty. It finds the nets of the change by
-       random simulation of the combinational netlist (16,384 patterns,
-       with registers and ports free), takes the spare groups nearest
-       the logic and tap nets with fewer than 8 loads near each group,
-       and checks every rewired next-state function against the change.
-       With ``--stitch`` each new flop goes between the nearest pair of
-       chain neighbours. It writes plan.tsv (instance, pin, net) and
-       used_spares.tsv (cell, master, group, use, chain).
-     - A term not found, a group without the cells, a next state that
-       differs on any pattern, a net over 8 loads
-   * - eco-apply
-     - flow/eco/apply_plan.tcl makes each connection in the routed
-       database, releases the used cells and touched nets from
-       dont_touch, takes the wiring off every touched net and writes
-       eco_logic.odb, its DEF and changed_nets.txt. A make step then
-       compares the nets_rerouted bound of both sign-off configurations
-       with the length of that list.
-     - An instance, pin or net not found, a net left without pins, a
-       changed cell count, a bound that is not the list's length
-   * - eco-route
-     - scripts/eco_def.py hold writes a scratch layout in which every
-       other wired net is special wiring with its own shapes.
-       flow/eco/route_changed.tcl routes the changed nets in it, globally
-       and in detail, on the top's tracks and layers with 4 threads.
-       eco_def.py splice puts their routes into the rewired layout, and
-       eco_def.py compare checks it against the base.
-       flow/eco/write_database.tcl checks the whole layout and writes
-       6_1_fill.odb.
-     - A router violation, a changed cell count, an antenna ratio over
-       90% of its rule, a changed net outside Metal1 to Metal5, any other
-       net's
-       wiring or the components, pins or special nets changed, a rule
-       violation, wiring fault or antenna violation in the whole layout
-   * - eco-final
-     - Runs the flow's final report and GDS merge as FLOW_VARIANT=eco
-       (6_final.odb, .def, .v, .spef and .gds).
-     - A failing flow step
-   * - eco-paths
-     - flow/eco/eco_paths.tcl reports the worst setup and hold path
-       through every rewired input pin, and the top's worst paths, at the
-       slow and fast corners in func and shift mode, from a sign-off
-       run's layout and parasitics. ``make checks`` runs it at 6.25 and
-       7.27 ns.
-     - A negative slack, a pin not found
+   * - ``scripts/eco_def.py hold``
+     - Reads the rewired layout's DEF and the list of changed nets and
+       writes a scratch DEF in which every other wired net is special
+       wiring with its own shapes, the changed nets get a scratch rule
+       (``--spacing``) and every held clock wire on Metal4 and Metal5 is
+       ringed by blockages (``--clock-moat``, ``--moat-clearance``).
+   * - flow/eco/route_changed.tcl
+     - Routes the changed nets in the scratch layout, globally and in
+       detail, on the top's tracks and layers (ECO_SCRATCH_DEF,
+       ECO_NET_LIST, ECO_ROUTED_DEF and the settings it reads from the
+       environment).
+   * - ``scripts/eco_def.py splice``
+     - Puts the changed nets' routes into the rewired layout.
+   * - ``scripts/eco_def.py compare``
+     - Compares the spliced layout with the base, net by net outside the
+       list, and fails on any other net's wiring change, on a changed
+       component, pin or special net, and on a changed net inside a clock
+       net's non-default spacing.
+   * - flow/eco/write_database.tcl
+     - Checks the whole layout (router rules, wiring, antennas) and writes
+       the database that the flow's final report and GDS merge take as
+       6_1_fill.odb of a new flow variant.
+
+Release 2.2's change took about 100 s from the routed base on 4 threads
+(run eco-5).
 
 The router moves neighbouring wires and clock trunks even when they are
 marked fixed, so the changed nets are routed in the scratch layout with
@@ -1109,7 +1075,7 @@ take one from a group on that clock, as the list's clock column gives
 it. A repair diode is a new cell and changes the base layers, so fix an
 antenna on a new net in the metal, by the choice of spares or a route
 that climbs near the gate. The release's antenna repairs keep 10% below
-the rule, and eco-route holds the changed nets to the same margin.
+the rule, and route_changed.tcl holds the changed nets to the same margin.
 
 The sign-off configuration of the changed level carries a [frozen] table
 with the released database as its start and keeps ports, pins,
@@ -1125,111 +1091,11 @@ later change on the ECO's database must set them again.
 Release 2.2
 -----------
 
-Release 2.2 adds CONTROL bit 5, spacing_check_off (the interface
-document, section Turning the spacing check off), as a metal-only change
-of the routed release 2.1 top. The partitions, every cell and its place,
-the clock tree, the power grid and the block's ports, pins and outline
-are those of release 2.1, and the figures of the sections above are
-those of run release-2.1. The change rewires 12 of the top's 378
-spare cells and reroutes 29 nets on Metal1 to Metal5. No cell was added,
-moved, removed or resized, no clock net was touched, and TopMetal1,
-TopMetal2 and their vias are unchanged (sign-off frozen check of run
-release-2.2).
-
-.. list-table:: Spare cells used by release 2.2
-   :header-rows: 1
-   :widths: 22 8 46 24
-
-   * - Cell
-     - Group
-     - Use
-     - Chain
-   * - spare_g03_buf
-     - g03
-     - Repeater of request bit 5 on its 700 um run to g08
-     - none
-   * - spare_g08_sdfrbp_0
-     - g08
-     - u_config.spacing_check_off
-     - scan_out[2]
-   * - spare_g08_mux2
-     - g08
-     - Load select of the bit, selected by the CONTROL write
-     - none
-   * - spare_g08_nand2_0
-     - g08
-     - Clear of the bit, from the inverted clear
-     - none
-   * - spare_g08_inv_0
-     - g08
-     - Next state of the bit
-     - none
-   * - spare_g08_nor2_0
-     - g08
-     - Mask, the inverted spacing violation NOR the bit
-     - none
-   * - spare_g08_inv_1
-     - g08
-     - Masked violation, inverted, into the STATUS register's logic and
-       its clock gate's enable
-     - none
-   * - spare_g08_buf
-     - g08
-     - Hold delay in the scan input of spare_g08_sdfrbp_0
-     - none
-   * - spare_g11_sdfrbp_0
-     - g11
-     - u_config.control_read, the decode of address 0x0000
-     - scan_out[3]
-   * - spare_g11_a21oi
-     - g11
-     - Bit 5 ORed into response stage 2
-     - none
-   * - spare_g11_inv_0
-     - g11
-     - Drives u_response.stage2_data[5]
-     - none
-   * - spare_g11_buf
-     - g11
-     - Hold delay in the scan input of spare_g11_sdfrbp_0
-     - none
-
-18 of the top's 21 groups are left complete, and every spare of the
-partition is unused. The spare flops were already sinks of the ungated
-root of the nearest side tap, so the new registers needed no clock
-wiring.
-
-The two new flops are stitched into the nearest top chains, each between
-two neighbouring chain flops, with its group's buffer in its scan input as
-a hold delay. scan_out[2] (between u_response.g_stage[5].data[20] and
-u_response.g_stage[4].data[24]) and scan_out[3] (between
-u_response.stage3_data[6] and u_response.g_stage[4].data[14]) are
-therefore one flop longer, and the top's chains hold 9,158 flops: the
-9,156 scan flops of release 2.1 and the two used spare flops. Test
-patterns written for release 2.1 must be generated again from the release
-2.2 netlist.
-
-The ECO writes its list of used spare cells (cell, master, group, use,
-chain), and the spare check, the scan shift check and the hand-off spare
-list read it. The spare check holds every unused spare to the release 2.1
-rules and fails a listed cell that is no spare or that is still tied
-with open outputs. The scan shift check counts a listed spare flop on a
-chain as a chain flop. The top's spare list in the hand-off folder is
-written from the ECO's database and has the state column, with used for
-the 12 cells above and spare for the rest. Without the list
-(``TOP_VARIANT=base``) the checks and the list behave as in release 2.1.
-
-At 6.25 ns the top's worst setup path is still rsp_ready into
-u_response.queue_count[4], at +0.1002 ns against +0.1006 ns on the
-release 2.1 layout, and the worst hold path is still release 2.1's, at
-+0.0503 ns against +0.0505 ns (slow corner, run release-2.2). In run
-eco-3 the data path of rsp_ready was unchanged to 0.1 ps, and the change
-came from the port budget's reference: its input delay is taken against
-the mean of the core_clk register arrivals, which the two used spare
-flops now join. Take release 2.2's clock arrivals for the port budgets
-from its hand-off constraints rather than from the table in Clocks and
-resets. Every new path keeps at least +1.321 ns of setup and +0.107 ns
-of hold at 6.25 ns over both corners and modes, and +2.341 ns of setup
-at 7.27 ns (``make eco-paths``, run release-2.2). Every region's clock
-arrivals are within 0.7 ps of release 2.1's (flat timing, run
-release-2.2).
+Release 2.2 (commit e272b4b) added CONTROL bit 5, spacing_check_off (the
+interface document, section Turning the spacing check off), as a
+metal-only change of the routed release 2.1 top. It rewired 12 of the
+top's spare cells and rerouted 29 nets on Metal1 to Metal5, and two used
+spare flops joined scan_out[2] and scan_out[3] (runs/release_2_2.rst).
+Release 3.0 lays both levels out afresh with the bit in the RTL, so its
+spare cells are all unused again, its chains are stitched anew and its
+test patterns must be generated from its own netlists.

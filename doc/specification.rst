@@ -742,11 +742,12 @@ spacing check off around sections of a pattern that hold a cycle on
 purpose (the Interface document, section Registers, gives its
 behaviour). The change is made in the metal layers of the release 2.1
 top alone, with its spare cells. The partitions, every cell place and
-size, the clock tree and the power grid stay those of release 2.1, and
-``make`` still rebuilds release 2.1's databases, since rtl/, model/,
-tb/, tests/ and the flow's stages are unchanged. The RTL, model, bench
-and test changes are patches in eco/spacing_check_off/, which
-``make eco-sources`` applies to a copy under build/eco/spacing_check_off/src.
+size, the clock tree and the power grid stay those of release 2.1. At
+commit e272b4b the RTL, model, bench and test changes are patches in
+eco/spacing_check_off/, applied to a copy under the build folder.
+Release 3.0 applies them to rtl/, model/, tb/ and tests/ and lays both
+levels out afresh, so the sections below describe release 2.2's
+layout.
 
 Logic
 ~~~~~
@@ -796,7 +797,7 @@ already, so no clock net changes. Each is stitched into the top chain
 link nearest it, with its group's buffer in the scan input as a hold
 delay.
 
-The change is made by the project's ECO stages (flow/eco.mk). The
+The change was made by release 2.2's ECO stages (flow/eco.mk). The
 planner (scripts/eco_plan.py) finds the nets that carry the terms of the
 change by simulating the routed netlist, so it does not depend on the
 names that synthesis and repair gave them, and it checks the rewired
@@ -851,6 +852,11 @@ two used spare flops now join.
 
 Checks
 ~~~~~~
+
+Release 2.2's own checks are listed below. The ECO stages that ran them
+stay at commit e272b4b, and of the scripts only scripts/eco_def.py, the
+changed-net routing script and the used-list options of the spare and
+scan checks remain for the next metal-only change.
 
 .. list-table::
    :header-rows: 1
