@@ -626,6 +626,19 @@ to the closed gates, which keep running while every pin is disabled.
 Leakage is 0.060 mW at 125 C, under 3% of the idle power, so the ratio
 changes little from corner to corner or grade to grade.
 
+``make idle-ratio`` also bounds the standard-cell power at the slow
+corner: at 6.25 ns 55.5 mW for the workload run and 3.28 mW for the idle
+run, at 7.27 ns 47.7 mW for the workload run, with no idle bound
+(flow/measure.mk; another period stops the check). The SRAMs stay
+outside the bounds and are reported beside them. On the release 2.2
+layout the workload run, 61.72 mW at 6.25 ns, is above its bound and the
+idle run, 3.2799 mW, is within its own. idle_split.tsv gives, for each
+corner and run, each level's registers, clock tree (the clock gates and
+every other cell that drives a clock net) and logic, with the top's
+antenna diodes apart, the partitions as the sum over the four and the
+mean, and the groups of IDLE_SPLIT. The check fails unless both levels'
+parts add up to the standard-cell total within 0.01 mW.
+
 SRAM clocks
 -----------
 

@@ -89,9 +89,33 @@ IDLE_SOURCES = rtl/epc_pkg.sv $(IDLE_TB) $(MEASURE_PIN_NETLIST) $(MEASURE_TOP_NE
 	$(IDLE_MODEL_DIR)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 IDLE_ARGS ?=
 
-# Groups whose idle power is reported apart: the spare flops of both levels and
-# the top's latency padding ahead of the regional gates
+# Largest standard-cell power (mW) of the workload and the idle run at the judged
+# corner, by core period; there is no idle bound at 7.27 ns. Another period has
+# no bounds and stops the check.
+idle_bounds_6.25 = --workload-bound 55.5 --idle-bound 3.28
+idle_bounds_7.27 = --workload-bound 47.7
+IDLE_BOUNDS = $(idle_bounds_$(MEASURE_PERIOD))
+
+# Groups whose power is reported apart, beside each level's registers, clock
+# tree and logic: LABEL=PATTERN[,PATTERN...] on instance names, at both levels
+# (a partition's cells without their u_pinN/ prefix); every pattern must match.
+# The trailing _ keeps a register ($_DFF_P_ and the like) and leaves out the
+# tie cells named after it ($_DFF_P__123). [ and ] match themselves.
+# The spare flops of both levels and the top's latency padding ahead of the
+# regional gates;
 IDLE_SPLIT ?= spare_flops=*spare_*_sdfrbp_* tap_padding=clock_delay_tap_*
+# measure 1, the partition's SRAM write data, read-back and deskew write pipelines;
+IDLE_SPLIT += sram_write_data=sram_write_data*_ \
+	read_back=t7_read_data*_,t8_read_data*_,out_rdata[*_ deskew_pipeline=t5_deskew_data*_,t6_deskew_data*_,t7_deskew_data*_
+# measure 2, the top's time-set table rows, the request word at T1 (lane 0's
+# edges and lane 1's first ten bits) and the configuration data and address at T2;
+IDLE_SPLIT += timeset_rows=u_timeset.g_row*.row*_ t1_word=g_lane[0].u_lane.t1_edges*_,g_lane[1].u_lane.t1_edges[?]*_ \
+	t2_data=u_request.t2_data*_ t2_address=u_request.t2_address*_
+# measure 3, the window's age matrix and its entries, picks and counters, the
+# two slot datapaths' registers and the top's request lanes' registers
+IDLE_SPLIT += age_matrix=u_window.low_is_older*_ \
+	window_state=u_window.g_entry*_,u_window.occupied*_,u_window.due*_,u_window.first*_,u_window.second*_,u_window.time_next*_,u_window.issue_*_,u_window.collisions*_,u_window.overflows*_ \
+	slot_datapaths=g_slot*.u_datapath.*_ lane_registers=g_lane*.u_lane.*_
 
 idle_ratio_command = EPC_CORE_PERIOD=$(MEASURE_PERIOD) python3 scripts/idle_ratio.py --timer "$(MEASURE_TIMER)" \
 	  --simulate "$(call sim_dump_command,{files},epc_tb,{vcd})" $(addprefix --source ,$(IDLE_SOURCES)) \
@@ -100,9 +124,9 @@ idle_ratio_command = EPC_CORE_PERIOD=$(MEASURE_PERIOD) python3 scripts/idle_rati
 	  --top-parasitics $(MEASURE_TOP_PARASITICS) --pin-parasitics $(MEASURE_PIN_PARASITICS) \
 	  $(addprefix --partition ,$(MEASURE_PARTITIONS)) \
 	  --cell-lib-dir $(MEASURE_CELL_LIB_DIR) --sram-lib-dir $(MEASURE_SRAM_LIB_DIR) $(addprefix --sram ,$(MEASURE_SRAMS)) \
-	  $(addprefix --corner ,$(IDLE_CORNERS)) --judge $(IDLE_JUDGED_CORNER) --sdc $(IDLE_SDC) --limit 15 \
+	  $(addprefix --corner ,$(IDLE_CORNERS)) --judge $(IDLE_JUDGED_CORNER) --sdc $(IDLE_SDC) --limit 15 $(IDLE_BOUNDS) \
 	  --out $(MEASURE_DIR)/idle_ratio --table $(MEASURE_DIR)/idle_ratio.tsv $(IDLE_ARGS) \
-	  $(addprefix --split ,$(IDLE_SPLIT)) --split-table $(MEASURE_DIR)/idle_split.tsv
+	  $(foreach split,$(IDLE_SPLIT),--split '$(split)') --split-table $(MEASURE_DIR)/idle_split.tsv
 
 $(eval $(call content_stamp,$(MEASURE_DIR)/idle_ratio.inputs,scripts/idle_ratio.py scripts/idle_ratio.tcl $(IDLE_SDC) \
   $(filter-out $(MEASURE_TOP_NETLIST) $(MEASURE_PIN_NETLIST) $(IDLE_MODEL_DIR)/%,$(IDLE_SOURCES)),$(idle_ratio_command), \
@@ -112,6 +136,7 @@ $(eval $(call content_stamp,$(MEASURE_DIR)/idle_ratio.inputs,scripts/idle_ratio.
   $(CONSTRAINT_HELPER),PYTHON SIM PNR))
 
 $(MEASURE_DIR)/idle_ratio.passed: $(MEASURE_DIR)/idle_ratio.inputs
+	$(if $(IDLE_BOUNDS),,$(error idle-ratio has power bounds for a core period of 6.25 or 7.27 ns, not MEASURE_PERIOD=$(MEASURE_PERIOD)))
 	$(idle_ratio_command) --threads $(MEASURE_THREADS)
 	touch $@
 

@@ -12,6 +12,11 @@ from pathlib import Path
 HERE = Path(__file__).resolve().parent
 RUNS = ("workload", "idle")
 STANDARD_GROUPS = ("Sequential", "Combinational", "Clock", "Pad")
+# Parts of each level, as the timer script sorts the cells; antenna diodes are apart from the logic
+PARTS = ("registers", "clock_tree", "logic", "diodes")
+LEVELS = ("partition", "top")
+# Largest difference between the parts of both levels and the standard-cell total
+SPLIT_TOLERANCE_MW = 0.01
 
 # Name the cell libraries and parasitics of each corner, then its SRAM libraries
 CORNERS = {
@@ -94,6 +99,9 @@ def trim_dump(source, target, start_ns, end_ns):
                 values[line.split()[1]] = line
             elif line.strip():
                 values[line[1:].strip()] = line
+    # A dump that stops at the window's end covers it, as a dump trimmed before does
+    if inside and last == end:
+        return True
     log(f"the dump {source} ends at {last} steps, before the window end {end}")
     return False
 
@@ -130,7 +138,9 @@ def measure_power(arguments, run, corner, dump, folder):
         "POWER_THREADS": str(arguments.threads),
         "POWER_RESULT": str(result.resolve()),
     })
-    if arguments.split:
+    if arguments.split_table:
+        # The timer splits the cells by level and part, and takes each group's
+        # comma-separated patterns, when this is set, even with no group
         environment["POWER_SPLIT"] = " ".join(word.replace("=", " ", 1) for word in arguments.split)
     log(f"{run}: power at the {corner} corner ({CORNERS[corner][0]}), log in {folder / f'power_{corner}.log'}")
     with open(folder / f"power_{corner}.log", "w") as output:
@@ -144,17 +154,141 @@ def measure_power(arguments, run, corner, dump, folder):
     if process.returncode != 0 or not result.is_file():
         log(f"{run} {corner}: the timer failed (exit {process.returncode})")
         return None
+    return parse_power_result(result.read_text())
+
+
+def parse_power_result(text):
+    """Read the timer script's result: power by group in watts as (totals, leakages).
+
+    totals holds each report group's total, "unannotated" (a pin count), and
+    when the split was asked "levels" {level: {part: (cells, W)}}, "instances"
+    {partition: {part: (cells, W)}}, "macro" (cells, W) and "split"
+    {label: (cells, W, partition cells, partition W, top cells, top W)}.
+    """
     totals, leakages = {}, {}
-    for line in result.read_text().splitlines():
+    for line in text.splitlines():
         words = line.split()
+        if not words:
+            continue
         if words[0] == "unannotated":
             totals["unannotated"] = int(words[1])
+        elif words[0] == "level":
+            totals.setdefault("levels", {}).setdefault(words[1], {})[words[2]] = (int(words[3]), float(words[4]))
+        elif words[0] == "instance":
+            totals.setdefault("instances", {}).setdefault(words[1], {})[words[2]] = (int(words[3]), float(words[4]))
+        elif words[0] == "macro":
+            totals["macro"] = (int(words[1]), float(words[2]))
         elif words[0] == "split":
-            totals.setdefault("split", {})[words[1]] = (int(words[2]), float(words[3]))
+            count, power = int(words[2]), float(words[3])
+            if len(words) >= 8:
+                where = (int(words[4]), float(words[5]), int(words[6]), float(words[7]))
+            else:
+                where = (0, 0.0, count, power)
+            totals.setdefault("split", {})[words[1]] = (count, power) + where
         else:
             totals[words[0]] = float(words[4])
             leakages[words[0]] = float(words[3])
     return totals, leakages
+
+
+def split_rows(groups, partitions):
+    """Rows of the split table for one run at one corner, from the parsed timer result.
+
+    Each row is (level, group, kind, cells, power in mW, share in percent of the
+    standard cells, per-partition cells, per-partition mW); the per-partition
+    figures are the means over the partitions, for partition rows only.
+    """
+    standard = groups["Standard"] * 1e3
+    count = len(partitions)
+    levels = groups.get("levels", {})
+    rows = []
+
+    def row(level, group, kind, cells, power, mean):
+        share = f"{100 * power / standard:.2f}" if standard else "-"
+        if mean:
+            rows.append((level, group, kind, cells, power, share, cells / count, power / count))
+        else:
+            rows.append((level, group, kind, cells, power, share, None, None))
+
+    for level in LEVELS:
+        parts = levels.get(level, {})
+        for part in PARTS:
+            cells, watts = parts.get(part, (0, 0.0))
+            row(level, part, "part", cells, watts * 1e3, level == "partition")
+        row(level, "total", "total", sum(cells for cells, _ in parts.values()),
+            sum(watts for _, watts in parts.values()) * 1e3, level == "partition")
+    for partition in partitions:
+        parts = groups.get("instances", {}).get(partition, {})
+        for part in PARTS:
+            cells, watts = parts.get(part, (0, 0.0))
+            row(partition, part, "part", cells, watts * 1e3, False)
+    cells = sum(cells for parts in levels.values() for cells, _ in parts.values())
+    row("block", "standard", "total", cells, split_sum(groups) * 1e3, False)
+    macro_cells, macro_watts = groups.get("macro", (0, groups.get("Macro", 0.0)))
+    rows.append(("block", "sram", "macro", macro_cells, macro_watts * 1e3, "-", None, None))
+    for label, (cells, watts, pin_cells, pin_watts, top_cells, top_watts) in groups.get("split", {}).items():
+        level = "both" if pin_cells and top_cells else ("partition" if pin_cells else "top")
+        row(level, label, "measure", cells, watts * 1e3, level == "partition")
+    return rows
+
+
+def split_sum(groups):
+    """Power in watts of every part of both levels, which should be the standard cells' total."""
+    return sum(watts for parts in groups.get("levels", {}).values() for _, watts in parts.values())
+
+
+def check_split(groups, tolerance_mw=SPLIT_TOLERANCE_MW):
+    """Whether the parts of both levels add up to the standard-cell total; returns (passed, parts mW, total mW)."""
+    if set(groups.get("levels", {})) != set(LEVELS):
+        return False, None, groups["Standard"] * 1e3
+    parts = split_sum(groups) * 1e3
+    standard = groups["Standard"] * 1e3
+    return abs(parts - standard) <= tolerance_mw, parts, standard
+
+
+def judge_bounds(figures, bounds, corner, srams=None):
+    """Hold each run's standard-cell power (mW) to its bound (mW) at the judged corner.
+
+    figures and bounds are keyed by run; a run without a bound is not judged, and
+    a bound without a figure fails. The figure is compared as the table writes it,
+    to 0.1 uW, so that a figure equal to its bound passes. Returns (lines, passed).
+    """
+    lines, passed = [], True
+    for run in RUNS:
+        bound = bounds.get(run)
+        if bound is None:
+            continue
+        figure = figures.get(run)
+        beside = f" (SRAMs {srams[run]:.3f} mW, outside the bound)" if srams and run in srams else ""
+        if figure is None or figure != figure:
+            lines.append(f"FAIL, no {run} standard-cell power at the {corner} corner for the bound {bound:g} mW")
+            passed = False
+        elif round(figure, 4) > bound:
+            lines.append(f"FAIL, {run} standard-cell power {figure:.4f} mW at the {corner} corner "
+                         f"is above the bound {bound:g} mW{beside}")
+            passed = False
+        else:
+            lines.append(f"PASS, {run} standard-cell power {figure:.4f} mW at the {corner} corner "
+                         f"is within the bound {bound:g} mW{beside}")
+    return lines, passed
+
+
+def format_split(corner, run, rows, partitions=()):
+    """The split of one run at one corner as a printed table; each partition's parts on one line each."""
+    lines = [f"split of the {run} run at the {corner} corner (mW; share of the standard cells; "
+             "partition: sum over the partitions and mean per partition)",
+             f"  {'level':<10} {'group':<16} {'kind':<8} {'cells':>7} {'mW':>9} {'share%':>7} "
+             f"{'mean cells':>10} {'mean mW':>8}"]
+    spread = {}
+    for level, group, kind, cells, power, share, mean_cells, mean_power in rows:
+        if level in partitions:
+            spread.setdefault(group, []).append(f"{power:.4f}")
+            continue
+        means = (f"{mean_cells:>10g} {mean_power:>8.4f}" if mean_cells is not None else f"{'':>10} {'':>8}")
+        lines.append(f"  {level:<10} {group:<16} {kind:<8} {cells:>7} {power:>9.4f} {share:>7} {means}")
+    for group, powers in spread.items():
+        lines.append(f"  {'/'.join(partitions)} {group}: {' / '.join(powers)} mW")
+    return lines
 
 
 def main():
@@ -184,13 +318,27 @@ def main():
     parser.add_argument("--sdc", type=Path, required=True, help="functional constraints of the block")
     parser.add_argument("--limit", type=float, required=True, help="largest idle ratio in percent")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--workload-bound", type=float,
+                        help="largest standard-cell power of the workload run at the judged corner, in mW")
+    parser.add_argument("--idle-bound", type=float,
+                        help="largest standard-cell power of the idle run at the judged corner, in mW")
     parser.add_argument("--split", action="append", default=[],
-                        help="LABEL=PATTERN: report the power of these cells apart, in a table of their own")
-    parser.add_argument("--split-table", type=Path, help="table of the split groups")
+                        help="LABEL=PATTERN[,PATTERN...]: report the power of the standard cells that match any "
+                             "pattern apart, in the split table; every pattern must match a cell")
+    parser.add_argument("--split-table", type=Path,
+                        help="table of each level's registers, clock tree and logic and of the split groups")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--table", type=Path, required=True)
     arguments = parser.parse_args()
     corners = list(dict.fromkeys(arguments.corner))
+    if arguments.split and arguments.split_table is None:
+        parser.error("--split needs --split-table")
+    for word in arguments.split:
+        label, _, patterns = word.partition("=")
+        if not re.fullmatch(r"\w+", label) or not patterns or any(not part or re.search(r"[\s{}\\\"]", part)
+                                                                  for part in patterns.split(",")):
+            parser.error(f"--split {word}: give LABEL=PATTERN[,PATTERN...], patterns without blanks, braces, "
+                         "backslashes or quotes")
     if arguments.judge not in corners:
         parser.error(f"the judged corner {arguments.judge} is not among the measured corners")
     given_dumps = dict(word.split("=", 1) for word in arguments.vcd)
@@ -274,39 +422,57 @@ def main():
             table.write("\t".join([corner, "ratio_pct", "-", "-"] + blanks) + "\n")
     log(f"wrote {arguments.table}")
 
-    # Write the split groups and the rest of the standard cells
-    if arguments.split:
-        if arguments.split_table is None:
-            log("FAIL, --split needs --split-table")
-            return 1
+    # Write each level's parts and the split groups, and check that the parts add up
+    passed = True
+    if arguments.split_table is not None:
+        arguments.split_table.parent.mkdir(parents=True, exist_ok=True)
+        checks = []
         with open(arguments.split_table, "w") as table:
-            table.write("corner\trun\tgroup\tcells\tpower_mw\tshare_pct\n")
+            table.write("corner\trun\tlevel\tgroup\tkind\tcells\tpower_mw\tshare_pct"
+                        "\tper_partition_cells\tper_partition_mw\n")
             for corner in corners:
                 for run in RUNS:
-                    groups = powers[corner][run].get("split", {})
-                    if len(groups) != len(arguments.split):
-                        log(f"FAIL, {run} {corner}: {len(groups)} of {len(arguments.split)} groups measured")
+                    groups = powers[corner][run]
+                    measured = groups.get("split", {})
+                    if len(measured) != len(arguments.split):
+                        log(f"FAIL, {run} {corner}: {len(measured)} of {len(arguments.split)} groups measured")
                         return 1
-                    standard = powers[corner][run]["Standard"]
-                    rest = standard
-                    for label, (count, power) in groups.items():
-                        rest -= power
-                        table.write(f"{corner}\t{run}\t{label}\t{count}\t{power * 1e3:.4f}\t{100 * power / standard:.2f}\n")
-                    table.write(f"{corner}\t{run}\trest\t-\t{rest * 1e3:.4f}\t{100 * rest / standard:.2f}\n")
-                    log(f"{run} {corner}: " + ", ".join(f"{label} {power * 1e3:.3f} mW" for label, (_, power) in groups.items())
-                        + f", rest {rest * 1e3:.3f} mW")
+                    rows = split_rows(groups, arguments.partition)
+                    for level, group, kind, cells, power, share, mean_cells, mean_power in rows:
+                        means = ([f"{mean_cells:g}", f"{mean_power:.4f}"] if mean_cells is not None else ["-", "-"])
+                        table.write("\t".join([corner, run, level, group, kind, str(cells), f"{power:.4f}", share]
+                                               + means) + "\n")
+                    for line in format_split(corner, run, rows, arguments.partition):
+                        log(line)
+                    checks.append((corner, run, check_split(groups)))
         log(f"wrote {arguments.split_table}")
+        for corner, run, (good, parts, standard) in checks:
+            if parts is None:
+                log(f"FAIL, {run} {corner}: the timer gave no split by level")
+            else:
+                log(f"{'PASS' if good else 'FAIL'}, {run} {corner}: registers + clock tree + logic + diodes of both "
+                    f"levels {parts:.4f} mW, standard cells {standard:.4f} mW, difference {parts - standard:+.4f} mW "
+                    f"(at most {SPLIT_TOLERANCE_MW:g} mW)")
+            passed = passed and good
 
-    # Judge the ratio at one corner and report the others
+    # Judge the ratio and the bounds at one corner and report the others
     for corner in corners:
         role = "judged" if corner == arguments.judge else "reported"
         log(f"{corner} ({CORNERS[corner][0]}, {role}): workload {powers[corner]['workload']['Standard'] * 1e3:.3f} mW, "
             f"idle {powers[corner]['idle']['Standard'] * 1e3:.3f} mW (standard cells), ratio {ratios[corner]:.2f}%")
     if ratios[arguments.judge] > arguments.limit:
         log(f"FAIL, {ratios[arguments.judge]:.2f}% at the {arguments.judge} corner is above {arguments.limit:g}%")
-        return 1
-    log(f"PASS, {ratios[arguments.judge]:.2f}% at the {arguments.judge} corner is at most {arguments.limit:g}%")
-    return 0
+        passed = False
+    else:
+        log(f"PASS, {ratios[arguments.judge]:.2f}% at the {arguments.judge} corner is at most {arguments.limit:g}%")
+    judged = powers[arguments.judge]
+    bounds = {run: bound for run, bound in (("workload", arguments.workload_bound), ("idle", arguments.idle_bound))
+              if bound is not None}
+    lines, within = judge_bounds({run: judged[run]["Standard"] * 1e3 for run in RUNS if run in judged}, bounds,
+                                 arguments.judge, {run: judged[run]["Macro"] * 1e3 for run in RUNS if run in judged})
+    for line in lines:
+        log(line)
+    return 0 if passed and within else 1
 
 
 if __name__ == "__main__":
