@@ -1,12 +1,20 @@
 # SRAM clock taps
 
 source $::env(EPC_SCRIPTS)/clock_trace.tcl
+
+# Share the settings with the procedures below, since the flow sources this inside a procedure
+global block lead_min lead_max tap_min tap_max tap_aim sram_clocks orphan_nets
 set block [ord::get_db_block]
-set lead_min 0.2
-set lead_max 0.3
 set tap_min 0.3
 set tap_max 0.8
 set tap_aim 0.48
+
+# Aim below the routed window of 0.2 to 0.3 ns
+# Routing lengthened the leads by 0.05 and 0.09 ns over this estimate in
+# release 2.2 (0.300 to 0.348 ns and 0.218 to 0.309 ns), so the placed lead is
+# held to 0.15 to 0.24 ns.
+set lead_min 0.15
+set lead_max 0.24
 
 # Move each SRAM clock pin onto the branch of its read registers
 # The tree builder clocks the SRAMs about 0.6 ns ahead of the registers that
@@ -15,14 +23,9 @@ set tap_aim 0.48
 # block's skew. Each clock pin gets a buffer of its own, fed from a net of that
 # branch, by that net's driver. Taps and buffer sizes are tried in turn, nearest
 # the aim first, until the lead lands within the window at the placement estimate.
-set srams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend srams $inst
-  }
-}
-set micron [expr {double([$block getDbUnitsPerMicron])}]
-foreach sram $srams {
+proc place_sram_clock {sram} {
+  global block lead_min lead_max tap_min tap_max tap_aim sram_clocks orphan_nets
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
   set readers [read_flops $sram]
   set mean [mean_arrival $readers]
   if {$mean eq ""} {
@@ -87,21 +90,58 @@ foreach sram $srams {
     utl::error FLW 963 "No tap gives [$sram getName] a lead of $lead_min to $lead_max ns"
   }
 
-  # Drop the tree cell left without loads
-  if {[llength [$old getITerms]] == 1 && $old_driver ne ""} {
-    odb::dbInst_destroy [$old_driver getInst]
-    odb::dbNet_destroy $old
-  }
+  lappend orphan_nets $old
   set sram_clocks([$sram getName]) $mean
   puts [format "SRAM clock: %s moved from %s to %s" [$sram getName] $old_name [$net getName]]
 }
 
-# Check the lead of each SRAM clock
-estimate_parasitics -placement
-foreach {name mean} [array get sram_clocks] {
-  set lead [expr {$mean - [clock_arrival [get_pins $name/A_CLK]]}]
-  puts [format "SRAM clock: %s leads its read registers by %.3f ns" $name $lead]
-  if {$lead < $lead_min || $lead > $lead_max} {
-    utl::error FLW 962 "The clock of $name leads its read registers by $lead ns, outside $lead_min to $lead_max ns"
+# Return the SRAMs whose lead lies outside the window
+proc sram_leads_outside {} {
+  global block lead_min lead_max sram_clocks
+  estimate_parasitics -placement
+  set outside {}
+  foreach {name mean} [array get sram_clocks] {
+    set lead [expr {$mean - [clock_arrival [get_pins $name/A_CLK]]}]
+    puts [format "SRAM clock: %s leads its read registers by %.3f ns" $name $lead]
+    if {$lead < $lead_min || $lead > $lead_max} {
+      lappend outside [list $name $lead]
+    }
   }
+  return $outside
+}
+
+# Drop the tree cells left without loads
+proc drop_orphans {} {
+  global orphan_nets
+  foreach net $orphan_nets {
+    if {[llength [$net getITerms]] == 1} {
+      set driver [net_driver $net]
+      if {$driver ne ""} {
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  set orphan_nets {}
+}
+
+# Place every SRAM clock, then place again any that its neighbour's move pushed out
+# Dropping the emptied leaf cells changes the load on the branches above, so a
+# lead placed first can move out of the window when the second SRAM is placed.
+set orphan_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    place_sram_clock $inst
+  }
+}
+drop_orphans
+foreach entry [sram_leads_outside] {
+  place_sram_clock [$block findInst [lindex $entry 0]]
+}
+drop_orphans
+
+# Check the lead of each SRAM clock
+foreach entry [sram_leads_outside] {
+  lassign $entry name lead
+  utl::error FLW 962 "The clock of $name leads its read registers by $lead ns, outside $lead_min to $lead_max ns"
 }
