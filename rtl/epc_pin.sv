@@ -35,6 +35,7 @@ module epc_pin
   logic                    sram_write;
   logic [7:0]              sram_address [SLOT_COUNT];
   logic [31:0]             sram_write_data;
+  logic                    write_data_clk;
   logic [31:0]             sram_read_data [SLOT_COUNT];
 
   // T4 to T7 side data
@@ -65,6 +66,8 @@ module epc_pin
   logic                    t8_read_valid;
   logic [31:0]             t8_read_data;
   logic [DESKEW_WIDTH-1:0] deskew;
+  logic                    deskew_data_clk;
+  logic                    read_data_clk;
 
   // slot datapaths and window
   logic [31:0]             segment [SLOT_COUNT];
@@ -102,9 +105,23 @@ module epc_pin
     end
   end
 
-  // Load SRAM addresses and write data
-  always_ff @(posedge clk) begin
+  // Load the write data only for a write
+  // The register has no reset. After a reset it reaches only the SRAM data
+  // pins and the deskew pipeline, neither of which reads it before a write
+  // has loaded it.
+  epc_clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (in_cfg_valid & in_cfg_write),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
     sram_write_data <= in_cfg_data;
+  end
+
+  // Load SRAM addresses
+  always_ff @(posedge clk) begin
     for (int slot = 0; slot < SLOT_COUNT; slot++) begin
       if (in_cfg_valid) begin
         sram_address[slot] <= in_cfg_addr;
@@ -175,43 +192,57 @@ module epc_pin
       t5_read_copy <= 1'b0;
       t5_read_deskew <= 1'b0;
       t5_write_deskew <= 1'b0;
-      t5_deskew_data <= '0;
       t6_cycle_start <= '0;
       t6_read_segment <= 1'b0;
       t6_read_copy <= 1'b0;
       t6_read_deskew <= 1'b0;
       t6_write_deskew <= 1'b0;
-      t6_deskew_data <= '0;
     end else begin
       t5_cycle_start <= t4_cycle_start;
       t5_read_segment <= t4_read_segment;
       t5_read_copy <= t4_read_copy;
       t5_read_deskew <= t4_read_deskew;
       t5_write_deskew <= t4_write_deskew;
-      t5_deskew_data <= sram_write_data[DESKEW_WIDTH-1:0];
       t6_cycle_start <= t5_cycle_start;
       t6_read_segment <= t5_read_segment;
       t6_read_copy <= t5_read_copy;
       t6_read_deskew <= t5_read_deskew;
       t6_write_deskew <= t5_write_deskew;
-      t6_deskew_data <= t5_deskew_data;
     end
   end
 
-  // T7 segment read data
+  // T7 read and write flags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       t7_read_segment <= 1'b0;
       t7_read_deskew <= 1'b0;
       t7_write_deskew <= 1'b0;
-      t7_deskew_data <= '0;
-      t7_read_data <= '0;
     end else begin
       t7_read_segment <= t6_read_segment;
       t7_read_deskew <= t6_read_deskew;
       t7_write_deskew <= t6_write_deskew;
+    end
+  end
+
+  // Shift the deskew write data while a deskew write is in T4 to T6
+  // The stages share one gate. Each stage loads the one before it whenever the
+  // gate is open, so the written value reaches T7 with its write flag.
+  epc_clock_gate u_deskew_data_gate (
+    .clk         (clk),
+    .enable      (t4_write_deskew | t5_write_deskew | t6_write_deskew),
+    .test_enable (scan_en),
+    .gated_clk   (deskew_data_clk)
+  );
+
+  always_ff @(posedge deskew_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      t5_deskew_data <= '0;
+      t6_deskew_data <= '0;
+      t7_deskew_data <= '0;
+    end else begin
+      t5_deskew_data <= sram_write_data[DESKEW_WIDTH-1:0];
+      t6_deskew_data <= t5_deskew_data;
       t7_deskew_data <= t6_deskew_data;
-      t7_read_data <= t6_read_copy ? segment[1] : segment[0];
     end
   end
 
@@ -224,28 +255,39 @@ module epc_pin
     end
   end
 
-  // T8 read data, segment or deskew
+  // T8 read flag and the response flag at the south edge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       t8_read_valid <= 1'b0;
-      t8_read_data <= '0;
+      out_rdata_valid <= 1'b0;
     end else begin
       t8_read_valid <= t7_read_segment | t7_read_deskew;
+      out_rdata_valid <= t8_read_valid;
+    end
+  end
+
+  // Move the read-back data while a read is in T6 to T8
+  // As in the deskew pipeline, the three stages share one gate. While no read
+  // is in flight they hold their last values.
+  epc_clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (t6_read_segment | t7_read_segment | t7_read_deskew | t8_read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      t7_read_data <= '0;
+      t8_read_data <= '0;
+      out_rdata <= '0;
+    end else begin
+      t7_read_data <= t6_read_copy ? segment[1] : segment[0];
       if (t7_read_deskew) begin
         t8_read_data <= {{(32 - DESKEW_WIDTH){1'b0}}, deskew};
       end else begin
         t8_read_data <= t7_read_data;
       end
-    end
-  end
-
-  // Response registers at the south edge
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      out_rdata_valid <= 1'b0;
-      out_rdata <= '0;
-    end else begin
-      out_rdata_valid <= t8_read_valid;
       out_rdata <= t8_read_data;
     end
   end
