@@ -79,6 +79,7 @@ module epc_top (
   logic [3:0]  zero_overflows;
   logic [3:0]  zero_drops;
   logic        timeset_write;
+  logic [25:0] timeset_data;
   logic        read_timeset;
   logic        read_pop;
   logic [31:0] register_data;
@@ -199,6 +200,10 @@ module epc_top (
 
   assign t1_word = {t1_edges[1][9:0], t1_edges[0]};
 
+  // hold the table's write data still unless the request writes the table
+  // Every row's D pins see this bus, and t1_word changes with every edge request.
+  assign timeset_data = t1_word[25:0] & {26{timeset_write}};
+
   // read the time-set table by the edge's time set or the TIMESET address
   epc_top_timeset u_timeset (
     .clk         (core_root),
@@ -206,7 +211,7 @@ module epc_top (
     .scan_en     (scan_en),
     .write       (timeset_write),
     .write_index (t1_address[4:0]),
-    .write_data  (t1_word[25:0]),
+    .write_data  (timeset_data),
     .load        (t1_edge | read_timeset),
     .read_index  (t1_edge ? t1_timeset : t1_address[4:0]),
     .entry       (t2_entry)
