@@ -1,20 +1,17 @@
 # SRAM clock taps
 
 source $::env(EPC_SCRIPTS)/clock_trace.tcl
-
-# Share the settings with the procedures below, since the flow sources this inside a procedure
-global block lead_min lead_max tap_min tap_max tap_aim sram_clocks orphan_nets
 set block [ord::get_db_block]
-set tap_min 0.3
-set tap_max 0.8
-set tap_aim 0.48
+set ::sram_tap_min 0.3
+set ::sram_tap_max 0.8
+set ::sram_tap_aim 0.48
 
 # Aim below the routed window of 0.2 to 0.3 ns
 # Routing lengthened the leads by 0.05 and 0.09 ns over this estimate in
 # release 2.2 (0.300 to 0.348 ns and 0.218 to 0.309 ns), so the placed lead is
 # held to 0.15 to 0.24 ns.
-set lead_min 0.15
-set lead_max 0.24
+set ::sram_lead_min 0.15
+set ::sram_lead_max 0.24
 
 # Move each SRAM clock pin onto the branch of its read registers
 # The tree builder clocks the SRAMs about 0.6 ns ahead of the registers that
@@ -24,7 +21,7 @@ set lead_max 0.24
 # branch, by that net's driver. Taps and buffer sizes are tried in turn, nearest
 # the aim first, until the lead lands within the window at the placement estimate.
 proc place_sram_clock {sram} {
-  global block lead_min lead_max tap_min tap_max tap_aim sram_clocks orphan_nets
+  set block [ord::get_db_block]
   set micron [expr {double([$block getDbUnitsPerMicron])}]
   set readers [read_flops $sram]
   set mean [mean_arrival $readers]
@@ -41,8 +38,8 @@ proc place_sram_clock {sram} {
       if {$driver eq ""} break
       set inst [$driver getInst]
       set time [clock_arrival [get_pins [$inst getName]/[[$driver getMTerm] getName]]]
-      if {$time ne "" && [llength [$net getITerms]] < 8 && $mean - $time >= $tap_min && $mean - $time <= $tap_max} {
-        dict set taps [$net getName] [list $net $inst [expr {abs($mean - $time - $tap_aim)}]]
+      if {$time ne "" && [llength [$net getITerms]] < 8 && $mean - $time >= $::sram_tap_min && $mean - $time <= $::sram_tap_max} {
+        dict set taps [$net getName] [list $net $inst [expr {abs($mean - $time - $::sram_tap_aim)}]]
       }
       set input [$inst findITerm A]
       if {$input eq "NULL"} break
@@ -51,7 +48,7 @@ proc place_sram_clock {sram} {
   }
   set taps [lsort -real -index 2 [dict values $taps]]
   if {![llength $taps]} {
-    utl::error FLW 961 "No net leads the read registers of [$sram getName] by $tap_min to $tap_max ns"
+    utl::error FLW 961 "No net leads the read registers of [$sram getName] by $::sram_tap_min to $::sram_tap_max ns"
   }
 
   # Try each tap and buffer size until the lead fits
@@ -71,7 +68,7 @@ proc place_sram_clock {sram} {
       estimate_parasitics -placement
       set lead [expr {$mean - [clock_arrival [get_pins [$sram getName]/A_CLK]]}]
       puts [format "SRAM clock: %s on %s behind %s gives a lead of %.3f ns" [$sram getName] [$net getName] $cell $lead]
-      if {$lead >= $lead_min && $lead <= $lead_max} {
+      if {$lead >= $::sram_lead_min && $lead <= $::sram_lead_max} {
         set placed 1
         break
       }
@@ -87,23 +84,22 @@ proc place_sram_clock {sram} {
     if {$placed} break
   }
   if {!$placed} {
-    utl::error FLW 963 "No tap gives [$sram getName] a lead of $lead_min to $lead_max ns"
+    utl::error FLW 963 "No tap gives [$sram getName] a lead of $::sram_lead_min to $::sram_lead_max ns"
   }
 
-  lappend orphan_nets $old
-  set sram_clocks([$sram getName]) $mean
+  lappend ::sram_orphan_nets $old
+  set ::sram_clocks([$sram getName]) $mean
   puts [format "SRAM clock: %s moved from %s to %s" [$sram getName] $old_name [$net getName]]
 }
 
 # Return the SRAMs whose lead lies outside the window
 proc sram_leads_outside {} {
-  global block lead_min lead_max sram_clocks
   estimate_parasitics -placement
   set outside {}
-  foreach {name mean} [array get sram_clocks] {
+  foreach {name mean} [array get ::sram_clocks] {
     set lead [expr {$mean - [clock_arrival [get_pins $name/A_CLK]]}]
     puts [format "SRAM clock: %s leads its read registers by %.3f ns" $name $lead]
-    if {$lead < $lead_min || $lead > $lead_max} {
+    if {$lead < $::sram_lead_min || $lead > $::sram_lead_max} {
       lappend outside [list $name $lead]
     }
   }
@@ -112,8 +108,7 @@ proc sram_leads_outside {} {
 
 # Drop the tree cells left without loads
 proc drop_orphans {} {
-  global orphan_nets
-  foreach net $orphan_nets {
+  foreach net $::sram_orphan_nets {
     if {[llength [$net getITerms]] == 1} {
       set driver [net_driver $net]
       if {$driver ne ""} {
@@ -122,13 +117,13 @@ proc drop_orphans {} {
       }
     }
   }
-  set orphan_nets {}
+  set ::sram_orphan_nets {}
 }
 
 # Place every SRAM clock, then place again any that its neighbour's move pushed out
 # Dropping the emptied leaf cells changes the load on the branches above, so a
 # lead placed first can move out of the window when the second SRAM is placed.
-set orphan_nets {}
+set ::sram_orphan_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     place_sram_clock $inst
@@ -143,5 +138,5 @@ drop_orphans
 # Check the lead of each SRAM clock
 foreach entry [sram_leads_outside] {
   lassign $entry name lead
-  utl::error FLW 962 "The clock of $name leads its read registers by $lead ns, outside $lead_min to $lead_max ns"
+  utl::error FLW 962 "The clock of $name leads its read registers by $lead ns, outside $::sram_lead_min to $::sram_lead_max ns"
 }
