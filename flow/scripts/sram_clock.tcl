@@ -87,7 +87,7 @@ proc place_sram_clock {sram} {
     utl::error FLW 963 "No tap gives [$sram getName] a lead of $::sram_lead_min to $::sram_lead_max ns"
   }
 
-  lappend ::sram_orphan_nets $old
+  lappend ::sram_orphan_nets $old_name
   set ::sram_clocks([$sram getName]) $mean
   puts [format "SRAM clock: %s moved from %s to %s" [$sram getName] $old_name [$net getName]]
 }
@@ -108,8 +108,10 @@ proc sram_leads_outside {} {
 
 # Drop the tree cells left without loads
 proc drop_orphans {} {
-  foreach net $::sram_orphan_nets {
-    if {[llength [$net getITerms]] == 1} {
+  set block [ord::get_db_block]
+  foreach name [lsort -unique $::sram_orphan_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1} {
       set driver [net_driver $net]
       if {$driver ne ""} {
         odb::dbInst_destroy [$driver getInst]
