@@ -20,10 +20,18 @@ module epc_pin_window
   localparam int DEPTH = EPC_WINDOW_DEPTH;
   localparam int PAIR_COUNT = DEPTH * (DEPTH - 1) / 2;
   localparam int TREE_WIDTH = 1 << $clog2(DEPTH);
+  localparam int AGE_GROUP = 6;
+  localparam int AGE_GROUPS = (DEPTH + AGE_GROUP - 1) / AGE_GROUP;
+  localparam int AGE_GATES = AGE_GROUPS * (AGE_GROUPS + 1) / 2;
 
   // position of the age bit of entries low < high
   function automatic int pair_index(input int low, input int high);
     return low * DEPTH - low * (low + 1) / 2 + high - low - 1;
+  endfunction
+
+  // gate of the age bits between entry groups low <= high
+  function automatic int age_gate_index(input int low_group, input int high_group);
+    return low_group * AGE_GROUPS - low_group * (low_group - 1) / 2 + high_group - low_group;
   endfunction
 
   // Whether any bit is set and whether two or more are, by a tree
@@ -68,7 +76,8 @@ module epc_pin_window
   logic [DEPTH-1:0]       new_due1;
   logic [1:0]             new_due;
   logic [DEPTH-1:0]       entry_clk;
-  logic                   age_clk;
+  logic [AGE_GROUPS-1:0]  group_inserted;
+  logic [AGE_GATES-1:0]   age_clk;
 
   logic [1:0]             soon_any_two;
   logic [1:0]             older_any_two [DEPTH];
@@ -195,29 +204,41 @@ module epc_pin_window
     assign entry_target[i] = stored_target;
   end
 
-  // Age matrix, clocked only on insert
-  epc_clock_gate u_age_gate (
-    .clk         (clk),
-    .enable      (|inserted),
-    .test_enable (scan_en),
-    .gated_clk   (age_clk)
-  );
+  // Age matrix, gated by groups of entries
+  // A bit changes only when one of its two entries is inserted, so the bits
+  // between two groups of entries share a gate that opens when either group
+  // takes an edge.
+  for (genvar group = 0; group < AGE_GROUPS; group++) begin : g_age_group
+    assign group_inserted[group] = |inserted[group * AGE_GROUP +: AGE_GROUP];
+  end
+
+  for (genvar low_group = 0; low_group < AGE_GROUPS; low_group++) begin : g_age_low
+    for (genvar high_group = low_group; high_group < AGE_GROUPS; high_group++) begin : g_age_high
+      epc_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (group_inserted[low_group] | group_inserted[high_group]),
+        .test_enable (scan_en),
+        .gated_clk   (age_clk[age_gate_index(low_group, high_group)])
+      );
+    end
+  end
 
   // A new edge is younger than every held edge, and slot 0 of a request is older
   // than slot 1. Bits of free entries are rewritten when the entry is taken again.
-  always_ff @(posedge age_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      low_is_older <= '0;
-    end else begin
-      for (int low = 0; low < DEPTH - 1; low++) begin
-        for (int high = low + 1; high < DEPTH; high++) begin
-          if (inserted[low] && inserted[high]) begin
-            low_is_older[pair_index(low, high)] <= insert_slot0[low];
-          end else if (inserted[high]) begin
-            low_is_older[pair_index(low, high)] <= 1'b1;
-          end else if (inserted[low]) begin
-            low_is_older[pair_index(low, high)] <= 1'b0;
-          end
+  for (genvar low = 0; low < DEPTH - 1; low++) begin : g_age_row
+    for (genvar high = low + 1; high < DEPTH; high++) begin : g_age_bit
+      localparam int BIT = pair_index(low, high);
+      localparam int GATE = age_gate_index(low / AGE_GROUP, high / AGE_GROUP);
+
+      always_ff @(posedge age_clk[GATE] or negedge rst_n) begin
+        if (!rst_n) begin
+          low_is_older[BIT] <= 1'b0;
+        end else if (inserted[low] && inserted[high]) begin
+          low_is_older[BIT] <= insert_slot0[low];
+        end else if (inserted[high]) begin
+          low_is_older[BIT] <= 1'b1;
+        end else if (inserted[low]) begin
+          low_is_older[BIT] <= 1'b0;
         end
       end
     end
