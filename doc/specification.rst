@@ -887,3 +887,101 @@ scan checks remain for the next metal-only change.
      - ``make idle-ratio``
      - The idle run's standard-cell power of the spare flops, of the
        top's latency padding ahead of the regional gates and of the rest
+
+Release 3.0: power recovery
+---------------------------
+
+Release 3.0 folds release 2.2's patches into the sources, lays both
+levels out afresh at 6.25 ns and signs the one layout off at both grades,
+as release 2.1 did. Its aim is the block's standard-cell power in the
+workload run, which the regional gates leave untouched because every pin
+is busy. The function, every cycle of the interface document, the ports,
+pins and outlines, the partitions' places, the clock structure (root,
+trunk, H and the regional gates at the taps), the spare plan and every
+limit of the four configurations stay as in release 2.2.
+
+Power target
+~~~~~~~~~~~~
+
+The figure is the block's standard-cell power over the workload run's
+window at the slow corner, from ``make idle-ratio`` on the final netlists
+with extracted parasitics. SRAM power is reported beside it and is not
+part of it. The sign-off command's power figures are taken at the typical
+corner over the whole bench run, most of which is configuration traffic,
+so they measure another activity and carry no bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow corner)
+     - Release 2.2
+     - Bound
+   * - Workload run, 6.25 ns
+     - 61.72 mW
+     - 55.5 mW
+   * - Workload run, 7.27 ns
+     - 53.07 mW
+     - 47.7 mW
+   * - Idle run, 6.25 ns
+     - 3.28 mW
+     - 3.28 mW
+
+``make idle-ratio`` fails above any of these. Its split table gives each
+level's registers, clock tree (every cell that drives a clock net, the
+clock gates included) and logic, and one group for each register bank
+that a measure below changes.
+
+Registers that load only with their valids
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 2.2 several banks followed their source in every cycle, though
+the workload sends no configuration access. Each now loads only while
+its valid is set, behind a clock gate that the bank shares, with scan_en
+as the gate's test enable. A register that gains an enable holds its last
+value, so a read-back returns the same data in the same cycle as before.
+Nothing changes at the block's ports, because the top's response path
+takes a partition's read data only in the cycle that marks that
+partition's read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank (per partition)
+     - Flops
+     - Loads while
+   * - sram_write_data
+     - 32
+     - a write is at the SRAM register band (in_cfg_valid and
+       in_cfg_write)
+   * - t5_deskew_data to t7_deskew_data
+     - 42
+     - a deskew write is in T4, T5 or T6
+   * - t7_read_data, t8_read_data, out_rdata
+     - 96
+     - a read is in T6, T7 or T8
+
+The stages of a pipeline share one gate, and each stage loads the one
+before it whenever the gate is open, so a value moves with its valid.
+sram_write_data has no reset. After a reset it reaches only the SRAMs'
+data pins and the deskew pipeline, neither of which takes it before a
+write has loaded it, and the four-state check shows no control output
+unknown after reset.
+
+The time-set table's rows are gated per row, but their D pins took
+t1_word[25:0], lane 0's T1 edge register, which loads on every edge
+request. The table's write data is now t1_word[25:0] ANDed with
+timeset_write at T1. The write still lands at the end of the packet's T1
+cycle, so an edge request in the next slot reads the new entry.
+t2_data and t2_address, which also follow t1_word, are behind the pin
+configuration gate already and cost 0.08 mW together, so they stay.
+
+Age matrix
+~~~~~~~~~~
+
+The window's 276 age bits shared one gate that opened on every insert,
+though an insert changes only the bits of its own entry. The 24 entries
+now form four groups of six, and the bits between two groups (or within
+one) share a gate that opens when an entry of either group is inserted.
+That is ten gates. Under the workload, where each cycle reinserts one
+pair of entries, about 45% of the bits are clocked in a cycle instead of
+all of them.
