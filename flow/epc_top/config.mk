@@ -73,10 +73,10 @@ export POST_CTS_TCL = $(EPC_TOP_FLOW)/cts_post.tcl
 # Pad hold by 0.15 ns, because extraction after routing took up to 0.07 ns from
 # the estimates that the repair works on.
 export HOLD_SLACK_MARGIN = 0.15
-# Keep 0.2 ns of setup in hand at the tree and at global route. Without it the
-# repair before detailed routing sized cells down to zero slack, and the routed
-# top missed by up to 0.18 ns on paths that had +0.23 ns at global route.
-export SETUP_SLACK_MARGIN = 0.2
+# Keep 0.4 ns of setup in hand at the tree and at global route. Routed and
+# extracted, the top's long cross-strip paths came out up to 0.3 ns slower than
+# the global route's estimate, where weak cells drive wires of 130 to 220 fF.
+export SETUP_SLACK_MARGIN = 0.4
 
 # Global route, with diodes at the partitions' pins
 export PRE_GLOBAL_ROUTE_TCL = $(EPC_TOP_FLOW)/global_route_pre.tcl
