@@ -55,8 +55,15 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # Clock tree
 # The fanout limit of 8 binds the tree too, so leaves take 8 sinks at most.
+# Cells of the tree stand up to 450 um apart. With the clock wire's 2.5 ohm and
+# 0.14 fF per um, a buf_8 stage is fastest at about 500 um. A spacing of 160 um
+# put a cell on nearly every branch of the tree, 17 levels deep.
+# The cells are listed, inverters included, because the builder keeps to the
+# buffers alone otherwise and reports 18 % more latency for it.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 160
+export CTS_BUF_DISTANCE = 450
+export CTS_BUF_LIST = sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 \
+	sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 
 # Timing repair behind the tree
 # The stock repair runs before the port budgets follow the tree, so the hook

@@ -4,6 +4,7 @@ source $::env(EPC_SCRIPTS)/clock_trace.tcl
 set block [ord::get_db_block]
 set lead_min 0.2
 set lead_max 0.3
+set read_slack_floor 0.36
 set tap_min 0.3
 set tap_max 0.8
 set tap_aim 0.48
@@ -13,8 +14,13 @@ set tap_aim 0.48
 # take their read data. The read path needs a lead of 0.2 to 0.3 ns at 6.25 ns,
 # which the address and enable side pays, and the SRAM clock pins count in the
 # block's skew. Each clock pin gets a buffer of its own, fed from a net of that
-# branch, by that net's driver. Taps and buffer sizes are tried in turn, nearest
-# the aim first, until the lead lands within the window at the placement estimate.
+# branch, by that net's driver. Every tap and buffer size is tried at the
+# placement estimate. Of those whose lead lands within the window, the least lead
+# that leaves the read data read_slack_floor of setup slack is kept, else the
+# best slack. The read data path is the partition's worst, and a weak buffer on
+# a long wire slows the SRAM's clock to output by more than its extra lead gains.
+# The floor holds the partition's sign-off setup margin of 0.358 ns, and a larger
+# lead than needed only adds to the block's skew.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -22,6 +28,31 @@ foreach inst [$block getInsts] {
   }
 }
 set micron [expr {double([$block getDbUnitsPerMicron])}]
+
+# Buffer an SRAM clock pin from a tap net and return the lead and read data slack it gives
+proc try_tap {sram clock_pin net cell x y mean micron} {
+  $clock_pin disconnect
+  $clock_pin connect $net
+  insert_buffer -buffer_cell $cell -load_pins [get_pins [$sram getName]/A_CLK] \
+    -location [list [expr {$x / $micron}] [expr {$y / $micron}]] -buffer_name sram_clock_buffer -net_name sram_clock
+  estimate_parasitics -placement
+  set slack 1e9
+  foreach pin [get_pins [$sram getName]/A_DOUT*] {
+    set slack [expr {min($slack, [get_property $pin slack_max])}]
+  }
+  list [expr {$mean - [clock_arrival [get_pins [$sram getName]/A_CLK]]}] $slack
+}
+
+# Take a trial buffer out again and put the clock pin back on its old net
+proc remove_trial {clock_pin old} {
+  set buffer_net [$clock_pin getNet]
+  set buffer_inst [[net_driver $buffer_net] getInst]
+  $clock_pin disconnect
+  odb::dbInst_destroy $buffer_inst
+  odb::dbNet_destroy $buffer_net
+  $clock_pin connect $old
+}
+
 foreach sram $srams {
   set readers [read_flops $sram]
   set mean [mean_arrival $readers]
@@ -51,41 +82,41 @@ foreach sram $srams {
     utl::error FLW 961 "No net leads the read registers of [$sram getName] by $tap_min to $tap_max ns"
   }
 
-  # Try each tap and buffer size until the lead fits
+  # Try each tap and buffer size, and keep the least lead with enough read slack
   set clock_pin [$sram findITerm A_CLK]
   set old [$clock_pin getNet]
   set old_name [$old getName]
   set old_driver [net_driver $old]
-  set placed 0
+  set candidates {}
   foreach tap $taps {
     lassign $tap net driver gap
     lassign [center $driver] x y
     foreach cell {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_1} {
-      $clock_pin disconnect
-      $clock_pin connect $net
-      set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [$sram getName]/A_CLK] \
-        -location [list [expr {$x / $micron}] [expr {$y / $micron}]] -buffer_name sram_clock_buffer -net_name sram_clock]
-      estimate_parasitics -placement
-      set lead [expr {$mean - [clock_arrival [get_pins [$sram getName]/A_CLK]]}]
-      puts [format "SRAM clock: %s on %s behind %s gives a lead of %.3f ns" [$sram getName] [$net getName] $cell $lead]
+      lassign [try_tap $sram $clock_pin $net $cell $x $y $mean $micron] lead slack
+      puts [format "SRAM clock: %s on %s behind %s gives a lead of %.3f ns, read slack %.3f ns" \
+        [$sram getName] [$net getName] $cell $lead $slack]
       if {$lead >= $lead_min && $lead <= $lead_max} {
-        set placed 1
-        break
+        lappend candidates [list $lead $slack $net $cell $x $y]
       }
-
-      # Take the trial buffer out again
-      set buffer_inst [$block findInst [get_full_name $buffer]]
-      set buffer_net [$clock_pin getNet]
-      $clock_pin disconnect
-      odb::dbInst_destroy $buffer_inst
-      odb::dbNet_destroy $buffer_net
-      $clock_pin connect $old
+      remove_trial $clock_pin $old
     }
-    if {$placed} break
   }
-  if {!$placed} {
+  if {![llength $candidates]} {
     utl::error FLW 963 "No tap gives [$sram getName] a lead of $lead_min to $lead_max ns"
   }
+  set enough {}
+  foreach candidate $candidates {
+    if {[lindex $candidate 1] >= $read_slack_floor} {
+      lappend enough $candidate
+    }
+  }
+  set enough [lsort -real -index 0 $enough]
+  if {[llength $enough]} {
+    lassign [lindex $enough 0] lead slack net cell x y
+  } else {
+    lassign [lindex [lsort -real -decreasing -index 1 $candidates] 0] lead slack net cell x y
+  }
+  try_tap $sram $clock_pin $net $cell $x $y $mean $micron
 
   # Drop the tree cell left without loads
   if {[llength [$old getITerms]] == 1 && $old_driver ne ""} {
