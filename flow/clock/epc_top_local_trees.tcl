@@ -54,14 +54,17 @@ set names [lmap net $tree_nets { escaped $net }]
 puts "Local trees: [llength $names] clock nets below the taps and the tmu root"
 
 # Build the trees on those nets alone, so that the trunk stays as placed
-# CTS_ARGS replaces the flow's own arguments, so the cluster size is repeated here,
-# and CTS_EXTRA_ARGS adds the tree builder's own options from the tool include.
-set arguments [list -clk_nets $names -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers 100]
+# CTS_ARGS replaces the flow's own arguments, so the cluster size, spacing and
+# cells are repeated here, and CTS_EXTRA_ARGS adds the tree builder's own options
+# from the tool include.
+set arguments [list -clk_nets $names -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -buf_list $::env(CTS_BUF_LIST)]
 if {[info exists ::env(CTS_EXTRA_ARGS)]} {
   lappend arguments {*}$::env(CTS_EXTRA_ARGS)
 }
 set ::env(CTS_ARGS) $arguments
-puts "Local trees: leaves of $::env(CTS_CLUSTER_SIZE) sinks at most, further options: [lrange $arguments 6 end]"
+puts "Local trees: leaves of $::env(CTS_CLUSTER_SIZE) sinks at most, cells up to $::env(CTS_BUF_DISTANCE) um apart,\
+  further options: [lrange $arguments 8 end]"
 
 # Free the spare flops for the tree builder
 set ::spare_hold 0

@@ -62,7 +62,13 @@ export SCAN_OWN_CHAINS = tmu_clk
 export PARTITION_CLOCK_TREE ?= 1.0
 export PLANNED_GATE_DELAY
 # Leaves drive 8 sinks at most, because the fanout limit of 8 binds clocks too.
+# Cells stand up to 450 um apart and inverters are kept, as in the partition.
+# At 100 um, taken as 151 um, the centre cluster's tree to its 65 gates was a
+# chain of eight inv_1 stages, 1.6 ns long, and every other group was padded up to it.
 export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 450
+export CTS_BUF_LIST = sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 \
+	sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export PRE_CTS_TCL = $(EPC_CLOCK)/epc_top_local_trees.tcl
 
 # Timing repair behind the tree
