@@ -14,13 +14,16 @@ set tap_aim 0.48
 # take their read data. The read path needs a lead of 0.2 to 0.3 ns at 6.25 ns,
 # which the address and enable side pays, and the SRAM clock pins count in the
 # block's skew. Each clock pin gets a buffer of its own, fed from a net of that
-# branch, by that net's driver. Every tap and buffer size is tried at the
+# branch, by that net's driver. Every tap is tried with each buffer size at the
 # placement estimate. Of those whose lead lands within the window, the least lead
 # that leaves the read data read_slack_floor of setup slack is kept, else the
 # best slack. The read data path is the partition's worst, and a weak buffer on
 # a long wire slows the SRAM's clock to output by more than its extra lead gains.
 # The floor holds the partition's sign-off setup margin of 0.358 ns, and a larger
 # lead than needed only adds to the block's skew.
+# The sizes stop at buf_4. The estimate prices the clock wire at 2.5 ohm per um, four
+# times Metal4 and Metal5, so a strong buffer's long wire routed 0.1 ns faster
+# than estimated and its lead came out at 0.41 ns.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -91,7 +94,7 @@ foreach sram $srams {
   foreach tap $taps {
     lassign $tap net driver gap
     lassign [center $driver] x y
-    foreach cell {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_1} {
+    foreach cell {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1} {
       lassign [try_tap $sram $clock_pin $net $cell $x $y $mean $micron] lead slack
       puts [format "SRAM clock: %s on %s behind %s gives a lead of %.3f ns, read slack %.3f ns" \
         [$sram getName] [$net getName] $cell $lead $slack]
