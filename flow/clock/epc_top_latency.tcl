@@ -5,9 +5,15 @@ source $::env(EPC_CLOCK)/clock_query.tcl
 source $::env(EPC_CLOCK)/trunk_report.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
-set delay_master [$db findMaster sg13g2_buf_4]
 set tolerance 0.1
-set stage_delay 0.125
+
+# Pad with buf_2 stages
+# A buf_2 behind a buf_2 takes 0.100 ns at the slow estimate, a buf_4 behind a
+# buf_4 0.129 ns. Per ns of delay the buf_2 chain draws about a fifth less
+# power (3.5 uW a stage against 5.7 uW in the tap padding). The ungated roots
+# alone carry some 50 stages, which toggle every cycle.
+set delay_master [$db findMaster sg13g2_buf_2]
+set stage_delay 0.100
 
 # Time the trees with their estimated wires
 set_propagated_clock [all_clocks]
