@@ -129,7 +129,8 @@ $(PIN_RESULTS)/4_cts.odb $(PIN_RESULTS)/4_cts.sdc &: $(PIN_STAMPS)/4_cts.inputs
 pin-cts: $(PIN_RESULTS)/4_cts.odb
 
 $(eval $(call content_stamp,$(PIN_STAMPS)/5_1_grt.inputs,$(PIN_RESULTS)/4_cts.odb $(PIN_RESULTS)/4_cts.sdc \
-  $(PIN_SETTINGS) flow/epc_pin/route_layers.tcl flow/scripts/antenna_margin.tcl,,$(PIN_KIT_FILES),$(PIN_FLOW_TOOLS)))
+  $(PIN_SETTINGS) flow/epc_pin/route_layers.tcl flow/epc_pin/global_route_post.tcl \
+  flow/scripts/sram_clock_trim.tcl flow/scripts/clock_trace.tcl flow/scripts/antenna_margin.tcl,,$(PIN_KIT_FILES),$(PIN_FLOW_TOOLS)))
 
 $(PIN_RESULTS)/5_1_grt.odb $(PIN_RESULTS)/5_1_grt.sdc &: $(PIN_STAMPS)/5_1_grt.inputs
 	$(PIN_FLOW) do-grt

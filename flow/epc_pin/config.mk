@@ -84,7 +84,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # Antennas
 # Both repairs keep 10% below the rules, for room in a later metal-only change.
 export EPC_ANTENNA_MARGIN = 10
-export POST_GLOBAL_ROUTE_TCL = $(EPC_SCRIPTS)/antenna_margin.tcl
+export POST_GLOBAL_ROUTE_TCL = $(EPC_PIN_FLOW)/global_route_post.tcl
 export POST_DETAIL_ROUTE_TCL = $(EPC_SCRIPTS)/antenna_margin.tcl
 
 # Spare flops are freed for the clock tree and held again after it
