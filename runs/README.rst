@@ -490,3 +490,53 @@ area without the SRAMs.
      - 0
      - 197,487 / 276,462 (no cell added)
      - release_2_2.rst
+   * - power-base
+     - both, folded release 2.2 sources at 6.25 ns
+     - routed; slack and electrical runs; make idle-ratio and utilization
+     - +0.408 / -0.181
+     - not recorded
+     - +0.115 / +0.035
+     - not reported
+     - 0
+     - partition 296,464 of 560,573 with macros
+     - power_1.rst
+   * - power-1, power-2
+     - both, measure 1, then measure 2
+     - routed; slack and electrical runs; make idle-ratio and utilization
+     - +0.480 / +0.094, +0.480 / -0.053
+     - not recorded
+     - +0.102 / +0.072, +0.102 / +0.083
+     - not reported
+     - 0
+     - partition 296,999 with macros (both)
+     - power_1.rst, power_2.rst
+   * - power-3a, power-3b
+     - both, measure 3 on release 2.2's partition tree, then on the rebuilt one
+     - routed; slack and electrical runs; make idle-ratio and utilization
+     - +0.345 / -0.146, +0.396 / +0.286
+     - not recorded
+     - +0.099 / +0.010, +0.129 / -0.038
+     - not reported
+     - 0
+     - partition 297,939 and 295,460 with macros
+     - power_3.rst
+   * - power-4 (baseline, pinA to pinC, topA, sramA, padA)
+     - both, measures 1 and 2, clock trees rebuilt
+     - routed; slack and electrical runs; flat timing, idle ratio, SRAM report
+     - +0.480 / -0.053 (baseline) to +0.395 / +0.203 (padA)
+     - not recorded
+     - +0.102 / +0.083 to +0.102 / +0.101
+     - not reported
+     - 0
+     - partition 52.98% to 52.75%
+     - power_4.rst
+   * - power-4a to power-4c
+     - both, measures 1 to 3 with the rebuilt trees; top setup margin 0.2 and 0.4 ns; SRAM taps on the global routes
+     - routed; slack and electrical runs; flat timing, idle ratio, SRAM report, utilization
+     - +0.396 / -0.020, +0.396 / +0.249, +0.395 / +0.232
+     - not recorded
+     - +0.129 / +0.061, +0.129 / +0.085, +0.106 / +0.060
+     - not reported
+     - 0
+     - partition 295,460 and 295,471 with macros
+     - power_4.rst
