@@ -818,3 +818,153 @@ checkout of e272b4b (runs/release_2_2.rst).
        0.7 ps of the base in eco-5 and in release-2.2; the frozen check
        of release-2.2 (nets rerouted 29, at most 29); the release
        record's before and after
+
+Review of release 2.2 and of the release 3.0 plan
+-------------------------------------------------
+
+Release 3.0 folds release 2.2 into the sources, lays both levels out
+afresh at 6.25 ns and recovers workload power, with the function, cycles,
+ports, pins, outline, partition places, clock structure, spare plan and
+limits of release 2.2. A reading of release 2.2 (f25cc6a) with one make
+signoff from a clean checkout found rows L1 to L5. The plan of release
+3.0 was reviewed from the requirements, the whole plan with its release
+3.0 section, the released RTL, interface, integration notes and release
+records, and the per-instance power reports of release 2.2's sign-off
+runs; rows K1 to K4 are that review's, and its power table was measured
+again from release 2.2's final netlists over the workload window at the
+slow corner. Runs power-base to power-4 are the measures' layouts, each
+measured with make idle-ratio on ``--only slack,electrical`` sign-off
+runs, and run release-3.0 is make signoff from a clean checkout of
+179c10a (runs/release_3_0.rst). Figures are at 6.25 ns and the slow
+corner unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Release check: make signoff from a clean clone of f25cc6a with an
+       empty build folder, an empty HOME and the locked limits beside it
+       passed in 44 minutes with the release bars for all four
+       configurations, the frozen goals met and every own check passed,
+       and every figure of the README and the release record equalled
+       that run's.
+     - none
+     - Nothing to fix.
+     - release-2.2
+   * - L2
+     - eco_def.py compare listed 4 places where a changed net of release
+       2.2 lies inside a clock net's non-default spacing, and did not
+       fail on them. The next metal-only change could pass with such a
+       place unseen.
+     - low
+     - compare fails on each such place and names the changed net, the
+       clock net, the layer, the distance, the rule's spacing and the
+       point. Release 3.0 routes every net afresh.
+     - tests/test_eco_def.py (a wire 0.26 um from a clock wire fails, one
+       at the rule's 0.44 um passes); compare on release 2.2's spliced
+       layout fails with the 4 places (runs/eco_spacing_check_off_1.rst)
+   * - L3
+     - The release 2.2 draws drew no mutant in the CONTROL bit 5 logic,
+       and no second seed was run.
+     - low
+     - The draws of both levels ran once more with ``--seed 2`` on the
+       release 3.0 RTL, outside CI, and each survivor is in tb/pending
+       with what shows it.
+     - Seed 2 on the release 3.0 RTL: epc_pin 26 of 30 and 17 of 20,
+       epc_top 28 of 30 and 17 of 20 (tb/pending). The four survivors in
+       the age matrix and the pick trees each fail the window comparison
+       test in a copy of the window; the others show only at a
+       partition's clk pin, in a counter's gate enable or within a reset
+       of the minimum length
+   * - L4
+     - scripts/eco_plan.py, eco_def.py and antenna_check.py were said to
+       import numpy, which the README's list of what the flow needs did
+       not name.
+     - low
+     - eco_plan.py left the build with release 2.2's stages, and no
+       remaining script imports numpy. antenna_check.py imports KLayout's
+       Python module, which the README now names.
+     - README, section Using the repository
+   * - L5
+     - Thin margins carried into release 3.0: the top's worst setup at
+       6.25 ns +0.100 ns, the segment SRAMs' clock leads 0.348 and
+       0.309 ns against 0.2 to 0.3 ns, skew 0.705 ns (goal 0.6), the
+       top's latest sink 0.358 ns after the partitions' mean (goal 0.3)
+       and 343 cross-tap paths over 60% of 6.25 ns. The clock rebuild
+       reshapes the centre tree that sets the latency aim and the latest
+       sink.
+     - medium
+     - The partition's tree and the top's local trees are rebuilt from
+       their own figures (runs/power_4.rst), so the centre cluster no
+       longer sets the latency aim and the regional gates need no
+       padding. The top's repairs keep 0.4 ns of setup at the tree and
+       at global route. The partition chooses its SRAM clock taps again
+       after global routing, on the global routes' wires.
+     - release-3.0: top setup +0.232 ns at 6.25 ns (its worst path
+       T1 to response stage 1), skew 0.538 ns (goal met), latest top
+       sink 0.217 ns after the partitions' mean (goal met), latency aim
+       3.426 ns set by the partitions (release 2.2: 4.271 ns by the
+       centre cluster), 271 cross-tap paths over 60% of 6.25 ns
+       (reported); the SRAM leads 0.326 and 0.331 ns stay 0.03 ns over
+       the window and are listed open (runs/power_4.rst)
+   * - K1
+     - The plan gated in_cfg_data to quiet the time-set rows' D pins, but
+       the rows take t1_word[25:0], lane 0's T1 edge register, which
+       loads on every request. in_cfg_data already loads only on a
+       configuration access and feeds no row, so the measure changed no
+       flop.
+     - high
+     - The table's write data is t1_word[25:0] ANDed with timeset_write
+       at T1, so the write lands at the end of the packet's T1 cycle and
+       an edge request in the next slot reads the new entry. t2_data and
+       t2_address stay, at 0.08 mW together.
+     - +test=config writes each time-set entry and reads it in the
+       next slot, and +test=spacing, enable and core_reset mix time-set
+       writes with edge requests in random slots (bench of release-3.0);
+       run power-2: time-set rows 1.249 to 0.059 mW
+   * - K2
+     - The plan's power table came from the sign-off command's
+       per-instance report, at the typical corner over the whole bench
+       run (62% pin writes), while the target is make idle-ratio over
+       the workload window at the slow corner.
+     - medium
+     - The table was measured again from make idle-ratio's inputs. make
+       idle-ratio fails above 55.5 mW, 47.7 mW and an idle 3.28 mW, with
+       a split per level and per measure. The command's power figures
+       carry no bound.
+     - tests/test_idle_ratio.py; make idle-ratio on release 2.2's
+       netlists fails (61.72 mW over 55.5 mW); release-3.0 at both periods: 52.34 mW and 44.99 mW, idle
+       2.64 mW, with the split by level and measure
+   * - K3
+     - Moving the 25 tap padding buffers below the regional gates needs
+       150 buffers, 75 of them toggling (+0.28 mW against an idle saving
+       of at most 0.14 mW). The top's latency aim is set by its centre
+       cluster, so a shorter partition tree needs padding ahead of its
+       regional gate or the block skew grows.
+     - medium
+     - The padding stays ahead of the local roots. The trees are rebuilt
+       from their own figures and the top's aim follows its latest group;
+       a shorter partition tree is padded at its regional gate.
+     - The top's tree log in release-3.0 (aim 3.426 ns from the
+       partitions, 0 buffers at each regional gate, 193 delay buffers
+       against 269); flat timing's skew 0.538 ns and insertion 3.116 ns;
+       the clock trees' split 16.30 to 13.65 mW (runs power-4 and
+       release-3.0)
+   * - K4
+     - Gating the age matrix by entry was priced at 0.5 mW per partition
+       without a cell budget; the partition was 640 um2 below the band's
+       53%, and 21 gates alone take 648 um2.
+     - medium
+     - Groups of six entries, ten gates, priced from the slow-corner
+       figure, after the partition's tree was rebuilt. Alone on the
+       release 2.2 tree (run power-3a) the partition reached 53.15% and
+       failed the band.
+     - Runs power-3a and power-3b: age matrix 4.72 to 3.08 mW over four
+       partitions, utilization 53.15% and 52.71%; release-3.0:
+       utilization 52.71% with the spares and 52.10% without

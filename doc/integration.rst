@@ -5,8 +5,8 @@ These notes are for the chip team that places Tonga-EPC. The chip holds
 two instances, one for each group of four tester channels. Each instance
 is a hard block, epc_top, with its own power grid and clock trunk. Every
 figure below names the run that measured it. The runs are described in
-runs/, and release-2.1 is the run of release 2.1, ``make signoff`` from a
-clean checkout of commit f2f70de.
+runs/, and release-3.0 is the run of release 3.0, ``make signoff`` from a
+clean checkout of commit 179c10a.
 
 Speed grades
 ------------
@@ -69,7 +69,7 @@ of each grade and writes build/measure/160/ir_drop.tsv and
 build/measure/137/ir_drop.tsv. The drop is larger at 6.25 ns because the
 same activity runs faster.
 
-.. list-table:: Worst static IR drop by rail (% of 1.2 V), sign-off runs of release-2.1, summed by its IR-drop check
+.. list-table:: Worst static IR drop by rail (% of 1.2 V), sign-off runs of release-3.0, summed by its IR-drop check
    :header-rows: 1
 
    * - Rail
@@ -79,24 +79,24 @@ same activity runs faster.
      - Both levels
    * - VDD
      - 6.25 ns
-     - 0.175
-     - 0.356
-     - 0.531
+     - 0.107
+     - 0.247
+     - 0.354
    * - VDD
      - 7.27 ns
-     - 0.151
-     - 0.307
-     - 0.457
+     - 0.092
+     - 0.213
+     - 0.305
    * - VSS
      - 6.25 ns
-     - 0.081
-     - 0.099
-     - 0.181
+     - 0.066
+     - 0.084
+     - 0.150
    * - VSS
      - 7.27 ns
-     - 0.070
-     - 0.086
-     - 0.156
+     - 0.057
+     - 0.072
+     - 0.130
 
 Clock trunk plan
 ----------------
@@ -114,7 +114,7 @@ and Metal5 at double width and spacing. The table gives each stage's
 location and its arrival from the port, late and early, from the routed
 top with its sign-off parasitics (each partition as its timing view).
 
-.. list-table:: Trunk stages, arrival at the output (ns, late/early), run release-2.1
+.. list-table:: Trunk stages, arrival at the output (ns, late/early), run release-3.0
    :header-rows: 1
 
    * - Stage
@@ -125,78 +125,78 @@ top with its sign-off parasitics (each partition as its timing view).
    * - Root (test multiplexer)
      - u_core_clock_mux.u_cell, sg13g2_mux2_2
      - 19.7, 15.1
-     - 0.304/0.275
-     - 0.117/0.106
+     - 0.299/0.270
+     - 0.115/0.104
    * - Trunk 1
      - clock_trunk_1, sg13g2_buf_16
      - 222.2, 204.1
-     - 0.509/0.461
-     - 0.200/0.181
+     - 0.499/0.451
+     - 0.196/0.178
    * - Trunk 2
      - clock_trunk_2, sg13g2_buf_16
      - 617.3, 204.1
-     - 0.663/0.600
-     - 0.275/0.249
+     - 0.642/0.581
+     - 0.263/0.238
    * - Trunk 3
      - clock_trunk_3, sg13g2_buf_16
      - 1012.3, 204.1
-     - 0.815/0.738
-     - 0.348/0.315
-   * - Centre node
+     - 0.796/0.720
+     - 0.339/0.307
+   * - Centre
      - clock_centre, sg13g2_buf_16
      - 1407.4, 204.1
-     - 0.983/0.889
-     - 0.425/0.385
-   * - H arm, west
+     - 0.967/0.875
+     - 0.417/0.378
+   * - Arm west
      - clock_arm_west, sg13g2_buf_16
      - 1054.1, 223.0
-     - 1.151/1.042
-     - 0.505/0.457
-   * - H node, west
+     - 1.135/1.027
+     - 0.497/0.450
+   * - Node west
      - clock_node_west, sg13g2_buf_16
      - 700.8, 223.0
-     - 1.299/1.175
-     - 0.570/0.516
-   * - H arm, east
+     - 1.284/1.161
+     - 0.562/0.509
+   * - Arm east
      - clock_arm_east, sg13g2_buf_16
      - 1760.2, 223.0
-     - 1.151/1.041
-     - 0.504/0.456
-   * - H node, east
+     - 1.137/1.029
+     - 0.498/0.451
+   * - Node east
      - clock_node_east, sg13g2_buf_16
      - 2113.9, 223.0
-     - 1.305/1.181
-     - 0.571/0.517
+     - 1.293/1.170
+     - 0.568/0.514
    * - Tap 0
      - clock_tap_0, sg13g2_buf_8
      - 350.4, 245.7
-     - 1.452/1.314
-     - 0.642/0.581
+     - 1.448/1.310
+     - 0.641/0.580
    * - Tap 1
      - clock_tap_1, sg13g2_buf_8
      - 1057.0, 245.7
-     - 1.441/1.304
-     - 0.633/0.573
+     - 1.438/1.301
+     - 0.635/0.574
    * - Tap 2
      - clock_tap_2, sg13g2_buf_8
      - 1763.5, 245.7
-     - 1.458/1.319
-     - 0.642/0.580
+     - 1.440/1.303
+     - 0.635/0.575
    * - Tap 3
      - clock_tap_3, sg13g2_buf_8
      - 2470.1, 245.7
-     - 1.462/1.322
-     - 0.645/0.583
-   * - Centre tap
+     - 1.444/1.306
+     - 0.637/0.576
+   * - Tap centre
      - clock_tap_centre, sg13g2_buf_8
      - 1410.2, 245.7
-     - 1.128/1.021
-     - 0.488/0.441
-   * - Capture tap
+     - 1.111/1.005
+     - 0.479/0.433
+   * - Tap capture
      - clock_tap_capture, sg13g2_buf_8
      - 2461.4, 162.5
-     - 1.458/1.319
-     - 0.644/0.583
+     - 1.440/1.302
+     - 0.635/0.575
 
 Each pin partition and the capture path sit behind a regional gate
 (sg13g2_slgcp_1) at their tap. A core_clk gate's enable register sits
@@ -205,7 +205,7 @@ The tmu_clk gate of the capture path follows the tmu root; its enable is
 the synchronised capture enable, ORed with a pending result and with the
 tmu reset, so it has no register of its own.
 
-.. list-table:: Regional gates, run release-2.1
+.. list-table:: Regional gates, run release-3.0
    :header-rows: 1
 
    * - Region
@@ -248,12 +248,14 @@ The next table gives each region's latency from its clock port to the
 input of its gate (after the tap and the delay buffers that match the
 regions), to the gate's output, and to its registers. Gate latencies are
 from the routed top alone; register latencies are from flat timing of
-both levels, late arrival at the flop and SRAM clock pins. In
-release-2.1 the latency match puts one sg13g2_buf_4 between each pin's
-tap and its gate (clock_delay_pin_<i>_0) and none on the capture path.
-The clock is the same at both grades.
+both levels, late arrival at the flop and SRAM clock pins. From release
+3.0 the partitions' registers set the latency aim, 0.08 ns after the
+latest top group in release-3.0, so no delay buffer stands between a
+pin's tap and its gate, and the top's own groups are padded up to the
+partitions with sg13g2_buf_2 stages ahead of their local roots. The
+clock is the same at both grades.
 
-.. list-table:: Latency by region (ns, late/early for the gates, late for the registers), run release-2.1
+.. list-table:: Latency by region (ns, late/early for the gates, late for the registers), run release-3.0
    :header-rows: 1
 
    * - Region
@@ -263,64 +265,64 @@ The clock is the same at both grades.
      - Registers, least to greatest
    * - Pin 0
      - slow
-     - 1.588/1.436
-     - 1.823/1.671
-     - 3.238 to 3.628
+     - 1.448/1.310
+     - 1.613/1.475
+     - 2.588 to 3.016
    * - Pin 1
      - slow
-     - 1.577/1.426
-     - 1.809/1.658
-     - 3.223 to 3.612
+     - 1.439/1.302
+     - 1.605/1.468
+     - 2.582 to 3.009
    * - Pin 2
      - slow
-     - 1.592/1.441
-     - 1.829/1.678
-     - 3.247 to 3.636
+     - 1.441/1.303
+     - 1.604/1.466
+     - 2.578 to 3.006
    * - Pin 3
      - slow
-     - 1.604/1.451
-     - 1.837/1.684
-     - 3.250 to 3.640
+     - 1.445/1.308
+     - 1.611/1.474
+     - 2.587 to 3.015
    * - Capture, core_clk
      - slow
-     - 1.458/1.320
-     - 1.624/1.486
-     - 3.356 to 3.594
+     - 1.603/1.466
+     - 69
+     - 3.003 to 0.197
    * - Capture, tmu_clk
      - slow
-     - 0.352/0.318
-     - 0.770/0.736
-     - 1.871 to 1.984
+     - 0.535/0.503
+     - 80
+     - 1.310 to 0.061
    * - Pin 0
      - fast
-     - 0.700/0.633
-     - 0.792/0.725
-     - 1.346 to 1.521
+     - 0.642/0.581
+     - 0.711/0.650
+     - 1.125 to 1.294
    * - Pin 1
      - fast
-     - 0.691/0.625
-     - 0.783/0.717
-     - 1.335 to 1.511
+     - 0.635/0.575
+     - 0.704/0.644
+     - 1.120 to 1.288
    * - Pin 2
      - fast
-     - 0.699/0.632
-     - 0.792/0.725
-     - 1.346 to 1.522
+     - 0.636/0.575
+     - 0.704/0.643
+     - 1.119 to 1.287
    * - Pin 3
      - fast
-     - 0.706/0.639
-     - 0.798/0.731
-     - 1.351 to 1.526
+     - 0.638/0.578
+     - 0.707/0.647
+     - 1.122 to 1.290
    * - Capture, core_clk
      - fast
-     - 0.645/0.583
-     - 0.714/0.652
-     - 1.433 to 1.558
+     - 0.703/0.643
+     - 69
+     - 1.294 to 0.102
    * - Capture, tmu_clk
      - fast
-     - 0.129/0.117
-     - 0.277/0.265
-     - 0.719 to 0.818
+     - 0.207/0.195
+     - 80
+     - 0.541 to 0.014
 
 ``make top-trunk-plan`` writes the same plan, with every stage, as
 build/top/reports/ihp-sg13g2/epc_top/base/clock_trunk_plan_routed_slow.rpt
@@ -332,8 +334,8 @@ from different taps shares its clock only down to the trunk's centre and
 gets no common-path credit below it, so each group is kept on one tap.
 Paths between groups still cross taps, and such a path should take at
 most 60% of the period. This rule is reported, not enforced. In run
-release-2.1, 347 of the 2,237 paths between taps among the top's own
-registers take more than 3.75 ns at 6.25 ns, and 41 take more than
+release-3.0, 271 of the 3,060 paths between taps among the top's own
+registers take more than 3.75 ns at 6.25 ns, and 12 take more than
 4.362 ns at 7.27 ns. Every one of them meets setup. Paths to and from
 the partitions' ports are reported apart, because the partitions' port
 budgets bound them.
@@ -355,9 +357,11 @@ budgets bound them.
      - The side tap nearest the group
 
 The centre tap starts two stages earlier than the side taps, and the
-latency match pads that back. The latency match also pads the four
-regional gates until the partitions wait for the full mean of the latest
-top group.
+latency match pads that back. It pads every group up to the latest one.
+In release 2.2 the centre cluster's tree was the latest, 0.15 ns after
+the partitions, and the four regional gates were padded. From release
+3.0 the trees are rebuilt with fewer and shorter stages, and the
+partitions are the latest group.
 
 Lane 3's registers and gates are held by a placement region west of the
 capture SRAM, from x = 1766.40 to 2107.96 um over the rows from 192.78
@@ -377,10 +381,10 @@ tied BIST clock pins see no clock, so neither counts. Top regions follow
 the tree: the registers behind gates at each tap, the centre tap
 included, the top's ungated registers, and the capture path on each
 clock. The segment SRAMs' clock pins lead their read registers by about
-0.3 ns and the capture read data registers lag B_CLK by about 0.2 ns, on
+0.33 ns and the capture read data registers lag B_CLK by about 0.2 ns, on
 purpose (see SRAM clocks below).
 
-.. list-table:: Insertion and skew, func mode, late arrival (ns), run release-2.1
+.. list-table:: Insertion and skew, func mode, late arrival (ns), run release-3.0
    :header-rows: 1
 
    * - Region
@@ -391,82 +395,82 @@ purpose (see SRAM clocks below).
    * - Partition u_pin0
      - core_clk
      - 1633 (2)
-     - 3.238 to 3.628, 0.390
-     - 1.346 to 1.521, 0.176
+     - 2.588 to 3.016, 0.427
+     - 1.125 to 1.294, 0.168
    * - Partition u_pin1
      - core_clk
      - 1633 (2)
-     - 3.223 to 3.612, 0.390
-     - 1.335 to 1.511, 0.175
+     - 2.582 to 3.009, 0.427
+     - 1.120 to 1.288, 0.168
    * - Partition u_pin2
      - core_clk
      - 1633 (2)
-     - 3.247 to 3.636, 0.390
-     - 1.346 to 1.522, 0.176
+     - 2.578 to 3.006, 0.427
+     - 1.119 to 1.287, 0.168
    * - Partition u_pin3
      - core_clk
      - 1633 (2)
-     - 3.250 to 3.640, 0.390
-     - 1.351 to 1.526, 0.175
-   * - Top, gated at tap 0
+     - 2.587 to 3.015, 0.427
+     - 1.122 to 1.290, 0.168
+   * - Top tap 0
      - core_clk
      - 169 (0)
-     - 3.731 to 3.927, 0.196
-     - 1.521 to 1.608, 0.087
-   * - Top, gated at tap 1
+     - 2.957 to 3.116, 0.160
+     - 1.250 to 1.335, 0.085
+   * - Top tap 1
      - core_clk
      - 169 (0)
-     - 3.489 to 3.640, 0.150
-     - 1.486 to 1.559, 0.073
-   * - Top, gated at tap 2
+     - 2.867 to 2.987, 0.120
+     - 1.249 to 1.305, 0.056
+   * - Top tap 2
      - core_clk
      - 169 (0)
-     - 3.458 to 3.657, 0.199
-     - 1.481 to 1.570, 0.089
-   * - Top, gated at tap 3
+     - 2.803 to 2.972, 0.169
+     - 1.216 to 1.275, 0.059
+   * - Top tap 3
      - core_clk
      - 169 (0)
-     - 3.691 to 3.791, 0.100
-     - 1.512 to 1.550, 0.038
-   * - Top, gated at the centre tap
+     - 2.859 to 2.984, 0.125
+     - 1.210 to 1.266, 0.056
+   * - Top tap centre
      - core_clk
      - 1812 (0)
-     - 3.634 to 3.914, 0.280
-     - 1.451 to 1.538, 0.087
-   * - Top, ungated
+     - 2.849 to 3.097, 0.248
+     - 1.190 to 1.304, 0.114
+   * - Top ungated
      - core_clk
-     - 135 (0)
-     - 3.535 to 3.675, 0.141
-     - 1.523 to 1.592, 0.069
-   * - Capture path
+     - 137 (0)
+     - 2.945 to 2.994, 0.050
+     - 1.256 to 1.313, 0.057
+   * - Capture core_clk
      - core_clk
      - 69 (1)
-     - 3.356 to 3.594, 0.237
-     - 1.433 to 1.558, 0.126
-   * - Capture path
+     - 2.814 to 3.011, 0.197
+     - 1.199 to 1.300, 0.102
+   * - Capture tmu_clk
      - tmu_clk
      - 80 (1)
-     - 1.871 to 1.984, 0.113
-     - 0.719 to 0.818, 0.100
-   * - Vernier port registers, all four pins
+     - 1.278 to 1.338, 0.061
+     - 0.534 to 0.548, 0.014
+   * - Vernier
      - core_clk
      - 112 (0)
-     - 3.472 to 3.608, 0.136
-     - 1.456 to 1.506, 0.049
+     - 2.817 to 2.875, 0.058
+     - 1.226 to 1.244, 0.019
    * - Block
      - core_clk
-     - 9224 (9)
-     - 3.223 to 3.927, 0.705
-     - 1.335 to 1.608, 0.273
+     - 9226 (9)
+     - 2.578 to 3.116, 0.538
+     - 1.119 to 1.335, 0.217
    * - Block
      - tmu_clk
      - 80 (1)
-     - 1.871 to 1.984, 0.113
-     - 0.719 to 0.818, 0.100
+     - 1.278 to 1.338, 0.061
+     - 0.534 to 0.548, 0.014
 
 The limits are 4.6 ns of insertion at the slow corner, 0.8 ns of skew
 for each clock and 0.5 ns across the vernier registers. In shift mode
-scan_clk reaches 9304 sinks (10 SRAM pins) with a spread of 0.761 ns at
+scan_clk reaches 9306 sinks (10 SRAM pins) with a spread of 0.564 ns at
 the slow corner, which no limit bounds.
 
 Idle ratio
@@ -485,7 +489,7 @@ out of the ratio. The limit of 15% holds at the slow corner (1.08 V,
 125 C). The same activity is also measured at the typical (1.20 V, 25 C)
 and fast (1.32 V, -40 C) corners, which are reported but not judged.
 
-.. list-table:: Idle ratio by corner (mW), run release-2.1
+.. list-table:: Idle ratio by corner (mW), run release-3.0
    :header-rows: 1
 
    * - Grade
@@ -501,91 +505,91 @@ and fast (1.32 V, -40 C) corners, which are reported but not judged.
    * - 6.25 ns
      - Slow
      - Workload
-     - 31.10
-     - 14.31
-     - 16.30
-     - 61.71
-     - 0.061
-     - 27.22
+     - 25.62
+     - 13.07
+     - 13.64
+     - 52.34
+     - 0.059
+     - 27.21
      - -
    * - 6.25 ns
      - Slow
      - Idle
      - 0.45
      - 0.03
-     - 2.80
-     - 3.28
-     - 0.060
+     - 2.16
+     - 2.64
+     - 0.058
      - 0.01
-     - 5.31%
+     - 5.05%
    * - 6.25 ns
      - Typical
      - Workload
-     - 36.19
-     - 17.38
-     - 20.33
-     - 73.90
-     - 0.014
+     - 29.68
+     - 15.95
+     - 16.92
+     - 62.55
+     - 0.013
      - 32.22
      - -
    * - 6.25 ns
      - Typical
      - Idle
-     - 0.53
+     - 0.54
      - 0.01
-     - 3.49
-     - 4.03
-     - 0.014
+     - 2.67
+     - 3.22
+     - 0.013
      - 0.00
-     - 5.45%
+     - 5.15%
    * - 6.25 ns
      - Fast
      - Workload
-     - 43.77
-     - 20.96
-     - 25.11
-     - 89.84
-     - 0.030
-     - 42.15
+     - 35.91
+     - 19.36
+     - 20.77
+     - 76.03
+     - 0.029
+     - 42.14
      - -
    * - 6.25 ns
      - Fast
      - Idle
-     - 0.65
+     - 0.66
      - 0.02
-     - 4.28
-     - 4.95
-     - 0.030
+     - 3.26
+     - 3.93
+     - 0.029
      - 0.00
-     - 5.50%
+     - 5.17%
    * - 7.27 ns
      - Slow
      - Workload
-     - 26.74
-     - 12.30
-     - 14.02
-     - 53.06
-     - 0.061
-     - 23.38
+     - 22.02
+     - 11.24
+     - 11.73
+     - 44.99
+     - 0.059
+     - 23.37
      - -
    * - 7.27 ns
      - Slow
      - Idle
      - 0.40
      - 0.03
-     - 2.43
-     - 2.85
-     - 0.060
+     - 1.87
+     - 2.29
+     - 0.058
      - 0.01
-     - 5.37%
+     - 5.10%
    * - 7.27 ns
      - Typical
      - Workload
-     - 31.11
-     - 14.93
-     - 17.49
-     - 63.53
-     - 0.014
+     - 25.52
+     - 13.71
+     - 14.54
+     - 53.77
+     - 0.013
      - 27.67
      - -
    * - 7.27 ns
@@ -593,37 +597,37 @@ and fast (1.32 V, -40 C) corners, which are reported but not judged.
      - Idle
      - 0.47
      - 0.01
-     - 3.02
-     - 3.49
-     - 0.014
+     - 2.31
+     - 2.79
+     - 0.013
      - 0.00
-     - 5.50%
+     - 5.18%
    * - 7.27 ns
      - Fast
      - Workload
-     - 37.63
-     - 18.02
-     - 21.60
-     - 77.24
-     - 0.030
-     - 36.20
+     - 30.87
+     - 16.64
+     - 17.85
+     - 65.36
+     - 0.029
+     - 36.19
      - -
    * - 7.27 ns
      - Fast
      - Idle
-     - 0.57
+     - 0.58
      - 0.02
-     - 3.70
-     - 4.29
-     - 0.030
+     - 2.81
+     - 3.41
+     - 0.029
      - 0.00
-     - 5.55%
+     - 5.21%
 
-At the slow corner idle standard-cell power is 5.31% of the workload's at
-6.25 ns and 5.37% at 7.27 ns, against the limit of 15%. Of the idle
-3.28 mW at 6.25 ns, 2.80 mW is clock power in the trunk and the trees up
+At the slow corner idle standard-cell power is 5.05% of the workload's at
+6.25 ns and 5.10% at 7.27 ns, against the limit of 15%. Of the idle
+2.64 mW at 6.25 ns, 2.16 mW is clock power in the trunk and the trees up
 to the closed gates, which keep running while every pin is disabled.
-Leakage is 0.060 mW at 125 C, under 3% of the idle power, so the ratio
+Leakage is 0.058 mW at 125 C, about 2% of the idle power, so the ratio
 changes little from corner to corner or grade to grade.
 
 ``make idle-ratio`` also bounds the standard-cell power at the slow
@@ -631,8 +635,9 @@ corner: at 6.25 ns 55.5 mW for the workload run and 3.28 mW for the idle
 run, at 7.27 ns 47.7 mW for the workload run, with no idle bound
 (flow/measure.mk; another period stops the check). The SRAMs stay
 outside the bounds and are reported beside them. On the release 2.2
-layout the workload run, 61.72 mW at 6.25 ns, is above its bound and the
-idle run, 3.2799 mW, is within its own. idle_split.tsv gives, for each
+layout the workload run, 61.72 mW at 6.25 ns, is above its bound, and in
+release-3.0 it is 52.34 mW at 6.25 ns and 44.99 mW at 7.27 ns, with
+2.64 mW in the idle run. idle_split.tsv gives, for each
 corner and run, each level's registers, clock tree (the clock gates and
 every other cell that drives a clock net) and logic, with the top's
 antenna diodes apart, the partitions as the sum over the four and the
@@ -645,7 +650,16 @@ SRAM clocks
 The SRAMs' read paths are the tightest of the block at 6.25 ns, so their
 clocks are set apart from their registers on purpose. Each segment SRAM's
 clock pin leads its 32 read registers, and the address and enable side
-pays for it.
+pays for it. The partition's tree step gives each segment SRAM's clock
+pin a buffer of its own on a net of its read registers' branch. After
+global routing the partition chooses that tap and the buffer's size
+again on the global routes' wires (flow/scripts/sram_clock_trim.tcl),
+because the placement estimate prices the long clock wire at about four
+times the resistance of the Metal4 and Metal5 it is routed on. At the
+extracted wires the read data's setup slack is the lead plus 0.09 to
+0.12 ns, so the partition's margin needs a lead of at least 0.27 ns. In
+release-3.0 the leads are 0.326 and 0.331 ns, 0.03 ns over the plan's
+0.2 to 0.3 ns, with +0.447 and +0.421 ns on the read data.
 
 In release 2.0 the capture SRAM's B_CLK stayed on its leaf, because its
 read enable comes from address bits registered under partition 0, and
@@ -660,10 +674,10 @@ above the estimate, and the aim is about 0.27 ns routed.
 
 ``make sram-report`` writes the table for each grade from the sign-off
 runs (build/measure/160 and build/measure/137). The figures below are
-at 6.25 ns from run release-2.1. A lead is the registers' mean arrival
+at 6.25 ns from run release-3.0. A lead is the registers' mean arrival
 less the clock pin's.
 
-.. list-table:: SRAM clocks and slacks at 6.25 ns (ns), run release-2.1
+.. list-table:: SRAM clocks and slacks at 6.25 ns (ns), run release-3.0
    :header-rows: 1
 
    * - Macro, port
@@ -676,56 +690,56 @@ less the clock pin's.
      - Enables setup/hold
    * - u_capture, B
      - slow
-     - 3.358
-     - 3.582
-     - 0.225
-     - +0.236/+4.834
-     - +4.739/+0.392
-     - +0.604/+1.057
+     - 2.815
+     - 3.008
+     - 0.193
+     - +0.232/+4.875
+     - +4.757/+0.337
+     - +1.123/+1.369
    * - u_capture, B
      - fast
-     - 1.433
-     - 1.547
-     - 0.114
-     - +3.940/+1.700
-     - +5.468/+0.143
-     - +4.046/+0.367
+     - 1.199
+     - 1.293
+     - 0.094
+     - +3.937/+1.724
+     - +5.515/+0.105
+     - +4.189/+0.442
    * - u_pinN/g_slot[0], A
      - slow
-     - 1.408
-     - 1.756
-     - 0.348
-     - +0.450/+4.599
-     - +4.784/+0.491
-     - +3.961/+0.537
+     - 0.969
+     - 1.295
+     - 0.326
+     - +0.447/+4.612
+     - +4.347/+0.875
+     - +3.778/+0.982
    * - u_pinN/g_slot[0], A
      - fast
-     - 0.554
-     - 0.699
-     - 0.146
-     - +3.998/+1.639
-     - +5.484/+0.136
-     - +5.159/+0.175
+     - 0.416
+     - 0.563
+     - 0.147
+     - +4.004/+1.643
+     - +5.289/+0.326
+     - +5.106/+0.361
    * - u_pinN/g_slot[1], A
      - slow
-     - 1.454
-     - 1.764
-     - 0.309
-     - +0.408/+4.579
-     - +4.484/+0.650
-     - +3.978/+0.732
+     - 0.955
+     - 1.285
+     - 0.331
+     - +0.421/+4.591
+     - +4.331/+0.802
+     - +3.751/+1.007
    * - u_pinN/g_slot[1], A
      - fast
-     - 0.579
-     - 0.703
-     - 0.125
-     - +3.984/+1.637
-     - +5.353/+0.240
-     - +5.175/+0.242
+     - 0.409
+     - 0.558
+     - 0.149
+     - +3.986/+1.633
+     - +5.292/+0.294
+     - +5.086/+0.371
 
 The partition's figures are from its own sign-off run, where its clock
 starts at its clk pin. The capture SRAM's write port (A, tmu_clk) has
-+16.285 ns of setup and +0.394 ns of hold at the slow corner. At 7.27 ns
++16.623 ns of setup and +0.668 ns of hold at the slow corner. At 7.27 ns
 every setup figure of the table is 1.02 ns larger, and the hold figures
 and the write port's are the same.
 
@@ -738,7 +752,7 @@ It is the same at both grades.
 The table gives the arrival, at the reference register that the
 sign-off command picks nearest the mean, that the budgets assume.
 
-.. list-table:: Clock arrival assumed by the port budgets (ns after the port), run release-2.1
+.. list-table:: Clock arrival assumed by the port budgets (ns after the port), run release-3.0
    :header-rows: 1
 
    * - Clock
@@ -746,13 +760,13 @@ sign-off command picks nearest the mean, that the budgets assume.
      - Typical, late/early
      - Fast, late/early
    * - core_clk
-     - 3.738/3.381
-     - 2.308/2.087
-     - 1.513/1.368
+     - 2.944/2.662
+     - 1.853/1.676
+     - 1.241/1.122
    * - tmu_clk
-     - 1.937/1.744
-     - 1.203/1.085
-     - 0.791/0.714
+     - 1.320/1.184
+     - 0.822/0.739
+     - 0.542/0.489
 
 tmu_clk is asynchronous to core_clk, and no path between them needs a
 chip-level constraint beyond the block's own.
@@ -820,10 +834,9 @@ partition p. Shift with
 test_mode and scan_en at 1 and scan_clk at up to 25 MHz, holding both
 resets high. The SRAMs are deselected in test mode and their BIST ports
 are tied off. The spare flops are on no chain. A shift of a pattern
-through every chain of the routed netlists passed in run release-2.1,
+through every chain of the routed netlists passed in run release-3.0,
 with every scan flop but the spares on exactly one chain (1,607 in the
-partition, 9,156 in the block). Release 2.2 stitches two used spare
-flops into chains 2 and 3 (see Release 2.2).
+partition, 9,158 in the block).
 
 Views
 -----
@@ -860,10 +873,10 @@ lists of both levels (see Spare cells).
 
 The Liberty views give clock-to-output without the 5% derates; apply the
 block's derates in the chip's timing, as its own constraints do. With the
-derates on, every port arc of the 6.25 ns views lies within 14.7 ps of
-flat timing of the routed block at the slow corner, 4.9 ps at the fast
-corner and 7.0 ps at the typical corner (release-2.1), and the resolved
-constraints time the block as the committed ones do to within 0.006 ps.
+derates on, every port arc of the 6.25 ns views lies within 12.3 ps of
+flat timing of the routed block at the slow corner, 3.3 ps at the fast
+corner and 5.3 ps at the typical corner (release-3.0), and the resolved
+constraints time the block as the committed ones do to within 0.004 ps.
 Figures that rest on the SRAMs' Liberty models are the kit's models'.
 
 Spare cells
@@ -1112,3 +1125,17 @@ spare flops joined scan_out[2] and scan_out[3] (runs/release_2_2.rst).
 Release 3.0 lays both levels out afresh with the bit in the RTL, so its
 spare cells are all unused again, its chains are stitched anew and its
 test patterns must be generated from its own netlists.
+
+Release 3.0
+-----------
+
+Release 3.0 keeps the abstract of release 2.2: the same outline, pins,
+pin order, supply straps and partition places. Its timing and power views
+are new, because both levels were laid out afresh and both clock trees
+rebuilt, so take its hand-off Liberty, SPEF and constraints, whose port
+budgets count from the new mean clock arrival (table in Clocks and
+resets). Test patterns must be generated from its own netlists: the
+chains are stitched anew, and every spare cell of both levels is unused
+again. The block's standard-cell power in the workload run is 52.34 mW at
+6.25 ns and 44.99 mW at 7.27 ns at the slow corner, against 61.72 and
+53.07 mW in release 2.2 (run release-3.0).

@@ -985,3 +985,60 @@ one) share a gate that opens when an entry of either group is inserted.
 That is ten gates. Under the workload, where each cycle reinserts one
 pair of entries, about 45% of the bits are clocked in a cycle instead of
 all of them.
+Clock trees
+~~~~~~~~~~~
+
+Both levels' trees are built with cells up to 450 um apart, near the
+fastest spacing of a buf_8 stage on the clock wire as the flow prices it
+(2.5 ohm and 0.145 fF per um), and with the kit's inverters and buffers
+listed, since the tree builder otherwise keeps to buffers alone at that
+spacing. At 160 um the partition's tree had a cell on nearly every
+branch and 17 levels, and at the top's 100 um the centre cluster's tree
+was a chain of small inverters. The top pads each of its own groups up to
+the latest group ahead of the group's local root, with sg13g2_buf_2
+stages (0.100 ns each, a fifth less power per ns than sg13g2_buf_4).
+With the leaner trees the partitions are the latest group, so no
+padding stands ahead of a regional gate, and the idle run's padding is
+what remains ahead of the ungated roots and the taps.
+
+The top's repairs at the tree and at global route keep 0.4 ns of setup
+in hand. Routed and extracted, the top's long paths across the strip
+came out up to 0.3 ns slower than the global route's estimate, where
+small cells drive wires of 130 to 220 fF.
+
+Each segment SRAM's clock tap is chosen twice. The tree step picks a tap
+and a buffer size at the placement estimate, and after global routing
+flow/scripts/sram_clock_trim.tcl tries every tap on the read registers'
+branches with buf_1 to buf_4 on the global routes' wires. It keeps the
+lead within 0.2 to 0.3 ns nearest 0.27 ns that leaves 0.40 ns of read
+slack, or else the one with the most read slack. The placement estimate
+prices the long SRAM clock wire at about four times the resistance of
+the Metal4 and Metal5 it is routed on, while the global routes' estimate
+came within 0.02 ns of the extracted lead.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check or report
+     - Run by
+     - Holds or reports
+   * - Power bounds and split
+     - ``make idle-ratio``, in ``make signoff`` at both periods
+     - The workload and idle bounds above at the slow corner, the idle
+       ratio at most 15%, and the split by level and measure, whose parts
+       must add up to the standard-cell total within 0.01 mW
+   * - Clock goals
+     - ``make flat-timing``
+     - Skew at most 0.6 ns, insertion at most 4.0 ns, the top's latest
+       sink at most 0.3 ns after the partitions' mean, vernier spread at
+       most 0.198 ns, reported against their goals
+   * - SRAM leads
+     - ``make sram-report``
+     - Each SRAM's lead and read data slack at both corners
+   * - Utilization
+     - ``make utilization``
+     - The partition's utilization with the spares within 51% to 53%,
+       and the gated share at least 90%

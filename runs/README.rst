@@ -540,3 +540,13 @@ area without the SRAMs.
      - 0
      - partition 295,460 and 295,471 with macros
      - power_4.rst
+   * - release-3.0
+     - both, clean checkout of 179c10a
+     - make signoff with the release bars, SIGNOFF PASS for epc_pin_160, epc_pin, epc_top_160 and epc_top, every own check passed, power bounds met at both periods
+     - +0.395 / +0.232 at 6.25 ns (flat +0.224), +1.415 / +1.252 at 7.27 ns (flat +1.244)
+     - 0
+     - +0.106 / +0.060 (flat +0.078, func, fast)
+     - not reported
+     - 0
+     - 196,494 / 264,877
+     - release_3_0.rst

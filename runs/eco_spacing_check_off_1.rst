@@ -237,8 +237,9 @@ MISSED::
    eco_def: 29 nets whose wiring differs, 0 listed nets with their old wiring, 29 in the list, 4 rule spacing intrusions
    eco_def: compare spliced.def against 6_final.def: FAIL
 
-Note that eco-route pipes compare into tee, and the shell of the
-makefiles does not set pipefail, so the stage still goes on after this
-failure. Read compare.txt in the ECO's build folder, or run the command
-above, to see the verdict. The layout has not been routed again, so the 4
-places stand.
+Release 2.2's eco-route stage (flow/eco.mk at e272b4b) piped compare
+into tee without pipefail, so that stage would go on after such a
+failure; the stage left the build with release 3.0, and the next
+metal-only change runs compare as a step of its own (integration notes,
+Making a metal-only change). Release 2.2's layout was not routed again,
+so its 4 places stand. Release 3.0 routes every net afresh.
