@@ -86,3 +86,15 @@ of the same RTL, so a top figure is judged on the release layout.
 The partition grew by 535 um2. The three gates take about 90 um2, and
 the rest is the repair's different choices. That leaves about 100 um2
 below the band's 53%, so measure 3 waits for a smaller clock tree.
+
+The power bounds of ``make idle-ratio`` were first run on release 2.2's
+own final netlists and parasitics, where the workload bound fails as it
+should::
+
+   idle ratio: FAIL, workload standard-cell power 61.7197 mW at the slow corner is above the bound 55.5 mW (SRAMs 27.217 mW, outside the bound)
+   idle ratio: PASS, idle standard-cell power 3.2799 mW at the slow corner is within the bound 3.28 mW (SRAMs 0.006 mW, outside the bound)
+
+With an idle bound of 3.2 mW given on the command line, the idle check
+failed on the same run at 3.2799 mW, and at 7.27 ns the workload check
+failed at 53.07 mW against 47.7 mW. Run power-base failed the workload
+bound too, at 61.67 mW.
