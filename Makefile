@@ -44,25 +44,14 @@ cases:
 test:
 	python3 -m pytest -q tests
 
-# Copy the replay cases to where the testbench reads them
-# The testbench reads its cases from build/eco/spacing_check_off/src/tests/cases,
-# the copy that release 2.2's patched sources kept under the build folder. The
-# cases now live in tests/cases, so every run of the bench gets a fresh copy.
-BENCH_CASES = build/eco/spacing_check_off/src/tests/cases
-.PHONY: bench-cases
-
-bench-cases:
-	mkdir -p $(BENCH_CASES)
-	rsync -rc --delete tests/cases/ $(BENCH_CASES)/
-
 # Run the testbench through the sign-off command
-bench: bench-cases
+bench:
 	signoff run signoff/epc_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/epc_top.bench
 
-bench-pin: bench-cases
+bench-pin:
 	signoff run signoff/epc_pin.toml --only lock,design,bench --out $(SIGNOFF_OUT)/epc_pin.bench
 
-mutants: bench-cases
+mutants:
 	signoff run signoff/epc_top.toml --only mutants --out $(SIGNOFF_OUT)/epc_top.mutants
 
 # Hold each level's constraints to its limits before routing

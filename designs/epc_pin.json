@@ -45,7 +45,7 @@
     ],
     "inc": [],
     "data": [
-      "build/eco/spacing_check_off/src/tests/cases"
+      "tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

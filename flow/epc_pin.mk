@@ -278,10 +278,10 @@ pin-slack-137: $(PIN_SIGNOFF_FILES)
 pin-signoff: $(PIN_SIGNOFF_FILES)
 	$(MAKE) -j 2 pin-signoff-160 pin-signoff-137
 
-pin-signoff-160: bench-cases
+pin-signoff-160:
 	signoff run signoff/epc_pin_160.toml $(SIGNOFF_FLAGS) --out build/signoff/epc_pin_160.full -j $(PIN_CORES)
 
-pin-signoff-137: bench-cases
+pin-signoff-137:
 	signoff run signoff/epc_pin.toml $(SIGNOFF_FLAGS) --out build/signoff/epc_pin.full -j $(PIN_CORES)
 
 # Remove every stage of the partition

@@ -345,7 +345,7 @@ top-slack-137: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
 	signoff run signoff/$(TOP_SIGNOFF_137).toml --only slack,electrical --out build/signoff/$(TOP_SIGNOFF_137).slack -j $(TOP_CORES)
 
 # Run the whole sign-off of the top, once the partition's own run has finished
-top-signoff: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds | bench-cases
+top-signoff: $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.gds
 	signoff run signoff/$(TOP_SIGNOFF_160).toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP_SIGNOFF_160).full -j $(TOP_CORES)
 	signoff run signoff/$(TOP_SIGNOFF_137).toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP_SIGNOFF_137).full -j $(TOP_CORES)
 

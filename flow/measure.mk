@@ -136,7 +136,7 @@ $(eval $(call content_stamp,$(MEASURE_DIR)/idle_ratio.inputs,scripts/idle_ratio.
   $(foreach corner,$(IDLE_CORNERS),$(call measure_kit_libs,$(idle_parasitics_$(corner)),$(idle_sram_$(corner)))) \
   $(CONSTRAINT_HELPER),PYTHON SIM PNR))
 
-$(MEASURE_DIR)/idle_ratio.passed: $(MEASURE_DIR)/idle_ratio.inputs | bench-cases
+$(MEASURE_DIR)/idle_ratio.passed: $(MEASURE_DIR)/idle_ratio.inputs
 	$(if $(IDLE_BOUNDS),,$(error idle-ratio has power bounds for a core period of 6.25 or 7.27 ns, not MEASURE_PERIOD=$(MEASURE_PERIOD)))
 	$(idle_ratio_command) --threads $(MEASURE_THREADS)
 	touch $@

@@ -40,7 +40,6 @@ mkdir -p build/ci
 step "model and script tests" python3 -m pytest -q tests
 step "crossing and reset bounds at 6.25 and 7.27 ns" make bounds-check
 step "regional clock gates" make gate-check
-step "replay cases for the testbench" make bench-cases
 step "bench of epc_top at 6.25 ns" signoff_step build/ci/bench_top_160.log signoff/epc_top_160.toml --only lock,design,bench,coverage,mutants --out build/signoff/epc_top_160.ci
 step "bench of epc_pin at 6.25 ns" signoff_step build/ci/bench_pin_160.log signoff/epc_pin_160.toml --only lock,design,bench,mutants --out build/signoff/epc_pin_160.ci
 step "bench of epc_top at 7.27 ns" signoff_step build/ci/bench_top.log signoff/epc_top.toml --only lock,design,bench --out build/signoff/epc_top.ci

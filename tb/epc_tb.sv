@@ -7,9 +7,7 @@ module epc_tb;
 
   localparam int VECTOR_DEPTH = 8192;
 
-  // Read the replay cases from the patched copy, because the checkout's
-  // tests/cases lacks the release 2.2 case.
-  localparam string CASE_FOLDER = "build/eco/spacing_check_off/src/tests/cases/";
+  localparam string CASE_FOLDER = "tests/cases/";
 
   localparam real EPSILON_NS = 0.05;
   localparam real SCAN_PERIOD_NS = 40.0;
