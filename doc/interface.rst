@@ -230,8 +230,16 @@ before slot 1. These two are then put in fine-code order. Every other due
 edge is dropped and counted as a collision of that pin.
 
 When an edge finds no free entry, it is dropped and counted as an
-overflow of that pin. Of the two edges of one request, slot 0 takes a
-free entry first.
+overflow of that pin.
+
+The entries are numbered 0 to EPC_WINDOW_DEPTH - 1. An entry is free at
+the end of cycle t when it holds no edge or its edge is selected for
+issue in cycle t, that is, due on the vernier port in cycle t + 2. Of the
+edges inserted at the end of cycle t, slot 0's edge takes the lowest free
+entry, and slot 1's edge the next free entry above it, or the lowest free
+entry when slot 0 carries no edge. Entry numbers do not show at the
+ports. They fix which edges share the window's age bits, which the
+testbench aims at.
 
 At two edges in every cycle and a common W the window holds 2(W + 1)
 edges, so the pin runs at full rate only while 2(W + 1) is at most
@@ -500,21 +508,169 @@ next request slot is processed.
 A write that disables a pin drops the pin's edges of every later request
 at once and counts them in DISABLED_DROPS. Configuration packets for the
 pin are dropped from then on too. Edges and reads sent to the pin before
-the disable are completed: the pin's gate stays open until the pin
-reports idle (no request in its pipeline, an empty reorder window, no
-pending read and no edge on its vernier port) and no request sent before
-the disable is still on its way to the pin. A pin whose gate is closed
-holds ``vernP_valid`` at 0.
-
-A disable that finds the pin already idle closes the gate at once. If
-every edge of the pin's last request has left its vernier port and no
-request reached the pin in the last 100 cycles, a write in cycle r that
-disables it lets the regional gate pass its last edge at the end of
-cycle r + 2. The partition's clk then sees no rising edge until the pin
-is enabled again.
+the disable are completed, and the pin's gate stays open until the pin
+has drained. The exact cycles are given under Regional clock gates. A pin
+whose gate is closed holds ``vernP_valid`` at 0.
 
 Enabling a pin again while its gate is still open from a disable is
 allowed and takes effect as above.
+
+Regional clock gates
+--------------------
+
+Each pin partition and the capture path sit behind their own clock gates
+at the clock trunk's taps: one gate on core_clk for each pin, one on
+core_clk for the capture buffer's read side and one on tmu_clk for its
+write side. A gate passes whole clock pulses only. This section gives,
+for each gate, the rising edges of its clock that it passes, in terms of
+port events. It holds in the functional mode. In scan shift every gate
+is open through its test enable.
+
+Cycle c runs from one rising edge of core_clk to the next, and the edge
+at the end of cycle c is the one that ends it. A request on ``req_`` in
+cycle r is sampled at the end of cycle r. An accepted request is one that
+the block takes (after the first accepted cycle of a reset, and for a
+read, with a free place in the response queue).
+
+Pin gates
+~~~~~~~~~
+
+The pin's gate passes the edge at the end of cycle c when either of these
+holds:
+
+- The last CONTROL write accepted in a cycle up to c - 2 enables the pin.
+- The gate passed the edge at the end of cycle c - 1 and the pin had not
+  drained by cycle c - 1.
+
+A request is forwarded to a pin when it is accepted in a cycle in which
+the pin is enabled and it carries a valid edge for the pin, or it is a
+SEGMENT, SEGMENT_COPY or DESKEW read or write of the pin. For a pin that
+a CONTROL write in cycle d disables, the drain cycle is the latest of the
+terms below, over every request forwarded to the pin, where f is the
+cycle of that request:
+
+.. list-table:: Drain cycle of a disabled pin
+   :header-rows: 1
+
+   * - Term
+     - Drain cycle at least
+   * - The disable itself
+     - d + 2
+   * - Any forwarded request (hold-off)
+     - f + 6
+   * - An edge that takes a window entry, with v = f + 11 + W the cycle
+       in which it is due on the vernier port (issued or dropped as a
+       collision)
+     - v + 2
+   * - An edge dropped as an overflow
+     - f + 11
+   * - SEGMENT, SEGMENT_COPY or DESKEW read
+     - f + 11
+   * - DESKEW write
+     - f + 10
+   * - SEGMENT or SEGMENT_COPY write
+     - f + 6
+
+The pin has drained by cycle c when c is at least its drain cycle. The
+gate then passes the edge at the end of the drain cycle and no edge after
+it, until a CONTROL write enables the pin again. A disable that finds the
+pin idle, with every term at most d + 2, lets the gate pass its last edge
+at the end of cycle d + 2.
+
+The drain never waits for a response to leave ``rsp_``. A read that
+``rsp_ready`` holds in the response queue has left the pin long before,
+so the pin's gate can close while its response is still waiting.
+
+The terms follow from the pin's own pipeline. An edge request reaches the
+pin's input registers at the end of cycle f + 2 and is inserted into the
+window at the end of cycle f + 8, a read leaves the pin at the end of
+cycle f + 8 and a DESKEW write acts at the end of cycle f + 7. The pin
+reports idle one cycle after its last busy cycle, and the top registers
+that report and the hold-off of three cycles before it closes the gate.
+
+Capture read gate
+~~~~~~~~~~~~~~~~~
+
+The capture buffer's read side, on core_clk, passes the edge at the end
+of cycle c when any of these holds:
+
+- Capture is enabled by the last CONTROL write accepted in a cycle up to
+  c - 3. After a write in cycle r that enables capture, the first edge is
+  the one at the end of cycle r + 3. After a write in cycle r that
+  disables it, this term's last edge is the one at the end of cycle r + 2.
+- A CAPTURE_COUNT read in cycle c - 2 would return a count above 0. After
+  a CAPTURE_POP read in cycle r that empties the buffer, this term's last
+  edge is the one at the end of cycle r + 2.
+- The write side was active at the core_clk edge at the end of cycle
+  c - 3. The write side is active after every tmu_clk edge that its own
+  gate passed with capture enabled on the tmu_clk side or with a result
+  pending, as given under Capture write gate.
+- A reset is seen, as given under Resets and gates.
+
+The activity term crosses from tmu_clk through a two-flop synchroniser.
+Its first stage can take a change one core_clk edge later when the
+tmu_clk edge falls in its setup and hold window, so the edge that ends
+this term can come one cycle later than stated. The testbench accepts
+that edge either way.
+
+Capture write gate
+~~~~~~~~~~~~~~~~~~
+
+The capture buffer's write side, on tmu_clk, passes a rising edge of
+tmu_clk when any of these holds:
+
+- Capture is enabled on the tmu_clk side. A CONTROL write in cycle r
+  changes the capture enable at the core_clk edge at the end of cycle
+  r + 1. A two-flop synchroniser on tmu_clk takes it at the next two
+  tmu_clk edges, so the gate passes its first edge at the third tmu_clk
+  edge after that core_clk edge, and after a disable its last edge at the
+  second.
+- The edge is the judging edge of a result taken at the edge before it,
+  so a result taken at the last enabled edge is still written.
+- A tmu reset is seen, from the first tmu_clk edge after tmu_rst_n falls
+  up to and including the second tmu_clk edge at which tmu_rst_n is
+  sampled high.
+
+A tmu_clk edge that coincides with the core_clk edge can be taken by the
+synchroniser's first stage or not, so in that case the first and the last
+edge of the enable term can each come one tmu_clk edge later. In
+hardware the same happens when the core_clk edge falls in the first
+stage's setup and hold window. The first and last edges thus come two to
+three tmu_clk cycles after the write, as given under Capture buffer.
+
+Resets and gates
+~~~~~~~~~~~~~~~~
+
+The gates' enable registers have no asynchronous reset. They load from
+the core reset's synchronised copy at core_clk edges, so a closed gate
+opens on the third core_clk edge after core_rst_n falls. Let core_rst_n
+fall in cycle F and rise in cycle j, so that e0, the first edge at which
+it is sampled high, ends cycle j. Each pin gate and the capture read gate
+then pass:
+
+- the edges at the end of cycles F and F + 1 as if no reset had come,
+- every edge from the end of cycle F + 2 up to the end of cycle j + 3,
+  that is, e0 to e3 for a reset of the minimum length,
+- from the end of cycle j + 4 on, the edges that the rules above give
+  with every pin and capture disabled, no result held and nothing
+  forwarded before the reset. A CONTROL write in the first accepted cycle
+  j + 2 that enables a pin therefore keeps its gate open without a gap.
+
+At power-up with core_rst_n low from the start, the reset synchroniser
+is cleared at the first core_clk edge. The gates are then unknown up to
+the third core_clk edge and pass every edge from the fourth edge on, as
+for a fall just after the first edge.
+With tmu_rst_n low from the start, the capture write gate is unknown at
+the first tmu_clk edge and passes every edge from the second one up to
+the second edge at which tmu_rst_n is sampled high.
+
+A tmu reset does not touch the pin gates. The capture read gate sees it
+through the tmu reset's synchronised copy on core_clk. With tmu_rst_n
+falling in cycle k and rising in cycle m, the read gate passes every edge
+from the end of cycle k + 2 up to the end of cycle m + 3, or m + 4 when
+the rise falls in the first stage's setup and hold window. The capture
+write gate is open through a tmu reset as given above, and a core reset
+closes it as it clears the capture enable.
 
 Resets
 ------
