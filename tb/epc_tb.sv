@@ -1492,9 +1492,24 @@ module epc_tb;
     idle(60);
   endtask
 
+  // Read by the window coverage monitor, which reports once the age order case has run
+  bit window_order_ran = 1'b0;
+
+  // Replay the age order case, in which every pair of entries falls due
+  // together after each kind of age bit update. The case's vectors and the
+  // bench model must both agree with the ports.
+  task automatic window_order();
+    bit loaded;
+    say("age order case: every pair of places after each age update");
+    replay("window_order", loaded);
+    check(loaded && model_differences == 0,
+          $sformatf("replay window_order: the bench model differs from the vectors in %0d cycles", model_differences));
+    window_order_ran = loaded;
+  endtask
+
   task automatic run_window();
     bit loaded;
-    watchdog_ns = 60000.0;
+    watchdog_ns = 100000.0;
     start_run();
     replay("window", loaded);
     core_reset_pulse(5);
@@ -1503,6 +1518,7 @@ module epc_tb;
     window_patterns();
     window_shuffle();
     window_places();
+    window_order();
     idle(8);
     read_counters();
   endtask
