@@ -425,6 +425,39 @@ over its sustained window divided by four times the window's cycles. The
 run named idle stops patterns and disables every pin, and gives the
 activity for the idle power figure.
 
+The window run ends with the case window_order, which tests the age
+matrix and the pick trees at the ports. A wrong age bit shows only when
+it changes which due edges leave or the order they leave in, and the
+window run without this case decides only 19 to 32 of the 276 pairs of
+entries per pin after all three updates of their bits. The case makes
+every pair of entries fall due together after each of the three updates
+of its bit (both entries taken by one request, the higher entry taken
+alone, the lower one alone) and before either entry is taken again. The
+pair falls due in a group of two or three edges with one fine code and
+different types, so slot order is age order and each bit of the group
+decides the vernier word. Every entry also falls due as the youngest of
+three, where its two-or-more term decides. The generator
+model/make_window_order.py simulates the entries, due cycles and age
+bits as the Reorder window section of the Tonga-EPC interface gives
+them, plans the requests greedily against the bins still open and writes
+the case with the reference model's outputs. The case holds 493 setup
+writes and 2,695 request cycles, and the same edges go to all four pins.
+A test fails when the committed files differ from the generator's output
+or when its coverage is incomplete. Each of the nine patched windows in
+tests/window fails the case at the vernier ports, and three of them (one
+age bit wrong after one kind of update) pass the window run without it.
+
+The coverage monitor tb/epc_tb_window_cover.sv binds itself to every
+epc_pin_window when you compile it with the testbench on the RTL. In
+each cycle it recomputes the registered picks with one age bit inverted,
+or with one entry's two-or-more term removed, and counts the bin when
+the vernier word would change. After the case it prints for each pin the
+share of pairs decided after all three updates and the share of entries
+decided by their two-or-more term, names every missed bin, and fails the
+run when either share is below 100%. The monitor reaches inside the
+design, so it is not one of the bench files that the sign-off design
+check reads.
+
 The idle ratio is the standard-cell power of the idle run over that of
 the workload run, both simulated on the routed netlists of both levels
 and measured with the sign-off parasitics, without the SRAMs. Its limit
