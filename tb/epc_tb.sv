@@ -475,6 +475,135 @@ module epc_tb;
     return ready;
   endfunction
 
+  // regional gate check
+
+  // The probes of epc_tb_gates.sv count rising edges into these, by gate
+  // (pins 0 to 3, capture read, capture write), through upward references.
+  int gate_edges [GATE_COUNT];
+  bit gate_unknown [GATE_COUNT];
+  logic gate_level [GATE_COUNT];
+  string gate_places [GATE_COUNT];
+  bit gate_probed = 1'b0;
+  bit gate_checking = 1'b0;
+  int gate_counted [GATE_COUNT];
+  int gate_tmu_edges = 0;
+  epc_gate_model gates;
+
+  // Find out at the start whether the probes are bound into this build.
+  initial begin : gate_check_start
+    wait (model != null);
+    gates = new(model);
+    /* verilator lint_off ZERODLY */
+    #(0.5);
+    /* verilator lint_on ZERODLY */
+    if (gate_probed) begin
+      gate_checking = 1'b1;
+      for (int i = 0; i < GATE_COUNT; i++) begin
+        check(gate_places[i] != "", $sformatf("gate %s: no probe bound", gate_name(i)));
+        if (i < 4 || i == GATE_WRITE) say($sformatf("gate check: %s counted at %s", gate_name(i), gate_places[i]));
+      end
+    end else if ($test$plusargs("gate_check")) begin
+      check(1'b0, "gate check: +gate_check is given, but no gate probe is bound in this build");
+    end else begin
+      say("gate check: not part of this build, the ports are checked alone");
+    end
+  end
+
+  // log the port events that the gates follow
+  always @(posedge core_clk) if (gate_checking) gates.core_edge($realtime);
+
+  always @(posedge tmu_clk) if (gate_checking) gates.tmu_edge($realtime, meas_valid === 1'b1);
+
+  always @(core_rst_n) if (gate_checking) gates.core_reset_port($realtime, core_rst_n === 1'b1);
+
+  always @(tmu_rst_n) if (gate_checking) gates.tmu_reset_port($realtime, tmu_rst_n === 1'b1);
+
+  always @(test_mode) begin
+    if (gate_checking) begin
+      gates.test_mode_port($realtime, test_mode === 1'b1);
+      if (test_mode === 1'b1) say("gate check: suspended in test mode");
+      else say("gate check: resumes after test mode, from the core reset on");
+    end
+  end
+
+  // count the write gate's edge of each tmu_clk edge
+  always @(negedge tmu_clk) begin
+    if (gate_checking) begin
+      gates.tmu_gate_seen(gate_edges[GATE_WRITE] - gate_counted[GATE_WRITE]);
+      gate_counted[GATE_WRITE] = gate_edges[GATE_WRITE];
+      gate_tmu_edges++;
+      if (gate_tmu_edges >= 2 && !gates.suspended($realtime) && (gate_unknown[GATE_WRITE] || $isunknown(gate_level[GATE_WRITE])))
+        check(1'b0, $sformatf("gate %s at %0.3f ns: clock unknown", gate_name(GATE_WRITE), $realtime));
+      gate_unknown[GATE_WRITE] = 1'b0;
+    end
+  end
+
+  always @(negedge core_clk) if (gate_checking) gate_check_cycle();
+
+  function automatic string gate_expected(int predicted);
+    case (predicted)
+      GATE_STOP: return "no edge";
+      GATE_PASS: return "one edge";
+      default: return "at most one edge";
+    endcase
+  endfunction
+
+  // Judge the edge that ended the last cycle at every gate, and the write
+  // gate's edges that are due.
+  function automatic void gate_check_cycle();
+    int predicted [GATE_COUNT];
+    int seen [GATE_COUNT];
+    tmu_edge_t tmu;
+    for (int i = 0; i <= GATE_READ; i++) begin
+      seen[i] = gate_edges[i] - gate_counted[i];
+      gate_counted[i] = gate_edges[i];
+    end
+    while (gates.next_step < gates.edges_logged) begin
+      int c;
+      c = gates.next_step;
+      gates.next_step++;
+      gates.core_step(c, predicted);
+      if (gates.next_step < gates.edges_logged) continue;
+      for (int i = 0; i <= GATE_READ; i++) begin
+        if (gates.judge(i, predicted[i], seen[i])) begin
+          if (predicted[i] != GATE_UNJUDGED) checks_passed++;
+        end else begin
+          check(1'b0, $sformatf("gate %s cycle %0d: expected %s, seen %0d", gate_name(i), c, gate_expected(predicted[i]), seen[i]));
+        end
+        if (predicted[i] != GATE_UNJUDGED && (gate_unknown[i] || $isunknown(gate_level[i])))
+          check(1'b0, $sformatf("gate %s cycle %0d: clock unknown", gate_name(i), c));
+        gate_unknown[i] = 1'b0;
+      end
+    end
+    while (gates.tmu_edges.size() > 0 && gates.tmu_edges[0].processed && gates.tmu_edges[0].seen >= 0) begin
+      tmu = gates.tmu_edges.pop_front();
+      if (gates.judge(GATE_WRITE, tmu.predicted, tmu.seen)) begin
+        if (tmu.predicted != GATE_UNJUDGED) checks_passed++;
+      end else begin
+        check(1'b0, $sformatf("gate %s tmu_clk edge at %0.3f ns (cycle %0d): expected %s, seen %0d",
+                              gate_name(GATE_WRITE), tmu.time_ns, tmu.cycle, gate_expected(tmu.predicted), tmu.seen));
+      end
+    end
+  endfunction
+
+  // Hand an accepted request to the gate model, with the pins enabled before it.
+  function automatic void gate_accept(int k, bit cfg, logic [165:0] word, bit [3:0] enabled, bit refused, int first_edge);
+    edge_t new_edges[$];
+    for (int i = first_edge; i < model.edges.size(); i++) new_edges.push_back(model.edges[i]);
+    gates.accept(k, cfg, word, enabled, refused, new_edges);
+  endfunction
+
+  function automatic void gate_summary();
+    string line;
+    if (!gate_checking) return;
+    line = "gate check: edges judged";
+    for (int i = 0; i < GATE_COUNT; i++) begin
+      line = {line, $sformatf("%s %s %0d (%0d passed, %0d either way)", i == 0 ? "" : ",", gate_name(i), gates.judged[i],
+                              gates.passed[i], gates.loose[i])};
+    end
+    $display("%s", line);
+  endfunction
+
   // Hand an accepted request to the model and queue the read response.
   function automatic void accept_request(int k, bit cfg, logic [165:0] data);
     int operation;
@@ -578,7 +707,16 @@ module epc_tb;
     req_data = word;
     if (trace && valid) $display("trace cycle %0d cfg %0d %042h", last_step_cycle, cfg, word);
     last_act_time = $realtime + 1.5 * core_period;
-    if (valid && !core_in_reset && k >= accept_from) accept_request(k, cfg, word);
+    if (valid && !core_in_reset && k >= accept_from) begin
+      bit [3:0] enabled;
+      bit refused;
+      int first_edge;
+      enabled = model.pin_enable;
+      refused = cfg && word[49:48] == 2'd2 && expect_queue.size() >= RESPONSE_DEPTH;
+      first_edge = model.edges.size();
+      accept_request(k, cfg, word);
+      if (gate_checking) gate_accept(k, cfg, word, enabled, refused, first_edge);
+    end
     record_next = 1'b0;
     case (action)
       STEP_RESET: begin
@@ -1002,6 +1140,7 @@ module epc_tb;
   task automatic finish_run();
     drain();
     idle(2);
+    gate_summary();
     $display("%s: %0d passed, %0d failed", test_name, checks_passed, checks_failed);
     if (checks_failed == 0 && checks_passed > 0) $display("BENCH PASS");
     else $display("BENCH FAIL");

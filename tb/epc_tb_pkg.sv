@@ -496,6 +496,655 @@ package epc_tb_pkg;
       return drops[pin][DISABLED_DROP].size();
     endfunction
 
+    // count the edges of a pin that found the window full at the end of a cycle
+    function int overflows_at(int pin, int cycle);
+      int count;
+      count = 0;
+      for (int i = 0; i < drops[pin][OVERFLOW].size(); i++) begin
+        if (drops[pin][OVERFLOW][i].low == cycle) count++;
+      end
+      return count;
+    endfunction
+
+    function bit inserted_by(int cycle);
+      return next_select > cycle;
+    endfunction
+
+  endclass
+
+  // regional clock gates
+
+  localparam int GATE_COUNT = 6;
+  localparam int GATE_READ = 4;
+  localparam int GATE_WRITE = 5;
+
+  // levels and predictions: a gate passes the edge, stops it, may do either,
+  // or is not judged (power-up, test mode)
+  localparam int GATE_STOP = 0;
+  localparam int GATE_PASS = 1;
+  localparam int GATE_EITHER = 2;
+  localparam int GATE_UNJUDGED = 3;
+
+  localparam int NEVER = 32'h3FFF_FFFF;
+  localparam int UNKNOWN_COUNT = 100000;
+  localparam real SAME_TIME_NS = 0.0005;
+
+  function automatic int either_of(int a, int b);
+    return a == b ? a : GATE_EITHER;
+  endfunction
+
+  function automatic int any_of(int a, int b);
+    if (a == GATE_PASS || b == GATE_PASS) return GATE_PASS;
+    if (a == GATE_STOP && b == GATE_STOP) return GATE_STOP;
+    return GATE_EITHER;
+  endfunction
+
+  function automatic int all_of(int a, int b);
+    if (a == GATE_STOP || b == GATE_STOP) return GATE_STOP;
+    if (a == GATE_PASS && b == GATE_PASS) return GATE_PASS;
+    return GATE_EITHER;
+  endfunction
+
+  function automatic int none_of(int a);
+    if (a == GATE_EITHER) return GATE_EITHER;
+    return a == GATE_PASS ? GATE_STOP : GATE_PASS;
+  endfunction
+
+  function automatic string gate_name(int gate);
+    if (gate < 4) return $sformatf("pin%0d", gate);
+    return gate == GATE_READ ? "capture_read" : "capture_write";
+  endfunction
+
+  // a reset on one port, low from fall_time to rise_time (below 0 while still low)
+  typedef struct {
+    real fall_time;
+    real rise_time;
+    int fall;
+    int rise;
+    bit fall_at_edge;
+    bit rise_at_edge;
+    bit fall_known;
+    bit rise_known;
+  } reset_event_t;
+
+  typedef struct {
+    real time_ns;
+    bit value;
+  } port_change_t;
+
+  typedef struct {
+    int cycle;
+    bit [4:0] value;
+  } control_write_t;
+
+  // a cycle up to which a disabled pin stays busy for one forwarded request
+  typedef struct {
+    int request;
+    int term;
+    bit edge_term;
+    bit resolved;
+    int slot;
+    int due;
+  } drain_term_t;
+
+  typedef struct {
+    real time_ns;
+    bit meas_valid;
+    int seen;
+    int predicted;
+    bit processed;
+    int cycle;
+  } tmu_edge_t;
+
+  // a pop on the read side, counted in tmu_clk edges until the write side sees it
+  typedef struct {
+    real time_ns;
+    bit certain;
+    int edges_low;
+    int edges_high;
+    bit counted_high;
+  } pop_event_t;
+
+  // Predict the edges of every regional gate from port events. The core side
+  // is stepped once for each core_clk edge, and the tmu_clk edges are taken in
+  // time order between them.
+  class epc_gate_model;
+
+    epc_model model;
+
+    // core_clk edges by the cycle each one ends
+    real edge_time[int];
+    int edges_logged = 0;
+    int next_step = 0;
+
+    // port events
+    reset_event_t core_resets[$];
+    reset_event_t tmu_resets[$];
+    port_change_t core_port[$];
+    port_change_t tmu_port[$];
+    real suspend_from = -1.0;
+    real suspend_to = -1.0;
+    control_write_t controls[$];
+    bit [4:0] control_at[int];
+    bit pop_request[int];
+
+    // pin gates
+    int pin_next = 0;
+    bit [3:0] pin_enable = '0;
+    int disable_cycle[PINS];
+    drain_term_t drain_terms[PINS][$];
+    int pass_before[PINS];
+
+    // capture read gate
+    int capture_next = 0;
+    bit capture_enable = 1'b0;
+    int capture_after[int];
+    int activity_at[int];
+    int count_low[int];
+    int count_high[int];
+    int visible_low[int];
+    int visible_high[int];
+    int popped[int];
+
+    // capture write side
+    tmu_edge_t tmu_edges[$];
+    real tmu_last_time = -1.0;
+    int tmu_first;
+    int tmu_second;
+    int core_first;
+    int core_second;
+    int enable_first;
+    int enable_second;
+    int pending;
+    int activity;
+    int written_low;
+    int written_high;
+    int freed_low;
+    int freed_high;
+    pop_event_t pops[$];
+
+    // tallies
+    int judged[GATE_COUNT];
+    int loose[GATE_COUNT];
+    int passed[GATE_COUNT];
+
+    function new(epc_model bench_model);
+      model = bench_model;
+      core_resets.push_back('{-1.0, -1.0, 1, NEVER, 1'b0, 1'b0, 1'b1, 1'b0});
+      tmu_resets.push_back('{0.0, -1.0, 0, NEVER, 1'b0, 1'b0, 1'b1, 1'b0});
+      for (int p = 0; p < PINS; p++) begin
+        disable_cycle[p] = -10;
+        pass_before[p] = GATE_EITHER;
+      end
+      forget_tmu_side();
+      foreach (judged[i]) begin
+        judged[i] = 0;
+        loose[i] = 0;
+        passed[i] = 0;
+      end
+    endfunction
+
+    function void forget_tmu_side();
+      tmu_first = GATE_EITHER;
+      tmu_second = GATE_EITHER;
+      core_first = GATE_EITHER;
+      core_second = GATE_EITHER;
+      enable_first = GATE_EITHER;
+      enable_second = GATE_EITHER;
+      pending = GATE_EITHER;
+      activity = GATE_EITHER;
+      written_low = 0;
+      written_high = UNKNOWN_COUNT;
+      freed_low = 0;
+      freed_high = 0;
+      pops.delete();
+    endfunction
+
+    // record port events
+
+    function void core_edge(real time_ns);
+      edge_time[edges_logged] = time_ns;
+      edges_logged++;
+    endfunction
+
+    function void core_reset_port(real time_ns, bit value);
+      core_port.push_back('{time_ns, value});
+      if (!value) core_resets.push_back('{time_ns, -1.0, 0, NEVER, 1'b0, 1'b0, 1'b0, 1'b0});
+      else if (core_resets[core_resets.size() - 1].rise_time < 0.0) core_resets[core_resets.size() - 1].rise_time = time_ns;
+    endfunction
+
+    function void tmu_reset_port(real time_ns, bit value);
+      tmu_port.push_back('{time_ns, value});
+      if (!value) tmu_resets.push_back('{time_ns, -1.0, 0, NEVER, 1'b0, 1'b0, 1'b0, 1'b0});
+      else if (tmu_resets[tmu_resets.size() - 1].rise_time < 0.0) tmu_resets[tmu_resets.size() - 1].rise_time = time_ns;
+    endfunction
+
+    function void test_mode_port(real time_ns, bit value);
+      if (value) begin
+        suspend_from = time_ns;
+        suspend_to = 1.0e30;
+      end else begin
+        suspend_to = time_ns;
+      end
+    endfunction
+
+    function bit suspended(real time_ns);
+      return suspend_from >= 0.0 && time_ns > suspend_from - SAME_TIME_NS && time_ns < suspend_to + SAME_TIME_NS;
+    endfunction
+
+    function void tmu_edge(real time_ns, bit meas_valid);
+      tmu_edges.push_back('{time_ns, meas_valid, -1, GATE_UNJUDGED, 1'b0, 0});
+    endfunction
+
+    function void tmu_gate_seen(int edges);
+      if (tmu_edges.size() > 0) tmu_edges[tmu_edges.size() - 1].seen = edges;
+    endfunction
+
+    // Take an accepted request. A request is forwarded to a pin that was
+    // enabled when it was accepted; new_edges are its corrected edges.
+    function void accept(int k, bit cfg, logic [165:0] word, bit [3:0] enabled, bit refused, edge_t new_edges[$]);
+      int operation;
+      int address;
+      int offset;
+      int pin;
+      if (!cfg) begin
+        bit [3:0] seen;
+        seen = '0;
+        foreach (new_edges[i]) begin
+          pin = new_edges[i].pin;
+          if (!seen[pin]) drain_terms[pin].push_back('{k, k + 6, 1'b0, 1'b1, 0, 0});
+          seen[pin] = 1'b1;
+          drain_terms[pin].push_back('{k, new_edges[i].due_cycle + 2, 1'b1, 1'b0, new_edges[i].slot, new_edges[i].due_cycle});
+        end
+        return;
+      end
+      operation = int'(word[49:48]);
+      address = int'(word[47:32]);
+      if (operation == 1 && address == CONTROL) begin
+        controls.push_back('{k, word[4:0]});
+        control_at[k] = word[4:0];
+      end
+      if (operation == 2 && !refused && address == CAPTURE_POP) pop_request[k] = 1'b1;
+      if (!(operation == 1 || (operation == 2 && !refused)) || address < 'h1000 || address >= 'h5000) return;
+      pin = (address >> 12) - 1;
+      offset = address & 'hFFF;
+      if (!enabled[pin] || offset > 'h200) return;
+      drain_terms[pin].push_back('{k, k + 6, 1'b0, 1'b1, 0, 0});
+      if (operation == 2) drain_terms[pin].push_back('{k, k + 11, 1'b0, 1'b1, 0, 0});
+      else if (offset == 'h200) drain_terms[pin].push_back('{k, k + 10, 1'b0, 1'b1, 0, 0});
+    endfunction
+
+    // cycle in which an event at time_ns falls, and whether it meets the edge that starts it
+    function int cycle_of(real time_ns, output bit at_edge);
+      int c;
+      c = edges_logged;
+      while (c > 0 && edge_time[c - 1] > time_ns + SAME_TIME_NS) c--;
+      at_edge = c > 0 && edge_time[c - 1] > time_ns - SAME_TIME_NS;
+      return c;
+    endfunction
+
+    // Give whether cycle c lies in [fall + first, rise + last] of any reset
+    // on the port. A fall or rise that meets a core_clk edge leaves the cycle
+    // next to the span open. Cycles are kept once the edge after the event
+    // is logged.
+    function int reset_window(ref reset_event_t resets[$], input int c, int first, int last);
+      int result;
+      real latest;
+      result = GATE_STOP;
+      latest = edges_logged > 0 ? edge_time[edges_logged - 1] : -1.0;
+      foreach (resets[i]) begin
+        int fall;
+        int rise;
+        bit fall_at_edge;
+        bit rise_at_edge;
+        if (resets[i].fall_known) begin
+          fall = resets[i].fall;
+          fall_at_edge = resets[i].fall_at_edge;
+        end else begin
+          fall = cycle_of(resets[i].fall_time, fall_at_edge);
+          if (latest > resets[i].fall_time + SAME_TIME_NS) begin
+            resets[i].fall = fall;
+            resets[i].fall_at_edge = fall_at_edge;
+            resets[i].fall_known = 1'b1;
+          end
+        end
+        if (resets[i].rise_known) begin
+          rise = resets[i].rise;
+          rise_at_edge = resets[i].rise_at_edge;
+        end else if (resets[i].rise_time < 0.0) begin
+          rise = NEVER;
+          rise_at_edge = 1'b0;
+        end else begin
+          rise = cycle_of(resets[i].rise_time, rise_at_edge);
+          if (latest > resets[i].rise_time + SAME_TIME_NS) begin
+            resets[i].rise = rise;
+            resets[i].rise_at_edge = rise_at_edge;
+            resets[i].rise_known = 1'b1;
+          end
+        end
+        if (c >= fall + first && c <= rise + last) begin
+          if (rise_at_edge && c == rise + last) result = any_of(result, GATE_EITHER);
+          else result = GATE_PASS;
+        end else if (fall_at_edge && c == fall + first - 1) begin
+          result = any_of(result, GATE_EITHER);
+        end
+      end
+      return result;
+    endfunction
+
+    function int core_window(int c, int first, int last);
+      return reset_window(core_resets, c, first, last);
+    endfunction
+
+    function int tmu_window(int c, int first, int last);
+      return reset_window(tmu_resets, c, first, last);
+    endfunction
+
+    // port level at a tmu_clk edge, either when it changes at that time
+    function int port_at(ref port_change_t changes[$], input real time_ns, int power_up);
+      int level;
+      level = power_up;
+      foreach (changes[i]) begin
+        if (changes[i].time_ns < time_ns - SAME_TIME_NS) level = changes[i].value;
+        else if (changes[i].time_ns < time_ns + SAME_TIME_NS) level = either_of(level, changes[i].value);
+      end
+      return level;
+    endfunction
+
+    function bit fell_since(ref port_change_t changes[$], input real after, real upto);
+      foreach (changes[i]) begin
+        if (!changes[i].value && changes[i].time_ns > after && changes[i].time_ns < upto + SAME_TIME_NS) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // Step the write side over one tmu_clk edge. The enable is sampled as
+    // capture_level, and q is the cycle that ends at the first core_clk edge
+    // after the edge (q_at_edge when the two meet).
+    function void tmu_step(int index, int capture_level, int q, bit q_at_edge);
+      real t;
+      int pass;
+      int clear;
+      int full;
+      int write;
+      int tmu_level;
+      int core_level;
+      int next_pending;
+      int low_level;
+      int high_level;
+      t = tmu_edges[index].time_ns;
+
+      // clear the synchronisers of a reset that fell since the last edge
+      if (fell_since(tmu_port, tmu_last_time, t)) begin
+        tmu_first = GATE_STOP;
+        tmu_second = GATE_STOP;
+      end
+      if (fell_since(core_port, tmu_last_time, t)) begin
+        core_first = GATE_STOP;
+        core_second = GATE_STOP;
+      end
+      tmu_level = port_at(tmu_port, t, GATE_STOP);
+      core_level = port_at(core_port, t, GATE_STOP);
+
+      // gate terms before the edge
+      pass = any_of(any_of(enable_second, pending), none_of(tmu_second));
+      clear = none_of(all_of(tmu_second, core_second));
+      tmu_edges[index].predicted = suspended(t) ? GATE_UNJUDGED : pass;
+      tmu_edges[index].processed = 1'b1;
+      tmu_edges[index].cycle = q;
+
+      // judge a pending result against the pops seen so far
+      low_level = written_low - freed_high;
+      high_level = written_high - freed_low;
+      full = low_level >= 256 ? GATE_PASS : (high_level < 256 ? GATE_STOP : GATE_EITHER);
+      write = all_of(all_of(pending, none_of(full)), none_of(clear));
+      if (write != GATE_STOP) begin
+        written_high++;
+        visible_high[q + 2] = visible_high.exists(q + 2) ? visible_high[q + 2] + 1 : 1;
+        if (write == GATE_PASS) begin
+          written_low++;
+          visible_low[q + 2 + int'(q_at_edge)] = visible_low.exists(q + 2 + int'(q_at_edge)) ? visible_low[q + 2 + int'(q_at_edge)] + 1 : 1;
+        end
+      end
+
+      // move the pops one edge further through the synchroniser
+      for (int i = pops.size() - 1; i >= 0; i--) begin
+        if (pops[i].time_ns < t - SAME_TIME_NS) begin
+          pops[i].edges_low++;
+          pops[i].edges_high++;
+        end else if (pops[i].time_ns < t + SAME_TIME_NS) begin
+          pops[i].edges_high++;
+        end
+        if (pops[i].edges_high >= 2 && !pops[i].counted_high) begin
+          freed_high++;
+          pops[i].counted_high = 1'b1;
+        end
+        if (pops[i].edges_low >= 2) begin
+          if (pops[i].certain) freed_low++;
+          pops.delete(i);
+        end
+      end
+
+      // registers at the edge
+      if (tmu_second == GATE_STOP) next_pending = GATE_STOP;
+      else if (tmu_second == GATE_PASS) next_pending = all_of(int'(tmu_edges[index].meas_valid), enable_second);
+      else next_pending = either_of(GATE_STOP, all_of(int'(tmu_edges[index].meas_valid), enable_second));
+      if (clear == GATE_PASS) activity = GATE_STOP;
+      else if (clear == GATE_STOP) activity = any_of(enable_second, pending);
+      else activity = either_of(GATE_STOP, any_of(enable_second, pending));
+      if (pass == GATE_PASS) pending = next_pending;
+      else if (pass == GATE_EITHER) pending = either_of(pending, next_pending);
+      enable_second = enable_first;
+      enable_first = capture_level;
+      if (tmu_level == GATE_STOP) begin
+        tmu_first = GATE_STOP;
+        tmu_second = GATE_STOP;
+      end else begin
+        tmu_second = tmu_level == GATE_PASS ? tmu_first : either_of(GATE_STOP, tmu_first);
+        tmu_first = tmu_level == GATE_PASS ? GATE_PASS : GATE_EITHER;
+      end
+      if (core_level == GATE_STOP) begin
+        core_first = GATE_STOP;
+        core_second = GATE_STOP;
+      end else begin
+        core_second = core_level == GATE_PASS ? core_first : either_of(GATE_STOP, core_first);
+        core_first = core_level == GATE_PASS ? GATE_PASS : GATE_EITHER;
+      end
+      if (clear == GATE_PASS) begin
+        written_low = 0;
+        written_high = 0;
+        freed_low = 0;
+        freed_high = 0;
+        pops.delete();
+      end
+      tmu_last_time = t;
+    endfunction
+
+    // Resolve the edge terms whose window insert the bench model has made:
+    // the last edges of a request that found the window full drain at f + 11.
+    function void resolve_terms(int p);
+      for (int i = 0; i < drain_terms[p].size(); i++) begin
+        if (drain_terms[p][i].edge_term && !drain_terms[p][i].resolved && model.inserted_by(drain_terms[p][i].request + 8)) begin
+          int total;
+          int order;
+          int lost;
+          total = 0;
+          order = 0;
+          for (int j = 0; j < drain_terms[p].size(); j++) begin
+            if (drain_terms[p][j].edge_term && drain_terms[p][j].request == drain_terms[p][i].request) begin
+              total++;
+              if (drain_terms[p][j].slot < drain_terms[p][i].slot) order++;
+            end
+          end
+          lost = model.overflows_at(p, drain_terms[p][i].request + 8);
+          if (order >= total - lost) drain_terms[p][i].term = drain_terms[p][i].request + 11;
+          drain_terms[p][i].resolved = 1'b1;
+        end
+      end
+    endfunction
+
+    // drained by cycle x after the latest disable
+    function bit drained(int p, int x);
+      if (x < disable_cycle[p] + 2) return 1'b0;
+      for (int i = 0; i < drain_terms[p].size(); i++) begin
+        if (drain_terms[p][i].request < disable_cycle[p] && drain_terms[p][i].term > x) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    function int count_level(int x);
+      if (!count_low.exists(x)) return GATE_EITHER;
+      if (count_low[x] > 0) return GATE_PASS;
+      return count_high[x] == 0 ? GATE_STOP : GATE_EITHER;
+    endfunction
+
+    // Step the core side over the edge that ends cycle c and give the
+    // predicted edge of the four pin gates and the capture read gate.
+    function void core_step(int c, output int predicted [GATE_COUNT]);
+      real t;
+      bit at_edge;
+      int reset;
+      int clear;
+      int low;
+      int high;
+      int hit;
+      int activity_before;
+      int capture_term;
+      int count_term;
+      int activity_term;
+      t = edge_time[c];
+
+      // tmu_clk edges before this core_clk edge
+      foreach (tmu_edges[i]) begin
+        if (!tmu_edges[i].processed && tmu_edges[i].time_ns < t - SAME_TIME_NS)
+          tmu_step(i, capture_after.exists(c - 1) ? capture_after[c - 1] : GATE_EITHER, c, 1'b0);
+      end
+
+      // capture enable register after the edge
+      clear = core_window(c, 1, 2);
+      if (c < 2) capture_after[c] = GATE_EITHER;
+      else if (clear == GATE_PASS) capture_after[c] = GATE_STOP;
+      else begin
+        int value;
+        value = capture_after.exists(c - 1) ? capture_after[c - 1] : GATE_EITHER;
+        if (control_at.exists(c - 1)) value = control_at[c - 1][4];
+        capture_after[c] = clear == GATE_STOP ? value : either_of(GATE_STOP, value);
+      end
+
+      // held count in cycle c, and a pop that acts in it
+      reset = any_of(core_window(c, 1, 2), tmu_window(c, 1, 2));
+      if (count_low.exists(c - 1)) begin
+        low = count_low[c - 1];
+        high = count_high[c - 1];
+        if (popped.exists(c - 1)) begin
+          if (popped[c - 1] == GATE_PASS) begin
+            low = low > 0 ? low - 1 : 0;
+            high = high > 0 ? high - 1 : 0;
+          end else if (popped[c - 1] == GATE_EITHER) begin
+            low = low > 0 ? low - 1 : 0;
+          end
+        end
+      end else begin
+        low = 0;
+        high = UNKNOWN_COUNT;
+      end
+      if (visible_low.exists(c)) low += visible_low[c];
+      if (visible_high.exists(c)) high += visible_high[c];
+      if (reset == GATE_PASS) begin
+        low = 0;
+        high = 0;
+      end else if (reset == GATE_EITHER) begin
+        low = 0;
+      end
+      count_low[c] = low;
+      count_high[c] = high;
+      if (pop_request.exists(c - 1)) begin
+        hit = all_of(count_level(c), none_of(reset));
+        popped[c] = hit;
+        if (hit != GATE_STOP) pops.push_back('{t, hit == GATE_PASS, 0, 0, 1'b0});
+      end
+
+      // tmu_clk edges that meet this core_clk edge
+      activity_before = activity;
+      foreach (tmu_edges[i]) begin
+        if (!tmu_edges[i].processed && tmu_edges[i].time_ns < t + SAME_TIME_NS)
+          tmu_step(i, either_of(capture_after.exists(c - 1) ? capture_after[c - 1] : GATE_EITHER, capture_after[c]), c, 1'b1);
+      end
+      activity_at[c] = either_of(activity_before, activity);
+
+      // pin gates
+      while (pin_next < controls.size() && controls[pin_next].cycle <= c - 2) begin
+        for (int p = 0; p < PINS; p++) begin
+          if (pin_enable[p] && !controls[pin_next].value[p]) disable_cycle[p] = controls[pin_next].cycle;
+        end
+        pin_enable = controls[pin_next].value[3:0];
+        pin_next++;
+      end
+      reset = core_window(c, 2, 3);
+      if (reset == GATE_PASS) pin_enable = '0;
+      for (int p = 0; p < PINS; p++) begin
+        int rule;
+        if (reset == GATE_PASS) begin
+          drain_terms[p].delete();
+          disable_cycle[p] = c - 2;
+        end
+        resolve_terms(p);
+        for (int i = drain_terms[p].size() - 1; i >= 0; i--) begin
+          if (drain_terms[p][i].resolved && drain_terms[p][i].term < c - 1) drain_terms[p].delete(i);
+        end
+        if (pin_enable[p]) rule = GATE_PASS;
+        else rule = all_of(pass_before[p], drained(p, c - 1) ? GATE_STOP : GATE_PASS);
+        predicted[p] = any_of(reset, rule);
+        if (c < 3) predicted[p] = GATE_UNJUDGED;
+        pass_before[p] = predicted[p] == GATE_UNJUDGED ? GATE_EITHER : predicted[p];
+      end
+
+      // capture read gate
+      while (capture_next < controls.size() && controls[capture_next].cycle <= c - 3) begin
+        capture_enable = controls[capture_next].value[4];
+        capture_next++;
+      end
+      if (reset == GATE_PASS) capture_enable = 1'b0;
+      capture_term = int'(capture_enable);
+      count_term = count_level(c - 1);
+      activity_term = activity_at.exists(c - 3) ? activity_at[c - 3] : GATE_EITHER;
+      if (activity_term == GATE_STOP && !(activity_at.exists(c - 4) && activity_at[c - 4] == GATE_STOP)) activity_term = GATE_EITHER;
+      predicted[GATE_READ] = any_of(any_of(capture_term, count_term), any_of(activity_term, any_of(reset, tmu_window(c, 2, 3))));
+      if (c < 3) predicted[GATE_READ] = GATE_UNJUDGED;
+      predicted[GATE_WRITE] = GATE_UNJUDGED;
+
+      // Judge nothing from test mode on until a reset has opened every gate again.
+      if (suspended(t) || (suspend_from >= 0.0 && suspend_to < 1.0e29 && t < suspend_to + 2.5 * (t - edge_time[c - 1]))) begin
+        foreach (predicted[i]) predicted[i] = GATE_UNJUDGED;
+        if (suspended(t)) forget_tmu_side();
+      end
+
+      // forget old cycles
+      if (c >= 8) begin
+        capture_after.delete(c - 8);
+        activity_at.delete(c - 8);
+        count_low.delete(c - 8);
+        count_high.delete(c - 8);
+        visible_low.delete(c - 8);
+        visible_high.delete(c - 8);
+        popped.delete(c - 8);
+        pop_request.delete(c - 8);
+        control_at.delete(c - 8);
+      end
+    endfunction
+
+    // Count a judged edge: seen is the number of rising edges counted
+    function bit judge(int gate, int predicted, int seen);
+      if (predicted == GATE_UNJUDGED) return 1'b1;
+      judged[gate]++;
+      passed[gate] += seen;
+      if (predicted == GATE_EITHER) begin
+        loose[gate]++;
+        return seen <= 1;
+      end
+      return seen == predicted;
+    endfunction
+
   endclass
 
 endpackage
