@@ -1914,6 +1914,51 @@ module epc_tb;
     traffic(30, 70, 20, 0);
     idle(20);
     read_counters();
+
+    say("enable and disable of a pin in adjacent cycles");
+    write(CONTROL, 32'h0);
+    idle(12);
+    for (int p = 0; p < PINS; p++) begin
+      write(CONTROL, 1 << p);
+      write(CONTROL, 32'h0);
+      idle(8);
+      write(CONTROL, 1 << p);
+      idle(4);
+      write(CONTROL, 32'h0);
+      write(CONTROL, 1 << p);
+      write(CONTROL, 32'h0);
+      idle(10);
+    end
+
+    // The hold-off is the latest drain term only here.
+    say("disable right after a segment write");
+    for (int p = 0; p < PINS; p++) begin
+      write(CONTROL, 32'hF);
+      idle(2);
+      write(segment_address(p, entry), segment_value(1200 + p, 300));
+      write(CONTROL, 32'hF & ~(1 << p));
+      idle(12);
+    end
+
+    say("disable with a segment read, a segment write and a deskew write in flight, rsp_ready low");
+    for (int p = 0; p < PINS; p++) begin
+      write(CONTROL, 32'hF);
+      idle(2);
+      ready_mode = 1;
+      read(segment_address(p, entry));
+      write(segment_copy_address(p, entry), segment_value(900 + p, 200));
+      write(deskew_address(p), 32'd40 + p);
+      write(CONTROL, 32'hF & ~(1 << p));
+      idle(20);
+      ready_mode = 0;
+      drain();
+    end
+    write(CONTROL, 32'hF);
+    for (int p = 0; p < PINS; p++) begin
+      read(segment_address(p, entry));
+      read(deskew_address(p));
+    end
+    idle(12);
   endtask
 
   // core reset run
@@ -2075,6 +2120,32 @@ module epc_tb;
     end else begin
       check(1'b0, "core_reset: capture after the reset returned the wrong number of responses");
     end
+
+    say("core reset in mid-traffic with every pin enabled, CONTROL write in the first accepted cycle");
+    model.capture_active = 1'b0;
+    write(CONTROL, 32'hF);
+    write(timeset_address(0), {6'd0, 2'd0, 8'd1, 16'd0});
+    for (int p = 0; p < PINS; p++) write(deskew_address(p), 32'd64 * p);
+    traffic(30, 60, 20, 5);
+    core_reset_pulse(4);
+    idle(1);
+    write(CONTROL, 32'h5);
+    read(segment_address(0, entry));
+    send(random_edges(0, 1'b1, 100));
+    traffic(12, 60, 20, 0);
+    idle(14);
+
+    say("core reset in mid-traffic with every pin disabled, segment read in the first accepted cycle");
+    write(CONTROL, 32'hF);
+    traffic(20, 60, 20, 5);
+    write(CONTROL, 32'h0);
+    traffic(3, 60, 20, 0);
+    core_reset_pulse(4);
+    idle(1);
+    read(segment_address(2, entry));
+    write(CONTROL, 32'h2);
+    read(segment_address(1, entry));
+    idle(14);
   endtask
 
   // tmu reset run
@@ -2156,6 +2227,23 @@ module epc_tb;
     say($sformatf("tmu_reset: %0d results taken from e2 on", taken.size()));
 
     capture_reads_around_resets();
+
+    say("tmu reset alone in mid-traffic, capture reads in the first cycle after it");
+    write(CONTROL, 32'h1F);
+    meas_mode = 1;
+    traffic(20, 60, 20, 0);
+    fork
+      tmu_reset_pulse(5);
+    join_none
+    traffic(4, 60, 20, 0);
+    while (!tmu_reset_done) traffic(1, 60, 20, 0);
+    read(CAPTURE_POP);
+    read(CAPTURE_COUNT);
+    traffic(30, 60, 20, 0);
+    meas_mode = 0;
+    idle(cycles_for(3 * tmu_period));
+    repeat (12) read(CAPTURE_POP);
+    idle(12);
   endtask
 
   function automatic string register_name(int address);
@@ -2732,6 +2820,21 @@ module epc_tb;
     write(CONTROL, 32'h10);
     capture_test_mode();
     segment_test_mode_write();
+
+    say("capture enable and disable with a result in flight");
+    meas_mode = 1;
+    idle(cycles_for(2 * tmu_period));
+    write(CONTROL, 32'h10);
+    idle(cycles_for(5 * tmu_period));
+    write(CONTROL, 32'h0);
+    idle(cycles_for(2 * tmu_period));
+    write(CONTROL, 32'h10);
+    write(CONTROL, 32'h0);
+    idle(cycles_for(4 * tmu_period));
+    meas_mode = 0;
+    idle(cycles_for(2 * tmu_period));
+    repeat (12) read(CAPTURE_POP);
+    idle(12);
   endtask
 
   // capture_overflow run
