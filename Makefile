@@ -31,7 +31,7 @@ help:
 	@echo "make top-place   epc_top through global placement"
 	@echo "make signoff     every level to GDS, the sign-off command and the own checks"
 	@echo "make handoff     the block's GDS, LEF, Liberty, netlist, SPEF and SDC, read back and checked"
-	@echo "make gate-check  the regional gates' opening and closing cycles"
+	@echo "make gate-check  every bench run with the regional gates' edges checked, GATE_NETLISTS=\"synth final\" adds the netlists"
 	@echo "make bounds-check the crossing and reset bounds against the core period at 6.25 and 7.27 ns"
 	@echo "make antenna     the kit's antenna rules in their stricter form on the top's GDS"
 	@echo "make sram-report clock arrivals, leads and slacks of every SRAM, routed, at both corners"
@@ -135,5 +135,6 @@ checks:
 	  MEASURE_DIR=build/measure/137 TOP_SIGNOFF_RUN=build/signoff/$(TOP_SIGNOFF_137).full \
 	  PIN_SIGNOFF_RUN=build/signoff/epc_pin.full
 	$(MAKE) scan-shift xprop utilization gate-check antenna abstract-antenna pin-check-final top-check-final \
+	  GATE_NETLISTS="synth final" \
 	  MEASURE_DIR=build/measure/160 TOP_SIGNOFF_RUN=build/signoff/$(TOP_SIGNOFF_160).full \
 	  PIN_SIGNOFF_RUN=build/signoff/epc_pin_160.full

@@ -2,20 +2,28 @@
 # Regional clock gate check
 
 import argparse
+import json
 import os
 import re
 import shlex
 import subprocess
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor, as_completed
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import xprop_cells  # noqa: E402
 
 REPOSITORY = Path(__file__).resolve().parent.parent
-TESTBENCH = REPOSITORY / 'tests' / 'gates' / 'gates_tb.sv'
-SUMMARY = re.compile(r'^gates: (\d+) passed, (\d+) failed')
+BENCH = [REPOSITORY / 'tb' / 'epc_tb_pkg.sv', REPOSITORY / 'tb' / 'epc_tb.sv']
+PROBES = REPOSITORY / 'tb' / 'epc_tb_gates.sv'
+SUMMARY = re.compile(r'^(\w+): (\d+) passed, (\d+) failed$')
+GATE_SUMMARY = re.compile(r'^gate check: edges judged (.*)$')
+
+
+def say(message):
+    print(f'gates: {message}', flush=True)
 
 
 def fail(message):
@@ -23,77 +31,125 @@ def fail(message):
     return 1
 
 
+# Run one bench run and judge its log
+def run_one(command, log_path, timeout):
+    began = time.time()
+    with open(log_path, 'w') as log:
+        process = subprocess.Popen(command, shell=True, cwd=REPOSITORY, stdout=log, stderr=subprocess.STDOUT,
+                                   start_new_session=True)
+        try:
+            status = process.wait(timeout=timeout)
+        except subprocess.TimeoutExpired:
+            os.killpg(process.pid, 9)
+            process.wait()
+            return {'verdict': f'stopped after {timeout} s', 'seconds': time.time() - began, 'mismatches': []}
+    lines = Path(log_path).read_text(errors='replace').splitlines()
+    summary = None
+    gates = None
+    mismatches = [line for line in lines if line.startswith('MISMATCH')]
+    for line in lines:
+        found = SUMMARY.match(line)
+        if found:
+            summary = (int(found.group(2)), int(found.group(3)))
+        found = GATE_SUMMARY.match(line)
+        if found:
+            gates = found.group(1)
+    last = next((line for line in reversed(lines) if line.startswith('BENCH ')), None)
+    if status != 0:
+        verdict = f'ended with status {status}'
+    elif summary is None:
+        verdict = 'no summary line'
+    elif gates is None:
+        verdict = 'no gate check summary'
+    elif last != 'BENCH PASS' or any(line.startswith('BENCH FAIL') for line in lines):
+        verdict = f'{summary[1]} of {summary[0] + summary[1]} checks failed'
+    elif summary[1] or not summary[0]:
+        verdict = f'{summary[1]} of {summary[0] + summary[1]} checks failed'
+    else:
+        verdict = 'pass'
+    return {'verdict': verdict, 'seconds': time.time() - began, 'summary': summary, 'gates': gates,
+            'mismatches': mismatches}
+
+
 def main():
-    parser = argparse.ArgumentParser(description='Check when the regional clock gates of epc_top open and close')
-    parser.add_argument('--rtl', default='rtl', help='folder of the RTL sources')
+    parser = argparse.ArgumentParser(description='Run every bench run with the regional gate probes bound')
+    parser.add_argument('--name', default='rtl', help='name of this variant in the report')
+    parser.add_argument('--rtl', help='folder of the RTL sources, named as in design.json')
+    parser.add_argument('--netlist', action='append', default=[], help='gate-level netlist, epc_top and then epc_pin')
     parser.add_argument('--liberty', action='append', required=True, help='standard cell Liberty')
     parser.add_argument('--sram-models', default=os.path.join(os.environ.get('PDK_ROOT', '/opt/pdk'),
                                                               'ihp-sg13g2/libs.ref/sg13g2_sram/verilog'))
+    parser.add_argument('--design', default=str(REPOSITORY / 'design.json'))
+    parser.add_argument('--period', action='append', type=float, help='core_clk period in ns, once per period')
     parser.add_argument('--simulator', required=True,
                         help='simulation command with {files} for the file list and {top} for the top module')
-    parser.add_argument('--timeout', type=int, default=300, help='seconds before the simulation is stopped')
+    parser.add_argument('--jobs', type=int, default=4, help='runs at a time')
+    parser.add_argument('--timeout', type=int, default=600, help='seconds before a run is stopped')
     parser.add_argument('--work', default='build/verify/gates')
     args = parser.parse_args()
 
     began = time.time()
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
+    periods = args.period or [7.27]
 
-    # List the sources, the package first
-    sources = sorted(Path(args.rtl).glob('*.sv'), key=lambda path: (not path.name.endswith('_pkg.sv'), path.name))
-    if not sources:
-        return fail(f'no sources in {args.rtl}')
-    for liberty in args.liberty:
-        if not Path(liberty).is_file():
-            return fail(f'no Liberty {liberty}')
+    # List the design's sources, or the netlists
+    design = json.loads(Path(args.design).read_text())
+    plusargs = design['bench']['plusargs']
+    if not plusargs:
+        return fail(f'no bench runs in {args.design}')
+    if args.netlist and args.rtl:
+        return fail('give --rtl or --netlist, not both')
+    if args.netlist:
+        sources = [Path(name) for name in args.netlist]
+    else:
+        sources = [Path(args.rtl or 'rtl') / Path(name).name for name in design['files']]
+    for path in [*sources, *BENCH, PROBES, *map(Path, args.liberty)]:
+        if not path.is_file():
+            return fail(f'{args.name}: no file {path}')
 
     # Write the cell models and the file list
     cell_file = work / 'cells.v'
     written, _ = xprop_cells.write_models(args.liberty, cell_file)
-    print(f'gates: {len(written)} cell models written to {cell_file}', flush=True)
-    files = [cell_file, *xprop_cells.sram_models(sources, args.sram_models), *sources, TESTBENCH]
+    try:
+        models = xprop_cells.sram_models(sources, args.sram_models)
+    except SystemExit as error:
+        return fail(f'{args.name}: {error}')
+    files = [cell_file, *models, *sources, *BENCH, PROBES]
     listing = work / 'files.f'
     listing.write_text(''.join(f'{Path(name).resolve()}\n' for name in files))
-    print(f'gates: simulating {len(sources)} sources from {args.rtl} with {TESTBENCH.relative_to(REPOSITORY)}',
-          flush=True)
+    say(f'{args.name}: {len(written)} cell models, {len(sources)} sources from '
+        f'{", ".join(str(source) for source in sources[:2])}{" and more" if len(sources) > 2 else ""}')
 
-    # Run the testbench and echo its report
-    command = args.simulator.format(files=shlex.quote(str(listing)), top='gates_tb')
-    log_path = work / 'simulation.log'
-    summary = None
-    verdict = None
-    failures = 0
-    with open(log_path, 'w') as log:
-        process = subprocess.Popen(command, shell=True, cwd=work, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                                   text=True, start_new_session=True)
-        try:
-            output, _ = process.communicate(timeout=args.timeout)
-        except subprocess.TimeoutExpired:
-            os.killpg(process.pid, 9)
-            output, _ = process.communicate()
-            log.write(output)
-            return fail(f'simulation stopped after {args.timeout} s, see {log_path}')
-        log.write(output)
-    for line in output.splitlines():
-        if line.startswith(('gates:', 'GATES')):
-            print(f'  {line}', flush=True)
-        found = SUMMARY.match(line)
-        if found:
-            summary = (int(found.group(1)), int(found.group(2)))
-        if line.startswith('GATES PASS'):
-            verdict = line
-        if line.startswith('GATES FAIL'):
-            failures += 1
+    # Run every bench run at every period, a few at a time
+    base = args.simulator.format(files=shlex.quote(str(listing)), top=design['bench']['top'])
+    jobs = []
+    for period in periods:
+        for words in plusargs:
+            run = words.lstrip('+').replace('+', '').replace(' ', ',')
+            log_path = work / f'{run}.{period:g}.log'
+            command = f'{base} {words} +gate_check +period_ns={period:g}'
+            jobs.append((f'{run} at {period:g} ns', command, log_path))
+    say(f'{args.name}: {len(jobs)} runs, {args.jobs} at a time, logs in {work}')
+    failed = []
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = {pool.submit(run_one, command, log_path, args.timeout): (name, log_path)
+                   for name, command, log_path in jobs}
+        for future in as_completed(futures):
+            name, log_path = futures[future]
+            result = future.result()
+            if result['verdict'] == 'pass':
+                say(f'{args.name} {name}: BENCH PASS, {result["summary"][0]} checks in {result["seconds"]:.1f} s')
+            else:
+                failed.append(name)
+                print(f'GATES FAIL {args.name} {name}: {result["verdict"]}, see {log_path}', flush=True)
+                for line in result['mismatches'][:8]:
+                    print(f'  {line}', flush=True)
 
-    # Pass only on a clean exit with a summary, a pass line and no failure
     elapsed = time.time() - began
-    if process.returncode != 0:
-        return fail(f'simulation ended with status {process.returncode}, see {log_path}')
-    if summary is None:
-        return fail(f'no summary line in {log_path}')
-    if failures or summary[1] or not summary[0] or verdict is None:
-        return fail(f'{summary[1]} of {summary[0] + summary[1]} checks failed in {elapsed:.0f} s, see {log_path}')
-    print(f'gates: {summary[0]} checks passed in {elapsed:.0f} s', flush=True)
+    if failed:
+        return fail(f'{args.name}: {len(failed)} of {len(jobs)} runs failed in {elapsed:.0f} s')
+    say(f'{args.name}: {len(jobs)} runs passed in {elapsed:.1f} s')
     return 0
 
 
