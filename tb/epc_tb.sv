@@ -505,7 +505,7 @@ module epc_tb;
     end else if ($test$plusargs("gate_check")) begin
       check(1'b0, "gate check: +gate_check is given, but no gate probe is bound in this build");
     end else begin
-      say("gate check: not part of this build, the ports are checked alone");
+      $display("gate check: not part of this build, the ports are checked alone");
     end
   end
 
