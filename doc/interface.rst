@@ -604,7 +604,10 @@ of cycle c when any of these holds:
 - The write side was active at the core_clk edge at the end of cycle
   c - 3. The write side is active after every tmu_clk edge that its own
   gate passed with capture enabled on the tmu_clk side or with a result
-  pending, as given under Capture write gate.
+  pending, as given under Capture write gate, but not after an edge at
+  which it sees a reset. It sees a tmu reset as given there, and a core
+  reset from the first tmu_clk edge after core_rst_n falls up to and
+  including the second tmu_clk edge at which core_rst_n is sampled high.
 - A reset is seen, as given under Resets and gates.
 
 The activity term crosses from tmu_clk through a two-flop synchroniser.
@@ -621,10 +624,11 @@ tmu_clk when any of these holds:
 
 - Capture is enabled on the tmu_clk side. A CONTROL write in cycle r
   changes the capture enable at the core_clk edge at the end of cycle
-  r + 1. A two-flop synchroniser on tmu_clk takes it at the next two
-  tmu_clk edges, so the gate passes its first edge at the third tmu_clk
-  edge after that core_clk edge, and after a disable its last edge at the
-  second.
+  r + 1, and a core reset that falls in cycle F clears it at the edge at
+  the end of cycle F + 1. A two-flop synchroniser on tmu_clk takes it at
+  the next two tmu_clk edges, so the gate passes its first edge at the
+  third tmu_clk edge after that core_clk edge, and after a disable or a
+  core reset its last edge at the second.
 - The edge is the judging edge of a result taken at the edge before it,
   so a result taken at the last enabled edge is still written.
 - A tmu reset is seen, from the first tmu_clk edge after tmu_rst_n falls
