@@ -479,13 +479,13 @@ module epc_tb;
 
   // The probes of epc_tb_gates.sv count rising edges into these, by gate
   // (pins 0 to 3, capture read, capture write), through upward references.
-  int gate_edges [GATE_COUNT];
-  bit gate_unknown [GATE_COUNT];
+  int gate_edges [GATE_COUNT] = '{default: 0};
+  bit gate_unknown [GATE_COUNT] = '{default: 1'b0};
   logic gate_level [GATE_COUNT];
   string gate_places [GATE_COUNT];
   bit gate_probed = 1'b0;
   bit gate_checking = 1'b0;
-  int gate_counted [GATE_COUNT];
+  int gate_counted [GATE_COUNT] = '{default: 0};
   int gate_tmu_edges = 0;
   epc_gate_model gates;
 
