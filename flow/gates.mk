@@ -16,6 +16,7 @@ GATE_FINAL_PIN ?= $(VERIFY_PIN_RESULTS)/6_final.v
 gate_simulator = $(call sim_command,{files},{top},1)
 gate_words = $(call sim_command,{files},{top},1) $(foreach period,$(GATE_PERIODS),--period $(period))
 gate_bench = scripts/gate_check.py scripts/xprop_cells.py tb/epc_tb.sv tb/epc_tb_pkg.sv tb/epc_tb_gates.sv \
+  tb/epc_tb_window_cover.sv \
   design.json $(sort $(wildcard tests/cases/*/*.hex))
 gate_check = python3 scripts/gate_check.py --liberty $(VERIFY_LIBERTY) --simulator '$(gate_simulator)' \
   $(foreach period,$(GATE_PERIODS),--period $(period)) --jobs $(GATE_JOBS) --timeout $(GATE_TIMEOUT)

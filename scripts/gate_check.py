@@ -18,6 +18,9 @@ import xprop_cells  # noqa: E402
 REPOSITORY = Path(__file__).resolve().parent.parent
 BENCH = [REPOSITORY / 'tb' / 'epc_tb_pkg.sv', REPOSITORY / 'tb' / 'epc_tb.sv']
 PROBES = REPOSITORY / 'tb' / 'epc_tb_gates.sv'
+COVER = REPOSITORY / 'tb' / 'epc_tb_window_cover.sv'
+COVER_LINE = re.compile(r'^window cover (\S+): (\d+) of (\d+) pairs \S+, (\d+) of (\d+) picks')
+PINS = 4
 SUMMARY = re.compile(r'^(\w+): (\d+) passed, (\d+) failed$')
 GATE_SUMMARY = re.compile(r'^gate check: edges judged (.*)$')
 
@@ -32,7 +35,7 @@ def fail(message):
 
 
 # Run one bench run and judge its log
-def run_one(command, log_path, timeout):
+def run_one(command, log_path, timeout, cover):
     began = time.time()
     with open(log_path, 'w') as log:
         process = subprocess.Popen(command, shell=True, cwd=REPOSITORY, stdout=log, stderr=subprocess.STDOUT,
@@ -55,6 +58,8 @@ def run_one(command, log_path, timeout):
         if found:
             gates = found.group(1)
     last = next((line for line in reversed(lines) if line.startswith('BENCH ')), None)
+    shares = [found.groups() for found in map(COVER_LINE.match, lines) if found]
+    short = [share for share in shares if share[1] != share[2] or share[3] != share[4]]
     if status != 0:
         verdict = f'ended with status {status}'
     elif summary is None:
@@ -65,10 +70,14 @@ def run_one(command, log_path, timeout):
         verdict = f'{summary[1]} of {summary[0] + summary[1]} checks failed'
     elif summary[1] or not summary[0]:
         verdict = f'{summary[1]} of {summary[0] + summary[1]} checks failed'
+    elif cover and len(shares) != PINS:
+        verdict = f'{len(shares)} window coverage reports, expected {PINS}'
+    elif short:
+        verdict = f'window coverage below 100% on {len(short)} pins'
     else:
         verdict = 'pass'
     return {'verdict': verdict, 'seconds': time.time() - began, 'summary': summary, 'gates': gates,
-            'mismatches': mismatches}
+            'mismatches': mismatches, 'shares': shares}
 
 
 def main():
@@ -104,7 +113,9 @@ def main():
         sources = [Path(name) for name in args.netlist]
     else:
         sources = [Path(args.rtl or 'rtl') / Path(name).name for name in design['files']]
-    for path in [*sources, *BENCH, PROBES, *map(Path, args.liberty)]:
+    # Bind the window coverage monitor in the RTL only, where the window is a module of its own
+    monitors = [] if args.netlist else [COVER]
+    for path in [*sources, *BENCH, PROBES, *monitors, *map(Path, args.liberty)]:
         if not path.is_file():
             return fail(f'{args.name}: no file {path}')
 
@@ -115,7 +126,7 @@ def main():
         models = xprop_cells.sram_models(sources, args.sram_models)
     except SystemExit as error:
         return fail(f'{args.name}: {error}')
-    files = [cell_file, *models, *sources, *BENCH, PROBES]
+    files = [cell_file, *models, *sources, *BENCH, PROBES, *monitors]
     listing = work / 'files.f'
     listing.write_text(''.join(f'{Path(name).resolve()}\n' for name in files))
     say(f'{args.name}: {len(written)} cell models, {len(sources)} sources from '
@@ -129,17 +140,20 @@ def main():
             run = words.lstrip('+').replace('+', '').replace(' ', ',')
             log_path = work / f'{run}.{period:g}.log'
             command = f'{base} {words} +gate_check +period_ns={period:g}'
-            jobs.append((f'{run} at {period:g} ns', command, log_path))
+            jobs.append((f'{run} at {period:g} ns', command, log_path, bool(monitors) and run == 'test=window'))
     say(f'{args.name}: {len(jobs)} runs, {args.jobs} at a time, logs in {work}')
     failed = []
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = {pool.submit(run_one, command, log_path, args.timeout): (name, log_path)
-                   for name, command, log_path in jobs}
+        futures = {pool.submit(run_one, command, log_path, args.timeout, cover): (name, log_path)
+                   for name, command, log_path, cover in jobs}
         for future in as_completed(futures):
             name, log_path = futures[future]
             result = future.result()
             if result['verdict'] == 'pass':
                 say(f'{args.name} {name}: BENCH PASS, {result["summary"][0]} checks in {result["seconds"]:.1f} s')
+                for place, pairs, all_pairs, picks, all_picks in result['shares']:
+                    say(f'{args.name} {name}: window coverage {place}: {pairs} of {all_pairs} pairs, '
+                        f'{picks} of {all_picks} picks')
             else:
                 failed.append(name)
                 print(f'GATES FAIL {args.name} {name}: {result["verdict"]}, see {log_path}', flush=True)

@@ -66,4 +66,45 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[fault]]
 patch = "tests/faults/pin_busy_stuck.patch"
 command = "make gate-check"
-says = "GATES FAIL pin 0 disabled while idle"
+says = "MISMATCH gate pin0"
+
+# The testbench again with the regional gate probes bound, so that the mutant
+# draws also see the partition's gated clock. A bench file that reaches inside
+# the design fails the design check, so the probes stay out of the design's own bench.
+[[extra_bench]]
+top = "epc_tb"
+files = [
+  "rtl/epc_capture_sram.sv",
+  "rtl/epc_clock_mux.sv",
+  "rtl/epc_reset_sync.sv",
+  "rtl/epc_sync.sv",
+  "rtl/epc_top.sv",
+  "rtl/epc_top_accumulator.sv",
+  "rtl/epc_top_capture.sv",
+  "rtl/epc_top_capture_read.sv",
+  "rtl/epc_top_capture_write.sv",
+  "rtl/epc_top_config.sv",
+  "rtl/epc_top_counter.sv",
+  "rtl/epc_top_gray_sync.sv",
+  "rtl/epc_top_lane.sv",
+  "rtl/epc_top_request.sv",
+  "rtl/epc_top_response.sv",
+  "rtl/epc_top_timeset.sv",
+  "tb/epc_tb_pkg.sv",
+  "tb/epc_tb.sv",
+  "tb/epc_tb_gates.sv"
+]
+plusargs = [
+  "+test=workload +gate_check",
+  "+test=idle +gate_check",
+  "+test=config +gate_check",
+  "+test=window +gate_check",
+  "+test=spacing +gate_check",
+  "+test=enable +gate_check",
+  "+test=core_reset +gate_check",
+  "+test=tmu_reset +gate_check",
+  "+test=capture +gate_check",
+  "+test=capture_overflow +gate_check",
+  "+test=response +gate_check",
+  "+test=spacing_check_off +gate_check"
+]

@@ -81,9 +81,42 @@ extra_rules = false
 [[fault]]
 patch = "tests/faults/hold_off_stuck.patch"
 command = "make gate-check"
-says = "GATES FAIL pin 0 disabled while idle"
+says = "MISMATCH gate pin0"
 
 [[fault]]
 patch = "tests/faults/forward_inverted.patch"
 command = "make gate-check"
-says = "GATES FAIL pin 0 disabled while idle"
+says = "MISMATCH gate pin0"
+
+# A hold-off one cycle longer, seen only where a pin is disabled right after a SEGMENT write
+[[fault]]
+patch = "tests/faults/hold_off_longer.patch"
+command = "make gate-check"
+says = "MISMATCH gate pin"
+
+# A capture read gate that closes while results are still held
+[[fault]]
+patch = "tests/faults/capture_read_held.patch"
+command = "make gate-check"
+says = "MISMATCH gate capture_read"
+
+# The testbench again with the regional gate probes bound, so that the mutant
+# draws also see the gated clocks. A bench file that reaches inside the design
+# fails the design check, so the probes stay out of the design's own bench.
+[[extra_bench]]
+top = "epc_tb"
+files = ["tb/epc_tb_pkg.sv", "tb/epc_tb.sv", "tb/epc_tb_gates.sv"]
+plusargs = [
+  "+test=workload +gate_check",
+  "+test=idle +gate_check",
+  "+test=config +gate_check",
+  "+test=window +gate_check",
+  "+test=spacing +gate_check",
+  "+test=enable +gate_check",
+  "+test=core_reset +gate_check",
+  "+test=tmu_reset +gate_check",
+  "+test=capture +gate_check",
+  "+test=capture_overflow +gate_check",
+  "+test=response +gate_check",
+  "+test=spacing_check_off +gate_check"
+]

@@ -500,7 +500,7 @@ module epc_tb;
       gate_checking = 1'b1;
       for (int i = 0; i < GATE_COUNT; i++) begin
         check(gate_places[i] != "", $sformatf("gate %s: no probe bound", gate_name(i)));
-        if (i < 4 || i == GATE_WRITE) say($sformatf("gate check: %s counted at %s", gate_name(i), gate_places[i]));
+        say($sformatf("gate check: %s counted at %s", gate_name(i), gate_places[i]));
       end
     end else if ($test$plusargs("gate_check")) begin
       check(1'b0, "gate check: +gate_check is given, but no gate probe is bound in this build");
