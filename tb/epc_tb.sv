@@ -1403,6 +1403,24 @@ module epc_tb;
     read_counters();
     for (int p = 0; p < PINS; p++) write(counter_address(p, DISABLED_DROP), 32'h0);
     read_counters();
+
+    // A counter's clear decodes the low address bits too, so write every
+    // other register that shares them and read the counts again.
+    say("writes elsewhere leave the counters");
+    window_patterns();
+    write(CONTROL, 32'h0);
+    send(random_edges(0, 1'b1, 100));
+    repeat (2) send(random_edges(0, 1'b0, 100));
+    idle(40);
+    read_counters();
+    write(STATUS, 32'h0);
+    for (int p = 0; p < PINS; p++) begin
+      for (int kind = 0; kind < 3; kind++) begin
+        write(timeset_address(4 * p + kind), 32'h0);
+        for (int q = 0; q < PINS; q++) write(segment_address(q, 4 * p + kind), 32'h0);
+      end
+    end
+    read_counters();
     drain();
   endtask
 
