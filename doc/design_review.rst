@@ -968,3 +968,155 @@ corner unless a row says otherwise.
      - Runs power-3a and power-3b: age matrix 4.72 to 3.08 mW over four
        partitions, utilization 53.15% and 52.71%; release-3.0:
        utilization 52.71% with the spares and 52.10% without
+
+Review of release 3.0 and of the release 3.1 plan
+-------------------------------------------------
+
+Release 3.1 changes the testbench, its bench model, the tests and the
+make targets around them. rtl/, the constraints, the floorplan and the
+flow stay as in release 3.0 (179c10a), so make signoff rebuilds the
+release 3.0 layout. A reading of release 3.0 (4a2aca1) with one make
+signoff from a clean checkout found rows N1 to N5. The plan of release
+3.1 was reviewed from the requirements, the whole plan with its release
+3.1 section and, for facts, the released interface document,
+specification, lane, partition, window and capture RTL, testbench and
+pending list; rows M1 to M5 are that review's.
+
+The sign-off command fails a bench file of the design that reaches inside
+the design (item bench/inside of its design check), a hierarchical
+reference and a ``bind`` alike. The gated clocks of N3 and the window's
+entries of N4 can only be seen inside, so their probes and the coverage
+monitor sit in files of their own (tb/epc_tb_gates.sv and
+tb/epc_tb_window_cover.sv). ``make gate-check`` compiles them with the
+bench, and the sign-off configurations run the bench with the gate probes
+again as an extra bench, which the command's mutant draws count but its
+release bars do not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - Release check: make signoff from a clean clone of 4a2aca1 with an
+       empty build folder, an empty HOME and the locked limits beside it
+       exited 0 in 41 minutes with SIGNOFF PASS and the release bars for
+       all four configurations, and every figure compared equalled the
+       README's and the release record's.
+     - none
+     - Nothing to fix.
+     - release-3.0
+   * - N2
+     - The testbench read its replay cases from
+       build/eco/spacing_check_off/src/tests/cases, release 2.2's patched
+       copy, under a comment that tests/cases lacked a case, and make
+       bench-cases copied tests/cases there before every bench run.
+     - medium
+     - The bench reads tests/cases. The copy step, its CI step, the
+       comment and the README's paragraph are gone.
+     - Every bench run of the four configurations (CI and release-3.1)
+       reads tests/cases
+   * - N3
+     - No check in CI looked at a gated clock. 11 survivors of the
+       default and seed-2 draws of release 3.0 (terms of the partition's
+       busy term, busy_q, the lane's hold-off count-down) change only
+       when a pin's gate closes.
+     - medium
+     - The bench judges every edge of the four pin gates and the two
+       capture gates in every cycle of every run against the rules of the
+       interface document's section Regional clock gates, from edges that
+       the gate probes count. The rules came first and are stated in
+       port events and cycle numbers.
+     - make gate-check: all 12 runs at 7.27 and 6.25 ns on the RTL (CI)
+       and on the synthesized and final netlists (make signoff);
+       faults hold-off stuck, forwarding inverted, busy stuck, hold-off
+       one cycle longer and read gate held-result term missing, each
+       planted by the sign-off command (runs/gates_2.rst)
+   * - N4
+     - Six survivors in the age matrix and the pick trees failed only
+       the window comparison test, outside the sign-off draws.
+     - low
+     - A directed case at the end of the window run drives every pair of
+       entries through each of its three age updates and decides it at
+       the vernier ports, and decides every node of every entry's pick
+       tree. A coverage monitor bound to the RTL window reports the
+       shares.
+     - +test=window with the monitor in make gate-check: every share at
+       100% on all four pins at both periods (runs/window_order_1.rst)
+   * - N5
+     - Carried without new work: the segment SRAMs' clock leads (0.326
+       and 0.331 ns against 0.2 to 0.3 ns) and 271 cross-tap paths over
+       60% of 6.25 ns.
+     - low
+     - None in this release, since the layout does not change. Both stay
+       listed as open in the README.
+     - release-3.1 (the same figures as release-3.0)
+   * - M1
+     - The plan checked the counted clocks for X once the reset had
+       started. Neither clear nor region_enable has an asynchronous
+       reset, so every partition clk and the capture read gate are
+       unknown at the first edges, and every run would fail.
+     - high
+     - The interface states when each gate is known. With core_rst_n low
+       from the start the simulator sees no falling edge, the reset
+       synchroniser clears at the first core_clk edge, and the clocks are
+       unknown up to the third edge, so X is checked from the fourth
+       core_clk edge and from the second tmu_clk edge.
+     - The gate check in every run of make gate-check, in the four-state
+       simulator on the RTL and both netlists; the clocks were seen
+       unknown at exactly the first three edges
+   * - M2
+     - The plan expected an edge in every cycle of a core reset, but a
+       closed gate passes its first edge at the third edge after the
+       fall, and after the release the gate passes e0 to e3 before the
+       enable rule takes over.
+     - high
+     - The interface states the reset rule as built: the edges at the
+       end of cycles F and F + 1 by the rules, every edge from the end of
+       F + 2 to the end of j + 3, then the rules with everything
+       disabled.
+     - +test=core_reset (core resets in mid-traffic with the pins
+       enabled and disabled and an access in the first accepted cycle),
+       +test=capture_overflow (resets of the minimum length), with the
+       gate check
+   * - M3
+     - The plan keyed the capture gates to the capture enable alone. The
+       write gate also passes the judging edge of the last result taken
+       and stays open through a tmu reset, and the read gate opens on a
+       held result, the pointer clear and the write side's activity.
+     - high
+     - The interface states both gates' terms as built, with a
+       one-cycle window on the close of the activity term. The gate check
+       found two more facts, now stated: the write side is not active at
+       an edge where it sees a reset, and a core reset clears the capture
+       enable at the end of cycle F + 1.
+     - +test=capture (enable and disable with results in flight),
+       +test=tmu_reset (a tmu reset alone in mid-traffic),
+       +test=capture_overflow, with the gate check
+   * - M4
+     - The plan counted an age pair as decided after any issue of its two
+       entries, although two entries issued in one cycle leave in
+       fine-code order and show no age, and its stop rule read internal
+       bits that the netlists do not have.
+     - medium
+     - Only decisions that change the vernier ports count. The interface
+       states the window's entry allocation exactly, the sequence is a
+       fixed case built from it, and the coverage monitor is bound to the
+       RTL window alone.
+     - +test=window with the monitor; the default and seed-2 draws of
+       both levels (runs/mutants_3.rst)
+   * - M5
+     - The plan keyed a busy pin's drain to its last response, which
+       rsp_ready can hold long after the pin has drained.
+     - medium
+     - The drain cycle is the latest of the pin's own terms (the
+       disable, the hold-off, each edge's vernier cycle, each read,
+       DESKEW write and SEGMENT write), stated once in the interface.
+     - +test=enable (a disable with a segment read, a segment write and
+       a deskew write in flight and rsp_ready low, and a disable right
+       after a SEGMENT write, where the hold-off is the latest term), with
+       the gate check

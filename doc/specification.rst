@@ -1075,3 +1075,55 @@ Checks
      - ``make utilization``
      - The partition's utilization with the spares within 51% to 53%,
        and the gated share at least 90%
+
+Release 3.1: the testbench watches the regional gates
+-----------------------------------------------------
+
+Release 3.1 changes the testbench, its bench model, the tests and the
+make targets around them. rtl/, the constraints, the floorplan and the
+flow are those of release 3.0 (179c10a), so ``make signoff`` rebuilds the
+release 3.0 layout and every layout figure comes out equal. The bench
+reads its replay cases from tests/cases.
+
+Gate check
+~~~~~~~~~~
+
+The interface document's section Regional clock gates gives, in port
+events and cycle numbers, which clock edges each regional gate passes:
+the four pin gates, the capture read gate on core_clk and the capture
+write gate on tmu_clk. The bench model (epc_gate_model in the bench's
+package) predicts every edge from the requests that the bench sends, the
+resets and the measurement port, and the bench compares each core cycle,
+and each tmu_clk edge of the write gate, with the edges counted at the
+gates. A gate that passes an edge it should not, or stops one, fails the
+run with a ``MISMATCH gate`` line. The counted clocks are also checked for
+unknown levels from the fourth core_clk edge and the second tmu_clk edge.
+Where a term crosses between the clocks, the bench accepts either
+outcome for the one edge that the crossing leaves open. In scan shift
+every gate is open by its test enable, which the scan shift check covers,
+so the check is suspended in test mode.
+
+The sign-off command fails a bench file of the design that reaches inside
+it, so the edges are counted by probes in tb/epc_tb_gates.sv, which
+bind themselves to every clock gate cell and keep the six regional gates
+by instance name. The cells keep their names in the RTL, in the flattened
+design of a mutant run and in both netlists. Without the probes the bench
+checks the ports alone and says so, and with ``+gate_check`` it fails
+when no probe is bound.
+
+``make gate-check`` runs all twelve bench runs with the probes at 7.27
+and 6.25 ns in the four-state simulator, on the RTL in CI and also on
+the synthesized and the final netlists of both levels in ``make
+signoff``. On the RTL it also binds the window coverage monitor and
+fails unless the window run reports every share at 100% on all four
+pins. The sign-off configurations run the bench with the probes once
+more as an extra bench, so that their mutant draws see the gated clocks.
+The command's release bars count the design's own bench alone.
+
+Counter clears
+~~~~~~~~~~~~~~
+
+A counter is cleared by a write to its own address. The config run ends
+by writing STATUS and every time-set and segment entry whose low address
+bits equal a counter's, and reads every counter again, so a clear that
+decodes only the low bits fails the run.
