@@ -33,6 +33,77 @@ KINDS = (BOTH, HIGH, LOW)
 # weight of a pair due alone together whose entries can then be taken by one request
 PAIR_WEIGHT = 0.6
 
+# weight of each open any term on the path of a single older edge
+ANY_WEIGHT = 0.5
+
+# weight of each entry with an open pair term at the node of two older edges due together
+NODE_WEIGHT = 0.2
+
+# leaves of the two-or-more tree, and its nodes numbered from the root at 1
+# so that node n at level width w holds k = n - w and has children 2n and 2n + 1
+TREE_WIDTH = 32
+PAIR_TERM = "pair"
+ANY_TERM = "any"
+
+
+def node_leaves(node):
+    width = 1 << (node.bit_length() - 1)
+    span = TREE_WIDTH // width
+    start = (node - width) * span
+    return range(start, start + span)
+
+
+def leaf_path(position):
+    node = (TREE_WIDTH + position) // 2
+    path = []
+    while node >= 1:
+        path.append(node)
+        node //= 2
+    return path
+
+
+def common_node(first, second):
+    first, second = TREE_WIDTH + first, TREE_WIDTH + second
+    while first != second:
+        first, second = first // 2, second // 2
+    return first
+
+
+# Tree bins of each entry: pair terms whose two children each hold another
+# entry, and any terms whose subtree holds one. Leaves are nodes 32 to 63.
+def tree_bins(depth):
+    pairs = set()
+    terms = set()
+    for entry in range(depth):
+        def holds(node):
+            return any(position < depth and position != entry for position in node_leaves(node))
+        for node in range(1, TREE_WIDTH):
+            if holds(node):
+                terms.add((entry, node))
+            if holds(2 * node) and holds(2 * node + 1):
+                pairs.add((entry, node))
+    return pairs, terms
+
+
+# Any and two-or-more flags as the window's tree computes them, with one
+# node's term optionally held at 0
+def any_and_two(bits, stuck=None):
+    any_level = [position in bits for position in range(TREE_WIDTH)]
+    two_level = [False] * TREE_WIDTH
+    width = TREE_WIDTH // 2
+    while width >= 1:
+        for k in range(width):
+            both = any_level[2 * k] and any_level[2 * k + 1]
+            if stuck == (PAIR_TERM, width + k):
+                both = False
+            two_level[k] = two_level[2 * k] or two_level[2 * k + 1] or both
+            either = any_level[2 * k] or any_level[2 * k + 1]
+            if stuck == (ANY_TERM, width + k):
+                either = False
+            any_level[k] = either
+        width //= 2
+    return any_level[0], two_level[0]
+
 
 # W of an edge from its type, its rate class and code[15:13]
 # The rate class of a request moves the block of eight W values by a step
@@ -66,6 +137,8 @@ class Window:
         self.kind = {}
         self.decided = set()
         self.picks = set()
+        self.tree_pairs = set()
+        self.tree_terms = set()
         self.issued = {}
         self.collisions = 0
 
@@ -78,14 +151,19 @@ class Window:
         bit = self.low_is_older[(low, high)] ^ ((low, high) == flipped)
         return bit if j < i else not bit
 
-    def result(self, due, flipped=None, loose=None):
+    # Held picks as the window's trees give them. The case inserts no edge with
+    # W = 0, so no new edge joins the picks.
+    def result(self, due, flipped=None, loose=None, stuck=None):
         first = []
         second = []
         for i in due:
-            count = sum(1 for j in due if j != i and self.older(i, j, flipped))
-            if count == 0:
+            bits = {j for j in due if j != i and self.older(i, j, flipped)}
+            any_older, two_older = any_and_two(bits, stuck[1:] if stuck and stuck[0] == i else None)
+            if i == loose:
+                two_older = False
+            if not any_older:
                 first.append(i)
-            elif count == 1 or (i == loose and count >= 1):
+            elif not two_older:
                 second.append(i)
         slots = []
         for chosen in (first, second):
@@ -116,6 +194,18 @@ class Window:
         for i in due:
             if self.result(due, loose=i) != plain:
                 self.picks.add(i)
+
+        # Hold one tree term of entry i at 0 where it alone sets a flag
+        for i in due:
+            older = [j for j in due if j != i and self.older(i, j, None)]
+            if len(older) == 2:
+                node = common_node(*older)
+                if (i, node) not in self.tree_pairs and self.result(due, stuck=(i, PAIR_TERM, node)) != plain:
+                    self.tree_pairs.add((i, node))
+            elif len(older) == 1:
+                for node in leaf_path(older[0]):
+                    if (i, node) not in self.tree_terms and self.result(due, stuck=(i, ANY_TERM, node)) != plain:
+                        self.tree_terms.add((i, node))
         self.issued[cycle] = [self.entries[i].edge_type for i in by_age[:2]]
         self.collisions += max(0, len(due) - 2)
 
@@ -126,6 +216,7 @@ class Window:
         places = free[:len(edges)]
         assert len(places) == len(edges), f"cycle {cycle}: no free entry"
         for edge, entry in zip(edges, places):
+            assert edge.due >= cycle + 2, f"cycle {cycle}: an edge with W = 0 would join the new picks"
             edge.entry = entry
             self.entries[entry] = edge
         for entry in places:
@@ -155,6 +246,9 @@ class Planner:
         self.groups = {}
         self.planned = set()
         self.planned_picks = set()
+        self.planned_tree_pairs = set()
+        self.planned_tree_terms = set()
+        self.tree_pair_bins, self.tree_term_bins = tree_bins(depth)
         self.requests = []
         self.order = 0
 
@@ -163,11 +257,26 @@ class Planner:
                 for kind in KINDS}
 
     def missing(self):
-        return self.pair_bins() - self.window.decided, set(range(self.depth)) - self.window.picks
+        return (self.pair_bins() - self.window.decided, set(range(self.depth)) - self.window.picks,
+                self.tree_pair_bins - self.window.tree_pairs, self.tree_term_bins - self.window.tree_terms)
 
     def complete(self):
-        pairs, picks = self.missing()
-        return not pairs and not picks
+        return not any(self.missing())
+
+    # Score the any terms that a single older edge at first opens for entry
+    def term_score(self, entry, first):
+        return ANY_WEIGHT * sum(1 for node in leaf_path(first) if (entry, node) not in self.planned_tree_terms)
+
+    # Score two edges due together by the open pair terms that a younger third can decide
+    def node_score(self, older):
+        node = common_node(*older)
+        return NODE_WEIGHT * sum(1 for entry in range(self.depth)
+                                 if entry not in older and (entry, node) not in self.planned_tree_pairs)
+
+    # Score the youngest of three at entry: its two-or-more term and the pair term of the older two
+    def youngest_score(self, entry, older):
+        node = common_node(*older)
+        return int(entry not in self.planned_picks) + int((entry, node) not in self.planned_tree_pairs)
 
     # Score one new edge at entry that falls due in cycle due with the held edges already due then.
     def join_score(self, entry, due, partner=None):
@@ -200,17 +309,19 @@ class Planner:
             score, members = self.join_score(entry, due)
             types = self.allowed_types(members)
             pick = False
-            if len(members) == 2 and entry not in self.planned_picks:
+            youngest = self.youngest_score(entry, [member.entry for member in members]) if len(members) == 2 else 0
+            if youngest:
                 second = max(members, key=lambda member: member.order)
                 better = self.allowed_types(members, second.edge_type)
                 if better:
                     types = better
                     pick = True
-                    score += 1
+                    score += youngest
             if len(members) == 1:
                 low, high = sorted((entry, members[0].entry))
                 if (low, high, BOTH) not in self.planned:
                     score += PAIR_WEIGHT
+                score += self.term_score(entry, members[0].entry) + self.node_score([members[0].entry, entry])
             if types:
                 options.append((score, due, types, pick))
         return options
@@ -235,14 +346,19 @@ class Planner:
                 types = self.allowed_types(members)
                 pairs = [(t, t ^ 4) for t in types if t ^ 4 in types]
                 pick = False
-                if members and high not in self.planned_picks:
+                youngest = self.youngest_score(high, [members[0].entry, low]) if members else 0
+                if youngest:
                     ordered = [pair for pair in pairs if pair[1] & ~pair[0]]
                     if ordered:
                         pairs = ordered
                         pick = True
                 if not pairs:
                     continue
-                score = score_low + score_high + (1 if pick else 0) + 0.01 * whole
+                if members:
+                    terms = self.term_score(low, members[0].entry) + self.node_score([members[0].entry, low])
+                else:
+                    terms = self.term_score(high, low) + self.node_score([low, high])
+                score = score_low + score_high + (youngest if pick else 0) + terms + 0.01 * whole
                 best.append((score, [(low, due, pairs, pick), (high, due, None, pick)]))
 
             # edges due apart
@@ -313,10 +429,13 @@ class Planner:
                 self.planned.add((low, high, self.window.kind[(low, high)]))
             members.append(entry)
             assert len(members) <= 3
+            if len(members) == 2:
+                self.planned_tree_terms.update((entry, node) for node in leaf_path(members[0]))
             if len(members) == 3:
                 second = self.window.entries[members[1]].edge_type
                 if edge.edge_type & ~second:
                     self.planned_picks.add(entry)
+                    self.planned_tree_pairs.add((entry, common_node(members[0], members[1])))
         self.requests.append(fields)
 
 
@@ -399,7 +518,10 @@ def write_readme(directory, depth, case):
         "of its age bit and let the pair fall due together before either entry is",
         "taken again, in a group of two or three edges of different types, so that the",
         "bit decides the vernier word. Each entry also falls due as the youngest of",
-        "three.",
+        "three, and every term of each entry's two-or-more tree decides the word",
+        "once: a pair term when the entry falls due with exactly two older edges",
+        "that meet at that node, an any term when it falls due with exactly one",
+        "older edge below that node.",
         "",
         f"Every edge carries fine code 0x{FINE:03x}, and its W of 1 to {LARGEST_WHOLE} follows from",
         "its type t, the rate class r of time sets 8 to 11 and code[15:13]:",
@@ -432,16 +554,24 @@ def main():
     print(f"window_order: planning for EPC_WINDOW_DEPTH = {depth}", flush=True)
     planner = Planner(depth, arguments.seed)
     cycles = planner.plan(arguments.limit)
-    pairs, picks = planner.missing()
+    pairs, picks, tree_pairs, tree_terms = planner.missing()
     total = depth * (depth - 1) // 2
     full = total - len({(low, high) for low, high, kind in pairs})
+    pair_nodes = len(planner.tree_pair_bins)
+    any_nodes = len(planner.tree_term_bins)
     print(f"window_order: {len(planner.requests)} request cycles, {cycles} window cycles, "
-          f"{full} of {total} pairs and {depth - len(picks)} of {depth} picks decided", flush=True)
-    if pairs or picks:
+          f"{full} of {total} pairs and {depth - len(picks)} of {depth} picks decided, "
+          f"{pair_nodes - len(tree_pairs)} of {pair_nodes} pair nodes and "
+          f"{any_nodes - len(tree_terms)} of {any_nodes} any nodes decided", flush=True)
+    if any((pairs, picks, tree_pairs, tree_terms)):
         for low, high, kind in sorted(pairs):
             print(f"window_order: missed pair ({low}, {high}) after the {kind} update")
         for entry in sorted(picks):
             print(f"window_order: missed pick of entry {entry}")
+        for entry, node in sorted(tree_pairs):
+            print(f"window_order: missed pair term of entry {entry} at node {node}")
+        for entry, node in sorted(tree_terms):
+            print(f"window_order: missed any term of entry {entry} at node {node}")
         return 1
 
     # write the case
