@@ -20,6 +20,7 @@ BENCH = [REPOSITORY / 'tb' / 'epc_tb_pkg.sv', REPOSITORY / 'tb' / 'epc_tb.sv']
 PROBES = REPOSITORY / 'tb' / 'epc_tb_gates.sv'
 COVER = REPOSITORY / 'tb' / 'epc_tb_window_cover.sv'
 COVER_LINE = re.compile(r'^window cover (\S+): (\d+) of (\d+) pairs \S+, (\d+) of (\d+) picks')
+TREE_SHARE = re.compile(r' picks \S+, (\d+) of (\d+) pair nodes \S+, (\d+) of (\d+) any nodes')
 PINS = 4
 SUMMARY = re.compile(r'^(\w+): (\d+) passed, (\d+) failed$')
 GATE_SUMMARY = re.compile(r'^gate check: edges judged (.*)$')
@@ -58,8 +59,15 @@ def run_one(command, log_path, timeout, cover):
         if found:
             gates = found.group(1)
     last = next((line for line in reversed(lines) if line.startswith('BENCH ')), None)
-    shares = [found.groups() for found in map(COVER_LINE.match, lines) if found]
-    short = [share for share in shares if share[1] != share[2] or share[3] != share[4]]
+    shares = []
+    for line in lines:
+        found = COVER_LINE.match(line)
+        if found:
+            tree = TREE_SHARE.search(line)
+            shares.append(found.groups() + (tree.groups() if tree else (None,) * 4))
+    no_tree = [share for share in shares if share[5] is None]
+    short = [share for share in shares if share[1] != share[2] or share[3] != share[4]
+             or share[5] != share[6] or share[7] != share[8]]
     if status != 0:
         verdict = f'ended with status {status}'
     elif summary is None:
@@ -72,6 +80,8 @@ def run_one(command, log_path, timeout, cover):
         verdict = f'{summary[1]} of {summary[0] + summary[1]} checks failed'
     elif cover and len(shares) != PINS:
         verdict = f'{len(shares)} window coverage reports, expected {PINS}'
+    elif no_tree:
+        verdict = f'no tree share in the window coverage report of {len(no_tree)} pins'
     elif short:
         verdict = f'window coverage below 100% on {len(short)} pins'
     else:
@@ -151,9 +161,10 @@ def main():
             result = future.result()
             if result['verdict'] == 'pass':
                 say(f'{args.name} {name}: BENCH PASS, {result["summary"][0]} checks in {result["seconds"]:.1f} s')
-                for place, pairs, all_pairs, picks, all_picks in result['shares']:
+                for place, pairs, all_pairs, picks, all_picks, nodes, all_nodes, anys, all_anys in result['shares']:
                     say(f'{args.name} {name}: window coverage {place}: {pairs} of {all_pairs} pairs, '
-                        f'{picks} of {all_picks} picks')
+                        f'{picks} of {all_picks} picks, {nodes} of {all_nodes} pair nodes, '
+                        f'{anys} of {all_anys} any nodes')
             else:
                 failed.append(name)
                 print(f'GATES FAIL {args.name} {name}: {result["verdict"]}, see {log_path}', flush=True)
