@@ -436,27 +436,41 @@ alone, the lower one alone) and before either entry is taken again. The
 pair falls due in a group of two or three edges with one fine code and
 different types, so slot order is age order and each bit of the group
 decides the vernier word. Every entry also falls due as the youngest of
-three, where its two-or-more term decides. The generator
-model/make_window_order.py simulates the entries, due cycles and age
-bits as the Reorder window section of the Tonga-EPC interface gives
-them, plans the requests greedily against the bins still open and writes
-the case with the reference model's outputs. The case holds 493 setup
-writes and 2,695 request cycles, and the same edges go to all four pins.
-A test fails when the committed files differ from the generator's output
-or when its coverage is incomplete. Each of the nine patched windows in
-tests/window fails the case at the vernier ports, and three of them (one
-age bit wrong after one kind of update) pass the window run without it.
+three, where its two-or-more term decides.
+
+The case also tests the nodes of each entry's two-or-more tree, which is
+32 leaves wide with leaves 24 to 31 held at 0. A pair term (both children
+set) decides alone when the entry falls due with exactly two older due
+edges, one below each child of the node. An any term (either child set)
+decides alone when the entry falls due with exactly one older due edge
+below the node. Every node whose two children each hold an entry other
+than the entry itself gives a pair bin, and every node that holds such an
+entry gives an any bin, which makes 528 pair bins and 576 any bins at
+depth 24. A bin counts when holding the term at 0 changes the vernier
+word.
+
+The generator model/make_window_order.py simulates the entries, due
+cycles, age bits and trees as the Reorder window section of the Tonga-EPC
+interface gives them, plans the requests greedily against the bins still
+open and writes the case with the reference model's outputs. The case
+holds 601 setup writes and 4,198 request cycles, and the same edges go to
+all four pins. A test fails when the committed files differ from the
+generator's output or when its coverage is incomplete. Each of the ten
+patched windows in tests/window fails the case at the vernier ports, and
+four of them (three age bits wrong after one kind of update and the pair
+term of one tree node stuck at 0) pass the window run without it.
 
 The coverage monitor tb/epc_tb_window_cover.sv binds itself to every
 epc_pin_window when you compile it with the testbench on the RTL. In
 each cycle it recomputes the registered picks with one age bit inverted,
-or with one entry's two-or-more term removed, and counts the bin when
-the vernier word would change. After the case it prints for each pin the
-share of pairs decided after all three updates and the share of entries
-decided by their two-or-more term, names every missed bin, and fails the
-run when either share is below 100%. The monitor reaches inside the
-design, so it is not one of the bench files that the sign-off design
-check reads.
+with one entry's two-or-more term removed, or with one pair or any term
+of one entry's tree held at 0, and counts the bin when the vernier word
+would change. After the case it prints for each pin the share of pairs
+decided after all three updates, the share of entries decided by their
+two-or-more term and the shares of pair and any bins of the trees. It
+names every missed bin and fails the run when any share is below 100%.
+The monitor reaches inside the design, so it is not one of the bench
+files that the sign-off design check reads.
 
 The idle ratio is the standard-cell power of the idle run over that of
 the workload run, both simulated on the routed netlists of both levels
