@@ -43,7 +43,7 @@ window case (2,695 cycles) kept survivor 23, a pair term of entry 14's
 two-or-more tree stuck at 0, which the final case catches
 (runs/window_order_1.rst). The first draw of epc_top with probes bound to
 epc_pin could not run, since the draw flattens the partitions
-(runs/gates_2.rst). A second seed-2 draw of epc_top showed survivor 97,
+(runs/gates_2.rst). An earlier seed-2 draw of epc_top, before that fix, showed survivor 97,
 lane 0's overflow counter cleared by any write whose low address bits are
 those of the counter; the config run now writes every such address and
 reads the counters again, and the draw catches it.
@@ -62,7 +62,7 @@ Four mutants survive both benches, each listed in tb/pending:
   107). The count is unchanged, and only the clock power shows it, which
   make idle-ratio's bounds judge in bulk.
 
-Eleven more are caught by the gate check alone and so survive the
+Twelve more are caught by the gate check alone and so survive the
 design's own bench at a release: the busy-term, busy_q and hold-off
 mutants, and u_tmu_reset_core_sync.second_stage never reset, with which
 the capture read gate opens one cycle late after tmu_rst_n falls. They
