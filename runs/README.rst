@@ -550,3 +550,43 @@ area without the SRAMs.
      - 0
      - 196,494 / 264,877
      - release_3_0.rst
+   * - release-3.1-layout
+     - both, clean checkout of 97ac95f (release 3.0's sources, the bench reading tests/cases)
+     - make signoff with the release bars from an empty build folder, SIGNOFF PASS for all four configurations, every own check passed, in 71 minutes
+     - +0.395 / +0.232 at 6.25 ns, +1.415 / +1.252 at 7.27 ns, equal to release-3.0
+     - 0
+     - +0.106 / +0.060
+     - not reported
+     - 0
+     - 196,494 / 264,877
+     - release_3_1.rst
+   * - gates-2
+     - both, bench only
+     - make gate-check: all 12 bench runs with the gate probes at 7.27 and 6.25 ns on the RTL and the synthesized and final netlists; five gate faults
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - gates_2.rst
+   * - window-order-1
+     - epc_pin, bench only
+     - window run with the age order case and the coverage monitor, 100% of 276 pairs, 24 picks, 528 pair nodes and 576 any nodes on all four pins
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - window_order_1.rst
+   * - mutants-3
+     - both, bench only
+     - default and seed-2 draws of epc_pin_160 and epc_top_160 on the release 3.1 bench, with and without the gate probes
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - mutants_3.rst
