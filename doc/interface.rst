@@ -664,6 +664,7 @@ At power-up with core_rst_n low from the start, the reset synchroniser
 is cleared at the first core_clk edge. The gates are then unknown up to
 the third core_clk edge and pass every edge from the fourth edge on, as
 for a fall just after the first edge.
+
 With tmu_rst_n low from the start, the capture write gate is unknown at
 the first tmu_clk edge and passes every edge from the second one up to
 the second edge at which tmu_rst_n is sampled high.
