@@ -54,7 +54,7 @@ What is left
 Four mutants survive both benches, each listed in tb/pending:
 
 - t4_write_deskew and t4_read_deskew never reset (epc_pin default 110,
-  seed 2 90). Each reloads 0 from the in_ registers, which the core reset
+  seed 2 90). Each reloads 0 from the ``in_`` registers, which the core reset
   clears at a clock edge, within any reset of the minimum length.
 - u_pin0.u_window.issue_fine never reset (epc_top default 24). It loads 0
   from the reset picks at the first edge of the reset.
