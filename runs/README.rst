@@ -590,3 +590,13 @@ area without the SRAMs.
      - not run
      - not run
      - mutants_3.rst
+   * - release-3.1
+     - both, clean checkout of b91c604
+     - make signoff with the release bars from an empty build folder, SIGNOFF PASS for epc_pin_160, epc_pin, epc_top_160 and epc_top, every own check passed with the gate check on the RTL and both netlists, power bounds met at both periods, in 65 minutes
+     - +0.395 / +0.232 at 6.25 ns (flat +0.224), +1.415 / +1.252 at 7.27 ns (flat +1.244), equal to release-3.0
+     - 0
+     - +0.106 / +0.060 (flat +0.078, func, fast)
+     - not reported
+     - 0
+     - 196,494 / 264,877
+     - release_3_1.rst
