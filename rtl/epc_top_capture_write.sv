@@ -59,11 +59,14 @@ module epc_top_capture_write (
   // Take results on the gated clock. The gate opens on the same synchronised
   // enable that qualifies meas_valid, so nothing here moves while capture is
   // off, and a result is taken from the same edge as on the ungated root.
+  // No result is taken at an edge that sees a core reset: the synchronised
+  // enable still holds the capture enable from before the reset up to two
+  // edges after the reset has cleared it.
   always_ff @(posedge sram_clk) begin
     if (!tmu_rst_n) begin
       pending <= 1'b0;
     end else begin
-      pending <= meas_valid & enable_sync;
+      pending <= meas_valid & enable_sync & core_rst_n;
     end
   end
 

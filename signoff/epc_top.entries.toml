@@ -100,6 +100,12 @@ patch = "tests/faults/capture_read_held.patch"
 command = "make gate-check"
 says = "MISMATCH gate capture_read"
 
+# A capture write side that takes a result at a tmu_clk edge at which it
+# still sees a short core reset, caught by the project's own bench
+[[fault]]
+patch = "tests/faults/capture_reset_take.patch"
+fails = "bench"
+
 # The testbench again with the regional gate probes bound, so that the mutant
 # draws also see the gated clocks. A bench file that reaches inside the design
 # fails the design check, so the probes stay out of the design's own bench.

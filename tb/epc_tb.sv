@@ -2822,6 +2822,83 @@ module epc_tb;
     write(STATUS, 32'h4);
   endtask
 
+  // A core reset of four core periods and 0.1 ns that falls 0.5 ns after a
+  // core_clk edge, with a tmu_clk edge T0 3.0 ns before the core_clk edge
+  // that clears the capture enable, capture enabled and a result at every
+  // tmu_clk edge. The write side sees the reset up to and including the
+  // second tmu_clk edge that samples core_rst_n high, where its synchronised
+  // enable still holds the capture enable from before the reset. No result
+  // may be taken there, so every CAPTURE_COUNT and CAPTURE_POP from the first
+  // accepted cycle on returns the empty response.
+  task automatic capture_short_core_reset();
+    int mark;
+    int start;
+    int pops;
+    int empty;
+    real fall;
+    real cleared;
+    real last_edge;
+    string what;
+    what = $sformatf("capture: core reset of 4 core periods and 0.1 ns at %0.2f ns", core_period);
+    say({what, ", a result at every tmu_clk edge"});
+    write(CONTROL, 32'h10);
+    meas_budget = -1;
+    meas_mode = 1;
+    idle(cycles_for(4 * tmu_period));
+
+    // Shift tmu_clk so that a rising edge comes 3.0 ns before the end of
+    // cycle start + 1, the edge that clears the capture enable.
+    while (!(tmu_clk === 1'b1 && $realtime - tmu_toggle_time > 0.2 && tmu_toggle_time + tmu_period / 2.0 - $realtime > 0.2)) idle(1);
+    start = last_step_cycle + cycles_for(3 * tmu_period);
+    fall = core_rise_time + (start - cycle) * core_period + 0.5;
+    cleared = fall - 0.5 + 2.0 * core_period;
+    tmu_stretch = fraction((cleared - 3.0 - tmu_toggle_time - tmu_period) / tmu_period) * tmu_period;
+    mark = measurements.size();
+    fork
+      core_reset_at(fall, 4.0 * core_period + 0.1);
+    join_none
+
+    // read CAPTURE_POP and CAPTURE_COUNT in turn from the first accepted cycle
+    ready_mode = 0;
+    while (last_step_cycle < start + 5) idle(1);
+    check(accept_from == start + 6, $sformatf("%s: first accepted cycle %0d, planned %0d", what, accept_from, start + 6));
+    last_edge = -1.0;
+    for (int i = mark; i < measurements.size(); i++) begin
+      if (measurements[i].time_ns < cleared && measurements[i].time_ns > last_edge) last_edge = measurements[i].time_ns;
+    end
+    check(cycle_end_time.exists(start + 1) && cycle_end_time[start + 1] > cleared - 0.01 && cycle_end_time[start + 1] < cleared + 0.01,
+          $sformatf("%s: cycle %0d ends at %0.3f ns, planned %0.3f ns", what, start + 1,
+                    cycle_end_time.exists(start + 1) ? cycle_end_time[start + 1] : -1.0, cleared));
+    check(last_edge > cleared - 3.01 && last_edge < cleared - 2.99,
+          $sformatf("%s: last tmu_clk edge %0.3f ns before the core_clk edge that clears the capture enable, planned 3.0 ns",
+                    what, cleared - last_edge));
+    mark = records.size();
+    for (int i = 0; i < 30; i++) read_record(i % 2 == 0 ? CAPTURE_POP : CAPTURE_COUNT);
+    read_record(STATUS);
+    drain();
+    meas_mode = 0;
+    pops = 0;
+    empty = 0;
+    check(records.size() == mark + 31 && records[mark].cycle == start + 6,
+          $sformatf("%s: %0d of 31 reads answered, the first in cycle %0d", what, records.size() - mark,
+                    records.size() > mark ? records[mark].cycle : -1));
+    for (int i = mark; i < records.size(); i++) begin
+      if (records[i].address == STATUS) begin
+        check(records[i].data[CAPTURE_UNDERFLOW] == 1'b1 && records[i].data[CAPTURE_OVERFLOW] == 1'b0,
+              $sformatf("%s: STATUS read in cycle %0d: capture_underflow %0d, capture_overflow %0d, expected 1 and 0",
+                        what, records[i].cycle, records[i].data[CAPTURE_UNDERFLOW], records[i].data[CAPTURE_OVERFLOW]));
+      end else begin
+        if (records[i].address == CAPTURE_POP) pops++;
+        if (records[i].data == 0) empty++;
+        check(records[i].data == 0, $sformatf("%s: %s read in cycle %0d (first accepted %0d) returned %08h, expected 0",
+                                              what, register_name(records[i].address), records[i].cycle, start + 6, records[i].data));
+      end
+    end
+    say($sformatf("%s: core_rst_n low from %0.2f ns, tmu_clk edge %0.2f ns before the enable clears, %0d of 30 reads empty, %0d pops",
+                  what, fall, cleared - last_edge, empty, pops));
+    write(STATUS, 32'h4);
+  endtask
+
   task automatic run_capture();
     watchdog_ns = 150000.0;
     log_edges = 1'b1;
@@ -2837,6 +2914,7 @@ module epc_tb;
     capture_stream(31.7, 48);
     tmu_period = 20.0;
     capture_reset_while_stopped();
+    capture_short_core_reset();
 
     // write the entries that the test-mode requests aim at
     write(CONTROL, 32'h1F);

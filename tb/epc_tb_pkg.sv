@@ -926,9 +926,10 @@ package epc_tb_pkg;
       end
 
       // registers at the edge
+      // no result is taken at an edge that sees either reset
       if (tmu_second == GATE_STOP) next_pending = GATE_STOP;
-      else if (tmu_second == GATE_PASS) next_pending = all_of(int'(tmu_edges[index].meas_valid), enable_second);
-      else next_pending = either_of(GATE_STOP, all_of(int'(tmu_edges[index].meas_valid), enable_second));
+      else if (tmu_second == GATE_PASS) next_pending = all_of(all_of(int'(tmu_edges[index].meas_valid), enable_second), core_second);
+      else next_pending = either_of(GATE_STOP, all_of(all_of(int'(tmu_edges[index].meas_valid), enable_second), core_second));
       if (clear == GATE_PASS) activity = GATE_STOP;
       else if (clear == GATE_STOP) activity = any_of(enable_second, pending);
       else activity = either_of(GATE_STOP, any_of(enable_second, pending));
