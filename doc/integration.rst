@@ -771,22 +771,22 @@ sign-off command picks nearest the mean, that the budgets assume.
 tmu_clk is asynchronous to core_clk, and no path between them needs a
 chip-level constraint beyond the block's own.
 
-Both resets may be asserted at any time. core_rst_n must stay low for at
-least four core_clk periods with core_clk running, and tmu_rst_n likewise
-for four tmu_clk periods, because the registers that drive SRAM inputs and
-clock-gate enables clear at a clock edge. The first request accepted
-after a core reset is the one sampled at the third rising edge that
-samples core_rst_n high (e2 in the interface document), and the same
-holds for results after a tmu reset. Capture reads return the empty
+Both resets may be asserted at any time, for as long and with the clocks
+running as the interface document asks under Resets. The first request
+accepted after a core reset is the one sampled at the third rising edge
+that samples core_rst_n high (e2 in the interface document), and the
+same holds for results after a tmu reset. Capture reads return the empty
 response while a tmu reset is seen, as the interface document gives
 cycle by cycle.
 
-After reset every pin is disabled. To start, write the time-set table,
-the segment tables and the deskews of a pin, then set the pin's enable
-bit in CONTROL: its regional gate passes its first edge two cycles after
-the write, and the pin takes edge requests from the next cycle on. To
-stop a pin, clear its bit; the gate closes once the pin has drained, two
-cycles after the write if the pin is already idle. Capture is enabled by
+After reset every pin is disabled, and a write to a disabled pin's
+registers is dropped. To start, write the time-set table, set the pin's
+enable bit in CONTROL, then write the pin's segment tables and deskew
+before its first edge request. The pin's regional gate passes its first
+edge two cycles after the CONTROL write, and the pin takes accesses and
+edge requests from the next cycle on. To stop a pin, clear its bit; the
+gate closes once the pin has drained, two cycles after the write if the
+pin is already idle. Capture is enabled by
 CONTROL bit 4 and acts two to three tmu_clk cycles later.
 
 Port budgets

@@ -86,7 +86,7 @@ Ports
      - in
      - 1
      -
-     - Measurement clock, 50 MHz, asynchronous to core_clk
+     - Measurement clock, rated 50 MHz, asynchronous to core_clk
    * - tmu_rst_n
      - in
      - 1
@@ -127,6 +127,14 @@ Ports
      - 22
      - scan_clk
      - Scan chain outputs
+
+tmu_clk runs with a period of 20 ns or longer, and the block is timed at
+20 ns. Any two judging edges of the capture buffer (see Capture buffer)
+are then more than one core_clk period apart at both grades, as the drop
+toggle needs. Outside a reset tmu_clk may stop. A result sampled at the
+last rising edge before a stop is judged, and written or dropped, only at
+the next rising edge, when tmu_clk runs again. Throughout every core
+reset tmu_clk runs at 20 ns (see Resets).
 
 Scan chains 0 to 5 run through the top's own registers. Chain 6 + 4p + c
 is chain c of pin partition p. Hold test_mode and scan_en at 0 in
@@ -234,7 +242,8 @@ overflow of that pin.
 
 The entries are numbered 0 to EPC_WINDOW_DEPTH - 1. An entry is free at
 the end of cycle t when it holds no edge or its edge is selected for
-issue in cycle t, that is, due on the vernier port in cycle t + 2. Of the
+issue or dropped as a collision in cycle t, that is, due on the vernier
+port in cycle t + 2. Of the
 edges inserted at the end of cycle t, slot 0's edge takes the lowest free
 entry, and slot 1's edge the next free entry above it, or the lowest free
 entry when slot 0 carries no edge. Entry numbers do not show at the
@@ -350,13 +359,16 @@ Registers
 A write to SEGMENT or SEGMENT_COPY writes both copies of the entry in the
 same cycle. A read of SEGMENT returns the copy used by slot 0 and a read
 of SEGMENT_COPY the copy used by slot 1. The segment tables are not reset
-and hold unknown values after power-up. Writes to other addresses are
-ignored and reads of them return 0, as do bits not listed above.
+and hold unknown values after power-up. Writes to CAPTURE_COUNT,
+CAPTURE_POP and other addresses are ignored. Reads of addresses not
+listed return 0, as do bits not listed above.
 
 The counters saturate at 0xFFFF. A collision or overflow is counted
 within four cycles of the cycle in which the pin dropped the edge, and
 the order between such a count and a read of the counter in those cycles
-is free. An edge dropped
+is free. A collision is dropped in the cycle in which the two edges that
+leave are selected, two cycles before they are on the vernier port, and
+an overflow in cycle r + 8 of the edge's request. An edge dropped
 by a disabled pin is counted at the end of cycle r + 2 of its request.
 When a write clears a counter in the same cycle as a count, the clear
 wins. A STATUS bit that is set and written with 1 in the same cycle stays
@@ -408,8 +420,8 @@ Read responses
 ~~~~~~~~~~~~~~
 
 Every read that is accepted returns exactly one response, in request
-order. With ``rsp_ready`` high and no older response waiting, the
-response of a read in cycle r is on ``rsp_`` in cycle r + 10. A response
+order. With no older response waiting, the response of a read in cycle
+r is on ``rsp_`` in cycle r + 10, whatever ``rsp_ready`` does. A response
 is taken in a cycle in which ``rsp_valid`` and ``rsp_ready`` are both high.
 ``rsp_data`` holds its value while ``rsp_valid`` is high and ``rsp_ready``
 is low. Waiting responses leave back to back, one in each cycle in which
@@ -429,7 +441,8 @@ Capture buffer
 
 The capture buffer holds up to 256 measurement results in a two-port
 SRAM. While capture is enabled, each rising edge of tmu_clk with
-``meas_valid`` high takes ``meas_result`` into the buffer. A result that
+``meas_valid`` high takes ``meas_result`` into the buffer, except at the
+edges at which the write side sees a reset (see Resets). A result that
 arrives while the buffer is full is dropped, the stored results are kept,
 and the sticky ``capture_overflow`` bit is set. The buffer counts as full
 on the write side when it holds 256 results by the read pointer as last
@@ -605,9 +618,8 @@ of cycle c when any of these holds:
   c - 3. The write side is active after every tmu_clk edge that its own
   gate passed with capture enabled on the tmu_clk side or with a result
   pending, as given under Capture write gate, but not after an edge at
-  which it sees a reset. It sees a tmu reset as given there, and a core
-  reset from the first tmu_clk edge after core_rst_n falls up to and
-  including the second tmu_clk edge at which core_rst_n is sampled high.
+  which it sees a reset: a tmu reset as given under Capture write gate,
+  a core reset as given under Resets.
 - A reset is seen, as given under Resets and gates.
 
 The activity term crosses from tmu_clk through a two-flop synchroniser.
@@ -682,8 +694,9 @@ Resets
 
 core_rst_n and tmu_rst_n are asserted asynchronously and released
 through two-flop synchronisers in their own domains. core_rst_n must
-stay low for at least four core_clk periods with core_clk running, and
-tmu_rst_n likewise for four tmu_clk periods.
+stay low for at least four core_clk periods, with core_clk running and
+tmu_clk running at 20 ns throughout, and tmu_rst_n for at least four
+tmu_clk periods with tmu_clk running.
 
 A core reset alone clears the time-set table, every CONTROL bit
 (spacing_check_off included), the deskews, the counters and STATUS,
@@ -693,8 +706,12 @@ registers that drive the SRAM inputs and the clock-gate enables are
 cleared at a core_clk edge, never by an asynchronous clear, so a reset
 cannot change an SRAM input between clock edges. A segment write that
 was accepted before the reset is written completely or not at all. While
-the core reset lasts, ``req_`` is ignored and ``rsp_valid`` is 0. Edge
-processing of the tmu_clk side is not affected.
+the core reset lasts, ``req_`` is ignored, and ``rsp_valid`` and every
+``vernP_valid`` are 0 from the fall of core_rst_n. The capture buffer's
+write side sees the core reset from the first tmu_clk edge after
+core_rst_n falls up to and including the second tmu_clk edge at which
+core_rst_n is sampled high, and ignores ``meas_valid`` at each of those
+edges.
 
 A tmu reset alone clears the write side of the capture buffer and
 empties it from both sides. ``meas_valid`` is ignored while it lasts.
@@ -786,7 +803,7 @@ Latency summary
      - Result
    * - Edge with W whole periods
      - On the vernier port in cycle r + 11 + W
-   * - Read with rsp_ready high
+   * - Read, with no older response waiting
      - On ``rsp_`` in cycle r + 10
    * - Write
      - Seen by the next request
