@@ -40,34 +40,34 @@ epc_top,bench_idle_end_ns,27415.2
 epc_top,bench_idle_start_ns,1185.01
 epc_top,bench_workload_end_ns,11752
 epc_top,bench_workload_start_ns,8029.72
-epc_top,cell_area_um2,264877
+epc_top,cell_area_um2,269642
 epc_top,core_area_um2,3.13967e+06
 epc_top,die_area_um2,3.19427e+06
-epc_top,excepted_endpoints,258
+epc_top,excepted_endpoints,254
 epc_top,exceptions,16
-epc_top,hold_slack_ns,0.060221
+epc_top,hold_slack_ns,0.086074
 epc_top,max_delays_ns,47.27
 epc_top,period_ns,7.27
-epc_top,power_mw,56.4237
-epc_top,setup_slack_ns,1.25215
-epc_top,synth_cells,6365
-epc_top,timed_endpoints,12351
-epc_top,wire_length_um,1.14033e+06
+epc_top,power_mw,56.2568
+epc_top,setup_slack_ns,1.32026
+epc_top,synth_cells,6281
+epc_top,timed_endpoints,12349
+epc_top,wire_length_um,1.14454e+06
 epc_top_160,bench_edges_per_pin_cycle,2
 epc_top_160,bench_idle_end_ns,23587.5
 epc_top_160,bench_idle_start_ns,1037.5
 epc_top_160,bench_workload_end_ns,10121.9
 epc_top_160,bench_workload_start_ns,6921.88
-epc_top_160,cell_area_um2,264877
+epc_top_160,cell_area_um2,269642
 epc_top_160,core_area_um2,3.13967e+06
 epc_top_160,die_area_um2,3.19427e+06
-epc_top_160,excepted_endpoints,258
+epc_top_160,excepted_endpoints,254
 epc_top_160,exceptions,16
-epc_top_160,hold_slack_ns,0.060221
+epc_top_160,hold_slack_ns,0.086074
 epc_top_160,max_delays_ns,46.25
 epc_top_160,period_ns,6.25
-epc_top_160,power_mw,65.4686
-epc_top_160,setup_slack_ns,0.232148
-epc_top_160,synth_cells,6365
-epc_top_160,timed_endpoints,12351
-epc_top_160,wire_length_um,1.14033e+06
+epc_top_160,power_mw,65.2731
+epc_top_160,setup_slack_ns,0.300261
+epc_top_160,synth_cells,6281
+epc_top_160,timed_endpoints,12349
+epc_top_160,wire_length_um,1.14454e+06
