@@ -600,3 +600,33 @@ area without the SRAMs.
      - 0
      - 196,494 / 264,877
      - release_3_1.rst
+   * - capture-reset-1
+     - epc_top, bench only
+     - make gate-check with the short core reset case: fails on the release 3.1 RTL at both periods, passes on the mended RTL; the old term planted as a fault fails the sign-off bench
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - capture_reset_1.rst
+   * - release-3.2-record
+     - both, clean checkout of 09b6a86
+     - make signoff with --record in place of the release bars, SIGNOFF PASS for all four configurations, every own check passed, in 57 minutes; wrote runs/signoff.csv
+     - +0.395 / +0.300 at 6.25 ns (flat +0.275), +1.415 / +1.320 at 7.27 ns (flat +1.295)
+     - 0
+     - +0.106 / +0.086 (flat +0.086, func, fast)
+     - not reported
+     - 0
+     - 196,494 / 269,642
+     - release_3_2.rst
+   * - release-3.2
+     - both, clean checkout of 5813a5b
+     - make signoff with the release bars from an empty build folder, SIGNOFF PASS for epc_pin_160, epc_pin, epc_top_160 and epc_top, every own check passed with the gate check on the RTL and both netlists, power bounds met at both periods, in 45 minutes
+     - +0.395 / +0.300 at 6.25 ns (flat +0.275), +1.415 / +1.320 at 7.27 ns (flat +1.295)
+     - 0
+     - +0.106 / +0.086 (flat +0.086, func, fast)
+     - not reported
+     - 0
+     - 196,494 / 269,642
+     - release_3_2.rst
