@@ -1141,3 +1141,35 @@ A counter is cleared by a write to its own address. The config run ends
 by writing STATUS and every time-set and segment entry whose low address
 bits equal a counter's, and reads every counter again, so a clear that
 decodes only the low bits fails the run.
+
+Release 3.2: capture write side in a core reset
+-----------------------------------------------
+
+The capture write side takes no result at a tmu_clk edge at which it
+sees a core reset. Its pending register loads ``meas_valid`` only with
+capture enabled on the tmu_clk side and with the write side's copy of
+the core reset released. The capture enable's synchroniser has no reset
+and holds the enable from before a core reset for up to two tmu_clk
+edges after the reset has cleared it. The write gate's rules are
+unchanged, and at the edges that it still passes on that enable the
+pending register loads 0.
+
+The interface document states the tmu_clk conditions that the capture
+buffer needs: a period of 20 ns or longer, a stop allowed outside a
+reset, and tmu_clk at 20 ns through every core reset.
+
+The partition and the flow are those of release 3.1, so the partition's
+layout comes out the same. The top is synthesized and laid out again
+from the sources by ``make signoff``.
+
+Verification
+~~~~~~~~~~~~
+
+The capture run of the bench ends with a core reset of four core
+periods and 0.1 ns that falls 0.5 ns after a core_clk edge, with a
+tmu_clk edge 3.0 ns before the core_clk edge that clears the capture
+enable and a result at every tmu_clk edge. From the first accepted cycle
+it reads CAPTURE_POP and CAPTURE_COUNT in turn for 30 cycles and expects
+the empty response from each. The sign-off configurations of the top
+plant the old pending term as a fault that this bench must fail. The
+gate check's bench model takes the same term.
