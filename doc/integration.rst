@@ -5,8 +5,9 @@ These notes are for the chip team that places Tonga-EPC. The chip holds
 two instances, one for each group of four tester channels. Each instance
 is a hard block, epc_top, with its own power grid and clock trunk. Every
 figure below names the run that measured it. The runs are described in
-runs/, and release-3.0 is the run of release 3.0, ``make signoff`` from a
-clean checkout of commit 179c10a.
+runs/. Run release-3.2 is ``make signoff`` of release 3.2 from a clean
+checkout of commit 5813a5b, and run release-3.0 that of release 3.0 from
+commit 179c10a.
 
 Speed grades
 ------------
@@ -69,7 +70,7 @@ of each grade and writes build/measure/160/ir_drop.tsv and
 build/measure/137/ir_drop.tsv. The drop is larger at 6.25 ns because the
 same activity runs faster.
 
-.. list-table:: Worst static IR drop by rail (% of 1.2 V), sign-off runs of release-3.0, summed by its IR-drop check
+.. list-table:: Worst static IR drop by rail (% of 1.2 V), sign-off runs of release-3.2, summed by its IR-drop check
    :header-rows: 1
 
    * - Rail
@@ -80,23 +81,23 @@ same activity runs faster.
    * - VDD
      - 6.25 ns
      - 0.107
-     - 0.247
-     - 0.354
+     - 0.222
+     - 0.329
    * - VDD
      - 7.27 ns
      - 0.092
-     - 0.213
-     - 0.305
+     - 0.191
+     - 0.283
    * - VSS
      - 6.25 ns
      - 0.066
-     - 0.084
-     - 0.150
+     - 0.075
+     - 0.141
    * - VSS
      - 7.27 ns
      - 0.057
-     - 0.072
-     - 0.130
+     - 0.065
+     - 0.122
 
 Clock trunk plan
 ----------------
@@ -114,7 +115,7 @@ and Metal5 at double width and spacing. The table gives each stage's
 location and its arrival from the port, late and early, from the routed
 top with its sign-off parasitics (each partition as its timing view).
 
-.. list-table:: Trunk stages, arrival at the output (ns, late/early), run release-3.0
+.. list-table:: Trunk stages, arrival at the output (ns, late/early), run release-3.2
    :header-rows: 1
 
    * - Stage
@@ -125,78 +126,78 @@ top with its sign-off parasitics (each partition as its timing view).
    * - Root (test multiplexer)
      - u_core_clock_mux.u_cell, sg13g2_mux2_2
      - 19.7, 15.1
-     - 0.299/0.270
-     - 0.115/0.104
+     - 0.297/0.269
+     - 0.114/0.104
    * - Trunk 1
      - clock_trunk_1, sg13g2_buf_16
      - 222.2, 204.1
-     - 0.499/0.451
-     - 0.196/0.178
+     - 0.494/0.447
+     - 0.195/0.177
    * - Trunk 2
      - clock_trunk_2, sg13g2_buf_16
      - 617.3, 204.1
-     - 0.642/0.581
-     - 0.263/0.238
+     - 0.643/0.582
+     - 0.266/0.241
    * - Trunk 3
      - clock_trunk_3, sg13g2_buf_16
      - 1012.3, 204.1
-     - 0.796/0.720
+     - 0.793/0.718
      - 0.339/0.307
    * - Centre
      - clock_centre, sg13g2_buf_16
      - 1407.4, 204.1
-     - 0.967/0.875
-     - 0.417/0.378
+     - 0.963/0.871
+     - 0.418/0.378
    * - Arm west
      - clock_arm_west, sg13g2_buf_16
      - 1054.1, 223.0
-     - 1.135/1.027
-     - 0.497/0.450
+     - 1.119/1.012
+     - 0.490/0.443
    * - Node west
      - clock_node_west, sg13g2_buf_16
      - 700.8, 223.0
-     - 1.284/1.161
-     - 0.562/0.509
+     - 1.272/1.151
+     - 0.559/0.506
    * - Arm east
      - clock_arm_east, sg13g2_buf_16
      - 1760.2, 223.0
-     - 1.137/1.029
-     - 0.498/0.451
+     - 1.125/1.018
+     - 0.493/0.446
    * - Node east
      - clock_node_east, sg13g2_buf_16
      - 2113.9, 223.0
-     - 1.293/1.170
-     - 0.568/0.514
+     - 1.278/1.157
+     - 0.560/0.506
    * - Tap 0
      - clock_tap_0, sg13g2_buf_8
      - 350.4, 245.7
-     - 1.448/1.310
-     - 0.641/0.580
+     - 1.430/1.294
+     - 0.634/0.574
    * - Tap 1
      - clock_tap_1, sg13g2_buf_8
      - 1057.0, 245.7
-     - 1.438/1.301
-     - 0.635/0.574
+     - 1.419/1.284
+     - 0.625/0.566
    * - Tap 2
      - clock_tap_2, sg13g2_buf_8
      - 1763.5, 245.7
-     - 1.440/1.303
-     - 0.635/0.575
+     - 1.432/1.295
+     - 0.631/0.571
    * - Tap 3
      - clock_tap_3, sg13g2_buf_8
      - 2470.1, 245.7
-     - 1.444/1.306
-     - 0.637/0.576
+     - 1.430/1.294
+     - 0.630/0.570
    * - Tap centre
      - clock_tap_centre, sg13g2_buf_8
      - 1410.2, 245.7
-     - 1.111/1.005
-     - 0.479/0.433
+     - 1.101/0.996
+     - 0.478/0.432
    * - Tap capture
      - clock_tap_capture, sg13g2_buf_8
      - 2461.4, 162.5
-     - 1.440/1.302
-     - 0.635/0.575
+     - 1.430/1.293
+     - 0.630/0.570
 
 Each pin partition and the capture path sit behind a regional gate
 (sg13g2_slgcp_1) at their tap. A core_clk gate's enable register sits
@@ -205,7 +206,7 @@ The tmu_clk gate of the capture path follows the tmu root; its enable is
 the synchronised capture enable, ORed with a pending result and with the
 tmu reset, so it has no register of its own.
 
-.. list-table:: Regional gates, run release-3.0
+.. list-table:: Regional gates, run release-3.2
    :header-rows: 1
 
    * - Region
@@ -249,13 +250,13 @@ input of its gate (after the tap and the delay buffers that match the
 regions), to the gate's output, and to its registers. Gate latencies are
 from the routed top alone; register latencies are from flat timing of
 both levels, late arrival at the flop and SRAM clock pins. From release
-3.0 the partitions' registers set the latency aim, 0.08 ns after the
-latest top group in release-3.0, so no delay buffer stands between a
+3.0 the partitions' registers set the latency aim, 0.12 ns after the
+latest top group in release-3.2, so no delay buffer stands between a
 pin's tap and its gate, and the top's own groups are padded up to the
 partitions with sg13g2_buf_2 stages ahead of their local roots. The
 clock is the same at both grades.
 
-.. list-table:: Latency by region (ns, late/early for the gates, late for the registers), run release-3.0
+.. list-table:: Latency by region (ns, late/early for the gates, late for the registers), run release-3.2
    :header-rows: 1
 
    * - Region
@@ -265,64 +266,64 @@ clock is the same at both grades.
      - Registers, least to greatest
    * - Pin 0
      - slow
-     - 1.448/1.310
-     - 1.613/1.475
-     - 2.588 to 3.016
+     - 1.431/1.295
+     - 1.594/1.458
+     - 2.569 to 2.996
    * - Pin 1
      - slow
-     - 1.439/1.302
-     - 1.605/1.468
-     - 2.582 to 3.009
+     - 1.420/1.285
+     - 1.583/1.448
+     - 2.558 to 2.985
    * - Pin 2
      - slow
-     - 1.441/1.303
-     - 1.604/1.466
-     - 2.578 to 3.006
+     - 1.432/1.296
+     - 1.598/1.462
+     - 2.576 to 3.003
    * - Pin 3
      - slow
-     - 1.445/1.308
-     - 1.611/1.474
-     - 2.587 to 3.015
+     - 1.431/1.295
+     - 1.594/1.458
+     - 2.568 to 2.996
    * - Capture, core_clk
      - slow
-     - 1.603/1.466
-     - 69
-     - 3.003 to 0.197
+     - 1.431/1.294
+     - 1.565/1.428
+     - 2.642 to 2.899
    * - Capture, tmu_clk
      - slow
-     - 0.535/0.503
-     - 80
-     - 1.310 to 0.061
+     - 0.342/0.310
+     - 0.637/0.605
+     - 1.762 to 1.892
    * - Pin 0
      - fast
-     - 0.642/0.581
-     - 0.711/0.650
-     - 1.125 to 1.294
+     - 0.635/0.574
+     - 0.703/0.642
+     - 1.117 to 1.286
    * - Pin 1
      - fast
-     - 0.635/0.575
-     - 0.704/0.644
-     - 1.120 to 1.288
+     - 0.626/0.566
+     - 0.694/0.634
+     - 1.109 to 1.277
    * - Pin 2
      - fast
-     - 0.636/0.575
-     - 0.704/0.643
-     - 1.119 to 1.287
+     - 0.632/0.571
+     - 0.701/0.640
+     - 1.116 to 1.284
    * - Pin 3
      - fast
-     - 0.638/0.578
-     - 0.707/0.647
-     - 1.122 to 1.290
+     - 0.631/0.571
+     - 0.699/0.639
+     - 1.113 to 1.282
    * - Capture, core_clk
      - fast
-     - 0.703/0.643
-     - 69
-     - 1.294 to 0.102
+     - 0.631/0.571
+     - 0.689/0.629
+     - 1.144 to 1.257
    * - Capture, tmu_clk
      - fast
-     - 0.207/0.195
-     - 80
-     - 0.541 to 0.014
+     - 0.125/0.114
+     - 0.235/0.224
+     - 0.670 to 0.752
 
 ``make top-trunk-plan`` writes the same plan, with every stage, as
 build/top/reports/ihp-sg13g2/epc_top/base/clock_trunk_plan_routed_slow.rpt
@@ -334,8 +335,8 @@ from different taps shares its clock only down to the trunk's centre and
 gets no common-path credit below it, so each group is kept on one tap.
 Paths between groups still cross taps, and such a path should take at
 most 60% of the period. This rule is reported, not enforced. In run
-release-3.0, 271 of the 3,060 paths between taps among the top's own
-registers take more than 3.75 ns at 6.25 ns, and 12 take more than
+release-3.2, 421 of the 3,058 paths between taps among the top's own
+registers take more than 3.75 ns at 6.25 ns, and 16 take more than
 4.362 ns at 7.27 ns. Every one of them meets setup. Paths to and from
 the partitions' ports are reported apart, because the partitions' port
 budgets bound them.
@@ -381,10 +382,10 @@ tied BIST clock pins see no clock, so neither counts. Top regions follow
 the tree: the registers behind gates at each tap, the centre tap
 included, the top's ungated registers, and the capture path on each
 clock. The segment SRAMs' clock pins lead their read registers by about
-0.33 ns and the capture read data registers lag B_CLK by about 0.2 ns, on
+0.33 ns and the capture read data registers lag B_CLK by about 0.25 ns, on
 purpose (see SRAM clocks below).
 
-.. list-table:: Insertion and skew, func mode, late arrival (ns), run release-3.0
+.. list-table:: Insertion and skew, func mode, late arrival (ns), run release-3.2
    :header-rows: 1
 
    * - Region
@@ -395,83 +396,83 @@ purpose (see SRAM clocks below).
    * - Partition u_pin0
      - core_clk
      - 1633 (2)
-     - 2.588 to 3.016, 0.427
-     - 1.125 to 1.294, 0.168
+     - 2.569 to 2.996, 0.427
+     - 1.117 to 1.286, 0.168
    * - Partition u_pin1
      - core_clk
      - 1633 (2)
-     - 2.582 to 3.009, 0.427
-     - 1.120 to 1.288, 0.168
+     - 2.558 to 2.985, 0.427
+     - 1.109 to 1.277, 0.168
    * - Partition u_pin2
      - core_clk
      - 1633 (2)
-     - 2.578 to 3.006, 0.427
-     - 1.119 to 1.287, 0.168
+     - 2.576 to 3.003, 0.427
+     - 1.116 to 1.284, 0.168
    * - Partition u_pin3
      - core_clk
      - 1633 (2)
-     - 2.587 to 3.015, 0.427
-     - 1.122 to 1.290, 0.168
+     - 2.568 to 2.996, 0.427
+     - 1.113 to 1.282, 0.168
    * - Top tap 0
      - core_clk
      - 169 (0)
-     - 2.957 to 3.116, 0.160
-     - 1.250 to 1.335, 0.085
+     - 2.948 to 3.074, 0.126
+     - 1.253 to 1.316, 0.063
    * - Top tap 1
      - core_clk
      - 169 (0)
-     - 2.867 to 2.987, 0.120
-     - 1.249 to 1.305, 0.056
+     - 2.824 to 2.997, 0.173
+     - 1.226 to 1.296, 0.070
    * - Top tap 2
      - core_clk
      - 169 (0)
-     - 2.803 to 2.972, 0.169
-     - 1.216 to 1.275, 0.059
+     - 2.808 to 2.992, 0.184
+     - 1.209 to 1.291, 0.082
    * - Top tap 3
      - core_clk
      - 169 (0)
-     - 2.859 to 2.984, 0.125
-     - 1.210 to 1.266, 0.056
+     - 2.871 to 3.006, 0.134
+     - 1.224 to 1.265, 0.041
    * - Top tap centre
      - core_clk
      - 1812 (0)
-     - 2.849 to 3.097, 0.248
-     - 1.190 to 1.304, 0.114
+     - 2.895 to 3.077, 0.183
+     - 1.202 to 1.280, 0.078
    * - Top ungated
      - core_clk
      - 137 (0)
-     - 2.945 to 2.994, 0.050
-     - 1.256 to 1.313, 0.057
+     - 2.923 to 2.983, 0.061
+     - 1.251 to 1.320, 0.069
    * - Capture core_clk
      - core_clk
      - 69 (1)
-     - 2.814 to 3.011, 0.197
-     - 1.199 to 1.300, 0.102
+     - 2.642 to 2.899, 0.257
+     - 1.144 to 1.257, 0.113
    * - Capture tmu_clk
      - tmu_clk
      - 80 (1)
-     - 1.278 to 1.338, 0.061
-     - 0.534 to 0.548, 0.014
+     - 1.762 to 1.892, 0.130
+     - 0.670 to 0.752, 0.082
    * - Vernier
      - core_clk
      - 112 (0)
-     - 2.817 to 2.875, 0.058
-     - 1.226 to 1.244, 0.019
+     - 2.796 to 2.862, 0.066
+     - 1.216 to 1.236, 0.021
    * - Block
      - core_clk
      - 9226 (9)
-     - 2.578 to 3.116, 0.538
-     - 1.119 to 1.335, 0.217
+     - 2.558 to 3.077, 0.519
+     - 1.109 to 1.320, 0.211
    * - Block
      - tmu_clk
      - 80 (1)
-     - 1.278 to 1.338, 0.061
-     - 0.534 to 0.548, 0.014
+     - 1.762 to 1.892, 0.130
+     - 0.670 to 0.752, 0.082
 
 The limits are 4.6 ns of insertion at the slow corner, 0.8 ns of skew
-for each clock and 0.5 ns across the vernier registers. In shift mode
-scan_clk reaches 9306 sinks (10 SRAM pins) with a spread of 0.564 ns at
-the slow corner, which no limit bounds.
+for each clock and 0.5 ns across the vernier registers. In release-3.2,
+scan_clk reaches 9306 sinks (10 SRAM pins) in shift mode with a spread of
+0.607 ns at the slow corner, which no limit bounds.
 
 Idle ratio
 ----------
@@ -489,7 +490,7 @@ out of the ratio. The limit of 15% holds at the slow corner (1.08 V,
 125 C). The same activity is also measured at the typical (1.20 V, 25 C)
 and fast (1.32 V, -40 C) corners, which are reported but not judged.
 
-.. list-table:: Idle ratio by corner (mW), run release-3.0
+.. list-table:: Idle ratio by corner (mW), run release-3.2
    :header-rows: 1
 
    * - Grade
@@ -505,10 +506,10 @@ and fast (1.32 V, -40 C) corners, which are reported but not judged.
    * - 6.25 ns
      - Slow
      - Workload
-     - 25.62
-     - 13.07
-     - 13.64
-     - 52.34
+     - 25.65
+     - 13.02
+     - 13.41
+     - 52.08
      - 0.059
      - 27.21
      - -
@@ -517,18 +518,18 @@ and fast (1.32 V, -40 C) corners, which are reported but not judged.
      - Idle
      - 0.45
      - 0.03
-     - 2.16
-     - 2.64
-     - 0.058
+     - 2.10
+     - 2.58
+     - 0.059
      - 0.01
-     - 5.05%
+     - 4.96%
    * - 6.25 ns
      - Typical
      - Workload
-     - 29.68
-     - 15.95
-     - 16.92
-     - 62.55
+     - 29.72
+     - 15.89
+     - 16.64
+     - 62.24
      - 0.013
      - 32.22
      - -
@@ -537,18 +538,18 @@ and fast (1.32 V, -40 C) corners, which are reported but not judged.
      - Idle
      - 0.54
      - 0.01
-     - 2.67
-     - 3.22
+     - 2.60
+     - 3.15
      - 0.013
      - 0.00
-     - 5.15%
+     - 5.06%
    * - 6.25 ns
      - Fast
      - Workload
-     - 35.91
-     - 19.36
-     - 20.77
-     - 76.03
+     - 35.95
+     - 19.28
+     - 20.44
+     - 75.67
      - 0.029
      - 42.14
      - -
@@ -557,18 +558,18 @@ and fast (1.32 V, -40 C) corners, which are reported but not judged.
      - Idle
      - 0.66
      - 0.02
-     - 3.26
-     - 3.93
+     - 3.18
+     - 3.86
      - 0.029
      - 0.00
-     - 5.17%
+     - 5.10%
    * - 7.27 ns
      - Slow
      - Workload
-     - 22.02
-     - 11.24
-     - 11.73
-     - 44.99
+     - 22.05
+     - 11.19
+     - 11.53
+     - 44.78
      - 0.059
      - 23.37
      - -
@@ -577,18 +578,18 @@ and fast (1.32 V, -40 C) corners, which are reported but not judged.
      - Idle
      - 0.40
      - 0.03
-     - 1.87
-     - 2.29
-     - 0.058
+     - 1.82
+     - 2.25
+     - 0.059
      - 0.01
-     - 5.10%
+     - 5.01%
    * - 7.27 ns
      - Typical
      - Workload
-     - 25.52
-     - 13.71
-     - 14.54
-     - 53.77
+     - 25.55
+     - 13.65
+     - 14.31
+     - 53.51
      - 0.013
      - 27.67
      - -
@@ -597,18 +598,18 @@ and fast (1.32 V, -40 C) corners, which are reported but not judged.
      - Idle
      - 0.47
      - 0.01
-     - 2.31
-     - 2.79
+     - 2.25
+     - 2.73
      - 0.013
      - 0.00
-     - 5.18%
+     - 5.10%
    * - 7.27 ns
      - Fast
      - Workload
-     - 30.87
-     - 16.64
-     - 17.85
-     - 65.36
+     - 30.91
+     - 16.57
+     - 17.57
+     - 65.05
      - 0.029
      - 36.19
      - -
@@ -617,17 +618,17 @@ and fast (1.32 V, -40 C) corners, which are reported but not judged.
      - Idle
      - 0.58
      - 0.02
-     - 2.81
-     - 3.41
+     - 2.75
+     - 3.35
      - 0.029
      - 0.00
-     - 5.21%
+     - 5.15%
 
-At the slow corner idle standard-cell power is 5.05% of the workload's at
-6.25 ns and 5.10% at 7.27 ns, against the limit of 15%. Of the idle
-2.64 mW at 6.25 ns, 2.16 mW is clock power in the trunk and the trees up
+At the slow corner idle standard-cell power is 4.96% of the workload's at
+6.25 ns and 5.01% at 7.27 ns, against the limit of 15%. Of the idle
+2.58 mW at 6.25 ns, 2.10 mW is clock power in the trunk and the trees up
 to the closed gates, which keep running while every pin is disabled.
-Leakage is 0.058 mW at 125 C, about 2% of the idle power, so the ratio
+Leakage is 0.059 mW at 125 C, about 2% of the idle power, so the ratio
 changes little from corner to corner or grade to grade.
 
 ``make idle-ratio`` also bounds the standard-cell power at the slow
@@ -636,8 +637,8 @@ run, at 7.27 ns 47.7 mW for the workload run, with no idle bound
 (flow/measure.mk; another period stops the check). The SRAMs stay
 outside the bounds and are reported beside them. On the release 2.2
 layout the workload run, 61.72 mW at 6.25 ns, is above its bound, and in
-release-3.0 it is 52.34 mW at 6.25 ns and 44.99 mW at 7.27 ns, with
-2.64 mW in the idle run. idle_split.tsv gives, for each
+release-3.2 it is 52.08 mW at 6.25 ns and 44.78 mW at 7.27 ns, with
+2.58 mW in the idle run. idle_split.tsv gives, for each
 corner and run, each level's registers, clock tree (the clock gates and
 every other cell that drives a clock net) and logic, with the top's
 antenna diodes apart, the partitions as the sum over the four and the
@@ -658,7 +659,7 @@ because the placement estimate prices the long clock wire at about four
 times the resistance of the Metal4 and Metal5 it is routed on. At the
 extracted wires the read data's setup slack is the lead plus 0.09 to
 0.12 ns, so the partition's margin needs a lead of at least 0.27 ns. In
-release-3.0 the leads are 0.326 and 0.331 ns, 0.03 ns over the plan's
+release-3.2 the leads are 0.326 and 0.331 ns, 0.03 ns over the plan's
 0.2 to 0.3 ns, with +0.447 and +0.421 ns on the read data.
 
 In release 2.0 the capture SRAM's B_CLK stayed on its leaf, because its
@@ -669,15 +670,16 @@ an ordinary leaf of their group's tree, and B_CLK leads them through the
 clock tree alone. The latency match puts a delay chain behind the read
 gate. flow/clock/epc_top_sram_clock.tcl moves B_CLK off its leaf to the
 end of that chain, then up the chain one stage at a time, until the
-estimated lead is 0.15 to 0.25 ns. Routed leads come out about 0.1 ns
-above the estimate, and the aim is about 0.27 ns routed.
+estimated lead is 0.15 to 0.25 ns. Routed leads have come out 0.05 to
+0.1 ns above the estimate (0.195 ns estimated and 0.250 ns routed in
+release-3.2).
 
 ``make sram-report`` writes the table for each grade from the sign-off
 runs (build/measure/160 and build/measure/137). The figures below are
-at 6.25 ns from run release-3.0. A lead is the registers' mean arrival
+at 6.25 ns from run release-3.2. A lead is the registers' mean arrival
 less the clock pin's.
 
-.. list-table:: SRAM clocks and slacks at 6.25 ns (ns), run release-3.0
+.. list-table:: SRAM clocks and slacks at 6.25 ns (ns), run release-3.2
    :header-rows: 1
 
    * - Macro, port
@@ -690,20 +692,20 @@ less the clock pin's.
      - Enables setup/hold
    * - u_capture, B
      - slow
-     - 2.815
-     - 3.008
-     - 0.193
-     - +0.232/+4.875
-     - +4.757/+0.337
-     - +1.123/+1.369
+     - 2.643
+     - 2.893
+     - 0.250
+     - +0.300/+4.812
+     - +4.548/+0.494
+     - +1.361/+1.277
    * - u_capture, B
      - fast
-     - 1.199
-     - 1.293
-     - 0.094
-     - +3.937/+1.724
-     - +5.515/+0.105
-     - +4.189/+0.442
+     - 1.145
+     - 1.249
+     - 0.104
+     - +3.951/+1.713
+     - +5.389/+0.154
+     - +4.268/+0.454
    * - u_pinN/g_slot[0], A
      - slow
      - 0.969
@@ -739,7 +741,7 @@ less the clock pin's.
 
 The partition's figures are from its own sign-off run, where its clock
 starts at its clk pin. The capture SRAM's write port (A, tmu_clk) has
-+16.623 ns of setup and +0.668 ns of hold at the slow corner. At 7.27 ns
++16.193 ns of setup and +0.460 ns of hold at the slow corner. At 7.27 ns
 every setup figure of the table is 1.02 ns larger, and the hold figures
 and the write port's are the same.
 
@@ -752,7 +754,7 @@ It is the same at both grades.
 The table gives the arrival, at the reference register that the
 sign-off command picks nearest the mean, that the budgets assume.
 
-.. list-table:: Clock arrival assumed by the port budgets (ns after the port), run release-3.0
+.. list-table:: Clock arrival assumed by the port budgets (ns after the port), run release-3.2
    :header-rows: 1
 
    * - Clock
@@ -760,13 +762,13 @@ sign-off command picks nearest the mean, that the budgets assume.
      - Typical, late/early
      - Fast, late/early
    * - core_clk
-     - 2.944/2.662
+     - 2.955/2.673
      - 1.853/1.676
-     - 1.241/1.122
+     - 1.239/1.120
    * - tmu_clk
-     - 1.320/1.184
-     - 0.822/0.739
-     - 0.542/0.489
+     - 1.820/1.637
+     - 1.117/1.005
+     - 0.724/0.653
 
 tmu_clk is asynchronous to core_clk, and no path between them needs a
 chip-level constraint beyond the block's own.
@@ -834,7 +836,7 @@ partition p. Shift with
 test_mode and scan_en at 1 and scan_clk at up to 25 MHz, holding both
 resets high. The SRAMs are deselected in test mode and their BIST ports
 are tied off. The spare flops are on no chain. A shift of a pattern
-through every chain of the routed netlists passed in run release-3.0,
+through every chain of the routed netlists passed in run release-3.2,
 with every scan flop but the spares on exactly one chain (1,607 in the
 partition, 9,158 in the block).
 
@@ -873,9 +875,9 @@ lists of both levels (see Spare cells).
 
 The Liberty views give clock-to-output without the 5% derates; apply the
 block's derates in the chip's timing, as its own constraints do. With the
-derates on, every port arc of the 6.25 ns views lies within 12.3 ps of
-flat timing of the routed block at the slow corner, 3.3 ps at the fast
-corner and 5.3 ps at the typical corner (release-3.0), and the resolved
+derates on, every port arc of the 6.25 ns views lies within 12.9 ps of
+flat timing of the routed block at the slow corner, 3.2 ps at the fast
+corner and 5.7 ps at the typical corner (release-3.2), and the resolved
 constraints time the block as the committed ones do to within 0.004 ps.
 Figures that rest on the SRAMs' Liberty models are the kit's models'.
 
@@ -1133,9 +1135,23 @@ Release 3.0 keeps the abstract of release 2.2: the same outline, pins,
 pin order, supply straps and partition places. Its timing and power views
 are new, because both levels were laid out afresh and both clock trees
 rebuilt, so take its hand-off Liberty, SPEF and constraints, whose port
-budgets count from the new mean clock arrival (table in Clocks and
-resets). Test patterns must be generated from its own netlists: the
+budgets count from the new mean clock arrival. Test patterns must be generated from its own netlists: the
 chains are stitched anew, and every spare cell of both levels is unused
 again. The block's standard-cell power in the workload run is 52.34 mW at
 6.25 ns and 44.99 mW at 7.27 ns at the slow corner, against 61.72 and
 53.07 mW in release 2.2 (run release-3.0).
+
+Release 3.2
+-----------
+
+Release 3.2 keeps the abstract of release 3.0: the outline, pins, pin
+order, supply straps and partition places are unchanged, and so is the
+partition with its views. The top is synthesized and laid out again for
+the capture write side's change, so take its hand-off Liberty, SPEF and
+constraints. tmu_clk now reaches the top's registers about 0.5 ns later
+(1.820 ns late at the slow corner, table in Clocks and resets), and the
+tmu_clk port budgets count from that arrival. Test patterns must be
+generated again for the top's chains, which are stitched anew, and
+every spare cell of the top is unused. The block's standard-cell power
+in the workload run is 52.08 mW at 6.25 ns and 44.78 mW at 7.27 ns at
+the slow corner (run release-3.2).

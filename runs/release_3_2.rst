@@ -3,7 +3,8 @@ Release 3.2
 
 Run release-3.2 was ``make signoff`` in a fresh clone of commit 5813a5b
 with an empty build folder, next to the project's locked limits and with
-an empty HOME. Later commits change documents and records only. The run
+an empty HOME. Later commits change documents and records, and add
+scripts/report_excerpt.py, which the build does not run. The run
 synthesized both levels at 6.25 ns, laid them out, ran the four whole
 sign-off runs with the release bars and then every own check at both
 periods, the trunk plan and the hand-off views, as in release 3.1. It
