@@ -150,6 +150,13 @@ Bench
      - 5 (top), 1 (partition)
 
 The default draws leave the same survivors as in release 3.1 (tb/pending).
+The seed-2 draw of epc_top_160 ran again on the release 3.2 sources
+(``signoff run signoff/epc_top_160.toml --only mutants --seed 2 -j 8``,
+126 s) and gave release 3.1's figures and survivors: 30 of 30 and 17 of
+20 by the design's own bench, 30 of 30 and 19 of 20 with the gate
+probes, survivor 107 (lane 1's collision counter gate enable stuck
+open). The partition's RTL is unchanged, so its seed-2 draw is release
+3.1's.
 The new fault, the capture write side's old pending term, fails the
 bench's capture run at 7.27 and 6.25 ns::
 
@@ -162,5 +169,4 @@ The DRC's extra rules on the top, as in release 3.1. The gate check and
 the window coverage monitor do not run in the sign-off command's own
 bench or gate-level runs, which reject a bench that reaches inside the
 design; make gate-check runs them instead (tb/pending, row
-gates-in-signoff-bench). The seed-2 mutant draws were not repeated on the
-release 3.2 sources.
+gates-in-signoff-bench).
