@@ -630,3 +630,13 @@ area without the SRAMs.
      - 0
      - 196,494 / 269,642
      - release_3_2.rst
+   * - mutants-4
+     - epc_top, bench only
+     - seed-2 draw of epc_top_160 on the release 3.2 sources: 30 of 30 and 17 of 20 by the own bench, 19 of 20 with the gate probes, release 3.1's survivors
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - release_3_2.rst
