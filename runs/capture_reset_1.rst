@@ -75,7 +75,7 @@ Fault
 -----
 
 tests/faults/capture_reset_take.patch puts the old line back. The sign-off
-configurations of the top list it as a fault that their bench must fail;
+configurations of the top list it as a fault that their bench must fail.
 ``signoff run signoff/epc_top.toml --only faults`` passed with 5 of 5
-faults caught, this one by the bench at both periods with the lines
-above.
+faults caught, this one by the capture run at 7.27 ns, and run
+release-3.2 caught it the same way at 6.25 ns in epc_top_160.
