@@ -1154,9 +1154,8 @@ edges after the reset has cleared it. The write gate's rules are
 unchanged, and at the edges that it still passes on that enable the
 pending register loads 0.
 
-The interface document states the tmu_clk conditions that the capture
-buffer needs: a period of 20 ns or longer, a stop allowed outside a
-reset, and tmu_clk at 20 ns through every core reset.
+The interface document also states the tmu_clk periods and stops that
+the capture buffer allows (sections Ports and Resets).
 
 The partition and the flow are those of release 3.1, so the partition's
 layout comes out the same. The top is synthesized and laid out again
@@ -1165,7 +1164,7 @@ from the sources by ``make signoff``.
 Verification
 ~~~~~~~~~~~~
 
-The capture run of the bench ends with a core reset of four core
+The capture run of the bench has a core reset of four core
 periods and 0.1 ns that falls 0.5 ns after a core_clk edge, with a
 tmu_clk edge 3.0 ns before the core_clk edge that clears the capture
 enable and a result at every tmu_clk edge. From the first accepted cycle

@@ -122,7 +122,7 @@ one meets setup, and the rule is reported, not enforced.
 
 The bench's workload and idle windows are unchanged (6,921.88 to
 10,121.88 ns and 1,037.5 to 23,587.5 ns at 6.25 ns), because the new case
-comes at the end of the capture run.
+is in the capture run.
 
 Bench
 -----
